@@ -130,7 +130,8 @@ module ilv_lane #(
   logic         beat_pack;
   logic         beat_restart;
   logic [5:0]   beat_count;
-  logic [319:0] scaled_product;
+  logic [351:0] scaled_high;
+  logic [255:0] scaled_low;
   logic         sat_pack;
   logic         sat_restart;
   logic [5:0]   sat_count;
@@ -207,7 +208,8 @@ module ilv_lane #(
     .scale       (scale),
     .in_valid    (marker_valid),
     .in_llr      (marker_llr),
-    .out_product (scaled_product)
+    .out_high    (scaled_high),
+    .out_low     (scaled_low)
   );
 
   // L4 round and saturate
@@ -219,7 +221,8 @@ module ilv_lane #(
     .in_pack     (beat_pack),
     .in_restart  (beat_restart),
     .in_count    (beat_count),
-    .in_product  (scaled_product),
+    .in_high     (scaled_high),
+    .in_low      (scaled_low),
     .out_pack    (sat_pack),
     .out_restart (sat_restart),
     .out_count   (sat_count),
@@ -271,6 +274,7 @@ module ilv_lane #(
   ilv_row_out u_row_out (
     .clk        (clk_core),
     .rst_n      (read_rst_n),
+    .scan_en    (scan_en),
     .head_valid (head_valid),
     .head_first (head_data[128]),
     .head_data  (head_data[127:0]),

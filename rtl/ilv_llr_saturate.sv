@@ -9,7 +9,8 @@ module ilv_llr_saturate (
   input  logic         in_pack,
   input  logic         in_restart,
   input  logic [5:0]   in_count,
-  input  logic [319:0] in_product,
+  input  logic [351:0] in_high,
+  input  logic [255:0] in_low,
   output logic         out_pack,
   output logic         out_restart,
   output logic [5:0]   out_count,
@@ -21,18 +22,22 @@ module ilv_llr_saturate (
   logic [127:0] llr;
   logic         data_clk;
 
-  // Round and clamp
-  // Adding 16 before the shift by 5 only carries into bit 5 when bit 4 is set,
-  // so the rounded value is bits 13:5 plus bit 4.
+  // Sum, round and clamp
+  // The partial sum is the product p shifted right by 3, and (p + 16) >>> 5
+  // equals (sum + 2) >>> 2 for every p.
   always_comb begin
     logic signed [9:0] limit;
 
     limit = {7'd0, sat};
 
     for (int i = 0; i < LLRS; i++) begin
-      logic signed [9:0] rounded;
+      logic signed [11:0] high;
+      logic signed [11:0] low;
+      logic signed [9:0]  rounded;
 
-      rounded = {in_product[10*i+9], in_product[10*i+1 +: 9]} + {9'd0, in_product[10*i]};
+      high    = 12'(signed'(in_high[11*i +: 11]));
+      low     = {4'd0, in_low[8*i +: 8]};
+      rounded = 10'((high + low + 12'sd2) >>> 2);
 
       if (rounded > limit) begin
         llr[4*i +: 4] = limit[3:0];

@@ -4,6 +4,7 @@
 module ilv_row_out (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         scan_en,
   input  logic         head_valid,
   input  logic         head_first,
   input  logic [127:0] head_data,
@@ -15,8 +16,12 @@ module ilv_row_out (
 );
 
   logic load;
+  logic data_clk;
 
-  // The FIFO head is already at the mux output, so row_pop only gates loads
+  // Load control
+  // row_pop arrives late in the cycle. The next head is already at the FIFO
+  // mux output, so row_pop only drives the clock gate enable below and the
+  // enables of a few control flops.
   assign load      = !row_valid || row_pop;
   assign head_take = head_valid && load;
 
@@ -30,10 +35,16 @@ module ilv_row_out (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (head_take) begin
-      row_data <= head_data;
-    end
+  // Row data
+  ilv_clock_gate u_data_gate (
+    .clk         (clk),
+    .enable      (head_take),
+    .test_enable (scan_en),
+    .clk_gated   (data_clk)
+  );
+
+  always_ff @(posedge data_clk) begin
+    row_data <= head_data;
   end
 
 endmodule
