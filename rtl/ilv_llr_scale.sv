@@ -18,9 +18,10 @@ module ilv_llr_scale (
   logic         data_clk;
 
   // Partial products
-  // The 6 x 8 product does not fit one lane clock cycle at the slow corner,
-  // so it is split at LLR bit 3 and summed in the next stage. The low product
-  // keeps only its bits 10:3, because its bits 2:0 never carry into the sum.
+  // The whole 6 x 8 product left almost no slack in one lane clock cycle at
+  // the slow corner, so it is split at LLR bit 3 and summed in the next stage.
+  // The low product keeps only its bits 10:3, because its bits 2:0 never carry
+  // into the sum.
   always_comb begin
     for (int i = 0; i < LLRS; i++) begin
       logic signed [2:0]  llr_high;
@@ -29,13 +30,13 @@ module ilv_llr_scale (
       logic signed [10:0] high_product;
       logic        [10:0] low_product;
 
-      llr_high          = in_llr[6*i+3 +: 3];
-      llr_low           = in_llr[6*i +: 3];
-      scale_value       = {1'b0, scale};
-      high_product      = llr_high * scale_value;
-      low_product       = llr_low * scale;
-      high[11*i +: 11]  = high_product;
-      low[8*i +: 8]     = 8'(low_product >> 3);
+      llr_high         = in_llr[6*i+3 +: 3];
+      llr_low          = in_llr[6*i +: 3];
+      scale_value      = {1'b0, scale};
+      high_product     = llr_high * scale_value;
+      low_product      = llr_low * scale;
+      high[11*i +: 11] = high_product;
+      low[8*i +: 8]    = 8'(low_product >> 3);
     end
   end
 
