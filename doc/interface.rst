@@ -1,0 +1,409 @@
+.. ---------------------------------------------------------------------------
+.. interface.rst : ports, timing and registers of the deinterleaver
+.. ---------------------------------------------------------------------------
+
+====================
+Jepara-ILV Interface
+====================
+
+1. Interfaces
+=============
+
+Jepara-ILV takes demapper beats from four carriers on the north side and
+delivers deinterleaved 512-bit beats to the FEC decoder on the south side.
+It is configured through an AXI4-Lite slave on the east side, and its scan
+and test pins are on the west side. The top level is ``ilv_top``. The lane
+partition ``ilv_lane`` is placed four times inside it, and its ports are
+given for the integration of the partition.
+
+A port's clock is the clock at whose rising edge it is launched or captured.
+All reset inputs are active low.
+
+2. Top-level ports
+==================
+
+The ports of ``ilv_top`` are listed below. N is the lane number, 0 to 3.
+
+==================  ===  =====  ===========  =============================================
+Port                Dir  Width  Clock        Description
+==================  ===  =====  ===========  =============================================
+dmN_valid           in   1      lane N       beat valid
+dmN_count           in   6      lane N       number of LLRs in the beat, 0 to 32
+dmN_data            in   192    lane N       LLRs of the beat (section 3.1)
+clk_hb              in   1                   lane clock in F1, 900 MHz
+clk_lb              in   1                   lane clock in F2, 750 MHz
+lane_rst_n          in   4      async        reset of lane N in bit N
+fec_valid           out  1      clk_core     output beat valid
+fec_first           out  1      clk_core     first beat of a frame
+fec_last            out  1      clk_core     last beat of a frame
+fec_data            out  512    clk_core     output beat (section 3.2)
+s_axi_awaddr        in   12     clk_cfg      write address
+s_axi_awvalid       in   1      clk_cfg      write address valid
+s_axi_awready       out  1      clk_cfg      write address ready
+s_axi_wdata         in   32     clk_cfg      write data
+s_axi_wstrb         in   4      clk_cfg      write byte strobes
+s_axi_wvalid        in   1      clk_cfg      write data valid
+s_axi_wready        out  1      clk_cfg      write data ready
+s_axi_bresp         out  2      clk_cfg      write response, always OKAY
+s_axi_bvalid        out  1      clk_cfg      write response valid
+s_axi_bready        in   1      clk_cfg      write response ready
+s_axi_araddr        in   12     clk_cfg      read address
+s_axi_arvalid       in   1      clk_cfg      read address valid
+s_axi_arready       out  1      clk_cfg      read address ready
+s_axi_rdata         out  32     clk_cfg      read data
+s_axi_rresp         out  2      clk_cfg      read response, always OKAY
+s_axi_rvalid        out  1      clk_cfg      read data valid
+s_axi_rready        in   1      clk_cfg      read data ready
+cfg_rst_n           in   1      async        register file reset
+cfg_clk_o           out  1                   clk_cfg forwarded to the AXI master
+cfg_irq             out  1      clk_cfg      interrupt, active high
+clk_core            in   1                   core clock, 1.0 GHz
+core_rst_n          in   1      async        core reset
+scan_clk            in   1                   scan shift clock, 100 MHz
+scan_en             in   1      scan_clk     scan shift enable
+test_mode           in   1      static       1 in scan test, 0 in operation
+scan_in             in   20     scan_clk     scan chain inputs
+scan_out            out  20     scan_clk     scan chain outputs
+==================  ===  =====  ===========  =============================================
+
+The lane N clock is clk_hb or clk_lb, as LANEn_CTRL.clk_sel selects.
+Chains 4N to 4N + 3 run through lane N, and chains 16 to 19 through the
+top's own logic. Until the chains are stitched in the layout, scan_out is
+tied to 0 in the RTL.
+
+3. Data formats
+===============
+
+3.1 Demapper beat
+-----------------
+
+A beat is transferred at a rising edge of the lane clock at which dmN_valid
+is 1. It carries dmN_count LLRs, and a count above 32 is taken as 32. LLR i
+(i = 0 to count - 1) lies in ``dmN_data[i*W +: W]`` as a two's complement
+value, and its sign bit is ``dmN_data[i*W + W - 1]``. The width W is set by
+LANEn_CTRL.format, as listed below. Bits above the last LLR are ignored.
+
+======  =========  =======
+format  LLR width  W
+======  =========  =======
+0       4 bits     4
+1       5 bits     5
+2       6 bits     6
+3       6 bits     6 (reserved code)
+======  =========  =======
+
+A frame on each carrier is one marker beat of 32 LLRs followed by 8,192
+LLRs. The marker beat is full, and the signs of its LLRs carry the marker
+pattern of LANEn_MARKER, bit i in LLR i. The lane normalizes each LLR to 4
+bits as the Jepara-ILV Specification (section 3.2) defines.
+
+3.2 Output beat
+---------------
+
+A frame is delivered as 256 beats in consecutive clk_core cycles, with
+fec_first on beat 0 and fec_last on beat 255. Beat k carries LLR 32k + i of
+every lane's frame, for i = 0 to 31, as 4-bit two's complement values. Lane
+j's LLR lies in the column given below. fec_data has no meaning while
+fec_valid is 0.
+
+================  ==============================================
+CTRL.shuffle      Bits of lane j's LLR 32k + i in fec_data
+================  ==============================================
+0 (interleaved)   ``fec_data[4*(4*i + j) +: 4]``
+1 (identity)      ``fec_data[128*j + 4*i +: 4]``
+================  ==============================================
+
+With the interleaved order each group of four columns holds one LLR of every
+carrier. CTRL.shuffle is sampled when a frame's read starts, so a change
+applies from the next frame.
+
+Frames leave in the order in which they were completed. fec_valid is 0
+between frames, because a carrier frame lasts longer than 256 clk_core
+cycles at either lane rate.
+
+4. Port timing
+==============
+
+Every port budget counts from the mean arrival of the port's clock at the
+registers that launch or capture it, not from the clock pin. All ports are
+captured or launched on the rising edge. The top's port timing is listed
+below, with each delay given as minimum / maximum.
+
++--------------------------+--------+----------+-------------------+-------------------+
+| Ports                    | Mode   | Clock    | Input delay       | Output delay      |
++==========================+========+==========+===================+===================+
+| dmN_valid, dmN_count,    | F1     | clk_hb   | 0.050 / 0.444 ns  |                   |
+| dmN_data                 |        |          |                   |                   |
++--------------------------+--------+----------+-------------------+-------------------+
+| dmN_valid, dmN_count,    | F2     | clk_lb   | 0.050 / 0.533 ns  |                   |
+| dmN_data                 |        |          |                   |                   |
++--------------------------+--------+----------+-------------------+-------------------+
+| fec_valid, fec_first,    | F1, F2 | clk_core |                   | -0.030 / 0.500 ns |
+| fec_last, fec_data       |        |          |                   |                   |
++--------------------------+--------+----------+-------------------+-------------------+
+| s_axi_* inputs,          | F1, F2 | clk_cfg  | 0 / 1.1 ns        |                   |
+| cfg_rst_n                |        |          |                   |                   |
++--------------------------+--------+----------+-------------------+-------------------+
+| s_axi_* outputs, cfg_irq | F1, F2 | clk_cfg  |                   | 0 / 1.1 ns        |
++--------------------------+--------+----------+-------------------+-------------------+
+| core_rst_n, lane_rst_n   | F1, F2 | none     | asynchronous, 1.0 |                   |
+|                          |        |          | ns to the         |                   |
+|                          |        |          | synchronizers     |                   |
++--------------------------+--------+----------+-------------------+-------------------+
+| every port               | shift  | scan_clk | 0 / 4.0 ns        | 0 / 4.0 ns        |
++--------------------------+--------+----------+-------------------+-------------------+
+
+The dm inputs change between 50 ps and 40% of the lane period after a rising
+edge and are captured at the next rising edge. The decoder needs 500 ps of
+setup and 30 ps of hold at the fec pins. The AXI master sees 1.1 ns of
+input and output delay in each direction on clk_cfg, which is forwarded at
+cfg_clk_o. Inputs are driven by a BUFx4_ASAP7_75t_R cell and outputs drive
+10 fF.
+
+Each reset must be held low for at least two cycles of the slowest clock of
+its domain. Assertion takes effect asynchronously, and release is
+synchronized inside the block.
+
+5. Lane ports
+=============
+
+The ports of ``ilv_lane`` are listed below. The lane's clocks are its
+clk_hb, clk_lb and clk_core pins, and its lane clock is the output of its
+clock mux.
+
+===============  ===  =====  ==========  ==================================================
+Port             Dir  Width  Clock       Description
+===============  ===  =====  ==========  ==================================================
+dm_valid         in   1      lane        beat valid
+dm_count         in   6      lane        number of LLRs in the beat
+dm_data          in   192    lane        LLRs of the beat
+clk_hb           in   1                  F1 source of the lane clock
+clk_lb           in   1                  F2 source of the lane clock
+clk_core         in   1                  core clock for the FIFO read side and R0
+lane_rst_n       in   1      async       lane reset, raw
+core_rst_n       in   1      async       core reset, raw
+cfg_enable       in   1      clk_cfg     lane enable, synchronized inside
+cfg_clk_sel      in   1      clk_cfg     clock select to the mux, 0 = clk_hb
+cfg_format       in   2      clk_cfg     LLR format, quasi-static
+cfg_scale        in   8      clk_cfg     scale, quasi-static
+cfg_sat          in   3      clk_cfg     saturation level, quasi-static
+cfg_marker       in   32     clk_cfg     marker sign pattern, quasi-static
+cfg_tolerance    in   5      clk_cfg     marker tolerance, quasi-static
+sts_locked       out  1      lane        1 while the lock machine is LOCKED
+sts_overflow     out  1      lane        sticky, a row was dropped at a full FIFO
+sts_marker_miss  out  1      lane        sticky, a marker was missed
+row_valid        out  1      clk_core    a row is at the head (R0)
+row_first        out  1      clk_core    the head row is the first of a frame
+row_data         out  128    clk_core    the head row, LLR k in bits 4k + 3 to 4k
+row_pop          in   1      clk_core    takes the head row
+scan_en          in   1      scan_clk    scan shift enable
+test_mode        in   1      static      1 in scan test
+scan_in          in   4      scan_clk    scan chain inputs
+scan_out         out  4      scan_clk    scan chain outputs, tied to 0 in the RTL
+===============  ===  =====  ==========  ==================================================
+
+The sticky flags are cleared while the lane's synchronized enable is 0.
+A row is transferred at a rising edge of clk_core at which row_valid and
+row_pop are both 1. The next row, if the FIFO holds one, is at the head after
+that edge, so a row can be taken every cycle. row_pop while row_valid is 0
+has no effect. The lane's port budgets are derived in the Jepara-ILV
+Specification, section 7.
+
+6. Registers
+============
+
+6.1 Register map
+----------------
+
+The registers are 32 bits wide at word-aligned byte addresses, and address
+bits 1:0 are ignored. The map is listed below, with n the lane number.
+
+=================  ===================  ======  =========================================
+Offset             Name                 Access  Content
+=================  ===================  ======  =========================================
+0x000              ID                   RO      block identifier
+0x004              CTRL                 RW      output column order
+0x008              STATUS               RO      lane status and set states
+0x00C              IRQ_STATUS           W1C     interrupt events
+0x010              IRQ_ENABLE           RW      interrupt enables
+0x020              FRAME_COUNT          RO      frames delivered, wraps
+0x024              ALIGN_ERRORS         RO      alignment errors, saturating
+0x028              INCOMPLETE_FRAMES    RO      incomplete sets, saturating
+0x100 + 0x10 n     LANEn_CTRL           RW      lane enable and configuration
+0x104 + 0x10 n     LANEn_MARKER         RW      marker sign pattern
+0x108 + 0x10 n     LANEn_STATUS         RO      lane status
+=================  ===================  ======  =========================================
+
+Every other address reads 0 and ignores writes. Bits that no field below
+names are reserved, read 0 and ignore writes. RO registers ignore writes.
+After reset LANEn_CTRL reads 0x00027208.
+
+6.2 Fields
+----------
+
+The fields of each register are listed below.
+
+=================  =====  ============  ======  ==========  ===============================================
+Register           Bits   Field         Access  Reset       Meaning
+=================  =====  ============  ======  ==========  ===============================================
+ID                 31:0   id            RO      0x494C5601  "ILV" and version 1
+CTRL               0      shuffle       RW      0           0 carrier-interleaved, 1 identity (section 3.2)
+STATUS             3:0    locked        RO      0           lane n LOCKED, in bit n
+STATUS             7:4    overflow      RO      0           lane n overflow flag, in bit 4 + n
+STATUS             11:8   marker_miss   RO      0           lane n marker miss flag, in bit 8 + n
+STATUS             12     set0_reading  RO      0           set 0 is being read
+STATUS             13     set1_reading  RO      0           set 1 is being read
+IRQ_STATUS         0      frame_done    W1C     0           a frame's last beat was delivered
+IRQ_STATUS         1      align_error   W1C     0           the alignment window expired
+IRQ_STATUS         2      incomplete    W1C     0           a set was ended as incomplete
+IRQ_STATUS         3      overflow      W1C     0           a lane's overflow flag rose
+IRQ_ENABLE         3:0    enable        RW      0           bit b passes IRQ_STATUS bit b to cfg_irq
+FRAME_COUNT        31:0   frames        RO      0           frames delivered, incremented after fec_last
+ALIGN_ERRORS       15:0   align_errors  RO      0           alignment errors, stops at 0xFFFF
+INCOMPLETE_FRAMES  15:0   incomplete    RO      0           incomplete sets, stops at 0xFFFF
+LANEn_CTRL         0      enable        RW      0           1 runs the lane
+LANEn_CTRL         1      clk_sel       RW      0           0 clk_hb (F1), 1 clk_lb (F2)
+LANEn_CTRL         3:2    format        RW      2           LLR width code (section 3.1)
+LANEn_CTRL         11:4   scale         RW      0x20        unsigned, 3 integer and 5 fraction bits
+LANEn_CTRL         14:12  sat           RW      7           saturation level L, output in -L to +L
+LANEn_CTRL         20:16  tolerance     RW      2           sign bits that may differ in a marker match
+LANEn_MARKER       31:0   marker        RW      0xB2E14D3C  sign of LLR i of the marker, in bit i
+LANEn_STATUS       0      locked        RO      0           lane n is LOCKED
+LANEn_STATUS       1      overflow      RO      0           lane n overflow flag
+LANEn_STATUS       2      marker_miss   RO      0           lane n marker miss flag
+=================  =====  ============  ======  ==========  ===============================================
+
+The lane status bits are the lane's flags synchronized into clk_cfg, so they
+follow the lane by two to three clk_cfg cycles. The counters are kept in the
+clk_core domain and cleared by core_rst_n only. cfg_irq is the OR of the
+IRQ_STATUS bits whose enable is set, registered on clk_cfg.
+
+6.3 Configuration use
+---------------------
+
+The lane uses format, scale, sat, tolerance and marker from copies that it
+loads only while its synchronized enable is 0. A write that sets enable may
+carry new values of these fields in the same access, and the lane starts with
+them. A change of these fields while the lane is enabled is not allowed. It
+has no effect until the lane has been disabled, when the copies load the new
+values.
+
+clk_sel goes straight to the lane's clock mux. It must be changed only while
+the lane is disabled. A change while enabled switches the lane clock within
+3 cycles of the old plus 3 cycles of the new clock, without a short pulse,
+but the beats around the switch are sampled on the wrong clock and the frame
+is lost.
+
+7. AXI4-Lite slave
+==================
+
+The slave runs on clk_cfg and follows the AXI4-Lite protocol. It holds one
+write and one read at a time. The write address and write data are accepted
+independently, in either order, and the write is performed in the clk_cfg
+cycle after both have been accepted. BVALID rises at the same edge.
+AWREADY and WREADY stay low from the acceptance of their channel until the
+write response has been accepted. The read data is returned with RVALID one
+cycle after the read address is accepted, and ARREADY stays low until the
+read response has been accepted. A write and a read can be in progress
+together.
+
+Every byte of a write is written only where its WSTRB bit is 1. A write to
+IRQ_STATUS clears each bit that is 1 in the written data, within the bytes
+that WSTRB enables, and leaves the others. BRESP and RRESP are always OKAY.
+
+8. Resets at the ports
+======================
+
+The ports' behaviour during and after each reset is listed below. The
+effect inside the block is described in the Jepara-ILV Specification,
+section 2.6.
+
++------------------+--------------------------------+------------------------------------+
+| Reset            | Ports during reset             | After release                      |
++==================+================================+====================================+
+| cfg_rst_n        | AWREADY, WREADY and ARREADY    | A request held by the master is    |
+|                  | are 0. RVALID, BVALID and      | accepted within four clk_cfg       |
+|                  | cfg_irq fall within one        | cycles. The registers hold their   |
+|                  | clk_cfg cycle. cfg_clk_o keeps | reset values, so every lane is     |
+|                  | running.                       | disabled and selects clk_hb.       |
++------------------+--------------------------------+------------------------------------+
+| core_rst_n       | fec_valid, fec_first and       | No beat is delivered until a frame |
+|                  | fec_last are 0, and a frame    | has been paired and written from   |
+|                  | being delivered is cut off.    | its first row, so fec_valid stays  |
+|                  | cfg_clk_o keeps running.       | 0 for at least one frame time.     |
++------------------+--------------------------------+------------------------------------+
+| lane_rst_n[n]    | Beats on dmn are ignored. The  | Beats are accepted within 8 cycles |
+|                  | lane clock of lane n stops.    | of the selected clock. Earlier     |
+|                  |                                | beats are ignored, and the lane    |
+|                  |                                | hunts for the marker.              |
++------------------+--------------------------------+------------------------------------+
+| core_rst_n and   | clk_cfg and cfg_clk_o stop,    | clk_cfg restarts when either reset |
+| cfg_rst_n        | since the divider is held in   | is released.                       |
+| together         | reset.                         |                                    |
++------------------+--------------------------------+------------------------------------+
+
+9. Concurrent requests
+======================
+
+The outcome of every case in which two requests meet on one address or
+resource is listed below.
+
++--------------------------------+--------------------------------------------------------------+
+| Case                           | Outcome                                                      |
++================================+==============================================================+
+| two lanes write one bank in    | Cannot happen. The four lanes are popped together, so one    |
+| one cycle                      | row number r is written per cycle, and its rows go to banks  |
+|                                | (L + r) mod 4 of the set, which are four different banks. An |
+|                                | assertion in the bank arbiter checks it.                     |
++--------------------------------+--------------------------------------------------------------+
+| a write and a read on one bank | Cannot happen. A set is written only while it is filling and |
+| in one cycle                   | read only while it is being read, and a bank belongs to one  |
+|                                | set.                                                         |
++--------------------------------+--------------------------------------------------------------+
+| AXI read and write of one      | The read returns the value before the write. A read whose    |
+| register accepted at the same  | address is accepted one cycle after the later of the write's |
+| edge                           | two channels returns the new value.                          |
++--------------------------------+--------------------------------------------------------------+
+| W1C of an IRQ_STATUS bit in    | The bit stays set, so the event is not lost.                 |
+| the cycle in which its event   |                                                              |
+| arrives                        |                                                              |
++--------------------------------+--------------------------------------------------------------+
+| read of a counter in the cycle | The read returns the value before the increment.             |
+| in which it increments         |                                                              |
++--------------------------------+--------------------------------------------------------------+
+| lane reaches a set that is     | It waits at row_first with the other lanes, and the          |
+| still being read               | alignment window does not run. Its FIFO absorbs the wait, or |
+|                                | drops rows and sets the sticky overflow flag.                |
++--------------------------------+--------------------------------------------------------------+
+| row_first arrives before row   | The set is incomplete. It is discarded, INCOMPLETE_FRAMES is |
+| 256 of a set                   | incremented and IRQ_STATUS.incomplete is set. The early      |
+|                                | row_first is kept and starts the next pairing.               |
++--------------------------------+--------------------------------------------------------------+
+| lanes do not all show          | After 11 clk_core cycles the waiting lanes' first rows are   |
+| row_first within the alignment | discarded, ALIGN_ERRORS is incremented and                   |
+| window                         | IRQ_STATUS.align_error is set.                               |
++--------------------------------+--------------------------------------------------------------+
+| row written into a full FIFO   | The row is dropped, the lane's sticky overflow flag is set,  |
+|                                | and IRQ_STATUS.overflow is set when the flag rises.          |
++--------------------------------+--------------------------------------------------------------+
+| configuration change while the | Not allowed. The lane keeps its copies until it is disabled  |
+| lane is enabled                | (section 6.3).                                               |
++--------------------------------+--------------------------------------------------------------+
+| clock select change while the  | Not allowed. The clock switches at once and the frame is     |
+| lane is enabled                | lost (section 6.3).                                          |
++--------------------------------+--------------------------------------------------------------+
+| CTRL.shuffle change during a   | The frame keeps the order sampled at its start.              |
+| frame                          |                                                              |
++--------------------------------+--------------------------------------------------------------+
+| AXI request during cfg_rst_n   | Not accepted, since the ready outputs are 0. It completes    |
+|                                | after release if the master holds it.                        |
++--------------------------------+--------------------------------------------------------------+
+| row_pop while row_valid is 0   | No effect.                                                   |
++--------------------------------+--------------------------------------------------------------+
+| a set completes while the      | Cannot happen before the other read has issued its last      |
+| other is being read            | address, because writing a set takes at least 256 cycles.    |
+|                                | Two reads never overlap.                                     |
++--------------------------------+--------------------------------------------------------------+
+
+Where a case is not listed, the requests use different resources and their
+order is free.
