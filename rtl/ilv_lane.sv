@@ -42,7 +42,8 @@ module ilv_lane #(
   logic front_rst_n;
   logic fifo_rst_in_n;
   logic write_rst_n;
-  logic read_rst_in_n;
+  logic core_side_rst_n;
+  logic write_rst_core_n;
   logic read_rst_n;
 
   ilv_clock_mux u_clock_mux (
@@ -74,14 +75,23 @@ module ilv_lane #(
     .rst_out_n (write_rst_n)
   );
 
-  assign read_rst_in_n = core_rst_n && write_rst_n;
-
   ilv_reset_sync u_read_reset_sync (
     .clk       (clk_core),
-    .rst_in_n  (read_rst_in_n),
+    .rst_in_n  (core_rst_n),
     .test_mode (test_mode),
-    .rst_out_n (read_rst_n)
+    .rst_out_n (core_side_rst_n)
   );
+
+  // A lane reset alone reaches the read side through a plain synchronizer.
+  // Its assertion then lands on a clk_core edge, so R0 cannot turn
+  // metastable while the top keeps popping the other lanes.
+  ilv_sync u_write_reset_core_sync (
+    .clk      (clk_core),
+    .data_in  (write_rst_n),
+    .data_out (write_rst_core_n)
+  );
+
+  assign read_rst_n = core_side_rst_n && write_rst_core_n;
 
   // ==========================================================================
   // Configuration
