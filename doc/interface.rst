@@ -77,11 +77,12 @@ tied to 0 in the RTL.
 3.1 Demapper beat
 -----------------
 
-A beat is transferred at a rising edge of the lane clock at which dmN_valid
-is 1. It carries dmN_count LLRs, and a count above 32 is taken as 32. LLR i
-(i = 0 to count - 1) lies in ``dmN_data[i*W +: W]`` as a two's complement
-value, and its sign bit is ``dmN_data[i*W + W - 1]``. The width W is set by
-LANEn_CTRL.format, as listed below. Bits above the last LLR are ignored.
+A beat is transferred at a rising edge of the lane clock at which dmN_valid is
+1. It carries dmN_count LLRs, and a count above 32 is taken as 32. LLR i (i =
+0 to count - 1) lies in ``dmN_data[i*W +: W]`` as a two's complement value,
+and its sign bit is ``dmN_data[i*W + W - 1]``. Bits above the last LLR are
+ignored, and so are beats while LANEn_CTRL.enable is 0. The width W is set by
+LANEn_CTRL.format, as listed below.
 
 ======  =========  =======
 format  LLR width  W
@@ -289,10 +290,9 @@ has no effect until the lane has been disabled, when the copies load the new
 values.
 
 clk_sel goes straight to the lane's clock mux. It must be changed only while
-the lane is disabled. A change while enabled switches the lane clock within
-3 cycles of the old plus 3 cycles of the new clock, without a short pulse,
-but the beats around the switch are sampled on the wrong clock and the frame
-is lost.
+the lane is disabled. A change while enabled switches the lane clock without
+a glitch (Jepara-ILV Specification, section 2.4), but the beats around the
+switch are sampled on the wrong clock and the frame is lost.
 
 7. AXI4-Lite slave
 ==================
@@ -318,29 +318,29 @@ The ports' behaviour during and after each reset is listed below. The
 effect inside the block is described in the Jepara-ILV Specification,
 section 2.6.
 
-+------------------+--------------------------------+------------------------------------+
-| Reset            | Ports during reset             | After release                      |
-+==================+================================+====================================+
-| cfg_rst_n        | AWREADY, WREADY and ARREADY    | A request held by the master is    |
-|                  | are 0. RVALID, BVALID and      | accepted within four clk_cfg       |
-|                  | cfg_irq fall within one        | cycles. The registers hold their   |
-|                  | clk_cfg cycle. cfg_clk_o keeps | reset values, so every lane is     |
-|                  | running.                       | disabled and selects clk_hb.       |
-+------------------+--------------------------------+------------------------------------+
-| core_rst_n       | fec_valid, fec_first and       | No beat is delivered until a frame |
-|                  | fec_last are 0, and a frame    | has been paired and written from   |
-|                  | being delivered is cut off.    | its first row, so fec_valid stays  |
-|                  | cfg_clk_o keeps running.       | 0 for at least one frame time.     |
-+------------------+--------------------------------+------------------------------------+
-| lane_rst_n[n]    | Beats on dmn are ignored. The  | Beats are accepted within 8 cycles |
-|                  | lane clock of lane n stops.    | of the selected clock. Earlier     |
-|                  |                                | beats are ignored, and the lane    |
-|                  |                                | hunts for the marker.              |
-+------------------+--------------------------------+------------------------------------+
-| core_rst_n and   | clk_cfg and cfg_clk_o stop,    | clk_cfg restarts when either reset |
-| cfg_rst_n        | since the divider is held in   | is released.                       |
-| together         | reset.                         |                                    |
-+------------------+--------------------------------+------------------------------------+
++------------------+----------------------------------+--------------------------------------+
+| Reset            | Ports during reset               | After release                        |
++==================+==================================+======================================+
+| cfg_rst_n        | AWREADY, WREADY and ARREADY are  | A request held by the master is      |
+|                  | 0. RVALID, BVALID and cfg_irq    | accepted within four clk_cfg cycles. |
+|                  | fall within one clk_cfg cycle.   | The registers hold their reset       |
+|                  | cfg_clk_o keeps running.         | values, so all lanes are disabled    |
+|                  |                                  | and select clk_hb.                   |
++------------------+----------------------------------+--------------------------------------+
+| core_rst_n       | fec_valid, fec_first and         | No beat is delivered until a frame   |
+|                  | fec_last are 0, and a frame      | has been paired and written from its |
+|                  | being delivered is cut off.      | first row, so fec_valid stays 0 for  |
+|                  | cfg_clk_o keeps running.         | at least one frame time.             |
++------------------+----------------------------------+--------------------------------------+
+| lane_rst_n[n]    | Beats of lane n are ignored. The | Beats are accepted within 8 cycles   |
+|                  | lane clock of lane n stops.      | of the selected clock. Earlier beats |
+|                  |                                  | are ignored, and the lane hunts for  |
+|                  |                                  | the marker.                          |
++------------------+----------------------------------+--------------------------------------+
+| core_rst_n and   | clk_cfg and cfg_clk_o stop,      | clk_cfg restarts when either reset   |
+| cfg_rst_n        | since the divider is held in     | is released.                         |
+| together         | reset.                           |                                      |
++------------------+----------------------------------+--------------------------------------+
 
 9. Concurrent requests
 ======================
@@ -364,7 +364,7 @@ resource is listed below.
 | register accepted at the same  | address is accepted one cycle after the later of the write's |
 | edge                           | two channels returns the new value.                          |
 +--------------------------------+--------------------------------------------------------------+
-| W1C of an IRQ_STATUS bit in    | The bit stays set, so the event is not lost.                 |
+| W1C of an IRQ_STATUS bit in    | The bit stays set, and the event is not lost.                |
 | the cycle in which its event   |                                                              |
 | arrives                        |                                                              |
 +--------------------------------+--------------------------------------------------------------+
@@ -379,9 +379,10 @@ resource is listed below.
 | 256 of a set                   | incremented and IRQ_STATUS.incomplete is set. The early      |
 |                                | row_first is kept and starts the next pairing.               |
 +--------------------------------+--------------------------------------------------------------+
-| lanes do not all show          | After 11 clk_core cycles the waiting lanes' first rows are   |
-| row_first within the alignment | discarded, ALIGN_ERRORS is incremented and                   |
-| window                         | IRQ_STATUS.align_error is set.                               |
+| lanes do not all show          | When the window (Jepara-ILV Specification, section 5.3)      |
+| row_first within the alignment | expires, the waiting lanes' first rows are discarded,        |
+| window                         | ALIGN_ERRORS is incremented and IRQ_STATUS.align_error is    |
+|                                | set.                                                         |
 +--------------------------------+--------------------------------------------------------------+
 | row written into a full FIFO   | The row is dropped, the lane's sticky overflow flag is set,  |
 |                                | and IRQ_STATUS.overflow is set when the flag rises.          |
@@ -402,7 +403,7 @@ resource is listed below.
 +--------------------------------+--------------------------------------------------------------+
 | a set completes while the      | Cannot happen before the other read has issued its last      |
 | other is being read            | address, because writing a set takes at least 256 cycles.    |
-|                                | Two reads never overlap.                                     |
+|                                | Two reads cannot overlap.                                    |
 +--------------------------------+--------------------------------------------------------------+
 
 Where a case is not listed, the requests use different resources and their
