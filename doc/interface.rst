@@ -299,15 +299,15 @@ switch are sampled on the wrong clock and the frame is lost.
 
 The slave runs on clk_cfg and follows the AXI4-Lite protocol. It holds one
 write and one read at a time. The write address and write data are accepted
-independently, in either order, and the write is performed in the clk_cfg
-cycle after both have been accepted. BVALID rises at the same edge.
+independently, in either order. The write takes effect at the clk_cfg edge
+after the later of the two has been accepted, and BVALID rises at that edge.
 AWREADY and WREADY stay low from the acceptance of their channel until the
 write response has been accepted. The read data is returned with RVALID one
 cycle after the read address is accepted, and ARREADY stays low until the
 read response has been accepted. A write and a read can be in progress
 together.
 
-Every byte of a write is written only where its WSTRB bit is 1. A write to
+A byte of a register is written only where its WSTRB bit is 1. A write to
 IRQ_STATUS clears each bit that is 1 in the written data, within the bytes
 that WSTRB enables, and leaves the others. BRESP and RRESP are always OKAY.
 
