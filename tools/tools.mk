@@ -1,0 +1,51 @@
+# ----------------------------------------------------------------------------
+# tools.mk : tool commands and the rules that call them
+# ----------------------------------------------------------------------------
+
+# ----------------------------------------------------------------------------
+# Commands
+# ----------------------------------------------------------------------------
+SYNTH_EXE  := gatesyn
+PNR_EXE    := /usr/local/bin/laypnr
+EQUIV_EXE  := eqcheck
+SIM_EXE    := poppy
+
+# ----------------------------------------------------------------------------
+# Synthesis
+# ----------------------------------------------------------------------------
+# The run writes into its own folder, and the Makefile replaces synth.v only
+# when its text changes, so a rerun with equal results leaves the layout alone.
+$(BUILD)/synth/synth.v: $(BUILD)/synth.inputs tools/synth.tcl
+	rm -rf $(BUILD)/synth
+	mkdir -p $(BUILD)/synth
+	DESIGN_NAME='$(FLOW_DESIGN_NAME)' VERILOG_FILES='$(abspath $(FLOW_VERILOG_FILES))' \
+	SDC_FILE='$(abspath $(FLOW_SDC_FILE))' LIB_FILES='$(FLOW_LIB_FILES)' \
+	DONT_USE_CELLS='$(FLOW_DONT_USE_CELLS)' NUM_CORES=$(NUM_CORES) \
+	TIEHI_CELL_AND_PORT='$(FLOW_TIEHI_CELL_AND_PORT)' TIELO_CELL_AND_PORT='$(FLOW_TIELO_CELL_AND_PORT)' \
+	$(SYNTH_EXE) tools/synth.tcl $(BUILD)/synth > $(BUILD)/synth/synth.log 2>&1 \
+	  || { tail -20 $(BUILD)/synth/synth.log; exit 1; }
+	grep -E 'FLOW-040|PROOF-001' $(BUILD)/synth/synth.log
+
+# ----------------------------------------------------------------------------
+# Equivalence of the placed netlist with the RTL
+# ----------------------------------------------------------------------------
+# eqcheck refuses symbolic links and inputs in its working folder, so it runs
+# in the real build folder with its inputs one level below.
+EQUIV_DIR = $(realpath $(BUILD))/eqcheck
+
+$(BUILD)/eqcheck/pass: $(BUILD)/eqcheck/in/placed.v $(BUILD)/synth/synth.v tools/eqcheck.yaml
+	rm -f $@
+	cd $(EQUIV_DIR) && $(SYNTH_EXE) ref --top $(FLOW_DESIGN_NAME) --threads $(NUM_CORES) \
+	  $(addprefix --lib ,$(FLOW_LIB_FILES)) $(addprefix --remove-port ,$(SCAN_OUTPUTS)) \
+	  --findings in/ref.found -o in/ref.v $(abspath $(FLOW_VERILOG_FILES)) > ref.log 2>&1 \
+	  || { tail -20 ref.log; exit 1; }
+	rm -rf $(EQUIV_DIR)/in/stages
+	cp -r $(BUILD)/synth/stages $(EQUIV_DIR)/in/stages
+	sed -e 's|@TOP@|$(FLOW_DESIGN_NAME)|g' -e 's|@THREADS@|$(NUM_CORES)|g' \
+	    -e "s|@LIBS@|$(foreach lib,$(FLOW_LIB_FILES),'$(lib)',)|" -e 's|,\]|]|' \
+	    -e "s|@CLOCKS@|$(foreach clock,$(CLOCK_PORTS),'$(clock)',)|" -e 's|,\]|]|' \
+	    tools/eqcheck.yaml > $(EQUIV_DIR)/job.yaml
+	cd $(EQUIV_DIR) && $(EQUIV_EXE) --config job.yaml > eqcheck.log 2>&1; \
+	  status=$$?; tail -5 eqcheck.log; \
+	  if [ $$status -ne 0 ]; then echo "equivalence: exit $$status (only 0 passes)"; exit 1; fi
+	touch $@
