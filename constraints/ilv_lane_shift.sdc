@@ -1,0 +1,70 @@
+# ----------------------------------------------------------------------------
+# ilv_lane_shift.sdc : lane partition, sign-off mode scan shift
+# ----------------------------------------------------------------------------
+
+# ============================================================================
+# Clocks
+# ============================================================================
+
+# The top's test muxes put scan_clk on all three lane clock pins
+create_clock -name scan_clk -period 10000 [get_ports {clk_hb clk_lb clk_core}]
+
+set_clock_uncertainty -setup 30 [get_clocks scan_clk]
+set_clock_uncertainty -hold  10 [get_clocks scan_clk]
+
+# ============================================================================
+# Mode
+# ============================================================================
+
+# Scan clock at every root, reset synchronizers held released
+set_case_analysis 1 [get_ports test_mode]
+
+# Scan flops shift and every clock gate is open
+set_case_analysis 1 [get_ports scan_en]
+
+# ============================================================================
+# Drivers, loads and derates
+# ============================================================================
+
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+set_load 10 [all_outputs]
+
+set_timing_derate -early -cell_delay 0.95
+set_timing_derate -late  -cell_delay 1.05
+set_timing_derate -early -net_delay  0.95
+set_timing_derate -late  -net_delay  1.05
+
+source /opt/signoff/sdc.tcl
+
+# ============================================================================
+# Scan ports, scan_clk
+# ============================================================================
+
+set scan_clock [at_mean_arrival scan_clk]
+
+set_input_delay  {*}$scan_clock -min    0 [get_ports scan_in*]
+set_input_delay  {*}$scan_clock -max 4000 [get_ports scan_in*]
+set_output_delay {*}$scan_clock -min    0 [all_outputs]
+set_output_delay {*}$scan_clock -max 4000 [all_outputs]
+
+# ============================================================================
+# Functional inputs
+# ============================================================================
+
+# scan_en deselects every functional D input and holds every clock gate open,
+# so these ports only need a bound in shift. The input delay gives it a start.
+set_input_delay -clock scan_clk 0 [get_ports {dm_* cfg_* row_pop}]
+set_max_delay 1000 -ignore_clock_latency -from [get_ports {dm_* cfg_* row_pop}]
+# Not sampled in shift, so no hold check
+set_false_path -hold -from [get_ports {dm_* cfg_* row_pop}]
+
+# ============================================================================
+# Resets
+# ============================================================================
+
+# Raw resets reach only the reset synchronizers, whose outputs test_mode holds
+# released. The input delay only gives the bound a start.
+set_input_delay -clock scan_clk 0 [get_ports {lane_rst_n core_rst_n}]
+set_max_delay 1000 -ignore_clock_latency -from [get_ports {lane_rst_n core_rst_n}]
+# Asynchronous inputs, so no hold check
+set_false_path -hold -from [get_ports {lane_rst_n core_rst_n}]

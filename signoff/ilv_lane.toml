@@ -1,0 +1,138 @@
+# ----------------------------------------------------------------------------
+# ilv_lane.toml : sign-off configuration of the lane partition
+# ----------------------------------------------------------------------------
+include = "signoff/ilv_lane.limits.toml"
+design  = "designs/ilv_lane.json"
+
+[files]
+synth = "build/ilv_lane/synth.v"
+def   = "build/ilv_lane/final.def"
+gds   = "build/ilv_lane/final.gds"
+
+# ============================================================================
+# Modes
+# ============================================================================
+
+[[mode]]
+name = "F1"
+sdc  = ["constraints/ilv_lane_f1.sdc"]
+
+[[mode]]
+name = "F2"
+sdc  = ["constraints/ilv_lane_f2.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/ilv_lane_shift.sdc"]
+
+# ============================================================================
+# Port budgets
+# ============================================================================
+
+# North: the top's demapper window, 50 ps to 40% of the lane period
+[[timing.port]]
+name     = ["dm*"]
+modes    = ["F1"]
+input_ns = [0.05, 0.4444]
+driver   = "BUFx4_ASAP7_75t_R"
+
+[[timing.port]]
+name     = ["dm*"]
+modes    = ["F2"]
+input_ns = [0.05, 0.5333]
+driver   = "BUFx4_ASAP7_75t_R"
+
+# South: rows leave R0 within 200 ps, row_pop has the last 400 ps of the cycle
+[[timing.port]]
+name      = ["row_valid", "row_first", "row_data*"]
+modes     = ["F1", "F2"]
+output_ns = [0.0, 0.8]
+load_ff   = 10
+
+[[timing.port]]
+name     = ["row_pop"]
+modes    = ["F1", "F2"]
+input_ns = [0.0, 0.6]
+driver   = "BUFx4_ASAP7_75t_R"
+
+# Scan shift from the top's test muxes
+[[timing.port]]
+name      = ["*"]
+modes     = ["shift"]
+input_ns  = [0.0, 4.0]
+output_ns = [0.0, 4.0]
+driver    = "BUFx4_ASAP7_75t_R"
+load_ff   = 10
+
+[[timing.port]]
+name    = ["*"]
+driver  = "BUFx4_ASAP7_75t_R"
+load_ff = 10
+
+# ============================================================================
+# Crossings
+# ============================================================================
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_fifo.write_gray"]
+reason = "Gray-coded FIFO write pointer into clk_core"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_fifo.read_gray"]
+reason = "Gray-coded FIFO read pointer into the lane clock"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_fifo.g_entry*"]
+reason = "FIFO words, read on clk_core only after their write pointer has crossed"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["cfg_enable"]
+reason = "lane enable from the register file on clk_cfg"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["cfg_format", "cfg_scale", "cfg_sat", "cfg_marker", "cfg_tolerance"]
+reason = "configuration from the register file, copied only while the synchronized enable is 0"
+
+[[crossing]]
+scheme   = "synchroniser"
+from     = ["u_clock_mux.hb_select_stage2", "u_clock_mux.lb_select_stage2"]
+gated_by = ["cfg_clk_sel"]
+reason   = "each branch enable of the clock mux into the other branch's select synchronizer, gated by the select"
+
+[[crossing]]
+scheme = "reset"
+from   = ["lane_rst_n", "core_rst_n", "u_write_reset_sync.stage2"]
+modes  = ["F1", "F2"]
+reason = "raw resets and the FIFO write-side release, each into reset synchronizers"
+
+[[crossing]]
+scheme = "other"
+from   = ["lane_rst_n", "core_rst_n"]
+modes  = ["shift"]
+reason = "test_mode holds every reset synchronizer output released in shift"
+
+[[crossing]]
+scheme = "other"
+from   = ["dm_*", "cfg_*", "row_pop"]
+modes  = ["shift"]
+reason = "scan_en deselects every functional D input and holds every clock gate open in shift"
+
+# ============================================================================
+# Scan
+# ============================================================================
+
+[[inserted]]
+hold   = { scan_en = 0, test_mode = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan flops and chains are added in the layout flow"
+
+[[allow]]
+what   = "latch"
+names  = ["scan_lockup_*"]
+reason = "lock-up latches where a scan chain changes clock domain"

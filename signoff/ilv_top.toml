@@ -1,0 +1,75 @@
+# ----------------------------------------------------------------------------
+# ilv_top.toml : sign-off configuration of the top level
+# ----------------------------------------------------------------------------
+include = "signoff/ilv_top.limits.toml"
+design  = "designs/ilv_top.json"
+
+[files]
+synth = "build/ilv_top/synth.v"
+def   = "build/ilv_top/final.def"
+gds   = "build/ilv_top/final.gds"
+
+# ============================================================================
+# Modes
+# ============================================================================
+
+[[mode]]
+name = "F1"
+sdc  = ["constraints/ilv_top_f1.sdc"]
+
+[[mode]]
+name = "F2"
+sdc  = ["constraints/ilv_top_f2.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/ilv_top_shift.sdc"]
+
+# ============================================================================
+# Macros
+# ============================================================================
+
+[[macro]]
+name = "fakeram_256x128"
+
+[[macro]]
+name = "ilv_lane"
+lef  = "build/ilv_lane/views/ilv_lane.lef"
+gds  = "build/ilv_lane/final.gds"
+lib  = { slow = "build/ilv_lane/views/ilv_lane_SS.lib", typical = "build/ilv_lane/views/ilv_lane_TT.lib", fast = "build/ilv_lane/views/ilv_lane_FF.lib" }
+
+# ============================================================================
+# Crossings
+# ============================================================================
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["lane_locked", "lane_overflow", "lane_marker_miss"]
+reason = "lane status flags, registered on the lane clock, into clk_cfg"
+
+[[crossing]]
+scheme = "reset"
+from   = ["core_rst_n", "cfg_rst_n"]
+modes  = ["F1", "F2"]
+reason = "raw resets into reset synchronizers, the divider's through the clk_core one"
+
+[[crossing]]
+scheme = "other"
+from   = ["core_rst_n", "cfg_rst_n", "lane_rst_n"]
+modes  = ["shift"]
+reason = "test_mode holds every reset synchronizer output released in shift"
+
+# ============================================================================
+# Scan
+# ============================================================================
+
+[[inserted]]
+hold   = { scan_en = 0, test_mode = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan flops and chains are added in the layout flow"
+
+[[allow]]
+what   = "latch"
+names  = ["scan_lockup_*"]
+reason = "lock-up latches where a scan chain changes clock domain"
