@@ -1,0 +1,234 @@
+# ----------------------------------------------------------------------------
+# Makefile : synthesis, layout and checks of each partition
+# ----------------------------------------------------------------------------
+
+DESIGN_CONFIG ?= flow/ilv_lane/config.mk
+DESIGN        := $(notdir $(patsubst %/,%,$(dir $(DESIGN_CONFIG))))
+BUILD         ?= build/$(DESIGN)
+NUM_CORES     ?= 6
+FLOW_HOME     ?= /opt/orfs/flow
+
+.DEFAULT_GOAL := help
+.DELETE_ON_ERROR:
+.PHONY: help synth floorplan place ci-place eqcheck check-floorplan views timing-place \
+        picture lane-place eqcheck-lane ci early clean-layout FORCE
+
+help:
+	@echo "make synth | floorplan | place | ci-place | eqcheck | check-floorplan | views | timing-place"
+	@echo "     lane-place | eqcheck-lane | ci"
+	@echo "DESIGN_CONFIG=$(DESIGN_CONFIG) (default flow/ilv_lane/config.mk), build folder $(BUILD)"
+
+# ----------------------------------------------------------------------------
+# Flow settings
+# ----------------------------------------------------------------------------
+RESULTS := $(BUILD)/results
+FLOW_ARGS = DESIGN_CONFIG=$(abspath $(DESIGN_CONFIG)) WORK_HOME=$(abspath $(BUILD)) \
+            RESULTS_DIR=$(abspath $(RESULTS)) LOG_DIR=$(abspath $(BUILD))/logs \
+            REPORTS_DIR=$(abspath $(BUILD))/reports OBJECTS_DIR=$(abspath $(BUILD))/objects \
+            NUM_CORES=$(NUM_CORES) OPENROAD_EXE=$(PNR_EXE) \
+            $(if $(SDC_FILE),SDC_FILE=$(abspath $(SDC_FILE)))
+FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile $(FLOW_ARGS)
+
+# Settings that the rules below need, as the flow itself resolves them
+FLOW_VARIABLES := DESIGN_NAME VERILOG_FILES SDC_FILE LIB_FILES SLOW_LIB_FILES FAST_LIB_FILES \
+                  TC_NLDM_LIB_FILES DONT_USE_CELLS TIEHI_CELL_AND_PORT TIELO_CELL_AND_PORT \
+                  TECH_LEF SC_LEF ADDITIONAL_LEFS PLATFORM_DIR PRE_FLOORPLAN_TCL POST_FLOORPLAN_TCL \
+                  TAPCELL_TCL PDN_TCL MACRO_PLACEMENT_TCL PRE_IO_PLACEMENT_TCL \
+                  POST_GLOBAL_PLACE_SKIP_IO_TCL POST_GLOBAL_PLACE_TCL PRE_RESIZE_TCL \
+                  POST_RESIZE_TCL PRE_DETAIL_PLACE_TCL SCAN_OUTPUTS CLOCK_PORTS \
+                  MAX_ROUTING_LAYER PARTITIONS
+
+# Read on every call, since a variable on the command line can change them
+$(BUILD)/flow.mk: FORCE
+	@mkdir -p $(BUILD)
+	@$(FLOW) -s $(addprefix print-,$(FLOW_VARIABLES)) \
+	  | sed -n 's/^\([A-Z_0-9]*\): */FLOW_\1 := /p' > $@.tmp
+	@if cmp -s $@.tmp $@; then rm $@.tmp; else mv $@.tmp $@; fi
+
+ifneq ($(filter-out help,$(or $(MAKECMDGOALS),help)),)
+include $(BUILD)/flow.mk
+endif
+
+SCAN_OUTPUTS = $(FLOW_SCAN_OUTPUTS)
+CLOCK_PORTS  = $(FLOW_CLOCK_PORTS)
+
+include tools/tools.mk
+
+# ----------------------------------------------------------------------------
+# Content stamps
+# ----------------------------------------------------------------------------
+# A stamp is rewritten only when the files behind it change in content, so
+# that a checkout or an edit that is undone leaves the stages as they are.
+define content_stamp
+	@mkdir -p $(dir $@)
+	@sha256sum $(1) > $@.tmp
+	@printf '%s\n' $(2) >> $@.tmp
+	@if cmp -s $@.tmp $@; then rm $@.tmp; else mv $@.tmp $@; echo "changed: $@"; $(3) fi
+endef
+
+$(BUILD)/synth.inputs: FORCE
+	$(call content_stamp,$(FLOW_VERILOG_FILES) $(FLOW_SDC_FILE) tools/synth.tcl,\
+	  '$(FLOW_LIB_FILES)' '$(FLOW_DONT_USE_CELLS)',)
+
+FLOORPLAN_INPUTS = $(DESIGN_CONFIG) $(wildcard flow/common/*.mk) $(FLOW_PRE_FLOORPLAN_TCL) \
+                   $(FLOW_POST_FLOORPLAN_TCL) $(FLOW_TAPCELL_TCL) $(FLOW_PDN_TCL) \
+                   $(FLOW_MACRO_PLACEMENT_TCL)
+PLACE_INPUTS     = $(FLOW_PRE_IO_PLACEMENT_TCL) $(FLOW_POST_GLOBAL_PLACE_SKIP_IO_TCL) \
+                   $(FLOW_POST_GLOBAL_PLACE_TCL) $(FLOW_PRE_RESIZE_TCL) $(FLOW_POST_RESIZE_TCL) \
+                   $(FLOW_PRE_DETAIL_PLACE_TCL)
+
+$(BUILD)/floorplan.inputs: FORCE
+	$(call content_stamp,$(FLOORPLAN_INPUTS),,rm -f $(RESULTS)/[2-6]_*;)
+
+$(BUILD)/place.inputs: FORCE
+	$(call content_stamp,$(PLACE_INPUTS),,rm -f $(RESULTS)/[3-6]_*;)
+
+# ----------------------------------------------------------------------------
+# Synthesis into the flow
+# ----------------------------------------------------------------------------
+synth: $(BUILD)/synth.v
+
+$(BUILD)/synth.v: $(BUILD)/synth/synth.v
+	cmp -s $< $@ || cp $< $@
+	grep -E '^ +[0-9]+ +[0-9.]+ cells' $(BUILD)/synth/cells.rpt | head -1
+
+$(RESULTS)/1_2_yosys.v: $(BUILD)/synth.v
+	mkdir -p $(RESULTS)
+	cmp -s $< $@ || cp $< $@
+
+$(RESULTS)/1_2_yosys.sdc: $(BUILD)/synth.inputs
+	mkdir -p $(RESULTS)
+	cmp -s $(FLOW_SDC_FILE) $@ || cp $(FLOW_SDC_FILE) $@
+
+# The netlist comes from the rule above, so the flow's own synthesis step is
+# marked as done (-o) and never runs.
+FLOW_STAGE = $(FLOW) -o $(abspath $(RESULTS))/1_1_yosys_canonicalize.rtlil
+STAGE_INPUTS = $(RESULTS)/1_2_yosys.v $(RESULTS)/1_2_yosys.sdc $(BUILD)/floorplan.inputs
+
+floorplan: $(STAGE_INPUTS)
+	$(FLOW_STAGE) floorplan
+
+# ----------------------------------------------------------------------------
+# Placement
+# ----------------------------------------------------------------------------
+place: $(BUILD)/placed.def $(BUILD)/placed.png
+
+$(RESULTS)/3_place.odb: $(STAGE_INPUTS) $(BUILD)/place.inputs FORCE
+	$(FLOW_STAGE) place
+
+$(RESULTS)/3_3_place_gp.odb: $(STAGE_INPUTS) $(BUILD)/place.inputs FORCE
+	$(FLOW_STAGE) $(abspath $@)
+
+$(BUILD)/placed.def: $(RESULTS)/3_place.odb flow/common/export.tcl
+	STAGE_DB=$< DEF_FILE=$@ $(PNR_EXE) -exit -no_init -threads $(NUM_CORES) flow/common/export.tcl
+
+$(BUILD)/placed.png: $(BUILD)/placed.def flow/common/picture.tcl
+	QT_QPA_PLATFORM=offscreen TECH_LEF=$(FLOW_TECH_LEF) SC_LEF='$(FLOW_SC_LEF) $(FLOW_ADDITIONAL_LEFS)' \
+	  DEF_FILE=$< IMAGE_FILE=$@ openroad -exit -no_init -threads 4 flow/common/picture.tcl
+
+picture: $(BUILD)/placed.png
+
+lane-place:
+	$(MAKE) place DESIGN_CONFIG=flow/ilv_lane/config.mk
+
+clean-layout:
+	rm -rf $(RESULTS)/[2-6]_* $(BUILD)/placed.def $(BUILD)/placed.png
+
+# ----------------------------------------------------------------------------
+# Equivalence
+# ----------------------------------------------------------------------------
+# The last netlist of the CI flow, after scan stitching and global placement
+eqcheck: $(BUILD)/eqcheck/pass
+
+$(BUILD)/eqcheck/in/placed.v: $(RESULTS)/3_3_place_gp.odb flow/common/export_netlist.tcl
+	mkdir -p $(dir $@)
+	STAGE_DB=$< NETLIST_FILE=$@ SCAN_OUTPUTS='$(SCAN_OUTPUTS)' PHYSICAL_CELLS='TAPCELL*' \
+	  $(PNR_EXE) -exit -no_init -threads $(NUM_CORES) flow/common/export_netlist.tcl
+
+eqcheck-lane:
+	$(MAKE) eqcheck DESIGN_CONFIG=flow/ilv_lane/config.mk
+
+# ----------------------------------------------------------------------------
+# Constraints, macros and supplies after global placement
+# ----------------------------------------------------------------------------
+ci-place: $(RESULTS)/3_3_place_gp.odb flow/common/check_ci.tcl
+	STAGE_DB=$< SDC_FILE=$(FLOW_SDC_FILE) SLOW_LIB_FILES='$(FLOW_SLOW_LIB_FILES)' \
+	  $(PNR_EXE) -exit -no_init -threads $(NUM_CORES) flow/common/check_ci.tcl \
+	  > $(BUILD)/check_ci.log 2>&1; status=$$?; grep -E '^(FAIL|  |CI checks)' $(BUILD)/check_ci.log; \
+	  test $$status -eq 0 && grep -q '^CI checks: .* pass$$' $(BUILD)/check_ci.log
+
+# ----------------------------------------------------------------------------
+# Floorplan and scan targets
+# ----------------------------------------------------------------------------
+CHECK_FLOORPLAN = TARGETS=$(dir $(DESIGN_CONFIG))targets.tcl MAX_ROUTING_LAYER=$(FLOW_MAX_ROUTING_LAYER) \
+                  CLOCK_PORTS='$(CLOCK_PORTS)' PARTITIONS='$(FLOW_PARTITIONS)' \
+                  $(PNR_EXE) -exit -no_init -threads $(NUM_CORES) flow/common/check_floorplan.tcl
+
+check-floorplan: $(RESULTS)/2_floorplan.odb $(RESULTS)/3_place.odb flow/common/check_floorplan.tcl
+	CHECK_STAGE=floorplan STAGE_DB=$(RESULTS)/2_floorplan.odb $(CHECK_FLOORPLAN) \
+	  > $(BUILD)/check_floorplan.log 2>&1; status=$$?; \
+	CHECK_STAGE=placed STAGE_DB=$(RESULTS)/3_place.odb $(CHECK_FLOORPLAN) \
+	  >> $(BUILD)/check_floorplan.log 2>&1; status=$$((status + $$?)); \
+	grep -E '^(pass|FAIL|core|Floorplan)' $(BUILD)/check_floorplan.log; test $$status -eq 0
+
+# ----------------------------------------------------------------------------
+# Placed timing by mode
+# ----------------------------------------------------------------------------
+# Slow corner, derates and uncertainties of each mode's constraints, wires
+# estimated from placement, ideal clocks
+MODES ?= f1 f2
+
+timing-place: $(RESULTS)/3_place.odb flow/common/report_timing.tcl
+	mkdir -p $(BUILD)/timing
+	for mode in $(MODES); do \
+	  MODE=$$mode MODE_SDC=constraints/$(FLOW_DESIGN_NAME)_$$mode.sdc STAGE_DB=$< \
+	  SLOW_LIB_FILES='$(FLOW_SLOW_LIB_FILES)' PLATFORM_DIR=$(FLOW_PLATFORM_DIR) \
+	  REPORT_FILE=$(BUILD)/timing/place_$$mode.rpt \
+	    $(PNR_EXE) -exit -no_init -threads $(NUM_CORES) flow/common/report_timing.tcl \
+	    > $(BUILD)/timing/place_$$mode.log 2>&1 || { tail $(BUILD)/timing/place_$$mode.log; exit 1; }; \
+	done
+	grep -h -A8 '^mode ' $(BUILD)/timing/place_*.log | grep -v '^--'
+
+# ----------------------------------------------------------------------------
+# Abstract views of the placed partition
+# ----------------------------------------------------------------------------
+# One session per corner, since with several corners loaded every view gets
+# the slow clock-to-output. The SDC drops set_driving_cell, whose driver
+# would otherwise be counted into every arc of the view.
+VIEW_DIR = $(BUILD)/views
+
+views: $(VIEW_DIR)/$(DESIGN).lef
+
+$(VIEW_DIR)/$(DESIGN).lef: $(RESULTS)/3_place.odb flow/common/write_views.tcl $(BUILD)/synth.inputs
+	mkdir -p $(VIEW_DIR)
+	grep -v '^ *set_driving_cell' $(FLOW_SDC_FILE) > $(VIEW_DIR)/views.sdc
+	for corner in SS TT FF; do \
+	  case $$corner in \
+	    SS) libs='$(FLOW_SLOW_LIB_FILES)'; lef=1 ;; \
+	    TT) libs='$(FLOW_TC_NLDM_LIB_FILES)'; lef= ;; \
+	    FF) libs='$(FLOW_FAST_LIB_FILES)'; lef= ;; \
+	  esac; \
+	  CORNER_NAME=$$corner CORNER_LIB_FILES="$$libs" WRITE_LEF=$$lef STAGE_DB=$< \
+	  VIEW_SDC=$(VIEW_DIR)/views.sdc VIEW_DIR=$(VIEW_DIR) PLATFORM_DIR=$(FLOW_PLATFORM_DIR) \
+	    $(PNR_EXE) -exit -no_init -threads $(NUM_CORES) flow/common/write_views.tcl \
+	    > $(VIEW_DIR)/$$corner.log 2>&1 || { tail $(VIEW_DIR)/$$corner.log; exit 1; }; \
+	done
+	ls $(VIEW_DIR)
+
+# ----------------------------------------------------------------------------
+# CI
+# ----------------------------------------------------------------------------
+# Sign-off's early run judges the lane on its global placement and the top
+# on its synthesized netlist.
+ci:
+	signoff run signoff/ilv_lane.toml --only lock,design,bench
+	signoff run signoff/ilv_top.toml --only lock,design,bench
+	$(MAKE) ci-place eqcheck check-floorplan early DESIGN_CONFIG=flow/ilv_lane/config.mk
+	$(MAKE) synth DESIGN_CONFIG=flow/ilv_top/config.mk
+	signoff run signoff/ilv_top.toml --early build/ilv_top/synth.v
+
+early: $(BUILD)/early.def
+	signoff run signoff/$(DESIGN).toml --early $<
+
+$(BUILD)/early.def: $(RESULTS)/3_3_place_gp.odb flow/common/export.tcl
+	STAGE_DB=$< DEF_FILE=$@ $(PNR_EXE) -exit -no_init -threads $(NUM_CORES) flow/common/export.tcl

@@ -1,0 +1,41 @@
+# ----------------------------------------------------------------------------
+# report_timing.tcl : setup timing of a stage, one mode
+# ----------------------------------------------------------------------------
+
+foreach library $::env(SLOW_LIB_FILES) {
+  read_liberty $library
+}
+read_db $::env(STAGE_DB)
+read_sdc $::env(MODE_SDC)
+source $::env(PLATFORM_DIR)/setRC.tcl
+estimate_parasitics -placement
+
+# ----------------------------------------------------------------------------
+# Worst and total slack by capturing clock
+# ----------------------------------------------------------------------------
+set mode $::env(MODE)
+puts [format "%-6s %-12s %9s %10s %9s" mode clock wns_ps tns_ps failing]
+foreach clock [lsort [lmap clock [all_clocks] { get_name $clock }]] {
+  set paths [find_timing_paths -path_group $clock -path_delay max \
+               -group_path_count 100000 -endpoint_path_count 1]
+  if { [llength $paths] == 0 } {
+    continue
+  }
+  set worst [get_property [lindex $paths 0] slack]
+  set total 0.0
+  set failing 0
+  foreach path $paths {
+    set slack [get_property $path slack]
+    if { $slack < 0 } {
+      set total [expr { $total + $slack }]
+      incr failing
+    }
+  }
+  puts [format "%-6s %-12s %9.1f %10.1f %9d" $mode $clock $worst $total $failing]
+}
+
+# ----------------------------------------------------------------------------
+# Worst paths
+# ----------------------------------------------------------------------------
+report_checks -path_delay max -group_path_count 3 -fields {slew cap fanout} -digits 1 \
+  > $::env(REPORT_FILE)

@@ -1,0 +1,42 @@
+# ----------------------------------------------------------------------------
+# config.mk : flow settings of the ilv_lane partition
+# ----------------------------------------------------------------------------
+ILV_ROOT      := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/../..)
+ILV_LANE_FLOW := $(ILV_ROOT)/flow/ilv_lane
+
+export DESIGN_NAME     = ilv_lane
+export DESIGN_NICKNAME = ilv_lane
+
+include $(ILV_ROOT)/flow/common/asap7.mk
+
+# ----------------------------------------------------------------------------
+# Inputs
+# ----------------------------------------------------------------------------
+export VERILOG_FILES = $(addprefix $(ILV_ROOT)/rtl/, \
+                         ilv_lane.sv ilv_lane_config.sv ilv_lane_input.sv ilv_llr_unpack.sv \
+                         ilv_marker_detect.sv ilv_lock_fsm.sv ilv_llr_scale.sv ilv_llr_saturate.sv \
+                         ilv_row_packer.sv ilv_async_fifo.sv ilv_row_out.sv ilv_clock_mux.sv \
+                         ilv_sync.sv ilv_reset_sync.sv ilv_clock_gate.sv)
+export SDC_FILE     ?= $(ILV_ROOT)/constraints/ilv_lane_flow.sdc
+export CLOCK_PORTS   = clk_hb clk_lb clk_core
+export SCAN_OUTPUTS  = scan_out
+
+# ----------------------------------------------------------------------------
+# Floorplan
+# ----------------------------------------------------------------------------
+# 1 wide by 1.5 high, the core holding the scan netlist and its taps at 62%
+export DIE_AREA  = 0 0 48.492 72.63
+export CORE_AREA = 0.54 0.54 47.952 72.09
+export PDN_TCL   = $(ILV_LANE_FLOW)/pdn.tcl
+
+# ----------------------------------------------------------------------------
+# Placement
+# ----------------------------------------------------------------------------
+export PRE_IO_PLACEMENT_TCL = $(ILV_LANE_FLOW)/pins.tcl
+export PLACE_DENSITY        = 0.70
+
+# ----------------------------------------------------------------------------
+# Routing
+# ----------------------------------------------------------------------------
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M6

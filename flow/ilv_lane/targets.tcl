@@ -1,0 +1,30 @@
+# ----------------------------------------------------------------------------
+# targets.tcl : floorplan and scan targets of the lane
+# ----------------------------------------------------------------------------
+
+set targets {
+  utilization_pct       {61.0 63.0}
+  aspect_ratio          1.5
+  aspect_tolerance      0.01
+  max_routing_layer     M6
+  supply_pin_layer      M6
+  macro_orientations    {}
+  macro_halo_um         0
+  placement_blockages   0
+  scan_chains           4
+  scan_chain_spread     2
+  scan_enable_fanout    100
+  slvt_max_pct          35
+}
+
+# Pin sides, first match wins
+set pin_sides {
+  dm_*        north
+  scan_*      south
+  test_mode   south
+  row_*       south
+  cfg_*       south
+  sts_*       south
+  clk_*       south
+  *_rst_n     south
+}
