@@ -239,7 +239,8 @@ if { $stage eq "floorplan" } {
   # Chains
   # --------------------------------------------------------------------------
   # From each scan_in, through buffers, inverters and lock-up latches, from
-  # SI to the flop's QN, until a scan_out port is reached.
+  # SI to the flop's QN, until a scan_out port is reached. A scan_in that
+  # leads into a hardened partition is that partition's chain.
   proc next_links { net } {
     set links {}
     foreach bterm [$net getBTerms] {
@@ -254,7 +255,9 @@ if { $stage eq "floorplan" } {
       set inst [$iterm getInst]
       set master [[$inst getMaster] getName]
       set pin [[$iterm getMTerm] getName]
-      if { [string match SDFH* $master] && $pin eq "SI" } {
+      if { [[$inst getMaster] isBlock] } {
+        lappend links [list partition $inst]
+      } elseif { [string match SDFH* $master] && $pin eq "SI" } {
         lappend links [list flop $inst]
       } elseif { [string match DLL* $master] && $pin eq "D" } {
         lappend links [list latch $inst]
@@ -273,8 +276,11 @@ if { $stage eq "floorplan" } {
     if { ![regexp {^scan_in\[([0-9]+)\]$} [$bterm getName] -> chain] } {
       continue
     }
-    incr chain_count
     set net [$bterm getNet]
+    if { [lsearch -index 0 [next_links $net] partition] >= 0 } {
+      continue
+    }
+    incr chain_count
     set length 0
     set previous {}
     set latch_pending 0

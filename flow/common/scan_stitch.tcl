@@ -58,12 +58,16 @@ foreach domain [lsort [dict keys $domain_flops]] {
 # ----------------------------------------------------------------------------
 # Cut into chains
 # ----------------------------------------------------------------------------
+# A scan input that already drives pins feeds a hardened partition's chain
+# in the RTL, so only the free ones take this level's flops.
 set scan_inputs {}
 foreach bterm [$block getBTerms] {
-  if { [regexp {^scan_in\[([0-9]+)\]$} [$bterm getName] -> index] } {
+  if { [regexp {^scan_in\[([0-9]+)\]$} [$bterm getName] -> index] &&
+       [llength [[$bterm getNet] getITerms]] == 0 } {
     lappend scan_inputs $index
   }
 }
+set scan_inputs [lsort -integer $scan_inputs]
 set chain_count [llength $scan_inputs]
 if { $chain_count == 0 } {
   utl::error FLW 812 "No scan_in ports."
@@ -79,9 +83,9 @@ proc first_stage { inst } {
 }
 
 set chains {}
-for { set chain 0 } { $chain < $chain_count } { incr chain } {
-  set flops [lrange $sequence [expr { $chain * $chain_length }] \
-               [expr { ($chain + 1) * $chain_length - 1 }]]
+for { set part 0 } { $part < $chain_count } { incr part } {
+  set flops [lrange $sequence [expr { $part * $chain_length }] \
+               [expr { ($part + 1) * $chain_length - 1 }]]
   set last [expr { [llength $flops] - 1 }]
   if { [first_stage [lindex $flops $last]] } {
     set domain [dict get $flop_domain [lindex $flops $last]]
@@ -94,7 +98,7 @@ for { set chain 0 } { $chain < $chain_count } { incr chain } {
       }
     }
     if { [first_stage [lindex $flops $last]] } {
-      utl::error FLW 813 "Chain $chain can only end on a synchronizer's first stage."
+      utl::error FLW 813 "Chain [lindex $scan_inputs $part] can only end on a synchronizer's first stage."
     }
   }
   lappend chains $flops
@@ -114,10 +118,10 @@ proc output_net { block inst pin } {
 }
 
 set lockups 0
-for { set chain 0 } { $chain < $chain_count } { incr chain } {
+foreach chain $scan_inputs flops $chains {
   set previous_net [[$block findBTerm "scan_in\[$chain\]"] getNet]
   set previous {}
-  foreach inst [lindex $chains $chain] {
+  foreach inst $flops {
 
     # Lock-up latch at a change of domain, clocked by the launching flop's
     # clock, so the capturing domain gets half a cycle of hold.
@@ -138,7 +142,7 @@ for { set chain 0 } { $chain < $chain_count } { incr chain } {
     set previous $inst
   }
 
-  # scan_out is tied low in the RTL: the tie cell goes, and a buffer drives
+  # scan_out is tied low in the RTL. The tie cell goes, and a buffer drives
   # the port from the chain's last flop.
   set port [$block findBTerm "scan_out\[$chain\]"]
   set port_net [$port getNet]
