@@ -144,9 +144,9 @@ set_false_path -hold -through [get_pins {u_lane*/lane_rst_n u_lane*/core_rst_n}]
 
 # Lane configuration from the register file. The lanes synchronize the
 # enable and copy the rest only while disabled.
-set_max_delay 1000 -ignore_clock_latency -from [get_clocks clk_cfg] -through [get_pins u_lane*/cfg_*]
+set_max_delay 1000 -ignore_clock_latency -through [get_pins u_lane*/cfg_*]
 # Asynchronous to the lane clocks, so no hold check
-set_false_path -hold -from [get_clocks clk_cfg] -through [get_pins u_lane*/cfg_*]
+set_false_path -hold -through [get_pins u_lane*/cfg_*]
 
 # Lane status flags into their synchronizers on clk_cfg
 set_max_delay 1000 -ignore_clock_latency -through [get_pins u_lane*/sts_*] -to [get_clocks clk_cfg]

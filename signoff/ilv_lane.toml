@@ -74,6 +74,13 @@ load_ff = 10
 # ============================================================================
 
 [[crossing]]
+scheme = "other"
+from   = ["*"]
+to     = ["scan_out"]
+modes  = ["F1", "F2"]
+reason = "chain outputs, read by the tester only in shift"
+
+[[crossing]]
 scheme = "synchroniser"
 from   = ["u_fifo.write_gray"]
 reason = "Gray-coded FIFO write pointer into clk_core"
@@ -100,9 +107,21 @@ reason = "configuration from the register file, copied only while the synchroniz
 
 [[crossing]]
 scheme   = "synchroniser"
+from     = ["cfg_clk_sel"]
+gated_by = ["u_clock_mux.hb_select_stage2", "u_clock_mux.lb_select_stage2"]
+reason   = "clock select from the register file into both select synchronizers of the clock mux"
+
+[[crossing]]
+scheme   = "synchroniser"
 from     = ["u_clock_mux.hb_select_stage2", "u_clock_mux.lb_select_stage2"]
 gated_by = ["cfg_clk_sel"]
 reason   = "each branch enable of the clock mux into the other branch's select synchronizer, gated by the select"
+
+[[crossing]]
+scheme = "other"
+from   = ["u_lock_fsm.locked", "u_lock_fsm.marker_miss", "u_packer.overflow"]
+to     = ["sts_locked", "sts_marker_miss", "sts_overflow"]
+reason = "registered status flags, synchronized on clk_cfg in the top"
 
 [[crossing]]
 scheme = "reset"
@@ -115,12 +134,6 @@ scheme = "other"
 from   = ["lane_rst_n", "core_rst_n"]
 modes  = ["shift"]
 reason = "test_mode holds every reset synchronizer output released in shift"
-
-[[crossing]]
-scheme = "other"
-from   = ["dm_*", "cfg_*", "row_pop"]
-modes  = ["shift"]
-reason = "scan_en deselects every functional D input and holds every clock gate open in shift"
 
 # ============================================================================
 # Scan

@@ -43,9 +43,35 @@ lib  = { slow = "build/ilv_lane/views/ilv_lane_SS.lib", typical = "build/ilv_lan
 # ============================================================================
 
 [[crossing]]
+scheme = "other"
+from   = ["scan_in"]
+modes  = ["F1", "F2"]
+reason = "chain inputs, driven by the tester only in shift"
+
+[[crossing]]
+scheme = "other"
+from   = ["*"]
+to     = ["scan_out"]
+modes  = ["F1", "F2"]
+reason = "chain outputs, read by the tester only in shift"
+
+[[crossing]]
 scheme = "synchroniser"
-from   = ["lane_locked", "lane_overflow", "lane_marker_miss"]
+from   = ["u_lane*.sts_locked", "u_lane*.sts_marker_miss", "u_lane*.sts_overflow"]
 reason = "lane status flags, registered on the lane clock, into clk_cfg"
+
+[[crossing]]
+scheme = "other"
+from   = ["u_regfile.lane_*"]
+to     = ["u_lane*.cfg_*"]
+reason = "lane configuration; each lane synchronizes the enable and the clock select, and copies the rest only while disabled"
+
+[[crossing]]
+scheme = "other"
+from   = ["core_rst_n", "lane_rst_n"]
+to     = ["u_lane*.core_rst_n", "u_lane*.lane_rst_n"]
+modes  = ["F1", "F2"]
+reason = "raw resets passed on to the lanes, which synchronize them"
 
 [[crossing]]
 scheme = "reset"
@@ -58,6 +84,20 @@ scheme = "other"
 from   = ["core_rst_n", "cfg_rst_n", "lane_rst_n"]
 modes  = ["shift"]
 reason = "test_mode holds every reset synchronizer output released in shift"
+
+# ============================================================================
+# Structure
+# ============================================================================
+
+[[allow]]
+what   = "constant_output"
+names  = ["s_axi_bresp", "s_axi_rresp"]
+reason = "every AXI response is OKAY"
+
+[[allow]]
+what   = "unread_input"
+names  = ["s_axi_awaddr[0]", "s_axi_awaddr[1]", "s_axi_araddr[0]", "s_axi_araddr[1]"]
+reason = "registers are word aligned"
 
 # ============================================================================
 # Scan
