@@ -68,7 +68,7 @@ set_input_delay  {*}$core_clock -min   0 [get_ports row_pop]
 set_input_delay  {*}$core_clock -max 600 [get_ports row_pop]
 
 # ============================================================================
-# South: configuration and status, clk_cfg
+# South: configuration, clk_cfg
 # ============================================================================
 
 # Register file outputs, launched on clk_cfg edges, which fall on clk_core
@@ -79,39 +79,27 @@ set_max_delay 1000 -ignore_clock_latency -from [get_ports cfg_*]
 # Asynchronous inputs, so no hold check
 set_false_path -hold -from [get_ports cfg_*]
 
-# Status flags go to synchronizers on clk_cfg in the top. The output delay
-# only gives the bound an end.
-set_output_delay -clock clk_core 0 [get_ports sts_*]
-set_max_delay 1000 -ignore_clock_latency -to [get_ports sts_*]
-# Asynchronous outputs, so no hold check
-set_false_path -hold -to [get_ports sts_*]
-
 # ============================================================================
-# Resets
+# Resets, status and scan ports
 # ============================================================================
 
-# Raw resets assert at any time and are released through synchronizers. The
-# input delay only gives the bound a start.
-set_input_delay -clock clk_core 0 [get_ports {lane_rst_n core_rst_n}]
-set_max_delay 1000 -ignore_clock_latency -from [get_ports {lane_rst_n core_rst_n}]
-# Asynchronous inputs, so no hold check
-set_false_path -hold -from [get_ports {lane_rst_n core_rst_n}]
+# Raw resets assert at any time and are released through synchronizers, and
+# the tester holds scan_in steady outside shift, so these inputs are only
+# bounded. The input delay gives the bound a start.
+set static_inputs [get_ports {lane_rst_n core_rst_n scan_in*}]
+set_input_delay -clock clk_core 0 $static_inputs
+set_max_delay 1000 -ignore_clock_latency -from $static_inputs
+# Asynchronous or held in F1, so no hold check
+set_false_path -hold -from $static_inputs
 
-# ============================================================================
-# Scan ports
-# ============================================================================
-
-# The tester holds scan_in steady outside shift, so it is only bounded here
-set_input_delay -clock clk_core 0 [get_ports scan_in*]
-set_max_delay 1000 -ignore_clock_latency -from [get_ports scan_in*]
-# Static in F1, so no hold check
-set_false_path -hold -from [get_ports scan_in*]
-
-# scan_out is read by the tester only in shift, so it is only bounded here
-set_output_delay -clock clk_core 0 [get_ports scan_out*]
-set_max_delay 1000 -ignore_clock_latency -to [get_ports scan_out*]
-# Not sampled in F1, so no hold check
-set_false_path -hold -to [get_ports scan_out*]
+# Status flags go to synchronizers on clk_cfg in the top, and the tester reads
+# scan_out only in shift, so these outputs are only bounded. The output delay
+# gives the bound an end.
+set static_outputs [get_ports {sts_* scan_out*}]
+set_output_delay -clock clk_core 0 $static_outputs
+set_max_delay 1000 -ignore_clock_latency -to $static_outputs
+# Asynchronous or unread in F1, so no hold check
+set_false_path -hold -to $static_outputs
 
 # ============================================================================
 # Clock crossings
