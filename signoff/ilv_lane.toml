@@ -124,10 +124,15 @@ to     = ["sts_locked", "sts_marker_miss", "sts_overflow"]
 reason = "registered status flags, synchronized on clk_cfg in the top"
 
 [[crossing]]
+scheme = "synchroniser"
+from   = ["u_write_reset_sync.stage2"]
+reason = "FIFO write-side reset into clk_core, where it joins the synchronized core reset"
+
+[[crossing]]
 scheme = "reset"
-from   = ["lane_rst_n", "core_rst_n", "u_write_reset_sync.stage2"]
+from   = ["lane_rst_n", "core_rst_n"]
 modes  = ["F1", "F2"]
-reason = "raw resets and the FIFO write-side release, each into reset synchronizers"
+reason = "raw resets into reset synchronizers"
 
 [[crossing]]
 scheme = "other"
