@@ -89,7 +89,7 @@ set axi_inputs  [get_ports {s_axi_awaddr[*] s_axi_awvalid s_axi_wdata[*] s_axi_w
                             s_axi_rready}]
 set axi_outputs [get_ports {s_axi_awready s_axi_wready s_axi_bresp[*] s_axi_bvalid
                             s_axi_arready s_axi_rdata[*] s_axi_rresp[*] s_axi_rvalid
-                            cfg_irq}]
+                            cfg_irq cfg_clk_o}]
 
 set_input_delay  {*}$cfg_clock -min    0 $axi_inputs
 set_input_delay  {*}$cfg_clock -max 1100 $axi_inputs
