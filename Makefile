@@ -11,11 +11,13 @@ FLOW_HOME     ?= /opt/orfs/flow
 .DEFAULT_GOAL := help
 .DELETE_ON_ERROR:
 .PHONY: help synth floorplan place ci-place eqcheck check-floorplan views timing-place \
-        picture lane-place eqcheck-lane ci early clean-layout FORCE
+        timing-route picture lane-place eqcheck-lane ci early clean-layout cts groute route \
+        final gds signoff-lane FORCE
 
 help:
-	@echo "make synth | floorplan | place | ci-place | eqcheck | check-floorplan | views | timing-place"
-	@echo "     lane-place | eqcheck-lane | ci"
+	@echo "make synth | floorplan | place | cts | groute | route | final | gds | views"
+	@echo "     timing-place | timing-route | ci-place | eqcheck | check-floorplan"
+	@echo "     lane-place | eqcheck-lane | signoff-lane | ci"
 	@echo "DESIGN_CONFIG=$(DESIGN_CONFIG) (default flow/ilv_lane/config.mk), build folder $(BUILD)"
 
 # ----------------------------------------------------------------------------
@@ -35,8 +37,10 @@ FLOW_VARIABLES := DESIGN_NAME VERILOG_FILES SDC_FILE LIB_FILES SLOW_LIB_FILES FA
                   TECH_LEF SC_LEF ADDITIONAL_LEFS PLATFORM_DIR PRE_FLOORPLAN_TCL POST_FLOORPLAN_TCL \
                   TAPCELL_TCL PDN_TCL MACRO_PLACEMENT_TCL PRE_IO_PLACEMENT_TCL \
                   POST_GLOBAL_PLACE_SKIP_IO_TCL POST_GLOBAL_PLACE_TCL PRE_RESIZE_TCL \
-                  POST_RESIZE_TCL PRE_DETAIL_PLACE_TCL SCAN_OUTPUTS CLOCK_PORTS \
-                  MAX_ROUTING_LAYER PARTITIONS
+                  POST_RESIZE_TCL PRE_DETAIL_PLACE_TCL PRE_CTS_TCL POST_CTS_TCL \
+                  PRE_GLOBAL_ROUTE_TCL POST_GLOBAL_ROUTE_TCL PRE_DETAIL_ROUTE_TCL \
+                  POST_DETAIL_ROUTE_TCL PRE_FILLCELL_TCL PRE_FINAL_REPORT_TCL ILV_FLOW_SDC \
+                  SCAN_OUTPUTS CLOCK_PORTS MAX_ROUTING_LAYER PARTITIONS
 
 # Read on every call, since a variable on the command line can change them
 $(BUILD)/flow.mk: FORCE
@@ -82,6 +86,17 @@ $(BUILD)/floorplan.inputs: FORCE
 
 $(BUILD)/place.inputs: FORCE
 	$(call content_stamp,$(PLACE_INPUTS),,rm -f $(RESULTS)/[3-6]_*;)
+
+CTS_INPUTS   = $(FLOW_PRE_CTS_TCL) $(FLOW_POST_CTS_TCL) $(FLOW_ILV_FLOW_SDC)
+ROUTE_INPUTS = $(FLOW_PRE_GLOBAL_ROUTE_TCL) $(FLOW_POST_GLOBAL_ROUTE_TCL) \
+               $(FLOW_PRE_DETAIL_ROUTE_TCL) $(FLOW_POST_DETAIL_ROUTE_TCL) \
+               $(FLOW_PRE_FILLCELL_TCL) $(FLOW_PRE_FINAL_REPORT_TCL)
+
+$(BUILD)/cts.inputs: FORCE
+	$(call content_stamp,$(CTS_INPUTS),,rm -f $(RESULTS)/[4-6]_*;)
+
+$(BUILD)/route.inputs: FORCE
+	$(call content_stamp,$(ROUTE_INPUTS),,rm -f $(RESULTS)/[5-6]_* $(RESULTS)/route.guide;)
 
 # ----------------------------------------------------------------------------
 # Synthesis into the flow
@@ -131,6 +146,49 @@ picture: $(BUILD)/placed.png
 lane-place:
 	$(MAKE) place DESIGN_CONFIG=flow/ilv_lane/config.mk
 
+# ----------------------------------------------------------------------------
+# Clock tree and routing
+# ----------------------------------------------------------------------------
+cts: $(RESULTS)/4_cts.odb
+groute: $(RESULTS)/5_1_grt.odb
+route: $(RESULTS)/5_route.odb
+
+$(RESULTS)/4_cts.odb: $(STAGE_INPUTS) $(BUILD)/place.inputs $(BUILD)/cts.inputs FORCE
+	$(FLOW_STAGE) cts
+
+$(RESULTS)/5_1_grt.odb: $(STAGE_INPUTS) $(BUILD)/place.inputs $(BUILD)/cts.inputs \
+                        $(BUILD)/route.inputs FORCE
+	$(FLOW_STAGE) grt
+
+$(RESULTS)/5_route.odb: $(STAGE_INPUTS) $(BUILD)/place.inputs $(BUILD)/cts.inputs \
+                        $(BUILD)/route.inputs FORCE
+	$(FLOW_STAGE) route
+
+# ----------------------------------------------------------------------------
+# Final database, DEF and GDS
+# ----------------------------------------------------------------------------
+final: $(BUILD)/final.def $(BUILD)/final.png
+gds: $(BUILD)/final.gds
+
+$(RESULTS)/6_final.odb: $(STAGE_INPUTS) $(BUILD)/place.inputs $(BUILD)/cts.inputs \
+                        $(BUILD)/route.inputs FORCE
+	$(FLOW_STAGE) $(abspath $(BUILD))/logs/6_report.log
+
+$(BUILD)/final.def: $(RESULTS)/6_final.odb flow/common/export.tcl
+	STAGE_DB=$< DEF_FILE=$@ $(PNR_EXE) -exit -no_init -threads $(NUM_CORES) flow/common/export.tcl
+
+$(BUILD)/final.png: $(BUILD)/final.def flow/common/picture.tcl
+	QT_QPA_PLATFORM=offscreen TECH_LEF=$(FLOW_TECH_LEF) SC_LEF='$(FLOW_SC_LEF) $(FLOW_ADDITIONAL_LEFS)' \
+	  DEF_FILE=$< IMAGE_FILE=$@ openroad -exit -no_init -threads 4 flow/common/picture.tcl
+
+# The streamed GDS has pin shapes on datatype 16 alone, and the kit's DRC
+# deck reads pins from datatype 20, so they are copied there.
+$(RESULTS)/6_final.gds: $(RESULTS)/6_final.odb FORCE
+	$(FLOW_STAGE) gds
+
+$(BUILD)/final.gds: $(RESULTS)/6_final.gds flow/common/gds_pins.py
+	klayout -b -r flow/common/gds_pins.py -rd input=$< -rd output=$@
+
 clean-layout:
 	rm -rf $(RESULTS)/[2-6]_* $(BUILD)/placed.def $(BUILD)/placed.png
 
@@ -172,25 +230,38 @@ check-floorplan: $(RESULTS)/2_floorplan.odb $(RESULTS)/3_place.odb flow/common/c
 	grep -E '^(pass|FAIL|core|Floorplan)' $(BUILD)/check_floorplan.log; test $$status -eq 0
 
 # ----------------------------------------------------------------------------
-# Placed timing by mode
+# Timing by mode and corner
 # ----------------------------------------------------------------------------
-# Slow corner, derates and uncertainties of each mode's constraints, wires
-# estimated from placement, ideal clocks
+# Placed: slow corner, wires estimated from placement, ideal clocks. Routed:
+# setup at the slow and hold at the fast corner, extracted wires, propagated
+# clocks. Derates and uncertainties are those of each mode's constraints.
 MODES ?= f1 f2
 
-timing-place: $(RESULTS)/3_place.odb flow/common/report_timing.tcl
+define timing_run
 	mkdir -p $(BUILD)/timing
-	for mode in $(MODES); do \
-	  MODE=$$mode MODE_SDC=constraints/$(FLOW_DESIGN_NAME)_$$mode.sdc STAGE_DB=$< \
-	  SLOW_LIB_FILES='$(FLOW_SLOW_LIB_FILES)' PLATFORM_DIR=$(FLOW_PLATFORM_DIR) \
-	  REPORT_FILE=$(BUILD)/timing/place_$$mode.rpt \
+	for mode in $(1); do for corner in $(2); do \
+	  case $$corner in \
+	    slow) libs='$(FLOW_SLOW_LIB_FILES)'; delay=max ;; \
+	    fast) libs='$(FLOW_FAST_LIB_FILES)'; delay=min ;; \
+	  esac; \
+	  MODE=$$mode MODE_SDC=constraints/$(FLOW_DESIGN_NAME)_$$mode.sdc STAGE_DB=$(3) \
+	  CORNER_LIB_FILES="$$libs" PATH_DELAY=$$delay PARASITICS=$(4) PLATFORM_DIR=$(FLOW_PLATFORM_DIR) \
+	  REPORT_FILE=$(BUILD)/timing/$(5)_$${mode}_$$corner.rpt \
 	    $(PNR_EXE) -exit -no_init -threads $(NUM_CORES) flow/common/report_timing.tcl \
-	    > $(BUILD)/timing/place_$$mode.log 2>&1 || { tail $(BUILD)/timing/place_$$mode.log; exit 1; }; \
-	done
-	grep -h -A8 '^mode ' $(BUILD)/timing/place_*.log | grep -v '^--'
+	    > $(BUILD)/timing/$(5)_$${mode}_$$corner.log 2>&1 \
+	    || { tail $(BUILD)/timing/$(5)_$${mode}_$$corner.log; exit 1; }; \
+	done; done
+	grep -h -A8 '^mode ' $(addprefix $(BUILD)/timing/$(5)_,$(addsuffix _*.log,$(1))) | grep -v '^--'
+endef
+
+timing-place: $(RESULTS)/3_place.odb flow/common/report_timing.tcl
+	$(call timing_run,$(MODES),slow,$<,placement,place)
+
+timing-route: $(RESULTS)/6_final.odb flow/common/report_timing.tcl
+	$(call timing_run,$(MODES) shift,slow fast,$<,extracted,route)
 
 # ----------------------------------------------------------------------------
-# Abstract views of the placed partition
+# Abstract and timing views of the routed partition
 # ----------------------------------------------------------------------------
 # One session per corner, since with several corners loaded every view gets
 # the slow clock-to-output. The SDC drops set_driving_cell, whose driver
@@ -199,7 +270,7 @@ VIEW_DIR = $(BUILD)/views
 
 views: $(VIEW_DIR)/$(DESIGN).lef
 
-$(VIEW_DIR)/$(DESIGN).lef: $(RESULTS)/3_place.odb flow/common/write_views.tcl $(BUILD)/synth.inputs
+$(VIEW_DIR)/$(DESIGN).lef: $(RESULTS)/6_final.odb flow/common/write_views.tcl $(BUILD)/synth.inputs
 	mkdir -p $(VIEW_DIR)
 	grep -v '^ *set_driving_cell' $(FLOW_SDC_FILE) > $(VIEW_DIR)/views.sdc
 	for corner in SS TT FF; do \
@@ -214,6 +285,13 @@ $(VIEW_DIR)/$(DESIGN).lef: $(RESULTS)/3_place.odb flow/common/write_views.tcl $(
 	    > $(VIEW_DIR)/$$corner.log 2>&1 || { tail $(VIEW_DIR)/$$corner.log; exit 1; }; \
 	done
 	ls $(VIEW_DIR)
+
+# ----------------------------------------------------------------------------
+# Sign-off of the lane
+# ----------------------------------------------------------------------------
+signoff-lane:
+	$(MAKE) final gds views DESIGN_CONFIG=flow/ilv_lane/config.mk
+	signoff run signoff/ilv_lane.toml
 
 # ----------------------------------------------------------------------------
 # CI

@@ -6,9 +6,13 @@ foreach library $::env(CORNER_LIB_FILES) {
   read_liberty $library
 }
 read_db $::env(STAGE_DB)
+
+# Port delays and arcs count from the built tree
+set ::clock_tree_built 1
 read_sdc $::env(VIEW_SDC)
+set_propagated_clock [all_clocks]
 source $::env(PLATFORM_DIR)/setRC.tcl
-estimate_parasitics -placement
+extract_parasitics -for_timing -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
 
 set design [[ord::get_db_block] getName]
 set corner $::env(CORNER_NAME)

@@ -36,6 +36,21 @@ export PRE_IO_PLACEMENT_TCL = $(ILV_LANE_FLOW)/pins.tcl
 export PLACE_DENSITY        = 0.70
 
 # ----------------------------------------------------------------------------
+# Clock tree
+# ----------------------------------------------------------------------------
+export CTS_BUF_LIST = BUFx12_ASAP7_75t_L
+export PRE_CTS_TCL  = $(ILV_COMMON_FLOW)/cts_pre.tcl
+
+# Timing is repaired in the hook, once the port delays follow the tree
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL           = $(ILV_COMMON_FLOW)/cts_post.tcl
+export ILV_FLOW_SDC           = $(SDC_FILE)
+
+# Repair margins, in ps
+export HOLD_SLACK_MARGIN  = 5
+export SETUP_SLACK_MARGIN = 10
+
+# ----------------------------------------------------------------------------
 # Routing
 # ----------------------------------------------------------------------------
 export MIN_ROUTING_LAYER = M2
