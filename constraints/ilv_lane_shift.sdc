@@ -44,11 +44,11 @@ set scan_clock [at_mean_arrival scan_clk]
 
 set_input_delay  {*}$scan_clock -min    0 [get_ports scan_in*]
 set_input_delay  {*}$scan_clock -max 4000 [get_ports scan_in*]
-set_output_delay {*}$scan_clock -min    0 [all_outputs]
-set_output_delay {*}$scan_clock -max 4000 [all_outputs]
+set_output_delay {*}$scan_clock -min    0 [get_ports scan_out*]
+set_output_delay {*}$scan_clock -max 4000 [get_ports scan_out*]
 
 # ============================================================================
-# Functional inputs
+# Functional ports
 # ============================================================================
 
 # scan_en deselects every functional D input and holds every clock gate open,
@@ -57,6 +57,14 @@ set_input_delay -clock scan_clk 0 [get_ports {dm_* cfg_* row_pop}]
 set_max_delay 1000 -ignore_clock_latency -from [get_ports {dm_* cfg_* row_pop}]
 # Not sampled in shift, so no hold check
 set_false_path -hold -from [get_ports {dm_* cfg_* row_pop}]
+
+# The top's flops that take these outputs shift too, with their D inputs
+# deselected, so the outputs only need a bound. The output delay gives it an
+# end.
+set_output_delay -clock scan_clk 0 [get_ports {row_valid row_first row_data[*] sts_*}]
+set_max_delay 1000 -ignore_clock_latency -to [get_ports {row_valid row_first row_data[*] sts_*}]
+# Not sampled in shift, so no hold check
+set_false_path -hold -to [get_ports {row_valid row_first row_data[*] sts_*}]
 
 # ============================================================================
 # Resets
