@@ -12,11 +12,11 @@ create_clock -name clk_core -period  1000 [get_ports clk_core]
 # mux output because a generated clock on the flop's own output stops the
 # tree builder
 create_generated_clock -name clk_cfg -divide_by 2 \
-  -source [get_ports clk_core] [get_pins u_cfg_test_mux.u_mux/Y]
+  -master_clock clk_core -source [get_ports clk_core] [get_pins u_cfg_test_mux.u_mux/Y]
 
 # Forwarded to the AXI master
 create_generated_clock -name cfg_clk_o -divide_by 1 \
-  -source [get_pins u_cfg_test_mux.u_mux/Y] [get_ports cfg_clk_o]
+  -master_clock clk_cfg -source [get_pins u_cfg_test_mux.u_mux/Y] [get_ports cfg_clk_o]
 
 create_clock -name clk_hb   -period  1111 [get_ports clk_hb]
 create_clock -name clk_lb   -period  1333 [get_ports clk_lb]
@@ -33,6 +33,20 @@ set_clock_groups -physically_exclusive \
 
 # clk_hb and clk_lb meet only behind each lane's clock mux, which passes one
 set_clock_groups -physically_exclusive -group clk_hb -group clk_lb
+
+# clk_cfg on the test mux output stops scan_clk there. Once the tree is built,
+# a second generated clock carries scan_clk on to the register file, so that
+# repair sees its shift paths. Two generated clocks on one pin stop the tree
+# builder, so this one waits for the tree.
+if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+  create_generated_clock -name scan_clk_cfg -combinational -add \
+    -master_clock scan_clk -source [get_ports scan_clk] [get_pins u_cfg_test_mux.u_mux/Y]
+  # Never together with the functional clocks, as for scan_clk itself
+  set_clock_groups -physically_exclusive \
+    -group scan_clk_cfg -group {clk_core clk_cfg cfg_clk_o clk_hb clk_lb}
+  set_clock_uncertainty -setup 30 [get_clocks scan_clk_cfg]
+  set_clock_uncertainty -hold  10 [get_clocks scan_clk_cfg]
+}
 
 # ============================================================================
 # Drivers, loads and derates
@@ -105,15 +119,15 @@ set_input_delay  {*}$scan_clock -max 4000 -add_delay [concat $dm_inputs $axi_inp
 set_output_delay {*}$scan_clock -min    0 -add_delay [concat $fec_outputs $axi_outputs]
 set_output_delay {*}$scan_clock -max 4000 -add_delay [concat $fec_outputs $axi_outputs]
 
-set_input_delay  {*}$scan_clock -min    0 [get_ports {scan_in* scan_en test_mode}]
-set_input_delay  {*}$scan_clock -max 4000 [get_ports {scan_in* scan_en test_mode}]
+set_input_delay  {*}$scan_clock -min    0 [get_ports scan_in*]
+set_input_delay  {*}$scan_clock -max 4000 [get_ports scan_in*]
 set_output_delay {*}$scan_clock -min    0 [get_ports scan_out*]
 set_output_delay {*}$scan_clock -max 4000 [get_ports scan_out*]
 
-# Functional modes bound the scan ports, so the flow meets that bound too
+# The functional modes bound scan_in, so the flow meets that bound too
 set_max_delay 1000 -ignore_clock_latency -from [get_ports scan_in*]
 
-# Functional modes bound the scan ports, so the flow meets that bound too
+# The functional modes bound scan_out, so the flow meets that bound too
 set_max_delay 1000 -ignore_clock_latency -to [get_ports scan_out*]
 
 # The lane chains run straight between the scan ports and the lanes
@@ -121,6 +135,14 @@ set_max_delay 1000 -ignore_clock_latency -through [get_pins u_lane*/scan_in*]
 
 # Lane chain outputs, bounded as in the functional modes
 set_max_delay 1000 -ignore_clock_latency -through [get_pins u_lane*/scan_out*]
+
+# test_mode and scan_en are left free here, so that shift paths get hold
+# repair, and change only between tester cycles. Both steer clock gates and
+# test muxes, so their delay starts from scan_clk itself, not from a register.
+set_input_delay -clock scan_clk 0 [get_ports {test_mode scan_en}]
+set_max_delay 1000 -ignore_clock_latency -from [get_ports {test_mode scan_en}]
+# Static during a tester cycle, so no hold check
+set_false_path -hold -from [get_ports {test_mode scan_en}]
 
 # ============================================================================
 # Resets
