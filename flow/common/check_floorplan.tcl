@@ -229,7 +229,7 @@ if { $stage eq "floorplan" } {
 
   set scan_flops {}
   foreach inst [$block getInsts] {
-    if { [string match SDFH* [[$inst getMaster] getName]] } {
+    if { [string match {SDF[HL]*} [[$inst getMaster] getName]] } {
       lappend scan_flops $inst
       set domain($inst) [clock_roots [[$inst findITerm CLK] getNet]]
     }
@@ -257,7 +257,7 @@ if { $stage eq "floorplan" } {
       set pin [[$iterm getMTerm] getName]
       if { [[$inst getMaster] isBlock] } {
         lappend links [list partition $inst]
-      } elseif { [string match SDFH* $master] && $pin eq "SI" } {
+      } elseif { [string match {SDF[HL]*} $master] && $pin eq "SI" } {
         lappend links [list flop $inst]
       } elseif { [string match DLL* $master] && $pin eq "D" } {
         lappend links [list latch $inst]
@@ -358,7 +358,7 @@ if { $stage eq "floorplan" } {
         lappend nets [list [[$inst findITerm Y] getNet] $inverted]
       } elseif { [regexp {^(INV|CKINV)} $master] } {
         lappend nets [list [[$inst findITerm Y] getNet] [expr { !$inverted }]]
-      } elseif { [string match SDFH* $master] && [[$iterm getMTerm] getName] eq "SE" && !$inverted } {
+      } elseif { [string match {SDF[HL]*} $master] && [[$iterm getMTerm] getName] eq "SE" && !$inverted } {
         incr enables
       } elseif { !([string match ICG* $master] && !$inverted) } {
         lappend foreign [$inst getName]

@@ -14,7 +14,7 @@ set buffer_master [$db findMaster BUFx2_ASAP7_75t_R]
 # behind clock gates and the lane clock mux join their root's domain.
 set domain_flops [dict create]
 foreach inst [$block getInsts] {
-  if { ![string match SDFH* [[$inst getMaster] getName]] } {
+  if { ![string match {SDF[HL]*} [[$inst getMaster] getName]] } {
     continue
   }
   set clocks [lsort [lmap clock [get_property [get_pins [$inst getName]/CLK] clocks] {

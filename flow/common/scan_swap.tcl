@@ -10,17 +10,18 @@ if { $scan_enable eq "NULL" } {
   utl::error FLW 801 "scan_en has no net to drive the scan enables."
 }
 
-# Every DFFHQNx* has an SDFHx* twin of the same drive and Vt. Flops with an
-# asynchronous reset (DFFASRHQN) have none and stay out of the chains.
+# Every DFFHQNx* has an SDFHx* twin of the same drive and Vt, and every
+# falling-edge DFFLQNx* an SDFLx* twin. Flops with an asynchronous reset
+# (DFFASRHQN) have none and stay out of the chains.
 set swapped 0
 foreach inst [$block getInsts] {
   set master_name [[$inst getMaster] getName]
-  if { ![regexp {^DFFHQNx([0-9]+)_ASAP7_75t_([A-Z]+)$} $master_name -> drive vt] } {
+  if { ![regexp {^DFF([HL])QNx([0-9]+)_ASAP7_75t_([A-Z]+)$} $master_name -> edge drive vt] } {
     continue
   }
-  set scan_master [$db findMaster SDFHx${drive}_ASAP7_75t_$vt]
+  set scan_master [$db findMaster SDF${edge}x${drive}_ASAP7_75t_$vt]
   if { $scan_master eq "NULL" } {
-    utl::error FLW 802 "No scan twin SDFHx${drive}_ASAP7_75t_$vt for [$inst getName]."
+    utl::error FLW 802 "No scan twin SDF${edge}x${drive}_ASAP7_75t_$vt for [$inst getName]."
   }
 
   # The new cell takes the old one's name, so registers still pair with the RTL
@@ -40,4 +41,4 @@ foreach inst [$block getInsts] {
   incr swapped
 }
 
-utl::info FLW 803 "Scan swap: $swapped flops now SDFH."
+utl::info FLW 803 "Scan swap: $swapped flops now SDFH or SDFL."
