@@ -11,7 +11,7 @@ file mkdir $out_dir
 # ----------------------------------------------------------------------------
 set_thread_count $::env(NUM_CORES)
 
-# Flops with no scan twin stay out, so that every register can take SDFH later
+# Flops with no scan twin stay out, so that every register can take SDFH or SDFL later
 read_liberty -dont_use $::env(DONT_USE_CELLS) {*}$::env(LIB_FILES)
 set_tie_cells -per_port -high $::env(TIEHI_CELL_AND_PORT) -low $::env(TIELO_CELL_AND_PORT)
 set_port_buffer -none
