@@ -70,13 +70,17 @@ source /opt/signoff/sdc.tcl
 
 set dm_inputs  [get_ports {dm_valid dm_count[*] dm_data[*]}]
 
+# The window counts from the edge at the top's port. Here it is shifted by
+# the lane clock's insertion delay through the top and the lane (300 ps at
+# least, 550 ps at most), and the top adds up to 50 ps of wire. The falling
+# edge capture flops sample the middle of the window.
 set lane_clock [at_mean_arrival clk_hb_lane]
-set_input_delay {*}$lane_clock -min  50.0 $dm_inputs
-set_input_delay {*}$lane_clock -max 444.4 $dm_inputs
+set_input_delay {*}$lane_clock -min -500.0 $dm_inputs
+set_input_delay {*}$lane_clock -max  194.4 $dm_inputs
 
 set lane_clock [at_mean_arrival clk_lb_lane]
-set_input_delay {*}$lane_clock -min  50.0 -add_delay $dm_inputs
-set_input_delay {*}$lane_clock -max 533.3 -add_delay $dm_inputs
+set_input_delay {*}$lane_clock -min -500.0 -add_delay $dm_inputs
+set_input_delay {*}$lane_clock -max  283.3 -add_delay $dm_inputs
 
 # ============================================================================
 # South: row interface, clk_core

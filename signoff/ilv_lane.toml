@@ -29,17 +29,18 @@ sdc  = ["constraints/ilv_lane_shift.sdc"]
 # Port budgets
 # ============================================================================
 
-# North: the top's demapper window, 50 ps to 40% of the lane period
+# North: the top's demapper window, 50 ps to 40% of the lane period after the
+# port's edge, less 300 to 550 ps of lane clock insertion, plus 50 ps of wire
 [[timing.port]]
 name     = ["dm*"]
 modes    = ["F1"]
-input_ns = [0.05, 0.4444]
+input_ns = [-0.5, 0.1944]
 driver   = "BUFx4_ASAP7_75t_R"
 
 [[timing.port]]
 name     = ["dm*"]
 modes    = ["F2"]
-input_ns = [0.05, 0.5333]
+input_ns = [-0.5, 0.2833]
 driver   = "BUFx4_ASAP7_75t_R"
 
 # South: rows leave R0 within 200 ps, row_pop has the last 400 ps of the cycle
