@@ -24,7 +24,7 @@ module ilv_clock_mux_tb;
   logic clk_hb     = 1'b0;
   logic clk_lb     = 1'b0;
   logic select     = 1'b0;
-  logic lane_rst_n = 1'b0;
+  logic lane_rst_n = 1'b1;
   bit   hb_running = 1'b1;
   logic clk_out;
 
@@ -214,7 +214,10 @@ module ilv_clock_mux_tb;
       end
     join_none
 
-    // Quiet in reset, then the selected branch starts
+    // Quiet in reset, then the selected branch starts. The reset falls after
+    // time 0 so that the asynchronous reset flops see an edge.
+    #0.1;
+    lane_rst_n = 1'b0;
     #12.0;
     if (clk_out !== 1'b0)
       fail("clk_out not low in reset");

@@ -43,9 +43,10 @@ module ilv_tb;
   longint      domain_edges [2] = '{0, 0};
   longint      core_cycle  = 0;
 
-  logic        core_rst_n  = 1'b0;
-  logic        cfg_rst_n   = 1'b0;
-  logic [3:0]  lane_rst_n  = 4'h0;
+  // Resets fall after time 0, so that every asynchronous reset sees an edge
+  logic        core_rst_n  = 1'b1;
+  logic        cfg_rst_n   = 1'b1;
+  logic [3:0]  lane_rst_n  = 4'hF;
 
   initial begin
     if (!$value$plusargs("period_ns=%f", core_period))
@@ -627,7 +628,8 @@ module ilv_tb;
   always @(negedge cfg_clk_o) begin
     if (checking && !cfg_reset_window) begin
       if ($isunknown({s_axi_awready, s_axi_wready, s_axi_arready, s_axi_bvalid, s_axi_rvalid, cfg_irq}))
-        fail("AXI control output or cfg_irq unknown");
+        fail($sformatf("AXI control output or cfg_irq unknown (awready %b wready %b arready %b bvalid %b rvalid %b cfg_irq %b)",
+                       s_axi_awready, s_axi_wready, s_axi_arready, s_axi_bvalid, s_axi_rvalid, cfg_irq));
       if (last_rvalid && !last_rready && (!s_axi_rvalid || s_axi_rdata !== last_rdata))
         fail("RVALID dropped or RDATA changed before RREADY");
       if (last_bvalid && !last_bready && !s_axi_bvalid)
@@ -914,6 +916,7 @@ module ilv_tb;
   // Resets
   // ==========================================================================
   task automatic power_up();
+    #0.2;
     core_rst_n = 1'b0;
     cfg_rst_n  = 1'b0;
     lane_rst_n = 4'h0;
