@@ -40,6 +40,7 @@ FLOW_VARIABLES := DESIGN_NAME VERILOG_FILES SDC_FILE LIB_FILES SLOW_LIB_FILES FA
                   POST_RESIZE_TCL PRE_DETAIL_PLACE_TCL PRE_CTS_TCL POST_CTS_TCL \
                   PRE_GLOBAL_ROUTE_TCL POST_GLOBAL_ROUTE_TCL PRE_DETAIL_ROUTE_TCL \
                   POST_DETAIL_ROUTE_TCL PRE_FILLCELL_TCL PRE_FINAL_REPORT_TCL ILV_FLOW_SDC \
+                  HOLD_SLACK_MARGIN SHIFT_HOLD_SDC \
                   SCAN_OUTPUTS CLOCK_PORTS MAX_ROUTING_LAYER PARTITIONS
 
 # Read on every call, since a variable on the command line can change them
@@ -87,7 +88,8 @@ $(BUILD)/floorplan.inputs: FORCE
 $(BUILD)/place.inputs: FORCE
 	$(call content_stamp,$(PLACE_INPUTS),,rm -f $(RESULTS)/[3-6]_*;)
 
-CTS_INPUTS   = $(FLOW_PRE_CTS_TCL) $(FLOW_POST_CTS_TCL) $(FLOW_ILV_FLOW_SDC)
+CTS_INPUTS   = $(FLOW_PRE_CTS_TCL) $(FLOW_POST_CTS_TCL) $(FLOW_ILV_FLOW_SDC) \
+               $(if $(FLOW_SHIFT_HOLD_SDC),$(FLOW_SHIFT_HOLD_SDC) flow/common/repair_shift.tcl)
 ROUTE_INPUTS = $(FLOW_PRE_GLOBAL_ROUTE_TCL) $(FLOW_POST_GLOBAL_ROUTE_TCL) \
                $(FLOW_PRE_DETAIL_ROUTE_TCL) $(FLOW_POST_DETAIL_ROUTE_TCL) \
                $(FLOW_PRE_FILLCELL_TCL) $(FLOW_PRE_FINAL_REPORT_TCL)
@@ -153,15 +155,27 @@ cts: $(RESULTS)/4_cts.odb
 groute: $(RESULTS)/5_1_grt.odb
 route: $(RESULTS)/5_route.odb
 
+# Where SHIFT_HOLD_SDC is set, hold is repaired on the tree stage's result
+# under those constraints, in a session of its own, whenever the tree is new.
+SHIFT_HOLD_LOG = $(BUILD)/logs/4_2_shift_hold.log
+
 $(RESULTS)/4_cts.odb: $(STAGE_INPUTS) $(BUILD)/place.inputs $(BUILD)/cts.inputs FORCE
 	$(FLOW_STAGE) cts
+	if [ -n '$(FLOW_SHIFT_HOLD_SDC)' ] && { [ ! -e $(SHIFT_HOLD_LOG) ] || \
+	     [ $(RESULTS)/4_1_cts.odb -nt $(SHIFT_HOLD_LOG) ]; }; then \
+	  STAGE_DB=$(RESULTS)/4_1_cts.odb OUTPUT_DB=$@ SHIFT_SDC=$(FLOW_SHIFT_HOLD_SDC) \
+	  SLOW_LIB_FILES='$(FLOW_SLOW_LIB_FILES)' FAST_LIB_FILES='$(FLOW_FAST_LIB_FILES)' \
+	  PLATFORM_DIR=$(FLOW_PLATFORM_DIR) DONT_USE_CELLS='$(FLOW_DONT_USE_CELLS)' \
+	  HOLD_SLACK_MARGIN=$(FLOW_HOLD_SLACK_MARGIN) \
+	    $(PNR_EXE) -exit -no_init -threads $(NUM_CORES) flow/common/repair_shift.tcl \
+	    > $(SHIFT_HOLD_LOG).tmp 2>&1 || { tail $(SHIFT_HOLD_LOG).tmp; exit 1; }; \
+	  mv $(SHIFT_HOLD_LOG).tmp $(SHIFT_HOLD_LOG); grep -E 'RSZ-0032|worst slack' $(SHIFT_HOLD_LOG); \
+	fi
 
-$(RESULTS)/5_1_grt.odb: $(STAGE_INPUTS) $(BUILD)/place.inputs $(BUILD)/cts.inputs \
-                        $(BUILD)/route.inputs FORCE
+$(RESULTS)/5_1_grt.odb: $(RESULTS)/4_cts.odb $(BUILD)/route.inputs FORCE
 	$(FLOW_STAGE) grt
 
-$(RESULTS)/5_route.odb: $(STAGE_INPUTS) $(BUILD)/place.inputs $(BUILD)/cts.inputs \
-                        $(BUILD)/route.inputs FORCE
+$(RESULTS)/5_route.odb: $(RESULTS)/5_1_grt.odb FORCE
 	$(FLOW_STAGE) route
 
 # ----------------------------------------------------------------------------
@@ -170,8 +184,7 @@ $(RESULTS)/5_route.odb: $(STAGE_INPUTS) $(BUILD)/place.inputs $(BUILD)/cts.input
 final: $(BUILD)/final.def $(BUILD)/final.png
 gds: $(BUILD)/final.gds
 
-$(RESULTS)/6_final.odb: $(STAGE_INPUTS) $(BUILD)/place.inputs $(BUILD)/cts.inputs \
-                        $(BUILD)/route.inputs FORCE
+$(RESULTS)/6_final.odb: $(RESULTS)/5_route.odb FORCE
 	$(FLOW_STAGE) $(abspath $(BUILD))/logs/6_report.log
 
 $(BUILD)/final.def: $(RESULTS)/6_final.odb flow/common/export.tcl

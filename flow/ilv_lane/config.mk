@@ -46,6 +46,9 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL           = $(ILV_COMMON_FLOW)/cts_post.tcl
 export ILV_FLOW_SDC           = $(SDC_FILE)
 
+# Hold of scan shift, repaired after the tree in a session of its own
+export SHIFT_HOLD_SDC = $(ILV_ROOT)/constraints/ilv_lane_shift.sdc
+
 # Repair margins, in ps
 export HOLD_SLACK_MARGIN  = 5
 export SETUP_SLACK_MARGIN = 10
