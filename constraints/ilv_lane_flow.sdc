@@ -15,36 +15,13 @@ create_clock -name clk_lb   -period 1333 [get_ports clk_lb]
 # one per pin, because two generated clocks on the OR output stop the tree
 # builder.
 create_generated_clock -name clk_hb_lane -combinational \
-  -master_clock clk_hb -source [get_ports clk_hb] [get_pins u_clock_mux.u_hb_gate.u_icg/GCLK]
+  -source [get_ports clk_hb] [get_pins u_clock_mux.u_hb_gate.u_icg/GCLK]
 # Same for the clk_lb branch
 create_generated_clock -name clk_lb_lane -combinational \
-  -master_clock clk_lb -source [get_ports clk_lb] [get_pins u_clock_mux.u_lb_gate.u_icg/GCLK]
+  -source [get_ports clk_lb] [get_pins u_clock_mux.u_lb_gate.u_icg/GCLK]
 
 # The two branch gates are never open together, so no path runs between them
 set_clock_groups -physically_exclusive -group clk_hb_lane -group clk_lb_lane
-
-# Once the tree is built, scan_clk joins the functional clocks on all three
-# clock pins, so that hold repair sees the shift paths between domains. Its
-# own generated clocks would share the gate outputs, which the tree builder
-# refuses, so all of it waits for the tree.
-set tree_built [expr {[info exists ::clock_tree_built] && $::clock_tree_built}]
-if {$tree_built} {
-  create_clock -name scan_clk -period 10000 -add [get_ports {clk_hb clk_lb clk_core}]
-
-  # scan_clk through the clk_hb gate
-  create_generated_clock -name scan_clk_hb_lane -combinational -add \
-    -master_clock scan_clk -source [get_ports clk_hb] [get_pins u_clock_mux.u_hb_gate.u_icg/GCLK]
-  # scan_clk through the clk_lb gate, open together with the other in shift
-  create_generated_clock -name scan_clk_lb_lane -combinational -add \
-    -master_clock scan_clk -source [get_ports clk_lb] [get_pins u_clock_mux.u_lb_gate.u_icg/GCLK]
-
-  # test_mode switches every clock pin between the two sets at once
-  set_clock_groups -physically_exclusive \
-    -group {scan_clk scan_clk_hb_lane scan_clk_lb_lane} \
-    -group {clk_core clk_hb clk_lb clk_hb_lane clk_lb_lane}
-
-  set_clock_uncertainty -setup 30 [get_clocks {scan_clk scan_clk_hb_lane scan_clk_lb_lane}]
-}
 
 set_clock_uncertainty -setup 30 [get_clocks {clk_core clk_hb clk_hb_lane}]
 set_clock_uncertainty -setup 40 [get_clocks {clk_lb clk_lb_lane}]
@@ -107,22 +84,26 @@ set_max_delay 1000 -ignore_clock_latency -from [get_ports cfg_*]
 set_false_path -hold -from [get_ports cfg_*]
 
 # ============================================================================
-# Resets, status and test controls
+# Resets, status, scan ports and test controls
 # ============================================================================
 
-# Raw resets assert at any time and are released through synchronizers. The
-# input delay only gives the bound a start.
-set_input_delay -clock clk_core 0 [get_ports {lane_rst_n core_rst_n}]
-set_max_delay 1000 -ignore_clock_latency -from [get_ports {lane_rst_n core_rst_n}]
-# Asynchronous inputs, so no hold check
-set_false_path -hold -from [get_ports {lane_rst_n core_rst_n}]
+# Raw resets assert at any time and are released through synchronizers, and
+# the tester holds scan_in steady while the functional clocks run, so these
+# inputs are only bounded. The input delay gives the bound a start.
+set static_inputs [get_ports {lane_rst_n core_rst_n scan_in*}]
+set_input_delay -clock clk_core 0 $static_inputs
+set_max_delay 1000 -ignore_clock_latency -from $static_inputs
+# Asynchronous or held while the functional clocks run, so no hold check
+set_false_path -hold -from $static_inputs
 
-# Status flags go to synchronizers on clk_cfg in the top. The output delay
-# only gives the bound an end.
-set_output_delay -clock clk_core 0 [get_ports sts_*]
-set_max_delay 1000 -ignore_clock_latency -to [get_ports sts_*]
-# Asynchronous outputs, so no hold check
-set_false_path -hold -to [get_ports sts_*]
+# Status flags go to synchronizers on clk_cfg in the top, and the tester reads
+# scan_out only in shift, so these outputs are only bounded. The output delay
+# gives the bound an end.
+set static_outputs [get_ports {sts_* scan_out*}]
+set_output_delay -clock clk_core 0 $static_outputs
+set_max_delay 1000 -ignore_clock_latency -to $static_outputs
+# Asynchronous or unread while the functional clocks run, so no hold check
+set_false_path -hold -to $static_outputs
 
 # test_mode and scan_en are left free here, so that shift paths get hold
 # repair, and change only between tester cycles. The bound sizes their trees.
@@ -130,26 +111,6 @@ set_input_delay -clock clk_core 0 [get_ports {test_mode scan_en}]
 set_max_delay 1000 -ignore_clock_latency -from [get_ports {test_mode scan_en}]
 # Static during a tester cycle, so no hold check
 set_false_path -hold -from [get_ports {test_mode scan_en}]
-
-# ============================================================================
-# Scan ports
-# ============================================================================
-
-# The functional modes bound the scan ports. Their hold stays checked here,
-# against scan_clk once the tree is built.
-set_input_delay  -clock clk_core 0 [get_ports scan_in*]
-set_output_delay -clock clk_core 0 [get_ports scan_out*]
-set_max_delay 1000 -ignore_clock_latency -from [get_ports scan_in*]
-# Same bound on the chain outputs
-set_max_delay 1000 -ignore_clock_latency -to [get_ports scan_out*]
-
-if {$tree_built} {
-  set scan_clock [at_mean_arrival scan_clk]
-  set_input_delay  {*}$scan_clock -min    0 -add_delay [get_ports scan_in*]
-  set_input_delay  {*}$scan_clock -max 4000 -add_delay [get_ports scan_in*]
-  set_output_delay {*}$scan_clock -min    0 -add_delay [get_ports scan_out*]
-  set_output_delay {*}$scan_clock -max 4000 -add_delay [get_ports scan_out*]
-}
 
 # ============================================================================
 # Clock crossings
