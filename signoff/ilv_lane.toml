@@ -9,6 +9,11 @@ synth = "build/ilv_lane/synth.v"
 def   = "build/ilv_lane/final.def"
 gds   = "build/ilv_lane/final.gds"
 
+# The lane is tested where it stands, in the top's bench, whose SRAM wrapper
+# holds the kit's memory
+[[macro]]
+name = "fakeram_256x128"
+
 # ============================================================================
 # Modes
 # ============================================================================
