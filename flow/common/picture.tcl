@@ -8,4 +8,6 @@ foreach lef $::env(SC_LEF) {
 }
 read_def $::env(DEF_FILE)
 
-save_image -resolution 0.05 $::env(IMAGE_FILE)
+# Microns per pixel
+set resolution [expr { [info exists ::env(IMAGE_RESOLUTION)] ? $::env(IMAGE_RESOLUTION) : 0.05 }]
+save_image -resolution $resolution $::env(IMAGE_FILE)
