@@ -63,6 +63,7 @@ package ilv_model_pkg;
   typedef struct {
     bit [511:0] words [FRAME_ROWS];
     int         frame [LANES];
+    int         set;
     realtime    ready_time;
     longint     complete_cycle;
   } out_frame_t;
@@ -479,6 +480,7 @@ package ilv_model_pkg;
       end
       for (int lane = 0; lane < LANES; lane++)
         frame.frame[lane] = set_frame[set][lane];
+      frame.set            = set;
       frame.ready_time     = set_ready_time[set];
       frame.complete_cycle = cycle;
       frames_out.push_back(frame);

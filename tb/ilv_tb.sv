@@ -252,6 +252,7 @@ module ilv_tb;
   int          marker_flips [int];
   bit          marker_small [int];
   int          false_marker [int];
+  int          decoy_start [int];
 
   function automatic int unsigned mix(int unsigned value, int unsigned salt);
     int unsigned x;
@@ -330,7 +331,9 @@ module ilv_tb;
     int width;
     int key;
     int range;
-    width = llr_width(lane_config[lane].format);
+    lane_config_t settings;
+    settings = lanes[lane].enabled ? lanes[lane].settings : lane_config[lane];
+    width = llr_width(settings.format);
     range = 1 << width;
     key = event_key(lane, frame);
     for (int w = 0; w < 6; w++)
@@ -349,20 +352,30 @@ module ilv_tb;
     for (int k = 0; k < count; k++)
       put_llr(data, k, width, int'(hash4(lane, frame, index, k) % range));
 
-    // Marker beat and false markers take the lane's sign pattern
-    if (index == 0 || (false_marker.exists(key) && false_marker[key] == index)) begin
+    // Marker beat, false markers and decoys take the lane's sign pattern.
+    // Decoy d of a run of BEAT_LLRS flips sign d and tolerance others.
+    if (index == 0 || (false_marker.exists(key) && false_marker[key] == index) ||
+        (decoy_start.exists(key) && index >= decoy_start[key] && index < decoy_start[key] + BEAT_LLRS)) begin
       bit [31:0] signs;
-      signs = lane_config[lane].marker;
-      if (index == 0 && marker_flips.exists(key)) begin
+      int flips;
+      signs = settings.marker;
+      flips = 0;
+      if (index == 0 && marker_flips.exists(key))
+        flips = marker_flips[key];
+      if (index != 0 && decoy_start.exists(key) && index >= decoy_start[key]) begin
+        signs[index - decoy_start[key]] = ~signs[index - decoy_start[key]];
+        flips = int'(settings.tolerance);
+      end
+      begin
         int flipped;
         int salt;
         flipped = 0;
         salt = 0;
-        while (flipped < marker_flips[key]) begin
+        while (flipped < flips) begin
           int bit_index;
-          bit_index = hash4(lane, frame, 77, salt) % 32;
+          bit_index = hash4(lane, frame, 77 + index, salt) % 32;
           salt++;
-          if (signs[bit_index] != lane_config[lane].marker[bit_index])
+          if (signs[bit_index] != settings.marker[bit_index])
             continue;
           signs[bit_index] = ~signs[bit_index];
           flipped++;
@@ -643,19 +656,24 @@ module ilv_tb;
   end
 
   // Forwarded clk_cfg runs at half the core rate in every reset but the joint one
-  realtime last_cfg_edge = 0.0;
+  realtime last_cfg_edge   = 0.0;
+  bit      cfg_clock_check = 1'b1;
+  int      cfg_edges       = 0;
 
   always @(posedge cfg_clk_o) begin
-    if (checking && last_cfg_edge > 0.0 && ($realtime - last_cfg_edge > 2.0 * core_period + 0.01 ||
-                                           $realtime - last_cfg_edge < 2.0 * core_period - 0.01))
+    if (checking && cfg_clock_check && last_cfg_edge > 0.0 &&
+        ($realtime - last_cfg_edge > 2.0 * core_period + 0.01 ||
+         $realtime - last_cfg_edge < 2.0 * core_period - 0.01))
       fail($sformatf("cfg_clk_o period %0.3f ns", $realtime - last_cfg_edge));
     last_cfg_edge = $realtime;
+    cfg_edges++;
   end
 
   // ==========================================================================
   // Output scoreboard
   // ==========================================================================
   bit         in_frame       = 1'b0;
+  bit         frame_identity = 1'b0;
   bit         have_expected  = 1'b0;
   out_frame_t expected_frame;
   int         beat_number    = 0;
@@ -677,7 +695,7 @@ module ilv_tb;
 
   function automatic void check_beat();
     bit [511:0] words;
-    words = unshuffle_columns(fec_data, shuffle_identity);
+    words = unshuffle_columns(fec_data, frame_identity);
     if (fec_first !== (beat_number == 0))
       fail($sformatf("fec_first %b at beat %0d", fec_first, beat_number));
     if (fec_last !== (beat_number == FRAME_ROWS - 1))
@@ -731,6 +749,7 @@ module ilv_tb;
                              expected_frame.frame[1], expected_frame.frame[2], expected_frame.frame[3]));
           end
           in_frame = 1'b1;
+          frame_identity = shuffle_identity;
           beat_number = 0;
           first_cycle = core_cycle;
           deadline_reported = 1'b0;
@@ -1017,10 +1036,17 @@ module ilv_tb;
     enable_all();
     take_counter_baseline();
     start_streams();
+
+    // Set state while a frame is read out
+    wait_lane(0, 3, 60);
+    if (!in_frame)
+      fail("no frame on fec_* at frame 3 beat 60");
+    axi_expect(REG_STATUS, 32'h0000_1000 << expected_frame.set, 32'h0000_3000, "STATUS set reading");
     wait_lane(0, frames_wanted, 10);
     drain();
     check_counters();
     check_lane_status();
+    axi_expect(REG_STATUS, 32'h0, 32'h0000_3000, "STATUS sets free");
     check_irq();
     clear_irq(4'b0001);
     check_irq();
@@ -1071,6 +1097,12 @@ module ilv_tb;
     end
     wait_lane(0, 3, 60);
     set_lanes_enable(4'hF, 1'b1);
+
+    // A shuffle change in mid-frame applies from the next frame
+    wait_lane(0, 5, 100);
+    if (!in_frame)
+      fail("no frame on fec_* at frame 5 beat 100");
+    set_shuffle(1'b1);
     wait_lane(0, 6, 20);
     drain();
     check_counters();
@@ -1102,24 +1134,43 @@ module ilv_tb;
     wait_lane(0, 2, 100);
     lane_lag_target = '{7, 11, 11, 11};
     wait_lane(0, 4, 10);
+    if (!clock_select) begin
+      drain();
+      check_counters();
+      check_lane_status();
+      for (int lane = 0; lane < LANES; lane++)
+        if (frames.overflow[lane])
+          fail($sformatf("model overflow in lane %0d at skew", lane));
+      if (frames_checked != 4)
+        fail($sformatf("%0d frames out, expected 4", frames_checked));
+      return;
+    end
+
+    // Alignment window in F2: 7 rows (9.3 ns) pair, 10 rows (13.3 ns) do not
+    check_lane_status();
+    lane_lag_target = '{7, 14, 14, 14};
+    wait_lane(0, 5, 100);
+    lane_lag_target = '{14, 24, 24, 24};
+    wait_lane(0, 6, 100);
+    lane_lag_target = '{24, 24, 24, 24};
+    wait_lane(0, 8, 10);
     drain();
     check_counters();
     check_lane_status();
-    for (int lane = 0; lane < LANES; lane++)
-      if (frames.overflow[lane])
-        fail($sformatf("model overflow in lane %0d at skew", lane));
-    if (frames_checked != 4)
-      fail($sformatf("%0d frames out, expected 4", frames_checked));
+    if (frames_checked != 7)
+      fail($sformatf("%0d frames out, expected 7", frames_checked));
   endtask
 
   // core_rst_n alone, then cfg_rst_n alone, in mid-traffic
   task automatic run_reset_core_cfg();
     lane_config_t settings;
     bit [31:0] data;
+    int edges_before;
     for (int lane = 0; lane < LANES; lane++) begin
       settings = default_lane_config();
       settings.scale = 8'h30;
-      program_lane(lane, settings, 1'b0);
+      lane_domain[lane] = 1'b1;
+      program_lane(lane, settings, 1'b1);
       lane_lag[lane]        = 3 - lane;
       lane_lag_target[lane] = 3 - lane;
     end
@@ -1131,17 +1182,10 @@ module ilv_tb;
     // Core reset while frame 0 is read out and frame 1 is written
     wait_lane(0, 1, 100);
     note("core_rst_n asserted");
-    fork
-      pulse_core_reset(24);
-      begin
-        int edges;
-        edges = 0;
-        repeat (10) begin
-          @(posedge cfg_clk_o);
-          edges++;
-        end
-      end
-    join
+    edges_before = cfg_edges;
+    pulse_core_reset(24);
+    if (cfg_edges - edges_before < 12)
+      fail($sformatf("cfg_clk_o gave %0d edges in 26 core cycles of core reset", cfg_edges - edges_before));
     axi_expect(REG_STATUS, 32'h0000_000F, 32'h0000_300F, "STATUS first access after core reset");
     expect_counters_zero();
     take_counter_baseline();
@@ -1211,13 +1255,16 @@ module ilv_tb;
         fail("AXI slave accepts or answers during cfg reset");
     end
 
-    // Register file back at reset values; the lanes are disabled
+    // Register file back at reset values; the lanes are disabled and back on clk_hb
     for (int lane = 0; lane < LANES; lane++) begin
       lane_enable[lane] = 1'b0;
       lanes[lane].set_enable(1'b0, lane_config[lane]);
       frames.clear_overflow(lane);
       lane_config[lane] = default_lane_config();
       lane_select[lane] = 1'b0;
+      lane_domain[lane] = 1'b0;
+      lane_lag[lane]        = 0;
+      lane_lag_target[lane] = 0;
     end
     shuffle_identity = 1'b0;
     irq_enable = '0;
@@ -1275,17 +1322,54 @@ module ilv_tb;
     check_lane_status();
     check_counters();
 
-    // Relock and pair again
+    // Relock on clk_hb, which the reset selected, and pair again
     for (int lane = 0; lane < LANES; lane++) begin
       settings = default_lane_config();
       settings.scale = 8'h30;
       program_lane(lane, settings, 1'b0);
     end
     enable_all();
-    wait_lane(0, 8, 10);
+    wait_lane(0, 10, 10);
     drain();
     check_counters();
     check_lane_status();
+    axi_expect(REG_STATUS, 32'h0, 32'h0000_3000, "STATUS sets free");
+
+    // Both resets stop clk_cfg; releasing either one restarts it
+    note("core_rst_n and cfg_rst_n asserted together");
+    cfg_clock_check = 1'b0;
+    cfg_reset_window = 1'b1;
+    @(posedge clk_core);
+    #(RESET_DELAY);
+    core_rst_n = 1'b0;
+    cfg_rst_n  = 1'b0;
+    core_in_reset = 1'b1;
+    wait_core(4);
+    edges_before = cfg_edges;
+    wait_core(20);
+    if (cfg_edges != edges_before)
+      fail("cfg_clk_o runs while core_rst_n and cfg_rst_n are both low");
+    #(RESET_DELAY);
+    core_rst_n = 1'b1;
+    wait_core(6);
+    if (cfg_edges == edges_before)
+      fail("cfg_clk_o does not restart when core_rst_n alone is released");
+    for (int cycle = 0; cycle < 4; cycle++) begin
+      @(negedge cfg_clk_o);
+      if (s_axi_awready || s_axi_wready || s_axi_arready)
+        fail("AXI slave ready while cfg_rst_n is low");
+    end
+    #(RESET_DELAY);
+    cfg_rst_n = 1'b1;
+    frames.reset_core();
+    for (int lane = 0; lane < LANES; lane++)
+      lanes[lane].set_enable(1'b0, lane_config[lane]);
+    repeat (4) @(posedge cfg_clk_o);
+    core_in_reset = 1'b0;
+    cfg_reset_window = 1'b0;
+    cfg_clock_check = 1'b1;
+    expect_counters_zero();
+    axi_expect(lane_register(0, REG_LANE_CTRL), LANE_CTRL_RESET, 32'hFFFF_FFFF, "LANE0_CTRL after both resets");
   endtask
 
   // Each lane reset alone in mid-traffic
@@ -1316,12 +1400,13 @@ module ilv_tb;
     lb_running = 1'b1;
 
     // Lanes 1 to 3 one at a time while the lanes realign
-    // Lane 3 leaves reset nine beats ahead of a marker, which it must take
+    // Lane 3 leaves reset so that a marker is captured at the ninth lane clock
+    // edge after release, which it must take
     for (int lane = 1; lane < LANES; lane++) begin
       wait_lane(lane, 2, 20 + 70 * lane);
       note($sformatf("lane_rst_n[%0d] asserted", lane));
       if (lane == 3)
-        pulse_lane_reset(lane, 2, FRAME_ROWS - 9);
+        pulse_lane_reset(lane, 2, FRAME_ROWS - 7);
       else
         pulse_lane_reset(lane, 2, 36 + 70 * lane);
       axi_expect(lane_register(lane, REG_LANE_CTRL), lane_ctrl_word(lane_config[lane], 1'b1, 1'b0),
@@ -1392,6 +1477,16 @@ module ilv_tb;
     enable_all();
     take_counter_baseline();
     start_streams();
+
+    // New settings written while enabled wait for the next enable
+    wait_lane(1, 1, 40);
+    settings = lane_config[1];
+    settings.scale     = 8'h5B;
+    settings.sat       = 3'd3;
+    settings.format    = 2'd0;
+    settings.tolerance = 5'd1;
+    settings.marker    = 32'h1357_9BDF;
+    program_lane(1, settings, 1'b0);
     wait_lane(0, 2, 50);
     for (int lane = 0; lane < LANES; lane++) begin
       note($sformatf("lane %0d to clk_lb", lane));
@@ -1451,6 +1546,50 @@ module ilv_tb;
     check_counters();
     check_lane_status();
     check_irq();
+    for (int lane = 0; lane < LANES; lane++)
+      note($sformatf("lane %0d markers taken %0d, missed %0d", lane,
+                     lanes[lane].markers_taken, lanes[lane].markers_missed));
+  endtask
+
+  // Decoys one sign beyond the tolerance while hunting, markers exactly at
+  // the tolerance, and the consecutive-miss count on every lane
+  task automatic run_marker_sweep();
+    lane_config_t settings;
+    bit [4:0] tolerances [LANES] = '{5'd0, 5'd1, 5'd2, 5'd4};
+    int       misses [$] = '{3, 4, 5, 7, 8, 9, 10};
+    for (int lane = 0; lane < LANES; lane++) begin
+      settings = default_lane_config();
+      settings.format    = 2'(lane);
+      settings.scale     = 8'h20 + 8'(lane * 3);
+      settings.tolerance = tolerances[lane];
+      settings.marker    = hash4(lane, 4, 4, 4);
+      program_lane(lane, settings, 1'b0);
+      decoy_start[event_key(lane, 0)] = 20;
+      decoy_start[event_key(lane, 10)] = 30;
+      for (int frame = 1; frame < 13; frame++)
+        marker_flips[event_key(lane, frame)] = int'(tolerances[lane]);
+      foreach (misses[i])
+        marker_flips[event_key(lane, misses[i])] = int'(tolerances[lane]) + 1 + i % 2;
+    end
+    set_irq_enable(4'b0000);
+    take_counter_baseline();
+    start_streams();
+
+    // Lanes hunt through frame 0's decoys and lock at frame 1
+    wait_lane(0, 0, 4);
+    set_lanes_enable(4'hF, 1'b1);
+    wait_lane(0, 2, 60);
+    check_lane_status();
+    wait_lane(0, 5, 60);
+    check_lane_status();
+    wait_lane(0, 6, 60);
+    check_lane_status();
+    wait_lane(0, 10, 100);
+    check_lane_status();
+    wait_lane(0, 12, 10);
+    drain();
+    check_counters();
+    check_lane_status();
     for (int lane = 0; lane < LANES; lane++)
       note($sformatf("lane %0d markers taken %0d, missed %0d", lane,
                      lanes[lane].markers_taken, lanes[lane].markers_missed));
@@ -1663,6 +1802,7 @@ module ilv_tb;
       "enables":         run_enables();
       "mode_switch":     run_mode_switch();
       "markers":         run_markers();
+      "marker_sweep":    run_marker_sweep();
       "axi":             run_axi();
       default:           fail($sformatf("unknown run %s", test_name));
     endcase
