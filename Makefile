@@ -11,12 +11,12 @@ FLOW_HOME     ?= /opt/orfs/flow
 .DEFAULT_GOAL := help
 .DELETE_ON_ERROR:
 .PHONY: help synth floorplan place ci-place eqcheck check-floorplan views timing-place \
-        timing-route picture lane-place eqcheck-lane ci early clean-layout cts groute route \
+        timing-route check-clocks picture lane-place eqcheck-lane ci early clean-layout cts groute route \
         final gds signoff-lane FORCE
 
 help:
 	@echo "make synth | floorplan | place | cts | groute | route | final | gds | views"
-	@echo "     timing-place | timing-route | ci-place | eqcheck | check-floorplan"
+	@echo "     timing-place | timing-route | check-clocks | ci-place | eqcheck | check-floorplan"
 	@echo "     lane-place | eqcheck-lane | signoff-lane | ci"
 	@echo "DESIGN_CONFIG=$(DESIGN_CONFIG) (default flow/ilv_lane/config.mk), build folder $(BUILD)"
 
@@ -272,6 +272,25 @@ timing-place: $(RESULTS)/3_place.odb flow/common/report_timing.tcl
 
 timing-route: $(RESULTS)/6_final.odb flow/common/report_timing.tcl
 	$(call timing_run,$(MODES) shift,slow fast,$<,extracted,route)
+
+# Insertion delay and skew of every clock in the functional modes, against
+# the targets of the partition
+TARGETS ?= $(dir $(DESIGN_CONFIG))targets.tcl
+
+check-clocks: $(RESULTS)/6_final.odb flow/common/check_clocks.tcl
+	mkdir -p $(BUILD)/timing
+	status=0; for mode in $(MODES); do for corner in slow fast; do \
+	  case $$corner in \
+	    slow) libs='$(FLOW_SLOW_LIB_FILES)' ;; \
+	    fast) libs='$(FLOW_FAST_LIB_FILES)' ;; \
+	  esac; \
+	  MODE=$$mode CORNER=$$corner MODE_SDC=constraints/$(FLOW_DESIGN_NAME)_$$mode.sdc STAGE_DB=$< \
+	  CORNER_LIB_FILES="$$libs" TARGETS=$(TARGETS) PLATFORM_DIR=$(FLOW_PLATFORM_DIR) \
+	    $(PNR_EXE) -exit -no_init -threads $(NUM_CORES) flow/common/check_clocks.tcl \
+	    > $(BUILD)/timing/clocks_$${mode}_$$corner.log 2>&1 || status=1; \
+	  grep -A20 '^mode ' $(BUILD)/timing/clocks_$${mode}_$$corner.log | grep -E '^[a-z0-9]+ +(slow|fast) |^mode' \
+	    || { tail -5 $(BUILD)/timing/clocks_$${mode}_$$corner.log; status=1; }; \
+	done; done; test $$status -eq 0
 
 # ----------------------------------------------------------------------------
 # Abstract and timing views of the routed partition

@@ -15,6 +15,8 @@ set targets {
   scan_chain_spread     2
   scan_enable_fanout    100
   slvt_max_pct          35
+  clock_latency_max_ps  600
+  clock_skew_max_ps     80
 }
 
 # Pin sides, first match wins
