@@ -1,0 +1,35 @@
+.. ----------------------------------------------------------------------------
+.. README.rst : layout and sign-off runs of the partitions
+.. ----------------------------------------------------------------------------
+
+Runs
+====
+
+1. Lane runs
+------------
+
+Each row is a layout of the lane that decided the next step, with its record
+beside this file. Slack is the sign-off command's, worst over F1, F2 and
+shift at every corner, unless the row says otherwise. Overflow is that of
+global routing, the DRC count that of the sign-off deck outside the rules
+that stock blocks break, and the area that of the placed cells without fill
+and taps.
+
+====================  ==========  ==============  =========  =========  ==========  ========  =====  ============
+Run                   Date        Stage reached   WNS (ps)   TNS (ps)   Hold WNS    Overflow  DRC    Area (um2)
+====================  ==========  ==============  =========  =========  ==========  ========  =====  ============
+001_first_route       2026-12-22  sign-off        +27.9      0          -52.0       0         0      2,288
+002_flow_scan_clk     2026-12-22  clock tree      -3,198     -25,617    -142        not read  0      71.6% util.
+003_shift_hold        2026-12-22  sign-off        +38.8      0          +3.9        0         0      2,353
+004_bench_macro       2026-12-22  sign-off        +38.8      0          +3.9        0         0      2,353
+====================  ==========  ==============  =========  =========  ==========  ========  =====  ============
+
+Run 002 never reached sign-off. Its figures are those of the flow at the end
+of the clock tree stage, as the run record explains.
+
+2. Recorded figures
+-------------------
+
+``signoff.csv`` holds the figures that the sign-off command compares each
+run with. It was written by ``signoff run signoff/ilv_lane.toml --record`` on
+the layout of run 004.
