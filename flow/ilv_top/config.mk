@@ -1,0 +1,77 @@
+# ----------------------------------------------------------------------------
+# config.mk : flow settings of the ilv_top level
+# ----------------------------------------------------------------------------
+ILV_ROOT     := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/../..)
+ILV_TOP_FLOW := $(ILV_ROOT)/flow/ilv_top
+
+export DESIGN_NAME     = ilv_top
+export DESIGN_NICKNAME = ilv_top
+
+include $(ILV_ROOT)/flow/common/asap7.mk
+
+# ----------------------------------------------------------------------------
+# Inputs
+# ----------------------------------------------------------------------------
+# The lanes enter as hardened blocks, by their abstract and timing views.
+ILV_LANE_VIEWS ?= $(ILV_ROOT)/build/ilv_lane/views
+
+export VERILOG_FILES = $(addprefix $(ILV_ROOT)/rtl/, \
+                         ilv_top.sv ilv_frame_ctrl.sv ilv_bank_arbiter.sv ilv_bank_if.sv \
+                         ilv_sram_256x128.sv ilv_read_seq.sv ilv_read_rotate.sv \
+                         ilv_column_shuffle.sv ilv_output_reg.sv ilv_event_counters.sv \
+                         ilv_regfile.sv ilv_clock_div.sv ilv_clock_test_mux.sv \
+                         ilv_reset_sync.sv ilv_sync.sv ilv_clock_gate.sv)
+export SDC_FILE     ?= $(ILV_ROOT)/constraints/ilv_top_flow.sdc
+export CLOCK_PORTS   = clk_core clk_hb clk_lb scan_clk
+export SCAN_OUTPUTS  = scan_out
+export PARTITIONS    = ilv_lane
+
+export ADDITIONAL_LEFS      = $(PLATFORM_DIR)/lef/fakeram_256x128.lef $(ILV_LANE_VIEWS)/ilv_lane.lef
+export ADDITIONAL_LIBS      = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib $(ILV_LANE_VIEWS)/ilv_lane_SS.lib
+export SLOW_ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib $(ILV_LANE_VIEWS)/ilv_lane_SS.lib
+export FAST_ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib $(ILV_LANE_VIEWS)/ilv_lane_FF.lib
+
+# ----------------------------------------------------------------------------
+# Floorplan
+# ----------------------------------------------------------------------------
+# The width is the lane row. The height stacks the dm buffer rows, the
+# lanes, the routing band, the SRAM row and the south strip.
+export DIE_AREA            = 0 0 202.716 189.0
+export CORE_AREA           = 1.296 1.08 201.42 187.92
+export MACRO_PLACEMENT_TCL = $(ILV_TOP_FLOW)/macro_place.tcl
+export MACRO_PLACE_HALO    = 0 0
+# Rows stop 1.2 um short of every macro: this clears the SRAM pin edges for
+# M4 access and removes the rows of the lane channels, which get no taps.
+export MACRO_ROWS_HALO_X   = 1.2
+export MACRO_ROWS_HALO_Y   = 0.54
+export PDN_TCL             = $(ILV_TOP_FLOW)/pdn.tcl
+
+# ----------------------------------------------------------------------------
+# Placement
+# ----------------------------------------------------------------------------
+export PRE_IO_PLACEMENT_TCL  = $(ILV_TOP_FLOW)/pin_place.tcl
+export POST_GLOBAL_PLACE_TCL = $(ILV_TOP_FLOW)/port_buffers.tcl
+export POST_RESIZE_TCL       = $(ILV_TOP_FLOW)/place_repair.tcl
+export PLACE_DENSITY         = 0.55
+
+# ----------------------------------------------------------------------------
+# Clock tree
+# ----------------------------------------------------------------------------
+export CTS_BUF_LIST           = BUFx12_ASAP7_75t_L
+export PRE_CTS_TCL            = $(ILV_ROOT)/flow/common/cts_pre.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL           = $(ILV_ROOT)/flow/common/cts_post.tcl
+export ILV_FLOW_SDC           = $(SDC_FILE)
+export ILV_SHIFT_SDC          = $(ILV_ROOT)/constraints/ilv_top_shift.sdc
+
+# ----------------------------------------------------------------------------
+# Routing
+# ----------------------------------------------------------------------------
+export MIN_ROUTING_LAYER     = M2
+export MAX_ROUTING_LAYER     = M7
+export POST_GLOBAL_ROUTE_TCL = $(ILV_TOP_FLOW)/congestion_grid.tcl
+
+# Repair on global routes buffered 13,561 nets into and over the lanes and
+# SRAMs for edge rates that no limit asks for, and the route then overflowed
+# 50 times as much, so the top keeps its placed netlist through this stage.
+export SKIP_INCREMENTAL_REPAIR = 1
