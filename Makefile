@@ -66,7 +66,7 @@ include tools/tools.mk
 # that a checkout or an edit that is undone leaves the stages as they are.
 define content_stamp
 	@mkdir -p $(dir $@)
-	@sha256sum $(1) > $@.tmp
+	@sha256sum $(or $(strip $(1)),/dev/null) > $@.tmp
 	@printf '%s\n' $(2) >> $@.tmp
 	@if cmp -s $@.tmp $@; then rm $@.tmp; else mv $@.tmp $@; echo "changed: $@"; $(3) fi
 endef
@@ -196,7 +196,9 @@ $(BUILD)/final.png: $(BUILD)/final.def flow/common/picture.tcl
 
 # The streamed GDS has pin shapes on datatype 16 alone, and the kit's DRC
 # deck reads pins from datatype 20, so they are copied there.
-$(RESULTS)/6_final.gds: $(RESULTS)/6_final.odb FORCE
+# The flow streams again on every call, which changes the file's date stamps,
+# so it is called only when the final database is new.
+$(RESULTS)/6_final.gds: $(RESULTS)/6_final.odb
 	$(FLOW_STAGE) gds
 
 $(BUILD)/final.gds: $(RESULTS)/6_final.gds flow/common/gds_pins.py
