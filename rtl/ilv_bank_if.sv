@@ -31,12 +31,11 @@ module ilv_bank_if (
     end
   end
 
+  // The address loads every cycle and is selected by the read request, which
+  // comes from registers, because the write request settles late in the cycle.
+  // A bank of the set being read never takes a write.
   always_ff @(posedge clk) begin
-    if (write_request) begin
-      sram_address <= write_address;
-    end else if (read_request) begin
-      sram_address <= read_address;
-    end
+    sram_address <= read_request ? read_address : write_address;
   end
 
   // --------------------------------------------------------------------------

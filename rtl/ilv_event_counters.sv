@@ -20,6 +20,23 @@ module ilv_event_counters (
   // --------------------------------------------------------------------------
   // Counters
   // --------------------------------------------------------------------------
+  // Each increment is prepared a cycle ahead, so the adders have a whole cycle,
+  // and the frame count is split into halves with a carry from the low one.
+  // Events of one kind are never in consecutive cycles.
+  logic [15:0] frame_low_next;
+  logic [15:0] frame_high_next;
+  logic        frame_low_full;
+  logic [15:0] align_errors_next;
+  logic [15:0] incomplete_frames_next;
+
+  always_ff @(posedge clk) begin
+    frame_low_next         <= frame_count[15:0] + 16'd1;
+    frame_high_next        <= frame_count[31:16] + 16'd1;
+    frame_low_full         <= &frame_count[15:0];
+    align_errors_next      <= align_errors + {15'd0, ~&align_errors};
+    incomplete_frames_next <= incomplete_frames + {15'd0, ~&incomplete_frames};
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       frame_count       <= '0;
@@ -27,13 +44,16 @@ module ilv_event_counters (
       incomplete_frames <= '0;
     end else begin
       if (frame_done) begin
-        frame_count <= frame_count + 32'd1;
+        frame_count[15:0] <= frame_low_next;
       end
-      if (align_error && align_errors != 16'hFFFF) begin
-        align_errors <= align_errors + 16'd1;
+      if (frame_done && frame_low_full) begin
+        frame_count[31:16] <= frame_high_next;
       end
-      if (incomplete && incomplete_frames != 16'hFFFF) begin
-        incomplete_frames <= incomplete_frames + 16'd1;
+      if (align_error) begin
+        align_errors <= align_errors_next;
+      end
+      if (incomplete) begin
+        incomplete_frames <= incomplete_frames_next;
       end
     end
   end
@@ -62,5 +82,10 @@ module ilv_event_counters (
   assign frame_done_event  = held[0];
   assign align_error_event = held[1];
   assign incomplete_event  = held[2];
+
+  // --------------------------------------------------------------------------
+  // Assertions
+  // --------------------------------------------------------------------------
+  assert property (@(posedge clk) disable iff (!rst_n) (pulse & pulse_delayed) == 3'd0);
 
 endmodule
