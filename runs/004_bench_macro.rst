@@ -39,6 +39,10 @@ status flags are reset synchronously on the lane clock, which the clock mux
 holds stopped in reset, so a two-state run can start with sts_overflow high.
 This was not traced further. Both items stand in signoff/pending.
 
+The GDS was then streamed again from the same final database (c5f0b52), and
+a last whole run on it ended SIGNOFF OPEN with 26 checks passed, the record
+among them, in 4 min 9 s.
+
 3. Figures
 ----------
 
