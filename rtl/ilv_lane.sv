@@ -198,6 +198,10 @@ module ilv_lane #(
   );
 
   // L3 lock decision and scale
+  logic lock_flag;
+  logic marker_miss_flag;
+  logic overflow_flag;
+
   ilv_lock_fsm u_lock_fsm (
     .clk         (lane_clk),
     .rst_n       (front_rst_n),
@@ -208,8 +212,8 @@ module ilv_lane #(
     .out_pack    (beat_pack),
     .out_restart (beat_restart),
     .out_count   (beat_count),
-    .locked      (sts_locked),
-    .marker_miss (sts_marker_miss)
+    .locked      (lock_flag),
+    .marker_miss (marker_miss_flag)
   );
 
   ilv_llr_scale u_scale (
@@ -253,8 +257,16 @@ module ilv_lane #(
     .row_valid   (packed_valid),
     .row_first   (packed_first),
     .row_data    (packed_data),
-    .overflow    (sts_overflow)
+    .overflow    (overflow_flag)
   );
+
+  // Status ports
+  // The lane clock is stopped while the lane is in reset, so the flags keep
+  // their power-up value until it restarts. The reset synchronizer's output
+  // holds the ports low meanwhile, and the top sees no false event.
+  assign sts_locked      = lock_flag && front_rst_n;
+  assign sts_marker_miss = marker_miss_flag && front_rst_n;
+  assign sts_overflow    = overflow_flag && front_rst_n;
 
   // ==========================================================================
   // Clock crossing and row register
