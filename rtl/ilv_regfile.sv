@@ -201,11 +201,15 @@ module ilv_regfile (
   // Interrupts
   // --------------------------------------------------------------------------
   // An event sets its status bit even in the cycle that software clears it.
+  // Overflow rises count only on enabled lanes, whose flags were cleared by
+  // the disable, so that flags left over from power-up raise no interrupt.
   logic [3:0] overflow_seen;
+  logic       overflow_event;
   logic [3:0] irq_event;
   logic [3:0] irq_clear;
 
-  assign irq_event = {|(lane_overflow & ~overflow_seen), incomplete_event, align_error_event, frame_done_event};
+  assign overflow_event = |(lane_overflow & ~overflow_seen & lane_enable);
+  assign irq_event      = {overflow_event, incomplete_event, align_error_event, frame_done_event};
   assign irq_clear = (write_now && write_address == ADDR_IRQ_STATUS)
                    ? write_data[3:0] & {4{write_strobe[0]}}
                    : 4'd0;
