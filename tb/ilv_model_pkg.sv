@@ -224,7 +224,7 @@ package ilv_model_pkg;
       row_index   = 0;
     endfunction
 
-    // Front-end reset: lock state, packer and sticky flags
+    // Front-end reset of lock state, packer and sticky flags
     function void reset();
       clear();
       marker_miss = 1'b0;

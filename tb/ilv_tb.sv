@@ -21,10 +21,10 @@ module ilv_tb;
   localparam realtime AXI_DELAY    = 0.300;
   localparam realtime RESET_DELAY  = 0.250;
 
-  // Frame start bound: the last beat of a frame reaches its FIFO within
-  // LANE_TO_FIFO lane cycles (the model's ready_cycles), crosses to R0 within
-  // CROSSING core cycles, is written one cycle later, and fec_valid must rise
-  // within the 6-cycle swap budget after that.
+  // Frame start bound, seen from the ports: the beat that completes a frame is
+  // in its FIFO within the model's ready_cycles lane cycles, at R0 within
+  // CROSSING_CYCLES, written in one more, and fec_valid must then rise within
+  // the 6-cycle swap budget. It is looser than the swap itself.
   localparam int CROSSING_CYCLES = 5;
   localparam int WRITE_CYCLES    = 1;
   localparam int SWAP_CYCLES     = 6;
@@ -228,7 +228,7 @@ module ilv_tb;
   // Demapper streams
   // ==========================================================================
   // Both lane clock domains play the same sequence of frames. A lane takes its
-  // domain's position less its own lag; idle beats are added before a marker
+  // domain's position less its own lag. Idle beats are added before a marker
   // until the lag reaches its target, which is how skew is set.
   typedef enum int {PROFILE_FULL, PROFILE_PARTIAL} profile_t;
 
@@ -545,7 +545,7 @@ module ilv_tb;
       if (r_now)
         read_data = s_axi_rdata;
 
-      // Response one edge after acceptance; readies low while a request is open
+      // Response timing and readies of an open request
       if (do_write && aw_done && w_done && !b_done) begin
         if (s_axi_bvalid !== (cycles >= write_edge + 2))
           fail($sformatf("BVALID %b at %0d cycles after the write to 0x%03h was accepted",
@@ -606,6 +606,59 @@ module ilv_tb;
     axi_arvalid = 1'b0;
     axi_bready  = 1'b0;
     axi_rready  = 1'b0;
+  endtask
+
+  // Address and data channels offered apart, in either order
+  task automatic axi_split_write(input bit [11:0] address, input bit [31:0] data, input bit address_first);
+    int cycles;
+    bit first_done;
+    bit second_done;
+    bit response_done;
+    bit now;
+    @(posedge cfg_clk_o);
+    #(AXI_DELAY);
+    axi_awaddr = address;
+    axi_wdata  = data;
+    axi_wstrb  = 4'hF;
+    axi_bready = 1'b1;
+    if (address_first)
+      axi_awvalid = 1'b1;
+    else
+      axi_wvalid = 1'b1;
+    first_done = 1'b0;
+    second_done = 1'b0;
+    response_done = 1'b0;
+    cycles = 0;
+    while (!response_done && cycles < AXI_TIMEOUT) begin
+      @(negedge cfg_clk_o);
+      if (s_axi_bvalid && !second_done)
+        fail("BVALID before both write channels were accepted");
+      response_done = s_axi_bvalid && axi_bready;
+      now = address_first ? (axi_awvalid && s_axi_awready) : (axi_wvalid && s_axi_wready);
+      if (second_done || first_done)
+        now = address_first ? (axi_wvalid && s_axi_wready) : (axi_awvalid && s_axi_awready);
+      @(posedge cfg_clk_o);
+      #(AXI_DELAY);
+      if (now && !first_done) begin
+        first_done = 1'b1;
+        axi_awvalid = 1'b0;
+        axi_wvalid  = 1'b0;
+      end else if (now) begin
+        second_done = 1'b1;
+        axi_awvalid = 1'b0;
+        axi_wvalid  = 1'b0;
+      end
+      if (first_done && !second_done && cycles == 3) begin
+        if (address_first)
+          axi_wvalid = 1'b1;
+        else
+          axi_awvalid = 1'b1;
+      end
+      cycles++;
+    end
+    axi_bready = 1'b0;
+    if (!response_done)
+      fail($sformatf("split write to 0x%03h not answered", address));
   endtask
 
   task automatic axi_write(input bit [11:0] address, input bit [31:0] data,
@@ -1146,7 +1199,7 @@ module ilv_tb;
       return;
     end
 
-    // Alignment window in F2: 7 rows (9.3 ns) pair, 10 rows (13.3 ns) do not
+    // Lanes 7 rows (9.3 ns) apart pair in F2, and 10 rows (13.3 ns) apart do not
     check_lane_status();
     lane_lag_target = '{7, 14, 14, 14};
     wait_lane(0, 5, 100);
@@ -1335,7 +1388,7 @@ module ilv_tb;
     check_lane_status();
     axi_expect(REG_STATUS, 32'h0, 32'h0000_3000, "STATUS sets free");
 
-    // Both resets stop clk_cfg; releasing either one restarts it
+    // Both resets stop clk_cfg, and either release restarts it
     note("core_rst_n and cfg_rst_n asserted together");
     cfg_clock_check = 1'b0;
     cfg_reset_window = 1'b1;
@@ -1742,6 +1795,12 @@ module ilv_tb;
         fail($sformatf("read one cycle after the write returned 0x%08h", data));
     end
 
+    // Write channels apart
+    axi_split_write(lane_register(0, REG_LANE_MARKER), 32'h2468_ACE0, 1'b1);
+    axi_expect(lane_register(0, REG_LANE_MARKER), 32'h2468_ACE0, 32'hFFFF_FFFF, "LANE0_MARKER address first");
+    axi_split_write(lane_register(0, REG_LANE_MARKER), 32'h1357_9BDF, 1'b0);
+    axi_expect(lane_register(0, REG_LANE_MARKER), 32'h1357_9BDF, 32'hFFFF_FFFF, "LANE0_MARKER data first");
+
     // Slow master: responses held until ready
     axi_ready_delay = 3;
     axi_write(REG_CTRL, 32'h1);
@@ -1760,6 +1819,8 @@ module ilv_tb;
     set_irq_enable(4'b0010);
     check_irq();
     clear_irq(4'b1101);
+    check_irq();
+    axi_write(REG_IRQ_STATUS, 32'h0000_00FF, 4'b1110);
     check_irq();
     clear_irq(4'b0010);
     check_irq();
