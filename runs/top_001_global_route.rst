@@ -8,13 +8,13 @@ Top 001 Floorplan, placement and global route
 1. Run
 ------
 
-The top was synthesized with the lanes and the SRAMs as black boxes, from
-the top's RTL as it stood in the working tree (9,043 cells, 2,595 of them
-registers), and taken through floorplan, placement, the clock tree of the
-common hooks and global routing with ``make place``, ``make timing-place`` and ``make groute``
-at ``DESIGN_CONFIG=flow/ilv_top/config.mk``. The lanes entered by the views
-in ``build/ilv_lane/views``. Eight runs of the flow led to the layout at
-242b50f, and the last of them is described here.
+The top was synthesized with the lanes and the SRAMs as black boxes (8,957
+cells, 2,660 of them registers, at the top RTL of a4d90f3). It was taken
+through floorplan, placement, the clock tree of the common hooks and global
+routing with ``make place``, ``make timing-place`` and ``make groute`` at
+``DESIGN_CONFIG=flow/ilv_top/config.mk``, the lanes entering by their views
+in ``build/ilv_lane/views``. Nine runs led to the layout scripts of 242b50f,
+and the last of them is described here.
 
 The floorplan has the following sizes, from the north edge down.
 
@@ -31,7 +31,7 @@ Die                             189.0               202.716
 ==============================  ==================  ==================
 
 The starting utilization by the plan's measure (cells, taps and SRAMs over
-the core less the lanes) is 55.5%. After placement it is 56.7% with 13,268
+the core less the lanes) is 55.4%. After placement it is 57.1% with 13,126
 cells.
 
 2. Causes and fixes
@@ -77,13 +77,13 @@ The global route of the last run ended as follows.
 .. code-block:: text
 
    Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Congestion
-   M2              334465         65851           19.69%             2 /  0 / 134
-   M4              327475         99636           30.43%             2 /  0 / 231
-   M6              401631        115929           28.86%             1 /  0 / 144
-   Total          2695092        439630           16.31%             5 /  0 / 509
-   [INFO GRT-9010] 479 gcell edges exceed the adjusted capacity by 509 tracks; all have free tracks.
-   [INFO GRT-9011] Tightest area (95.8, 2.3) (98.0, 4.6) um: 107% of what detailed routing
-     can fill; 0.4% of the die is above 100%.
+   M2              333876         65690           19.67%             2 /  0 / 162
+   M4              327475         99418           30.36%             3 /  0 / 255
+   M6              401631        116705           29.06%             2 /  0 / 221
+   Total          2694503        439808           16.32%             7 /  1 / 640
+   [INFO GRT-9010] 612 gcell edges exceed the adjusted capacity by 640 tracks; all have free tracks.
+   [INFO GRT-9011] Tightest area (95.8, 112.9) (98.0, 115.1) um: 111% of what detailed routing
+     can fill; 0.7% of the die is above 100%.
 
 The first route with the lanes against the edge, and the repair on global
 routes, reported these lines.
@@ -114,13 +114,20 @@ Run   Change                                         Die height   Overflow      
 6     read register left to the placer               189.0        778            no miss
 7     band 22 um (starting utilization 54.5%)        191.16       596            +209.5
 8     band 20 um, no soft macro halos                189.0        509            +220.4
+9     committed top RTL, new lane views              189.0        640            +234.8
 ====  =============================================  ===========  =============  =========
 
-The lanes' views were rewritten between runs 3 and 4, and the netlist was
-synthesized again against them (8,882 cells before, 9,043 after). Run 3
-overflowed by 949 tracks before the repair on global routes.
+The lanes' views were rewritten between runs 3 and 4 and before run 9, and
+the netlist was synthesized again each time (8,882 cells in runs 1 and 2,
+9,043 in runs 3 to 8, 8,957 in run 9). Run 3 overflowed by 949 tracks before
+the repair on global routes.
 
-The map below is that of run 8, all layers, with signal use over the tracks
+The overflow moves with the draw of global placement. On the netlist just
+before run 9, seeds 1, 2 and 3 gave 1,153, 607 and 513 tracks at a placement
+density of 0.55, and 420, 643 and 1,218 at 0.65, so the density was kept.
+No draw left an edge short of raw tracks.
+
+The map below is that of run 9, all layers, with signal use over the tracks
 that blockages, supply straps and the router's adjustment leave free. It was
 made by ``congestion_grid.tcl`` in the flow, ``blockage_grid.tcl`` and
 ``congestion_picture.tcl`` (``openroad -gui``, resolution 0.4 um a pixel).
@@ -129,7 +136,7 @@ crossings.
 
 .. image:: top_001_congestion.png
 
-The placed layout of run 8:
+The placed layout of run 9:
 
 .. image:: top_001_placed.png
 
@@ -142,21 +149,23 @@ clocks, from ``make timing-place``.
 ======  ==========  =========  ==========  ========
 Mode    Clock       WNS (ps)   TNS (ps)    Failing
 ======  ==========  =========  ==========  ========
-F1      clk_core    +220.4     0           0
+F1      clk_core    +234.8     0           0
 F1      clk_cfg     -130.0     -130.0      1
-F1      clk_hb      -20.6      -10,457.2   796
-F2      clk_core    +220.4     0           0
+F1      clk_hb      -23.2      -11,355.2   796
+F2      clk_core    +234.8     0           0
 F2      clk_cfg     -130.0     -130.0      1
-F2      clk_lb      -8.6       -1,882.4    369
+F2      clk_lb      -11.2      -2,522.7    306
 ======  ==========  =========  ==========  ========
 
-The worst clk_core path is the shuffle select: ``u_read_rotate.read_identity``
-drives 512 output muxes through eleven buffers and arrives at 710 ps. The
-read path from an SRAM clock through the set select and the rotation into
-the read register arrives at 539 ps (375 ps of slack), of which 240 ps is the
-SRAM's own clock to output. The row handshake, from ``u_lane3/row_valid``
-through the frame controller to ``row_pop``, has 262.5 ps of slack against
-the lane view's setup of 202 ps.
+The worst clk_core path is ``fec_first`` from the output register to its
+pin (235 ps against the decoder's 500 ps). The read path from an SRAM clock
+through the set select and the rotation into the read register arrives at
+557 ps (372.8 ps of slack), of which 240 ps is the SRAM's own clock to
+output. The row handshake, from ``u_lane0/row_valid`` through the frame
+controller to ``u_lane3/row_pop``, has 248.7 ps of slack against the lane
+view's setup of 208 ps. In run 8 the shuffle select
+(``u_read_rotate.read_identity``, 512 loads through eleven buffers) was the
+worst path, with 220.4 ps of slack.
 
 The clk_hb and clk_lb misses are the dm inputs at the lane pins. The top
 adds a port buffer (21 ps) to the budget, and the rest of the path is the
