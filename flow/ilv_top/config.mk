@@ -71,7 +71,7 @@ export MIN_ROUTING_LAYER     = M2
 export MAX_ROUTING_LAYER     = M7
 export POST_GLOBAL_ROUTE_TCL = $(ILV_TOP_FLOW)/congestion_grid.tcl
 
-# Repair on global routes buffered 13,561 nets into and over the lanes and
-# SRAMs for edge rates that no limit asks for, and the route then overflowed
-# 50 times as much, so the top keeps its placed netlist through this stage.
+# Repair on global routes put 13,561 buffers on 12,205 nets into and over the
+# lanes and SRAMs, for edge rates that no limit asks for, and the route then
+# overflowed 50 times as much, so the top keeps its placed netlist here.
 export SKIP_INCREMENTAL_REPAIR = 1
