@@ -125,9 +125,9 @@ reason   = "each branch enable of the clock mux into the other branch's select s
 
 [[crossing]]
 scheme = "other"
-from   = ["u_lock_fsm.locked", "u_lock_fsm.marker_miss", "u_packer.overflow"]
+from   = ["u_lock_fsm.locked", "u_lock_fsm.marker_miss", "u_packer.overflow", "u_front_reset_sync.stage2"]
 to     = ["sts_locked", "sts_marker_miss", "sts_overflow"]
-reason = "registered status flags, synchronized on clk_cfg in the top"
+reason = "registered status flags, held low by the front-end reset, synchronized on clk_cfg in the top"
 
 [[crossing]]
 scheme = "synchroniser"
