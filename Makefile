@@ -333,8 +333,8 @@ signoff-lane:
 # Sign-off's early run judges the lane on its global placement and the top
 # on its synthesized netlist.
 ci:
-	signoff run signoff/ilv_lane.toml --only lock,design,bench
-	signoff run signoff/ilv_top.toml --only lock,design,bench
+	signoff run signoff/ilv_lane.toml --only lock,design,bench,mutants,coverage --out build/signoff/ci_ilv_lane
+	signoff run signoff/ilv_top.toml --only lock,design,bench,mutants,coverage --out build/signoff/ci_ilv_top
 	$(MAKE) ci-place eqcheck check-floorplan early DESIGN_CONFIG=flow/ilv_lane/config.mk
 	$(MAKE) synth DESIGN_CONFIG=flow/ilv_top/config.mk
 	signoff run signoff/ilv_top.toml --early build/ilv_top/synth.v
