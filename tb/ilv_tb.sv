@@ -824,8 +824,8 @@ module ilv_tb;
 
       if (!in_frame && frames.frames_out.size() > 0 && !deadline_reported &&
           $realtime > frame_deadline()) begin
-        fail($sformatf("fec_valid has not risen for a frame complete by %0.3f ns",
-                       frames.frames_out[0].ready_time));
+        fail($sformatf("fec_valid not risen by %0.3f ns for a frame in its FIFOs by %0.3f ns",
+                       frame_deadline(), frames.frames_out[0].ready_time));
         deadline_reported = 1'b1;
       end
     end
@@ -1836,7 +1836,7 @@ module ilv_tb;
     realtime limit;
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("seed=%d", stream_seed));
-    limit = 20000.0;
+    limit = 12000.0;
     fork
       begin
         #(limit);
