@@ -49,3 +49,13 @@ $(BUILD)/eqcheck/pass: $(BUILD)/eqcheck/in/placed.v $(BUILD)/synth/synth.v tools
 	  status=$$?; tail -5 eqcheck.log; \
 	  if [ $$status -ne 0 ]; then echo "equivalence: exit $$status (only 0 passes)"; exit 1; fi
 	touch $@
+
+# ----------------------------------------------------------------------------
+# Simulation of the project's own checks
+# ----------------------------------------------------------------------------
+# $(call simulate,FILE_LIST,TOP,DEFINES,PLUSARGS,LOG,NETLIST): four states
+# from X on four threads. A netlist run (NETLIST not empty) leaves out the
+# cells' specify blocks, so it is zero-delay but for the 10 ps that the
+# check models give every flop and latch output.
+simulate = $(SIM_EXE) sim --threads 4 --timescale 1ns/1ps $(if $(6),-nospecify) \
+           $(addprefix -D,$(3)) -f $(1) --top $(2) $(4) > $(5) 2>&1
