@@ -344,3 +344,119 @@ early: $(BUILD)/early.def
 
 $(BUILD)/early.def: $(RESULTS)/3_3_place_gp.odb flow/common/export.tcl
 	STAGE_DB=$< DEF_FILE=$@ $(PNR_EXE) -exit -no_init -threads $(NUM_CORES) flow/common/export.tcl
+
+# ----------------------------------------------------------------------------
+# Checks beside sign-off
+# ----------------------------------------------------------------------------
+# Each prints PASS or FAIL with its figures and fails when it cannot run. They
+# read the finished stages and never start the flow. LEVEL picks the level
+# (lane or top), and a check of the other level runs under its own settings.
+LEVEL  ?= $(patsubst ilv_%,%,$(DESIGN))
+CHECKS  = build/checks
+LEVEL_CHECKS = check-scan check-util
+
+.PHONY: checks check-scan check-xstate check-mux check-util $(LEVEL_CHECKS)
+
+# Fails naming the first of the given files that is missing
+define need_files
+	@for file in $(2); do \
+	  test -f $$file || { echo "FAIL $(1): no $$file"; exit 1; }; \
+	done
+endef
+
+ifneq ($(LEVEL),$(patsubst ilv_%,%,$(DESIGN)))
+$(LEVEL_CHECKS):
+	@$(MAKE) --no-print-directory $@ DESIGN_CONFIG=flow/ilv_$(LEVEL)/config.mk LEVEL=$(LEVEL)
+else
+
+LANE_NETLIST  = build/ilv_lane/results/6_final.v
+SCAN_NETLISTS = $(RESULTS)/6_final.v \
+                $(if $(filter top,$(LEVEL)),$(LANE_NETLIST) $(FLOW_PLATFORM_DIR)/verilog/fakeram_256x128.v)
+
+# Scan shift through every chain of the final netlist, against the chains
+# traced in it
+check-scan: $(CHECKS)/models/cells.f
+	$(call need_files,scan shift $(LEVEL),$(SCAN_NETLISTS))
+	@mkdir -p $(CHECKS)/scan_$(LEVEL)
+	@python3 scripts/scan_chains.py trace ilv_$(LEVEL) $(SCAN_NETLISTS) > $(CHECKS)/scan_$(LEVEL)/chains.txt
+	@{ cat $<; realpath $(SCAN_NETLISTS) tests/ilv_scan_tb.sv; } > $(CHECKS)/scan_$(LEVEL)/files.f
+	@dir=$(CHECKS)/scan_$(LEVEL); status=0; \
+	cycles=$$(python3 scripts/scan_chains.py cycles $$dir/chains.txt) || exit 1; \
+	timeout 1200 $(call simulate,$$dir/files.f,ilv_scan_tb,$(if $(filter top,$(LEVEL)),SCAN_TOP),+cycles=$$cycles,$$dir/sim.log,netlist) \
+	  || status=$$?; \
+	python3 scripts/scan_chains.py compare $$dir/chains.txt $$dir/sim.log || status=1; \
+	test $$status -eq 0 || { echo "FAIL scan shift $(LEVEL): simulation status $$status, log $$dir/sim.log"; exit 1; }
+
+# Utilization by the plan's measure at the floorplan and at the end, and the
+# share of SLVT cells
+check-util: scripts/check_util.tcl
+	@mkdir -p $(CHECKS)
+	@status=0; for stage in floorplan final; do \
+	  case $$stage in floorplan) database=2_floorplan.odb ;; final) database=6_final.odb ;; esac; \
+	  if [ ! -f $(RESULTS)/$$database ]; then \
+	    echo "FAIL utilization $$stage: no $(RESULTS)/$$database"; status=1; continue; \
+	  fi; \
+	  CHECK_STAGE=$$stage STAGE_DB=$(RESULTS)/$$database TARGETS=$(TARGETS) PARTITIONS='$(FLOW_PARTITIONS)' \
+	    $(PNR_EXE) -exit -no_init -threads 4 scripts/check_util.tcl \
+	    > $(CHECKS)/util_$(LEVEL)_$$stage.log 2>&1 || status=1; \
+	  grep -E '^(PASS|FAIL|INFO) ' $(CHECKS)/util_$(LEVEL)_$$stage.log \
+	    || { tail -5 $(CHECKS)/util_$(LEVEL)_$$stage.log; echo "FAIL utilization $(LEVEL) $$stage: no result"; status=1; }; \
+	done; test $$status -eq 0
+
+endif
+
+$(CHECKS)/models/cells.f: scripts/cell_models.sh
+	scripts/cell_models.sh $(FLOW_PLATFORM_DIR)/verilog/stdcell $(CHECKS)/models
+
+# No control output unknown after each reset, four-state RTL from X
+XSTATE_DIR = $(CHECKS)/xstate_rtl
+XSTATE_RTL = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' \
+               designs/ilv_top.json)
+
+check-xstate: tests/ilv_xstate_tb.sv
+	$(call need_files,four-state after reset,$(XSTATE_RTL))
+	@mkdir -p $(XSTATE_DIR)
+	@realpath tb/models/*.sv $(XSTATE_RTL) tests/ilv_xstate_tb.sv > $(XSTATE_DIR)/files.f
+	@status=0; timeout 600 $(call simulate,$(XSTATE_DIR)/files.f,ilv_xstate_tb,,,$(XSTATE_DIR)/sim.log,) \
+	  || status=$$?; \
+	scripts/bench_result.sh "four-state after reset, RTL" $(XSTATE_DIR)/sim.log $$status 'watched|beats'
+
+# Lane clock mux switch on the RTL mux and on the mux of the final lane
+# netlist. The run with an impossible limit must fail.
+MUX_DIR = $(CHECKS)/mux_lane
+MUX_RTL = tb/models/ICGx1_ASAP7_75t_R.sv tb/models/OR2x2_ASAP7_75t_R.sv rtl/ilv_sync.sv \
+          rtl/ilv_reset_sync.sv rtl/ilv_clock_gate.sv rtl/ilv_clock_mux.sv
+
+check-mux: $(CHECKS)/models/cells.f
+	$(call need_files,clock mux,$(LANE_NETLIST))
+	@mkdir -p $(MUX_DIR)
+	@realpath $(MUX_RTL) tb/ilv_clock_mux_tb.sv > $(MUX_DIR)/rtl.f
+	@{ cat $<; realpath $(LANE_NETLIST) tests/ilv_clock_mux_netlist.sv tb/ilv_clock_mux_tb.sv; } > $(MUX_DIR)/netlist.f
+	@failures=0; \
+	status=0; timeout 300 $(call simulate,$(MUX_DIR)/rtl.f,ilv_clock_mux_tb,,,$(MUX_DIR)/rtl.log,) || status=$$?; \
+	scripts/bench_result.sh "clock mux, RTL" $(MUX_DIR)/rtl.log $$status 'shortest pulse' || failures=$$((failures + 1)); \
+	status=0; timeout 300 $(call simulate,$(MUX_DIR)/netlist.f,ilv_clock_mux_tb,,,$(MUX_DIR)/netlist.log,netlist) || status=$$?; \
+	scripts/bench_result.sh "clock mux, lane netlist" $(MUX_DIR)/netlist.log $$status 'shortest pulse' || failures=$$((failures + 1)); \
+	status=0; timeout 300 $(call simulate,$(MUX_DIR)/netlist.f,ilv_clock_mux_tb,,+max_old_cycles=2,$(MUX_DIR)/bad_limit.log,netlist) || status=$$?; \
+	if scripts/bench_result.sh "clock mux, lane netlist, limit of 2 old cycles" $(MUX_DIR)/bad_limit.log $$status > /dev/null; then \
+	  echo "FAIL clock mux: the run with a limit of 2 old cycles passed"; failures=$$((failures + 1)); \
+	else \
+	  echo "PASS clock mux: the run with a limit of 2 old cycles fails, as it must"; \
+	fi; \
+	test $$failures -eq 0
+
+# Every check that applies to the lane, then those of the top once it is
+# routed. A failing check does not stop the others.
+checks:
+	@failures=0; \
+	for target in check-scan check-util check-xstate check-mux check-clocks; do \
+	  $(MAKE) --no-print-directory $$target DESIGN_CONFIG=flow/ilv_lane/config.mk LEVEL=lane || failures=$$((failures + 1)); \
+	done; \
+	if [ -f build/ilv_top/results/6_final.odb ]; then \
+	  for target in check-scan check-util; do \
+	    $(MAKE) --no-print-directory $$target DESIGN_CONFIG=flow/ilv_top/config.mk LEVEL=top || failures=$$((failures + 1)); \
+	  done; \
+	else \
+	  echo "FAIL top checks: build/ilv_top/results/6_final.odb does not exist"; failures=$$((failures + 1)); \
+	fi; \
+	echo "checks: $$failures failing"; test $$failures -eq 0

@@ -1,0 +1,243 @@
+#!/usr/bin/env python3
+# ----------------------------------------------------------------------------
+# scan_chains.py : scan chains traced through a netlist
+# ----------------------------------------------------------------------------
+"""Scan chains of a final netlist against their shift simulation.
+
+Usage: scan_chains.py trace TOP NETLIST... > CHAINS
+       scan_chains.py cycles CHAINS
+       scan_chains.py compare CHAINS SIMULATION_LOG
+
+trace gives each chain's scan_in index, its flops, lock-up latches and
+inverters, the cycles from a bit on scan_in to the same bit on scan_out and
+whether it arrives inverted. Hardened partitions are traced through their own
+netlists, which must be given too. cycles gives the shifts that the bench
+needs, and compare prints PASS or FAIL for every chain and exits 1 on a miss.
+"""
+import math
+import re
+import sys
+
+OUTPUT_PINS = {"Y", "QN", "Q", "GCLK", "H", "L", "CON", "SN"}
+STATEMENT = re.compile(r"^\s*(\S+)\s+(\\\S+|\S+)\s*\((.*)\)\s*$", re.S)
+CONNECTION = re.compile(r"\.(\w+)\s*\(\s*(\\\S+\s|[^()\s]+)?\s*\)")
+
+# Bench timing in scan clock periods: each bit is applied and scan_out
+# sampled a quarter period after the rising edge.
+SAMPLE_PHASE = 0.25
+STEP = 1e-6
+
+
+class TraceError(Exception):
+    pass
+
+
+def parse(path, modules):
+    text = re.sub(r"//[^\n]*", "", open(path).read())
+    for body in re.findall(r"\bmodule\b(.*?)\bendmodule\b", text, re.S):
+        name = body.split("(", 1)[0].split()[0]
+        ports = {}
+        drivers = {}
+        instances = {}
+        for statement in body.split(";")[1:]:
+            words = statement.split()
+            if not words:
+                continue
+            if words[0] in ("input", "output"):
+                match = re.match(r"\s*(input|output)\s*(\[(\d+):(\d+)\])?\s*(.*)", statement, re.S)
+                direction, _, high, low, names = match.groups()
+                for port in names.replace(",", " ").split():
+                    if high is None:
+                        ports[port] = direction
+                    else:
+                        for bit in range(int(low), int(high) + 1):
+                            ports[f"{port}[{bit}]"] = direction
+                continue
+            if words[0] in ("wire", "assign"):
+                if words[0] == "assign":
+                    raise TraceError(f"{path}: assign statements are not traced")
+                continue
+            match = STATEMENT.match(statement)
+            if not match:
+                raise TraceError(f"{path}: unparsed statement: {statement.strip()[:80]}")
+            cell, instance, pins = match.groups()
+            connections = {pin: (net or "").strip() for pin, net in CONNECTION.findall(pins)}
+            for pin, net in connections.items():
+                if net:
+                    drivers.setdefault(net, []).append((instance, pin))
+            instances[instance] = (cell, connections)
+        modules[name] = {"ports": ports, "drivers": drivers, "instances": instances}
+
+
+def instance_of(module, instance):
+    return module["instances"][instance]
+
+
+def driver(modules, module, net):
+    """The cell pin or module input that drives a net."""
+    if module["ports"].get(net) == "input":
+        return None
+    found = []
+    for instance, pin in module["drivers"].get(net, []):
+        cell, _ = instance_of(module, instance)
+        if cell in modules:
+            if modules[cell]["ports"].get(pin) == "output":
+                found.append((instance, pin))
+        elif pin in OUTPUT_PINS:
+            found.append((instance, pin))
+    if len(found) != 1:
+        raise TraceError(f"net {net} has {len(found)} drivers")
+    return found[0]
+
+
+def trace(modules, name, net):
+    """Elements from the chain's input to the net, and the input port."""
+    module = modules[name]
+    elements = []
+    while True:
+        found = driver(modules, module, net)
+        if found is None:
+            return list(reversed(elements)), net
+        instance, pin = found
+        cell, pins = instance_of(module, instance)
+        if cell in modules:
+            inner, port = trace(modules, cell, pin)
+            elements.extend(reversed(inner))
+            net = pins[port]
+        elif re.match(r"(BUFx|HB\d)", cell):
+            net = pins["A"]
+        elif re.match(r"INVx", cell):
+            elements.append(("invert", instance))
+            net = pins["A"]
+        elif re.match(r"DLLx", cell):
+            elements.append(("latch", instance))
+            net = pins["D"]
+        elif re.match(r"SDF[HL]x", cell):
+            elements.append(("rise" if cell.startswith("SDFH") else "fall", instance))
+            net = pins["SI"]
+        else:
+            raise TraceError(f"{instance} ({cell}) on a chain through {net}")
+        if len(elements) > 100000:
+            raise TraceError("chain does not end at a scan input")
+
+
+def latency(elements):
+    """Cycles from a bit applied at the sample phase to its sample on scan_out.
+
+    Rising flops capture at whole periods and falling flops half a period
+    later. A lock-up latch is open while its clock is low and adds no stage.
+    Every output changes just after its edge, so the next flop on the same
+    edge still takes the old value."""
+    time = SAMPLE_PHASE
+    for kind, _ in elements:
+        if kind == "rise":
+            time = math.floor(time) + 1 + STEP
+        elif kind == "fall":
+            time = math.floor(time - 0.5) + 1.5 + STEP
+        elif kind == "latch" and time - math.floor(time) < 0.5:
+            time = math.floor(time) + 0.5 + STEP
+    return math.floor(time - SAMPLE_PHASE) + 1
+
+
+def scan_flops(modules, name):
+    """Scan flops of a module, its partitions' included."""
+    count = 0
+    for cell, _ in modules[name]["instances"].values():
+        if cell in modules:
+            count += scan_flops(modules, cell)
+        elif re.match(r"SDF[HL]x", cell):
+            count += 1
+    return count
+
+
+def trace_chains(top, paths):
+    modules = {}
+    for path in paths:
+        parse(path, modules)
+    if top not in modules:
+        raise TraceError(f"no module {top}")
+    outputs = sorted((port for port, direction in modules[top]["ports"].items()
+                      if direction == "output" and port.startswith("scan_out[")),
+                     key=lambda port: int(port[9:-1]))
+    if not outputs:
+        raise TraceError(f"{top} has no scan_out port")
+    for port in outputs:
+        elements, start = trace(modules, top, port)
+        if not start.startswith("scan_in["):
+            raise TraceError(f"{port} traces back to {start}, not to a scan input")
+        kinds = [kind for kind, _ in elements]
+        flops = kinds.count("rise") + kinds.count("fall")
+        inverted = (flops + kinds.count("invert")) % 2
+        print(f"chain {port[9:-1]} from {start} flops {flops} rising {kinds.count('rise')} "
+              f"falling {kinds.count('fall')} latches {kinds.count('latch')} "
+              f"inverters {kinds.count('invert')} latency {latency(elements)} inverted {inverted}")
+    print(f"netlist scan flops {scan_flops(modules, top)}")
+
+
+def read_chains(path):
+    chains = {}
+    for line in open(path):
+        fields = line.split()
+        if fields[:3] == ["netlist", "scan", "flops"] and len(fields) == 4:
+            continue
+        if len(fields) != 18 or fields[0] != "chain":
+            raise TraceError(f"{path}: unparsed line: {line.strip()}")
+        chains[fields[1]] = dict(zip(fields[2::2], fields[3::2]))
+    if not chains:
+        raise TraceError(f"{path}: no chains")
+    return chains
+
+
+def compare(chains_path, log_path):
+    chains = read_chains(chains_path)
+    simulated = {}
+    passed = False
+    for line in open(log_path):
+        match = re.match(r"chain (\d+) (latency (\d+) inverted (\d)|no pattern.*)$", line.strip())
+        if match:
+            simulated[match.group(1)] = (match.group(3), match.group(4))
+        elif line.strip() == "BENCH PASS":
+            passed = True
+    failures = 0
+    for chain, expected in chains.items():
+        result = simulated.get(chain)
+        ok = result == (expected["latency"], expected["inverted"])
+        failures += not ok
+        shown = "no result" if result is None else \
+            "none" if result[0] is None else f"{result[0]} cycles, inverted {result[1]}"
+        print(f"{'PASS' if ok else 'FAIL'} chain {chain:>2}: {expected['flops']} flops, "
+              f"{expected['latches']} lock-up latches, expected {expected['latency']} cycles, "
+              f"inverted {expected['inverted']}, simulated {shown}")
+    extra = set(simulated) - set(chains)
+    if extra or not passed:
+        failures += 1
+        print(f"FAIL bench: {'no BENCH PASS line' if not passed else 'chains not in the netlist: ' + ' '.join(sorted(extra))}")
+    total = sum(int(chain["flops"]) for chain in chains.values())
+    netlist = [line.split()[3] for line in open(chains_path) if line.startswith("netlist scan flops ")]
+    if netlist != [str(total)]:
+        failures += 1
+        print(f"FAIL chains hold {total} flops, the netlist {' '.join(netlist) or 'an unknown count'}")
+    print(f"{'PASS' if failures == 0 else 'FAIL'} scan shift: {len(chains)} chains, {total} flops, "
+          f"{failures} misses")
+    return failures == 0
+
+
+def main():
+    command = sys.argv[1] if len(sys.argv) > 1 else ""
+    try:
+        if command == "trace" and len(sys.argv) >= 4:
+            trace_chains(sys.argv[2], sys.argv[3:])
+        elif command == "cycles" and len(sys.argv) == 3:
+            longest = max(int(chain["latency"]) for chain in read_chains(sys.argv[2]).values())
+            print(longest + 300)
+        elif command == "compare" and len(sys.argv) == 4:
+            if not compare(sys.argv[2], sys.argv[3]):
+                sys.exit(1)
+        else:
+            sys.exit(__doc__)
+    except (TraceError, OSError, ValueError) as error:
+        sys.exit(f"FAIL scan_chains.py: {error}")
+
+
+if __name__ == "__main__":
+    main()
