@@ -72,8 +72,11 @@ set chain_count [llength $scan_inputs]
 if { $chain_count == 0 } {
   utl::error FLW 812 "No scan_in ports."
 }
+# Balanced lengths: the first chains take one flop more when the count does
+# not divide evenly
 set flop_count [llength $sequence]
-set chain_length [expr { ($flop_count + $chain_count - 1) / $chain_count }]
+set short_length [expr { $flop_count / $chain_count }]
+set long_chains [expr { $flop_count % $chain_count }]
 
 # A synchronizer's first stage must not drive scan_out, or the port's path
 # starts at a metastable flop: such a flop swaps places with the last other
@@ -83,9 +86,11 @@ proc first_stage { inst } {
 }
 
 set chains {}
+set start 0
 for { set part 0 } { $part < $chain_count } { incr part } {
-  set flops [lrange $sequence [expr { $part * $chain_length }] \
-               [expr { ($part + 1) * $chain_length - 1 }]]
+  set length [expr { $short_length + ($part < $long_chains ? 1 : 0) }]
+  set flops [lrange $sequence $start [expr { $start + $length - 1 }]]
+  incr start $length
   set last [expr { [llength $flops] - 1 }]
   if { [first_stage [lindex $flops $last]] } {
     set domain [dict get $flop_domain [lindex $flops $last]]
