@@ -354,8 +354,9 @@ $(BUILD)/early.def: $(RESULTS)/3_3_place_gp.odb flow/common/export.tcl
 LEVEL  ?= $(patsubst ilv_%,%,$(DESIGN))
 CHECKS  = build/checks
 LEVEL_CHECKS = check-scan check-util
+TOP_CHECKS   = check-flat check-congestion
 
-.PHONY: checks check-scan check-xstate check-mux check-util $(LEVEL_CHECKS)
+.PHONY: checks check-xstate check-mux $(LEVEL_CHECKS) $(TOP_CHECKS)
 
 # Fails naming the first of the given files that is missing
 define need_files
@@ -405,6 +406,90 @@ check-util: scripts/check_util.tcl
 
 endif
 
+# ----------------------------------------------------------------------------
+# Checks of the top over its lanes
+# ----------------------------------------------------------------------------
+ifneq ($(DESIGN),ilv_top)
+$(TOP_CHECKS):
+	@$(MAKE) --no-print-directory $@ DESIGN_CONFIG=flow/ilv_top/config.mk LEVEL=top
+else
+
+# The top's netlist and parasitics with each lane's under its instance. The
+# lane views leave the libraries, and the SRAM's typical view joins TT.
+FLAT_DIR        = $(CHECKS)/flat_top
+FLAT_NETLISTS   = $(RESULTS)/6_final.v $(LANE_NETLIST)
+FLAT_TOP_SPEF   = $(RESULTS)/6_final.spef
+FLAT_LANE_SPEF  = build/ilv_lane/results/6_final.spef
+FLAT_PARTITIONS = $(foreach lane,0 1 2 3,u_lane$(lane) $(FLAT_LANE_SPEF))
+FLAT_SS_LIBS    = $(filter-out %/ilv_lane_SS.lib,$(FLOW_SLOW_LIB_FILES))
+FLAT_FF_LIBS    = $(filter-out %/ilv_lane_FF.lib,$(FLOW_FAST_LIB_FILES))
+FLAT_TT_LIBS    = $(FLOW_TC_NLDM_LIB_FILES) $(FLOW_PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib
+FLAT_SESSION    = NETLISTS='$(FLAT_NETLISTS)' TOP=ilv_top TOP_SPEF=$(FLAT_TOP_SPEF) \
+                  PARTITION_SPEF='$(FLAT_PARTITIONS)'
+
+# Flat timing of every mode and corner against the top's own sign-off slack,
+# then insertion delay and skew by level in the functional modes. The top's
+# constraints cut the unused lane clock at the lane views, and that one line
+# is left out of each mode's copy.
+check-flat: scripts/flat_load.tcl scripts/flat_timing.tcl flow/common/check_clocks.tcl
+	$(call need_files,flat timing,$(FLAT_NETLISTS) $(FLAT_TOP_SPEF) $(FLAT_LANE_SPEF) $(RESULTS)/6_final.odb)
+	@mkdir -p $(FLAT_DIR)
+	@status=0; for mode in F1 F2 shift; do \
+	  sdc=constraints/ilv_top_$$(echo $$mode | tr A-Z a-z).sdc; \
+	  grep -v '^set_disable_timing .*\[get_cells u_lane\*\]' $$sdc > $(FLAT_DIR)/$$mode.sdc; \
+	  removed=$$(( $$(wc -l < $$sdc) - $$(wc -l < $(FLAT_DIR)/$$mode.sdc) )); \
+	  if [ $$mode != shift ] && [ $$removed -ne 1 ]; then \
+	    echo "FAIL flat timing $$mode: $$removed lane view lines left out of $$sdc, not 1"; status=1; \
+	  fi; \
+	  for corner in SS FF TT; do \
+	    case $$corner in SS) libs='$(FLAT_SS_LIBS)' ;; FF) libs='$(FLAT_FF_LIBS)' ;; TT) libs='$(FLAT_TT_LIBS)' ;; esac; \
+	    log=$(FLAT_DIR)/timing_$${mode}_$$corner.log; \
+	    MODE=$$mode CORNER=$$corner MODE_SDC=$(FLAT_DIR)/$$mode.sdc CORNER_LIB_FILES="$$libs" \
+	    REPORT_PREFIX=$(FLAT_DIR)/timing_$${mode}_$$corner $(FLAT_SESSION) \
+	      timeout 900 $(PNR_EXE) -exit -no_init -threads 4 scripts/flat_timing.tcl > $$log 2>&1 \
+	      || { tail -3 $$log; echo "FAIL flat timing $$mode $$corner: session status $$?"; status=1; }; \
+	  done; \
+	done; \
+	python3 scripts/flat_compare.py build/signoff/ilv_top/report.json $(RESULTS)/6_final.odb \
+	  $(FLAT_DIR)/timing_*.log || status=1; \
+	for mode in F1 F2; do for corner in SS FF; do \
+	  case $$corner in SS) libs='$(FLAT_SS_LIBS)' ;; FF) libs='$(FLAT_FF_LIBS)' ;; esac; \
+	  log=$(FLAT_DIR)/clocks_$${mode}_$$corner.log; \
+	  MODE=$$mode CORNER=$$corner MODE_SDC=$(FLAT_DIR)/$$mode.sdc CORNER_LIB_FILES="$$libs" \
+	  TARGETS=scripts/top_clock_targets.tcl FLAT_LOAD_TCL=scripts/flat_load.tcl $(FLAT_SESSION) \
+	    timeout 900 $(PNR_EXE) -exit -no_init -threads 4 flow/common/check_clocks.tcl > $$log 2>&1 || status=1; \
+	  grep -E '^(mode|F[12]) ' $$log || { tail -3 $$log; echo "FAIL clocks $$mode $$corner: no result"; status=1; }; \
+	done; done; \
+	test $$status -eq 0
+
+# Overflow of the top's global route, and its congestion map
+CONGESTION_DIR = $(CHECKS)/congestion_top
+
+check-congestion: scripts/check_congestion.tcl
+	$(call need_files,congestion,$(RESULTS)/5_1_grt.odb)
+	@mkdir -p $(CONGESTION_DIR)
+	@$(FLOW) -s print-MIN_ROUTING_LAYER print-MIN_CLK_ROUTING_LAYER print-FASTROUTE_TCL \
+	  | sed -n "s/^\([A-Z_]*\): *\(.*\)$$/export \1='\2'/p" > $(CONGESTION_DIR)/flow.sh
+	@. $(CONGESTION_DIR)/flow.sh; status=0; dir=$(CONGESTION_DIR); \
+	STAGE_DB=$(RESULTS)/5_1_grt.odb SIGNAL_GRID_FILE=$$dir/signal_grid.txt MAX_ROUTING_LAYER=$(FLOW_MAX_ROUTING_LAYER) \
+	CONGESTION_GRID_TCL=flow/ilv_top/congestion_grid.tcl \
+	  $(PNR_EXE) -exit -no_init -threads 4 scripts/check_congestion.tcl > $$dir/check.log 2>&1 || status=1; \
+	grep -E '^(layer|M[0-9]|PASS|FAIL) ' $$dir/check.log || { tail -3 $$dir/check.log; echo "FAIL congestion: no result"; status=1; }; \
+	STAGE_DB=$(RESULTS)/5_1_grt.odb DEF_FILE=$$dir/groute.def GRID_FILE=$$dir/blockage_grid.txt \
+	MAX_ROUTING_LAYER=$(FLOW_MAX_ROUTING_LAYER) \
+	  $(PNR_EXE) -exit -no_init -threads 4 flow/ilv_top/blockage_grid.tcl > $$dir/blockage.log 2>&1 \
+	  || { tail -3 $$dir/blockage.log; echo "FAIL congestion: no blockage grid"; status=1; }; \
+	rm -f $$dir/congestion.png; \
+	QT_QPA_PLATFORM=offscreen TECH_LEF=$(FLOW_TECH_LEF) SC_LEF='$(FLOW_SC_LEF) $(FLOW_ADDITIONAL_LEFS)' \
+	DEF_FILE=$$dir/groute.def GRID_FILE=$$dir/signal_grid.txt BLOCKAGE_FILE=$$dir/blockage_grid.txt \
+	IMAGE_FILE=$$dir/congestion.png IMAGE_RESOLUTION=0.4 \
+	  timeout 600 openroad -gui -no_init -threads 4 flow/ilv_top/congestion_picture.tcl > $$dir/picture.log 2>&1; \
+	if [ -s $$dir/congestion.png ]; then echo "congestion map: $$dir/congestion.png"; \
+	else tail -3 $$dir/picture.log; echo "FAIL congestion: no map"; status=1; fi; \
+	test $$status -eq 0
+
+endif
+
 $(CHECKS)/models/cells.f: scripts/cell_models.sh
 	scripts/cell_models.sh $(FLOW_PLATFORM_DIR)/verilog/stdcell $(CHECKS)/models
 
@@ -446,14 +531,17 @@ check-mux: $(CHECKS)/models/cells.f
 	test $$failures -eq 0
 
 # Every check that applies to the lane, then those of the top once it is
-# routed. A failing check does not stop the others.
+# routed. A failing check does not stop the others, and the lane's final
+# database is taken as it stands (-o), so that the clock check never starts
+# the flow.
 checks:
 	@failures=0; \
 	for target in check-scan check-util check-xstate check-mux check-clocks; do \
-	  $(MAKE) --no-print-directory $$target DESIGN_CONFIG=flow/ilv_lane/config.mk LEVEL=lane || failures=$$((failures + 1)); \
+	  $(MAKE) --no-print-directory $$target DESIGN_CONFIG=flow/ilv_lane/config.mk LEVEL=lane \
+	    -o build/ilv_lane/results/6_final.odb || failures=$$((failures + 1)); \
 	done; \
 	if [ -f build/ilv_top/results/6_final.odb ]; then \
-	  for target in check-scan check-util; do \
+	  for target in check-scan check-util check-flat check-congestion; do \
 	    $(MAKE) --no-print-directory $$target DESIGN_CONFIG=flow/ilv_top/config.mk LEVEL=top || failures=$$((failures + 1)); \
 	  done; \
 	else \

@@ -1,0 +1,32 @@
+# ----------------------------------------------------------------------------
+# flat_timing.tcl : top and lane netlists timed as one design
+# ----------------------------------------------------------------------------
+
+source [file join [file dirname [info script]] flat_load.tcl]
+
+# ----------------------------------------------------------------------------
+# Worst and total slack over every endpoint
+# ----------------------------------------------------------------------------
+set corner $::env(CORNER)
+foreach {check delay} {setup max hold min} {
+  set paths [find_timing_paths -path_delay $delay -group_path_count 1000000 -endpoint_path_count 1]
+  if { [llength $paths] == 0 } {
+    puts "flat $mode $corner $check none"
+    continue
+  }
+  set worst 1e30
+  set total 0.0
+  set failing 0
+  foreach path $paths {
+    set slack [get_property $path slack]
+    set worst [expr { min($worst, $slack) }]
+    if { $slack < 0 } {
+      set total [expr { $total + $slack }]
+      incr failing
+    }
+  }
+  puts [format "flat %s %s %s %.1f %.1f %d %d" $mode $corner $check $worst $total $failing [llength $paths]]
+}
+
+report_checks -path_delay max -sort_by_slack -group_path_count 3 -digits 1 > $::env(REPORT_PREFIX)_setup.rpt
+report_checks -path_delay min -sort_by_slack -group_path_count 3 -digits 1 > $::env(REPORT_PREFIX)_hold.rpt
