@@ -36,6 +36,9 @@ switches=$(awk '/^switch to / { count++; if ($7 > old) old = $7; if ($10 > new) 
                 END { if (count) printf "%d switches, at most %d old and %d new cycles", count, old, new }' "$log")
 
 echo "$verdict $name${reason:+: $reason}${switches:+: $switches}"
+if [ "$verdict" = FAIL ]; then
+  grep -m3 'BENCH FAIL' "$log" | sed 's/^/    /'
+fi
 if [ -n "$pattern" ]; then
   grep -E "$pattern" "$log" | sed 's/^/    /'
 fi

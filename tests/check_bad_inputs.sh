@@ -2,8 +2,9 @@
 # ----------------------------------------------------------------------------
 # check_bad_inputs.sh : the project's own checks on faulty inputs
 # ----------------------------------------------------------------------------
-# Every run below must fail. The faulty inputs are made from the current
-# netlists, RTL and targets in build/checks/bad.
+# Every run below must fail, and with the failure that its fault causes. The
+# faulty inputs are made from the current netlists, RTL, parasitics and
+# targets in build/checks/bad.
 set -u
 
 root=$(cd "$(dirname "$0")/.." && pwd)
@@ -12,38 +13,54 @@ bad=build/checks/bad
 mkdir -p "$bad"
 failures=0
 
-expect_failure() {
+# A faulty input can only be made from files that exist
+have() {
   name=$1
   shift
+  for file in "$@"; do
+    if [ ! -f "$file" ]; then
+      echo "FAIL $name: cannot run without $file"
+      failures=$((failures + 1))
+      return 1
+    fi
+  done
+}
+
+# NAME PATTERN COMMAND...: the command must fail with PATTERN in its output
+expect_failure() {
+  name=$1
+  pattern=$2
+  shift 2
   if "$@" > "$bad/$name.log" 2>&1; then
     echo "FAIL $name: passed on a faulty input (log $bad/$name.log)"
     failures=$((failures + 1))
+  elif ! grep -qE "$pattern" "$bad/$name.log"; then
+    echo "FAIL $name: failed, but not with '$pattern' (log $bad/$name.log)"
+    failures=$((failures + 1))
   else
     echo "PASS $name: fails, as it must"
-    grep -m3 '^FAIL' "$bad/$name.log" | sed 's/^/    /'
+    grep -m3 -E "$pattern" "$bad/$name.log" | sed 's/^/    /'
   fi
 }
 
 # ============================================================================
 # Scan shift
 # ============================================================================
-# Every scan flop of the lane netlist loses its scan enable, so it captures
-# its functional input and breaks its chain.
 lane=build/ilv_lane/results/6_final.v
-awk '/^ *SDF[HL]x/ { flop = 1 }
-     flop && sub(/\.SE\([^)]*\)/, ".SE(1\x27b0)") { flop = 0 }
-     { print }' "$lane" > "$bad/lane_enable_cut.v"
-if cmp -s "$lane" "$bad/lane_enable_cut.v"; then
-  echo "FAIL scan_enable_cut: no scan enable found to cut in $lane"
-  failures=$((failures + 1))
-fi
-expect_failure scan_enable_cut make --no-print-directory check-scan LEVEL=lane \
-  SCAN_NETLISTS="$bad/lane_enable_cut.v"
+if have scan "$lane"; then
 
-# A chain that passes through a logic gate cannot be traced
-sed "0,/\\.SI([^)]*)/s//.SI(dm_valid)/" "$lane" > "$bad/lane_chain_cut.v"
-expect_failure scan_chain_cut make --no-print-directory check-scan LEVEL=lane \
-  SCAN_NETLISTS="$bad/lane_chain_cut.v"
+  # Every scan flop loses its scan enable and captures its functional input
+  awk '/^ *SDF[HL]x/ { flop = 1 }
+       flop && sub(/\.SE\([^)]*\)/, ".SE(1\x27b0)") { flop = 0 }
+       { print }' "$lane" > "$bad/lane_enable_cut.v"
+  expect_failure scan_enable_cut '^FAIL chain .*simulated none' \
+    make --no-print-directory check-scan LEVEL=lane SCAN_NETLISTS="$bad/lane_enable_cut.v"
+
+  # A chain that passes through a port other than scan_in cannot be traced
+  sed "0,/\\.SI([^)]*)/s//.SI(dm_valid)/" "$lane" > "$bad/lane_chain_cut.v"
+  expect_failure scan_chain_cut 'traces back to dm_valid' \
+    make --no-print-directory check-scan LEVEL=lane SCAN_NETLISTS="$bad/lane_chain_cut.v"
+fi
 
 # ============================================================================
 # Four-state after reset
@@ -52,15 +69,29 @@ expect_failure scan_chain_cut make --no-print-directory check-scan LEVEL=lane \
 sed '/fec_last  <= 1.b0;/d' rtl/ilv_output_reg.sv > "$bad/ilv_output_reg.sv"
 rtl=$(python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' \
         designs/ilv_top.json | sed "s|rtl/ilv_output_reg.sv|$bad/ilv_output_reg.sv|")
-expect_failure xstate_reset_cut make --no-print-directory check-xstate XSTATE_RTL="$rtl"
+expect_failure xstate_reset_cut 'BENCH FAIL .*joint reset' \
+  make --no-print-directory check-xstate XSTATE_RTL="$rtl"
 
 # ============================================================================
 # Utilization
 # ============================================================================
 # A band that no floorplan of the lane meets
-sed 's/^\( *utilization_pct *\).*/\1{10.0 11.0}/' flow/ilv_lane/targets.tcl > "$bad/targets.tcl"
-expect_failure utilization_band make --no-print-directory check-util LEVEL=lane \
-  TARGETS="$bad/targets.tcl"
+if have utilization build/ilv_lane/results/2_floorplan.odb; then
+  sed 's/^\( *utilization_pct *\).*/\1{10.0 11.0}/' flow/ilv_lane/targets.tcl > "$bad/targets.tcl"
+  expect_failure utilization_band 'FAIL utilization floorplan .*target 10.0 to 11.0' \
+    make --no-print-directory check-util LEVEL=lane TARGETS="$bad/targets.tcl"
+fi
 
-echo "faulty inputs: $failures checks passed that must fail"
+# ============================================================================
+# Flat timing of the top
+# ============================================================================
+# A lane's parasitics cut short
+top=build/ilv_top/results
+if have flat $top/6_final.v $top/6_final.spef $top/6_final.odb build/ilv_lane/results/6_final.spef; then
+  head -c 100000 build/ilv_lane/results/6_final.spef > "$bad/lane_cut.spef"
+  expect_failure flat_spef_cut 'FAIL flat timing .*session status' \
+    make --no-print-directory check-flat FLAT_LANE_SPEF="$bad/lane_cut.spef"
+fi
+
+echo "faulty inputs: $failures checks passed that must fail, or could not run"
 [ "$failures" -eq 0 ]
