@@ -1053,6 +1053,9 @@ module ilv_tb;
     frames.clear_overflow(lane);
     frames.hold_fifo(lane, 1'b1);
     wait_core(4);
+    axi_expect(lane_register(lane, REG_LANE_STATUS), 0, 32'h7, "LANE_STATUS in lane reset");
+    if (lane_reached(lane, release_frame, release_index))
+      fail("lane reset released later than planned");
     wait_lane(lane, release_frame, release_index);
     #0.01;
     lane_rst_n[lane] = 1'b1;
