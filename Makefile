@@ -35,7 +35,7 @@ FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile $(FLOW_ARGS)
 FLOW_VARIABLES := DESIGN_NAME VERILOG_FILES SDC_FILE LIB_FILES SLOW_LIB_FILES FAST_LIB_FILES \
                   TC_NLDM_LIB_FILES DONT_USE_CELLS TIEHI_CELL_AND_PORT TIELO_CELL_AND_PORT \
                   TECH_LEF SC_LEF ADDITIONAL_LEFS PLATFORM_DIR PRE_FLOORPLAN_TCL POST_FLOORPLAN_TCL \
-                  TAPCELL_TCL PDN_TCL MACRO_PLACEMENT_TCL PRE_IO_PLACEMENT_TCL \
+                  TAPCELL_TCL PDN_TCL MACRO_PLACEMENT_TCL FASTROUTE_TCL PRE_IO_PLACEMENT_TCL \
                   POST_GLOBAL_PLACE_SKIP_IO_TCL POST_GLOBAL_PLACE_TCL PRE_RESIZE_TCL \
                   POST_RESIZE_TCL PRE_DETAIL_PLACE_TCL PRE_CTS_TCL POST_CTS_TCL \
                   PRE_GLOBAL_ROUTE_TCL POST_GLOBAL_ROUTE_TCL PRE_DETAIL_ROUTE_TCL \
@@ -77,7 +77,7 @@ $(BUILD)/synth.inputs: FORCE
 
 FLOORPLAN_INPUTS = $(DESIGN_CONFIG) $(wildcard flow/common/*.mk) $(FLOW_PRE_FLOORPLAN_TCL) \
                    $(FLOW_POST_FLOORPLAN_TCL) $(FLOW_TAPCELL_TCL) $(FLOW_PDN_TCL) \
-                   $(FLOW_MACRO_PLACEMENT_TCL)
+                   $(FLOW_MACRO_PLACEMENT_TCL) $(FLOW_FASTROUTE_TCL)
 PLACE_INPUTS     = $(FLOW_PRE_IO_PLACEMENT_TCL) $(FLOW_POST_GLOBAL_PLACE_SKIP_IO_TCL) \
                    $(FLOW_POST_GLOBAL_PLACE_TCL) $(FLOW_PRE_RESIZE_TCL) $(FLOW_POST_RESIZE_TCL) \
                    $(FLOW_PRE_DETAIL_PLACE_TCL)
@@ -493,18 +493,27 @@ endif
 $(CHECKS)/models/cells.f: scripts/cell_models.sh
 	scripts/cell_models.sh $(FLOW_PLATFORM_DIR)/verilog/stdcell $(CHECKS)/models
 
-# No control output unknown after each reset, four-state RTL from X
-XSTATE_DIR = $(CHECKS)/xstate_rtl
-XSTATE_RTL = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' \
-               designs/ilv_top.json)
+# No control output unknown after each reset, four-state from X, on the RTL
+# or with NETLIST=synth on both levels' synthesized netlists
+NETLIST    ?= rtl
+XSTATE_DIR  = $(CHECKS)/xstate_$(NETLIST)
+XSTATE_RTL  = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' \
+                designs/ilv_top.json)
+XSTATE_SYNTH = build/ilv_top/synth.v build/ilv_lane/synth.v
 
-check-xstate: tests/ilv_xstate_tb.sv
-	$(call need_files,four-state after reset,$(XSTATE_RTL))
+check-xstate: tests/ilv_xstate_tb.sv $(if $(filter synth,$(NETLIST)),$(CHECKS)/models/cells.f)
+	$(call need_files,four-state after reset,$(if $(filter synth,$(NETLIST)),$(XSTATE_SYNTH),$(XSTATE_RTL)))
 	@mkdir -p $(XSTATE_DIR)
+ifeq ($(NETLIST),synth)
+	@{ cat $(CHECKS)/models/cells.f; \
+	   realpath $(FLOW_PLATFORM_DIR)/verilog/fakeram_256x128.v $(XSTATE_SYNTH) tests/ilv_xstate_tb.sv; } \
+	  > $(XSTATE_DIR)/files.f
+else
 	@realpath tb/models/*.sv $(XSTATE_RTL) tests/ilv_xstate_tb.sv > $(XSTATE_DIR)/files.f
-	@status=0; timeout 600 $(call simulate,$(XSTATE_DIR)/files.f,ilv_xstate_tb,,,$(XSTATE_DIR)/sim.log,) \
+endif
+	@status=0; timeout 600 $(call simulate,$(XSTATE_DIR)/files.f,ilv_xstate_tb,,,$(XSTATE_DIR)/sim.log,$(filter synth,$(NETLIST))) \
 	  || status=$$?; \
-	scripts/bench_result.sh "four-state after reset, RTL" $(XSTATE_DIR)/sim.log $$status 'watched|beats'
+	scripts/bench_result.sh "four-state after reset, $(NETLIST)" $(XSTATE_DIR)/sim.log $$status 'watched|beats'
 
 # Lane clock mux switch on the RTL mux and on the mux of the final lane
 # netlist. The run with an impossible limit must fail.
@@ -536,7 +545,7 @@ check-mux: $(CHECKS)/models/cells.f
 # the flow.
 checks:
 	@failures=0; \
-	for target in check-scan check-util check-xstate check-mux check-clocks; do \
+	for target in check-scan check-util check-xstate "check-xstate NETLIST=synth" check-mux check-clocks; do \
 	  $(MAKE) --no-print-directory $$target DESIGN_CONFIG=flow/ilv_lane/config.mk LEVEL=lane \
 	    -o build/ilv_lane/results/6_final.odb || failures=$$((failures + 1)); \
 	done; \
