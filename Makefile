@@ -371,8 +371,8 @@ $(LEVEL_CHECKS):
 else
 
 LANE_NETLIST  = build/ilv_lane/results/6_final.v
-SCAN_NETLISTS = $(RESULTS)/6_final.v \
-                $(if $(filter top,$(LEVEL)),$(LANE_NETLIST) $(FLOW_PLATFORM_DIR)/verilog/fakeram_256x128.v)
+SCAN_NETLISTS = $(RESULTS)/6_final.v $(if $(filter top,$(LEVEL)),$(LANE_NETLIST))
+SCAN_MODELS   = $(if $(filter top,$(LEVEL)),$(FLOW_PLATFORM_DIR)/verilog/fakeram_256x128.v)
 
 # Scan shift through every chain of the final netlist, against the chains
 # traced in it
@@ -380,7 +380,7 @@ check-scan: $(CHECKS)/models/cells.f
 	$(call need_files,scan shift $(LEVEL),$(SCAN_NETLISTS))
 	@mkdir -p $(CHECKS)/scan_$(LEVEL)
 	@python3 scripts/scan_chains.py trace ilv_$(LEVEL) $(SCAN_NETLISTS) > $(CHECKS)/scan_$(LEVEL)/chains.txt
-	@{ cat $<; realpath $(SCAN_NETLISTS) tests/ilv_scan_tb.sv; } > $(CHECKS)/scan_$(LEVEL)/files.f
+	@{ cat $<; realpath $(SCAN_MODELS) $(SCAN_NETLISTS) tests/ilv_scan_tb.sv; } > $(CHECKS)/scan_$(LEVEL)/files.f
 	@dir=$(CHECKS)/scan_$(LEVEL); status=0; \
 	cycles=$$(python3 scripts/scan_chains.py cycles $$dir/chains.txt) || exit 1; \
 	timeout 1200 $(call simulate,$$dir/files.f,ilv_scan_tb,$(if $(filter top,$(LEVEL)),SCAN_TOP),+cycles=$$cycles,$$dir/sim.log,netlist) \

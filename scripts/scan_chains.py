@@ -20,7 +20,7 @@ import sys
 
 OUTPUT_PINS = {"Y", "QN", "Q", "GCLK", "H", "L", "CON", "SN"}
 STATEMENT = re.compile(r"^\s*(\S+)\s+(\\\S+|\S+)\s*\((.*)\)\s*$", re.S)
-CONNECTION = re.compile(r"\.(\w+)\s*\(\s*(\\\S+\s|[^()\s]+)?\s*\)")
+CONNECTION = re.compile(r"\.(\w+)\s*\(\s*(\{[^}]*\}|\\\S+\s|[^()\s]+)?\s*\)")
 
 # Bench timing in scan clock periods: each bit is applied and scan_out
 # sampled a quarter period after the rising edge.
@@ -37,36 +37,97 @@ def parse(path, modules):
     for body in re.findall(r"\bmodule\b(.*?)\bendmodule\b", text, re.S):
         name = body.split("(", 1)[0].split()[0]
         ports = {}
-        drivers = {}
+        ranges = {}
         instances = {}
         for statement in body.split(";")[1:]:
             words = statement.split()
             if not words:
                 continue
-            if words[0] in ("input", "output"):
-                match = re.match(r"\s*(input|output)\s*(\[(\d+):(\d+)\])?\s*(.*)", statement, re.S)
+            if words[0] in ("input", "output", "wire"):
+                match = re.match(r"\s*(input|output|wire)\s*(\[(\d+):(\d+)\])?\s*(.*)", statement, re.S)
                 direction, _, high, low, names = match.groups()
                 for port in names.replace(",", " ").split():
+                    if high is not None:
+                        ranges[port] = (int(high), int(low))
+                    if direction == "wire":
+                        continue
                     if high is None:
                         ports[port] = direction
                     else:
                         for bit in range(int(low), int(high) + 1):
                             ports[f"{port}[{bit}]"] = direction
                 continue
-            if words[0] in ("wire", "assign"):
-                if words[0] == "assign":
-                    raise TraceError(f"{path}: assign statements are not traced")
-                continue
+            if words[0] == "assign":
+                raise TraceError(f"{path}: assign statements are not traced")
             match = STATEMENT.match(statement)
             if not match:
                 raise TraceError(f"{path}: unparsed statement: {statement.strip()[:80]}")
             cell, instance, pins = match.groups()
             connections = {pin: (net or "").strip() for pin, net in CONNECTION.findall(pins)}
+            instances[instance] = (cell, connections)
+        modules[name] = {"ports": ports, "ranges": ranges, "instances": instances}
+
+
+def bits(expression, ranges):
+    """Net bits of a connection, most significant first."""
+    expression = expression.strip()
+    if expression.startswith("{"):
+        return [bit for part in split_concatenation(expression[1:-1]) for bit in bits(part, ranges)]
+    match = re.match(r"^(\S+)\[(\d+):(\d+)\]$", expression)
+    if match:
+        base, high, low = match.group(1), int(match.group(2)), int(match.group(3))
+        step = -1 if high >= low else 1
+        return [f"{base}[{bit}]" for bit in range(high, low + step, step)]
+    if expression in ranges:
+        high, low = ranges[expression]
+        step = -1 if high >= low else 1
+        return [f"{expression}[{bit}]" for bit in range(high, low + step, step)]
+    return [expression]
+
+
+def split_concatenation(text):
+    parts = []
+    depth = 0
+    current = ""
+    for character in text:
+        if character == "," and depth == 0:
+            parts.append(current)
+            current = ""
+            continue
+        depth += character == "{"
+        depth -= character == "}"
+        current += character
+    parts.append(current)
+    return [part.strip() for part in parts if part.strip()]
+
+
+def link(modules):
+    """Connections of partition instances bit by bit, and every net's pins."""
+    for module in modules.values():
+        drivers = {}
+        for instance, (cell, connections) in module["instances"].items():
+            if cell in modules:
+                child = modules[cell]["ranges"]
+                expanded = {}
+                for port, expression in connections.items():
+                    if not expression:
+                        continue
+                    nets = bits(expression, module["ranges"])
+                    if port in child:
+                        high, low = child[port]
+                        step = -1 if high >= low else 1
+                        names = [f"{port}[{bit}]" for bit in range(high, low + step, step)]
+                    else:
+                        names = [port]
+                    if len(names) != len(nets):
+                        raise TraceError(f"{instance}.{port}: {len(nets)} nets on {len(names)} bits")
+                    expanded.update(zip(names, nets))
+                module["instances"][instance] = (cell, expanded)
+                connections = expanded
             for pin, net in connections.items():
                 if net:
                     drivers.setdefault(net, []).append((instance, pin))
-            instances[instance] = (cell, connections)
-        modules[name] = {"ports": ports, "drivers": drivers, "instances": instances}
+        module["drivers"] = drivers
 
 
 def instance_of(module, instance):
@@ -154,6 +215,7 @@ def trace_chains(top, paths):
     modules = {}
     for path in paths:
         parse(path, modules)
+    link(modules)
     if top not in modules:
         raise TraceError(f"no module {top}")
     outputs = sorted((port for port, direction in modules[top]["ports"].items()
