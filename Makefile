@@ -365,12 +365,13 @@ define need_files
 	done
 endef
 
+LANE_NETLIST = build/ilv_lane/results/6_final.v
+
 ifneq ($(LEVEL),$(patsubst ilv_%,%,$(DESIGN)))
 $(LEVEL_CHECKS):
 	@$(MAKE) --no-print-directory $@ DESIGN_CONFIG=flow/ilv_$(LEVEL)/config.mk LEVEL=$(LEVEL)
 else
 
-LANE_NETLIST  = build/ilv_lane/results/6_final.v
 SCAN_NETLISTS = $(RESULTS)/6_final.v $(if $(filter top,$(LEVEL)),$(LANE_NETLIST))
 SCAN_MODELS   = $(if $(filter top,$(LEVEL)),$(FLOW_PLATFORM_DIR)/verilog/fakeram_256x128.v)
 
@@ -447,7 +448,7 @@ check-flat: scripts/flat_load.tcl scripts/flat_timing.tcl flow/common/check_cloc
 	    MODE=$$mode CORNER=$$corner MODE_SDC=$(FLAT_DIR)/$$mode.sdc CORNER_LIB_FILES="$$libs" \
 	    REPORT_PREFIX=$(FLAT_DIR)/timing_$${mode}_$$corner $(FLAT_SESSION) \
 	      timeout 900 $(PNR_EXE) -exit -no_init -threads 4 scripts/flat_timing.tcl > $$log 2>&1 \
-	      || { tail -3 $$log; echo "FAIL flat timing $$mode $$corner: session status $$?"; status=1; }; \
+	      || { session=$$?; tail -3 $$log; echo "FAIL flat timing $$mode $$corner: session status $$session"; status=1; }; \
 	  done; \
 	done; \
 	python3 scripts/flat_compare.py build/signoff/ilv_top/report.json $(RESULTS)/6_final.odb \
