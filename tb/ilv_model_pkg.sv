@@ -198,7 +198,6 @@ package ilv_model_pkg;
     int           llr_count;
     int           miss_count;
     bit           marker_miss;
-    bit           overflow;
     bit [3:0]     packer [$];
     bit           next_first;
     int           frame_tag;
@@ -228,14 +227,12 @@ package ilv_model_pkg;
     function void reset();
       clear();
       marker_miss = 1'b0;
-      overflow    = 1'b0;
     endfunction
 
     function void set_enable(bit enable, lane_config_t new_settings);
       if (!enable) begin
         clear();
         marker_miss = 1'b0;
-        overflow    = 1'b0;
       end else if (!enabled) begin
         settings = new_settings;
         clear();
@@ -354,11 +351,8 @@ package ilv_model_pkg;
     realtime      set_ready_time [2];
 
     out_frame_t   frames_out [$];
-    int           frames_complete;
     int           align_errors;
     int           incomplete_frames;
-    int           rows_dropped [LANES];
-    int           rows_discarded [LANES];
     bit [3:0]     irq_events;
     bit           verbose;
 
@@ -368,7 +362,6 @@ package ilv_model_pkg;
       crossing_cycles      = 2;
       read_seen_cycles     = 2;
       ready_cycles         = 8;
-      frames_complete      = 0;
       align_errors         = 0;
       incomplete_frames    = 0;
       irq_events           = '0;
@@ -376,8 +369,6 @@ package ilv_model_pkg;
       cycle                = 0;
       foreach (overflow[lane]) begin
         overflow[lane]       = 1'b0;
-        rows_dropped[lane]   = 0;
-        rows_discarded[lane] = 0;
         write_release[lane]  = 0.0;
         read_release[lane]   = 0.0;
         fifo_in_reset[lane]  = 1'b0;
@@ -445,7 +436,6 @@ package ilv_model_pkg;
               $display("[%0.3f ns] model: lane %0d FIFO overflow", now, lane);
           end
           overflow[lane] = 1'b1;
-          rows_dropped[lane]++;
           continue;
         end
         fifo[lane].push_back(row);
@@ -533,10 +523,8 @@ package ilv_model_pkg;
       if (!writing) begin
         // Alignment
         for (int lane = 0; lane < LANES; lane++)
-          if (head_valid[lane] && !head[lane].first) begin
+          if (head_valid[lane] && !head[lane].first)
             pop[lane] = 1'b1;
-            rows_discarded[lane]++;
-          end
         if (all_first && set_free(write_set)) begin
           for (int lane = 0; lane < LANES; lane++) begin
             store_row(lane, 0);
@@ -554,10 +542,8 @@ package ilv_model_pkg;
         end else if (any_first) begin
           if (window_running && window_count >= ALIGN_WINDOW) begin
             for (int lane = 0; lane < LANES; lane++)
-              if (head_valid[lane] && head[lane].first) begin
+              if (head_valid[lane] && head[lane].first)
                 pop[lane] = 1'b1;
-                rows_discarded[lane]++;
-              end
             align_errors++;
             irq_events[IRQ_ALIGN_ERROR] = 1'b1;
             if (verbose)
@@ -592,7 +578,6 @@ package ilv_model_pkg;
             read_end_cycle[write_set] = -1;
             read_queue.push_back(write_set);
             read_set(write_set);
-            frames_complete++;
             if (verbose)
               $display("[%0.3f ns] model: set %0d complete", now, write_set);
             write_set = 1 - write_set;
@@ -614,13 +599,6 @@ package ilv_model_pkg;
           fifo_reads[lane].push_back(now);
         end
       end
-    endfunction
-
-    function bit idle();
-      for (int lane = 0; lane < LANES; lane++)
-        if (head_valid[lane] || fifo[lane].size() > 0 || incoming[lane].size() > 0)
-          return 1'b0;
-      return !writing;
     endfunction
   endclass
 

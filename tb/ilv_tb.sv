@@ -487,7 +487,6 @@ module ilv_tb;
   // AXI4-Lite master
   // ==========================================================================
   int      axi_ready_delay = 0;
-  realtime cfg_reset_time  = 0.0;
   bit      cfg_reset_window = 1'b1;
 
   task automatic axi_access(input bit do_write, input bit [11:0] write_address,
@@ -1220,7 +1219,6 @@ module ilv_tb;
   // core_rst_n alone, then cfg_rst_n alone, in mid-traffic
   task automatic run_reset_core_cfg();
     lane_config_t settings;
-    bit [31:0] data;
     int edges_before;
     for (int lane = 0; lane < LANES; lane++) begin
       settings = default_lane_config();
@@ -1295,7 +1293,6 @@ module ilv_tb;
     #0.3;
     cfg_rst_n = 1'b0;
     cfg_reset_window = 1'b1;
-    cfg_reset_time = $realtime;
     @(posedge cfg_clk_o);
     @(negedge cfg_clk_o);
     if (s_axi_rvalid !== 1'b0 || s_axi_bvalid !== 1'b0 || cfg_irq !== 1'b0)
@@ -1654,7 +1651,6 @@ module ilv_tb;
   // Every register, strobes, W1C, same-cycle read and write, unmapped space
   task automatic run_axi();
     bit [31:0] data;
-    bit [31:0] lane_ctrl;
     realtime write_time;
     realtime read_time;
     bit [11:0] unmapped [8] = '{12'h014, 12'h018, 12'h01C, 12'h02C, 12'h10C, 12'h140, 12'h800, 12'hFFC};
