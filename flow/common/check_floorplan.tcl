@@ -240,7 +240,9 @@ if { $stage eq "floorplan" } {
   # --------------------------------------------------------------------------
   # From each scan_in, through buffers, inverters and lock-up latches, from
   # SI to the flop's QN, until a scan_out port is reached. A scan_in that
-  # leads into a hardened partition is that partition's chain.
+  # leads into a hardened partition's scan_in pin is that partition's chain.
+  # A partition's other pins are functional loads of the flop, as are the D
+  # pins behind the inverter that gives the flop's Q.
   proc next_links { net } {
     set links {}
     foreach bterm [$net getBTerms] {
@@ -256,7 +258,9 @@ if { $stage eq "floorplan" } {
       set master [[$inst getMaster] getName]
       set pin [[$iterm getMTerm] getName]
       if { [[$inst getMaster] isBlock] } {
-        lappend links [list partition $inst]
+        if { [string match scan_in* $pin] } {
+          lappend links [list partition $inst]
+        }
       } elseif { [string match {SDF[HL]*} $master] && $pin eq "SI" } {
         lappend links [list flop $inst]
       } elseif { [string match DLL* $master] && $pin eq "D" } {
@@ -339,8 +343,10 @@ if { $stage eq "floorplan" } {
   # --------------------------------------------------------------------------
   # Scan enable tree
   # --------------------------------------------------------------------------
-  # Inverters count in pairs: every enable must see scan_en uninverted
+  # Inverters count in pairs: every enable must see scan_en uninverted. A
+  # partition takes scan_en at its own pin, which its own check follows.
   set enables 0
+  set partition_enables {}
   set widest 0
   set foreign {}
   set nets [list [list [[$block findBTerm scan_en] getNet] 0]]
@@ -360,13 +366,22 @@ if { $stage eq "floorplan" } {
         lappend nets [list [[$inst findITerm Y] getNet] [expr { !$inverted }]]
       } elseif { [string match {SDF[HL]*} $master] && [[$iterm getMTerm] getName] eq "SE" && !$inverted } {
         incr enables
+      } elseif { [[$inst getMaster] isBlock] && [[$iterm getMTerm] getName] eq "scan_en" && !$inverted } {
+        lappend partition_enables [$inst getName]
       } elseif { !([string match ICG* $master] && !$inverted) } {
         lappend foreign [$inst getName]
       }
     }
   }
-  check [expr { $enables == [llength $scan_flops] && [llength $foreign] == 0 }] \
-    "scan_en reaches $enables of [llength $scan_flops] scan enables through buffers alone[expr { [llength $foreign] ? ", also [lrange $foreign 0 4]" : "" }]"
+  set partition_count 0
+  foreach inst [$block getInsts] {
+    if { [[$inst getMaster] isBlock] && [$inst findITerm scan_en] ne "NULL" } {
+      incr partition_count
+    }
+  }
+  check [expr { $enables == [llength $scan_flops] && [llength $partition_enables] == $partition_count &&
+                [llength $foreign] == 0 }] \
+    "scan_en reaches $enables of [llength $scan_flops] scan enables and [llength $partition_enables] of $partition_count partitions through buffers alone[expr { [llength $foreign] ? ", also [lrange $foreign 0 4]" : "" }]"
   check [expr { $widest <= [target scan_enable_fanout] }] \
     "scan_en tree fanout at most $widest (target [target scan_enable_fanout])"
 }
