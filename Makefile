@@ -75,9 +75,11 @@ $(BUILD)/synth.inputs: FORCE
 	$(call content_stamp,$(FLOW_VERILOG_FILES) $(FLOW_SDC_FILE) tools/synth.tcl,\
 	  '$(FLOW_LIB_FILES)' '$(FLOW_DONT_USE_CELLS)',)
 
+# A routing layer file of the project's own counts from the floorplan on,
+# since the placer reads its capacities too. The platform's is left out.
 FLOORPLAN_INPUTS = $(DESIGN_CONFIG) $(wildcard flow/common/*.mk) $(FLOW_PRE_FLOORPLAN_TCL) \
                    $(FLOW_POST_FLOORPLAN_TCL) $(FLOW_TAPCELL_TCL) $(FLOW_PDN_TCL) \
-                   $(FLOW_MACRO_PLACEMENT_TCL) $(FLOW_FASTROUTE_TCL)
+                   $(FLOW_MACRO_PLACEMENT_TCL) $(filter $(CURDIR)/%,$(FLOW_FASTROUTE_TCL))
 PLACE_INPUTS     = $(FLOW_PRE_IO_PLACEMENT_TCL) $(FLOW_POST_GLOBAL_PLACE_SKIP_IO_TCL) \
                    $(FLOW_POST_GLOBAL_PLACE_TCL) $(FLOW_PRE_RESIZE_TCL) $(FLOW_POST_RESIZE_TCL) \
                    $(FLOW_PRE_DETAIL_PLACE_TCL)
