@@ -80,21 +80,22 @@ set_output_delay {*}$core_clock -min -30 $fec_outputs
 set_output_delay {*}$core_clock -max 500 $fec_outputs
 
 # ============================================================================
-# East: AXI4-Lite slave and interrupt, clk_cfg
+# East: AXI4-Lite slave and interrupt, forwarded clk_cfg
 # ============================================================================
 
-set cfg_clock   [at_mean_arrival clk_cfg]
+# The AXI master is clocked by cfg_clk_o, so the east budgets count from that
+# clock's edge at its own port
 set axi_inputs  [get_ports {s_axi_awaddr[*] s_axi_awvalid s_axi_wdata[*] s_axi_wstrb[*]
                             s_axi_wvalid s_axi_bready s_axi_araddr[*] s_axi_arvalid
                             s_axi_rready}]
 set axi_outputs [get_ports {s_axi_awready s_axi_wready s_axi_bresp[*] s_axi_bvalid
                             s_axi_arready s_axi_rdata[*] s_axi_rresp[*] s_axi_rvalid
-                            cfg_irq cfg_clk_o}]
+                            cfg_irq}]
 
-set_input_delay  {*}$cfg_clock -min    0 $axi_inputs
-set_input_delay  {*}$cfg_clock -max 1100 $axi_inputs
-set_output_delay {*}$cfg_clock -min    0 $axi_outputs
-set_output_delay {*}$cfg_clock -max 1100 $axi_outputs
+set_input_delay  -clock cfg_clk_o -min    0 $axi_inputs
+set_input_delay  -clock cfg_clk_o -max 1100 $axi_inputs
+set_output_delay -clock cfg_clk_o -min    0 $axi_outputs
+set_output_delay -clock cfg_clk_o -max 1100 $axi_outputs
 
 # ============================================================================
 # Resets

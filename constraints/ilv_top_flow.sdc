@@ -91,21 +91,22 @@ set_output_delay {*}$core_clock -min -30 $fec_outputs
 set_output_delay {*}$core_clock -max 500 $fec_outputs
 
 # ============================================================================
-# East: AXI4-Lite slave and interrupt, clk_cfg
+# East: AXI4-Lite slave and interrupt, forwarded clk_cfg
 # ============================================================================
 
-set cfg_clock   [at_mean_arrival clk_cfg]
+# The AXI master is clocked by cfg_clk_o, so the east budgets count from that
+# clock's edge at its own port
 set axi_inputs  [get_ports {s_axi_awaddr[*] s_axi_awvalid s_axi_wdata[*] s_axi_wstrb[*]
                             s_axi_wvalid s_axi_bready s_axi_araddr[*] s_axi_arvalid
                             s_axi_rready}]
 set axi_outputs [get_ports {s_axi_awready s_axi_wready s_axi_bresp[*] s_axi_bvalid
                             s_axi_arready s_axi_rdata[*] s_axi_rresp[*] s_axi_rvalid
-                            cfg_irq cfg_clk_o}]
+                            cfg_irq}]
 
-set_input_delay  {*}$cfg_clock -min    0 $axi_inputs
-set_input_delay  {*}$cfg_clock -max 1100 $axi_inputs
-set_output_delay {*}$cfg_clock -min    0 $axi_outputs
-set_output_delay {*}$cfg_clock -max 1100 $axi_outputs
+set_input_delay  -clock cfg_clk_o -min    0 $axi_inputs
+set_input_delay  -clock cfg_clk_o -max 1100 $axi_inputs
+set_output_delay -clock cfg_clk_o -min    0 $axi_outputs
+set_output_delay -clock cfg_clk_o -max 1100 $axi_outputs
 
 # ============================================================================
 # West: scan, scan_clk
@@ -124,23 +125,15 @@ set_input_delay  {*}$scan_clock -max 4000 [get_ports scan_in*]
 set_output_delay {*}$scan_clock -min    0 [get_ports scan_out*]
 set_output_delay {*}$scan_clock -max 4000 [get_ports scan_out*]
 
-# The functional modes bound scan_in, so the flow meets that bound too
-set_max_delay 1000 -ignore_clock_latency -from [get_ports scan_in*]
-
-# The functional modes bound scan_out, so the flow meets that bound too
-set_max_delay 1000 -ignore_clock_latency -to [get_ports scan_out*]
-
-# The lane chains run straight between the scan ports and the lanes
-set_max_delay 1000 -ignore_clock_latency -through [get_pins u_lane*/scan_in*]
-
-# Lane chain outputs, bounded as in the functional modes
-set_max_delay 1000 -ignore_clock_latency -through [get_pins u_lane*/scan_out*]
+# The functional modes bound the scan ports and the lane chains to 1 ns as
+# well. Here that bound would count the tester's 4 ns port delays into it and
+# ask for -3 ns, so these paths keep the tester's budgets alone, and the
+# functional modes' bound is left to sign-off.
 
 # test_mode and scan_en are left free here, so that shift paths get hold
-# repair, and change only between tester cycles. Both steer clock gates and
-# test muxes, so their delay starts from scan_clk itself, not from a register.
+# repair. The tester changes them only between its cycles, so they are timed
+# against scan_clk's period from the tester's edge.
 set_input_delay -clock scan_clk 0 [get_ports {test_mode scan_en}]
-set_max_delay 1000 -ignore_clock_latency -from [get_ports {test_mode scan_en}]
 # Static during a tester cycle, so no hold check
 set_false_path -hold -from [get_ports {test_mode scan_en}]
 

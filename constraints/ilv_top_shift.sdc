@@ -8,8 +8,13 @@
 
 create_clock -name scan_clk -period 10000 [get_ports scan_clk]
 
-set_clock_uncertainty -setup 30 [get_clocks scan_clk]
-set_clock_uncertainty -hold  10 [get_clocks scan_clk]
+# The clk_cfg test mux passes scan_clk on to cfg_clk_o, which stays a
+# forwarded clock and is not timed as data
+create_generated_clock -name cfg_clk_o -divide_by 1 \
+  -source [get_ports scan_clk] [get_ports cfg_clk_o]
+
+set_clock_uncertainty -setup 30 [get_clocks {scan_clk cfg_clk_o}]
+set_clock_uncertainty -hold  10 [get_clocks {scan_clk cfg_clk_o}]
 
 # ============================================================================
 # Mode
@@ -51,7 +56,7 @@ set inputs     [get_ports {dm*_valid dm*_count[*] dm*_data[*]
 set outputs    [get_ports {fec_valid fec_first fec_last fec_data[*]
                            s_axi_awready s_axi_wready s_axi_bresp[*] s_axi_bvalid
                            s_axi_arready s_axi_rdata[*] s_axi_rresp[*] s_axi_rvalid
-                           cfg_irq cfg_clk_o scan_out[*]}]
+                           cfg_irq scan_out[*]}]
 
 set_input_delay  {*}$scan_clock -min    0 $inputs
 set_input_delay  {*}$scan_clock -max 4000 $inputs
