@@ -27,6 +27,7 @@ export SCAN_OUTPUTS  = scan_out
 export PARTITIONS    = ilv_lane
 
 export ADDITIONAL_LEFS      = $(PLATFORM_DIR)/lef/fakeram_256x128.lef $(ILV_LANE_VIEWS)/ilv_lane.lef
+export ADDITIONAL_GDS       = $(ILV_ROOT)/build/ilv_lane/final.gds
 export ADDITIONAL_LIBS      = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib $(ILV_LANE_VIEWS)/ilv_lane_SS.lib
 export SLOW_ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib $(ILV_LANE_VIEWS)/ilv_lane_SS.lib
 export FAST_ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib $(ILV_LANE_VIEWS)/ilv_lane_FF.lib
@@ -57,18 +58,27 @@ export PLACE_DENSITY         = 0.55
 # ----------------------------------------------------------------------------
 # Clock tree
 # ----------------------------------------------------------------------------
-export CTS_BUF_LIST           = BUFx12_ASAP7_75t_L
-export PRE_CTS_TCL            = $(ILV_ROOT)/flow/common/cts_pre.tcl
+export CTS_BUF_LIST = BUFx12_ASAP7_75t_L
+export PRE_CTS_TCL  = $(ILV_TOP_FLOW)/cts_pre.tcl
+
+# Timing is repaired in the hook, once the port delays follow the tree
 export SKIP_CTS_REPAIR_TIMING = 1
-export POST_CTS_TCL           = $(ILV_ROOT)/flow/common/cts_post.tcl
+export POST_CTS_TCL           = $(ILV_TOP_FLOW)/cts_post.tcl
 export ILV_FLOW_SDC           = $(SDC_FILE)
-export ILV_SHIFT_SDC          = $(ILV_ROOT)/constraints/ilv_top_shift.sdc
+
+# Hold of scan shift, repaired after the tree in a session of its own
+export SHIFT_HOLD_SDC = $(ILV_ROOT)/constraints/ilv_top_shift.sdc
+
+# Repair margins, in ps
+export HOLD_SLACK_MARGIN  = 5
+export SETUP_SLACK_MARGIN = 10
 
 # ----------------------------------------------------------------------------
 # Routing
 # ----------------------------------------------------------------------------
 export MIN_ROUTING_LAYER     = M2
 export MAX_ROUTING_LAYER     = M7
+export FASTROUTE_TCL         = $(ILV_TOP_FLOW)/fastroute.tcl
 export POST_GLOBAL_ROUTE_TCL = $(ILV_TOP_FLOW)/congestion_grid.tcl
 
 # Repair on global routes put 13,561 buffers on 12,205 nets into and over the

@@ -9,6 +9,7 @@ set port_strip        2.16
 set lane_channel      2.0
 set routing_band     20.0
 set east_strip       16.0
+set sram_gap          0.1
 
 set block   [ord::get_db_block]
 set dbu     [$block getDbUnitsPerMicron]
@@ -92,7 +93,10 @@ foreach sram $srams {
     set x [snap $pair_x $site_width $core_x0]
     set orientation MY
   } else {
-    set x [expr {floor(($pair_x + $pair_pitch - $sram_width) / $site_width) * $site_width}]
+    # Back to back with the next pair's first SRAM, and kept clear of its M4
+    # obstruction by more than the M4 spacing, which rounding to sites alone
+    # can leave at 20 nm
+    set x [expr {floor(($pair_x + $pair_pitch - $sram_width - $sram_gap) / $site_width) * $site_width}]
     set orientation R0
   }
   place_macro -macro_name $name -location [list $x $sram_y] -orientation $orientation -exact
