@@ -1203,6 +1203,9 @@ module ilv_tb;
 
     // Lanes 7 rows (9.3 ns) apart pair in F2, and 10 rows (13.3 ns) apart do not
     check_lane_status();
+    for (int lane = 0; lane < LANES; lane++)
+      if (frames.overflow[lane])
+        fail($sformatf("model overflow in lane %0d at skew", lane));
     lane_lag_target = '{7, 14, 14, 14};
     wait_lane(0, 5, 100);
     lane_lag_target = '{14, 24, 24, 24};
