@@ -59,3 +59,10 @@ $(BUILD)/eqcheck/pass: $(BUILD)/eqcheck/in/placed.v $(BUILD)/synth/synth.v tools
 # check models give every flop and latch output.
 simulate = $(SIM_EXE) sim --threads 4 --timescale 1ns/1ps $(if $(6),-nospecify) \
            $(addprefix -D,$(3)) -f $(1) --top $(2) $(4) > $(5) 2>&1
+
+# ----------------------------------------------------------------------------
+# Testbench in the simulator
+# ----------------------------------------------------------------------------
+.PHONY: bench-sim
+bench-sim:
+	tests/run_bench.sh tools/poppy_bench.sh
