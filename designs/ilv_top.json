@@ -89,7 +89,8 @@
       "+test=enables",
       "+test=mode_switch",
       "+test=markers",
-      "+test=axi"
+      "+test=axi",
+      "+test=marker_sweep"
     ]
   },
   "spec": "doc/specification.rst",
