@@ -53,7 +53,9 @@ export PDN_TCL             = $(ILV_TOP_FLOW)/pdn.tcl
 export PRE_IO_PLACEMENT_TCL  = $(ILV_TOP_FLOW)/pin_place.tcl
 export POST_GLOBAL_PLACE_TCL = $(ILV_TOP_FLOW)/port_buffers.tcl
 export POST_RESIZE_TCL       = $(ILV_TOP_FLOW)/place_repair.tcl
-export PLACE_DENSITY         = 0.55
+# At 0.55 the global route kept 2 to 7 tracks of overflow in the SRAM pin
+# channels, with the reserve of fastroute.tcl; at 0.50 it kept none
+export PLACE_DENSITY         = 0.50
 
 # ----------------------------------------------------------------------------
 # Clock tree
@@ -69,8 +71,9 @@ export ILV_FLOW_SDC           = $(SDC_FILE)
 # Hold of scan shift, repaired after the tree in a session of its own
 export SHIFT_HOLD_SDC = $(ILV_ROOT)/constraints/ilv_top_shift.sdc
 
-# Repair margins, in ps
-export HOLD_SLACK_MARGIN  = 5
+# Repair margins, in ps. Hold on extracted wires came out up to 9 ps below
+# the placement estimate on the scan paths, so hold keeps 15 ps.
+export HOLD_SLACK_MARGIN  = 15
 export SETUP_SLACK_MARGIN = 10
 
 # ----------------------------------------------------------------------------

@@ -6,7 +6,7 @@
 # horizontal layers, where a quarter held back left a few hundred gcell
 # edges over capacity though every one had tracks free. Those layers keep
 # 15% back and the rest keep the platform's 25%.
-set_global_routing_layer_adjustment M2 0.20
+set_global_routing_layer_adjustment M2 0.15
 set_global_routing_layer_adjustment M3 0.25
 set_global_routing_layer_adjustment M4 0.10
 set_global_routing_layer_adjustment M5 0.25

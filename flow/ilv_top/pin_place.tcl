@@ -157,3 +157,11 @@ foreach bterm [$block getBTerms] {
 if {[llength $unplaced] > 0} {
   utl::error FLW 911 "Ports left unplaced: [lrange $unplaced 0 9]"
 }
+
+# ============================================================================
+# Port buffers kept
+# ============================================================================
+# Timed global placement and later repairs take out port buffers that gain
+# no time, which left s_axi_wdata[1] on logic at sign-off. The setting is
+# stored in the database, so every later stage keeps them.
+set_opt_config -keep_port_buffers 1
