@@ -3,9 +3,10 @@
 # ----------------------------------------------------------------------------
 
 # The crossings into the SRAM channels and under the lanes run on the
-# horizontal layers, where a quarter held back left a few hundred gcell
-# edges over capacity though every one had tracks free. Those layers keep
-# 15% back and the rest keep the platform's 25%.
+# horizontal layers, where the platform's reserve of a quarter left several
+# hundred gcell edges over capacity though every one had tracks free. M2,
+# where the cells' pins are reached, keeps 15% back, M4 and M6 keep 10%, and
+# the vertical layers keep the platform's 25%.
 set_global_routing_layer_adjustment M2 0.15
 set_global_routing_layer_adjustment M3 0.25
 set_global_routing_layer_adjustment M4 0.10
