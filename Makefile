@@ -423,6 +423,7 @@ FLAT_DIR        = $(CHECKS)/flat_top
 FLAT_NETLISTS   = $(RESULTS)/6_final.v $(LANE_NETLIST)
 FLAT_TOP_SPEF   = $(RESULTS)/6_final.spef
 FLAT_LANE_SPEF  = build/ilv_lane/results/6_final.spef
+FLAT_LANE_VIEW  = build/ilv_lane/views/ilv_lane.lef
 FLAT_PARTITIONS = $(foreach lane,0 1 2 3,u_lane$(lane) $(FLAT_LANE_SPEF))
 FLAT_SS_LIBS    = $(filter-out %/ilv_lane_SS.lib,$(FLOW_SLOW_LIB_FILES))
 FLAT_FF_LIBS    = $(filter-out %/ilv_lane_FF.lib,$(FLOW_FAST_LIB_FILES))
@@ -437,7 +438,11 @@ FLAT_SESSION    = NETLISTS='$(FLAT_NETLISTS)' TOP=ilv_top TOP_SPEF=$(FLAT_TOP_SP
 check-flat: scripts/flat_load.tcl scripts/flat_timing.tcl flow/common/check_clocks.tcl
 	$(call need_files,flat timing,$(FLAT_NETLISTS) $(FLAT_TOP_SPEF) $(FLAT_LANE_SPEF) $(RESULTS)/6_final.odb)
 	@mkdir -p $(FLAT_DIR)
-	@status=0; for mode in F1 F2 shift; do \
+	@status=0; \
+	if [ $(LANE_NETLIST) -nt $(FLAT_LANE_VIEW) ]; then \
+	  echo "FAIL flat timing: $(LANE_NETLIST) is newer than $(FLAT_LANE_VIEW), on which the top was laid out"; status=1; \
+	fi; \
+	for mode in F1 F2 shift; do \
 	  sdc=constraints/ilv_top_$$(echo $$mode | tr A-Z a-z).sdc; \
 	  grep -v '^set_disable_timing .*\[get_cells u_lane\*\]' $$sdc > $(FLAT_DIR)/$$mode.sdc; \
 	  removed=$$(( $$(wc -l < $$sdc) - $$(wc -l < $(FLAT_DIR)/$$mode.sdc) )); \
