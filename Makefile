@@ -12,12 +12,12 @@ FLOW_HOME     ?= /opt/orfs/flow
 .DELETE_ON_ERROR:
 .PHONY: help synth floorplan place ci-place eqcheck check-floorplan views timing-place \
         timing-route check-clocks picture lane-place eqcheck-lane ci early clean-layout cts groute route \
-        final gds signoff-lane FORCE
+        final gds signoff-lane signoff-top FORCE
 
 help:
 	@echo "make synth | floorplan | place | cts | groute | route | final | gds | views"
 	@echo "     timing-place | timing-route | check-clocks | ci-place | eqcheck | check-floorplan"
-	@echo "     lane-place | eqcheck-lane | signoff-lane | ci"
+	@echo "     lane-place | eqcheck-lane | signoff-lane | signoff-top | ci"
 	@echo "DESIGN_CONFIG=$(DESIGN_CONFIG) (default flow/ilv_lane/config.mk), build folder $(BUILD)"
 
 # ----------------------------------------------------------------------------
@@ -328,6 +328,16 @@ $(VIEW_DIR)/$(DESIGN).lef: $(RESULTS)/6_final.odb flow/common/write_views.tcl $(
 signoff-lane:
 	$(MAKE) final gds views DESIGN_CONFIG=flow/ilv_lane/config.mk
 	signoff run signoff/ilv_lane.toml
+
+# ----------------------------------------------------------------------------
+# Sign-off of the top
+# ----------------------------------------------------------------------------
+# The top is laid out on the lane's views and GDS, which are brought up to
+# date first. Its check of levels reads the lane's own last sign-off run.
+signoff-top:
+	$(MAKE) final gds views DESIGN_CONFIG=flow/ilv_lane/config.mk
+	$(MAKE) final gds DESIGN_CONFIG=flow/ilv_top/config.mk
+	signoff run signoff/ilv_top.toml
 
 # ----------------------------------------------------------------------------
 # CI
