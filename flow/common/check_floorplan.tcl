@@ -303,6 +303,9 @@ if { $stage eq "floorplan" } {
       }
       lassign [lindex $scan_links 0] kind inst
       if { $kind eq "latch" } {
+        if { $previous ne {} && [regexp {\.stage1(\\?\[[0-9]+\\?\])?(\$|$)} [$previous getName]] } {
+          lappend chain_faults "chain $chain leaves its domain on the synchronizer stage [$previous getName]"
+        }
         set latch_pending 1
         set net [[$inst findITerm Q] getNet]
         continue
@@ -324,7 +327,7 @@ if { $stage eq "floorplan" } {
       lappend chain_faults "chain $chain ends at '$end'"
     }
     if { $previous ne {} &&
-         [regexp {\.stage1(\[[0-9]+\])?(\$|$)} [$previous getName]] } {
+         [regexp {\.stage1(\\?\[[0-9]+\\?\])?(\$|$)} [$previous getName]] } {
       lappend chain_faults "chain $chain ends on the synchronizer stage [$previous getName]"
     }
     lappend chain_lengths $length

@@ -78,11 +78,12 @@ set flop_count [llength $sequence]
 set short_length [expr { $flop_count / $chain_count }]
 set long_chains [expr { $flop_count % $chain_count }]
 
-# A synchronizer's first stage must not drive scan_out, or the port's path
-# starts at a metastable flop: such a flop swaps places with the last other
-# flop of its domain in the chain.
+# A synchronizer's first stage must not drive scan_out or a lock-up latch,
+# or the port's path or the latch starts at a metastable flop, and the
+# crossing check counts the latch as a second load of that stage. Such a
+# flop swaps places with the nearest other flop of its domain before it.
 proc first_stage { inst } {
-  return [regexp {\.stage1(\[[0-9]+\])?(\$|$)} [$inst getName]]
+  return [regexp {\.stage1(\\?\[[0-9]+\\?\])?(\$|$)} [$inst getName]]
 }
 
 set chains {}
@@ -92,18 +93,23 @@ for { set part 0 } { $part < $chain_count } { incr part } {
   set flops [lrange $sequence $start [expr { $start + $length - 1 }]]
   incr start $length
   set last [expr { [llength $flops] - 1 }]
-  if { [first_stage [lindex $flops $last]] } {
-    set domain [dict get $flop_domain [lindex $flops $last]]
-    for { set index [expr { $last - 1 }] } { $index >= 0 } { incr index -1 } {
+  for { set end 0 } { $end <= $last } { incr end } {
+    set inst [lindex $flops $end]
+    set domain [dict get $flop_domain $inst]
+    if { ![first_stage $inst] ||
+         ($end < $last && [dict get $flop_domain [lindex $flops [expr { $end + 1 }]]] eq $domain) } {
+      continue
+    }
+    for { set index [expr { $end - 1 }] } { $index >= 0 } { incr index -1 } {
       set other [lindex $flops $index]
       if { ![first_stage $other] && [dict get $flop_domain $other] eq $domain } {
-        lset flops $index [lindex $flops $last]
-        lset flops $last $other
+        lset flops $index $inst
+        lset flops $end $other
         break
       }
     }
-    if { [first_stage [lindex $flops $last]] } {
-      utl::error FLW 813 "Chain [lindex $scan_inputs $part] can only end on a synchronizer's first stage."
+    if { [first_stage [lindex $flops $end]] } {
+      utl::error FLW 813 "Chain [lindex $scan_inputs $part] can only leave its domain on a synchronizer's first stage."
     }
   }
   lappend chains $flops
