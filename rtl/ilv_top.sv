@@ -131,6 +131,7 @@ module ilv_top (
   // --------------------------------------------------------------------------
   logic [3:0]        lane_enable;
   logic [3:0]        lane_clk_sel;
+  logic [3:0]        lane_clk_select;
   logic [3:0][1:0]   lane_format;
   logic [3:0][7:0]   lane_scale;
   logic [3:0][2:0]   lane_sat;
@@ -144,6 +145,11 @@ module ilv_top (
   logic [3:0][127:0] row_data;
   logic [3:0]        row_pop;
 
+  // Clock select held at clk_hb in configuration reset
+  // The register file is reset only once clk_cfg runs again, and the lane
+  // clock muxes must not sample its power-up value meanwhile.
+  assign lane_clk_select = lane_clk_sel & {4{cfg_reset_n}};
+
   ilv_lane u_lane0 (
     .dm_valid        (dm0_valid),
     .dm_count        (dm0_count),
@@ -154,7 +160,7 @@ module ilv_top (
     .lane_rst_n      (lane_rst_n[0]),
     .core_rst_n      (core_rst_n),
     .cfg_enable      (lane_enable[0]),
-    .cfg_clk_sel     (lane_clk_sel[0]),
+    .cfg_clk_sel     (lane_clk_select[0]),
     .cfg_format      (lane_format[0]),
     .cfg_scale       (lane_scale[0]),
     .cfg_sat         (lane_sat[0]),
@@ -183,7 +189,7 @@ module ilv_top (
     .lane_rst_n      (lane_rst_n[1]),
     .core_rst_n      (core_rst_n),
     .cfg_enable      (lane_enable[1]),
-    .cfg_clk_sel     (lane_clk_sel[1]),
+    .cfg_clk_sel     (lane_clk_select[1]),
     .cfg_format      (lane_format[1]),
     .cfg_scale       (lane_scale[1]),
     .cfg_sat         (lane_sat[1]),
@@ -212,7 +218,7 @@ module ilv_top (
     .lane_rst_n      (lane_rst_n[2]),
     .core_rst_n      (core_rst_n),
     .cfg_enable      (lane_enable[2]),
-    .cfg_clk_sel     (lane_clk_sel[2]),
+    .cfg_clk_sel     (lane_clk_select[2]),
     .cfg_format      (lane_format[2]),
     .cfg_scale       (lane_scale[2]),
     .cfg_sat         (lane_sat[2]),
@@ -241,7 +247,7 @@ module ilv_top (
     .lane_rst_n      (lane_rst_n[3]),
     .core_rst_n      (core_rst_n),
     .cfg_enable      (lane_enable[3]),
-    .cfg_clk_sel     (lane_clk_sel[3]),
+    .cfg_clk_sel     (lane_clk_select[3]),
     .cfg_format      (lane_format[3]),
     .cfg_scale       (lane_scale[3]),
     .cfg_sat         (lane_sat[3]),
