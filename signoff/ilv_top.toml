@@ -1,8 +1,12 @@
 # ----------------------------------------------------------------------------
 # ilv_top.toml : sign-off configuration of the top level
 # ----------------------------------------------------------------------------
-include = "signoff/ilv_top.limits.toml"
-design  = "designs/ilv_top.json"
+include  = "signoff/ilv_top.limits.toml"
+design   = "designs/ilv_top.json"
+
+# The top simulates the four lanes as RTL beside its own netlist, so every
+# tool gets three times its usual time
+patience = 3
 
 [files]
 synth = "build/ilv_top/synth.v"
@@ -65,6 +69,12 @@ scheme = "other"
 from   = ["u_regfile.lane_*"]
 to     = ["u_lane*.cfg_*"]
 reason = "lane configuration; each lane synchronizes the enable and the clock select, and copies the rest only while disabled"
+
+[[crossing]]
+scheme = "other"
+from   = ["u_cfg_reset_sync.stage2"]
+to     = ["u_lane*.cfg_clk_sel"]
+reason = "the configuration reset holds each lane's clock select at clk_hb; the lane's clock mux synchronizes the select into both of its clocks"
 
 [[crossing]]
 scheme = "other"
