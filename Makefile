@@ -40,7 +40,9 @@ FLOW_VARIABLES := DESIGN_NAME VERILOG_FILES SDC_FILE LIB_FILES SLOW_LIB_FILES FA
                   POST_RESIZE_TCL PRE_DETAIL_PLACE_TCL PRE_CTS_TCL POST_CTS_TCL \
                   PRE_GLOBAL_ROUTE_TCL POST_GLOBAL_ROUTE_TCL PRE_DETAIL_ROUTE_TCL \
                   POST_DETAIL_ROUTE_TCL PRE_FILLCELL_TCL PRE_FINAL_REPORT_TCL ILV_FLOW_SDC \
-                  HOLD_SLACK_MARGIN SHIFT_HOLD_SDC \
+                  HOLD_SLACK_MARGIN SHIFT_HOLD_SDC ECO_TCL ECO_HOLD_SDC ECO_HOLD_MARGIN \
+                  FILL_CELLS \
+                  MIN_ROUTING_LAYER MIN_CLK_ROUTING_LAYER \
                   SCAN_OUTPUTS CLOCK_PORTS MAX_ROUTING_LAYER PARTITIONS
 
 # Read on every call, since a variable on the command line can change them
@@ -94,7 +96,8 @@ CTS_INPUTS   = $(FLOW_PRE_CTS_TCL) $(FLOW_POST_CTS_TCL) $(FLOW_ILV_FLOW_SDC) \
                $(if $(FLOW_SHIFT_HOLD_SDC),$(FLOW_SHIFT_HOLD_SDC) flow/common/repair_shift.tcl)
 ROUTE_INPUTS = $(FLOW_PRE_GLOBAL_ROUTE_TCL) $(FLOW_POST_GLOBAL_ROUTE_TCL) \
                $(FLOW_PRE_DETAIL_ROUTE_TCL) $(FLOW_POST_DETAIL_ROUTE_TCL) \
-               $(FLOW_PRE_FILLCELL_TCL) $(FLOW_PRE_FINAL_REPORT_TCL)
+               $(FLOW_PRE_FILLCELL_TCL) $(FLOW_PRE_FINAL_REPORT_TCL) \
+               $(FLOW_ECO_TCL) $(FLOW_ECO_HOLD_SDC)
 
 $(BUILD)/cts.inputs: FORCE
 	$(call content_stamp,$(CTS_INPUTS),,rm -f $(RESULTS)/[4-6]_*;)
@@ -177,8 +180,25 @@ $(RESULTS)/4_cts.odb: $(STAGE_INPUTS) $(BUILD)/place.inputs $(BUILD)/cts.inputs 
 $(RESULTS)/5_1_grt.odb: $(RESULTS)/4_cts.odb $(BUILD)/route.inputs FORCE
 	$(FLOW_STAGE) grt
 
+# Where ECO_TCL is set, the filled route is mended by that script on
+# extracted wires, in a session of its own, whenever the route is new. Its
+# result stands in for the flow's copy of the filled route.
+ECO_LOG = $(BUILD)/logs/5_4_eco.log
+
 $(RESULTS)/5_route.odb: $(RESULTS)/5_1_grt.odb FORCE
 	$(FLOW_STAGE) route
+	if [ -n '$(FLOW_ECO_TCL)' ] && { [ ! -e $(ECO_LOG) ] || \
+	     [ $(RESULTS)/5_3_fillcell.odb -nt $(ECO_LOG) ]; }; then \
+	  STAGE_DB=$(RESULTS)/5_3_fillcell.odb OUTPUT_DB=$@ ECO_HOLD_SDC=$(FLOW_ECO_HOLD_SDC) \
+	  SLOW_LIB_FILES='$(FLOW_SLOW_LIB_FILES)' FAST_LIB_FILES='$(FLOW_FAST_LIB_FILES)' \
+	  PLATFORM_DIR=$(FLOW_PLATFORM_DIR) DONT_USE_CELLS='$(FLOW_DONT_USE_CELLS)' \
+	  HOLD_SLACK_MARGIN=$(FLOW_ECO_HOLD_MARGIN) FILL_CELLS='$(FLOW_FILL_CELLS)' \
+	  FASTROUTE_TCL=$(FLOW_FASTROUTE_TCL) MIN_ROUTING_LAYER=$(FLOW_MIN_ROUTING_LAYER) \
+	  MAX_ROUTING_LAYER=$(FLOW_MAX_ROUTING_LAYER) MIN_CLK_ROUTING_LAYER=$(FLOW_MIN_CLK_ROUTING_LAYER) \
+	    $(PNR_EXE) -exit -no_init -threads $(NUM_CORES) $(FLOW_ECO_TCL) \
+	    > $(ECO_LOG).tmp 2>&1 || { tail $(ECO_LOG).tmp; exit 1; }; \
+	  mv $(ECO_LOG).tmp $(ECO_LOG); grep -E 'RSZ-0032|FLW-0851|worst slack' $(ECO_LOG); \
+	fi
 
 # ----------------------------------------------------------------------------
 # Final database, DEF and GDS
