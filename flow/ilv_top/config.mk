@@ -84,6 +84,12 @@ export MAX_ROUTING_LAYER     = M7
 export FASTROUTE_TCL         = $(ILV_TOP_FLOW)/fastroute.tcl
 export POST_GLOBAL_ROUTE_TCL = $(ILV_TOP_FLOW)/congestion_grid.tcl
 
+# Hold of scan shift, repaired again on the filled route with extracted
+# wires. Sign-off's extraction read up to 4 ps worse than the flow's.
+export ECO_TCL         = $(ILV_TOP_FLOW)/eco_hold.tcl
+export ECO_HOLD_SDC    = $(ILV_ROOT)/constraints/ilv_top_shift.sdc
+export ECO_HOLD_MARGIN = 8
+
 # Repair on global routes put 13,561 buffers on 12,205 nets into and over the
 # lanes and SRAMs, for edge rates that no limit asks for, and the route then
 # overflowed 50 times as much, so the top keeps its placed netlist here.

@@ -4,10 +4,9 @@
 
 # The crossings into the SRAM channels and under the lanes run on the
 # horizontal layers, where the platform's reserve of a quarter left several
-# hundred gcell edges over capacity though every one had tracks free. M2,
-# where the cells' pins are reached, keeps 15% back, M4 and M6 keep 10%, and
-# the vertical layers keep the platform's 25%.
-set_global_routing_layer_adjustment M2 0.15
+# hundred gcell edges over capacity though every one had tracks free. The
+# horizontal layers keep 10% back and the vertical ones the platform's 25%.
+set_global_routing_layer_adjustment M2 0.10
 set_global_routing_layer_adjustment M3 0.25
 set_global_routing_layer_adjustment M4 0.10
 set_global_routing_layer_adjustment M5 0.25
