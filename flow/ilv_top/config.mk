@@ -91,6 +91,8 @@ export ECO_HOLD_SDC    = $(ILV_ROOT)/constraints/ilv_top_shift.sdc
 export ECO_HOLD_MARGIN = 8
 
 # Repair on global routes put 13,561 buffers on 12,205 nets into and over the
-# lanes and SRAMs, for edge rates that no limit asks for, and the route then
-# overflowed 50 times as much, so the top keeps its placed netlist here.
+# lanes and SRAMs, and the route then overflowed 50 times as much. That
+# repair also buffers against crosstalk, which no limit asks for. Without
+# it the routed top's worst slew is 103 ps against Liberty's 301 ps at SS,
+# and its worst load 5.1 fF against 23 fF, so the placed netlist is kept.
 export SKIP_INCREMENTAL_REPAIR = 1
