@@ -27,9 +27,29 @@ Run                   Date        Stage reached   WNS (ps)   TNS (ps)   Hold WNS
 Run 002 never reached sign-off. Its figures are those of the flow at the end
 of the clock tree stage, as the run record explains.
 
-2. Recorded figures
+2. Top runs
+-----------
+
+Each row is a layout of the top that decided the next step, with its record
+beside this file, in the same terms as the lane's table. The lanes enter by
+their views, so slack leaves out the paths inside them.
+
+====================  ==========  ==============  =========  =========  ==========  ========  =======  ============
+Run                   Date        Stage reached   WNS (ps)   TNS (ps)   Hold WNS    Overflow  DRC      Area (um2)
+====================  ==========  ==============  =========  =========  ==========  ========  =======  ============
+top_001_global_route  2026-12-22  global route    -130.0     -11,485    not read    640       not run  57.1% util.
+top_002_first_route   2026-12-22  sign-off        +138.4     0          -3.7        2         0        2,027
+top_003_signoff       2026-12-22  sign-off        +173.6     0          +10.9       0         0        2,106
+====================  ==========  ==============  =========  =========  ==========  ========  =======  ============
+
+Run top_001 never reached sign-off. Its slack is that of F1 at the slow
+corner on placement parasitics with ideal clocks, as its record explains.
+
+3. Recorded figures
 -------------------
 
 ``signoff.csv`` holds the figures that the sign-off command compares each
-run with. It was written by ``signoff run signoff/ilv_lane.toml --record`` on
-the layout of run 004.
+run with. The lane's rows were written by ``signoff run
+signoff/ilv_lane.toml --record`` on the layout of run 004, and the top's by
+``signoff run signoff/ilv_top.toml --record`` on the layout of run
+top_003.
