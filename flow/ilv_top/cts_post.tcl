@@ -15,7 +15,7 @@ proc clock_driver { net } {
 }
 
 # The clock nets from a leaf up to the root, through the tree's buffers
-proc tree_path { block net } {
+proc tree_path { net } {
   set nets [list $net]
   while { 1 } {
     set driver [clock_driver $net]
@@ -103,7 +103,7 @@ foreach held $::held_clock_pins {
                 -buffer_name sram_clock_buffer -net_name sram_clock_net]
   set input [[$block findInst [get_name $buffer]] findITerm A]
 
-  lassign [best_net [tree_path $block $leaf] $input $references clk_core \
+  lassign [best_net [tree_path $leaf] $input $references clk_core \
              [list "$name/$pin"] clk_core 60.0] net lead
   utl::info FLW 843 [format "%s/%s fed from %s, %.1f ps ahead of its bank interface." \
                        $name $pin [$net getName] $lead]
@@ -126,7 +126,7 @@ foreach held $::held_clock_pins {
   set core_pins [clock_pins $block {u_event_counters.*}]
   set cfg_pins  [lrange [clock_pins $block {u_regfile.*}] 0 99]
   $iterm connect $leaf
-  lassign [best_net [tree_path $block $leaf] $iterm $core_pins clk_core $cfg_pins clk_cfg 0.0] \
+  lassign [best_net [tree_path $leaf] $iterm $core_pins clk_core $cfg_pins clk_cfg 0.0] \
     net lead
   utl::info FLW 844 [format "%s/%s on %s, clk_cfg %.1f ps ahead of clk_core." \
                        $name $pin [$net getName] $lead]
