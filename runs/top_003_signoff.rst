@@ -80,9 +80,10 @@ The last lines of the recorded run were:
 
 The lane's last whole run (06:04) failed its gate-level runs and its
 crossings, and the top's RTL changed after it. That item stands in
-``signoff/pending`` until the lane passes a whole run again. A last whole
-run on the same layout, built again after a comment in the flow settings
-changed, read the same figures and ended as follows in 7 min 51 s:
+``signoff/pending`` until the lane passes a whole run again. Two more whole
+runs on the same layout, built again after a comment in the flow settings
+and an unused argument in ``cts_post.tcl`` changed, read the same figures.
+The last of them, at dc81526, ended as follows in about 11 minutes:
 
 .. code-block:: text
 
