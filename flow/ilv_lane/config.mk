@@ -25,8 +25,8 @@ export SCAN_OUTPUTS  = scan_out
 # Floorplan
 # ----------------------------------------------------------------------------
 # 1 wide by 1.5 high, the core holding the scan netlist and its taps at 62%
-export DIE_AREA  = 0 0 48.492 72.63
-export CORE_AREA = 0.54 0.54 47.952 72.09
+export DIE_AREA  = 0 0 49.356 73.98
+export CORE_AREA = 0.54 0.54 48.816 73.44
 export PDN_TCL   = $(ILV_LANE_FLOW)/pdn.tcl
 
 # ----------------------------------------------------------------------------

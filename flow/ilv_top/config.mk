@@ -35,10 +35,12 @@ export FAST_ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib $(ILV
 # ----------------------------------------------------------------------------
 # Floorplan
 # ----------------------------------------------------------------------------
-# The width is the lane row. The height stacks the dm buffer rows, the
-# lanes, the routing band, the SRAM row and the south strip.
-export DIE_AREA            = 0 0 202.716 189.0
-export CORE_AREA           = 1.296 1.08 201.42 187.92
+# The width is the lane row, four 49.356 um lanes on a 51.408 um pitch
+# (2.052 um channels, the pitch on the 0.432 um lane grid). The height
+# stacks the dm buffer rows, the 73.98 um lanes, the routing band, the SRAM
+# row and the south strip.
+export DIE_AREA            = 0 0 206.172 190.35
+export CORE_AREA           = 1.296 1.08 204.876 189.27
 export MACRO_PLACEMENT_TCL = $(ILV_TOP_FLOW)/macro_place.tcl
 export MACRO_PLACE_HALO    = 0 0
 # Rows stop 1.2 um short of every macro: this clears the SRAM pin edges for
