@@ -76,3 +76,51 @@ set_input_delay -clock scan_clk 0 [get_ports {lane_rst_n core_rst_n}]
 set_max_delay 1000 -ignore_clock_latency -from [get_ports {lane_rst_n core_rst_n}]
 # Asynchronous inputs, so no hold check
 set_false_path -hold -from [get_ports {lane_rst_n core_rst_n}]
+
+# ============================================================================
+# Lane trees against the clk_core tree
+# ============================================================================
+
+# Registers clocked from the given ports, traced through the clock tree cells
+proc clock_sinks {ports} {
+  set register_clocks {}
+  foreach pin [all_registers -clock_pins] {
+    dict set register_clocks [get_full_name $pin] 1
+  }
+
+  set sinks {}
+  set seen {}
+  set nets [get_nets $ports]
+  while {[llength $nets]} {
+    set next {}
+    foreach net $nets {
+      foreach pin [get_pins -of_objects $net -filter "direction == input"] {
+        set cell [get_cells -of_objects $pin]
+        set name [get_full_name $cell]
+        if {[dict exists $seen $name]} continue
+        dict set seen $name 1
+        set outputs [get_pins -of_objects $cell -filter "direction == output"]
+        set drives_clock [expr {1 in [lmap out $outputs { sta::is_clock $out }]}]
+        if {[dict exists $register_clocks [get_full_name $pin]] && !$drives_clock} {
+          lappend sinks $cell
+          continue
+        }
+        foreach out $outputs {
+          lappend next {*}[get_nets -of_objects $out]
+        }
+      }
+    }
+    set nets $next
+  }
+  return $sinks
+}
+
+# In shift the top drives clk_hb/clk_lb and clk_core from different trees,
+# which can reach the pins up to 100 ps apart (the specification's skew
+# target across the hierarchy), while this mode clocks all three pins at
+# once. Hold between the two groups therefore keeps 100 ps in hand, in both
+# directions, because either tree can be the late one.
+set lane_registers [clock_sinks {clk_hb clk_lb}]
+set core_registers [clock_sinks clk_core]
+set_min_delay 100 -from $lane_registers -to $core_registers
+set_min_delay 100 -from $core_registers -to $lane_registers
