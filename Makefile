@@ -363,11 +363,13 @@ signoff-top:
 # CI
 # ----------------------------------------------------------------------------
 # Sign-off's early run judges the lane on its global placement and the top
-# on its synthesized netlist.
+# on its synthesized netlist. The top is synthesized on the lane's timing
+# views, so the lane is then laid out to its views and GDS.
 ci:
 	signoff run signoff/ilv_lane.toml --only lock,design,bench,mutants,coverage --out build/signoff/ci_ilv_lane
 	signoff run signoff/ilv_top.toml --only lock,design,bench,mutants,coverage --out build/signoff/ci_ilv_top
 	$(MAKE) ci-place eqcheck check-floorplan early DESIGN_CONFIG=flow/ilv_lane/config.mk
+	$(MAKE) final gds views DESIGN_CONFIG=flow/ilv_lane/config.mk
 	$(MAKE) synth DESIGN_CONFIG=flow/ilv_top/config.mk
 	signoff run signoff/ilv_top.toml --early build/ilv_top/synth.v
 
