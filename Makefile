@@ -467,6 +467,11 @@ FLAT_SESSION    = NETLISTS='$(FLAT_NETLISTS)' TOP=ilv_top TOP_SPEF=$(FLAT_TOP_SP
 # then insertion delay and skew by level in the functional modes. The top's
 # constraints cut the unused lane clock at the lane views, and that one line
 # is left out of each mode's copy.
+#
+# The top has no register of its own on a lane clock, so its sign-off counts
+# the demapper budgets from the lane clock's port edge. Flat, the lanes'
+# registers would move that reference to their mean arrival, some 300 ps
+# later, so each functional copy names the port clock instead.
 check-flat: scripts/flat_load.tcl scripts/flat_timing.tcl flow/common/check_clocks.tcl
 	$(call need_files,flat timing,$(FLAT_NETLISTS) $(FLAT_TOP_SPEF) $(FLAT_LANE_SPEF) $(RESULTS)/6_final.odb)
 	@mkdir -p $(FLAT_DIR)
@@ -480,6 +485,11 @@ check-flat: scripts/flat_load.tcl scripts/flat_timing.tcl flow/common/check_cloc
 	  removed=$$(( $$(wc -l < $$sdc) - $$(wc -l < $(FLAT_DIR)/$$mode.sdc) )); \
 	  if [ $$mode != shift ] && [ $$removed -ne 1 ]; then \
 	    echo "FAIL flat timing $$mode: $$removed lane view lines left out of $$sdc, not 1"; status=1; \
+	  fi; \
+	  sed -i 's/^set lane_clock \[at_mean_arrival \(clk_[a-z]*\)\]$$/set lane_clock {-clock \1}/' $(FLAT_DIR)/$$mode.sdc; \
+	  edited=$$(grep -c '^set lane_clock {-clock clk_[a-z]*}$$' $(FLAT_DIR)/$$mode.sdc); \
+	  if [ $$mode != shift ] && [ $$edited -ne 1 ]; then \
+	    echo "FAIL flat timing $$mode: $$edited demapper references set to the port clock, not 1"; status=1; \
 	  fi; \
 	  for corner in SS FF TT; do \
 	    case $$corner in SS) libs='$(FLAT_SS_LIBS)' ;; FF) libs='$(FLAT_FF_LIBS)' ;; TT) libs='$(FLAT_TT_LIBS)' ;; esac; \
