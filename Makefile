@@ -503,8 +503,9 @@ FLAT_SESSION    = NETLISTS='$(FLAT_NETLISTS)' TOP=ilv_top TOP_SPEF=$(FLAT_TOP_SP
 
 # Flat timing of every mode and corner against the top's own sign-off slack,
 # then insertion delay and skew by level in the functional modes. The top's
-# constraints cut the unused lane clock at the lane views, and that one line
-# is left out of each mode's copy.
+# constraints cut the unused lane clock at the lane views in F1 and F2, and
+# hold the lane configuration nets long in shift. Each mode's copy leaves
+# that one line out, since flat timing reaches the lane registers behind it.
 #
 # The top has no register of its own on a lane clock, so its sign-off counts
 # the demapper budgets from the lane clock's port edge. Flat, the lanes'
@@ -519,9 +520,10 @@ check-flat: scripts/flat_load.tcl scripts/flat_timing.tcl flow/common/check_cloc
 	fi; \
 	for mode in F1 F2 shift; do \
 	  sdc=constraints/ilv_top_$$(echo $$mode | tr A-Z a-z).sdc; \
-	  grep -v '^set_disable_timing .*\[get_cells u_lane\*\]' $$sdc > $(FLAT_DIR)/$$mode.sdc; \
+	  grep -v -e '^set_disable_timing .*\[get_cells u_lane\*\]' -e '^set_min_delay .*\[get_pins u_lane\*/cfg_\*\]' \
+	    $$sdc > $(FLAT_DIR)/$$mode.sdc; \
 	  removed=$$(( $$(wc -l < $$sdc) - $$(wc -l < $(FLAT_DIR)/$$mode.sdc) )); \
-	  if [ $$mode != shift ] && [ $$removed -ne 1 ]; then \
+	  if [ $$removed -ne 1 ]; then \
 	    echo "FAIL flat timing $$mode: $$removed lane view lines left out of $$sdc, not 1"; status=1; \
 	  fi; \
 	  sed -i 's/^set lane_clock \[at_mean_arrival \(clk_[a-z]*\)\]$$/set lane_clock {-clock \1}/' $(FLAT_DIR)/$$mode.sdc; \

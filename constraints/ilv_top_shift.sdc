@@ -78,3 +78,13 @@ set_false_path -hold -from [get_ports {core_rst_n cfg_rst_n lane_rst_n[*]}]
 set_max_delay 1000 -ignore_clock_latency -through [get_pins {u_lane*/lane_rst_n u_lane*/core_rst_n}]
 # Asynchronous lane inputs, so no hold check
 set_false_path -hold -through [get_pins {u_lane*/lane_rst_n u_lane*/core_rst_n}]
+
+# ============================================================================
+# Lane configuration
+# ============================================================================
+
+# The lanes take cfg_* as crossings and leave their hold to the top. In test
+# mode every register runs on scan_clk, and the lane tree reaches the
+# configuration registers about 100 ps after the register file's clock at
+# the fast corner, so a capture cycle races unless these paths are held long.
+set_min_delay 100 -ignore_clock_latency -to [get_pins u_lane*/cfg_*]
