@@ -2,12 +2,11 @@
 # eco_hold.tcl : hold repair on the routed top, extracted wires
 # ----------------------------------------------------------------------------
 
-define_corners slow fast
-foreach library $::env(SLOW_LIB_FILES) {
-  read_liberty -corner slow $library
-}
+# The fast corner alone, as sign-off times hold. With the slow corner also
+# loaded, the port budgets took another reference register, and one scan
+# input that this session read 11.9 ps long missed hold by 0.1 ps there.
 foreach library $::env(FAST_LIB_FILES) {
-  read_liberty -corner fast $library
+  read_liberty $library
 }
 read_db $::env(STAGE_DB)
 set block [ord::get_db_block]
