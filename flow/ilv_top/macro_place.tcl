@@ -5,9 +5,11 @@
 # ============================================================================
 # Floorplan dimensions (um)
 # ============================================================================
-set port_strip        2.16
+# Six rows over the lanes: three of dm port buffers, two of row halo and one
+# spare. The band and the south strip were cut to reach 56% utilization.
+set port_strip        1.62
 set lane_channel      2.0
-set routing_band     20.0
+set routing_band     18.9
 set east_strip       16.0
 set sram_gap          0.1
 

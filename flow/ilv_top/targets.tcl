@@ -6,7 +6,7 @@
 # the south strip, so its height to width is held to that derivation.
 set targets {
   utilization_pct       {55.0 57.0}
-  aspect_ratio          0.932
+  aspect_ratio          0.910
   aspect_tolerance      0.01
   max_routing_layer     M7
   supply_pin_layer      M7
