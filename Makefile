@@ -507,13 +507,16 @@ FLAT_SESSION    = NETLISTS='$(FLAT_NETLISTS)' TOP=ilv_top TOP_SPEF=$(FLAT_TOP_SP
 # hold the lane configuration nets long in shift. Each mode's copy leaves
 # that one line out, since flat timing reaches the lane registers behind it.
 #
-# The top has no register of its own on a lane clock, so its sign-off counts
-# the demapper budgets from the lane clock's port edge. Flat, the lanes'
-# registers would move that reference to their mean arrival, some 300 ps
-# later, so each functional copy names the port clock instead.
-check-flat: scripts/flat_load.tcl scripts/flat_timing.tcl flow/common/check_clocks.tcl
+# Port budgets count from the mean clock arrival at the top's own registers,
+# which the lane views hide. Flat, the lanes' registers would move every
+# reference (the lane clocks' by about 300 ps, scan_clk's by 13 ps), so each
+# copy takes the reference that the top's last sign-off run wrote for each
+# clock at each corner.
+FLAT_SIGNOFF = build/signoff/ilv_top
+
+check-flat: scripts/flat_load.tcl scripts/flat_timing.tcl scripts/flat_sdc.py flow/common/check_clocks.tcl
 	$(call need_files,flat timing,$(FLAT_NETLISTS) $(FLAT_TOP_SPEF) $(FLAT_LANE_SPEF) $(RESULTS)/6_final.odb)
-	@mkdir -p $(FLAT_DIR)
+	@rm -rf $(FLAT_DIR) && mkdir -p $(FLAT_DIR)
 	@status=0; \
 	if [ $(LANE_NETLIST) -nt $(FLAT_LANE_VIEW) ]; then \
 	  echo "FAIL flat timing: $(LANE_NETLIST) is newer than $(FLAT_LANE_VIEW), on which the top was laid out"; status=1; \
@@ -526,26 +529,24 @@ check-flat: scripts/flat_load.tcl scripts/flat_timing.tcl flow/common/check_cloc
 	  if [ $$removed -ne 1 ]; then \
 	    echo "FAIL flat timing $$mode: $$removed lane view lines left out of $$sdc, not 1"; status=1; \
 	  fi; \
-	  sed -i 's/^set lane_clock \[at_mean_arrival \(clk_[a-z]*\)\]$$/set lane_clock {-clock \1}/' $(FLAT_DIR)/$$mode.sdc; \
-	  edited=$$(grep -c '^set lane_clock {-clock clk_[a-z]*}$$' $(FLAT_DIR)/$$mode.sdc); \
-	  if [ $$mode != shift ] && [ $$edited -ne 1 ]; then \
-	    echo "FAIL flat timing $$mode: $$edited demapper references set to the port clock, not 1"; status=1; \
-	  fi; \
 	  for corner in SS FF TT; do \
 	    case $$corner in SS) libs='$(FLAT_SS_LIBS)' ;; FF) libs='$(FLAT_FF_LIBS)' ;; TT) libs='$(FLAT_TT_LIBS)' ;; esac; \
 	    log=$(FLAT_DIR)/timing_$${mode}_$$corner.log; \
-	    MODE=$$mode CORNER=$$corner MODE_SDC=$(FLAT_DIR)/$$mode.sdc CORNER_LIB_FILES="$$libs" \
+	    python3 scripts/flat_sdc.py $(FLAT_DIR)/$$mode.sdc $(FLAT_SIGNOFF)/timing/$$mode/$$corner/effective.sdc \
+	      $(FLAT_DIR)/$${mode}_$$corner.sdc > $(FLAT_DIR)/constraints_$${mode}_$$corner.log \
+	      || { cat $(FLAT_DIR)/constraints_$${mode}_$$corner.log; status=1; continue; }; \
+	    MODE=$$mode CORNER=$$corner MODE_SDC=$(FLAT_DIR)/$${mode}_$$corner.sdc CORNER_LIB_FILES="$$libs" \
 	    REPORT_PREFIX=$(FLAT_DIR)/timing_$${mode}_$$corner $(FLAT_SESSION) \
 	      timeout 900 $(PNR_EXE) -exit -no_init -threads 4 scripts/flat_timing.tcl > $$log 2>&1 \
 	      || { session=$$?; tail -3 $$log; echo "FAIL flat timing $$mode $$corner: session status $$session"; status=1; }; \
 	  done; \
 	done; \
-	python3 scripts/flat_compare.py build/signoff/ilv_top/report.json $(RESULTS)/6_final.odb \
+	python3 scripts/flat_compare.py $(FLAT_SIGNOFF)/report.json $(RESULTS)/6_final.odb \
 	  $(FLAT_DIR)/timing_*.log || status=1; \
 	for mode in F1 F2; do for corner in SS FF; do \
 	  case $$corner in SS) libs='$(FLAT_SS_LIBS)' ;; FF) libs='$(FLAT_FF_LIBS)' ;; esac; \
 	  log=$(FLAT_DIR)/clocks_$${mode}_$$corner.log; \
-	  MODE=$$mode CORNER=$$corner MODE_SDC=$(FLAT_DIR)/$$mode.sdc CORNER_LIB_FILES="$$libs" \
+	  MODE=$$mode CORNER=$$corner MODE_SDC=$(FLAT_DIR)/$${mode}_$$corner.sdc CORNER_LIB_FILES="$$libs" \
 	  TARGETS=scripts/top_clock_targets.tcl FLAT_LOAD_TCL=scripts/flat_load.tcl $(FLAT_SESSION) \
 	    timeout 900 $(PNR_EXE) -exit -no_init -threads 4 flow/common/check_clocks.tcl > $$log 2>&1 || status=1; \
 	  grep -E '^(mode|F[12]) ' $$log || { tail -3 $$log; echo "FAIL clocks $$mode $$corner: no result"; status=1; }; \
@@ -630,7 +631,7 @@ check-mux: $(CHECKS)/models/cells.f
 	test $$failures -eq 0
 
 # Every check that applies to the lane, then those of the top once it is
-# routed. A failing check does not stop the others, and the lane's final
+# routed, then each check on its faulty inputs. A failing check does not stop the others, and the lane's final
 # database is taken as it stands (-o), so that the clock check never starts
 # the flow.
 checks:
@@ -646,4 +647,5 @@ checks:
 	else \
 	  echo "FAIL top checks: build/ilv_top/results/6_final.odb does not exist"; failures=$$((failures + 1)); \
 	fi; \
+	sh tests/check_bad_inputs.sh || failures=$$((failures + 1)); \
 	echo "checks: $$failures failing"; test $$failures -eq 0

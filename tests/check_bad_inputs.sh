@@ -83,6 +83,17 @@ if have utilization build/ilv_lane/results/2_floorplan.odb; then
 fi
 
 # ============================================================================
+# Clock trees of the lane
+# ============================================================================
+# A skew limit of 5 ps, under what every lane clock tree reaches
+if have clocks build/ilv_lane/results/6_final.odb flow/ilv_lane/targets.tcl; then
+  sed 's/^\( *clock_skew_max_ps *\).*/\1 5/' flow/ilv_lane/targets.tcl > "$bad/tight_skew_targets.tcl"
+  expect_failure clocks_tight_skew 'FAIL: limits [0-9]+ ps and 5 ps' \
+    make --no-print-directory check-clocks DESIGN_CONFIG=flow/ilv_lane/config.mk \
+      TARGETS="$bad/tight_skew_targets.tcl" -o build/ilv_lane/results/6_final.odb
+fi
+
+# ============================================================================
 # Flat timing of the top
 # ============================================================================
 # A lane's parasitics cut short
@@ -90,7 +101,21 @@ top=build/ilv_top/results
 if have flat $top/6_final.v $top/6_final.spef $top/6_final.odb build/ilv_lane/results/6_final.spef; then
   head -c 100000 build/ilv_lane/results/6_final.spef > "$bad/lane_cut.spef"
   expect_failure flat_spef_cut 'FAIL flat timing .*session status' \
-    make --no-print-directory check-flat FLAT_LANE_SPEF="$bad/lane_cut.spef"
+    make --no-print-directory check-flat FLAT_LANE_SPEF="$bad/lane_cut.spef" FLAT_DIR="$bad/flat_spef_cut"
+
+  # No sign-off run to take the port references from
+  expect_failure flat_no_signoff 'FAIL flat constraints: .*No such file' \
+    make --no-print-directory check-flat FLAT_SIGNOFF="$bad/no_signoff" FLAT_DIR="$bad/flat_no_signoff"
+fi
+
+# A sign-off SDC that gives scan_clk a second reference pin
+signoff_sdc=build/signoff/ilv_top/timing/shift/FF/effective.sdc
+if have flat_sdc "$signoff_sdc" constraints/ilv_top_shift.sdc; then
+  awk '/-reference_pin/ && !done { sub(/-reference_pin \[get_pins \{[^}]*\}\]/,
+       "-reference_pin [get_pins {u_regfile.lane_enable[0]$_DFFE_PP_/CLK}]"); done = 1 } { print }' \
+    "$signoff_sdc" > "$bad/two_references.sdc"
+  expect_failure flat_two_references 'FAIL flat constraints: .*reference pins' \
+    python3 scripts/flat_sdc.py constraints/ilv_top_shift.sdc "$bad/two_references.sdc" "$bad/two_references_out.sdc"
 fi
 
 echo "faulty inputs: $failures checks passed that must fail, or could not run"
