@@ -22,6 +22,7 @@ Run                   Date        Stage reached   WNS (ps)   TNS (ps)   Hold WNS
 002_flow_scan_clk     2026-12-22  clock tree      -3,198     -25,617    -142        not read  0      71.6% util.
 003_shift_hold        2026-12-22  sign-off        +38.8      0          +3.9        0         0      2,353
 004_bench_macro       2026-12-22  sign-off        +38.8      0          +3.9        0         0      2,353
+005_wide_die          2026-12-22  sign-off        +34.5      0          +5.2        2         0      2,407
 ====================  ==========  ==============  =========  =========  ==========  ========  =====  ============
 
 Run 002 never reached sign-off. Its figures are those of the flow at the end
@@ -40,6 +41,7 @@ Run                   Date        Stage reached   WNS (ps)   TNS (ps)   Hold WNS
 top_001_global_route  2026-12-22  global route    -130.0     -11,485    not read    640       not run  57.1% util.
 top_002_first_route   2026-12-22  sign-off        +138.4     0          -3.7        2         0        2,027
 top_003_signoff       2026-12-22  sign-off        +173.6     0          +10.9       0         0        2,106
+top_004_final_die     2026-12-22  sign-off        +161.4     0          +3.5        0         0        2,102
 ====================  ==========  ==============  =========  =========  ==========  ========  =======  ============
 
 Run top_001 never reached sign-off. Its slack is that of F1 at the slow
@@ -50,6 +52,6 @@ corner on placement parasitics with ideal clocks, as its record explains.
 
 ``signoff.csv`` holds the figures that the sign-off command compares each
 run with. The lane's rows were written by ``signoff run
-signoff/ilv_lane.toml --record`` on the layout of run 004, and the top's by
+signoff/ilv_lane.toml --record`` on the layout of run 005, and the top's by
 ``signoff run signoff/ilv_top.toml --record`` on the layout of run
-top_003.
+top_004_final_die. Both runs ended SIGNOFF PASS.
