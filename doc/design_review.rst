@@ -14,89 +14,115 @@ it and recomputing its budgets. DR1 to DR9 are the faults found in the first
 review, and R2-1 to R2-5 are the cases of a second review of the revised
 plan. Each is listed below with its severity, the fix now in the Jepara-ILV
 Specification and the test or run that covers it. Testbench runs are named
-by their ``+test`` argument of ``tb/ilv_tb.sv``.
+by their ``+test`` argument of ``tb/ilv_tb.sv``, and layout runs by their
+record in ``runs/``.
 
-+------+----------------------------------------+----------+----------------------------------+--------------------------+
-| ID   | Failing case                           | Severity | Fix or outcome                   | Covered by               |
-+======+========================================+==========+==================================+==========================+
-| DR1  | Lanes enabled one beat apart across a  | high     | A set opens only when all four   | +test=align,             |
-|      | marker wrote frames n and n + 1 into   |          | lanes show row_first within the  | +test=clock_switch       |
-|      | one set, and a lane stopped in mid-    |          | alignment window. Early frames   |                          |
-|      | frame let the others overwrite its     |          | are discarded and counted.       |                          |
-|      | set.                                   |          |                                  |                          |
-+------+----------------------------------------+----------+----------------------------------+--------------------------+
-| DR2  | Under steady skew the bank rotation    | high     | Depth of at least 10, later 12   | +test=skew_f1,           |
-|      | left backlogs of 0 to 3 rows on a 6.3  |          | with lockstep popping (R2-2).    | +test=skew_f2            |
-|      | ns pointer round trip, and depths 6    |          |                                  |                          |
-|      | and 8 dropped rows.                    |          |                                  |                          |
-+------+----------------------------------------+----------+----------------------------------+--------------------------+
-| DR3  | core_rst_n alone cleared the read      | high     | Each FIFO is reset as a whole by | +test=resets             |
-|      | pointer (9 to 0) but not the write     |          | core_rst_n or its lane_rst_n.    |                          |
-|      | pointer (11), and at least six stale   |          |                                  |                          |
-|      | rows reached the banks.                |          |                                  |                          |
-+------+----------------------------------------+----------+----------------------------------+--------------------------+
-| DR4  | The mux flops were reset through a     | high     | Select straight from the         | four-state reset         |
-|      | synchronizer on the stopped mux        |          | register file, mux flops reset   | simulation,              |
-|      | output, so the lane never left reset,  |          | by synchronizers on clk_hb and   | tb/ilv_clock_mux_tb.sv   |
-|      | and its select powered up unknown.     |          | clk_lb.                          | on RTL and netlist       |
-+------+----------------------------------------+----------+----------------------------------+--------------------------+
-| DR5  | About 1,190 horizontal nets had about  | high     | 13 um routing band, 2 um lane    | global route of the top  |
-|      | 1,300 tracks, with M1 to M6 blocked    |          | channels, read register under    | at the first netlist,    |
-|      | over the lanes and M1 to M4 over the   |          | its fec pins, top of about 246 x | with its congestion map  |
-|      | SRAMs. The outline gave 52%            |          | 192 um.                          |                          |
-|      | utilization, not 56%.                  |          |                                  |                          |
-+------+----------------------------------------+----------+----------------------------------+--------------------------+
-| DR6  | The rotation select, registered with   | medium   | Selects and beat flags           | +test=workload (word j   |
-|      | the read address, was overwritten by   |          | registered at the SRAM clock     | holds lane j in every    |
-|      | the next beat's, so word j held lane j |          | edge.                            | beat)                    |
-|      | + 1.                                   |          |                                  |                          |
-+------+----------------------------------------+----------+----------------------------------+--------------------------+
-| DR7  | At a scale of 0.25 an LLR of -1 rounds | medium   | Marker matched on the raw signs  | +test=marker             |
-|      | to 0, so a marker with correct raw     |          | at L2.                           |                          |
-|      | signs was rejected.                    |          |                                  |                          |
-+------+----------------------------------------+----------+----------------------------------+--------------------------+
-| DR8  | cfg_rst_n stopped clk_cfg, so RVALID,  | medium   | Divider reset only while both    | +test=resets, +test=axi  |
-|      | BVALID and cfg_irq stayed up through   |          | core_rst_n and cfg_rst_n are     |                          |
-|      | the reset.                             |          | asserted.                        |                          |
-+------+----------------------------------------+----------+----------------------------------+--------------------------+
-| DR9  | A divider at a balanced clk_core leaf  | medium   | Divider on an early branch of    | insertion-delay script   |
-|      | put clk_cfg at 371 to 537 ps against   |          | clk_core at the east edge.       | after the first clock    |
-|      | 420 ps.                                |          |                                  | tree                     |
-+------+----------------------------------------+----------+----------------------------------+--------------------------+
-| R2-1 | A lane reset released the FIFO read    | high     | The read side's reset            | +test=resets (lane_rst_n |
-|      | side before the stopped lane clock had |          | synchronizer takes the write     | alone in mid-traffic, no |
-|      | cleared the write pointer.             |          | side's synchronized reset.       | stale row)               |
-+------+----------------------------------------+----------+----------------------------------+--------------------------+
-| R2-2 | Under round-robin bank arbitration the | high     | Lockstep popping of all four     | +test=skew_f1,           |
-|      | skew wait and the bank-conflict        |          | lanes removes bank conflicts.    | +test=skew_f2            |
-|      | backlog added up to 13 entries, above  |          | Depth fixed at 12.               |                          |
-|      | the largest accepted depth of 12.      |          |                                  |                          |
-+------+----------------------------------------+----------+----------------------------------+--------------------------+
-| R2-3 | The outcome of a missed marker while   | medium   | The beat at the expected         | +test=marker             |
-|      | locked was not defined.                |          | position is taken as the marker  |                          |
-|      |                                        |          | and counted as a miss. Four      |                          |
-|      |                                        |          | consecutive misses return to     |                          |
-|      |                                        |          | HUNT.                            |                          |
-+------+----------------------------------------+----------+----------------------------------+--------------------------+
-| R2-4 | Chains stitched by location across the | medium   | Chains ordered by domain, with a | scan stitching script,   |
-|      | lane's clock domains gave shift hold   |          | lock-up latch at every change of | flat timing in shift     |
-|      | paths that depend on the clock         |          | domain.                          | (later run)              |
-|      | arrivals at each lane position.        |          |                                  |                          |
-+------+----------------------------------------+----------+----------------------------------+--------------------------+
-| R2-5 | The demapper inputs were said to need  | none     | Not a fault of this design. The  | sign-off hold at the dm  |
-|      | about 560 ps of hold padding per bit.  |          | case assumed an ideal clock at   | ports in F1 and F2 at    |
-|      |                                        |          | the demapper, but the port       | the fast corner          |
-|      |                                        |          | budgets count from the mean      |                          |
-|      |                                        |          | clock arrival at the port        |                          |
-|      |                                        |          | registers, so L0 needs only      |                          |
-|      |                                        |          | ordinary hold repair.            |                          |
-+------+----------------------------------------+----------+----------------------------------+--------------------------+
++--------+--------------------------------------+------------+--------------------------------------+------------------------------------+
+| ID     | Failing case                         | Severity   | Fix or outcome                       | Covered by                         |
++========+======================================+============+======================================+====================================+
+| DR1    | Lanes enabled one beat apart across  | high       | A set opens only when all four lanes | enables (lanes enabled across a    |
+|        | a marker wrote frames n and n + 1    |            | show row_first within the alignment  | marker, a lane stopped for more    |
+|        | into one set, and a lane stopped in  |            | window. Early frames are discarded   | than a frame, a lane re-enabled in |
+|        | mid-frame let the others overwrite   |            | and counted.                         | mid-traffic), mode_switch (F1 to   |
+|        | its set.                             |            |                                      | F2 and back with traffic)          |
++--------+--------------------------------------+------------+--------------------------------------+------------------------------------+
+| DR2    | Under steady skew the bank rotation  | high       | Depth of at least 10, later 12 with  | skew_f1, skew_f2                   |
+|        | left backlogs of 0 to 3 rows on a    |            | lockstep popping (R2-2).             |                                    |
+|        | 6.3 ns pointer round trip, and       |            |                                      |                                    |
+|        | depths 6 and 8 dropped rows.         |            |                                      |                                    |
++--------+--------------------------------------+------------+--------------------------------------+------------------------------------+
+| DR3    | core_rst_n alone cleared the read    | high       | Each FIFO is reset as a whole by     | reset_core_cfg (core_rst_n alone   |
+|        | pointer (9 to 0) but not the write   |            | core_rst_n or its lane_rst_n.        | in mid-traffic), reset_lanes       |
+|        | pointer (11), and at least six stale |            |                                      |                                    |
+|        | rows reached the banks.              |            |                                      |                                    |
++--------+--------------------------------------+------------+--------------------------------------+------------------------------------+
+| DR4    | The mux flops were reset through a   | high       | Select from the register file, held  | reset_lanes (lane 0 reset with     |
+|        | synchronizer on the stopped mux      |            | at clk_hb while the configuration    | clk_lb stopped), clock mux bench   |
+|        | output, so the lane never left       |            | domain is in reset. Mux flops reset  | tb/ilv_clock_mux_tb.sv on RTL and  |
+|        | reset, and its select powered up     |            | by synchronizers on clk_hb and       | netlist, four-state reset run on   |
+|        | unknown.                             |            | clk_lb.                              | RTL and synthesized netlist        |
++--------+--------------------------------------+------------+--------------------------------------+------------------------------------+
+| DR5    | About 1,190 horizontal nets had      | high       | dm buffer rows above the lanes,      | congestion check of runs           |
+|        | about 1,300 tracks, with M1 to M6    |            | 2.052 um lane channels, an 18.9 um   | top_001_global_route and           |
+|        | blocked over the lanes and M1 to M4  |            | routing band, a 7.0 um south strip,  | top_004_final_die (no overflow at  |
+|        | over the SRAMs. The outline gave 52% |            | read register left to the placer,    | 55.8% utilization), sign-off of    |
+|        | utilization, not 56%.                |            | top of 206.172 x 187.65 um           | top_004_final_die (no violation).  |
+|        |                                      |            | (Specification section 10).          |                                    |
++--------+--------------------------------------+------------+--------------------------------------+------------------------------------+
+| DR6    | The rotation select, registered with | medium     | Selects and beat flags registered at | workload (word j holds lane j in   |
+|        | the read address, was overwritten by |            | the SRAM clock edge.                 | every beat), and every other run   |
+|        | the next beat's, so word j held lane |            |                                      | that delivers frames               |
+|        | j + 1.                               |            |                                      |                                    |
++--------+--------------------------------------+------------+--------------------------------------+------------------------------------+
+| DR7    | At a scale of 0.25 an LLR of -1      | medium     | Marker matched on the raw signs at   | markers (small negative LLRs at    |
+|        | rounds to 0, so a marker with        |            | L2.                                  | scales 0x08 and 0x0C, within, at   |
+|        | correct raw signs was rejected.      |            |                                      | and beyond the tolerance)          |
++--------+--------------------------------------+------------+--------------------------------------+------------------------------------+
+| DR8    | cfg_rst_n stopped clk_cfg, so        | medium     | Divider reset only while both        | reset_core_cfg (cfg_rst_n alone    |
+|        | RVALID, BVALID and cfg_irq stayed up |            | core_rst_n and cfg_rst_n are         | with a read and a write            |
+|        | through the reset.                   |            | asserted.                            | outstanding, the held read         |
+|        |                                      |            |                                      | answered after release, both       |
+|        |                                      |            |                                      | resets together)                   |
++--------+--------------------------------------+------------+--------------------------------------+------------------------------------+
+| DR9    | A divider at a balanced clk_core     | medium     | Divider taken off the tree before it | clock check of run top_003_signoff |
+|        | leaf put clk_cfg at 371 to 537 ps    |            | is built, placed beside the clk_core | (clk_cfg 299 to 305 ps at the slow |
+|        | against 420 ps.                      |            | test mux and hung on the clk_core    | corner)                            |
+|        |                                      |            | tree near its root afterwards.       |                                    |
++--------+--------------------------------------+------------+--------------------------------------+------------------------------------+
+| R2-1   | A lane reset released the FIFO read  | high       | The read side is released only after | reset_lanes (each lane reset alone |
+|        | side before the stopped lane clock   |            | the write side, through a plain      | in mid-traffic, every frame        |
+|        | had cleared the write pointer.       |            | clk_core synchronizer of the write   | checked against the model)         |
+|        |                                      |            | side's reset.                        |                                    |
++--------+--------------------------------------+------------+--------------------------------------+------------------------------------+
+| R2-2   | Under round-robin bank arbitration   | high       | Lockstep popping of all four lanes   | skew_f1, skew_f2                   |
+|        | the skew wait and the bank-conflict  |            | removes bank conflicts. Depth fixed  |                                    |
+|        | backlog added up to 13 entries,      |            | at 12.                               |                                    |
+|        | above the largest accepted depth of  |            |                                      |                                    |
+|        | 12.                                  |            |                                      |                                    |
++--------+--------------------------------------+------------+--------------------------------------+------------------------------------+
+| R2-3   | The outcome of a missed marker while | medium     | The beat at the expected position is | markers (four misses in a row      |
+|        | locked was not defined.              |            | taken as the marker and counted as a | while locked, a miss in VERIFY),   |
+|        |                                      |            | miss. Four consecutive misses return | marker_sweep (consecutive misses   |
+|        |                                      |            | to HUNT.                             | on every lane)                     |
++--------+--------------------------------------+------------+--------------------------------------+------------------------------------+
+| R2-4   | Chains stitched by location across   | medium     | Chains ordered by domain, with a     | shift hold in runs 005_wide_die    |
+|        | the lane's clock domains gave shift  |            | lock-up latch at every change of     | and top_004_final_die, flat timing |
+|        | hold paths that depend on the clock  |            | domain. The lane's shift constraints | in shift (worst +3.9 ps at FF) and |
+|        | arrivals at each lane position.      |            | hold its lane-clock and clk_core     | the scan shift simulation of every |
+|        |                                      |            | registers 100 ps apart, and the      | chain on the final netlists.       |
+|        |                                      |            | top's hold the lane configuration    |                                    |
+|        |                                      |            | nets 100 ps long.                    |                                    |
++--------+--------------------------------------+------------+--------------------------------------+------------------------------------+
+| R2-5   | The demapper window counts from the  | medium     | L0 captures on the falling lane      | dm setup and hold in the sign-off  |
+|        | lane clock edge at the top's pin,    |            | clock edge, and the lane's dm        | runs 005_wide_die and              |
+|        | and the lane clock reaches L0 300 to |            | budgets move the window by the       | top_004_final_die, the top's       |
+|        | 550 ps later, so capture on the      |            | insertion delay (Specification       | counted from the lane clock's port |
+|        | rising edge needed about 560 ps of   |            | section 7).                          | edge, and flat timing from the     |
+|        | hold padding per bit.                |            |                                      | same edge.                         |
++--------+--------------------------------------+------------+--------------------------------------+------------------------------------+
 
-None of these tests or runs has been made yet, so every entry is still open.
+R2-5 was first answered as no fault, on the grounds that the port budgets
+count from the mean clock arrival at the port registers. The demapper's
+window counts from its clock edge at the top's pin, however, so the case
+stands, and the falling-edge capture is its fix.
 
-2. Notes
+2. Status
+=========
+
+Every testbench run named above passed at the RTL freeze in both
+simulators, and again in the sign-off runs of both levels. The RTL and the
+testbench have not changed since. On the final layouts (runs 005_wide_die
+and top_004_final_die) both levels end SIGNOFF PASS, and the project's own
+checks pass: flat timing in every mode and corner, the scan shift through
+every chain, the four-state reset runs, the clock mux switch, the clock
+trees, utilization and congestion. No case above is open.
+
+3. Notes
 ========
 
 The row handshake (row register, frame controller, row_pop and reload) was
 estimated at about 870 ps of the 1,000 ps cycle at the slow corner. It is not
-a fault, but it is the first path to pipeline if placement shows it long.
+a fault, and it was not pipelined. On the placed top of run
+top_001_global_route, from ``u_lane0/row_valid`` through the frame controller
+to ``u_lane3/row_pop``, it had 248.7 ps of slack against the lane view's
+setup of 208 ps, on the lanes' views and therefore as an estimate.

@@ -16,8 +16,9 @@ and test pins are on the west side. The top level is ``ilv_top``. The lane
 partition ``ilv_lane`` is placed four times inside it, and its ports are
 given for the integration of the partition.
 
-A port's clock is the clock at whose rising edge it is launched or captured.
-All reset inputs are active low.
+A port's clock is the clock at whose rising edge it is launched or captured,
+except that the lanes capture the demapper beats on the falling edge
+(section 4). All reset inputs are active low.
 
 2. Top-level ports
 ==================
@@ -77,11 +78,12 @@ tied to 0 in the RTL.
 3.1 Demapper beat
 -----------------
 
-A beat is transferred at a rising edge of the lane clock at which dmN_valid is
-1. It carries dmN_count LLRs, and a count above 32 is taken as 32. LLR i (i =
-0 to count - 1) lies in ``dmN_data[i*W +: W]`` as a two's complement value,
-and its sign bit is ``dmN_data[i*W + W - 1]``. Bits above the last LLR are
-ignored, and so are beats while LANEn_CTRL.enable is 0. The width W is set by
+A beat is launched by the demapper at a rising edge of the lane clock at which
+dmN_valid is 1, and the lane samples it at the falling edge that follows. It
+carries dmN_count LLRs, and a count above 32 is taken as 32. LLR i (i = 0 to
+count - 1) lies in ``dmN_data[i*W +: W]`` as a two's complement value, and its
+sign bit is ``dmN_data[i*W + W - 1]``. Bits above the last LLR are ignored,
+and so are beats while LANEn_CTRL.enable is 0. The width W is set by
 LANEn_CTRL.format, as listed below.
 
 ======  =========  =======
@@ -125,41 +127,48 @@ cycles at either lane rate.
 4. Port timing
 ==============
 
-Every port budget counts from the mean arrival of the port's clock at the
-registers that launch or capture it, not from the clock pin. All ports are
-captured or launched on the rising edge. The top's port timing is listed
-below, with each delay given as minimum / maximum.
+Port budgets count from the mean arrival of the port's clock at the
+registers that launch or capture it, not from the clock pin. The AXI ports
+count from the edge of cfg_clk_o at its pin, since the AXI master runs
+on that clock. The top's port timing is listed below, with each delay given
+as minimum / maximum.
 
-+--------------------------+--------+----------+-------------------+-------------------+
-| Ports                    | Mode   | Clock    | Input delay       | Output delay      |
-+==========================+========+==========+===================+===================+
-| dmN_valid, dmN_count,    | F1     | clk_hb   | 0.050 / 0.444 ns  |                   |
-| dmN_data                 |        |          |                   |                   |
-+--------------------------+--------+----------+-------------------+-------------------+
-| dmN_valid, dmN_count,    | F2     | clk_lb   | 0.050 / 0.533 ns  |                   |
-| dmN_data                 |        |          |                   |                   |
-+--------------------------+--------+----------+-------------------+-------------------+
-| fec_valid, fec_first,    | F1, F2 | clk_core |                   | -0.030 / 0.500 ns |
-| fec_last, fec_data       |        |          |                   |                   |
-+--------------------------+--------+----------+-------------------+-------------------+
-| s_axi_* inputs,          | F1, F2 | clk_cfg  | 0 / 1.1 ns        |                   |
-| cfg_rst_n                |        |          |                   |                   |
-+--------------------------+--------+----------+-------------------+-------------------+
-| s_axi_* outputs, cfg_irq | F1, F2 | clk_cfg  |                   | 0 / 1.1 ns        |
-+--------------------------+--------+----------+-------------------+-------------------+
-| core_rst_n, lane_rst_n   | F1, F2 | none     | asynchronous, 1.0 |                   |
-|                          |        |          | ns to the         |                   |
-|                          |        |          | synchronizers     |                   |
-+--------------------------+--------+----------+-------------------+-------------------+
-| every port               | shift  | scan_clk | 0 / 4.0 ns        | 0 / 4.0 ns        |
-+--------------------------+--------+----------+-------------------+-------------------+
++--------------------------+--------+-----------+-------------------+-------------------+
+| Ports                    | Mode   | Clock     | Input delay       | Output delay      |
++==========================+========+===========+===================+===================+
+| dmN_valid, dmN_count,    | F1     | clk_hb    | 0.050 / 0.444 ns  |                   |
+| dmN_data                 |        |           |                   |                   |
++--------------------------+--------+-----------+-------------------+-------------------+
+| dmN_valid, dmN_count,    | F2     | clk_lb    | 0.050 / 0.533 ns  |                   |
+| dmN_data                 |        |           |                   |                   |
++--------------------------+--------+-----------+-------------------+-------------------+
+| fec_valid, fec_first,    | F1, F2 | clk_core  |                   | -0.030 / 0.500 ns |
+| fec_last, fec_data       |        |           |                   |                   |
++--------------------------+--------+-----------+-------------------+-------------------+
+| s_axi_* inputs           | F1, F2 | cfg_clk_o | 0 / 1.1 ns        |                   |
++--------------------------+--------+-----------+-------------------+-------------------+
+| s_axi_* outputs, cfg_irq | F1, F2 | cfg_clk_o |                   | 0 / 1.1 ns        |
++--------------------------+--------+-----------+-------------------+-------------------+
+| core_rst_n, cfg_rst_n,   | F1, F2 | none      | asynchronous, 1.0 |                   |
+| lane_rst_n               |        |           | ns to the         |                   |
+|                          |        |           | synchronizers     |                   |
++--------------------------+--------+-----------+-------------------+-------------------+
+| every port               | shift  | scan_clk  | 0 / 4.0 ns        | 0 / 4.0 ns        |
++--------------------------+--------+-----------+-------------------+-------------------+
 
 The dm inputs change between 50 ps and 40% of the lane period after a rising
-edge and are captured at the next rising edge. The decoder needs 500 ps of
-setup and 30 ps of hold at the fec pins. The AXI master sees 1.1 ns of
-input and output delay in each direction on clk_cfg, which is forwarded at
-cfg_clk_o. Inputs are driven by a BUFx4_ASAP7_75t_R cell and outputs drive
-10 fF.
+edge of the lane clock at the top's clk_hb or clk_lb pin. The lane samples
+them at the falling edge of its clock at its input registers, which comes
+300 to 550 ps of insertion delay plus half a period after that edge, inside
+the window. The lane's dm budgets are derived from this in the
+Jepara-ILV Specification, section 7. The top's constraints give the figures
+of the table above from the mean clock arrival at the lanes' registers, so
+they do not check the window from the pin.
+
+The decoder needs 500 ps of setup and 30 ps of hold at the fec pins. The
+AXI master sees 1.1 ns of input and output delay in each direction on
+clk_cfg, which is forwarded at cfg_clk_o. Inputs are driven by a
+BUFx4_ASAP7_75t_R cell and outputs drive 10 fF.
 
 Each reset must be held low for at least two cycles of the slowest clock of
 its domain. Assertion takes effect asynchronously, and release is
@@ -184,7 +193,8 @@ clk_core         in   1                  core clock for the FIFO read side and R
 lane_rst_n       in   1      async       lane reset, raw
 core_rst_n       in   1      async       core reset, raw
 cfg_enable       in   1      clk_cfg     lane enable, synchronized inside
-cfg_clk_sel      in   1      clk_cfg     clock select to the mux, 0 = clk_hb
+cfg_clk_sel      in   1      clk_cfg     clock select to the mux, 0 = clk_hb, held 0 in
+                                         configuration reset
 cfg_format       in   2      clk_cfg     LLR format, quasi-static
 cfg_scale        in   8      clk_cfg     scale, quasi-static
 cfg_sat          in   3      clk_cfg     saturation level, quasi-static
@@ -203,12 +213,14 @@ scan_in          in   4      scan_clk    scan chain inputs
 scan_out         out  4      scan_clk    scan chain outputs, tied to 0 in the RTL
 ===============  ===  =====  ==========  ==================================================
 
-The sticky flags are cleared while the lane's synchronized enable is 0.
-A row is transferred at a rising edge of clk_core at which row_valid and
-row_pop are both 1. The next row, if the FIFO holds one, is at the head after
-that edge, so a row can be taken every cycle. row_pop while row_valid is 0
-has no effect. The lane's port budgets are derived in the Jepara-ILV
-Specification, section 7.
+The dm inputs are captured on the falling edge of the lane clock. The
+sticky flags are cleared while the lane's synchronized enable is 0. All three
+sts_* outputs are held at 0 while the lane's front end is in reset, because
+the lane clock is stopped and cannot clear the flags. A row is transferred
+at a rising edge of clk_core at which row_valid and row_pop are both 1. The
+next row, if the FIFO holds one, is at the head after that edge, so a row
+can be taken every cycle. row_pop while row_valid is 0 has no effect. The
+lane's port budgets are derived in the Jepara-ILV Specification, section 7.
 
 6. Registers
 ============
@@ -257,7 +269,7 @@ STATUS             13     set1_reading  RO      0           set 1 is being read
 IRQ_STATUS         0      frame_done    W1C     0           a frame's last beat was delivered
 IRQ_STATUS         1      align_error   W1C     0           the alignment window expired
 IRQ_STATUS         2      incomplete    W1C     0           a set was ended as incomplete
-IRQ_STATUS         3      overflow      W1C     0           a lane's overflow flag rose
+IRQ_STATUS         3      overflow      W1C     0           an enabled lane's overflow flag rose
 IRQ_ENABLE         3:0    enable        RW      0           bit b passes IRQ_STATUS bit b to cfg_irq
 FRAME_COUNT        31:0   frames        RO      0           frames delivered, incremented after fec_last
 ALIGN_ERRORS       15:0   align_errors  RO      0           alignment errors, stops at 0xFFFF
@@ -275,9 +287,11 @@ LANEn_STATUS       2      marker_miss   RO      0           lane n marker miss f
 =================  =====  ============  ======  ==========  ===============================================
 
 The lane status bits are the lane's flags synchronized into clk_cfg, so they
-follow the lane by two to three clk_cfg cycles. The counters are kept in the
-clk_core domain and cleared by core_rst_n only. cfg_irq is the OR of the
-IRQ_STATUS bits whose enable is set, registered on clk_cfg.
+follow the lane by two to three clk_cfg cycles, and they read 0 while the
+lane is in reset. IRQ_STATUS.overflow is set when a lane's synchronized
+overflow flag rises while that lane's LANEn_CTRL.enable is 1. The counters
+are kept in the clk_core domain and cleared by core_rst_n only. cfg_irq is
+the OR of the IRQ_STATUS bits whose enable is set, registered on clk_cfg.
 
 6.3 Configuration use
 ---------------------
@@ -289,7 +303,8 @@ them. A change of these fields while the lane is enabled is not allowed. It
 has no effect until the lane has been disabled, when the copies load the new
 values.
 
-clk_sel goes straight to the lane's clock mux. It must be changed only while
+clk_sel goes to the lane's clock mux without a copy, and it is held at 0
+(clk_hb) while the register file is in reset. It must be changed only while
 the lane is disabled. A change while enabled switches the lane clock without
 a glitch (Jepara-ILV Specification, section 2.4), but the beats around the
 switch are sampled on the wrong clock and the frame is lost.
@@ -324,8 +339,9 @@ section 2.6.
 | cfg_rst_n        | AWREADY, WREADY and ARREADY are  | A request held by the master is      |
 |                  | 0. RVALID, BVALID and cfg_irq    | accepted within four clk_cfg cycles. |
 |                  | fall within one clk_cfg cycle.   | The registers hold their reset       |
-|                  | cfg_clk_o keeps running.         | values, so all lanes are disabled    |
-|                  |                                  | and select clk_hb.                   |
+|                  | cfg_clk_o keeps running. The     | values, so all lanes are disabled    |
+|                  | lanes' clock selects go to       | and select clk_hb.                   |
+|                  | clk_hb at the assertion.         |                                      |
 +------------------+----------------------------------+--------------------------------------+
 | core_rst_n       | fec_valid, fec_first and         | No beat is delivered until a frame   |
 |                  | fec_last are 0, and a frame      | has been paired and written from its |
@@ -333,13 +349,14 @@ section 2.6.
 |                  | cfg_clk_o keeps running.         | at least one frame time.             |
 +------------------+----------------------------------+--------------------------------------+
 | lane_rst_n[n]    | Beats of lane n are ignored. The | Beats are accepted within 8 cycles   |
-|                  | lane clock of lane n stops.      | of the selected clock. Earlier beats |
-|                  |                                  | are ignored, and the lane hunts for  |
-|                  |                                  | the marker.                          |
+|                  | lane clock of lane n stops. The  | of the selected clock. Earlier beats |
+|                  | status bits of lane n in STATUS  | are ignored, and the lane hunts for  |
+|                  | and LANEn_STATUS read 0.         | the marker.                          |
 +------------------+----------------------------------+--------------------------------------+
 | core_rst_n and   | clk_cfg and cfg_clk_o stop,      | clk_cfg restarts when either reset   |
 | cfg_rst_n        | since the divider is held in     | is released.                         |
-| together         | reset.                           |                                      |
+| together         | reset. The lanes' clock selects  |                                      |
+|                  | are held at clk_hb.              |                                      |
 +------------------+----------------------------------+--------------------------------------+
 
 9. Concurrent requests
@@ -377,15 +394,24 @@ resource is listed below.
 +--------------------------------+--------------------------------------------------------------+
 | row_first arrives before row   | The set is incomplete. It is discarded, INCOMPLETE_FRAMES is |
 | 256 of a set                   | incremented and IRQ_STATUS.incomplete is set. The early      |
-|                                | row_first is kept and starts the next pairing.               |
+|                                | row_first is kept and starts the next pairing. If the other  |
+|                                | lanes do not show row_first within the alignment window, the |
+|                                | next case follows, with its overflow.                        |
 +--------------------------------+--------------------------------------------------------------+
 | lanes do not all show          | When the window (Jepara-ILV Specification, section 5.3)      |
 | row_first within the alignment | expires, the waiting lanes' first rows are discarded,        |
 | window                         | ALIGN_ERRORS is incremented and IRQ_STATUS.align_error is    |
-|                                | set.                                                         |
+|                                | set. At the peak write rate the FIFO of each waiting lane    |
+|                                | also overflows, because the 11 cycles of the window and the  |
+|                                | pointer round trip take more than its 12 entries. Its sticky |
+|                                | overflow flag is set, and so is IRQ_STATUS.overflow if the   |
+|                                | lane is enabled. The rows dropped belong to the discarded    |
+|                                | frame.                                                       |
 +--------------------------------+--------------------------------------------------------------+
-| row written into a full FIFO   | The row is dropped, the lane's sticky overflow flag is set,  |
-|                                | and IRQ_STATUS.overflow is set when the flag rises.          |
+| row written into a full FIFO   | The row is dropped and the lane's sticky overflow flag is    |
+|                                | set. IRQ_STATUS.overflow is set when the flag rises on a     |
+|                                | lane whose LANEn_CTRL.enable is 1. The FIFOs of the waiting  |
+|                                | lanes fill in this way at an alignment error (above).        |
 +--------------------------------+--------------------------------------------------------------+
 | configuration change while the | Not allowed. The lane keeps its copies until it is disabled  |
 | lane is enabled                | (section 6.3).                                               |
