@@ -382,9 +382,11 @@ handoff:
 	  build/ilv_top/final.gds)
 	rm -rf $(HANDOFF) && mkdir -p $(HANDOFF)/ilv_lane $(HANDOFF)/ilv_top
 	for level in ilv_lane ilv_top; do \
-	  cp build/$$level/views/$$level.lef build/$$level/views/$${level}_SS.lib \
-	     build/$$level/views/$${level}_TT.lib build/$$level/views/$${level}_FF.lib \
+	  cp build/$$level/views/$$level.lef \
 	     constraints/$${level}_f1.sdc constraints/$${level}_f2.sdc constraints/$${level}_shift.sdc $(HANDOFF)/$$level/; \
+	  for corner in SS TT FF; do \
+	    gzip -n -9 -c build/$$level/views/$${level}_$$corner.lib > $(HANDOFF)/$$level/$${level}_$$corner.lib.gz; \
+	  done; \
 	  cp build/$$level/results/6_final.v $(HANDOFF)/$$level/$$level.v; \
 	  gzip -n -9 -c build/$$level/results/6_final.spef > $(HANDOFF)/$$level/$$level.spef.gz; \
 	done
