@@ -31,9 +31,10 @@ $(BUILD)/synth/synth.v: $(BUILD)/synth.inputs tools/synth.tcl
 # ----------------------------------------------------------------------------
 # eqcheck refuses symbolic links and inputs in its working folder, so it runs
 # in the real build folder with its inputs one level below.
-EQUIV_DIR = $(realpath $(BUILD))/eqcheck
+EQUIV_WORK = $(BUILD)/equiv
+EQUIV_DIR  = $(realpath $(BUILD))/equiv
 
-$(BUILD)/eqcheck/pass: $(BUILD)/eqcheck/in/placed.v $(BUILD)/synth/synth.v tools/eqcheck.yaml
+$(EQUIV_WORK)/pass: $(EQUIV_WORK)/in/placed.v $(BUILD)/synth/synth.v tools/eqcheck.yaml
 	rm -f $@
 	cd $(EQUIV_DIR) && $(SYNTH_EXE) ref --top $(FLOW_DESIGN_NAME) --threads $(NUM_CORES) \
 	  $(addprefix --lib ,$(FLOW_LIB_FILES)) $(addprefix --remove-port ,$(SCAN_OUTPUTS)) \
