@@ -10,14 +10,14 @@ FLOW_HOME     ?= /opt/orfs/flow
 
 .DEFAULT_GOAL := help
 .DELETE_ON_ERROR:
-.PHONY: help synth floorplan place ci-place eqcheck check-floorplan views timing-place \
-        timing-route check-clocks picture lane-place eqcheck-lane ci early clean-layout cts groute route \
+.PHONY: help synth floorplan place ci-place equiv check-floorplan views timing-place \
+        timing-route check-clocks picture lane-place equiv-lane ci early clean-layout cts groute route \
         final gds signoff-lane signoff-top signoff handoff FORCE
 
 help:
 	@echo "make synth | floorplan | place | cts | groute | route | final | gds | views"
-	@echo "     timing-place | timing-route | check-clocks | ci-place | eqcheck | check-floorplan"
-	@echo "     lane-place | eqcheck-lane | signoff-lane | signoff-top | ci"
+	@echo "     timing-place | timing-route | check-clocks | ci-place | equiv | check-floorplan"
+	@echo "     lane-place | equiv-lane | signoff-lane | signoff-top | ci"
 	@echo "DESIGN_CONFIG=$(DESIGN_CONFIG) (default flow/ilv_lane/config.mk), build folder $(BUILD)"
 
 # ----------------------------------------------------------------------------
@@ -233,15 +233,15 @@ clean-layout:
 # Equivalence
 # ----------------------------------------------------------------------------
 # The last netlist of the CI flow, after scan stitching and global placement
-eqcheck: $(BUILD)/eqcheck/pass
+equiv: $(EQUIV_WORK)/pass
 
-$(BUILD)/eqcheck/in/placed.v: $(RESULTS)/3_3_place_gp.odb flow/common/export_netlist.tcl
+$(EQUIV_WORK)/in/placed.v: $(RESULTS)/3_3_place_gp.odb flow/common/export_netlist.tcl
 	mkdir -p $(dir $@)
 	STAGE_DB=$< NETLIST_FILE=$@ SCAN_OUTPUTS='$(SCAN_OUTPUTS)' PHYSICAL_CELLS='TAPCELL*' \
 	  $(PNR_EXE) -exit -no_init -threads $(NUM_CORES) flow/common/export_netlist.tcl
 
-eqcheck-lane:
-	$(MAKE) eqcheck DESIGN_CONFIG=flow/ilv_lane/config.mk
+equiv-lane:
+	$(MAKE) equiv DESIGN_CONFIG=flow/ilv_lane/config.mk
 
 # ----------------------------------------------------------------------------
 # Constraints, macros and supplies after global placement
@@ -408,7 +408,7 @@ handoff:
 ci:
 	signoff run signoff/ilv_lane.toml --only lock,design,bench,mutants,coverage --out build/signoff/ci_ilv_lane
 	signoff run signoff/ilv_top.toml --only lock,design,bench,mutants,coverage --out build/signoff/ci_ilv_top
-	$(MAKE) ci-place eqcheck check-floorplan early DESIGN_CONFIG=flow/ilv_lane/config.mk
+	$(MAKE) ci-place equiv check-floorplan early DESIGN_CONFIG=flow/ilv_lane/config.mk
 	$(MAKE) final gds views DESIGN_CONFIG=flow/ilv_lane/config.mk
 	$(MAKE) synth DESIGN_CONFIG=flow/ilv_top/config.mk
 	signoff run signoff/ilv_top.toml --early build/ilv_top/synth.v
