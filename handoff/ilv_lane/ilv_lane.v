@@ -1,4 +1,3 @@
-// generated-by: laypnr 0.25.0 source=a6fef608b6be
 module ilv_lane (cfg_clk_sel,
     cfg_enable,
     clk_core,

@@ -1,4 +1,3 @@
-// generated-by: laypnr 0.25.0 source=a6fef608b6be
 module ilv_top (cfg_clk_o,
     cfg_irq,
     cfg_rst_n,
