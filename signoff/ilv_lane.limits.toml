@@ -40,3 +40,10 @@ uncertainty_ns = [0.01, 0.04]
 [[timing.clock]]
 name = ["*"]
 uncertainty_ns = [0.01, 0.03]
+
+# Outline at the specification's starting utilization of 62%: 2,198 um2 of
+# cells and taps at the floorplan over 0.62 gives a 3,545 um2 core, and the
+# 1:1.5 die around it with two-row margins is at most 3,680 um2
+[[goal]]
+figure = "die_area_um2"
+max = 3680.0

@@ -98,3 +98,11 @@ load_ff = 10
 figure = "bench_frame_cycles"
 min = 256
 max = 256
+
+# Outline at the specification's starting utilization of 56%: 12,911 um2 of
+# SRAMs, cells and taps at the floorplan over 0.56 gives 23,055 um2 of core
+# outside the lanes, so a 203.58 um core row of four 3,651 um2 lanes and the
+# die margins give at most 38,590 um2
+[[goal]]
+figure = "die_area_um2"
+max = 38590.0
