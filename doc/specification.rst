@@ -804,8 +804,13 @@ outline follows in three steps:
 2. Cells at the start: the netlist with the falling-edge capture flops and
    the status gating filled 64.8% of the earlier 3,392 um² core in the
    floorplan check, which is 2,198 um².
-3. Utilization: 2,198 / 3,519 = 62.5%, inside the check's band of 61 to 63%,
+3. Utilization: 2,198 / 3,519 = 62.5%, inside the check's band of 62 to 63%,
    with a height to width of 73.98 / 49.356 = 1.499.
+
+The upper bound of 63% is the project's own choice. The lane's global route
+is 24% used and its tightest area 73% (run 005), so routability allows more,
+but a netlist that grows past 63% gets a new outline rather than a denser
+one.
 
 The dm pins lie on the north edge. The scan pins and test_mode lie on the
 west fifth of the south edge, towards the top's scan ports, and the row,
@@ -833,11 +838,11 @@ core width                        3 x 51.408 + 49.356                  203.58 um
 die width                         203.58 + 2 x 1.296                   206.172 um
 dm buffer rows                    six rows of 0.27 um                  1.62 um
 lane row                          lane height                          73.98 um
-routing band                      see below                            18.91 um
+routing band                      see below                            18.37 um
 SRAM row                          SRAM height, upright                 84.0 um
 south strip                       see below                            6.98 um
-core height                       1.62 + 73.98 + 18.91 + 84 + 6.98     185.49 um
-die height                        185.49 + 2 x 1.08                    187.65 um
+core height                       1.62 + 73.98 + 18.37 + 84 + 6.98     184.95 um
+die height                        184.95 + 2 x 1.08                    187.11 um
 ================================  ===================================  ==========
 
 The lane grid of 0.432 um is a multiple of both the M5 pitch and the site
@@ -854,14 +859,14 @@ into one of the three rows next to its pin's edge, below its pin.
 The routing band is needed because the lane abstracts block M1 to M6 over
 the whole lane row and the SRAMs block M1 to M4. The horizontal layers M2,
 M4 and M6 have pitches of 36, 48 and 64 nm, which give 64 tracks per um of
-height, so a 18.9 um band holds about 1,210 tracks. The widest cut through
-the band carries all four row buses (4 x 131 = 524 nets), which fill 43% of
+height, so an 18.37 um band holds about 1,175 tracks. The widest cut through
+the band carries all four row buses (4 x 131 = 524 nets), which fill 45% of
 them. The band and the south strip were raised from 13 and 4.8 um to 20 and
 8.0 um because the global route of run top_001_global_route overflowed where
 the write crossing meets the band and the read crossing meets the south
-strip. They were then brought to 18.9 and 7.0 um to reach the utilization
-target, as derived below. The global route keeps 10% of the tracks of each horizontal layer back and
-25% of each vertical one.
+strip. They were then brought to 18.37 and 6.98 um to reach the utilization
+target, as derived below. The global route keeps 10% of the tracks of each
+horizontal layer back and 25% of each vertical one.
 
 The SRAMs have all their pins on one edge, on M4. They stand upright (R0 or
 MY only) in four pairs, with the mirrored bank c on the west of pair c and
@@ -883,19 +888,31 @@ Utilization at a level is the area of the cells and macros that the level
 places itself, over its core area less the area of its lane partitions. At
 the top it is computed as follows:
 
-1. Core area: 203.58 x 185.49 um = 37,762 um².
-2. Less the lanes: 37,762 - 4 x 3,651.4 = 23,157 um².
-3. At 56%: 0.56 x 23,157 = 12,968 um² of the top's cells and macros.
-4. The SRAMs take 8 x 16.72 x 84 = 11,236 um², which leaves 1,732 um² for
+1. Core area: 203.58 x 184.95 um = 37,652 um².
+2. Less the lanes: 37,652 - 4 x 3,651.4 = 23,047 um².
+3. At 56%: 0.56 x 23,047 = 12,906 um² of the top's cells and macros.
+4. The SRAMs take 8 x 16.72 x 84 = 11,236 um², which leaves 1,670 um² for
    the top's cells and taps.
 
-On the final die the top's cells and taps take 1,675 um² at the floorplan,
-which is 55.8% (utilization check of run top_004_final_die). The die was
+On the final die the top's cells and taps take 1,674 um² at the floorplan,
+which is 56.0% (utilization check of run top_005_outline). The die was
 first derived with a 20 um band, eight dm buffer rows and an 8 um south
-strip, which gave 54.5%. Two dm buffer rows, 1.1 um of the band and 1.06 um
-of the strip were then taken out. A strip of 6.4 um left one track of
-overflow in the global route where the read crossing meets it, so the strip
-keeps 6.98 um.
+strip, which gave 54.5%. Two dm buffer rows, 1.63 um of the band and
+1.02 um of the strip were then taken out. The global route decided each cut:
+
+* A strip of 6.4 um left one track of overflow where the read crossing meets
+  it (run top_004_final_die), so the strip keeps 6.98 um.
+* In the band, the horizontal layers of the lower half are about 45% used
+  and those next to the lanes about 60% (global route of run
+  top_004_final_die), so two rows could leave the band without overflow.
+* The six dm buffer rows cannot lose one. With five, the floorplan kept no
+  row above the lanes, every dm buffer was placed below them, and the global
+  route needed 48% more wire and kept 475 tracks of overflow (run
+  top_005_outline).
+
+The utilization check holds the top between 56% and 57% at the floorplan.
+The upper bound is the project's own choice: the one further row that the
+strip could give (56.3%) left overflow.
 
 The top routes on M1 to M7. Its pins lie on the sides listed below.
 

@@ -3,7 +3,7 @@
 # ----------------------------------------------------------------------------
 
 set targets {
-  utilization_pct       {61.0 63.0}
+  utilization_pct       {62.0 63.0}
   aspect_ratio          1.5
   aspect_tolerance      0.01
   max_routing_layer     M6

@@ -39,8 +39,8 @@ export FAST_ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib $(ILV
 # (2.052 um channels, the pitch on the 0.432 um lane grid). The height
 # stacks the dm buffer rows, the 73.98 um lanes, the routing band, the SRAM
 # row and the south strip.
-export DIE_AREA            = 0 0 206.172 187.65
-export CORE_AREA           = 1.296 1.08 204.876 186.57
+export DIE_AREA            = 0 0 206.172 187.11
+export CORE_AREA           = 1.296 1.08 204.876 186.03
 export MACRO_PLACEMENT_TCL = $(ILV_TOP_FLOW)/macro_place.tcl
 export MACRO_PLACE_HALO    = 0 0
 # Rows stop 1.2 um short of every macro: this clears the SRAM pin edges for

@@ -5,11 +5,12 @@
 # ============================================================================
 # Floorplan dimensions (um)
 # ============================================================================
-# Six rows over the lanes: three of dm port buffers, two of row halo and one
-# spare. The band and the south strip were cut to reach 56% utilization.
+# Six rows over the lanes hold the dm port buffers, two of them lost to the
+# row halo. With five, the floorplan kept no row there. The band and the
+# south strip were cut to reach 56% utilization.
 set port_strip        1.62
 set lane_channel      2.0
-set routing_band     18.9
+set routing_band     18.36
 set east_strip       16.0
 set sram_gap          0.1
 

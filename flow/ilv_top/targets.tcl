@@ -5,8 +5,8 @@
 # The outline follows from the lane row, the routing band, the SRAM row and
 # the south strip, so its height to width is held to that derivation.
 set targets {
-  utilization_pct       {55.0 57.0}
-  aspect_ratio          0.910
+  utilization_pct       {56.0 57.0}
+  aspect_ratio          0.908
   aspect_tolerance      0.01
   max_routing_layer     M7
   supply_pin_layer      M7
