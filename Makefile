@@ -10,7 +10,7 @@ FLOW_HOME     ?= /opt/orfs/flow
 
 .DEFAULT_GOAL := help
 .DELETE_ON_ERROR:
-.PHONY: help synth floorplan place ci-place equiv check-floorplan views timing-place \
+.PHONY: help synth floorplan floorplan-picture place ci-place equiv check-floorplan views timing-place \
         timing-route check-clocks picture lane-place equiv-lane ci early clean-layout cts groute route \
         final gds signoff-lane signoff-top signoff handoff FORCE
 
@@ -149,6 +149,14 @@ $(BUILD)/placed.png: $(BUILD)/placed.def flow/common/picture.tcl
 	  DEF_FILE=$< IMAGE_FILE=$@ openroad -exit -no_init -threads 4 flow/common/picture.tcl
 
 picture: $(BUILD)/placed.png
+
+# The top's floorplan at a glance: placed cells, lanes and SRAMs named
+floorplan-picture: $(BUILD)/floorplan.png
+
+$(BUILD)/floorplan.png: $(BUILD)/placed.def flow/ilv_top/floorplan_picture.tcl
+	QT_QPA_PLATFORM=offscreen TECH_LEF=$(FLOW_TECH_LEF) SC_LEF='$(FLOW_SC_LEF) $(FLOW_ADDITIONAL_LEFS)' \
+	  DEF_FILE=$< IMAGE_FILE=$@ IMAGE_RESOLUTION=0.25 \
+	  timeout 600 openroad -gui -no_init -threads 4 flow/ilv_top/floorplan_picture.tcl
 
 lane-place:
 	$(MAKE) place DESIGN_CONFIG=flow/ilv_lane/config.mk
@@ -300,9 +308,10 @@ timing-route: $(RESULTS)/6_final.odb flow/common/report_timing.tcl
 # Insertion delay and skew of every clock in the functional modes, against
 # the targets of the partition
 TARGETS ?= $(dir $(DESIGN_CONFIG))targets.tcl
+CLOCKS_DIR ?= $(BUILD)/timing
 
 check-clocks: $(RESULTS)/6_final.odb flow/common/check_clocks.tcl
-	mkdir -p $(BUILD)/timing
+	mkdir -p $(CLOCKS_DIR)
 	status=0; for mode in $(MODES); do for corner in slow fast; do \
 	  case $$corner in \
 	    slow) libs='$(FLOW_SLOW_LIB_FILES)' ;; \
@@ -311,9 +320,9 @@ check-clocks: $(RESULTS)/6_final.odb flow/common/check_clocks.tcl
 	  MODE=$$mode CORNER=$$corner MODE_SDC=constraints/$(FLOW_DESIGN_NAME)_$$mode.sdc STAGE_DB=$< \
 	  CORNER_LIB_FILES="$$libs" TARGETS=$(TARGETS) PLATFORM_DIR=$(FLOW_PLATFORM_DIR) \
 	    $(PNR_EXE) -exit -no_init -threads $(NUM_CORES) flow/common/check_clocks.tcl \
-	    > $(BUILD)/timing/clocks_$${mode}_$$corner.log 2>&1 || status=1; \
-	  grep -A20 '^mode ' $(BUILD)/timing/clocks_$${mode}_$$corner.log | grep -E '^[a-z0-9]+ +(slow|fast) |^mode' \
-	    || { tail -5 $(BUILD)/timing/clocks_$${mode}_$$corner.log; status=1; }; \
+	    > $(CLOCKS_DIR)/clocks_$${mode}_$$corner.log 2>&1 || status=1; \
+	  grep -A20 '^mode ' $(CLOCKS_DIR)/clocks_$${mode}_$$corner.log | grep -E '^[a-z0-9]+ +(slow|fast) |^mode' \
+	    || { tail -5 $(CLOCKS_DIR)/clocks_$${mode}_$$corner.log; status=1; }; \
 	done; done; test $$status -eq 0
 
 # ----------------------------------------------------------------------------
@@ -450,25 +459,28 @@ else
 
 SCAN_NETLISTS = $(RESULTS)/6_final.v $(if $(filter top,$(LEVEL)),$(LANE_NETLIST))
 SCAN_MODELS   = $(if $(filter top,$(LEVEL)),$(FLOW_PLATFORM_DIR)/verilog/fakeram_256x128.v)
+SCAN_DIR     ?= $(CHECKS)/scan_$(LEVEL)
 
 # Scan shift through every chain of the final netlist, against the chains
 # traced in it
 check-scan: $(CHECKS)/models/cells.f
 	$(call need_files,scan shift $(LEVEL),$(SCAN_NETLISTS))
-	@mkdir -p $(CHECKS)/scan_$(LEVEL)
-	@python3 scripts/scan_chains.py trace ilv_$(LEVEL) $(SCAN_NETLISTS) > $(CHECKS)/scan_$(LEVEL)/chains.txt
-	@{ cat $<; realpath $(SCAN_MODELS) $(SCAN_NETLISTS) tests/ilv_scan_tb.sv; } > $(CHECKS)/scan_$(LEVEL)/files.f
-	@dir=$(CHECKS)/scan_$(LEVEL); status=0; \
+	@mkdir -p $(SCAN_DIR)
+	@python3 scripts/scan_chains.py trace ilv_$(LEVEL) $(SCAN_NETLISTS) > $(SCAN_DIR)/chains.txt
+	@{ cat $<; realpath $(SCAN_MODELS) $(SCAN_NETLISTS) tests/ilv_scan_tb.sv; } > $(SCAN_DIR)/files.f
+	@dir=$(SCAN_DIR); status=0; \
 	cycles=$$(python3 scripts/scan_chains.py cycles $$dir/chains.txt) || exit 1; \
 	timeout 1200 $(call simulate,$$dir/files.f,ilv_scan_tb,$(if $(filter top,$(LEVEL)),SCAN_TOP),+cycles=$$cycles,$$dir/sim.log,netlist) \
 	  || status=$$?; \
 	python3 scripts/scan_chains.py compare $$dir/chains.txt $$dir/sim.log || status=1; \
 	test $$status -eq 0 || { echo "FAIL scan shift $(LEVEL): simulation status $$status, log $$dir/sim.log"; exit 1; }
 
+UTIL_DIR ?= $(CHECKS)
+
 # Utilization by the plan's measure at the floorplan and at the end, and the
 # share of SLVT cells
 check-util: scripts/check_util.tcl
-	@mkdir -p $(CHECKS)
+	@mkdir -p $(UTIL_DIR)
 	@status=0; for stage in floorplan final; do \
 	  case $$stage in floorplan) database=2_floorplan.odb ;; final) database=6_final.odb ;; esac; \
 	  if [ ! -f $(RESULTS)/$$database ]; then \
@@ -476,9 +488,9 @@ check-util: scripts/check_util.tcl
 	  fi; \
 	  CHECK_STAGE=$$stage STAGE_DB=$(RESULTS)/$$database TARGETS=$(TARGETS) PARTITIONS='$(FLOW_PARTITIONS)' \
 	    $(PNR_EXE) -exit -no_init -threads 4 scripts/check_util.tcl \
-	    > $(CHECKS)/util_$(LEVEL)_$$stage.log 2>&1 || status=1; \
-	  grep -E '^(PASS|FAIL|INFO) ' $(CHECKS)/util_$(LEVEL)_$$stage.log \
-	    || { tail -5 $(CHECKS)/util_$(LEVEL)_$$stage.log; echo "FAIL utilization $(LEVEL) $$stage: no result"; status=1; }; \
+	    > $(UTIL_DIR)/util_$(LEVEL)_$$stage.log 2>&1 || status=1; \
+	  grep -E '^(PASS|FAIL|INFO) ' $(UTIL_DIR)/util_$(LEVEL)_$$stage.log \
+	    || { tail -5 $(UTIL_DIR)/util_$(LEVEL)_$$stage.log; echo "FAIL utilization $(LEVEL) $$stage: no result"; status=1; }; \
 	done; test $$status -eq 0
 
 endif
@@ -520,6 +532,10 @@ FLAT_SIGNOFF = build/signoff/ilv_top
 
 check-flat: scripts/flat_load.tcl scripts/flat_timing.tcl scripts/flat_sdc.py flow/common/check_clocks.tcl
 	$(call need_files,flat timing,$(FLAT_NETLISTS) $(FLAT_TOP_SPEF) $(FLAT_LANE_SPEF) $(RESULTS)/6_final.odb)
+	@test -f $(FLAT_SIGNOFF)/report.json \
+	  || { echo "FAIL flat timing: no sign-off run of the top in $(FLAT_SIGNOFF) (make signoff-top)"; exit 1; }
+	@test ! $(BUILD)/final.def -nt $(FLAT_SIGNOFF)/report.json \
+	  || { echo "FAIL flat timing: the sign-off run in $(FLAT_SIGNOFF) is older than $(BUILD)/final.def"; exit 1; }
 	@rm -rf $(FLAT_DIR) && mkdir -p $(FLAT_DIR)
 	@status=0; \
 	if [ $(LANE_NETLIST) -nt $(FLAT_LANE_VIEW) ]; then \
@@ -591,7 +607,7 @@ $(CHECKS)/models/cells.f: scripts/cell_models.sh
 # No control output unknown after each reset, four-state from X, on the RTL
 # or with NETLIST=synth on both levels' synthesized netlists
 NETLIST    ?= rtl
-XSTATE_DIR  = $(CHECKS)/xstate_$(NETLIST)
+XSTATE_DIR ?= $(CHECKS)/xstate_$(NETLIST)
 XSTATE_RTL  = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' \
                 designs/ilv_top.json)
 XSTATE_SYNTH = build/ilv_top/synth.v build/ilv_lane/synth.v
@@ -634,6 +650,11 @@ check-mux: $(CHECKS)/models/cells.f
 	fi; \
 	test $$failures -eq 0
 
+# The top's sign-off run, whose port references the flat check reads, is
+# made again first when it is missing or older than the top's layout. Its
+# verdict is the sign-off's own and does not count here.
+TOP_SIGNOFF = build/signoff/ilv_top
+
 # Every check that applies to the lane, then those of the top once it is
 # routed, then each check on its faulty inputs. A failing check does not stop the others, and the lane's final
 # database is taken as it stands (-o), so that the clock check never starts
@@ -645,6 +666,11 @@ checks:
 	    -o build/ilv_lane/results/6_final.odb || failures=$$((failures + 1)); \
 	done; \
 	if [ -f build/ilv_top/results/6_final.odb ]; then \
+	  if [ ! -f $(TOP_SIGNOFF)/report.json ] || [ build/ilv_top/final.def -nt $(TOP_SIGNOFF)/report.json ] \
+	     || [ build/ilv_top/final.gds -nt $(TOP_SIGNOFF)/report.json ]; then \
+	    echo "The top's sign-off run is missing or older than its layout, and is made again"; \
+	    mkdir -p build/signoff; signoff run signoff/ilv_top.toml > build/signoff/ilv_top.log 2>&1; tail -1 build/signoff/ilv_top.log; \
+	  fi; \
 	  for target in check-scan check-util check-flat check-congestion; do \
 	    $(MAKE) --no-print-directory $$target DESIGN_CONFIG=flow/ilv_top/config.mk LEVEL=top || failures=$$((failures + 1)); \
 	  done; \

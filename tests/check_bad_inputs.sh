@@ -54,12 +54,14 @@ if have scan "$lane"; then
        flop && sub(/\.SE\([^)]*\)/, ".SE(1\x27b0)") { flop = 0 }
        { print }' "$lane" > "$bad/lane_enable_cut.v"
   expect_failure scan_enable_cut '^FAIL chain .*simulated none' \
-    make --no-print-directory check-scan LEVEL=lane SCAN_NETLISTS="$bad/lane_enable_cut.v"
+    make --no-print-directory check-scan LEVEL=lane SCAN_NETLISTS="$bad/lane_enable_cut.v" \
+      SCAN_DIR="$bad/scan_enable_cut"
 
   # A chain that passes through a port other than scan_in cannot be traced
   sed "0,/\\.SI([^)]*)/s//.SI(dm_valid)/" "$lane" > "$bad/lane_chain_cut.v"
   expect_failure scan_chain_cut 'traces back to dm_valid' \
-    make --no-print-directory check-scan LEVEL=lane SCAN_NETLISTS="$bad/lane_chain_cut.v"
+    make --no-print-directory check-scan LEVEL=lane SCAN_NETLISTS="$bad/lane_chain_cut.v" \
+      SCAN_DIR="$bad/scan_chain_cut"
 fi
 
 # ============================================================================
@@ -70,7 +72,7 @@ sed '/fec_last  <= 1.b0;/d' rtl/ilv_output_reg.sv > "$bad/ilv_output_reg.sv"
 rtl=$(python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' \
         designs/ilv_top.json | sed "s|rtl/ilv_output_reg.sv|$bad/ilv_output_reg.sv|")
 expect_failure xstate_reset_cut 'BENCH FAIL .*joint reset' \
-  make --no-print-directory check-xstate XSTATE_RTL="$rtl"
+  make --no-print-directory check-xstate XSTATE_RTL="$rtl" XSTATE_DIR="$bad/xstate_reset_cut"
 
 # ============================================================================
 # Utilization
@@ -79,7 +81,7 @@ expect_failure xstate_reset_cut 'BENCH FAIL .*joint reset' \
 if have utilization build/ilv_lane/results/2_floorplan.odb; then
   sed 's/^\( *utilization_pct *\).*/\1{10.0 11.0}/' flow/ilv_lane/targets.tcl > "$bad/targets.tcl"
   expect_failure utilization_band 'FAIL utilization floorplan .*target 10.0 to 11.0' \
-    make --no-print-directory check-util LEVEL=lane TARGETS="$bad/targets.tcl"
+    make --no-print-directory check-util LEVEL=lane TARGETS="$bad/targets.tcl" UTIL_DIR="$bad/utilization_band"
 fi
 
 # ============================================================================
@@ -90,7 +92,8 @@ if have clocks build/ilv_lane/results/6_final.odb flow/ilv_lane/targets.tcl; the
   sed 's/^\( *clock_skew_max_ps *\).*/\1 5/' flow/ilv_lane/targets.tcl > "$bad/tight_skew_targets.tcl"
   expect_failure clocks_tight_skew 'FAIL: limits [0-9]+ ps and 5 ps' \
     make --no-print-directory check-clocks DESIGN_CONFIG=flow/ilv_lane/config.mk \
-      TARGETS="$bad/tight_skew_targets.tcl" -o build/ilv_lane/results/6_final.odb
+      TARGETS="$bad/tight_skew_targets.tcl" CLOCKS_DIR="$bad/clocks_tight_skew" \
+      -o build/ilv_lane/results/6_final.odb
 fi
 
 # ============================================================================
@@ -104,8 +107,20 @@ if have flat $top/6_final.v $top/6_final.spef $top/6_final.odb build/ilv_lane/re
     make --no-print-directory check-flat FLAT_LANE_SPEF="$bad/lane_cut.spef" FLAT_DIR="$bad/flat_spef_cut"
 
   # No sign-off run to take the port references from
-  expect_failure flat_no_signoff 'FAIL flat constraints: .*No such file' \
+  expect_failure flat_no_signoff 'FAIL flat timing: no sign-off run of the top' \
     make --no-print-directory check-flat FLAT_SIGNOFF="$bad/no_signoff" FLAT_DIR="$bad/flat_no_signoff"
+
+  # A sign-off run older than the layout, and one without its constraints
+  if have flat_old_signoff build/signoff/ilv_top/report.json; then
+    mkdir -p "$bad/old_signoff" "$bad/signoff_no_sdc"
+    cp build/signoff/ilv_top/report.json "$bad/old_signoff/report.json"
+    touch -d '2000-01-01' "$bad/old_signoff/report.json"
+    expect_failure flat_old_signoff 'FAIL flat timing: the sign-off run in .* is older than' \
+      make --no-print-directory check-flat FLAT_SIGNOFF="$bad/old_signoff" FLAT_DIR="$bad/flat_old_signoff"
+    cp build/signoff/ilv_top/report.json "$bad/signoff_no_sdc/report.json"
+    expect_failure flat_signoff_no_sdc 'FAIL flat constraints: .*No such file' \
+      make --no-print-directory check-flat FLAT_SIGNOFF="$bad/signoff_no_sdc" FLAT_DIR="$bad/flat_signoff_no_sdc"
+  fi
 fi
 
 # A sign-off SDC that gives scan_clk a second reference pin
