@@ -161,9 +161,10 @@ edge of the lane clock at the top's clk_hb or clk_lb pin. The lane samples
 them at the falling edge of its clock at its input registers, which comes
 300 to 550 ps of insertion delay plus half a period after that edge, inside
 the window. The lane's dm budgets are derived from this in the
-Jepara-ILV Specification, section 7. The top's constraints give the figures
-of the table above from the mean clock arrival at the lanes' registers, so
-they do not check the window from the pin.
+Jepara-ILV Specification, section 7. The top has no registers of its own
+on clk_hb or clk_lb, so its constraints count the figures of the table above
+from the lane clock's edge at the top's pin, and sign-off checks the window
+from the pin.
 
 The decoder needs 500 ps of setup and 30 ps of hold at the fec pins. The
 AXI master sees 1.1 ns of input and output delay in each direction on
