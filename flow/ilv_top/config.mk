@@ -82,6 +82,9 @@ export SETUP_SLACK_MARGIN = 10
 # Routing
 # ----------------------------------------------------------------------------
 export MIN_ROUTING_LAYER     = M2
+# The tree is priced at M5's values, and its root nets, at double spacing,
+# took the last M4 tracks where the read crossing meets the south strip.
+export MIN_CLK_ROUTING_LAYER = M5
 export MAX_ROUTING_LAYER     = M7
 export FASTROUTE_TCL         = $(ILV_TOP_FLOW)/fastroute.tcl
 export POST_GLOBAL_ROUTE_TCL = $(ILV_TOP_FLOW)/congestion_grid.tcl
@@ -90,7 +93,9 @@ export POST_GLOBAL_ROUTE_TCL = $(ILV_TOP_FLOW)/congestion_grid.tcl
 # wires. Sign-off's extraction read up to 4 ps worse than the flow's.
 export ECO_TCL         = $(ILV_TOP_FLOW)/eco_hold.tcl
 export ECO_HOLD_SDC    = $(ILV_ROOT)/constraints/ilv_top_shift.sdc
-export ECO_HOLD_MARGIN = 8
+# Flat timing read scan_in into the lanes' chains 12.8 ps worse than the
+# lane views do, so the margin covers that as well.
+export ECO_HOLD_MARGIN = 20
 
 # Repair on global routes put 13,561 buffers on 12,205 nets into and over the
 # lanes and SRAMs, and the route then overflowed 50 times as much. That
