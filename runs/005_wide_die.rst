@@ -59,10 +59,19 @@ Setup slack, worst         +38.8 ps      +34.5 ps
 Hold slack, worst          +3.9 ps       +5.2 ps
 Power, workload            5.08 mW       5.20 mW
 Timing exceptions          42            44
-Global route overflow      0             2 tracks
+Global route overflow      0             0 (2 tracks interim)
 =========================  ============  ============
 
-Setup is worst at SS in F1 and F2, and hold at FF in shift. The global
-route left 2 tracks of overflow, which detailed routing cleared with no
-violation. The drawn rules that stock cells break are not judged by the
+Setup is worst at SS in F1 and F2, and hold at FF in shift.
+
+The 2 tracks of overflow were the global router's count after its first
+rip-up pass (43 tracks on 35 gcell edges before it). Its extra iterations
+then removed them: the final congestion report of the global route gives no
+overflow on any layer, and a read of every gcell of the saved global route
+finds none over capacity. The router's log does not place the 2 tracks, and
+they were not located. Its tightest area was (10.3, 9.1) to (12.5, 11.4) um,
+at 73% of what detailed routing can fill. Detailed routing went from 182
+violations to none in five passes, and the antenna checks after global and
+detailed routing found no violation, so no diode was inserted and no repair
+ran that this record does not list. The drawn rules that stock cells break are not judged by the
 sign-off deck, as before.

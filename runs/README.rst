@@ -22,7 +22,7 @@ Run                   Date        Stage reached   WNS (ps)   TNS (ps)   Hold WNS
 002_flow_scan_clk     2026-12-22  clock tree      -3,198     -25,617    -142        not read  0      71.6% util.
 003_shift_hold        2026-12-22  sign-off        +38.8      0          +3.9        0         0      2,353
 004_bench_macro       2026-12-22  sign-off        +38.8      0          +3.9        0         0      2,353
-005_wide_die          2026-12-22  sign-off        +34.5      0          +5.2        2         0      2,407
+005_wide_die          2026-12-22  sign-off        +34.5      0          +5.2        0         0      2,407
 ====================  ==========  ==============  =========  =========  ==========  ========  =====  ============
 
 Run 002 never reached sign-off. Its figures are those of the flow at the end
