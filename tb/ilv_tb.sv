@@ -253,6 +253,7 @@ module ilv_tb;
   bit          marker_small [int];
   int          false_marker [int];
   int          decoy_start [int];
+  int          far_decoy [int];
 
   function automatic int unsigned mix(int unsigned value, int unsigned salt);
     int unsigned x;
@@ -355,6 +356,7 @@ module ilv_tb;
     // Marker beat, false markers and decoys take the lane's sign pattern.
     // Decoy d of a run of BEAT_LLRS flips sign d and tolerance others.
     if (index == 0 || (false_marker.exists(key) && false_marker[key] == index) ||
+        (far_decoy.exists(key) && far_decoy[key] == index) ||
         (decoy_start.exists(key) && index >= decoy_start[key] && index < decoy_start[key] + BEAT_LLRS)) begin
       bit [31:0] signs;
       int flips;
@@ -365,6 +367,13 @@ module ilv_tb;
       if (index != 0 && decoy_start.exists(key) && index >= decoy_start[key]) begin
         signs[index - decoy_start[key]] = ~signs[index - decoy_start[key]];
         flips = int'(settings.tolerance);
+      end
+
+      // Far decoy: the lowest tolerance + 8 signs flipped, so that the
+      // distance passes 8 while it is summed
+      if (index != 0 && far_decoy.exists(key) && far_decoy[key] == index) begin
+        signs = settings.marker ^ 32'((64'd1 << (int'(settings.tolerance) + 8)) - 1);
+        flips = 0;
       end
       begin
         int flipped;
@@ -735,6 +744,7 @@ module ilv_tb;
   realtime    last_frame_end = 0.0;
   bit         deadline_reported = 1'b0;
   int         data_reports   = 0;
+  bit         delivered [LANES][int];
 
   function automatic string find_row(bit [127:0] data, int beat);
     for (int lane = 0; lane < LANES; lane++)
@@ -796,6 +806,8 @@ module ilv_tb;
           end else begin
             expected_frame = frames.frames_out.pop_front();
             have_expected = 1'b1;
+            for (int lane = 0; lane < LANES; lane++)
+              delivered[lane][expected_frame.frame[lane]] = 1'b1;
             if (verbose)
               note($sformatf("frame out with lane frames %0d %0d %0d %0d", expected_frame.frame[0],
                              expected_frame.frame[1], expected_frame.frame[2], expected_frame.frame[3]));
@@ -876,6 +888,44 @@ module ilv_tb;
     for (int lane = 0; lane < LANES; lane++)
       if (group[lane])
         lane_blank[lane] = 1'b0;
+  endtask
+
+  // Disables all lanes while one lane's packer holds part of a row, and
+  // enables them again. The disable clears the packer, so the partial row is
+  // lost and the lane's first row after the enable holds only LLRs of beats
+  // that came after it. The others go with it so that none overflows while
+  // the set waits. Returns the lane frame that holds that first row.
+  task automatic cycle_enable_mid_row(int lane, output int next_frame);
+    int waited;
+    int partial;
+    waited = 0;
+    next_frame = -1;
+    do begin
+      wait_lane_cycles(lane, 1);
+      #(DM_DELAY + 0.05);
+      waited++;
+    end while (!(lanes[lane].state != HUNT && lanes[lane].packer.size() > 0) && waited < 400);
+    for (int other = 0; other < LANES; other++)
+      lane_blank[other] = 1'b1;
+    partial = lanes[lane].packer.size();
+    if (partial == 0) begin
+      fail($sformatf("lane %0d never held a partial row", lane));
+      return;
+    end
+    note($sformatf("lanes disabled with %0d LLRs of a lane %0d row packed, in frame %0d", partial, lane,
+                   lanes[lane].frame_tag));
+    set_lanes_enable(4'hF, 1'b0);
+    set_lanes_enable(4'hF, 1'b1);
+    waited = 0;
+    while (lanes[lane].row_index == 0 && waited < 2000) begin
+      wait_lane_cycles(lane, 1);
+      waited++;
+    end
+    next_frame = lanes[lane].frame_tag;
+    if (lanes[lane].state == HUNT || lanes[lane].row_index == 0)
+      fail($sformatf("lane %0d emitted no row within 2000 cycles of its enable", lane));
+    else
+      note($sformatf("lane %0d first row after the enable is row 0 of frame %0d", lane, next_frame));
   endtask
 
   task automatic set_shuffle(bit identity);
@@ -1119,6 +1169,7 @@ module ilv_tb;
     bit [1:0] formats_b [LANES] = '{2'd1, 2'd0, 2'd3, 2'd2};
     bit [7:0] scales_b  [LANES] = '{8'h08, 8'hA5, 8'h01, 8'h5C};
     bit [2:0] sats_b    [LANES] = '{3'd0, 3'd6, 3'd2, 3'd4};
+    int       relock_frame;
     stream_profile = PROFILE_PARTIAL;
     for (int lane = 0; lane < LANES; lane++) begin
       lane_domain[lane] = 1'b1;
@@ -1158,12 +1209,17 @@ module ilv_tb;
     if (!in_frame)
       fail("no frame on fec_* at frame 5 beat 100");
     set_shuffle(1'b1);
-    wait_lane(0, 6, 20);
+
+    // Lane 2 off and on in mid-row, and its next frame checked at the output
+    cycle_enable_mid_row(2, relock_frame);
+    wait_lane(0, relock_frame + 1, 20);
     drain();
     check_counters();
     check_lane_status();
     if (frames_checked < 4)
       fail($sformatf("only %0d frames out", frames_checked));
+    if (relock_frame >= 0 && !delivered[2].exists(relock_frame))
+      fail($sformatf("lane 2 frame %0d, its first after the enable, never reached fec_*", relock_frame));
   endtask
 
   // Lane skew of 0 to 4 rows at the design's FIFO depth
@@ -1431,6 +1487,7 @@ module ilv_tb;
   // Each lane reset alone in mid-traffic
   task automatic run_reset_lanes();
     lane_config_t settings;
+    bit [3:0]     released;
     for (int lane = 0; lane < LANES; lane++) begin
       settings = default_lane_config();
       settings.scale = 8'h24;
@@ -1470,7 +1527,43 @@ module ilv_tb;
       wait_core(40);
       axi_expect(lane_register(lane, REG_LANE_STATUS), 0, 32'h7, "LANE_STATUS after lane reset");
     end
-    wait_lane(0, 5, 10);
+
+    // Every lane released four beats ahead of a marker, which it must drop.
+    // The mux keeps the lane clock off until the fifth branch clock edge after
+    // the release, so a lane whose clock ran on through the reset would lock.
+    wait_lane(0, 5, 100);
+    note("lane_rst_n asserted on every lane, each released ahead of a marker");
+    @(posedge clk_core);
+    #(RESET_DELAY);
+    for (int lane = 0; lane < LANES; lane++) begin
+      lane_rst_n[lane] = 1'b0;
+      lane_hold_until[lane] = 1.0e9;
+      lanes[lane].reset();
+      frames.clear_overflow(lane);
+      frames.hold_fifo(lane, 1'b1);
+    end
+    released = '0;
+    while (released != 4'hF) begin
+      bit [3:0] now;
+      @(posedge clk_core);
+      now = '0;
+      for (int lane = 0; lane < LANES; lane++)
+        now[lane] = !released[lane] && lane_reached(lane, 5, FRAME_ROWS - 3);
+      if (now == '0)
+        continue;
+      #0.01;
+      for (int lane = 0; lane < LANES; lane++)
+        if (now[lane]) begin
+          lane_rst_n[lane] = 1'b1;
+          lane_hold_until[lane] = $realtime + 7.9 * (lane_domain[lane] ? LB_PERIOD : HB_PERIOD);
+          release_fifo_model(lane, $realtime);
+        end
+      released |= now;
+    end
+    wait_core(40);
+    for (int lane = 0; lane < LANES; lane++)
+      axi_expect(lane_register(lane, REG_LANE_STATUS), 0, 32'h7, "LANE_STATUS after the marker it dropped");
+    wait_lane(0, 8, 10);
     drain();
     check_counters();
     check_lane_status();
@@ -1622,6 +1715,7 @@ module ilv_tb;
       program_lane(lane, settings, 1'b0);
       decoy_start[event_key(lane, 0)] = 20;
       decoy_start[event_key(lane, 10)] = 30;
+      far_decoy[event_key(lane, 0)] = 60;
       for (int frame = 1; frame < 13; frame++)
         marker_flips[event_key(lane, frame)] = int'(tolerances[lane]);
       foreach (misses[i])
@@ -1631,7 +1725,7 @@ module ilv_tb;
     take_counter_baseline();
     start_streams();
 
-    // Lanes hunt through frame 0's decoys and lock at frame 1
+    // Lanes hunt through frame 0's decoys and far decoy, and lock at frame 1
     wait_lane(0, 0, 4);
     set_lanes_enable(4'hF, 1'b1);
     wait_lane(0, 2, 60);
