@@ -432,7 +432,7 @@ CHECKS  = build/checks
 LEVEL_CHECKS = check-scan check-util
 TOP_CHECKS   = check-flat check-congestion
 
-.PHONY: checks check-xstate check-mux $(LEVEL_CHECKS) $(TOP_CHECKS)
+.PHONY: checks check-xstate check-mux check-pins $(LEVEL_CHECKS) $(TOP_CHECKS)
 
 # Fails naming the first of the given files that is missing
 define need_files
@@ -634,6 +634,11 @@ check-mux: $(CHECKS)/models/cells.f
 	fi; \
 	test $$failures -eq 0
 
+# SRAM write and read pattern against the model, and the lane clock muxes'
+# switch, pulse widths and reset, on the RTL under the testbench
+check-pins:
+	@sh tests/run_pin_checks.sh
+
 # Every check that applies to the lane, then those of the top once it is
 # routed, then each check on its faulty inputs. A failing check does not stop the others, and the lane's final
 # database is taken as it stands (-o), so that the clock check never starts
@@ -651,5 +656,6 @@ checks:
 	else \
 	  echo "FAIL top checks: build/ilv_top/results/6_final.odb does not exist"; failures=$$((failures + 1)); \
 	fi; \
+	$(MAKE) --no-print-directory check-pins || failures=$$((failures + 1)); \
 	sh tests/check_bad_inputs.sh || failures=$$((failures + 1)); \
 	echo "checks: $$failures failing"; test $$failures -eq 0

@@ -347,6 +347,8 @@ package ilv_model_pkg;
     longint       cycle;
 
     bit [127:0]   bank [8][BANK_WORDS];
+    int unsigned  bank_writes [8];
+    int unsigned  bank_reads [8];
     int           set_frame [2][LANES];
     realtime      set_ready_time [2];
 
@@ -367,6 +369,7 @@ package ilv_model_pkg;
       irq_events           = '0;
       verbose              = 1'b0;
       cycle                = 0;
+      clear_bank_counts();
       foreach (overflow[lane]) begin
         overflow[lane]       = 1'b0;
         write_release[lane]  = 0.0;
@@ -388,6 +391,13 @@ package ilv_model_pkg;
       read_queue.delete();
       for (int lane = 0; lane < LANES; lane++)
         flush_fifo(lane);
+    endfunction
+
+    function void clear_bank_counts();
+      foreach (bank_writes[number]) begin
+        bank_writes[number] = 0;
+        bank_reads[number]  = 0;
+      end
     endfunction
 
     function void flush_fifo(int lane);
@@ -448,6 +458,7 @@ package ilv_model_pkg;
 
     function void store_row(int lane, int row_number);
       bank[write_bank(write_set, lane, row_number)][write_address(lane, row_number)] = head[lane].data;
+      bank_writes[write_bank(write_set, lane, row_number)]++;
       if (row_number == 0)
         set_frame[write_set][lane] = head[lane].frame;
       if (row_number == FRAME_ROWS - 1) begin
@@ -470,6 +481,8 @@ package ilv_model_pkg;
       end
       for (int lane = 0; lane < LANES; lane++)
         frame.frame[lane] = set_frame[set][lane];
+      for (int b = 0; b < 4; b++)
+        bank_reads[4 * set + b] += FRAME_ROWS;
       frame.set            = set;
       frame.ready_time     = set_ready_time[set];
       frame.complete_cycle = cycle;

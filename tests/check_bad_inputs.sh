@@ -118,5 +118,74 @@ if have flat_sdc "$signoff_sdc" constraints/ilv_top_shift.sdc; then
     python3 scripts/flat_sdc.py constraints/ilv_top_shift.sdc "$bad/two_references.sdc" "$bad/two_references_out.sdc"
 fi
 
+# ============================================================================
+# SRAM and lane clock pins
+# ============================================================================
+# RTL copies with one fault each, under the testbench with the pin checks
+pin_fault() {
+  name=$1
+  file=$2
+  expression=$3
+  rm -rf "$bad/pins_$name"
+  mkdir -p "$bad/pins_$name"
+  cp -r rtl "$bad/pins_$name/rtl"
+  sed -i "$expression" "$bad/pins_$name/rtl/$file"
+  if cmp -s "rtl/$file" "$bad/pins_$name/rtl/$file"; then
+    echo "FAIL pins_$name: the fault was not made in $file"
+    failures=$((failures + 1))
+    return 1
+  fi
+}
+
+# Bank 4 writes at every access, its reads included
+if pin_fault sram_we4 ilv_top.sv 's/we_in   (sram_we\[4\])/we_in   (1'"'"'b1)/'; then
+  expect_failure pins_sram_we4 'set 1 banks 4 to 7 write 0001 and read 1110' \
+    sh tests/run_pin_checks.sh "$bad/pins_sram_we4/rtl" workload
+fi
+
+# Bank 4 writes in every cycle
+if pin_fault bank_write4 ilv_top.sv 's/write_request (bank_write\[4\])/write_request (1'"'"'b1)/'; then
+  expect_failure pins_bank_write4 'set 1 banks 4 to 7 write 0001' \
+    sh tests/run_pin_checks.sh "$bad/pins_bank_write4/rtl" workload
+fi
+
+# Set 1 written as a whole in every cycle that the writer points at it
+if pin_fault set_idle_writes ilv_bank_arbiter.sv \
+     's/assign bank_write\[7:4\] = {4{write_enable \& write_set}};/assign bank_write[7:4] = {4{write_set}};/'; then
+  expect_failure pins_set_idle_writes 'bank 4 took [0-9]+ writes and [0-9]+ reads, the model' \
+    sh tests/run_pin_checks.sh "$bad/pins_set_idle_writes/rtl" workload
+fi
+
+# The clk_lb branch starts without waiting for clk_hb to stop
+if pin_fault interlock ilv_clock_mux.sv \
+     's/lb_select_stage1 <= select \&\& !hb_select_stage2;/lb_select_stage1 <= select;/'; then
+  expect_failure pins_interlock 'before its select flops saw the old branch stop' \
+    sh tests/run_pin_checks.sh "$bad/pins_interlock/rtl" mode_switch
+fi
+
+# The clk_hb branch never leaves its reset released
+if pin_fault hb_reset ilv_clock_mux.sv \
+     's/^    \.rst_out_n (hb_rst_n)$/    .rst_out_n ()/; s/^  logic hb_rst_n;$/  logic hb_rst_n;\n  assign hb_rst_n = 1'"'"'b1;/'; then
+  expect_failure pins_hb_reset 'clock gave [0-9]+ edges in lane reset' \
+    sh tests/run_pin_checks.sh "$bad/pins_hb_reset/rtl" reset_lanes
+fi
+
+# The clk_lb branch gate always open, with the pulse width check off so that
+# the overlap is reported first
+if pin_fault lb_gate_open ilv_clock_mux.sv 's/\.enable      (lb_select_stage2),/.enable      (1'"'"'b1),/'; then
+  expect_failure pins_lb_gate_open 'passes clk_hb and clk_lb together' \
+    env PIN_PLUSARGS=+pin_min_pulse_ns=0.0 sh tests/run_pin_checks.sh "$bad/pins_lb_gate_open/rtl" workload
+fi
+
+# The mux OR renamed, so that no monitor finds it
+if pin_fault or_renamed ilv_clock_mux.sv 's/^  OR2x2_ASAP7_75t_R u_or (/  OR2x2_ASAP7_75t_R u_output_or (/'; then
+  expect_failure pins_or_renamed '0 monitors on the clock mux OR of lane 0' \
+    sh tests/run_pin_checks.sh "$bad/pins_or_renamed/rtl" axi
+fi
+
+# A pulse width limit above the clk_hb half period
+expect_failure pins_pulse_limit 'clock (low|high) for 0.55[56] ns' \
+  env PIN_PLUSARGS=+pin_min_pulse_ns=0.6 sh tests/run_pin_checks.sh rtl axi
+
 echo "faulty inputs: $failures checks passed that must fail, or could not run"
 [ "$failures" -eq 0 ]

@@ -1,0 +1,66 @@
+#!/bin/sh
+# ----------------------------------------------------------------------------
+# run_pin_checks.sh : testbench runs with the SRAM and clock pin checks
+# ----------------------------------------------------------------------------
+# Usage: run_pin_checks.sh [RTL_DIR [RUN]]
+#
+# The sign-off testbench may not reach inside the design, so these checks
+# are bound to it here, on the RTL. PIN_PLUSARGS is added to every run.
+set -eu
+
+root=$(cd "$(dirname "$0")/.." && pwd)
+cd "$root"
+rtl=${1:-rtl}
+only=${2:-}
+build=build/checks/pins/$(echo "$rtl" | md5sum | cut -c1-8)
+mkdir -p "$build"
+
+# ============================================================================
+# Sources
+# ============================================================================
+python3 - "$rtl" "$build" <<'EOF'
+import json, sys, glob
+rtl, build = sys.argv[1:3]
+top = json.load(open("designs/ilv_top.json"))
+files = sorted(glob.glob("tb/models/*.sv")) + [rtl + f[3:] for f in top["files"]]
+files += top["bench"]["files"] + ["tests/ilv_pin_monitors.sv"]
+open(f"{build}/bench.f", "w").write("\n".join(files) + "\n")
+open(f"{build}/runs.txt", "w").write("\n".join(top["bench"]["plusargs"]) + "\n")
+EOF
+
+# ============================================================================
+# Build
+# ============================================================================
+# The C++ is compiled unoptimized, which builds in a fraction of the time and
+# still runs every run in under a second.
+verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1ps \
+  --top-module ilv_tb -j 4 --MAKEFLAGS "OPT_FAST=-O0 OPT_SLOW=-O0 OPT_GLOBAL=-O0" \
+  --Mdir "$build/obj" -o bench -f "$build/bench.f" > "$build/build.log" 2>&1 \
+  || { grep -m10 -E '%Error' "$build/build.log"; echo "FAIL pin checks: bench does not build"; exit 1; }
+
+# ============================================================================
+# Runs
+# ============================================================================
+# A run passes when BENCH PASS is followed by the pin check summary, and no
+# line reports a failure.
+failures=0
+while read -r plusargs; do
+  [ -n "$plusargs" ] || continue
+  name=$(echo "$plusargs" | sed 's/^+//; s/ +/,/g')
+  [ -z "$only" ] || [ "$name" = "test=$only" ] || continue
+  log="$build/$name.log"
+  # shellcheck disable=SC2086
+  timeout 120 "$build/obj/bench" $plusargs +period_ns=1 ${PIN_PLUSARGS:-} > "$log" 2>&1 || true
+  lines=$(grep -v '^\s*$' "$log" | grep -v '^- ' || true)
+  if echo "$lines" | tail -2 | head -1 | grep -qx 'BENCH PASS' &&
+     echo "$lines" | tail -1 | grep -q '^pin checks:' &&
+     ! grep -qE 'BENCH FAIL|%Error|Assertion failed' "$log"; then
+    printf '%-20s pass  %s\n' "$name" "$(echo "$lines" | tail -1 | sed 's/^pin checks: //')"
+  else
+    printf '%-20s FAIL  %s\n' "$name" "$(grep -m1 -E 'BENCH FAIL|%Error' "$log" || echo "no result, log $log")"
+    failures=$((failures + 1))
+  fi
+done < "$build/runs.txt"
+
+echo "pin checks: $failures failing, logs in $build"
+[ "$failures" -eq 0 ]
