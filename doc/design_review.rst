@@ -37,10 +37,14 @@ record in ``runs/``.
 |        | rows reached the banks.              |            |                                      |                                    |
 +--------+--------------------------------------+------------+--------------------------------------+------------------------------------+
 | DR4    | The mux flops were reset through a   | high       | Select from the register file, held  | reset_lanes (lane 0 reset with     |
-|        | synchronizer on the stopped mux      |            | at clk_hb while the configuration    | clk_lb stopped), clock mux bench   |
-|        | output, so the lane never left       |            | domain is in reset. Mux flops reset  | tb/ilv_clock_mux_tb.sv on RTL and  |
-|        | reset, and its select powered up     |            | by synchronizers on clk_hb and       | netlist, four-state reset run on   |
-|        | unknown.                             |            | clk_lb.                              | RTL and synthesized netlist        |
+|        | synchronizer on the stopped mux      |            | at clk_hb while the configuration    | clk_lb stopped, every lane         |
+|        | output, so the lane never left       |            | domain is in reset. Mux flops reset  | released ahead of a marker it must |
+|        | reset, and its select powered up     |            | by synchronizers on clk_hb and       | drop), clock mux bench             |
+|        | unknown.                             |            | clk_lb.                              | tb/ilv_clock_mux_tb.sv on RTL and  |
+|        |                                      |            |                                      | netlist, pin checks on RTL (lane   |
+|        |                                      |            |                                      | clock stopped in reset, switches   |
+|        |                                      |            |                                      | of mode_switch), four-state reset  |
+|        |                                      |            |                                      | run on RTL and synthesized netlist |
 +--------+--------------------------------------+------------+--------------------------------------+------------------------------------+
 | DR5    | About 1,190 horizontal nets had      | high       | dm buffer rows above the lanes,      | congestion check of runs           |
 |        | about 1,300 tracks, with M1 to M6    |            | 2.052 um lane channels, an 18.9 um   | top_001_global_route and           |
@@ -110,8 +114,10 @@ stands, and the falling-edge capture is its fix.
 =========
 
 Every testbench run named above passed at the RTL freeze in both
-simulators, and again in the sign-off runs of both levels. The RTL and the
-testbench have not changed since. On the final layouts (runs 005_wide_die
+simulators, and again in the sign-off runs of both levels. The RTL has not
+changed since. The testbench later gained the runs and pin checks recorded
+in ``runs/bench_mutants.rst``, after which every run passed again in both
+simulators, and on both levels' synthesized and final netlists. On the final layouts (runs 005_wide_die
 and top_004_final_die) both levels end SIGNOFF PASS, and the project's own
 checks pass: flat timing in every mode and corner, the scan shift through
 every chain, the four-state reset runs, the clock mux switch, the clock

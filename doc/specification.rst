@@ -1004,3 +1004,106 @@ shift                       lane's cfg_* pin, at the top             crossings, 
 ==========================  =======================================  =================================
 
 Paths between clk_core and clk_cfg are synchronous and carry no exception.
+
+13. Test plan
+=============
+
+13.1 Testbench
+--------------
+
+The testbench (``tb/ilv_tb.sv``) drives the design at its ports only and
+compares every output frame, status register and counter with the reference
+model (``tb/ilv_model_pkg.sv``). It is the sign-off testbench of both levels,
+with the lane under test in place of ``u_lane0`` at the lane level, and it
+runs unchanged on the synthesized and final netlists. Its runs are listed
+below.
+
+==============  ==============================================================
+Run             Cases
+==============  ==============================================================
+workload        sustained F1 traffic on all lanes, set states, interrupts
+formats         F2 traffic in every format with partial and idle beats, new
+                settings while disabled, all lanes disabled while lane 2 holds
+                part of a row, a shuffle change in mid-frame
+skew_f1         lane skew of 0 to 4 rows in F1
+skew_f2         lane skew up to 24 rows in F2, lanes that no longer pair
+reset_core_cfg  core_rst_n alone, cfg_rst_n alone with accesses outstanding,
+                both together
+reset_lanes     each lane reset alone in mid-traffic, then every lane released
+                four beats ahead of a marker
+enables         lanes enabled across a marker, stopped for over a frame and
+                re-enabled in mid-traffic
+mode_switch     F1 to F2 and back, one lane at a time, with traffic
+markers         tolerance at low scale, false markers, misses in VERIFY and
+                LOCKED
+axi             every register, strobes, clear-on-write, joint read and write,
+                unmapped addresses
+marker_sweep    decoys one sign beyond the tolerance and a far decoy with
+                tolerance + 8 flips while hunting, markers at the tolerance,
+                consecutive misses
+==============  ==============================================================
+
+A lane that is disabled while its packer holds part of a row loses that part
+(section 3.3), so its first row after the enable holds only LLRs that came
+after it. A lane released from reset drops a marker captured within four
+branch clock edges of the release, because its clock mux has not yet started
+the lane clock (section 2.4).
+
+13.2 Pin checks
+---------------
+
+The sign-off testbench may not reach inside the design. Monitors bound to
+the SRAM macros and to the lane clock muxes' output OR (``u_clock_mux.u_or``)
+therefore run beside it in ``make check-pins`` (``tests/run_pin_checks.sh``),
+on the RTL, in every run. They check the following:
+
+* the four banks of a set write together and read together, and a bank of
+  the set being read never writes;
+* each bank takes exactly the writes and reads that the model's rows and
+  frame reads give it, 256 writes per bank for every complete frame set;
+* each clock switch completes within 3 cycles of the old clock and 3 of the
+  new, and the new clock starts no earlier than its two select flops allow;
+* no lane clock pulse is shorter than half the clk_hb period, the two gated
+  branch clocks are never high together, and the lane clock stays stopped
+  in lane reset.
+
+13.3 Mutants that the testbench cannot catch
+--------------------------------------------
+
+The sign-off command's mutant check runs the testbench on single faults of
+the RTL. The faults below survive because they change nothing at any port.
+
+**Bank 4 write enable stuck at 1** (``u_bank_if4.sram_we`` at ``we_in`` of
+``u_bank4.u_ram``). Each read of bank 4 becomes a write of the held write
+data to the read address. The SRAM returns the old word on a write, so the
+read is correct, and every word of a set is written again before the set is
+read next (section 5.2). The fault changes only SRAM pins, and
+``make check-pins`` catches it.
+
+**Arbiter bank_write[4] stuck at 1** (``u_bank_arbiter``). Bank 4 then writes
+in every cycle, at the read address while set 1 is read and at bank 0's write
+address otherwise. Set 1 is read as soon as it completes, and it is written
+in full before its next read, so no stray word is ever read. The fault
+changes only SRAM pins, and ``make check-pins`` catches it.
+
+**Lane clock mux interlock lost** (``!hb_select_stage2`` stuck at 1 in the
+clk_lb branch). The clk_lb branch can then start while the clk_hb branch is
+still running. Switches take place only while the lane is disabled and its
+beats are held off, so in a zero-delay simulation no register of the lane
+takes a different value at a port. The fault changes only the lane clock, and
+``make check-pins`` catches it.
+
+**Packer fill kept while disabled** (``u_packer.fill``, enable stuck at 1).
+The fill level then goes on counting the one or two beats still in the
+pipeline when the enable falls. After the enable rises the lock machine is in
+HUNT, and its first packing beat follows a marker, whose restart clears the
+fill level. A disable through the register file lasts at least two clk_cfg
+cycles (4 ns), longer than the two lane cycles of that pipeline, so no beat
+is packed on the kept fill level. The fault changes no port and no SRAM pin.
+
+**Overflow flag without its reset** (``u_packer.overflow``, ``!rst_n`` stuck
+at 0). The flag is then cleared only by the disable. The lane enable register
+is itself reset by the front-end reset, whose synchronizer holds it for two
+lane clock edges after the lane clock restarts, so the flag is cleared on the
+second of them, while ``sts_overflow`` is still held at 0 by the same reset.
+The fault changes no port and no SRAM pin.
