@@ -55,3 +55,16 @@ run with. The lane's rows were written by ``signoff run
 signoff/ilv_lane.toml --record`` on the layout of run 005, and the top's by
 ``signoff run signoff/ilv_top.toml --record`` on the layout of run
 top_004_final_die. Both runs ended SIGNOFF PASS.
+
+4. Testbench runs
+-----------------
+
+Each row is a change of the testbench that was measured against the sign-off
+command's mutant check, with its record beside this file. The caught share
+is that of the draw over all modules, then of the control draw.
+
+====================  ==========  ==================  ==================  =========================
+Run                   Date        Lane, after         Top, after          Survivors after
+====================  ==========  ==================  ==================  =========================
+bench_mutants         2026-12-22  93.3%, 100%         93.3%, 95%          2 lane, 3 top
+====================  ==========  ==================  ==================  =========================
