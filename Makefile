@@ -12,7 +12,7 @@ FLOW_HOME     ?= /opt/orfs/flow
 .DELETE_ON_ERROR:
 .PHONY: help synth floorplan floorplan-picture place ci-place equiv check-floorplan views timing-place \
         timing-route check-clocks picture lane-place equiv-lane ci early clean-layout cts groute route \
-        final gds signoff-lane signoff-top signoff handoff FORCE
+        final gds signoff-lane signoff-top signoff handoff check-handoff FORCE
 
 help:
 	@echo "make synth | floorplan | place | cts | groute | route | final | gds | views"
@@ -379,36 +379,117 @@ signoff:
 # ----------------------------------------------------------------------------
 # Hand-off views
 # ----------------------------------------------------------------------------
-# Abstract, timing views, netlist, extracted parasitics and mode constraints
-# of each level, and the top's GDS with the lanes merged in. The tools'
-# stamps are taken out of the text views, and MANIFEST.txt names the commit
-# that the layouts were built from and each level's last sign-off verdict.
-HANDOFF = handoff
+# GDS, abstract, timing views, netlist, parasitics and stand-alone mode
+# constraints of each level, from the layouts and sign-off runs in build/.
+# The parasitics are those that the sign-off run extracted. The tools' stamps
+# are taken out of the text views, and MANIFEST.txt gives the commit, each
+# level's sign-off verdict and every file's checksum.
+HANDOFF         ?= build/handoff
+HANDOFF_CHECK   ?= build/handoff_check
+HANDOFF_SIGNOFF ?= build/signoff
+HANDOFF_LEVELS  ?= ilv_lane ilv_top
+HANDOFF_MODES    = f1 f2 shift
+HANDOFF_CORNERS  = SS TT FF
+TIMER           ?= sta
 UNSTAMP = sed -e '/generated-by: /d' -e 's/^\*PROGRAM ".*"/*PROGRAM "ilv layout flow"/' \
-              -e 's/^\*VERSION ".*"/*VERSION "see MANIFEST.txt"/'
+              -e 's/^\*VERSION ".*"/*VERSION "see MANIFEST.txt"/' -e 's/^\*DATE ".*"/*DATE ""/'
+
+# One name per level, mode and corner (ilv_lane_f1_SS), and its parts
+HANDOFF_RUNS = $(foreach level,$(HANDOFF_LEVELS),$(foreach mode,$(HANDOFF_MODES),\
+                 $(foreach corner,$(HANDOFF_CORNERS),$(level)_$(mode)_$(corner))))
+handoff_level  = ilv_$(word 2,$(subst _, ,$(1)))
+handoff_mode   = $(word 3,$(subst _, ,$(1)))
+handoff_corner = $(word 4,$(subst _, ,$(1)))
+
+# Cell views from the kit at each corner. The top adds the SRAM's typical
+# view, which its constraints derate, and the lane's hand-off view.
+HANDOFF_CELLS_SS = $(filter-out %/fakeram_256x128.lib %/ilv_lane_SS.lib,$(FLOW_SLOW_LIB_FILES))
+HANDOFF_CELLS_TT = $(filter-out %/fakeram_256x128.lib %/ilv_lane_TT.lib,$(FLOW_TC_NLDM_LIB_FILES))
+HANDOFF_CELLS_FF = $(filter-out %/fakeram_256x128.lib %/ilv_lane_FF.lib,$(FLOW_FAST_LIB_FILES))
+handoff_libs = $(foreach lib,$(HANDOFF_CELLS_$(2)),$(if $(findstring _SEQ_,$(notdir $(lib))),$(HANDOFF_LIBERTY)/$(notdir $(lib)),$(lib))) \
+               $(if $(filter ilv_top,$(1)),$(FLOW_PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib \
+                 $(HANDOFF)/ilv_lane/ilv_lane_$(2).lib.gz)
+handoff_spef = $(firstword $(wildcard $(HANDOFF)/$(1)/$(1)_$(2).spef.gz $(HANDOFF)/$(1)/$(1).spef.gz))
+
+# The kit's clock gates make their CLK to GCLK fall arc conditional on
+# (ENA) + (!ENA * SE). With scan_en held at 1 in shift, the timer then finds
+# no rising clock behind any clock gate, so the sessions read a copy of the
+# sequential views without that condition, as the sign-off run does.
+HANDOFF_LIBERTY = $(HANDOFF_CHECK)/liberty
+HANDOFF_SEQ_LIBS = $(filter $(HANDOFF_LIBERTY)/%,$(foreach corner,$(HANDOFF_CORNERS),$(call handoff_libs,ilv_lane,$(corner))))
+
+$(HANDOFF_LIBERTY)/%.lib: $(FLOW_PLATFORM_DIR)/lib/NLDM/%.lib
+	@mkdir -p $(dir $@)
+	@grep -q 'when : "(ENA) + (!ENA \* SE)";' $< || { echo "FAIL hand-off views: $< has no conditional clock gate arc"; exit 1; }
+	awk '!(/when : "\(ENA\) \+ \(!ENA \* SE\)";/ && previous ~ /timing_type : combinational/) { print } { previous = $$0 }' $< > $@
+
+# The views of one run in a timing session of its own
+handoff_session = LIBERTY_FILES='$(call handoff_libs,$(call handoff_level,$*),$(call handoff_corner,$*))' \
+                  NETLIST=$(HANDOFF)/$(call handoff_level,$*)/$(call handoff_level,$*).v \
+                  DESIGN=$(call handoff_level,$*) \
+                  SPEF=$(call handoff_spef,$(call handoff_level,$*),$(call handoff_corner,$*))
 
 handoff:
-	$(call need_files,hand-off,$(foreach level,ilv_lane ilv_top,build/$(level)/views/$(level).lef \
-	  build/$(level)/results/6_final.v build/$(level)/results/6_final.spef build/signoff/$(level)/report.json) \
-	  build/ilv_top/final.gds)
-	rm -rf $(HANDOFF) && mkdir -p $(HANDOFF)/ilv_lane $(HANDOFF)/ilv_top
-	for level in ilv_lane ilv_top; do \
-	  cp constraints/$${level}_f1.sdc constraints/$${level}_f2.sdc constraints/$${level}_shift.sdc $(HANDOFF)/$$level/; \
+	$(call need_files,hand-off,$(foreach level,$(HANDOFF_LEVELS),build/$(level)/final.gds \
+	  build/$(level)/views/$(level).lef build/$(level)/results/6_final.v $(HANDOFF_SIGNOFF)/$(level)/report.json \
+	  $(foreach corner,$(HANDOFF_CORNERS),build/$(level)/views/$(level)_$(corner).lib \
+	    $(HANDOFF_SIGNOFF)/$(level)/parasitics/$(corner).spef)))
+	rm -rf $(HANDOFF) $(HANDOFF_CHECK)/arrival
+	mkdir -p $(addprefix $(HANDOFF)/,$(HANDOFF_LEVELS))
+	for level in $(HANDOFF_LEVELS); do \
+	  gzip -n -9 -c build/$$level/final.gds > $(HANDOFF)/$$level/$$level.gds.gz; \
 	  $(UNSTAMP) build/$$level/views/$$level.lef > $(HANDOFF)/$$level/$$level.lef; \
 	  $(UNSTAMP) build/$$level/results/6_final.v > $(HANDOFF)/$$level/$$level.v; \
-	  $(UNSTAMP) build/$$level/results/6_final.spef | gzip -n -9 > $(HANDOFF)/$$level/$$level.spef.gz; \
-	  for corner in SS TT FF; do \
+	  for corner in $(HANDOFF_CORNERS); do \
 	    $(UNSTAMP) build/$$level/views/$${level}_$$corner.lib | gzip -n -9 > $(HANDOFF)/$$level/$${level}_$$corner.lib.gz; \
 	  done; \
+	  spef=$(HANDOFF_SIGNOFF)/$$level/parasitics; \
+	  if [ $$(sha256sum $(foreach corner,$(HANDOFF_CORNERS),$$spef/$(corner).spef) | cut -d' ' -f1 | sort -u | wc -l) -eq 1 ]; then \
+	    $(UNSTAMP) $$spef/SS.spef | gzip -n -9 > $(HANDOFF)/$$level/$$level.spef.gz; \
+	  else \
+	    for corner in $(HANDOFF_CORNERS); do \
+	      $(UNSTAMP) $$spef/$$corner.spef | gzip -n -9 > $(HANDOFF)/$$level/$${level}_$$corner.spef.gz; \
+	    done; \
+	  fi; \
 	done
-	gzip -n -9 -c build/ilv_top/final.gds > $(HANDOFF)/ilv_top/ilv_top.gds.gz
-	{ echo "Generated by make handoff from the layouts of commit $$(git rev-parse --short HEAD)$$(git diff --quiet HEAD -- rtl constraints flow tools || echo ', with local changes')."; \
-	  for level in ilv_lane ilv_top; do \
-	    python3 -c 'import json, sys; r = json.load(open(sys.argv[1])); print(r["name"], "sign-off verdict:", r["verdict"])' \
-	      build/signoff/$$level/report.json; \
-	  done; echo; \
-	  cd $(HANDOFF) && find . -type f ! -name MANIFEST.txt | sort | xargs sha256sum; } > $(HANDOFF)/MANIFEST.txt
-	cat $(HANDOFF)/MANIFEST.txt
+	$(MAKE) --no-print-directory $(HANDOFF_SEQ_LIBS)
+	$(MAKE) --no-print-directory -j 4 $(addprefix $(HANDOFF_CHECK)/arrival/,$(addsuffix .log,$(HANDOFF_RUNS)))
+	python3 scripts/handoff_manifest.py $(HANDOFF) $(HANDOFF_SIGNOFF) $(HANDOFF_LEVELS) > $(HANDOFF)/MANIFEST.txt
+	grep -v '^[0-9a-f]\{64\}  ' $(HANDOFF)/MANIFEST.txt
+
+# Each mode's constraints with the sign-off's reference pins, the clock
+# arrival at those pins in the hand-off views, then the stand-alone SDC
+handoff_sdc_file = $(HANDOFF)/$(call handoff_level,$(1))/$(1).sdc
+
+$(HANDOFF_CHECK)/arrival/%.log: scripts/flat_sdc.py scripts/handoff_arrival.tcl scripts/handoff_load.tcl scripts/handoff_sdc.py
+	@mkdir -p $(dir $@)
+	python3 scripts/flat_sdc.py constraints/$(call handoff_level,$*)_$(call handoff_mode,$*).sdc \
+	  $(HANDOFF_SIGNOFF)/$(call handoff_level,$*)/timing/$(patsubst f%,F%,$(call handoff_mode,$*))/$(call handoff_corner,$*)/effective.sdc \
+	  $(@:.log=_reference.sdc) > $(@:.log=_reference.log) || { cat $(@:.log=_reference.log); exit 1; }
+	sed -i '/^source \/opt\/signoff\/sdc.tcl/d' $(@:.log=_reference.sdc)
+	$(handoff_session) MODE_SDC=$(@:.log=_reference.sdc) \
+	  timeout 900 $(TIMER) -no_init -no_splash -threads 1 -exit scripts/handoff_arrival.tcl > $@.tmp 2>&1 \
+	  || { status=$$?; tail -3 $@.tmp; echo "FAIL hand-off arrival $*: session status $$status"; exit 1; }
+	mv $@.tmp $@
+	python3 scripts/handoff_sdc.py constraints/$(call handoff_level,$*)_$(call handoff_mode,$*).sdc \
+	  $(HANDOFF_SIGNOFF)/$(call handoff_level,$*) $(patsubst f%,F%,$(call handoff_mode,$*)) \
+	  $(call handoff_corner,$*) $@ $(call handoff_sdc_file,$*) || { rm -f $@; exit 1; }
+
+# Worst slack of every level, mode and corner from the hand-off views alone,
+# against the recorded sign-off run. A session that fails leaves its log
+# without an end line, which the comparison counts as a miss.
+check-handoff: scripts/handoff_timing.tcl scripts/handoff_load.tcl scripts/handoff_compare.py
+	@rm -rf $(HANDOFF_CHECK)/timing && mkdir -p $(HANDOFF_CHECK)/timing
+	@$(MAKE) --no-print-directory $(HANDOFF_SEQ_LIBS)
+	@$(MAKE) --no-print-directory -j 4 -k $(addprefix $(HANDOFF_CHECK)/timing/,$(addsuffix .log,$(HANDOFF_RUNS))) \
+	  > $(HANDOFF_CHECK)/timing/sessions.log 2>&1 || true
+	python3 scripts/handoff_compare.py $(HANDOFF_SIGNOFF) $(addprefix $(HANDOFF_CHECK)/timing/,$(addsuffix .log,$(HANDOFF_RUNS)))
+
+$(HANDOFF_CHECK)/timing/%.log: FORCE
+	$(handoff_session) MODE_SDC=$(call handoff_sdc_file,$*) \
+	  LEVEL=$(call handoff_level,$*) MODE=$(patsubst f%,F%,$(call handoff_mode,$*)) CORNER=$(call handoff_corner,$*) \
+	  REPORT_PREFIX=$(@:.log=) timeout 900 $(TIMER) -no_init -no_splash -threads 1 -exit scripts/handoff_timing.tcl > $@ 2>&1 \
+	  || echo "FAIL hand-off timing $*: session status $$?" >> $@
 
 # ----------------------------------------------------------------------------
 # CI
