@@ -133,5 +133,58 @@ if have flat_sdc "$signoff_sdc" constraints/ilv_top_shift.sdc; then
     python3 scripts/flat_sdc.py constraints/ilv_top_shift.sdc "$bad/two_references.sdc" "$bad/two_references_out.sdc"
 fi
 
+# ============================================================================
+# Hand-off constraints
+# ============================================================================
+# Every lane clock arrival 50 ps later than the sign-off run recorded. The
+# lane's hand-off is made in its own folder, its constraints are written
+# again from the shifted record, and its timing must then miss the sign-off
+# slack.
+record=build/signoff/ilv_lane
+if have handoff_offset "$record/report.json" build/ilv_lane/final.gds build/ilv_lane/results/6_final.v; then
+  rm -rf "$bad/handoff" "$bad/handoff_check" "$bad/handoff_signoff" "$bad/no_arrival_signoff"
+  if ! make --no-print-directory handoff HANDOFF="$bad/handoff" HANDOFF_CHECK="$bad/handoff_check" \
+       HANDOFF_LEVELS=ilv_lane > "$bad/handoff.log" 2>&1; then
+    echo "FAIL handoff_offset: cannot make the lane's hand-off (log $bad/handoff.log)"
+    failures=$((failures + 1))
+  else
+    mkdir -p "$bad/handoff_signoff/ilv_lane"
+    ln -s "$root/$record/timing" "$bad/handoff_signoff/ilv_lane/timing"
+    python3 -c 'import json, sys
+report = json.load(open(sys.argv[1]))
+for key in report["figures"]:
+    if key.startswith("clock_arrival_"):
+        report["figures"][key] += 0.050
+json.dump(report, open(sys.argv[2], "w"))' "$record/report.json" "$bad/handoff_signoff/ilv_lane/report.json"
+    for arrival in "$bad"/handoff_check/arrival/ilv_lane_*_??.log; do
+      run=$(basename "$arrival" .log)
+      set -- $(echo "$run" | tr _ ' ')
+      awk '$1 == "arrival" && NF == 5 { $4 += 50; $5 += 50 } { print }' "$arrival" > "$bad/$run.arrival"
+      python3 scripts/handoff_sdc.py "constraints/ilv_lane_$3.sdc" "$bad/handoff_signoff/ilv_lane" \
+        "$(echo "$3" | sed 's/^f/F/')" "$4" "$bad/$run.arrival" "$bad/handoff/ilv_lane/$run.sdc" > /dev/null
+    done
+    expect_failure handoff_offset 'FAIL ilv_lane .*largest difference' \
+      make --no-print-directory check-handoff HANDOFF="$bad/handoff" HANDOFF_CHECK="$bad/handoff_check" \
+        HANDOFF_LEVELS=ilv_lane
+
+    # Constraints that still source a file outside the hand-off
+    sed 's|^source /opt/signoff/sdc.tcl|&\nsource constraints/extra.sdc|' constraints/ilv_lane_f1.sdc > "$bad/sourcing_f1.sdc"
+    expect_failure handoff_source 'FAIL hand-off constraints: .*source constraints/extra.sdc' \
+      python3 scripts/handoff_sdc.py "$bad/sourcing_f1.sdc" "$record" F1 SS \
+        "$bad/handoff_check/arrival/ilv_lane_f1_SS.log" "$bad/sourcing_f1_SS.sdc"
+
+    # A record without the mean clk_hb arrival
+    mkdir -p "$bad/no_arrival_signoff/ilv_lane"
+    ln -s "$root/$record/timing" "$bad/no_arrival_signoff/ilv_lane/timing"
+    python3 -c 'import json, sys
+report = json.load(open(sys.argv[1]))
+del report["figures"]["clock_arrival_clk_hb_F1_SS_ns"]
+json.dump(report, open(sys.argv[2], "w"))' "$record/report.json" "$bad/no_arrival_signoff/ilv_lane/report.json"
+    expect_failure handoff_no_reference 'FAIL hand-off constraints: .*has no clock_arrival_clk_hb_F1_SS_ns' \
+      python3 scripts/handoff_sdc.py constraints/ilv_lane_f1.sdc "$bad/no_arrival_signoff/ilv_lane" F1 SS \
+        "$bad/handoff_check/arrival/ilv_lane_f1_SS.log" "$bad/no_arrival_f1_SS.sdc"
+  fi
+fi
+
 echo "faulty inputs: $failures checks passed that must fail, or could not run"
 [ "$failures" -eq 0 ]
