@@ -43,20 +43,21 @@ mean clock arrival at the level's own registers. The sign-off run times
 them against the register whose arrival is nearest that mean (the
 reference pin), with the early arrival for ``-min`` and the late arrival for
 ``-max`` budgets. The hand-off SDC writes both arrivals out as numbers, per
-corner, and adds each to the budget of the source file, so it needs no
-helper and sources no file. A clock that reaches no register of the level
-counts from its port edge.
+corner, and shifts each input budget later and each output budget earlier
+by them, so it needs none of the sign-off command's procedures and sources
+no file. A clock that reaches no register of the level counts from its
+port edge.
 
 ``scripts/handoff_sdc.py`` writes each file. It takes the reference pin from
 the sign-off run's effective constraints and the two arrivals from a timing
-session on the hand-off views, and it fails, writing nothing, when the
-reference pin or the run's mean arrival is missing, when the two arrivals
-lie more than 10 ps from that mean, or when a ``source``, a helper call or
-an environment variable would remain. Every other line, exceptions and
-their reasons included, is copied through. The derates of the sign-off
-(5% early and late on cells and nets, and 10% on the SRAM, whose view is
-typical only) stand in the constraints already, and ``set_propagated_clock``
-is added for the routed clock trees.
+session on the hand-off views. It fails, writing nothing, when the
+reference pin or the run's mean arrival is missing, when the midpoint of
+the two arrivals lies more than 10 ps from that mean, or when a ``source``,
+a call of those procedures or an environment variable would remain. Every
+other line, exceptions and their reasons included, is copied through. The
+derates of the sign-off (5% early and late on cells and nets, and 10% on
+the SRAM, whose view is typical only) stand in the constraints already, and
+``set_propagated_clock`` is added for the routed clock trees.
 
 Note that the shift constraints of the lane find the registers of each
 clock tree through a procedure that uses the timer's own commands

@@ -52,8 +52,8 @@ def main():
 
     # ASAP7 has one set of extraction rules, so the corners usually share one file
     for level in levels:
-        shared = os.path.join(handoff, level, f"{level}.spef.gz")
-        if os.path.exists(shared):
+        common = os.path.join(handoff, level, f"{level}.spef.gz")
+        if os.path.exists(common):
             print(f"{level} SS, TT and FF share {level}.spef.gz, since the kit has one set of extraction rules")
     print()
 

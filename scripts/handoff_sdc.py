@@ -11,7 +11,7 @@ ARRIVALS holds that pin's early and late arrival in the hand-off views.
 -max budgets count from the late arrival and -min budgets from the early
 one, as the sign-off timed them. Exits 1, and writes nothing, when a
 reference or arrival is missing or disagrees with the run's mean, or when a
-source, helper call or environment variable would remain.
+source, sign-off procedure or environment variable would remain.
 """
 import json
 import os
