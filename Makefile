@@ -434,6 +434,7 @@ handoff:
 	  build/$(level)/views/$(level).lef build/$(level)/results/6_final.v $(HANDOFF_SIGNOFF)/$(level)/report.json \
 	  $(foreach corner,$(HANDOFF_CORNERS),build/$(level)/views/$(level)_$(corner).lib \
 	    $(HANDOFF_SIGNOFF)/$(level)/parasitics/$(corner).spef)))
+	python3 scripts/handoff_manifest.py --current $(HANDOFF_SIGNOFF) $(HANDOFF_LEVELS)
 	rm -rf $(HANDOFF) $(HANDOFF_CHECK)/arrival
 	mkdir -p $(addprefix $(HANDOFF)/,$(HANDOFF_LEVELS))
 	for level in $(HANDOFF_LEVELS); do \

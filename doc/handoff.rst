@@ -28,9 +28,11 @@ File                           Contents
                                at corner SS, TT or FF
 =============================  ==============================================
 
-``MANIFEST.txt`` gives the commit, each level's sign-off verdict, whether
-every file that the sign-off run read is unchanged since, and the SHA-256
-checksum of every view. The parasitics are those that the sign-off run
+``make handoff`` fails when a layout, view or constraints file that a
+level's sign-off run read has changed since, because the hand-off SDCs take
+their clock references from that run. ``MANIFEST.txt`` gives the commit,
+each level's sign-off verdict, whether every other file that the run read
+is unchanged too, and the SHA-256 checksum of every view. The parasitics are those that the sign-off run
 extracted. ASAP7 has one set of extraction rules, so its three corners give
 the same file and one file serves them all. Where the corners differ, one
 file per corner is written instead (``LEVEL_CORNER.spef.gz``).

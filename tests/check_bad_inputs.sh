@@ -141,6 +141,18 @@ fi
 # again from the shifted record, and its timing must then miss the sign-off
 # slack.
 record=build/signoff/ilv_lane
+
+# A sign-off record of another lane layout
+if have handoff_stale "$record/report.json"; then
+  mkdir -p "$bad/stale_signoff/ilv_lane"
+  python3 -c 'import json, sys
+report = json.load(open(sys.argv[1]))
+report["inputs"]["build/ilv_lane/final.gds"] = "0" * 64
+json.dump(report, open(sys.argv[2], "w"))' "$record/report.json" "$bad/stale_signoff/ilv_lane/report.json"
+  expect_failure handoff_stale 'FAIL hand-off: ilv_lane changed since its sign-off run' \
+    python3 scripts/handoff_manifest.py --current "$bad/stale_signoff" ilv_lane
+fi
+
 if have handoff_offset "$record/report.json" build/ilv_lane/final.gds build/ilv_lane/results/6_final.v; then
   rm -rf "$bad/handoff" "$bad/handoff_check" "$bad/handoff_signoff" "$bad/no_arrival_signoff"
   if ! make --no-print-directory handoff HANDOFF="$bad/handoff" HANDOFF_CHECK="$bad/handoff_check" \
