@@ -437,7 +437,7 @@ handoff:
 	python3 scripts/handoff_manifest.py --current $(HANDOFF_SIGNOFF) $(HANDOFF_LEVELS)
 	rm -rf $(HANDOFF) $(HANDOFF_CHECK)/arrival
 	mkdir -p $(addprefix $(HANDOFF)/,$(HANDOFF_LEVELS))
-	for level in $(HANDOFF_LEVELS); do \
+	set -e; for level in $(HANDOFF_LEVELS); do \
 	  gzip -n -9 -c build/$$level/final.gds > $(HANDOFF)/$$level/$$level.gds.gz; \
 	  $(UNSTAMP) build/$$level/views/$$level.lef > $(HANDOFF)/$$level/$$level.lef; \
 	  $(UNSTAMP) build/$$level/results/6_final.v > $(HANDOFF)/$$level/$$level.v; \
