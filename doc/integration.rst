@@ -1,0 +1,635 @@
+.. ---------------------------------------------------------------------------
+.. integration.rst : placing the deinterleaver in the DSP
+.. ---------------------------------------------------------------------------
+
+============================
+Jepara-ILV Integration Notes
+============================
+
+1. Design
+=========
+
+Jepara-ILV (``ilv_top``) deinterleaves the LLRs of one four-carrier
+superchannel, and the DSP places two instances, one per superchannel. Each
+instance contains four hardened lane partitions (``ilv_lane``, instances
+``u_lane0`` to ``u_lane3``), eight fakeram_256x128 SRAMs and the top's own
+logic. The chip sees ``ilv_top`` only. Its function, ports and registers are
+defined in the Jepara-ILV Specification and the Jepara-ILV Interface
+document.
+
+The figures in these notes come from lane run 005_wide_die and top run
+top_004_final_die, recorded in ``runs/``, and from the ``make signoff``
+rebuild of both levels at commit 3679ff4. The rebuild reproduced the recorded
+sign-off figures of both runs and ran ``make checks`` on them. Each table
+names its source. A figure that rests on the lanes' abstract views or on the
+SRAM's typical-only timing view is marked (est.).
+
+In that rebuild the lane ended SIGNOFF PASS. The top passed all checks
+except one goal, its die area, which is 38,688 um² against the
+specification's limit of 38,590 um² (section 9).
+
+2. Physical view
+================
+
+2.1 Outlines
+------------
+
+The outlines below are read from the final DEF of each level.
+
+=========  ================  ================  ==========  ===============  ====================
+Level      Die (um)          Core (um)         Die area    Signal layers    Run
+=========  ================  ================  ==========  ===============  ====================
+ilv_lane   49.356 x 73.98    48.276 x 72.90    3,651 um²   M2 to M6         005_wide_die
+ilv_top    206.172 x 187.65  203.58 x 185.49   38,688 um²  M2 to M7         top_004_final_die
+=========  ================  ================  ==========  ===============  ====================
+
+The four lanes sit in one row along the top's north edge, all in orientation
+N, at the origins listed below. The channels between them are 2.052 um wide.
+
+=========  ===================
+Instance   Origin (um)
+=========  ===================
+u_lane0    (1.296, 110.970)
+u_lane1    (52.704, 110.970)
+u_lane2    (104.112, 110.970)
+u_lane3    (155.520, 110.970)
+=========  ===================
+
+The eight SRAMs stand in one row from y = 8.064 um to 92.064 um, banks 0 to
+3 mirrored (FN) and banks 4 to 7 in N. The floorplan is derived in the
+Jepara-ILV Specification, section 10.
+
+2.2 Top pins
+------------
+
+Every signal pin of the top is a 0.024 x 0.4 um shape on the die edge, on
+the 48 nm track grid of its layer. The sides are listed below, with the
+span of each group in top coordinates.
+
+=====  =====  =====  ===================================  =======================================
+Side   Layer  Pins   Ports                                Span (um)
+=====  =====  =====  ===================================  =======================================
+North  M5     796    dm0_* to dm3_*, each lane's bus      x 2.076 to 49.788 (dm0), 53.484 to
+                     straight above its lane              101.196 (dm1), 104.892 to 152.604
+                                                          (dm2), 156.300 to 204.012 (dm3)
+North  M5     6      clk_hb, clk_lb, lane_rst_n[3:0], in  x 102.252 to 103.932
+                     the channel between u_lane1 and
+                     u_lane2
+South  M5     515    fec_data[0] to fec_data[511] in bit  x 1.692 to 204.492, flags at x 102.684
+                     order, fec_valid, fec_first and      to 103.500
+                     fec_last between bits 255 and 256
+East   M4     111    s_axi_*, cfg_rst_n, core_rst_n,      y 12.396 to 87.708 (clk_core at 52.140,
+                     clk_core, cfg_clk_o, cfg_irq         cfg_clk_o at 52.812)
+West   M4     43     scan_clk, scan_en, test_mode,        y 28.572 to 71.532
+                     scan_in[19:0], scan_out[19:0]
+=====  =====  =====  ===================================  =======================================
+
+The dm pins are placed from the lanes' dm pins by
+``flow/ilv_top/pin_place.tcl``, so they move with the lanes.
+
+2.3 Lane pins
+-------------
+
+Each signal pin of the lane is a 0.024 x 0.084 um shape on M5. The sides
+are listed below in lane coordinates.
+
+=====  =====  ====================================================  ==================
+Side   Pins   Ports                                                 Span (um)
+=====  =====  ====================================================  ==================
+North  199    dm_valid, dm_count, dm_data                           x 0.780 to 48.492
+South  10     scan_in, scan_out, scan_en, test_mode                 x 0.780 to 9.804
+South  191    cfg_*, clk_hb, clk_lb, clk_core, lane_rst_n,          x 9.900 to 48.492
+              core_rst_n, row_*, sts_*
+=====  =====  ====================================================  ==================
+
+2.4 Obstructions and layers
+---------------------------
+
+The top's abstract (``ilv_top.lef``) obstructs M1 to M7 and the four
+threshold-voltage layers over the whole die, so chip wires can cross the
+block only on M8 and M9. The lane's abstract obstructs M1 to M6 and the
+threshold-voltage layers over the whole lane, and the top routes over the
+lanes on M7 only. The SRAM's abstract has its pins on one edge on M4 and
+obstructs M1 to M4.
+
+The lane's GDS is merged into the top's GDS. The SRAM has no layout in the
+kit, and its cell in the top's GDS is empty. The chip's GDS merge must
+supply the SRAM layout.
+
+2.5 Supply pins
+---------------
+
+The block has one supply pair, VDD and VSS, with no switched or second
+domain. The supply pins of both levels are listed below.
+
+=========  =====  ======================================================================
+Level      Layer  Shapes
+=========  =====  ======================================================================
+ilv_top    M7     19 vertical straps per rail, 0.544 um wide on a 10.8 um pitch, from
+                  y = 1.071 um to 186.579 um, and one further narrow VDD shape (20 VDD
+                  and 19 VSS pin shapes in all)
+ilv_lane   M6     14 horizontal straps per rail, 0.288 um wide on a 5.4 um pitch
+=========  =====  ======================================================================
+
+The top's M7 straps join the lanes' M6 pins and feed the SRAMs' M4 supply
+pins. The chip's grid must land on the top's M7 straps from M8.
+
+3. Clocks
+=========
+
+3.1 Sources
+-----------
+
+The block has five clocks, listed below. Setup uncertainty is 30 ps (40 ps
+on clk_lb) and hold uncertainty 10 ps.
+
+==========  ===========  =================  ========  =====  ==========================================
+Clock       Pin          Source             Period    Modes  Relation
+==========  ===========  =================  ========  =====  ==========================================
+clk_core    clk_core, E  main PLL           1.000 ns  F1,    reference of the core
+                                                      F2
+clk_cfg     cfg_clk_o,   divider on         2.000 ns  F1,    synchronous with clk_core
+            E (output)   clk_core                     F2
+clk_hb      clk_hb, N    front-end PLL      1.111 ns  F1     asynchronous to clk_core, clk_cfg and
+                                                             clk_lb
+clk_lb      clk_lb, N    front-end PLL      1.333 ns  F2     asynchronous to clk_core, clk_cfg and
+                                                             clk_hb
+scan_clk    scan_clk, W  tester             10.0 ns   shift  clocks every register in shift
+==========  ===========  =================  ========  =====  ==========================================
+
+clk_hb and clk_lb both enter each lane. In F1 the lanes run on clk_hb and
+in F2 on clk_lb, and lanes can also run at mixed rates because they meet the
+core only through their FIFOs.
+
+3.2 Divider and cfg_clk_o
+-------------------------
+
+clk_cfg is made by one divider flop on an early branch of the clk_core tree
+near the east edge, and it is forwarded at ``cfg_clk_o``. The AXI master must
+be clocked from cfg_clk_o, because the AXI port budgets count from the edge
+of cfg_clk_o at its pin. In the top's sign-off on the layout of run
+top_004_final_die (rebuild at 3679ff4), cfg_clk_o leaves its pin the time
+listed below after the clk_core edge at the clk_core pin.
+
+=======  ========================
+Corner   clk_core pin to cfg_clk_o
+=======  ========================
+SS       333.0 ps
+TT       236.3 ps
+FF       181.9 ps
+=======  ========================
+
+The divider is held in reset only while core_rst_n and cfg_rst_n are both
+asserted, so cfg_clk_o runs through either reset alone and stops while both
+are asserted. In shift, cfg_clk_o carries scan_clk.
+
+3.3 Lane clock mux and rate change
+----------------------------------
+
+Each lane selects its clock with a glitch-free mux controlled by
+LANEn_CTRL.clk_sel (0 selects clk_hb, 1 selects clk_lb). cfg_rst_n forces
+every select to clk_hb, and the reset value of the field is also clk_hb. A
+switch completes within 3 cycles of the old clock and 3 of the new one, so
+both clocks must run while a select changes. A lane can run, and leave its
+reset, with its unselected clock stopped (the ``reset_lanes`` testbench run
+and the clock mux bench).
+
+The select must change only while the lane is disabled (Jepara-ILV
+Interface, section 6.3). The ``mode_switch`` testbench run moves each lane
+from F1 to F2 and back in traffic with the sequence below, and it passes on
+the RTL and on the synthesized and routed netlists.
+
+1. Write LANEn_CTRL with enable 0 and the other fields unchanged.
+2. Wait at least 6 cycles of the lane clock, so that the synchronized
+   enable has fallen.
+3. Write LANEn_CTRL with enable 0 and the new clk_sel.
+4. Wait at least 24 clk_core cycles for the switch, and move the lane's
+   demapper to the new clock.
+5. Write LANEn_CTRL with enable 1, the new clk_sel and the configuration.
+
+3.4 Insertion delay and skew
+----------------------------
+
+The insertion delays below are counted from the top's clock pin to the
+registers, with the derates taken off. They come from the flat clock check
+(``make check-flat``) on the routed netlists and parasitics of runs
+005_wide_die and top_004_final_die, in the rebuild at 3679ff4. F1 and F2
+give the same figures for clk_core and clk_cfg. The skew is the spread within
+one lane, or within the top's registers.
+
+===========================  ======  ================  ============  ==============
+Clock and registers          Corner  Arrival (ps)      Skew (ps)     Target (ps)
+===========================  ======  ================  ============  ==============
+clk_core, top                SS      288.4 to 323.3    34.9          350, skew 80
+clk_core, in the lanes       SS      271.2 to 326.6    24.2 to 28.2  600, skew 80
+clk_cfg, register file       SS      296.5 to 304.8    8.2           420, skew 80
+clk_hb in F1, in the lanes   SS      319.0 to 342.1    21.7 to 21.8  600, skew 80
+clk_lb in F2, in the lanes   SS      320.8 to 342.5    20.5          600, skew 80
+clk_core, top                FF      166.1 to 183.6    17.5          350, skew 80
+clk_core, in the lanes       FF      162.2 to 183.6    5.8 to 6.4    600, skew 80
+clk_cfg, register file       FF      162.5 to 170.6    8.1           420, skew 80
+clk_hb in F1, in the lanes   FF      179.5 to 195.9    15.4 to 15.6  600, skew 80
+clk_lb in F2, in the lanes   FF      180.3 to 196.4    14.6 to 14.7  600, skew 80
+===========================  ======  ================  ============  ==============
+
+Across all four lanes the lane clock spreads over 23.1 ps in F1 and 21.7 ps
+in F2 at SS, and 16.4 ps and 16.1 ps at FF, against the 100 ps target across
+the hierarchy. clk_core over both levels spreads over 55.4 ps at SS, for
+which there is no target. The SRAM clock pins and the divider are clocked
+early on purpose (78.3 to 263.0 ps at SS) and are left out of the skew.
+
+The port budgets of section 4 count from the mean clock arrival at the top's
+port registers. The top's sign-off on the layout of run top_004_final_die
+(rebuild at 3679ff4) measured the means listed below, from the clock pin
+with the derates on.
+
+==========  =========  =========  =========
+Clock       SS         TT         FF
+==========  =========  =========  =========
+clk_core    301.4 ps   219.5 ps   173.2 ps
+clk_cfg     297.6 ps   212.0 ps   164.1 ps
+scan_clk    420.1 ps   310.8 ps   247.8 ps
+==========  =========  =========  =========
+
+The decoder's clk_core must reach its capture registers at the
+same time as the top's port registers for the fec budget to hold as stated.
+The insertion delay and skew of scan_clk in shift, and of every clock at
+TT, were not measured by the project's clock check.
+
+4. Port timing
+==============
+
+4.1 Budgets
+-----------
+
+The port budgets are the specification's limits, in the mode constraints
+``constraints/ilv_top_f1.sdc``, ``ilv_top_f2.sdc`` and ``ilv_top_shift.sdc``.
+They are listed below as minimum and maximum delay.
+
+======================  ======  ============  ==================  ==============================
+Ports                   Mode    Clock         Delay (ns)          Counted from
+======================  ======  ============  ==================  ==============================
+dmN_*                   F1      clk_hb        input 0.050 /       clk_hb edge at the top's pin
+                                              0.444
+dmN_*                   F2      clk_lb        input 0.050 /       clk_lb edge at the top's pin
+                                              0.533
+fec_*                   F1, F2  clk_core      output -0.030 /     clk_core mean arrival at the
+                                              0.500               top's port registers
+s_axi_* inputs          F1, F2  cfg_clk_o     input 0 / 1.1       cfg_clk_o edge at its pin
+s_axi_* outputs         F1, F2  cfg_clk_o     output 0 / 1.1      cfg_clk_o edge at its pin
+cfg_irq                 F1, F2  cfg_clk_o     output 0 / 1.1      cfg_clk_o edge at its pin
+reset inputs            F1, F2  none          asynchronous        bounded at 1.0 ns to the
+                                                                  synchronizers inside
+scan_in, scan_out       F1, F2  none          static              bounded at 1.0 ns, no hold
+every port              shift   scan_clk      input and output    scan_clk mean arrival at the
+                                              0 / 4.0             top's port registers
+======================  ======  ============  ==================  ==============================
+
+The fec output delays are the decoder's 500 ps setup and 30 ps hold at the
+pins. The dm window is the demapper's, so clk_hb and clk_lb must reach the
+top's pins with the demapper's launch edge. The lanes capture the beats on
+the falling edge, as derived in the Jepara-ILV Specification, section 7.
+
+Each input, clock inputs included, is driven by a BUFx4_ASAP7_75t_R cell
+with an ideal input edge, and each output drives 10 fF. Timing is signed off
+with 5% OCV derates on cells and nets, and 10% on the SRAM, whose view is
+typical only.
+
+4.2 Slack at the pins
+---------------------
+
+The worst slack of each port group is listed below, over the SS, TT and FF
+corners, with the corner at which it occurs. It comes from the top's
+sign-off in the rebuild at 3679ff4, on the layout of run top_004_final_die.
+The dm paths end inside the lanes and are timed through the lanes' views.
+
+===========================  ======  ==================  ==================
+Ports                        Mode    Setup (ps)          Hold (ps)
+===========================  ======  ==================  ==================
+dmN_* (est.)                 F1      +182.1 (FF)         +279.9 (SS)
+dmN_* (est.)                 F2      +195.4 (FF)         +389.9 (SS)
+fec_*                        F1, F2  +161.4 (SS)         +32.3 (FF)
+s_axi_* inputs               F1, F2  +510.1 (SS)         +26.1 (FF)
+s_axi_* outputs, cfg_irq     F1, F2  +341.7 (SS)         +117.0 (FF)
+reset inputs (1.0 ns bound)  F1, F2  +648.8 (SS)         none (asynchronous)
+scan_in                      shift   +5,535.4 (SS)       +3.5 (FF)
+scan_out                     shift   +534.0 (SS)         +75.7 (FF)
+===========================  ======  ==================  ==================
+
+The fec setup slack is also the top's worst setup slack. The scan_in hold
+slack is also the top's worst hold slack.
+
+5. Resets
+=========
+
+Each reset is active low, asserted asynchronously and released through a
+two-flop synchronizer in its domain. A reset must be held low for at least
+two cycles of the slowest clock of its domain. What each reset does alone is
+listed below. The Jepara-ILV Specification, section 2.6, gives the logic
+behind each.
+
++-----------------+-----------------------------------+-------------------------------------+
+| Reset           | Alone                             | After release                       |
++=================+===================================+=====================================+
+| core_rst_n      | Frame controller, read path,      | AXI accesses are taken throughout.  |
+|                 | counters and all lane FIFOs are   | fec_valid stays 0 until a frame has |
+|                 | reset, and a frame being read is  | been paired and written from its    |
+|                 | cut off. cfg_clk_o and the        | first row, at least one frame time. |
+|                 | register file keep running.       |                                     |
++-----------------+-----------------------------------+-------------------------------------+
+| cfg_rst_n       | Register file, AXI slave and      | A request held by the master is     |
+|                 | cfg_irq are reset. The ready      | accepted within 4 clk_cfg cycles.   |
+|                 | outputs are 0, and RVALID and     | All lanes are disabled and select   |
+|                 | BVALID fall within one clk_cfg    | clk_hb.                             |
+|                 | cycle. All lane selects go to     |                                     |
+|                 | clk_hb.                           |                                     |
++-----------------+-----------------------------------+-------------------------------------+
+| lane_rst_n[n]   | Lane n's clock stops, and its     | Beats are accepted within 8 cycles  |
+|                 | front end, FIFO and clock mux are | of the selected clock. The lane     |
+|                 | reset. Its status bits read 0.    | hunts for the marker.               |
++-----------------+-----------------------------------+-------------------------------------+
+
+At power-up all resets are asserted together, which holds the divider and
+stops clk_cfg, so the register file is reset only once clk_cfg runs. The
+four-state simulation releases core_rst_n and lane_rst_n first and
+cfg_rst_n 8 clk_core cycles later, and finds no control output unknown after
+that sequence, on the RTL and on the synthesized netlist. That order is the
+one to use at power-up. The ``reset_core_cfg`` and ``reset_lanes``
+testbench runs apply each reset alone in traffic and make an AXI access
+right after each release.
+
+6. Test
+=======
+
+6.1 Test pins
+-------------
+
+``test_mode`` is 1 for all of scan test and 0 in operation. It makes the test
+muxes ahead of clk_core, the divider output, clk_hb and clk_lb select
+scan_clk, and holds every reset synchronizer released. ``scan_en`` set to 1
+shifts the chains and opens every clock gate. ``scan_clk`` is timed at
+100 MHz. Only shift is a timed mode (section 4).
+
+6.2 Chains
+----------
+
+The design has 20 chains, from ``scan_in[k]`` to ``scan_out[k]``. Lane n
+holds top chains 4n to 4n + 3, which are its own chains 0 to 3, and the top's
+logic holds chains 16 to 19. The chains are listed below from
+``build/checks/scan_top/chains.txt`` of the rebuild at 3679ff4. Shift cycles
+is the number of scan_clk cycles from scan_in to scan_out, which is less than
+the flop count where a falling-edge flop follows a rising-edge one. Inverted
+says whether the chain returns its input inverted.
+
+============  ============  =====  =================  =======  ======  ========
+Top chains    Lane chain    Flops  Of them falling    Lock-up  Shift   Inverted
+                                   edge               latches  cycles
+============  ============  =====  =================  =======  ======  ========
+0, 4, 8, 12   0             903    0                  1        903     yes
+1, 5, 9, 13   1             902    0                  0        902     no
+2, 6, 10, 14  2             902    56                 0        893     no
+3, 7, 11, 15  3             902    143                0        855     no
+16            top           664    0                  1        664     no
+17            top           664    0                  0        664     no
+18            top           663    0                  0        663     yes
+19            top           663    0                  0        663     yes
+============  ============  =====  =================  =======  ======  ========
+
+The netlist holds 17,090 scan flops. The scan shift simulation passed all 20
+chains on the routed netlists of both runs (``make checks`` in the rebuild).
+
+6.3 Lock-up latches and the inverting scan flop
+-----------------------------------------------
+
+Chains are ordered by clock domain, and a lock-up latch (DLLx1_ASAP7_75t_R,
+clocked by the launching domain's clock) sits at every change of domain.
+There is one in each lane, in its chain 0, and one in top chain 16. The
+latch gives the capturing flop half a scan_clk period of hold margin across
+trees of different latency.
+
+The kit's scan flop (SDFHx1_ASAP7_75t_R) has only an inverted output, so each
+flop inverts the bit that it shifts. The test program must take the polarity
+of each chain from the table above. The reset synchronizers and the clock
+mux select flops have asynchronous resets and are not in the chains.
+
+7. Power
+========
+
+7.1 Supplies
+------------
+
+The block runs from one supply, 0.70 V at the typical corner (TT, 25 C).
+Timing is signed off at SS (0.63 V, 100 C) and FF (0.77 V, 0 C).
+
+7.2 Power from the workload
+---------------------------
+
+The sign-off command computes power at TT from the activity of the
+testbench's ``workload`` run on the routed netlist, in F1, without glitches.
+The results are listed below.
+
+=========  ======  ===============  ====================  ==========================
+Level      Mode    Power            Run                   Note
+=========  ======  ===============  ====================  ==========================
+ilv_lane   F1      5.20 mW          005_wide_die
+ilv_top    F1      91.05 mW (est.)  top_004_final_die     lanes and SRAMs included
+both       F2      not measured
+both       shift   not measured
+=========  ======  ===============  ====================  ==========================
+
+The top's figure is made up as listed below, from its sign-off power
+report. Each lane counts with the 5.20 mW of its own run.
+
+=========================================  ==========
+Part                                       Power
+=========================================  ==========
+top's own cells                            7.49 mW
+SRAMs, from their typical Liberty view     22.76 mW
+SRAMs, 5 mW each as the limits assume      40.00 mW
+four lanes at 5.20 mW                      20.80 mW
+total                                      91.05 mW
+=========================================  ==========
+
+The sign-off command adds the assumed 5 mW of each SRAM to the power that
+its Liberty view already gives (about 2.85 mW), so each SRAM counts as about
+7.85 mW. The SRAM's power thus rests on its typical-only view and the
+assumption, and the top's power and IR drop are estimates.
+
+7.3 Static IR drop
+------------------
+
+The 3% static drop per rail is split into 1% in the lane and 2% at the top,
+because a lane register sees both. Each level is fed at its own supply pins
+with ideal supplies at the power of section 7.2. The results are listed
+below.
+
+=========  ====  ==============================  =====  ======================
+Level      Rail  Drop                            Share  Run
+=========  ====  ==============================  =====  ======================
+ilv_lane   VDD   0.247% (1.73 mV)                1%     005_wide_die
+ilv_lane   VSS   0.238% (1.66 mV)                1%     005_wide_die
+ilv_top    VDD   0.592% (4.14 mV) (est.)         2%     top_004_final_die
+ilv_top    VSS   0.509% (3.56 mV) (est.)         2%     top_004_final_die
+=========  ====  ==============================  =====  ======================
+
+The two levels add to at most 0.84% of the 3%. The drop of the chip's
+grid down to the top's M7 straps is not part of these figures.
+
+8. Results
+==========
+
+8.1 Slack by level, mode and corner
+-----------------------------------
+
+The worst setup and hold slack of each level is listed below from the
+sign-off runs of the rebuild at 3679ff4, on the layouts of runs 005_wide_die
+and top_004_final_die. The top is timed on the lanes' views and the SRAM's
+typical view, so its figures are estimates.
+
+=====  ======  ==================  ==================  ==================  ==================
+Mode   Corner  Lane setup (ps)     Lane hold (ps)      Top setup (ps,      Top hold (ps,
+                                                       est.)               est.)
+=====  ======  ==================  ==================  ==================  ==================
+F1     SS      +34.5               +20.9               +161.4              +44.5
+F1     TT      +78.4               +14.5               +199.9              +25.5
+F1     FF      +103.5              +7.8                +182.1              +10.3
+F2     SS      +34.5               +23.7               +161.4              +44.5
+F2     TT      +78.4               +14.5               +213.5              +25.5
+F2     FF      +103.5              +7.8                +195.4              +10.3
+shift  SS      +723.8              +23.6               +534.0              +31.6
+shift  TT      +819.2              +14.5               +678.4              +14.0
+shift  FF      +869.0              +5.2                +758.6              +3.5
+=====  ======  ==================  ==================  ==================  ==================
+
+The worst figures of each level (lane +34.5 ps setup and +5.2 ps hold, top
++161.4 ps and +3.5 ps) equal those recorded for the two runs in
+``runs/signoff.csv``.
+
+8.2 Flat timing across the hierarchy
+------------------------------------
+
+The flat check (``make check-flat``) times the routed top and four copies of
+the routed lane with their parasitics, under the sign-off constraints of each
+mode. Its results in the rebuild at 3679ff4, on the layouts of runs
+005_wide_die and top_004_final_die, are listed below. Paths through the SRAMs
+still rest on the SRAM's typical view.
+
+=====  ======  ==========  =========  ========
+Mode   Corner  Setup (ps)  Hold (ps)  Failing
+=====  ======  ==========  =========  ========
+F1     SS      +135.7      +23.5      0
+F1     TT      +199.2      +14.6      0
+F1     FF      +181.6      +7.9       0
+F2     SS      +135.7      +23.5      0
+F2     TT      +212.9      +14.5      0
+F2     FF      +194.9      +7.9       0
+shift  SS      +483.3      +22.8      0
+shift  TT      +642.3      +14.0      0
+shift  FF      +730.9      +3.9       0
+=====  ======  ==========  =========  ========
+
+Flat setup at SS reads 25.7 ps below the top's sign-off in F1 and F2,
+where the top times the lanes by their views.
+
+8.3 Clock mux switch
+--------------------
+
+The clock mux bench (``make check-mux``) switches a lane's mux 13 times in
+both directions, on the RTL and on the routed lane netlist of run
+005_wide_die, in the rebuild at 3679ff4. The results are listed below.
+
+=====================  =========  =================  ===================  =====================
+Model                  Switches   Cycles per switch  Select to first new  Shortest pulse
+                                  (old, new)         pulse
+=====================  =========  =================  ===================  =====================
+RTL                    13         3, 3               4.245 to 5.467 ns    0.555 ns (limit
+                                                                          0.5545 ns)
+routed lane netlist    13         3, 3               4.245 to 5.467 ns    0.555 ns (limit
+                                                                          0.5545 ns)
+=====================  =========  =================  ===================  =====================
+
+Both runs also bring the lane out of reset on clk_lb with clk_hb stopped, and
+a netlist run with a limit of 2 old cycles fails as it must. The netlist runs
+without cell delays, and its log equals the RTL's line for line, so the
+pulse widths are those of the bench's clocks and not of the routed tree.
+
+9. Not checked and known weaknesses
+===================================
+
+The following items were not checked, or are weak, on the layouts of these
+notes:
+
+* **Die area.** The top's die of 38,688 um² exceeds the specification's
+  limit of 38,590 um², and the top's sign-off at 3679ff4 ends SIGNOFF FAIL on
+  that goal alone.
+* **SRAM.** The SRAM has no layout, so DRC and LVS take it as a black box of
+  its LEF pins. Its timing view is typical only, with a 10% derate, and its
+  power comes from that view plus the assumed 5 mW.
+* **LVS.** The kit has no LVS deck. The sign-off command traces the GDS's
+  metal and vias to the cells' pins and extracts no device, and at the top it
+  traces the lanes to their pins without looking inside them.
+* **DRC.** Rules that the kit's stock blocks also break are not judged, which
+  leaves 15,705 markers in 13 rules in the lane and 34,988 markers in 15
+  rules in the top. The deck ran on 36 of the lane's 40 windows and on 80 of
+  the top's 399 windows.
+* **Equivalence.** The project's equivalence check proves the netlist after
+  global placement equal to the RTL in the settled mode only, with scan_en
+  held at 0 and the scan outputs removed. The sign-off command's equivalence
+  also compares with scan_en and test_mode at 0 only. In the lane, 1 of
+  11,005 compare points (``u_marker_detect.out_match``) rests on 20,000
+  random cycles instead of a proof.
+* **Mutants.** Both levels catch 27 of 30 mutants (90%, bar 85%) and 19 of
+  20 control mutants (95%, bar 70%). The survivors are listed in the table
+  below, and each is a gap in the testbench.
+* **Crossings.** Crossings listed with scheme other are taken on their
+  reason and not verified. The top does not see the crossings inside the
+  lanes, shift is not searched, and Gray coding and data stability are left
+  to the testbench.
+* **Power.** Only F1 was measured, and glitch power is left out.
+* **Scan.** Only shift is timed and simulated. Capture (test_mode 1, scan_en
+  0) is neither timed nor simulated, and no ATPG pattern set or fault
+  coverage exists.
+* **Clocks.** The insertion delay and skew of scan_clk in shift, and of
+  every clock at TT, were not measured by the project's clock check.
+* **Open items.** ``signoff/pending`` is empty.
+
+The surviving mutants of the two sign-off runs are listed below.
+
+=====  ============  =====================================================================
+Level  Mutant        Change that no testbench run detects
+=====  ============  =====================================================================
+lane   2             ``ilv_clock_mux.sv`` line 64, ``!hb_select_stage2`` stuck at 1 in the
+                     logic of ``u_clock_mux.lb_select_stage1``
+lane   3             ``ilv_marker_detect.sv`` line 37, bit 3 of the distance sum stuck at 0
+lane   27            ``ilv_row_packer.sv`` line 95, ``!rst_n`` stuck at 0 in the logic of
+                     ``u_packer.overflow``
+lane   99 (control)  ``ilv_reset_sync.sv`` line 25, test_mode inverted in the clk_hb reset
+                     synchronizer of the clock mux
+top    5             ``u_lane3.u_clock_mux.u_hb_reset_sync.rst_out_n`` stuck at 1
+top    8             ``u_lane0.u_input.enable`` stuck at 1 in the logic of
+                     ``u_lane0.u_packer.fill``
+top    25            ``u_bank_if4.sram_we`` stuck at 1 at the write enable of bank 4
+top    98 (control)  ``u_bank_arbiter.bank_write[4]`` stuck at 1
+=====  ============  =====================================================================
+
+The lane's mutant run also set aside 6 mutants by rule, without proof, each of
+which changes only a RAM's idle pins, unused reads, the order of words or
+scan mode.
+
+10. Hand-off views
+==================
+
+``make handoff`` writes the views listed below under ``build/handoff/``,
+from the routed layouts of both levels.
+
+======================  ==============================================================
+View                    Content
+======================  ==============================================================
+GDS                     lane and top, the top with the lane merged in
+LEF                     lane and top abstracts (section 2)
+Liberty                 lane and top, at SS, TT and FF
+netlist                 routed netlist of the lane and of the top
+SPEF                    extracted parasitics of the lane and of the top
+SDC                     one per mode (F1, F2 and shift), with the clock reference of
+                        each port budget written as numbers
+======================  ==============================================================
