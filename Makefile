@@ -375,6 +375,7 @@ signoff:
 	$(MAKE) signoff-lane
 	$(MAKE) signoff-top
 	$(MAKE) checks
+	$(MAKE) handoff check-handoff
 
 # ----------------------------------------------------------------------------
 # Hand-off views
