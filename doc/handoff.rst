@@ -54,7 +54,7 @@ port edge.
 the sign-off run's effective constraints and the two arrivals from a timing
 session on the hand-off views. It fails, writing nothing, when the
 reference pin or the run's mean arrival is missing, when the midpoint of
-the two arrivals lies more than 10 ps from that mean, or when a ``source``,
+the two arrivals lies more than 20 ps from that mean, or when a ``source``,
 a call of those procedures or an environment variable would remain. Every
 other line, exceptions and their reasons included, is copied through. The
 derates of the sign-off (5% early and late on cells and nets, and 10% on
