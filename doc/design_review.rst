@@ -47,11 +47,11 @@ record in ``runs/``.
 |        |                                      |            |                                      | run on RTL and synthesized netlist |
 +--------+--------------------------------------+------------+--------------------------------------+------------------------------------+
 | DR5    | About 1,190 horizontal nets had      | high       | dm buffer rows above the lanes,      | congestion check of runs           |
-|        | about 1,300 tracks, with M1 to M6    |            | 2.052 um lane channels, an 18.9 um   | top_001_global_route and           |
-|        | blocked over the lanes and M1 to M4  |            | routing band, a 7.0 um south strip,  | top_004_final_die (no overflow at  |
-|        | over the SRAMs. The outline gave 52% |            | read register left to the placer,    | 55.8% utilization), sign-off of    |
-|        | utilization, not 56%.                |            | top of 206.172 x 187.65 um           | top_004_final_die (no violation).  |
-|        |                                      |            | (Specification section 10).          |                                    |
+|        | about 1,300 tracks, with M1 to M6    |            | 2.052 um lane channels, an 18.37 um  | top_001_global_route and           |
+|        | blocked over the lanes and M1 to M4  |            | routing band, a 7.0 um south strip,  | top_005_outline (no overflow at    |
+|        | over the SRAMs. The outline gave 52% |            | read register left to the placer,    | 56.0% utilization), sign-off of    |
+|        | utilization, not 56%.                |            | top of 206.172 x 187.11 um           | top_005_outline (no violation,     |
+|        |                                      |            | (Specification section 10).          | outline goal met).                 |
 +--------+--------------------------------------+------------+--------------------------------------+------------------------------------+
 | DR6    | The rotation select, registered with | medium     | Selects and beat flags registered at | workload (word j holds lane j in   |
 |        | the read address, was overwritten by |            | the SRAM clock edge.                 | every beat), and every other run   |
@@ -90,8 +90,8 @@ record in ``runs/``.
 |        |                                      |            | to HUNT.                             | on every lane)                     |
 +--------+--------------------------------------+------------+--------------------------------------+------------------------------------+
 | R2-4   | Chains stitched by location across   | medium     | Chains ordered by domain, with a     | shift hold in runs 005_wide_die    |
-|        | the lane's clock domains gave shift  |            | lock-up latch at every change of     | and top_004_final_die, flat timing |
-|        | hold paths that depend on the clock  |            | domain. The lane's shift constraints | in shift (worst +3.9 ps at FF) and |
+|        | the lane's clock domains gave shift  |            | lock-up latch at every change of     | and top_005_outline, flat timing   |
+|        | hold paths that depend on the clock  |            | domain. The lane's shift constraints | in shift (worst +7.6 ps at FF) and |
 |        | arrivals at each lane position.      |            | hold its lane-clock and clk_core     | the scan shift simulation of every |
 |        |                                      |            | registers 100 ps apart, and the      | chain on the final netlists.       |
 |        |                                      |            | top's hold the lane configuration    |                                    |
@@ -99,7 +99,7 @@ record in ``runs/``.
 +--------+--------------------------------------+------------+--------------------------------------+------------------------------------+
 | R2-5   | The demapper window counts from the  | medium     | L0 captures on the falling lane      | dm setup and hold in the sign-off  |
 |        | lane clock edge at the top's pin,    |            | clock edge, and the lane's dm        | runs 005_wide_die and              |
-|        | and the lane clock reaches L0 300 to |            | budgets move the window by the       | top_004_final_die, the top's       |
+|        | and the lane clock reaches L0 300 to |            | budgets move the window by the       | top_005_outline, the top's         |
 |        | 550 ps later, so capture on the      |            | insertion delay (Specification       | counted from the lane clock's port |
 |        | rising edge needed about 560 ps of   |            | section 7).                          | edge, and flat timing from the     |
 |        | hold padding per bit.                |            |                                      | same edge.                         |
@@ -118,10 +118,28 @@ simulators, and again in the sign-off runs of both levels. The RTL has not
 changed since. The testbench later gained the runs and pin checks recorded
 in ``runs/bench_mutants.rst``, after which every run passed again in both
 simulators, and on both levels' synthesized and final netlists. On the final layouts (runs 005_wide_die
-and top_004_final_die) both levels end SIGNOFF PASS, and the project's own
+and top_005_outline) both levels end SIGNOFF PASS, and the project's own
 checks pass: flat timing in every mode and corner, the scan shift through
 every chain, the four-state reset runs, the clock mux switch, the clock
 trees, utilization and congestion. No case above is open.
+
+The closure of the block added the cases below, each with the run or test
+that covers it.
+
+====================================  ==========================================================
+Case                                  Covered by
+====================================  ==========================================================
+Outline at the starting utilization   sign-off goals of runs 005_wide_die and top_005_outline,
+                                      the utilization check (failing on the top_004 floorplan)
+Mutants that the testbench missed     reset_lanes, marker_sweep and formats, ``make check-pins``
+                                      and its eight faulty inputs (``runs/bench_mutants.rst``)
+Flat check on a stale sign-off run    ``make checks`` renews the run; the faulty inputs
+                                      flat_no_signoff, flat_old_signoff, flat_signoff_no_sdc
+Equivalence in the settled mode       README section 1, beside the figures
+Interim overflow of lane run 005      run record 005_wide_die, section 3
+Stand-alone hand-off constraints      ``make check-handoff`` and the faulty inputs
+                                      handoff_offset, handoff_source, handoff_no_reference
+====================================  ==========================================================
 
 3. Notes
 ========

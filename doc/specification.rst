@@ -29,7 +29,7 @@ one frame of each lane, 32,768 LLRs in all.
 
 The design has two levels, which are listed below. The synthesized cell
 counts are those of the recorded sign-off runs 005_wide_die (lane) and
-top_004_final_die (top).
+top_005_outline (top).
 
 =========  =========  ==========  ===========  ===================  ==============
 Level      Instances  Planned     Synthesized  Macros               Routing layers
@@ -905,6 +905,8 @@ strip, which gave 54.5%. Two dm buffer rows, 1.63 um of the band and
 * In the band, the horizontal layers of the lower half are about 45% used
   and those next to the lanes about 60% (global route of run
   top_004_final_die), so two rows could leave the band without overflow.
+  One row from the band and one from the strip left one to four tracks
+  (run top_005_outline).
 * The six dm buffer rows cannot lose one. With five, the floorplan kept no
   row above the lanes, every dm buffer was placed below them, and the global
   route needed 48% more wire and kept 475 tracks of overflow (run
@@ -914,7 +916,9 @@ The utilization check holds the top between 56% and 57% at the floorplan.
 The upper bound is the project's own choice: the one further row that the
 strip could give (56.3%) left overflow.
 
-The top routes on M1 to M7. Its pins lie on the sides listed below.
+The top routes on M1 to M7, and its clock nets on M5 to M7, which keeps the
+root nets of the trees, at double spacing, off the M4 tracks of the
+crossings. Its pins lie on the sides listed below.
 
 =======  ===============================================================
 Side     Ports

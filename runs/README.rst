@@ -42,6 +42,7 @@ top_001_global_route  2026-12-22  global route    -130.0     -11,485    not read
 top_002_first_route   2026-12-22  sign-off        +138.4     0          -3.7        2         0        2,027
 top_003_signoff       2026-12-22  sign-off        +173.6     0          +10.9       0         0        2,106
 top_004_final_die     2026-12-22  sign-off        +161.4     0          +3.5        0         0        2,102
+top_005_outline       2026-12-22  sign-off        +167.5     0          +10.9       0         0        2,150
 ====================  ==========  ==============  =========  =========  ==========  ========  =======  ============
 
 Run top_001 never reached sign-off. Its slack is that of F1 at the slow
@@ -54,7 +55,7 @@ corner on placement parasitics with ideal clocks, as its record explains.
 run with. The lane's rows were written by ``signoff run
 signoff/ilv_lane.toml --record`` on the layout of run 005, and the top's by
 ``signoff run signoff/ilv_top.toml --record`` on the layout of run
-top_004_final_die. Both runs ended SIGNOFF PASS.
+top_005_outline. Both runs ended SIGNOFF PASS.
 
 4. Testbench runs
 -----------------

@@ -14,16 +14,16 @@ ilv_lane,synth_cells,11775
 ilv_lane,timed_endpoints,22201
 ilv_lane,wire_length_um,58260.9
 ilv_top,bench_frame_cycles,256
-ilv_top,cell_area_um2,2102.1
-ilv_top,core_area_um2,37762.1
-ilv_top,die_area_um2,38688.2
+ilv_top,cell_area_um2,2149.68
+ilv_top,core_area_um2,37652.1
+ilv_top,die_area_um2,38576.8
 ilv_top,excepted_endpoints,1508
 ilv_top,exceptions,45
-ilv_top,hold_slack_ns,0.003498
+ilv_top,hold_slack_ns,0.010859
 ilv_top,max_delays_ns,1
 ilv_top,period_ns,1
-ilv_top,power_mw,91.0499
-ilv_top,setup_slack_ns,0.161416
+ilv_top,power_mw,91.1647
+ilv_top,setup_slack_ns,0.167509
 ilv_top,synth_cells,8955
 ilv_top,timed_endpoints,24111
-ilv_top,wire_length_um,263480
+ilv_top,wire_length_um,267175
