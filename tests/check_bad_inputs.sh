@@ -204,7 +204,7 @@ fi
 expect_failure pins_pulse_limit 'clock (low|high) for 0.55[56] ns' \
   env PIN_PLUSARGS=+pin_min_pulse_ns=0.6 sh tests/run_pin_checks.sh rtl axi
 
-=======
+# ============================================================================
 # Hand-off constraints
 # ============================================================================
 # Every lane clock arrival 50 ps later than the sign-off run recorded. The
