@@ -61,6 +61,14 @@ derates of the sign-off (5% early and late on cells and nets, and 10% on
 the SRAM, whose view is typical only) stand in the constraints already, and
 ``set_propagated_clock`` is added for the routed clock trees.
 
+On the layouts of section 3 the first ``make handoff``, which still had a
+10 ps bound, stopped at the top's shift constraints at SS. Their reference
+register (``u_bank_if5.sram_data[35]``) arrives at 402.9 to 464.1 ps in the
+hand-off session, a midpoint 10.04 ps from the sign-off mean of 423.4 ps,
+and no hand-off was written. The bound is now the record's 20 ps, because it
+only catches a wrong reference pin, and the slack comparison of section 3 is
+the check on the numbers.
+
 Note that the shift constraints of the lane find the registers of each
 clock tree through a procedure that uses the timer's own commands
 (``sta::is_clock``), which only OpenSTA and tools built on it accept.
@@ -84,11 +92,16 @@ written. The sessions therefore read a copy of the kit's sequential views
 without that one condition, as the sign-off run does. An integrator who
 times shift with the kit's views as they stand must expect the same loss.
 
-The comparison below was made by ``make check-handoff`` on the layouts
-signed off after commit 6d2b9b7 (top die 206.172 x 187.11 um). The checks
-are setup, hold, output setup and hold, recovery and, in the lane's
-functional modes, removal. ``make handoff`` took 71 s and
-``make check-handoff`` 51 s, each with four sessions at a time.
+The comparison below was made by ``make check-handoff`` at commit 28c249e
+on the layouts of lane run 005_wide_die and top run top_005_outline, as
+signed off with ``--record`` at commit 8d3d405. The manifest of that run
+notes local changes in the tree, where the README and
+``runs/signoff.csv`` were modified and not yet committed. The checks are
+setup, hold, output setup and hold, recovery and, in the lane's functional
+modes, removal, and the setup column gives the worst of setup and output
+setup. All 18 sessions passed.
+``make handoff`` took about 72 s and ``make check-handoff`` about 57 s, each
+with four sessions at a time.
 
 =====  =====  =====================  =====================  ================
 Level  Mode   Setup at SS, ps        Hold at FF, ps         Largest gap, ps
@@ -97,9 +110,9 @@ Level  Mode   Setup at SS, ps        Hold at FF, ps         Largest gap, ps
 lane   F1     34.5, 34.5             7.8, 7.8               0.0
 lane   F2     34.5, 34.5             7.8, 7.8               0.0
 lane   shift  723.8, 723.8           5.2, 5.2               3.8
-top    F1     144.1, 144.1           8.8, 8.8               0.0
-top    F2     144.1, 144.1           8.8, 8.8               0.0
-top    shift  464.6, 464.6           8.8, 8.8               0.0
+top    F1     167.5, 167.5           17.0, 17.0             0.0
+top    F2     167.5, 167.5           17.0, 17.0             0.0
+top    shift  529.8, 529.8           10.9, 10.9             0.0
 =====  =====  =====================  =====================  ================
 
 The one difference is the lane's output setup in shift at SS, 779.7 ps

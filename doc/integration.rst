@@ -18,15 +18,15 @@ defined in the Jepara-ILV Specification and the Jepara-ILV Interface
 document.
 
 The figures in these notes come from lane run 005_wide_die and top run
-top_004_final_die, recorded in ``runs/``, and from the ``make signoff``
-rebuild of both levels at commit 3679ff4. The rebuild reproduced the recorded
-sign-off figures of both runs and ran ``make checks`` on them. Each table
-names its source. A figure that rests on the lanes' abstract views or on the
-SRAM's typical-only timing view is marked (est.).
+top_005_outline, recorded in ``runs/``. Both levels were signed off with
+``--record`` at commit 8d3d405, the lane on its unchanged layout of run
+005_wide_die, and ``make checks`` then ran on the same two layouts. Each
+table names its source. A figure that rests on the lanes' abstract views or
+on the SRAM's typical-only timing view is marked (est.).
 
-In that rebuild the lane ended SIGNOFF PASS. The top passed all checks
-except one goal, its die area, which is 38,688 um² against the
-specification's limit of 38,590 um² (section 9).
+Both levels ended SIGNOFF PASS, and ``runs/signoff.csv`` holds their
+figures. The top's die of 38,577 um² is within the specification's limit of
+38,590 um², and ``make checks`` ended with no failing check.
 
 2. Physical view
 ================
@@ -40,31 +40,34 @@ The outlines below are read from the final DEF of each level.
 Level      Die (um)          Core (um)         Die area    Signal layers    Run
 =========  ================  ================  ==========  ===============  ====================
 ilv_lane   49.356 x 73.98    48.276 x 72.90    3,651 um²   M2 to M6         005_wide_die
-ilv_top    206.172 x 187.65  203.58 x 185.49   38,688 um²  M2 to M7         top_004_final_die
+ilv_top    206.172 x 187.11  203.58 x 184.95   38,577 um²  M2 to M7         top_005_outline
 =========  ================  ================  ==========  ===============  ====================
 
 The four lanes sit in one row along the top's north edge, all in orientation
-N, at the origins listed below. The channels between them are 2.052 um wide.
+N, at the origins listed below (run top_005_outline). The channels between
+them are 2.052 um wide.
 
 =========  ===================
 Instance   Origin (um)
 =========  ===================
-u_lane0    (1.296, 110.970)
-u_lane1    (52.704, 110.970)
-u_lane2    (104.112, 110.970)
-u_lane3    (155.520, 110.970)
+u_lane0    (1.296, 110.430)
+u_lane1    (52.704, 110.430)
+u_lane2    (104.112, 110.430)
+u_lane3    (155.520, 110.430)
 =========  ===================
 
 The eight SRAMs stand in one row from y = 8.064 um to 92.064 um, banks 0 to
-3 mirrored (FN) and banks 4 to 7 in N. The floorplan is derived in the
-Jepara-ILV Specification, section 10.
+3 mirrored (FN) and banks 4 to 7 in N. The routing band between the SRAM row
+and the lanes is 18.37 um high, and the south strip below the SRAMs is
+6.98 um. The floorplan is derived in the Jepara-ILV Specification, section
+10.
 
 2.2 Top pins
 ------------
 
 Every signal pin of the top is a 0.024 x 0.4 um shape on the die edge, on
 the 48 nm track grid of its layer. The sides are listed below, with the
-span of each group in top coordinates.
+span of each group in top coordinates, as placed in run top_005_outline.
 
 =====  =====  =====  ===================================  =======================================
 Side   Layer  Pins   Ports                                Span (um)
@@ -126,9 +129,10 @@ domain. The supply pins of both levels are listed below.
 Level      Layer  Shapes
 =========  =====  ======================================================================
 ilv_top    M7     19 vertical straps per rail, 0.544 um wide on a 10.8 um pitch, from
-                  y = 1.071 um to 186.579 um, and one further narrow VDD shape (20 VDD
-                  and 19 VSS pin shapes in all)
-ilv_lane   M6     14 horizontal straps per rail, 0.288 um wide on a 5.4 um pitch
+                  y = 1.071 um to 186.039 um, and one further narrow VDD shape (20 VDD
+                  and 19 VSS pin shapes in all), run top_005_outline
+ilv_lane   M6     14 horizontal straps per rail, 0.288 um wide on a 5.4 um pitch,
+                  run 005_wide_die
 =========  =====  ======================================================================
 
 The top's M7 straps join the lanes' M6 pins and feed the SRAMs' M4 supply
@@ -167,16 +171,16 @@ core only through their FIFOs.
 clk_cfg is made by one divider flop on an early branch of the clk_core tree
 near the east edge, and it is forwarded at ``cfg_clk_o``. The AXI master must
 be clocked from cfg_clk_o, because the AXI port budgets count from the edge
-of cfg_clk_o at its pin. In the top's sign-off on the layout of run
-top_004_final_die (rebuild at 3679ff4), cfg_clk_o leaves its pin the time
-listed below after the clk_core edge at the clk_core pin.
+of cfg_clk_o at its pin. In the top's sign-off at 8d3d405 on the layout of
+run top_005_outline, cfg_clk_o leaves its pin the time listed below after
+the clk_core edge at the clk_core pin, with the derates on.
 
 =======  ========================
 Corner   clk_core pin to cfg_clk_o
 =======  ========================
-SS       333.0 ps
-TT       236.3 ps
-FF       181.9 ps
+SS       392.9 ps
+TT       283.8 ps
+FF       222.0 ps
 =======  ========================
 
 The divider is held in reset only while core_rst_n and cfg_rst_n are both
@@ -213,42 +217,42 @@ the RTL and on the synthesized and routed netlists.
 The insertion delays below are counted from the top's clock pin to the
 registers, with the derates taken off. They come from the flat clock check
 (``make check-flat``) on the routed netlists and parasitics of runs
-005_wide_die and top_004_final_die, in the rebuild at 3679ff4. F1 and F2
+005_wide_die and top_005_outline, in ``make checks`` at 8d3d405. F1 and F2
 give the same figures for clk_core and clk_cfg. The skew is the spread within
 one lane, or within the top's registers.
 
 ===========================  ======  ================  ============  ==============
 Clock and registers          Corner  Arrival (ps)      Skew (ps)     Target (ps)
 ===========================  ======  ================  ============  ==============
-clk_core, top                SS      288.4 to 323.3    34.9          350, skew 80
-clk_core, in the lanes       SS      271.2 to 326.6    24.2 to 28.2  600, skew 80
-clk_cfg, register file       SS      296.5 to 304.8    8.2           420, skew 80
-clk_hb in F1, in the lanes   SS      319.0 to 342.1    21.7 to 21.8  600, skew 80
-clk_lb in F2, in the lanes   SS      320.8 to 342.5    20.5          600, skew 80
-clk_core, top                FF      166.1 to 183.6    17.5          350, skew 80
-clk_core, in the lanes       FF      162.2 to 183.6    5.8 to 6.4    600, skew 80
-clk_cfg, register file       FF      162.5 to 170.6    8.1           420, skew 80
-clk_hb in F1, in the lanes   FF      179.5 to 195.9    15.4 to 15.6  600, skew 80
-clk_lb in F2, in the lanes   FF      180.3 to 196.4    14.6 to 14.7  600, skew 80
+clk_core, top                SS      306.5 to 326.0    19.6          350, skew 80
+clk_core, in the lanes       SS      299.6 to 328.4    23.6 to 24.2  600, skew 80
+clk_cfg, register file       SS      353.1 to 361.1    7.9           420, skew 80
+clk_hb in F1, in the lanes   SS      329.3 to 352.0    20.5 to 20.6  600, skew 80
+clk_lb in F2, in the lanes   SS      331.1 to 353.8    19.2 to 19.3  600, skew 80
+clk_core, top                FF      173.5 to 192.5    19.0          350, skew 80
+clk_core, in the lanes       FF      175.1 to 183.9    5.5 to 5.7    600, skew 80
+clk_cfg, register file       FF      198.2 to 204.6    6.4           420, skew 80
+clk_hb in F1, in the lanes   FF      184.4 to 202.0    15.5 to 15.7  600, skew 80
+clk_lb in F2, in the lanes   FF      185.5 to 202.7    14.7 to 15.0  600, skew 80
 ===========================  ======  ================  ============  ==============
 
-Across all four lanes the lane clock spreads over 23.1 ps in F1 and 21.7 ps
-in F2 at SS, and 16.4 ps and 16.1 ps at FF, against the 100 ps target across
-the hierarchy. clk_core over both levels spreads over 55.4 ps at SS, for
+Across all four lanes the lane clock spreads over 22.7 ps in F1 and 22.6 ps
+in F2 at SS, and 17.5 ps and 17.2 ps at FF, against the 100 ps target across
+the hierarchy. clk_core over both levels spreads over 28.9 ps at SS, for
 which there is no target. The SRAM clock pins and the divider are clocked
-early on purpose (78.3 to 263.0 ps at SS) and are left out of the skew.
+early on purpose (131.1 to 258.2 ps at SS) and are left out of the skew.
 
 The port budgets of section 4 count from the mean clock arrival at the top's
-port registers. The top's sign-off on the layout of run top_004_final_die
-(rebuild at 3679ff4) measured the means listed below, from the clock pin
-with the derates on.
+port registers. The top's sign-off at 8d3d405 on the layout of run
+top_005_outline measured the means listed below, from the clock pin with the
+derates on.
 
 ==========  =========  =========  =========
 Clock       SS         TT         FF
 ==========  =========  =========  =========
-clk_core    301.4 ps   219.5 ps   173.2 ps
-clk_cfg     297.6 ps   212.0 ps   164.1 ps
-scan_clk    420.1 ps   310.8 ps   247.8 ps
+clk_core    313.5 ps   228.6 ps   180.7 ps
+clk_cfg     355.7 ps   256.9 ps   201.0 ps
+scan_clk    423.4 ps   313.0 ps   249.8 ps
 ==========  =========  =========  =========
 
 The decoder's clk_core must reach its capture registers at the
@@ -300,24 +304,26 @@ typical only.
 
 The worst slack of each port group is listed below, over the SS, TT and FF
 corners, with the corner at which it occurs. It comes from the top's
-sign-off in the rebuild at 3679ff4, on the layout of run top_004_final_die.
+sign-off at 8d3d405, on the layout of run top_005_outline.
 The dm paths end inside the lanes and are timed through the lanes' views.
 
 ===========================  ======  ==================  ==================
 Ports                        Mode    Setup (ps)          Hold (ps)
 ===========================  ======  ==================  ==================
-dmN_* (est.)                 F1      +182.1 (FF)         +279.9 (SS)
-dmN_* (est.)                 F2      +195.4 (FF)         +389.9 (SS)
-fec_*                        F1, F2  +161.4 (SS)         +32.3 (FF)
-s_axi_* inputs               F1, F2  +510.1 (SS)         +26.1 (FF)
-s_axi_* outputs, cfg_irq     F1, F2  +341.7 (SS)         +117.0 (FF)
-reset inputs (1.0 ns bound)  F1, F2  +648.8 (SS)         none (asynchronous)
-scan_in                      shift   +5,535.4 (SS)       +3.5 (FF)
-scan_out                     shift   +534.0 (SS)         +75.7 (FF)
+dmN_* (est.)                 F1      +186.6 (FF)         +269.9 (SS)
+dmN_* (est.)                 F2      +200.3 (FF)         +377.4 (SS)
+fec_*                        F1, F2  +172.6 (SS)         +31.3 (FF)
+s_axi_* inputs               F1, F2  +515.0 (SS)         +27.2 (FF)
+s_axi_* outputs, cfg_irq     F1, F2  +311.7 (SS)         +97.2 (FF)
+reset inputs (1.0 ns bound)  F1, F2  +722.0 (SS)         none (asynchronous)
+scan_in                      shift   +5,541.5 (SS)       +10.9 (FF)
+scan_out                     shift   +529.8 (SS)         +63.6 (FF)
 ===========================  ======  ==================  ==================
 
-The fec setup slack is also the top's worst setup slack. The scan_in hold
-slack is also the top's worst hold slack.
+The top's worst setup slack, +167.5 ps at SS, is not at a port but on the
+frame controller's path from ``u_frame_ctrl.row_count[0]`` to
+``u_read_seq.identity``. The scan_in hold slack is also the top's worst hold
+slack.
 
 5. Resets
 =========
@@ -376,7 +382,7 @@ shifts the chains and opens every clock gate. ``scan_clk`` is timed at
 The design has 20 chains, from ``scan_in[k]`` to ``scan_out[k]``. Lane n
 holds top chains 4n to 4n + 3, which are its own chains 0 to 3, and the top's
 logic holds chains 16 to 19. The chains are listed below from
-``build/checks/scan_top/chains.txt`` of the rebuild at 3679ff4. Shift cycles
+``build/checks/scan_top/chains.txt`` of ``make checks`` at 8d3d405. Shift cycles
 is the number of scan_clk cycles from scan_in to scan_out, which is less than
 the flop count where a falling-edge flop follows a rising-edge one. Inverted
 says whether the chain returns its input inverted.
@@ -396,7 +402,7 @@ Top chains    Lane chain    Flops  Of them falling    Lock-up  Shift   Inverted
 ============  ============  =====  =================  =======  ======  ========
 
 The netlist holds 17,090 scan flops. The scan shift simulation passed all 20
-chains on the routed netlists of both runs (``make checks`` in the rebuild).
+chains on the routed netlists of both runs (``make checks`` at 8d3d405).
 
 6.3 Lock-up latches and the inverting scan flop
 -----------------------------------------------
@@ -432,7 +438,7 @@ The results are listed below.
 Level      Mode    Power            Run                   Note
 =========  ======  ===============  ====================  ==========================
 ilv_lane   F1      5.20 mW          005_wide_die
-ilv_top    F1      91.05 mW (est.)  top_004_final_die     lanes and SRAMs included
+ilv_top    F1      91.16 mW (est.)  top_005_outline       lanes and SRAMs included
 both       F2      not measured
 both       shift   not measured
 =========  ======  ===============  ====================  ==========================
@@ -443,11 +449,11 @@ report. Each lane counts with the 5.20 mW of its own run.
 =========================================  ==========
 Part                                       Power
 =========================================  ==========
-top's own cells                            7.49 mW
-SRAMs, from their typical Liberty view     22.76 mW
+top's own cells                            7.56 mW
+SRAMs, from their typical Liberty view     22.81 mW
 SRAMs, 5 mW each as the limits assume      40.00 mW
 four lanes at 5.20 mW                      20.80 mW
-total                                      91.05 mW
+total                                      91.16 mW
 =========================================  ==========
 
 The sign-off command adds the assumed 5 mW of each SRAM to the power that
@@ -468,11 +474,11 @@ Level      Rail  Drop                            Share  Run
 =========  ====  ==============================  =====  ======================
 ilv_lane   VDD   0.247% (1.73 mV)                1%     005_wide_die
 ilv_lane   VSS   0.238% (1.66 mV)                1%     005_wide_die
-ilv_top    VDD   0.592% (4.14 mV) (est.)         2%     top_004_final_die
-ilv_top    VSS   0.509% (3.56 mV) (est.)         2%     top_004_final_die
+ilv_top    VDD   0.510% (3.57 mV) (est.)         2%     top_005_outline
+ilv_top    VSS   0.508% (3.56 mV) (est.)         2%     top_005_outline
 =========  ====  ==============================  =====  ======================
 
-The two levels add to at most 0.84% of the 3%. The drop of the chip's
+The two levels add to at most 0.76% of the 3%. The drop of the chip's
 grid down to the top's M7 straps is not part of these figures.
 
 8. Results
@@ -482,27 +488,27 @@ grid down to the top's M7 straps is not part of these figures.
 -----------------------------------
 
 The worst setup and hold slack of each level is listed below from the
-sign-off runs of the rebuild at 3679ff4, on the layouts of runs 005_wide_die
-and top_004_final_die. The top is timed on the lanes' views and the SRAM's
+sign-off runs at 8d3d405, on the layouts of runs 005_wide_die and
+top_005_outline. The top is timed on the lanes' views and the SRAM's
 typical view, so its figures are estimates.
 
 =====  ======  ==================  ==================  ==================  ==================
 Mode   Corner  Lane setup (ps)     Lane hold (ps)      Top setup (ps,      Top hold (ps,
                                                        est.)               est.)
 =====  ======  ==================  ==================  ==================  ==================
-F1     SS      +34.5               +20.9               +161.4              +44.5
-F1     TT      +78.4               +14.5               +199.9              +25.5
-F1     FF      +103.5              +7.8                +182.1              +10.3
-F2     SS      +34.5               +23.7               +161.4              +44.5
-F2     TT      +78.4               +14.5               +213.5              +25.5
-F2     FF      +103.5              +7.8                +195.4              +10.3
-shift  SS      +723.8              +23.6               +534.0              +31.6
-shift  TT      +819.2              +14.5               +678.4              +14.0
-shift  FF      +869.0              +5.2                +758.6              +3.5
+F1     SS      +34.5               +20.9               +167.5              +47.0
+F1     TT      +78.4               +14.5               +205.6              +28.7
+F1     FF      +103.5              +7.8                +186.6              +17.0
+F2     SS      +34.5               +23.7               +167.5              +47.0
+F2     TT      +78.4               +14.5               +219.6              +28.7
+F2     FF      +103.5              +7.8                +200.3              +17.0
+shift  SS      +723.8              +23.6               +529.8              +55.7
+shift  TT      +819.2              +14.5               +673.4              +27.9
+shift  FF      +869.0              +5.2                +753.1              +10.9
 =====  ======  ==================  ==================  ==================  ==================
 
 The worst figures of each level (lane +34.5 ps setup and +5.2 ps hold, top
-+161.4 ps and +3.5 ps) equal those recorded for the two runs in
++167.5 ps and +10.9 ps) equal those recorded for the two runs in
 ``runs/signoff.csv``.
 
 8.2 Flat timing across the hierarchy
@@ -510,33 +516,36 @@ The worst figures of each level (lane +34.5 ps setup and +5.2 ps hold, top
 
 The flat check (``make check-flat``) times the routed top and four copies of
 the routed lane with their parasitics, under the sign-off constraints of each
-mode. Its results in the rebuild at 3679ff4, on the layouts of runs
-005_wide_die and top_004_final_die, are listed below. Paths through the SRAMs
+mode. Its results in ``make checks`` at 8d3d405, on the layouts of runs
+005_wide_die and top_005_outline, are listed below. Paths through the SRAMs
 still rest on the SRAM's typical view.
 
 =====  ======  ==========  =========  ========
 Mode   Corner  Setup (ps)  Hold (ps)  Failing
 =====  ======  ==========  =========  ========
-F1     SS      +135.7      +23.5      0
-F1     TT      +199.2      +14.6      0
-F1     FF      +181.6      +7.9       0
-F2     SS      +135.7      +23.5      0
-F2     TT      +212.9      +14.5      0
-F2     FF      +194.9      +7.9       0
-shift  SS      +483.3      +22.8      0
-shift  TT      +642.3      +14.0      0
-shift  FF      +730.9      +3.9       0
+F1     SS      +150.4      +23.5      0
+F1     TT      +204.9      +14.6      0
+F1     FF      +186.0      +7.6       0
+F2     SS      +151.8      +23.5      0
+F2     TT      +218.7      +14.5      0
+F2     FF      +199.5      +7.6       0
+shift  SS      +477.0      +22.8      0
+shift  TT      +636.0      +14.0      0
+shift  FF      +724.3      +7.6       0
 =====  ======  ==========  =========  ========
 
-Flat setup at SS reads 25.7 ps below the top's sign-off in F1 and F2,
-where the top times the lanes by their views.
+Flat setup at SS reads 17.1 ps (F1) and 15.7 ps (F2) below the top's
+sign-off, and 52.8 ps below it in shift, where the top times the lanes by
+their views. Flat hold at FF reads 9.4 ps below it in F1 and F2 and 3.3 ps
+in shift. The worst flat hold, +7.6 ps at FF in every mode, lies inside lane
+2 (``u_lane2``).
 
 8.3 Clock mux switch
 --------------------
 
 The clock mux bench (``make check-mux``) switches a lane's mux 13 times in
 both directions, on the RTL and on the routed lane netlist of run
-005_wide_die, in the rebuild at 3679ff4. The results are listed below.
+005_wide_die, in ``make checks`` at 8d3d405. The results are listed below.
 
 =====================  =========  =================  ===================  =====================
 Model                  Switches   Cycles per switch  Select to first new  Shortest pulse
@@ -559,9 +568,10 @@ pulse widths are those of the bench's clocks and not of the routed tree.
 The following items were not checked, or are weak, on the layouts of these
 notes:
 
-* **Die area.** The top's die of 38,688 um² exceeds the specification's
-  limit of 38,590 um², and the top's sign-off at 3679ff4 ends SIGNOFF FAIL on
-  that goal alone.
+* **Flat hold at the lanes' scan inputs.** Flat timing read the top's
+  shift paths into the lanes' scan inputs 12.8 ps worse than the lanes' views
+  do (record of run top_005_outline). The hold repair on the routed top keeps
+  20 ps in shift to cover that gap, and its cause was not found.
 * **SRAM.** The SRAM has no layout, so DRC and LVS take it as a black box of
   its LEF pins. Its timing view is typical only, with a 10% derate, and its
   power comes from that view plus the assumed 5 mW.
@@ -569,7 +579,7 @@ notes:
   metal and vias to the cells' pins and extracts no device, and at the top it
   traces the lanes to their pins without looking inside them.
 * **DRC.** Rules that the kit's stock blocks also break are not judged, which
-  leaves 15,705 markers in 13 rules in the lane and 34,988 markers in 15
+  leaves 15,705 markers in 13 rules in the lane and 35,404 markers in 15
   rules in the top. The deck ran on 36 of the lane's 40 windows and on 80 of
   the top's 399 windows.
 * **Equivalence.** The project's equivalence check proves the netlist after
@@ -578,9 +588,13 @@ notes:
   also compares with scan_en and test_mode at 0 only. In the lane, 1 of
   11,005 compare points (``u_marker_detect.out_match``) rests on 20,000
   random cycles instead of a proof.
-* **Mutants.** Both levels catch 27 of 30 mutants (90%, bar 85%) and 19 of
-  20 control mutants (95%, bar 70%). The survivors are listed in the table
-  below, and each is a gap in the testbench.
+* **Mutants.** Both levels catch 28 of 30 mutants (93.3%, bar 85%). The
+  lane catches 20 of 20 control mutants (100%) and the top 19 of 20 (95%,
+  bar 70%). The testbench reads only the ports. Of the survivors in the table
+  below, lane mutant 2 and top mutants 25 and 98 change only the lane clock
+  or SRAM pins, which ``make check-pins`` catches on the RTL only. Lane mutant
+  27 and top mutant 8 change nothing at any port or SRAM pin, as argued in the
+  Jepara-ILV Specification, section 13.3.
 * **Crossings.** Crossings listed with scheme other are taken on their
   reason and not verified. The top does not see the crossings inside the
   lanes, shift is not searched, and Gray coding and data stability are left
@@ -593,19 +607,15 @@ notes:
   every clock at TT, were not measured by the project's clock check.
 * **Open items.** ``signoff/pending`` is empty.
 
-The surviving mutants of the two sign-off runs are listed below.
+The surviving mutants of the two sign-off runs at 8d3d405 are listed below.
 
 =====  ============  =====================================================================
 Level  Mutant        Change that no testbench run detects
 =====  ============  =====================================================================
 lane   2             ``ilv_clock_mux.sv`` line 64, ``!hb_select_stage2`` stuck at 1 in the
                      logic of ``u_clock_mux.lb_select_stage1``
-lane   3             ``ilv_marker_detect.sv`` line 37, bit 3 of the distance sum stuck at 0
 lane   27            ``ilv_row_packer.sv`` line 95, ``!rst_n`` stuck at 0 in the logic of
                      ``u_packer.overflow``
-lane   99 (control)  ``ilv_reset_sync.sv`` line 25, test_mode inverted in the clk_hb reset
-                     synchronizer of the clock mux
-top    5             ``u_lane3.u_clock_mux.u_hb_reset_sync.rst_out_n`` stuck at 1
 top    8             ``u_lane0.u_input.enable`` stuck at 1 in the logic of
                      ``u_lane0.u_packer.fill``
 top    25            ``u_bank_if4.sram_we`` stuck at 1 at the write enable of bank 4
