@@ -69,3 +69,10 @@ Run                   Date        Lane, after         Top, after          Surviv
 ====================  ==========  ==================  ==================  =========================
 bench_mutants         2026-12-22  93.3%, 100%         93.3%, 95%          2 lane, 3 top
 ====================  ==========  ==================  ==================  =========================
+
+4. Release
+----------
+
+``release_1_0.rst`` records release 1.0: the ``--release`` runs of both
+levels, ``make signoff`` from a fresh clone and the hand-off, with the
+manifest that ``make handoff`` wrote (``release_1_0_manifest.txt``).
