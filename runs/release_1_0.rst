@@ -9,8 +9,8 @@ Release 1.0
 ----------
 
 Release 1.0 holds the layouts of lane run 005 and top run top_005_outline,
-built from the flow of commit d4cbf59. The tag ``v1.0`` marks the commit that
-adds this record. The commits after d4cbf59 change the testbench, the checks,
+built from the flow of commit d4cbf59. Commit 042d711 adds this record and
+is the release. The commits after d4cbf59 change the testbench, the checks,
 the hand-off scripts and the documents, and no input of either layout.
 
 2. Runs
