@@ -12,7 +12,7 @@ FLOW_HOME     ?= /opt/orfs/flow
 .DELETE_ON_ERROR:
 .PHONY: help synth floorplan floorplan-picture place ci-place equiv check-floorplan views timing-place \
         timing-route check-clocks picture lane-place equiv-lane ci early clean-layout cts groute route \
-        final gds signoff-lane signoff-top signoff handoff check-handoff FORCE
+        final gds signoff-lane signoff-top signoff handoff check-handoff eco-source FORCE
 
 help:
 	@echo "make synth | floorplan | place | cts | groute | route | final | gds | views"
@@ -41,6 +41,7 @@ FLOW_VARIABLES := DESIGN_NAME VERILOG_FILES SDC_FILE LIB_FILES SLOW_LIB_FILES FA
                   PRE_GLOBAL_ROUTE_TCL POST_GLOBAL_ROUTE_TCL PRE_DETAIL_ROUTE_TCL \
                   POST_DETAIL_ROUTE_TCL PRE_FILLCELL_TCL PRE_FINAL_REPORT_TCL ILV_FLOW_SDC \
                   HOLD_SLACK_MARGIN SHIFT_HOLD_SDC ECO_TCL ECO_HOLD_SDC ECO_HOLD_MARGIN \
+                  ECO_PATCH ECO_SOURCE ECO_START ECO_EDIT_TCL ECO_HOLD_TCL ECO_MODES \
                   FILL_CELLS \
                   MIN_ROUTING_LAYER MIN_CLK_ROUTING_LAYER \
                   SCAN_OUTPUTS CLOCK_PORTS MAX_ROUTING_LAYER PARTITIONS
@@ -214,8 +215,10 @@ $(RESULTS)/5_route.odb: $(RESULTS)/5_1_grt.odb FORCE
 final: $(BUILD)/final.def $(BUILD)/final.png
 gds: $(BUILD)/final.gds
 
+ifeq ($(FLOW_ECO_START),)
 $(RESULTS)/6_final.odb: $(RESULTS)/5_route.odb FORCE
 	$(FLOW_STAGE) $(abspath $(BUILD))/logs/6_report.log
+endif
 
 $(BUILD)/final.def: $(RESULTS)/6_final.odb flow/common/export.tcl
 	STAGE_DB=$< DEF_FILE=$@ $(PNR_EXE) -exit -no_init -threads $(NUM_CORES) flow/common/export.tcl
@@ -228,14 +231,80 @@ $(BUILD)/final.png: $(BUILD)/final.def flow/common/picture.tcl
 # deck reads pins from datatype 20, so they are copied there.
 # The flow streams again on every call, which changes the file's date stamps,
 # so it is called only when the final database is new.
+ifeq ($(FLOW_ECO_START),)
 $(RESULTS)/6_final.gds: $(RESULTS)/6_final.odb
 	$(FLOW_STAGE) gds
+endif
 
 $(BUILD)/final.gds: $(RESULTS)/6_final.gds flow/common/gds_pins.py
 	klayout -b -r flow/common/gds_pins.py -rd input=$< -rd output=$@
 
 clean-layout:
 	rm -rf $(RESULTS)/[2-6]_* $(BUILD)/placed.def $(BUILD)/placed.png
+
+# ----------------------------------------------------------------------------
+# Functional ECO on a routed database
+# ----------------------------------------------------------------------------
+# Where ECO_PATCH is set, the patch is applied to a copy of rtl/ and tb/,
+# whose RTL is synthesized for the equivalence check. Where ECO_START is set,
+# the layout is that routed database edited by ECO_EDIT_TCL, with hold
+# checked and mended in each of ECO_MODES by ECO_HOLD_TCL, and the flow's
+# final report and GDS steps then run on the result.
+ifneq ($(FLOW_ECO_PATCH),)
+$(BUILD)/src.inputs: FORCE
+	$(call content_stamp,$(sort $(wildcard rtl/*.sv tb/*.sv tb/models/*.sv)) $(FLOW_ECO_PATCH),,)
+
+$(FLOW_ECO_SOURCE)/applied: $(BUILD)/src.inputs
+	rm -rf $(FLOW_ECO_SOURCE)
+	mkdir -p $(FLOW_ECO_SOURCE)
+	cp -r rtl tb $(FLOW_ECO_SOURCE)/
+	cd $(FLOW_ECO_SOURCE) && patch -p1 --no-backup-if-mismatch < $(FLOW_ECO_PATCH)
+	touch $@
+
+$(BUILD)/synth.inputs: $(FLOW_ECO_SOURCE)/applied
+
+eco-source: $(FLOW_ECO_SOURCE)/applied
+endif
+
+ifneq ($(FLOW_ECO_START),)
+ECO_MODE_SDCS = $(foreach mode,$(FLOW_ECO_MODES),constraints/$(FLOW_DESIGN_NAME)_$(mode).sdc)
+ECO_RECORD    = $(dir $(FLOW_ECO_START))../synth/registers.tsv
+ECO_ENV       = PLATFORM_DIR=$(FLOW_PLATFORM_DIR) FASTROUTE_TCL=$(FLOW_FASTROUTE_TCL) \
+                FILL_CELLS='$(FLOW_FILL_CELLS)' DONT_USE_CELLS='$(FLOW_DONT_USE_CELLS)' \
+                MIN_ROUTING_LAYER=$(FLOW_MIN_ROUTING_LAYER) MAX_ROUTING_LAYER=$(FLOW_MAX_ROUTING_LAYER) \
+                MIN_CLK_ROUTING_LAYER=$(FLOW_MIN_CLK_ROUTING_LAYER)
+
+$(BUILD)/eco.inputs: FORCE
+	$(call content_stamp,$(FLOW_ECO_START) $(ECO_RECORD) $(FLOW_ECO_EDIT_TCL) $(FLOW_ECO_HOLD_TCL) \
+	  $(ECO_MODE_SDCS) $(FLOW_FASTROUTE_TCL),'$(FLOW_ECO_MODES)' '$(FLOW_ECO_HOLD_MARGIN)',)
+
+$(RESULTS)/6_1_fill.odb: $(BUILD)/eco.inputs
+	mkdir -p $(RESULTS) $(BUILD)/logs
+	cp $(dir $(FLOW_ECO_START))6_1_fill.sdc $(RESULTS)/6_1_fill.sdc
+	STAGE_DB=$(FLOW_ECO_START) OUTPUT_DB=$(RESULTS)/6_0_eco_edit.odb \
+	MODE_SDC=constraints/$(FLOW_DESIGN_NAME)_$(firstword $(FLOW_ECO_MODES)).sdc \
+	REGISTER_RECORD=$(ECO_RECORD) SLOW_LIB_FILES='$(FLOW_SLOW_LIB_FILES)' $(ECO_ENV) \
+	  $(PNR_EXE) -exit -no_init -threads $(NUM_CORES) $(FLOW_ECO_EDIT_TCL) \
+	  > $(BUILD)/logs/6_0_eco_edit.log 2>&1 || { tail -20 $(BUILD)/logs/6_0_eco_edit.log; exit 1; }
+	grep -E 'FLW-086[3-5]|worst slack' $(BUILD)/logs/6_0_eco_edit.log
+	db=$(RESULTS)/6_0_eco_edit.odb; \
+	for mode in $(FLOW_ECO_MODES); do \
+	  STAGE_DB=$$db OUTPUT_DB=$(RESULTS)/6_0_eco_hold_$$mode.odb \
+	  MODE_SDC=constraints/$(FLOW_DESIGN_NAME)_$$mode.sdc HOLD_SLACK_MARGIN=$(FLOW_ECO_HOLD_MARGIN) \
+	  FAST_LIB_FILES='$(FLOW_FAST_LIB_FILES)' $(ECO_ENV) \
+	    $(PNR_EXE) -exit -no_init -threads $(NUM_CORES) $(FLOW_ECO_HOLD_TCL) \
+	    > $(BUILD)/logs/6_0_eco_hold_$$mode.log 2>&1 || { tail -20 $(BUILD)/logs/6_0_eco_hold_$$mode.log; exit 1; }; \
+	  grep -E 'FLW-087[1-3]|RSZ-0032' $(BUILD)/logs/6_0_eco_hold_$$mode.log; \
+	  db=$(RESULTS)/6_0_eco_hold_$$mode.odb; \
+	done; \
+	cp $$db $@
+
+$(RESULTS)/6_final.odb: $(RESULTS)/6_1_fill.odb
+	$(FLOW_STAGE) do-6_report
+
+$(RESULTS)/6_final.gds: $(RESULTS)/6_final.odb
+	$(FLOW_STAGE) do-gds
+endif
 
 # ----------------------------------------------------------------------------
 # Equivalence

@@ -9,15 +9,18 @@ cd "$root"
 
 # Another simulator is reached through a hook, called as
 # "HOOK FILELIST TOP PLUSARGS..."; without one the runs use Verilator.
+# DESIGN_JSON names another design description (the ECO's), and BENCH_BUILD
+# another build folder.
 hook=${1:-}
-build=build/tb/verilator
-[ -z "$hook" ] || build=build/tb/hook
+design=${DESIGN_JSON:-designs/ilv_top.json}
+build=${BENCH_BUILD:-build/tb}/verilator
+[ -z "$hook" ] || build=${BENCH_BUILD:-build/tb}/hook
 mkdir -p "$build"
 
 # ============================================================================
 # Sources and runs from the design description
 # ============================================================================
-python3 - designs/ilv_top.json "$build" <<'EOF'
+python3 - "$design" "$build" <<'EOF'
 import json, sys, glob
 design = json.load(open(sys.argv[1]))
 build = sys.argv[2]
