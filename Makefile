@@ -12,7 +12,7 @@ FLOW_HOME     ?= /opt/orfs/flow
 .DELETE_ON_ERROR:
 .PHONY: help synth floorplan floorplan-picture place ci-place equiv check-floorplan views timing-place \
         timing-route check-clocks picture lane-place equiv-lane ci early clean-layout cts groute route \
-        final gds signoff-lane signoff-top signoff handoff check-handoff eco-source FORCE
+        final gds signoff-lane signoff-top signoff-eco1 signoff handoff handoff-sources check-handoff eco-source FORCE
 
 help:
 	@echo "make synth | floorplan | place | cts | groute | route | final | gds | views"
@@ -281,7 +281,7 @@ $(BUILD)/eco.inputs: FORCE
 $(RESULTS)/6_1_fill.odb: $(BUILD)/eco.inputs
 	mkdir -p $(RESULTS) $(BUILD)/logs
 	cp $(dir $(FLOW_ECO_START))6_1_fill.sdc $(RESULTS)/6_1_fill.sdc
-	STAGE_DB=$(FLOW_ECO_START) OUTPUT_DB=$(RESULTS)/6_0_eco_edit.odb \
+	STAGE_DB=$(FLOW_ECO_START) OUTPUT_DB=$(RESULTS)/6_0_eco_edit.odb GROUTE_DB=$(RESULTS)/6_0_eco_groute.odb \
 	MODE_SDC=constraints/$(FLOW_DESIGN_NAME)_$(firstword $(FLOW_ECO_MODES)).sdc \
 	REGISTER_RECORD=$(ECO_RECORD) SLOW_LIB_FILES='$(FLOW_SLOW_LIB_FILES)' $(ECO_ENV) \
 	  $(PNR_EXE) -exit -no_init -threads $(NUM_CORES) $(FLOW_ECO_EDIT_TCL) \
@@ -438,11 +438,21 @@ signoff-top:
 	signoff run signoff/ilv_top.toml
 
 # ----------------------------------------------------------------------------
-# Sign-off of both levels
+# Sign-off of the top after its first functional ECO
+# ----------------------------------------------------------------------------
+# The patched RTL is synthesized for the equivalence check, and the ECO
+# edits the routed top of release 1.0, which signoff-top has built.
+signoff-eco1:
+	$(MAKE) synth final gds views DESIGN_CONFIG=flow/ilv_top_eco1/config.mk
+	signoff run signoff/ilv_top_eco1.toml
+
+# ----------------------------------------------------------------------------
+# Sign-off of both levels and the ECO
 # ----------------------------------------------------------------------------
 signoff:
 	$(MAKE) signoff-lane
 	$(MAKE) signoff-top
+	$(MAKE) signoff-eco1
 	$(MAKE) checks
 	$(MAKE) handoff check-handoff
 
@@ -456,8 +466,15 @@ signoff:
 # level's sign-off verdict and every file's checksum.
 HANDOFF         ?= build/handoff
 HANDOFF_CHECK   ?= build/handoff_check
-HANDOFF_SIGNOFF ?= build/signoff
 HANDOFF_LEVELS  ?= ilv_lane ilv_top
+
+# Release 1.1 hands off the lane of release 1.0 and the top after its ECO.
+# Each level's layout and sign-off run are reached through a link by the
+# level's name.
+HANDOFF_FROM    ?= ilv_lane:ilv_lane ilv_top:ilv_top_eco1
+HANDOFF_SOURCES  = build/handoff_from
+HANDOFF_LAYOUTS  = $(HANDOFF_SOURCES)/layout
+HANDOFF_SIGNOFF ?= $(HANDOFF_SOURCES)/signoff
 HANDOFF_MODES    = f1 f2 shift
 HANDOFF_CORNERS  = SS TT FF
 TIMER           ?= sta
@@ -499,20 +516,29 @@ handoff_session = LIBERTY_FILES='$(call handoff_libs,$(call handoff_level,$*),$(
                   DESIGN=$(call handoff_level,$*) \
                   SPEF=$(call handoff_spef,$(call handoff_level,$*),$(call handoff_corner,$*))
 
-handoff:
-	$(call need_files,hand-off,$(foreach level,$(HANDOFF_LEVELS),build/$(level)/final.gds \
-	  build/$(level)/views/$(level).lef build/$(level)/results/6_final.v $(HANDOFF_SIGNOFF)/$(level)/report.json \
-	  $(foreach corner,$(HANDOFF_CORNERS),build/$(level)/views/$(level)_$(corner).lib \
+handoff-sources:
+	rm -rf $(HANDOFF_SOURCES)
+	mkdir -p $(HANDOFF_LAYOUTS) $(HANDOFF_SOURCES)/signoff
+	for pair in $(HANDOFF_FROM); do \
+	  ln -s ../../$${pair#*:} $(HANDOFF_LAYOUTS)/$${pair%%:*}; \
+	  ln -s ../../signoff/$${pair#*:} $(HANDOFF_SOURCES)/signoff/$${pair%%:*}; \
+	done
+
+handoff: handoff-sources
+	$(call need_files,hand-off,$(foreach level,$(HANDOFF_LEVELS),$(HANDOFF_LAYOUTS)/$(level)/final.gds \
+	  $(HANDOFF_LAYOUTS)/$(level)/views/$(level).lef $(HANDOFF_LAYOUTS)/$(level)/results/6_final.v \
+	  $(HANDOFF_SIGNOFF)/$(level)/report.json \
+	  $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_LAYOUTS)/$(level)/views/$(level)_$(corner).lib \
 	    $(HANDOFF_SIGNOFF)/$(level)/parasitics/$(corner).spef)))
 	python3 scripts/handoff_manifest.py --current $(HANDOFF_SIGNOFF) $(HANDOFF_LEVELS)
 	rm -rf $(HANDOFF) $(HANDOFF_CHECK)/arrival
 	mkdir -p $(addprefix $(HANDOFF)/,$(HANDOFF_LEVELS))
 	set -e; for level in $(HANDOFF_LEVELS); do \
-	  gzip -n -9 -c build/$$level/final.gds > $(HANDOFF)/$$level/$$level.gds.gz; \
-	  $(UNSTAMP) build/$$level/views/$$level.lef > $(HANDOFF)/$$level/$$level.lef; \
-	  $(UNSTAMP) build/$$level/results/6_final.v > $(HANDOFF)/$$level/$$level.v; \
+	  gzip -n -9 -c $(HANDOFF_LAYOUTS)/$$level/final.gds > $(HANDOFF)/$$level/$$level.gds.gz; \
+	  $(UNSTAMP) $(HANDOFF_LAYOUTS)/$$level/views/$$level.lef > $(HANDOFF)/$$level/$$level.lef; \
+	  $(UNSTAMP) $(HANDOFF_LAYOUTS)/$$level/results/6_final.v > $(HANDOFF)/$$level/$$level.v; \
 	  for corner in $(HANDOFF_CORNERS); do \
-	    $(UNSTAMP) build/$$level/views/$${level}_$$corner.lib | gzip -n -9 > $(HANDOFF)/$$level/$${level}_$$corner.lib.gz; \
+	    $(UNSTAMP) $(HANDOFF_LAYOUTS)/$$level/views/$${level}_$$corner.lib | gzip -n -9 > $(HANDOFF)/$$level/$${level}_$$corner.lib.gz; \
 	  done; \
 	  spef=$(HANDOFF_SIGNOFF)/$$level/parasitics; \
 	  if [ $$(sha256sum $(foreach corner,$(HANDOFF_CORNERS),$$spef/$(corner).spef) | cut -d' ' -f1 | sort -u | wc -l) -eq 1 ]; then \
@@ -588,12 +614,14 @@ $(BUILD)/early.def: $(RESULTS)/3_3_place_gp.odb flow/common/export.tcl
 # Each prints PASS or FAIL with its figures and fails when it cannot run. They
 # read the finished stages and never start the flow. LEVEL picks the level
 # (lane or top), and a check of the other level runs under its own settings.
-LEVEL  ?= $(patsubst ilv_%,%,$(DESIGN))
+LEVEL  ?= $(patsubst ilv_%,%,$(FLOW_DESIGN_NAME))
 CHECKS  = build/checks
+# Folder names also tell the ECO's layout (top_eco1) from the release's
+CHECK_TAG = $(patsubst ilv_%,%,$(DESIGN))
 LEVEL_CHECKS = check-scan check-util
 TOP_CHECKS   = check-flat check-congestion
 
-.PHONY: checks check-xstate check-mux check-pins $(LEVEL_CHECKS) $(TOP_CHECKS)
+.PHONY: checks check-xstate check-mux check-pins check-eco-bench $(LEVEL_CHECKS) $(TOP_CHECKS)
 
 # Fails naming the first of the given files that is missing
 define need_files
@@ -604,14 +632,14 @@ endef
 
 LANE_NETLIST = build/ilv_lane/results/6_final.v
 
-ifneq ($(LEVEL),$(patsubst ilv_%,%,$(DESIGN)))
+ifneq ($(LEVEL),$(patsubst ilv_%,%,$(FLOW_DESIGN_NAME)))
 $(LEVEL_CHECKS):
 	@$(MAKE) --no-print-directory $@ DESIGN_CONFIG=flow/ilv_$(LEVEL)/config.mk LEVEL=$(LEVEL)
 else
 
 SCAN_NETLISTS = $(RESULTS)/6_final.v $(if $(filter top,$(LEVEL)),$(LANE_NETLIST))
 SCAN_MODELS   = $(if $(filter top,$(LEVEL)),$(FLOW_PLATFORM_DIR)/verilog/fakeram_256x128.v)
-SCAN_DIR     ?= $(CHECKS)/scan_$(LEVEL)
+SCAN_DIR     ?= $(CHECKS)/scan_$(CHECK_TAG)
 
 # Scan shift through every chain of the final netlist, against the chains
 # traced in it
@@ -628,21 +656,23 @@ check-scan: $(CHECKS)/models/cells.f
 	test $$status -eq 0 || { echo "FAIL scan shift $(LEVEL): simulation status $$status, log $$dir/sim.log"; exit 1; }
 
 UTIL_DIR ?= $(CHECKS)
+# An ECO's floorplan is that of the database it starts from
+UTIL_FLOORPLAN = $(if $(FLOW_ECO_START),$(dir $(FLOW_ECO_START)),$(RESULTS)/)2_floorplan.odb
 
 # Utilization by the plan's measure at the floorplan and at the end, and the
 # share of SLVT cells
 check-util: scripts/check_util.tcl
 	@mkdir -p $(UTIL_DIR)
 	@status=0; for stage in floorplan final; do \
-	  case $$stage in floorplan) database=2_floorplan.odb ;; final) database=6_final.odb ;; esac; \
-	  if [ ! -f $(RESULTS)/$$database ]; then \
-	    echo "FAIL utilization $$stage: no $(RESULTS)/$$database"; status=1; continue; \
+	  case $$stage in floorplan) database=$(UTIL_FLOORPLAN) ;; final) database=$(RESULTS)/6_final.odb ;; esac; \
+	  if [ ! -f $$database ]; then \
+	    echo "FAIL utilization $$stage: no $$database"; status=1; continue; \
 	  fi; \
-	  CHECK_STAGE=$$stage STAGE_DB=$(RESULTS)/$$database TARGETS=$(TARGETS) PARTITIONS='$(FLOW_PARTITIONS)' \
+	  CHECK_STAGE=$$stage STAGE_DB=$$database TARGETS=$(TARGETS) PARTITIONS='$(FLOW_PARTITIONS)' \
 	    $(PNR_EXE) -exit -no_init -threads 4 scripts/check_util.tcl \
-	    > $(UTIL_DIR)/util_$(LEVEL)_$$stage.log 2>&1 || status=1; \
-	  grep -E '^(PASS|FAIL|INFO) ' $(UTIL_DIR)/util_$(LEVEL)_$$stage.log \
-	    || { tail -5 $(UTIL_DIR)/util_$(LEVEL)_$$stage.log; echo "FAIL utilization $(LEVEL) $$stage: no result"; status=1; }; \
+	    > $(UTIL_DIR)/util_$(CHECK_TAG)_$$stage.log 2>&1 || status=1; \
+	  grep -E '^(PASS|FAIL|INFO) ' $(UTIL_DIR)/util_$(CHECK_TAG)_$$stage.log \
+	    || { tail -5 $(UTIL_DIR)/util_$(CHECK_TAG)_$$stage.log; echo "FAIL utilization $(CHECK_TAG) $$stage: no result"; status=1; }; \
 	done; test $$status -eq 0
 
 endif
@@ -650,14 +680,14 @@ endif
 # ----------------------------------------------------------------------------
 # Checks of the top over its lanes
 # ----------------------------------------------------------------------------
-ifneq ($(DESIGN),ilv_top)
+ifneq ($(FLOW_DESIGN_NAME),ilv_top)
 $(TOP_CHECKS):
 	@$(MAKE) --no-print-directory $@ DESIGN_CONFIG=flow/ilv_top/config.mk LEVEL=top
 else
 
 # The top's netlist and parasitics with each lane's under its instance. The
 # lane views leave the libraries, and the SRAM's typical view joins TT.
-FLAT_DIR        = $(CHECKS)/flat_top
+FLAT_DIR        = $(CHECKS)/flat_$(CHECK_TAG)
 FLAT_NETLISTS   = $(RESULTS)/6_final.v $(LANE_NETLIST)
 FLAT_TOP_SPEF   = $(RESULTS)/6_final.spef
 FLAT_LANE_SPEF  = build/ilv_lane/results/6_final.spef
@@ -680,12 +710,12 @@ FLAT_SESSION    = NETLISTS='$(FLAT_NETLISTS)' TOP=ilv_top TOP_SPEF=$(FLAT_TOP_SP
 # reference (the lane clocks' by about 300 ps, scan_clk's by 13 ps), so each
 # copy takes the reference that the top's last sign-off run wrote for each
 # clock at each corner.
-FLAT_SIGNOFF = build/signoff/ilv_top
+FLAT_SIGNOFF = build/signoff/$(DESIGN)
 
 check-flat: scripts/flat_load.tcl scripts/flat_timing.tcl scripts/flat_sdc.py flow/common/check_clocks.tcl
 	$(call need_files,flat timing,$(FLAT_NETLISTS) $(FLAT_TOP_SPEF) $(FLAT_LANE_SPEF) $(RESULTS)/6_final.odb)
 	@test -f $(FLAT_SIGNOFF)/report.json \
-	  || { echo "FAIL flat timing: no sign-off run of the top in $(FLAT_SIGNOFF) (make signoff-top)"; exit 1; }
+	  || { echo "FAIL flat timing: no sign-off run of the top in $(FLAT_SIGNOFF)"; exit 1; }
 	@test ! $(BUILD)/final.def -nt $(FLAT_SIGNOFF)/report.json \
 	  || { echo "FAIL flat timing: the sign-off run in $(FLAT_SIGNOFF) is older than $(BUILD)/final.def"; exit 1; }
 	@rm -rf $(FLAT_DIR) && mkdir -p $(FLAT_DIR)
@@ -725,20 +755,22 @@ check-flat: scripts/flat_load.tcl scripts/flat_timing.tcl scripts/flat_sdc.py fl
 	done; done; \
 	test $$status -eq 0
 
-# Overflow of the top's global route, and its congestion map
-CONGESTION_DIR = $(CHECKS)/congestion_top
+# Overflow of the top's global route, and its congestion map. An ECO's
+# global route is the one that its edit script saved.
+CONGESTION_DIR = $(CHECKS)/congestion_$(CHECK_TAG)
+CONGESTION_DB  = $(RESULTS)/$(if $(FLOW_ECO_START),6_0_eco_groute.odb,5_1_grt.odb)
 
 check-congestion: scripts/check_congestion.tcl
-	$(call need_files,congestion,$(RESULTS)/5_1_grt.odb)
+	$(call need_files,congestion,$(CONGESTION_DB))
 	@mkdir -p $(CONGESTION_DIR)
 	@$(FLOW) -s print-MIN_ROUTING_LAYER print-MIN_CLK_ROUTING_LAYER print-FASTROUTE_TCL \
 	  | sed -n "s/^\([A-Z_]*\): *\(.*\)$$/export \1='\2'/p" > $(CONGESTION_DIR)/flow.sh
 	@. $(CONGESTION_DIR)/flow.sh; status=0; dir=$(CONGESTION_DIR); \
-	STAGE_DB=$(RESULTS)/5_1_grt.odb SIGNAL_GRID_FILE=$$dir/signal_grid.txt MAX_ROUTING_LAYER=$(FLOW_MAX_ROUTING_LAYER) \
+	STAGE_DB=$(CONGESTION_DB) SIGNAL_GRID_FILE=$$dir/signal_grid.txt MAX_ROUTING_LAYER=$(FLOW_MAX_ROUTING_LAYER) \
 	CONGESTION_GRID_TCL=flow/ilv_top/congestion_grid.tcl \
 	  $(PNR_EXE) -exit -no_init -threads 4 scripts/check_congestion.tcl > $$dir/check.log 2>&1 || status=1; \
 	grep -E '^(layer|M[0-9]|PASS|FAIL) ' $$dir/check.log || { tail -3 $$dir/check.log; echo "FAIL congestion: no result"; status=1; }; \
-	STAGE_DB=$(RESULTS)/5_1_grt.odb DEF_FILE=$$dir/groute.def GRID_FILE=$$dir/blockage_grid.txt \
+	STAGE_DB=$(CONGESTION_DB) DEF_FILE=$$dir/groute.def GRID_FILE=$$dir/blockage_grid.txt \
 	MAX_ROUTING_LAYER=$(FLOW_MAX_ROUTING_LAYER) \
 	  $(PNR_EXE) -exit -no_init -threads 4 flow/ilv_top/blockage_grid.tcl > $$dir/blockage.log 2>&1 \
 	  || { tail -3 $$dir/blockage.log; echo "FAIL congestion: no blockage grid"; status=1; }; \
@@ -760,9 +792,10 @@ $(CHECKS)/models/cells.f: scripts/cell_models.sh
 # or with NETLIST=synth on both levels' synthesized netlists
 NETLIST    ?= rtl
 XSTATE_DIR ?= $(CHECKS)/xstate_$(NETLIST)
-XSTATE_RTL  = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' \
-                designs/ilv_top.json)
-XSTATE_SYNTH = build/ilv_top/synth.v build/ilv_lane/synth.v
+XSTATE_JSON  ?= designs/ilv_top.json
+XSTATE_RTL    = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' \
+                  $(XSTATE_JSON))
+XSTATE_SYNTH ?= build/ilv_top/synth.v build/ilv_lane/synth.v
 
 check-xstate: tests/ilv_xstate_tb.sv $(if $(filter synth,$(NETLIST)),$(CHECKS)/models/cells.f)
 	$(call need_files,four-state after reset,$(if $(filter synth,$(NETLIST)),$(XSTATE_SYNTH),$(XSTATE_RTL)))
@@ -807,10 +840,33 @@ check-mux: $(CHECKS)/models/cells.f
 check-pins:
 	@sh tests/run_pin_checks.sh
 
+# The ECO's testbench on the RTL of release 1.0, where the clear run and
+# the ID check in the AXI run must fail
+ECO_BENCH_DIR = $(CHECKS)/eco1_bench_on_1_0
+
+check-eco-bench:
+	@$(MAKE) --no-print-directory eco-source DESIGN_CONFIG=flow/ilv_top_eco1/config.mk > /dev/null
+	@mkdir -p $(ECO_BENCH_DIR)
+	@python3 -c 'import json, sys; release = json.load(open(sys.argv[1])); eco = json.load(open(sys.argv[2])); \
+	  release["bench"] = eco["bench"]; json.dump(release, open(sys.argv[3], "w"), indent=2)' \
+	  designs/ilv_top.json designs/ilv_top_eco1.json $(ECO_BENCH_DIR)/design.json
+	@DESIGN_JSON=$(ECO_BENCH_DIR)/design.json BENCH_BUILD=$(ECO_BENCH_DIR) tests/run_bench.sh \
+	  > $(ECO_BENCH_DIR)/runs.log 2>&1 || true
+	@grep -E '^(test=|total)' $(ECO_BENCH_DIR)/runs.log || { tail -5 $(ECO_BENCH_DIR)/runs.log; \
+	  echo "FAIL ECO bench on release 1.0: no result"; exit 1; }
+	@status=0; for run in clear axi; do \
+	  if grep -qE "^test=$$run +FAIL" $(ECO_BENCH_DIR)/runs.log; then \
+	    echo "PASS ECO bench on release 1.0: test=$$run fails, as it must"; \
+	  else \
+	    echo "FAIL ECO bench on release 1.0: test=$$run does not fail"; status=1; \
+	  fi; \
+	done; test $$status -eq 0
+
 # The top's sign-off run, whose port references the flat check reads, is
 # made again first when it is missing or older than the top's layout. Its
-# verdict is the sign-off's own and does not count here.
+# verdict is the sign-off's own and does not count here. So is the ECO's.
 TOP_SIGNOFF = build/signoff/ilv_top
+ECO_SIGNOFF = build/signoff/ilv_top_eco1
 
 # Every check that applies to the lane, then those of the top once it is
 # routed, then each check on its faulty inputs. A failing check does not stop the others, and the lane's final
@@ -835,5 +891,25 @@ checks:
 	  echo "FAIL top checks: build/ilv_top/results/6_final.odb does not exist"; failures=$$((failures + 1)); \
 	fi; \
 	$(MAKE) --no-print-directory check-pins || failures=$$((failures + 1)); \
+	if [ -f build/ilv_top_eco1/results/6_final.odb ]; then \
+	  if [ ! -f $(ECO_SIGNOFF)/report.json ] || [ build/ilv_top_eco1/final.def -nt $(ECO_SIGNOFF)/report.json ] \
+	     || [ build/ilv_top_eco1/final.gds -nt $(ECO_SIGNOFF)/report.json ]; then \
+	    echo "The ECO's sign-off run is missing or older than its layout, and is made again"; \
+	    mkdir -p build/signoff; signoff run signoff/ilv_top_eco1.toml > build/signoff/ilv_top_eco1.log 2>&1; \
+	    tail -1 build/signoff/ilv_top_eco1.log; \
+	  fi; \
+	  for target in check-scan check-util check-flat check-congestion; do \
+	    $(MAKE) --no-print-directory $$target DESIGN_CONFIG=flow/ilv_top_eco1/config.mk || failures=$$((failures + 1)); \
+	  done; \
+	  $(MAKE) --no-print-directory check-xstate DESIGN_CONFIG=flow/ilv_lane/config.mk \
+	    XSTATE_JSON=designs/ilv_top_eco1.json XSTATE_DIR=$(CHECKS)/xstate_eco1_rtl || failures=$$((failures + 1)); \
+	  $(MAKE) --no-print-directory check-xstate DESIGN_CONFIG=flow/ilv_lane/config.mk NETLIST=synth \
+	    XSTATE_SYNTH="build/ilv_top_eco1/synth.v build/ilv_lane/synth.v" XSTATE_DIR=$(CHECKS)/xstate_eco1_synth \
+	    || failures=$$((failures + 1)); \
+	  DESIGN_JSON=designs/ilv_top_eco1.json sh tests/run_pin_checks.sh || failures=$$((failures + 1)); \
+	  $(MAKE) --no-print-directory check-eco-bench || failures=$$((failures + 1)); \
+	else \
+	  echo "FAIL ECO checks: build/ilv_top_eco1/results/6_final.odb does not exist"; failures=$$((failures + 1)); \
+	fi; \
 	sh tests/check_bad_inputs.sh || failures=$$((failures + 1)); \
 	echo "checks: $$failures failing"; test $$failures -eq 0

@@ -236,7 +236,7 @@ bits 1:0 are ignored. The map is listed below, with n the lane number.
 Offset             Name                 Access  Content
 =================  ===================  ======  =========================================
 0x000              ID                   RO      block identifier
-0x004              CTRL                 RW      output column order
+0x004              CTRL                 RW      output column order, counter clear
 0x008              STATUS               RO      lane status and set states
 0x00C              IRQ_STATUS           W1C     interrupt events
 0x010              IRQ_ENABLE           RW      interrupt enables
@@ -257,42 +257,47 @@ After reset LANEn_CTRL reads 0x00027208.
 
 The fields of each register are listed below.
 
-=================  =====  ============  ======  ==========  ===============================================
-Register           Bits   Field         Access  Reset       Meaning
-=================  =====  ============  ======  ==========  ===============================================
-ID                 31:0   id            RO      0x494C5601  "ILV" and version 1
-CTRL               0      shuffle       RW      0           0 carrier-interleaved, 1 identity (section 3.2)
-STATUS             3:0    locked        RO      0           lane n LOCKED, in bit n
-STATUS             7:4    overflow      RO      0           lane n overflow flag, in bit 4 + n
-STATUS             11:8   marker_miss   RO      0           lane n marker miss flag, in bit 8 + n
-STATUS             12     set0_reading  RO      0           set 0 is being read
-STATUS             13     set1_reading  RO      0           set 1 is being read
-IRQ_STATUS         0      frame_done    W1C     0           a frame's last beat was delivered
-IRQ_STATUS         1      align_error   W1C     0           the alignment window expired
-IRQ_STATUS         2      incomplete    W1C     0           a set was ended as incomplete
-IRQ_STATUS         3      overflow      W1C     0           an enabled lane's overflow flag rose
-IRQ_ENABLE         3:0    enable        RW      0           bit b passes IRQ_STATUS bit b to cfg_irq
-FRAME_COUNT        31:0   frames        RO      0           frames delivered, incremented after fec_last
-ALIGN_ERRORS       15:0   align_errors  RO      0           alignment errors, stops at 0xFFFF
-INCOMPLETE_FRAMES  15:0   incomplete    RO      0           incomplete sets, stops at 0xFFFF
-LANEn_CTRL         0      enable        RW      0           1 runs the lane
-LANEn_CTRL         1      clk_sel       RW      0           0 clk_hb (F1), 1 clk_lb (F2)
-LANEn_CTRL         3:2    format        RW      2           LLR width code (section 3.1)
-LANEn_CTRL         11:4   scale         RW      0x20        unsigned, 3 integer and 5 fraction bits
-LANEn_CTRL         14:12  sat           RW      7           saturation level L, output in -L to +L
-LANEn_CTRL         20:16  tolerance     RW      2           sign bits that may differ in a marker match
-LANEn_MARKER       31:0   marker        RW      0xB2E14D3C  sign of LLR i of the marker, in bit i
-LANEn_STATUS       0      locked        RO      0           lane n is LOCKED
-LANEn_STATUS       1      overflow      RO      0           lane n overflow flag
-LANEn_STATUS       2      marker_miss   RO      0           lane n marker miss flag
-=================  =====  ============  ======  ==========  ===============================================
+=================  =====  ==============  ======  ==========  ===============================================
+Register           Bits   Field           Access  Reset       Meaning
+=================  =====  ==============  ======  ==========  ===============================================
+ID                 31:0   id              RO      0x494C5602  "ILV" and version 2
+CTRL               0      shuffle         RW      0           0 carrier-interleaved, 1 identity (section 3.2)
+CTRL               1      clear_counters  WO      0           1 clears the three counters (section 6.4), reads 0
+STATUS             3:0    locked          RO      0           lane n LOCKED, in bit n
+STATUS             7:4    overflow        RO      0           lane n overflow flag, in bit 4 + n
+STATUS             11:8   marker_miss     RO      0           lane n marker miss flag, in bit 8 + n
+STATUS             12     set0_reading    RO      0           set 0 is being read
+STATUS             13     set1_reading    RO      0           set 1 is being read
+IRQ_STATUS         0      frame_done      W1C     0           a frame's last beat was delivered
+IRQ_STATUS         1      align_error     W1C     0           the alignment window expired
+IRQ_STATUS         2      incomplete      W1C     0           a set was ended as incomplete
+IRQ_STATUS         3      overflow        W1C     0           an enabled lane's overflow flag rose
+IRQ_ENABLE         3:0    enable          RW      0           bit b passes IRQ_STATUS bit b to cfg_irq
+FRAME_COUNT        31:0   frames          RO      0           frames delivered, incremented after fec_last
+ALIGN_ERRORS       15:0   align_errors    RO      0           alignment errors, stops at 0xFFFF
+INCOMPLETE_FRAMES  15:0   incomplete      RO      0           incomplete sets, stops at 0xFFFF
+LANEn_CTRL         0      enable          RW      0           1 runs the lane
+LANEn_CTRL         1      clk_sel         RW      0           0 clk_hb (F1), 1 clk_lb (F2)
+LANEn_CTRL         3:2    format          RW      2           LLR width code (section 3.1)
+LANEn_CTRL         11:4   scale           RW      0x20        unsigned, 3 integer and 5 fraction bits
+LANEn_CTRL         14:12  sat             RW      7           saturation level L, output in -L to +L
+LANEn_CTRL         20:16  tolerance       RW      2           sign bits that may differ in a marker match
+LANEn_MARKER       31:0   marker          RW      0xB2E14D3C  sign of LLR i of the marker, in bit i
+LANEn_STATUS       0      locked          RO      0           lane n is LOCKED
+LANEn_STATUS       1      overflow        RO      0           lane n overflow flag
+LANEn_STATUS       2      marker_miss     RO      0           lane n marker miss flag
+=================  =====  ==============  ======  ==========  ===============================================
 
 The lane status bits are the lane's flags synchronized into clk_cfg, so they
 follow the lane by two to three clk_cfg cycles, and they read 0 while the
 lane is in reset. IRQ_STATUS.overflow is set when a lane's synchronized
 overflow flag rises while that lane's LANEn_CTRL.enable is 1. The counters
-are kept in the clk_core domain and cleared by core_rst_n only. cfg_irq is
-the OR of the IRQ_STATUS bits whose enable is set, registered on clk_cfg.
+are kept in the clk_core domain and are cleared by core_rst_n and by
+CTRL.clear_counters. cfg_irq is the OR of the IRQ_STATUS bits whose enable
+is set, registered on clk_cfg.
+
+Version 1 of the block (release 1.0) reads ID 0x494C5601 and has no
+CTRL.clear_counters. Bit 1 of CTRL is reserved there.
 
 6.3 Configuration use
 ---------------------
@@ -309,6 +314,39 @@ clk_sel goes to the lane's clock mux without a copy, and it is held at 0
 the lane is disabled. A change while enabled switches the lane clock without
 a glitch (Jepara-ILV Specification, section 2.4), but the beats around the
 switch are sampled on the wrong clock and the frame is lost.
+
+6.4 Counter clear
+-----------------
+
+A write of 1 to CTRL.clear_counters, with WSTRB bit 0 set, clears FRAME_COUNT,
+ALIGN_ERRORS and INCOMPLETE_FRAMES together. The bit is not stored and reads
+0, and a write of 0 has no effect. CTRL.shuffle is written by the same access
+as by any other write to CTRL.
+
+The clear is decoded from the held write in clk_cfg, so it lasts the one
+clk_cfg cycle that starts at the edge H at which the later of the write's two
+channels is accepted. clk_cfg is clk_core divided by two, so H is also a
+clk_core edge, and the clear covers the two clk_core edges after it. The
+timing is listed below in cycles after H.
+
+=================================================  =======  ========
+Event                                              clk_cfg  clk_core
+=================================================  =======  ========
+Counters hold 0                                    0.5      1
+Last edge at which the clear acts                  1        2
+BVALID rises, other CTRL fields take the write     1        2
+First edge at which an event is counted again      1.5      3
+=================================================  =======  ========
+
+An event that would be counted at either clk_core edge of the clear is not
+counted, because the clear wins. FRAME_COUNT counts at the clk_core edge that
+ends the cycle in which fec_last is 1, so a fec_last in either clk_core cycle
+of the clk_cfg cycle that starts at H is not counted, one in the cycle before
+H is counted and then cleared, and one in the cycle after is counted. The
+clear leaves IRQ_STATUS alone, so an event that is not counted still sets its
+bit. A read whose address is accepted at H or later returns the cleared count
+and the events counted since. A read accepted one clk_cfg cycle before H
+returns the count before the clear.
 
 7. AXI4-Lite slave
 ==================
@@ -388,6 +426,14 @@ resource is listed below.
 +--------------------------------+--------------------------------------------------------------+
 | read of a counter in the cycle | The read returns the value before the increment.             |
 | in which it increments         |                                                              |
++--------------------------------+--------------------------------------------------------------+
+| counter event in a clk_core    | The clear wins. The event is not counted, and its IRQ_STATUS |
+| cycle of a counter clear       | bit is set (section 6.4).                                    |
++--------------------------------+--------------------------------------------------------------+
+| read of a counter accepted at  | The read returns the cleared count, although a read of CTRL  |
+| the edge at which a write of   | accepted there returns CTRL's value before the write. The    |
+| CTRL.clear_counters is         | clear acts one clk_core cycle after that edge, ahead of the  |
+| accepted                       | read data's edge (section 6.4).                              |
 +--------------------------------+--------------------------------------------------------------+
 | lane reaches a set that is     | It waits at row_first with the other lanes, and the          |
 | still being read               | alignment window does not run. Its FIFO absorbs the wait, or |

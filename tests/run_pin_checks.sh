@@ -10,19 +10,23 @@ set -eu
 
 root=$(cd "$(dirname "$0")/.." && pwd)
 cd "$root"
-rtl=${1:-rtl}
+# DESIGN_JSON names another design description (the ECO's), whose RTL
+# folder RTL_DIR replaces when given.
+rtl=${1:-}
 only=${2:-}
-build=build/checks/pins/$(echo "$rtl" | md5sum | cut -c1-8)
+design=${DESIGN_JSON:-designs/ilv_top.json}
+build=build/checks/pins/$(echo "$design $rtl" | md5sum | cut -c1-8)
 mkdir -p "$build"
 
 # ============================================================================
 # Sources
 # ============================================================================
-python3 - "$rtl" "$build" <<'EOF'
-import json, sys, glob
-rtl, build = sys.argv[1:3]
-top = json.load(open("designs/ilv_top.json"))
-files = sorted(glob.glob("tb/models/*.sv")) + [rtl + f[3:] for f in top["files"]]
+python3 - "$design" "$rtl" "$build" <<'EOF'
+import json, sys, glob, os
+design, rtl, build = sys.argv[1:4]
+top = json.load(open(design))
+files = sorted(glob.glob("tb/models/*.sv"))
+files += [os.path.join(rtl, os.path.basename(f)) if rtl else f for f in top["files"]]
 files += top["bench"]["files"] + ["tests/ilv_pin_monitors.sv"]
 open(f"{build}/bench.f", "w").write("\n".join(files) + "\n")
 open(f"{build}/runs.txt", "w").write("\n".join(top["bench"]["plusargs"]) + "\n")

@@ -323,7 +323,9 @@ dict for {name net} $changed {
 }
 utl::info FLW 865 "[dict size $changed] nets routed again after the edit."
 
+# The global route is kept for the congestion check
 global_route -end_incremental
+write_db $::env(GROUTE_DB)
 detailed_route -droute_end_iter 64 -verbose 1
 
 filler_placement $::env(FILL_CELLS)

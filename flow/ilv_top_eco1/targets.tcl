@@ -1,0 +1,4 @@
+# ----------------------------------------------------------------------------
+# targets.tcl : the ECO keeps the top's floorplan targets
+# ----------------------------------------------------------------------------
+source [file join [file dirname [info script]] .. ilv_top targets.tcl]
