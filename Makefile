@@ -12,7 +12,7 @@ FLOW_HOME     ?= /opt/orfs/flow
 .DELETE_ON_ERROR:
 .PHONY: help synth floorplan floorplan-picture place ci-place equiv check-floorplan views timing-place \
         timing-route check-clocks picture lane-place equiv-lane ci early clean-layout cts groute route \
-        final gds signoff-lane signoff-top signoff-eco1 signoff handoff handoff-sources check-handoff eco-source FORCE
+        final gds signoff-lane signoff-top signoff-eco1 signoff handoff handoff-sources check-handoff eco-source eco-picture FORCE
 
 help:
 	@echo "make synth | floorplan | place | cts | groute | route | final | gds | views"
@@ -304,6 +304,14 @@ $(RESULTS)/6_final.odb: $(RESULTS)/6_1_fill.odb
 
 $(RESULTS)/6_final.gds: $(RESULTS)/6_final.odb
 	$(FLOW_STAGE) do-gds
+
+# The ECO's cells and nets on the die and in their region
+eco-picture: $(BUILD)/eco.png
+
+$(BUILD)/eco.png: $(BUILD)/final.def $(dir $(FLOW_ECO_EDIT_TCL))eco_picture.tcl
+	QT_QPA_PLATFORM=offscreen TECH_LEF=$(FLOW_TECH_LEF) SC_LEF='$(FLOW_SC_LEF) $(FLOW_ADDITIONAL_LEFS)' \
+	  DEF_FILE=$< IMAGE_FILE=$@ ZOOM_IMAGE_FILE=$(BUILD)/eco_zoom.png IMAGE_RESOLUTION=0.25 \
+	  timeout 600 openroad -gui -no_init -threads 4 $(dir $(FLOW_ECO_EDIT_TCL))eco_picture.tcl
 endif
 
 # ----------------------------------------------------------------------------
