@@ -268,7 +268,7 @@ endif
 
 ifneq ($(FLOW_ECO_START),)
 ECO_MODE_SDCS = $(foreach mode,$(FLOW_ECO_MODES),constraints/$(FLOW_DESIGN_NAME)_$(mode).sdc)
-ECO_RECORD    = $(dir $(FLOW_ECO_START))../synth/registers.tsv
+ECO_RECORD   ?= $(dir $(FLOW_ECO_START))../synth/registers.tsv
 ECO_ENV       = PLATFORM_DIR=$(FLOW_PLATFORM_DIR) FASTROUTE_TCL=$(FLOW_FASTROUTE_TCL) \
                 FILL_CELLS='$(FLOW_FILL_CELLS)' DONT_USE_CELLS='$(FLOW_DONT_USE_CELLS)' \
                 MIN_ROUTING_LAYER=$(FLOW_MIN_ROUTING_LAYER) MAX_ROUTING_LAYER=$(FLOW_MAX_ROUTING_LAYER) \
@@ -605,6 +605,8 @@ $(HANDOFF_CHECK)/timing/%.log: FORCE
 ci:
 	signoff run signoff/ilv_lane.toml --only lock,design,bench,mutants,coverage --out build/signoff/ci_ilv_lane
 	signoff run signoff/ilv_top.toml --only lock,design,bench,mutants,coverage --out build/signoff/ci_ilv_top
+	$(MAKE) eco-source DESIGN_CONFIG=flow/ilv_top_eco1/config.mk
+	signoff run signoff/ilv_top_eco1.toml --only lock,design,bench,mutants,coverage --out build/signoff/ci_ilv_top_eco1
 	$(MAKE) ci-place equiv check-floorplan early DESIGN_CONFIG=flow/ilv_lane/config.mk
 	$(MAKE) final gds views DESIGN_CONFIG=flow/ilv_lane/config.mk
 	$(MAKE) synth DESIGN_CONFIG=flow/ilv_top/config.mk

@@ -205,6 +205,22 @@ expect_failure pins_pulse_limit 'clock (low|high) for 0.55[56] ns' \
   env PIN_PLUSARGS=+pin_min_pulse_ns=0.6 sh tests/run_pin_checks.sh rtl axi
 
 # ============================================================================
+# ECO edit
+# ============================================================================
+# The edit gates each counter's D on the register's inverted output. A
+# synthesis record that gives one counter's value at a true output must stop
+# it before anything is changed.
+record=build/ilv_top/synth/registers.tsv
+if have eco_polarity "$record" build/ilv_top/results/6_final.odb; then
+  awk -F '\t' 'BEGIN { OFS = "\t" } $1 == "u_event_counters.frame_count[5]" { $4 = "Q"; $5 = "same" } { print }' \
+    "$record" > "$bad/registers_true_output.tsv"
+  rm -rf "$bad/eco_polarity"
+  expect_failure eco_polarity 'FLW-0861.*frame_count\[5\] is not recorded with QN inverted' \
+    make --no-print-directory "$bad/eco_polarity/results/6_1_fill.odb" DESIGN_CONFIG=flow/ilv_top_eco1/config.mk \
+      BUILD="$bad/eco_polarity" ECO_RECORD="$bad/registers_true_output.tsv"
+fi
+
+# ============================================================================
 # Hand-off constraints
 # ============================================================================
 # Every lane clock arrival 50 ps later than the sign-off run recorded. The
