@@ -90,7 +90,8 @@
       "+test=mode_switch",
       "+test=markers",
       "+test=axi",
-      "+test=marker_sweep"
+      "+test=marker_sweep",
+      "+test=clear"
     ]
   },
   "spec": "doc/specification.rst",
