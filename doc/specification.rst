@@ -1064,6 +1064,37 @@ marker_sweep    decoys one sign beyond the tolerance and a far decoy with
                 consecutive misses
 ==============  ==============================================================
 
+Release 1.1 (version 2 of the block) adds CTRL.clear_counters and ID
+0x494C5602 (Jepara-ILV Interface, section 6.4) as an ECO on the routed top
+of release 1.0. Its RTL and testbench changes stand in the patch
+``eco/counter_clear.patch``, which the build applies to a copy of ``rtl/`` and
+``tb/``. The patched testbench checks ID 0x494C5602 in the runs axi and
+reset_core_cfg and adds the run listed below.
+
+==============  ==============================================================
+Run             Cases
+==============  ==============================================================
+clear           counter clear while idle, in mid-frame, and in the clk_core
+                cycles around fec_last (the cycle before the write's edge, both
+                cycles of the clear and the one after), against an incomplete
+                set and an alignment error inside and just outside the clear,
+                reads accepted one clk_cfg cycle before and at the write's
+                edge, IRQ_STATUS still set by an event that is not counted,
+                writes that must not clear (bit 1 at 0, WSTRB bit 0 at 0, the
+                ten addresses one bit away from CTRL), CTRL.shuffle written by
+                the same access, and bit 1 reading 0
+==============  ==============================================================
+
+The alignment error and the incomplete set are not visible at the ports, so
+the run repeats one period of traffic from reset every 1,111 clk_core
+cycles, which is 1,000 clk_hb cycles. Every event of a period then falls on
+the same clk_core edge. The count is odd, so clk_cfg alternates its phase
+from one period to the next, and the cfg_irq edges of two periods place each
+event on its exact clk_core edge. Each period checks that its first frame
+and cfg_irq repeat at the edges found. The run fails on the RTL of release
+1.0 (``make check-eco-bench``), and so do the runs axi and reset_core_cfg on
+its ID.
+
 A lane that is disabled while its packer holds part of a row loses that part
 (section 3.3), so its first row after the enable holds only LLRs that came
 after it. A lane released from reset drops a marker captured within four

@@ -27,3 +27,17 @@ ilv_top,setup_slack_ns,0.167509
 ilv_top,synth_cells,8955
 ilv_top,timed_endpoints,24111
 ilv_top,wire_length_um,267175
+ilv_top_eco1,bench_frame_cycles,256
+ilv_top_eco1,cell_area_um2,2157.01
+ilv_top_eco1,core_area_um2,37652.1
+ilv_top_eco1,die_area_um2,38576.8
+ilv_top_eco1,excepted_endpoints,1508
+ilv_top_eco1,exceptions,45
+ilv_top_eco1,hold_slack_ns,0.010859
+ilv_top_eco1,max_delays_ns,1
+ilv_top_eco1,period_ns,1
+ilv_top_eco1,power_mw,91.165
+ilv_top_eco1,setup_slack_ns,0.167509
+ilv_top_eco1,synth_cells,9136
+ilv_top_eco1,timed_endpoints,24111
+ilv_top_eco1,wire_length_um,267840
