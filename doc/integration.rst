@@ -28,6 +28,20 @@ Both levels ended SIGNOFF PASS, and ``runs/signoff.csv`` holds their
 figures. The top's die of 38,577 um² is within the specification's limit of
 38,590 um², and ``make checks`` ended with no failing check.
 
+Release 1.1 is version 2 of the block. It adds CTRL.clear_counters and reads
+ID 0x494C5602 (Jepara-ILV Interface, section 6.4). Its top is the routed top
+of run top_005_outline with the functional ECO of run eco1_counter_clear,
+which adds 82 gates in free sites, moves no cell and leaves the outline,
+pins, power grid, clock tree and scan chains as they were. Its lanes are
+those of release 1.0. The ECO's sign-off run ended SIGNOFF PASS, with the
+worst setup and hold slack of every mode and corner within 0.1 ps of release
+1.0's. On the ECO's layout, ``make checks`` found the same worst flat slack
+(+7.6 ps, hold in F1, F2 and shift at FF), insertion delays within 0.1 ps of
+those in section 3.4, the same 20 chains of section 6, and the same
+utilization at the floorplan. The tables below therefore serve both releases.
+Their figures were read on release 1.0, and the port group slacks of
+section 4.2 were not read again on the ECO's layout.
+
 2. Physical view
 ================
 

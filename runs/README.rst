@@ -43,10 +43,14 @@ top_002_first_route   2026-12-22  sign-off        +138.4     0          -3.7    
 top_003_signoff       2026-12-22  sign-off        +173.6     0          +10.9       0         0        2,106
 top_004_final_die     2026-12-22  sign-off        +161.4     0          +3.5        0         0        2,102
 top_005_outline       2026-12-22  sign-off        +167.5     0          +10.9       0         0        2,150
+eco1_counter_clear    2026-12-23  sign-off        +167.5     0          +10.9       0         0        2,157
 ====================  ==========  ==============  =========  =========  ==========  ========  =======  ============
 
 Run top_001 never reached sign-off. Its slack is that of F1 at the slow
 corner on placement parasitics with ideal clocks, as its record explains.
+Run eco1_counter_clear is the functional ECO of release 1.1 on the routed
+database of top_005_outline. Its overflow is that of the ECO's incremental
+global route.
 
 3. Recorded figures
 -------------------
@@ -55,7 +59,9 @@ corner on placement parasitics with ideal clocks, as its record explains.
 run with. The lane's rows were written by ``signoff run
 signoff/ilv_lane.toml --record`` on the layout of run 005, and the top's by
 ``signoff run signoff/ilv_top.toml --record`` on the layout of run
-top_005_outline. Both runs ended SIGNOFF PASS.
+top_005_outline. The ECO's rows (``ilv_top_eco1``) were written by ``signoff
+run signoff/ilv_top_eco1.toml --record`` on the layout of run
+eco1_counter_clear. All three runs ended SIGNOFF PASS.
 
 4. Testbench runs
 -----------------
@@ -70,9 +76,11 @@ Run                   Date        Lane, after         Top, after          Surviv
 bench_mutants         2026-12-22  93.3%, 100%         93.3%, 95%          2 lane, 3 top
 ====================  ==========  ==================  ==================  =========================
 
-4. Release
-----------
+5. Releases
+-----------
 
 ``release_1_0.rst`` records release 1.0: the ``--release`` runs of both
 levels, ``make signoff`` from a fresh clone and the hand-off, with the
 manifest that ``make handoff`` wrote (``release_1_0_manifest.txt``).
+``release_1_1.rst`` records release 1.1 in the same way, with the ECO's
+configuration as a third, and ``release_1_1_manifest.txt``.
