@@ -11,8 +11,11 @@ Jepara-ILV Hand-off
 
 The hand-off holds the views of both hardened levels, the lane partition
 ``ilv_lane`` and the top ``ilv_top``, taken from their signed-off layouts.
-``make handoff`` writes them to ``build/handoff/LEVEL/`` and is never
-committed. The files of one level are listed below.
+In release 1.1 the lane's views come from release 1.0's layout and the
+top's from the layout of its ECO (run eco1_counter_clear), whose sign-off
+configuration is ``signoff/ilv_top_eco1.toml``. ``make handoff`` writes them
+to ``build/handoff/LEVEL/`` and is never committed. The files of one level
+are listed below.
 
 =============================  ==============================================
 File                           Contents
@@ -92,16 +95,15 @@ written. The sessions therefore read a copy of the kit's sequential views
 without that one condition, as the sign-off run does. An integrator who
 times shift with the kit's views as they stand must expect the same loss.
 
-The comparison below was made by ``make check-handoff`` at commit 28c249e
-on the layouts of lane run 005_wide_die and top run top_005_outline, as
-signed off with ``--record`` at commit 8d3d405. The manifest of that run
-notes local changes in the tree, where the README and
-``runs/signoff.csv`` were modified and not yet committed. The checks are
-setup, hold, output setup and hold, recovery and, in the lane's functional
-modes, removal, and the setup column gives the worst of setup and output
-setup. All 18 sessions passed.
-``make handoff`` took about 72 s and ``make check-handoff`` about 57 s, each
-with four sessions at a time.
+The comparison below was made by ``make check-handoff`` at commit 2790168
+on the layouts of lane run 005_wide_die and of the top's ECO, run
+eco1_counter_clear, as signed off with ``--record``. The checks are setup,
+hold, output setup and hold, recovery and, in the lane's functional modes,
+removal, and the setup column gives the worst of setup and output setup.
+All 18 sessions passed. ``make handoff`` and ``make check-handoff`` took
+2.2 minutes together, with four sessions at a time. Release 1.0's run on
+the top of run top_005_outline gave the same figures, but for the top's
+setup in shift at SS (529.8 ps).
 
 =====  =====  =====================  =====================  ================
 Level  Mode   Setup at SS, ps        Hold at FF, ps         Largest gap, ps
@@ -112,7 +114,7 @@ lane   F2     34.5, 34.5             7.8, 7.8               0.0
 lane   shift  723.8, 723.8           5.2, 5.2               3.8
 top    F1     167.5, 167.5           17.0, 17.0             0.0
 top    F2     167.5, 167.5           17.0, 17.0             0.0
-top    shift  529.8, 529.8           10.9, 10.9             0.0
+top    shift  529.9, 529.9           10.9, 10.9             0.0
 =====  =====  =====================  =====================  ================
 
 The one difference is the lane's output setup in shift at SS, 779.7 ps

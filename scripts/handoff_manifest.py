@@ -75,7 +75,8 @@ def main():
     # Verdict of each level, and whether its inputs moved since
     for level in levels:
         report, inputs, moved = moved_inputs(signoff_root, level)
-        print(f"{level} sign-off verdict: {report['verdict']}")
+        source = "" if report.get("name") == level else f", configuration {report.get('name')}"
+        print(f"{level} sign-off verdict: {report['verdict']}{source}")
         if moved:
             print(f"{level} files changed since that run: {' '.join(moved)}")
         else:
