@@ -110,6 +110,39 @@ count from the mean clock arrival at the port registers. The demapper's
 window counts from its clock edge at the top's pin, however, so the case
 stands, and the falling-edge capture is its fix.
 
+1.1 Counter clear of version 2
+------------------------------
+
+The counter clear and ID of version 2 (release 1.1) were reviewed in the
+same way before release, on the RTL change, the ECO's netlist edit and the
+interface document. No functional fault was found. The window of section
+6.4 of the Jepara-ILV Interface, the prepared increments around a clear,
+the clear's length against both resets and the ECO's gates were worked
+through against the RTL. The cases that stood are listed below.
+
++--------+--------------------------------------+------------+--------------------------------------+------------------------------------+
+| ID     | Failing case                         | Severity   | Fix or outcome                       | Covered by                         |
++========+======================================+============+======================================+====================================+
+| E1-1   | Every replayed period of the clear   | medium     | The clear run writes the clear with  | clear (see section 13.1 of the     |
+|        | run starts from counts of 0, so a    |            | the error counters non-zero where    | Jepara-ILV Specification)          |
+|        | stale prepared increment of          |            | it can; what it cannot reach is      |                                    |
+|        | ALIGN_ERRORS or INCOMPLETE_FRAMES    |            | listed in the README.                |                                    |
+|        | after a clear reads 1 either way.    |            |                                      |                                    |
++--------+--------------------------------------+------------+--------------------------------------+------------------------------------+
+| E1-2   | cfg_rst_n asserted in the clk_cfg    | low        | Documented, not gated: a reset term  | Interface section 9, Specification |
+|        | cycle after a clear write is         |            | would cut the clear to one clk_core  | section 2.6                        |
+|        | accepted still clears the counters,  |            | edge and leave a stale prepared      |                                    |
+|        | and the write response is lost.      |            | increment.                           |                                    |
++--------+--------------------------------------+------------+--------------------------------------+------------------------------------+
+| E1-3   | In test mode both clocks are         | low        | The assertion stands in ilv_top and  | assertion in ``ilv_top``           |
+|        | scan_clk, so the clear can last one  |            | is off in test mode.                 |                                    |
+|        | cycle in capture, and an assertion   |            |                                      |                                    |
+|        | that it lasts two would fail there.  |            |                                      |                                    |
++--------+--------------------------------------+------------+--------------------------------------+------------------------------------+
+| E1-4   | Interface sections 6.4 and 9 both    | low        | Section 9 refers to section 6.4.     | Interface document                 |
+|        | stated the clear's timing.           |            |                                      |                                    |
++--------+--------------------------------------+------------+--------------------------------------+------------------------------------+
+
 2. Status
 =========
 

@@ -427,13 +427,18 @@ resource is listed below.
 | read of a counter in the cycle | The read returns the value before the increment.             |
 | in which it increments         |                                                              |
 +--------------------------------+--------------------------------------------------------------+
-| counter event in a clk_core    | The clear wins. The event is not counted, and its IRQ_STATUS |
-| cycle of a counter clear       | bit is set (section 6.4).                                    |
+| counter event in a clk_core    | The clear wins (section 6.4).                                |
+| cycle of a counter clear       |                                                              |
 +--------------------------------+--------------------------------------------------------------+
 | read of a counter accepted at  | The read returns the cleared count, although a read of CTRL  |
-| the edge at which a write of   | accepted there returns CTRL's value before the write. The    |
-| CTRL.clear_counters is         | clear acts one clk_core cycle after that edge, ahead of the  |
-| accepted                       | read data's edge (section 6.4).                              |
+| the edge at which a write of   | accepted there returns CTRL's value before the write         |
+| CTRL.clear_counters is         | (section 6.4).                                               |
+| accepted                       |                                                              |
++--------------------------------+--------------------------------------------------------------+
+| cfg_rst_n asserted in the      | The counters are cleared, since the clear has no reset term. |
+| clk_cfg cycle after a write of | The write response is lost, and CTRL takes its reset value.  |
+| CTRL.clear_counters is         |                                                              |
+| accepted                       |                                                              |
 +--------------------------------+--------------------------------------------------------------+
 | lane reaches a set that is     | It waits at row_first with the other lanes, and the          |
 | still being read               | alignment window does not run. Its FIFO absorbs the wait, or |

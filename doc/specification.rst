@@ -187,7 +187,8 @@ taken effect. The reset values then disable all lanes, and each lane returns
 to hunting and clears its sticky flags. Rows already in the FIFOs still reach
 the top. A set being filled stays open until the lanes are enabled again, when
 their first rows end it as incomplete. The core logic and its counters are not
-reset.
+reset. A write of CTRL.clear_counters accepted in the clk_cfg cycle before
+the assertion still clears the counters, and its write response is lost.
 
 **lane_rst_n[n] alone.** The clock mux of lane n turns both branches off, so
 the lane clock stops. The front end, the lock machine, the status flags and

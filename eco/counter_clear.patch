@@ -16,10 +16,10 @@ diff -ruN a/rtl/ilv_event_counters.sv b/rtl/ilv_event_counters.sv
    // Each increment is prepared a cycle ahead, so the adders have a whole cycle,
    // and the frame count is split into halves with a carry from the low one.
    // Events of one kind are never in consecutive cycles.
-+  // The clear comes from the clk_cfg register file and lasts two cycles, so
-+  // the prepared increments are rebuilt from the cleared counts before the
-+  // first event that is counted again. An event in a cycle of the clear is
-+  // not counted.
++  // The clear comes from the clk_cfg register file and lasts two cycles in
++  // the functional modes, so the prepared increments are rebuilt from the
++  // cleared counts before the first event that is counted again. An event in
++  // a cycle of the clear is not counted.
    logic [15:0] frame_low_next;
    logic [15:0] frame_high_next;
    logic        frame_low_full;
@@ -32,13 +32,6 @@ diff -ruN a/rtl/ilv_event_counters.sv b/rtl/ilv_event_counters.sv
        frame_count       <= '0;
        align_errors      <= '0;
        incomplete_frames <= '0;
-@@ -87,5 +92,6 @@
-   // Assertions
-   // --------------------------------------------------------------------------
-   assert property (@(posedge clk) disable iff (!rst_n) (pulse & pulse_delayed) == 3'd0);
-+  assert property (@(posedge clk) disable iff (!rst_n) $rose(clear) |=> clear);
- 
- endmodule
 diff -ruN a/rtl/ilv_regfile.sv b/rtl/ilv_regfile.sv
 --- a/rtl/ilv_regfile.sv
 +++ b/rtl/ilv_regfile.sv
@@ -91,7 +84,19 @@ diff -ruN a/rtl/ilv_top.sv b/rtl/ilv_top.sv
      .frame_count       (frame_count),
      .align_errors      (align_errors),
      .incomplete_frames (incomplete_frames),
-@@ -662,6 +664,7 @@
+@@ -633,6 +635,11 @@
+     .incomplete_event  (incomplete_event)
+   );
+ 
++  // The clear spans one clk_cfg cycle, two clk_core cycles, except in test
++  // mode, where both clocks are scan_clk
++  assert property (@(posedge core_clock) disable iff (!core_reset_n || test_mode)
++                   $rose(clear_counters) |=> clear_counters);
++
+   ilv_regfile u_regfile (
+     .clk               (cfg_clock),
+     .rst_n             (cfg_reset_n),
+@@ -662,6 +669,7 @@
      .lane_marker       (lane_marker),
      .lane_tolerance    (lane_tolerance),
      .shuffle_identity  (shuffle_identity),
@@ -116,7 +121,26 @@ diff -ruN a/tb/ilv_model_pkg.sv b/tb/ilv_model_pkg.sv
 diff -ruN a/tb/ilv_tb.sv b/tb/ilv_tb.sv
 --- a/tb/ilv_tb.sv
 +++ b/tb/ilv_tb.sv
-@@ -1926,13 +1926,498 @@
+@@ -1090,7 +1090,7 @@
+ 
+   // Held until the lane's stream has driven the given beat. Beats captured
+   // from the eighth lane clock edge after release on must be taken.
+-  task automatic pulse_lane_reset(int lane, int release_frame, int release_index);
++  task automatic pulse_lane_reset(int lane, int release_frame, int release_index, bit read_status = 1'b1);
+     realtime release_time;
+     realtime period;
+     period = lane_domain[lane] ? LB_PERIOD : HB_PERIOD;
+@@ -1102,7 +1102,8 @@
+     frames.clear_overflow(lane);
+     frames.hold_fifo(lane, 1'b1);
+     wait_core(4);
+-    axi_expect(lane_register(lane, REG_LANE_STATUS), 0, 32'h7, "LANE_STATUS in lane reset");
++    if (read_status)
++      axi_expect(lane_register(lane, REG_LANE_STATUS), 0, 32'h7, "LANE_STATUS in lane reset");
+     if (lane_reached(lane, release_frame, release_index))
+       fail("lane reset released later than planned");
+     wait_lane(lane, release_frame, release_index);
+@@ -1926,13 +1927,632 @@
    endtask
  
    // ==========================================================================
@@ -312,8 +336,10 @@ diff -ruN a/tb/ilv_tb.sv b/tb/ilv_tb.sv
 +
 +  // Core and lanes reset at the period's first edge, traffic from frame 0,
 +  // and lane 3 reset in frame 1, which ends its set as incomplete and gives
-+  // an alignment error
-+  task automatic restart_traffic(int period);
++  // an alignment error. Frame 2 is lost to the FIFO overflows that follow,
++  // so the optional second reset is placed in frame 3 and repeats both events
++  // about 570 cycles later.
++  task automatic restart_traffic(int period, bit second_reset = 1'b0);
 +    realtime start;
 +    realtime release_time;
 +    start = replay_origin + real'(period) * real'(REPLAY_CYCLES) * core_period;
@@ -363,6 +389,15 @@ diff -ruN a/tb/ilv_tb.sv b/tb/ilv_tb.sv
 +    start_streams();
 +    wait_lane(3, 1, 60);
 +    pulse_lane_reset(3, 1, 100);
++
++    // No status read in the second reset, which runs beside aimed accesses
++    if (second_reset)
++      fork
++        begin
++          wait_lane(3, 3, 60);
++          pulse_lane_reset(3, 3, 100, 1'b0);
++        end
++      join_none
 +  endtask
 +
 +  // cfg_irq from frame 0's fec_last, then from the event under test alone.
@@ -601,7 +636,130 @@ diff -ruN a/tb/ilv_tb.sv b/tb/ilv_tb.sv
 +        axi_expect(REG_CTRL, 32'h0, 32'hFFFF_FFFF, "CTRL after the clear while idle");
 +      end
 +    end
++
++    replay_second_events(REPLAY_PERIODS, frame_done_edge, incomplete_edge, align_edge,
++                         incomplete_rise, align_rise);
 +    streams_running = 1'b0;
++  endtask
++
++  // ==========================================================================
++  // Counter clear with a non-zero count
++  // ==========================================================================
++  // Periods with both lane 3 resets. The first four calibrate the second
++  // alignment error and incomplete set, with IRQ_STATUS cleared after the
++  // first ones. The last four aim a clear at each second event, so the count
++  // is 1 when the clear is written and a stale prepared increment shows as 2.
++  // The second events fall after REPLAY_CYCLES, so each of these periods
++  // takes three replay slots, an odd count that keeps the clk_cfg phase
++  // alternating.
++  localparam int SECOND_PERIODS       = 8;
++  localparam int SECOND_SLOTS         = 3;
++  localparam int SECOND_WATCH_CYCLES  = 720;
++  localparam int SECOND_SETTLE_CYCLES = 1300;
++
++  task automatic replay_second_events(int first_period, int frame_done_edge,
++                                      int incomplete_edge, int align_edge,
++                                      int incomplete_rise [2], int align_rise [2]);
++    int incomplete_second_rise [2];
++    int align_second_rise [2];
++    int incomplete_second;
++    int align_second;
++
++    incomplete_second = 0;
++    align_second      = 0;
++    for (int step = 0; step < SECOND_PERIODS; step++) begin
++      int        period;
++      int        phase;
++      bit        calibrating;
++      bit        align_kind;
++      bit [3:0]  event_enable;
++      int        event_edge;
++      int        offset;
++      int        clear_number;
++      int        align_expected;
++      int        incomplete_expected;
++      realtime   event_clear;
++      string     what;
++      period       = first_period + SECOND_SLOTS * step;
++      phase        = period % 2;
++      calibrating  = step < 4;
++      align_kind   = step % 4 >= 2;
++      event_enable = align_kind ? 4'b0010 : 4'b0100;
++      event_clear  = -1.0e9;
++      clear_number = -1000000;
++      restart_traffic(period, 1'b1);
++
++      // Frame 0 as in the first periods
++      wait_edges(frame_first_edges, 1, 3000, $sformatf("period %0d frame starts", period));
++      if (period_edge(frame_first_edges[0]) != frame_done_edge - FRAME_ROWS)
++        fail($sformatf("period %0d: frame 0 launched at edge %0d, expected edge %0d",
++                       period, period_edge(frame_first_edges[0]), frame_done_edge - FRAME_ROWS));
++      watch_frame_irq(frame_done_edge, calibrating ? 4'b0000 : event_enable, $sformatf("period %0d", period));
++
++      // Calibration sees the second event alone
++      if (calibrating) begin
++        wait_period_edge(SECOND_WATCH_CYCLES);
++        if (period_edge($realtime) > SECOND_WATCH_CYCLES + 2)
++          fail($sformatf("period %0d: IRQ_STATUS cleared late, at edge %0d", period, period_edge($realtime)));
++        clear_irq(4'b1111);
++        irq_rise_edges.delete();
++        set_irq_enable(event_enable);
++      end
++
++      // Clear of a count of 1, with the second event 2 or 3 cycles later
++      if (!calibrating) begin
++        event_edge   = align_kind ? align_second : incomplete_second;
++        offset       = is_cfg_edge(edge_at(event_edge)) ? 2 : 3;
++        clear_number = event_edge - offset;
++        event_clear  = edge_at(clear_number);
++        what = $sformatf("period %0d, second %s %0d cycles after a clear of 1",
++                         period, align_kind ? string'("alignment error") : string'("incomplete set"), offset);
++        aimed_clear(event_edge, offset, 0, 0, align_kind ? REG_ALIGN_ERRORS : REG_INCOMPLETE_FRAMES,
++                    2, 1, what);
++      end
++
++      // Interrupts and counters once the period's events are over
++      wait_period_edge(SECOND_SETTLE_CYCLES);
++      if (frame_done_edges.size() != 1)
++        fail($sformatf("period %0d: %0d frames ended, expected 1", period, frame_done_edges.size()));
++      if (irq_rise_edges.size() == 0)
++        fail($sformatf("period %0d: no cfg_irq for IRQ_ENABLE 0x%0h", period, event_enable));
++      else if (calibrating && align_kind)
++        align_second_rise[phase] = period_edge(irq_rise_edges[0]);
++      else if (calibrating)
++        incomplete_second_rise[phase] = period_edge(irq_rise_edges[0]);
++      else if (period_edge(irq_rise_edges[0]) != (align_kind ? align_rise[phase] : incomplete_rise[phase]))
++        fail($sformatf("period %0d: cfg_irq for IRQ_ENABLE 0x%0h rose at edge %0d, not as in the calibration",
++                       period, event_enable, period_edge(irq_rise_edges[0])));
++      axi_expect(REG_IRQ_STATUS, calibrating ? 32'h6 : 32'h7, 32'h7, $sformatf("IRQ_STATUS in period %0d", period));
++
++      if (step == 3) begin
++        if (incomplete_second_rise[0] - incomplete_second_rise[1] != 1
++            && incomplete_second_rise[1] - incomplete_second_rise[0] != 1)
++          fail($sformatf("cfg_irq for the second incomplete set rose at edges %0d and %0d in the two clk_cfg phases",
++                         incomplete_second_rise[0], incomplete_second_rise[1]));
++        if (align_second_rise[0] - align_second_rise[1] != 1 && align_second_rise[1] - align_second_rise[0] != 1)
++          fail($sformatf("cfg_irq for the second alignment error rose at edges %0d and %0d in the two clk_cfg phases",
++                         align_second_rise[0], align_second_rise[1]));
++        incomplete_second = (incomplete_second_rise[0] < incomplete_second_rise[1] ?
++                             incomplete_second_rise[0] : incomplete_second_rise[1]) - 2;
++        align_second      = (align_second_rise[0] < align_second_rise[1] ?
++                             align_second_rise[0] : align_second_rise[1]) - 2;
++        note($sformatf("second incomplete set counted at edge %0d, second alignment error at edge %0d",
++                       incomplete_second, align_second));
++        if (incomplete_second <= incomplete_edge + 2 || align_second <= align_edge + 2)
++          fail("second events not after the first ones");
++      end
++
++      align_expected      = 2;
++      incomplete_expected = 2;
++      if (!calibrating) begin
++        align_expected      = int'(align_edge > clear_number + 2) + int'(align_second > clear_number + 2);
++        incomplete_expected = int'(incomplete_edge > clear_number + 2) + int'(incomplete_second > clear_number + 2);
++      end
++      expect_counters(frames_after(event_clear), align_expected, incomplete_expected,
++                      $sformatf("at the end of period %0d", period));
++    end
 +  endtask
 +
 +  // ==========================================================================
@@ -612,11 +770,11 @@ diff -ruN a/tb/ilv_tb.sv b/tb/ilv_tb.sv
      void'($value$plusargs("test=%s", test_name));
      void'($value$plusargs("seed=%d", stream_seed));
 -    limit = 12000.0;
-+    limit = test_name == "clear" ? 20000.0 : 12000.0;
++    limit = test_name == "clear" ? 40000.0 : 12000.0;
      fork
        begin
          #(limit);
-@@ -1961,6 +2446,7 @@
+@@ -1961,6 +2581,7 @@
        "markers":         run_markers();
        "marker_sweep":    run_marker_sweep();
        "axi":             run_axi();
