@@ -123,10 +123,10 @@ through against the RTL. The cases that stood are listed below.
 +--------+--------------------------------------+------------+--------------------------------------+------------------------------------+
 | ID     | Failing case                         | Severity   | Fix or outcome                       | Covered by                         |
 +========+======================================+============+======================================+====================================+
-| E1-1   | Every replayed period of the clear   | medium     | The clear run writes the clear with  | clear (see section 13.1 of the     |
-|        | run starts from counts of 0, so a    |            | the error counters non-zero where    | Jepara-ILV Specification)          |
-|        | stale prepared increment of          |            | it can; what it cannot reach is      |                                    |
-|        | ALIGN_ERRORS or INCOMPLETE_FRAMES    |            | listed in the README.                |                                    |
+| E1-1   | Every replayed period of the clear   | medium     | Periods with a second lane 3 reset   | clear (Specification section       |
+|        | run starts from counts of 0, so a    |            | clear each error counter at a count  | 13.1), which two mutants with a    |
+|        | stale prepared increment of          |            | of 1, with its second event counted  | stale prepared increment fail      |
+|        | ALIGN_ERRORS or INCOMPLETE_FRAMES    |            | 2 and 3 cycles after the clear.      |                                    |
 |        | after a clear reads 1 either way.    |            |                                      |                                    |
 +--------+--------------------------------------+------------+--------------------------------------+------------------------------------+
 | E1-2   | cfg_rst_n asserted in the clk_cfg    | low        | Documented, not gated: a reset term  | Interface section 9, Specification |

@@ -1080,7 +1080,9 @@ clear           counter clear while idle, in mid-frame, and in the clk_core
                 cycles of the clear and the one after), against an incomplete
                 set and an alignment error inside and just outside the clear,
                 reads accepted one clk_cfg cycle before and at the write's
-                edge, IRQ_STATUS still set by an event that is not counted,
+                edge, a clear of ALIGN_ERRORS and INCOMPLETE_FRAMES at a count
+                of 1 with the period's second event 2 and 3 cycles later,
+                IRQ_STATUS still set by an event that is not counted,
                 writes that must not clear (bit 1 at 0, WSTRB bit 0 at 0, the
                 ten addresses one bit away from CTRL), CTRL.shuffle written by
                 the same access, and bit 1 reading 0
@@ -1092,7 +1094,9 @@ cycles, which is 1,000 clk_hb cycles. Every event of a period then falls on
 the same clk_core edge. The count is odd, so clk_cfg alternates its phase
 from one period to the next, and the cfg_irq edges of two periods place each
 event on its exact clk_core edge. Each period checks that its first frame
-and cfg_irq repeat at the edges found. The run fails on the RTL of release
+and cfg_irq repeat at the edges found. In the last eight periods lane 3 is
+reset a second time, in frame 3, which gives a second alignment error and
+incomplete set, so that a clear meets counts of 1. The run fails on the RTL of release
 1.0 (``make check-eco-bench``), and so do the runs axi and reset_core_cfg on
 its ID.
 

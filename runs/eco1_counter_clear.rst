@@ -158,10 +158,15 @@ synthesized netlist and on the final netlist (bench, gatesim). The new run
 clear and the ID checks in the runs axi and reset_core_cfg fail on the RTL
 of release 1.0, as ``make check-eco-bench`` shows. Mutants: 28 of 30 caught
 (93.3%) and 19 of 20 control mutants (95%), with the survivors of 1.0. None
-of sign-off's 50 mutants fell in the new logic. Nineteen mutants of the new
-logic were also tried by hand on a scratch copy of the RTL while the run was
-written, and the testbench caught all of them. They are not part of the
-repository and were not run again on the final patch.
+of sign-off's 50 mutants fell in the new logic. Twenty-one mutants of the
+new logic were also tried by hand on scratch copies of the RTL while the run
+was written, and the testbench caught all of them. Two of them leave the
+prepared increment of the error counters stale after a clear. They passed
+the first version of the run, whose periods all start from counts of 0, and
+the run now clears those counters at a count of 1 (read back two cycles
+before the clear) with the period's second event 3 cycles later, where they
+read 2 instead of 1. The mutants are not part of the repository, and the
+first nineteen were run on an earlier version of the run.
 
 ``make checks`` runs every own check on the ECO layout as well: scan shift,
 utilization, flat timing, congestion, four-state reset on the patched RTL and
@@ -171,9 +176,8 @@ in ``runs/release_1_1.rst``.
 6. Left open
 ------------
 
-* A stale prepared increment of ALIGN_ERRORS or INCOMPLETE_FRAMES after a
-  clear is not caught, because every replayed period of the clear run starts
-  from a count of 0. FRAME_COUNT's case is covered.
+* The error counters are cleared at counts of 0 and 1 only, never at
+  saturation (0xFFFF).
 * The clear run's calibration assumes that a clk_cfg edge sees clk_core
   values updated at the same edge, as the simulators order them with zero
   delay. The run checks this against fec_last in every period.
