@@ -12,7 +12,7 @@ Release 1.1 is version 2 of the block. It adds CTRL.clear_counters and reads
 ID 0x494C5602 (Jepara-ILV Interface, section 6.4), as a functional ECO on
 the routed top of release 1.0 (run eco1_counter_clear). It holds the layouts
 of lane run 005, top run top_005_outline and the ECO, all built from the
-flow and patch of commit 601cbac. The commit that adds this record is the
+flow and patch of commit 601cbac. Commit f038ad3 adds this record and is the
 release. The lane's and the 1.0 top's inputs are those of release 1.0
 (commit 042d711), and ``make`` still builds and signs off that top.
 
