@@ -30,3 +30,8 @@ foreach {check delay} {setup max hold min} {
 
 report_checks -path_delay max -sort_by_slack -group_path_count 3 -digits 1 > $::env(REPORT_PREFIX)_setup.rpt
 report_checks -path_delay min -sort_by_slack -group_path_count 3 -digits 1 > $::env(REPORT_PREFIX)_hold.rpt
+
+# ----------------------------------------------------------------------------
+# Worst slack through each class of lane pins
+# ----------------------------------------------------------------------------
+source [file join [file dirname [info script]] boundary_classes.tcl]
