@@ -10,7 +10,7 @@ FLOW_HOME     ?= /opt/orfs/flow
 
 .DEFAULT_GOAL := help
 .DELETE_ON_ERROR:
-.PHONY: help synth floorplan floorplan-picture place ci-place equiv check-floorplan views timing-place \
+.PHONY: help synth floorplan floorplan-picture place ci-place equiv check-floorplan views views-v2 timing-place \
         timing-route check-clocks picture lane-place equiv-lane ci early clean-layout cts groute route \
         final gds signoff-lane signoff-top signoff-eco1 signoff handoff handoff-sources check-handoff eco-source eco-picture FORCE
 
@@ -40,7 +40,7 @@ FLOW_VARIABLES := DESIGN_NAME VERILOG_FILES SDC_FILE LIB_FILES SLOW_LIB_FILES FA
                   POST_RESIZE_TCL PRE_DETAIL_PLACE_TCL PRE_CTS_TCL POST_CTS_TCL \
                   PRE_GLOBAL_ROUTE_TCL POST_GLOBAL_ROUTE_TCL PRE_DETAIL_ROUTE_TCL \
                   POST_DETAIL_ROUTE_TCL PRE_FILLCELL_TCL PRE_FINAL_REPORT_TCL ILV_FLOW_SDC \
-                  HOLD_SLACK_MARGIN SHIFT_HOLD_SDC ECO_TCL ECO_HOLD_SDC ECO_HOLD_MARGIN \
+                  HOLD_SLACK_MARGIN SHIFT_HOLD_SDC ECO_TCL ECO_HOLD_SDC ECO_HOLD_SDCS ECO_HOLD_MARGIN \
                   ECO_PATCH ECO_SOURCE ECO_START ECO_EDIT_TCL ECO_HOLD_TCL ECO_MODES \
                   FILL_CELLS \
                   MIN_ROUTING_LAYER MIN_CLK_ROUTING_LAYER \
@@ -98,7 +98,7 @@ CTS_INPUTS   = $(FLOW_PRE_CTS_TCL) $(FLOW_POST_CTS_TCL) $(FLOW_ILV_FLOW_SDC) \
 ROUTE_INPUTS = $(FLOW_PRE_GLOBAL_ROUTE_TCL) $(FLOW_POST_GLOBAL_ROUTE_TCL) \
                $(FLOW_PRE_DETAIL_ROUTE_TCL) $(FLOW_POST_DETAIL_ROUTE_TCL) \
                $(FLOW_PRE_FILLCELL_TCL) $(FLOW_PRE_FINAL_REPORT_TCL) \
-               $(FLOW_ECO_TCL) $(FLOW_ECO_HOLD_SDC)
+               $(FLOW_ECO_TCL) $(FLOW_ECO_HOLD_SDC) $(FLOW_ECO_HOLD_SDCS)
 
 $(BUILD)/cts.inputs: FORCE
 	$(call content_stamp,$(CTS_INPUTS),,rm -f $(RESULTS)/[4-6]_*;)
@@ -198,15 +198,19 @@ $(RESULTS)/5_route.odb: $(RESULTS)/5_1_grt.odb FORCE
 	$(FLOW_STAGE) route
 	if [ -n '$(FLOW_ECO_TCL)' ] && { [ ! -e $(ECO_LOG) ] || \
 	     [ $(RESULTS)/5_3_fillcell.odb -nt $(ECO_LOG) ]; }; then \
-	  STAGE_DB=$(RESULTS)/5_3_fillcell.odb OUTPUT_DB=$@ ECO_HOLD_SDC=$(FLOW_ECO_HOLD_SDC) \
-	  SLOW_LIB_FILES='$(FLOW_SLOW_LIB_FILES)' FAST_LIB_FILES='$(FLOW_FAST_LIB_FILES)' \
-	  PLATFORM_DIR=$(FLOW_PLATFORM_DIR) DONT_USE_CELLS='$(FLOW_DONT_USE_CELLS)' \
-	  HOLD_SLACK_MARGIN=$(FLOW_ECO_HOLD_MARGIN) FILL_CELLS='$(FLOW_FILL_CELLS)' \
-	  FASTROUTE_TCL=$(FLOW_FASTROUTE_TCL) MIN_ROUTING_LAYER=$(FLOW_MIN_ROUTING_LAYER) \
-	  MAX_ROUTING_LAYER=$(FLOW_MAX_ROUTING_LAYER) MIN_CLK_ROUTING_LAYER=$(FLOW_MIN_CLK_ROUTING_LAYER) \
-	    $(PNR_EXE) -exit -no_init -threads $(NUM_CORES) $(FLOW_ECO_TCL) \
-	    > $(ECO_LOG).tmp 2>&1 || { tail $(ECO_LOG).tmp; exit 1; }; \
-	  mv $(ECO_LOG).tmp $(ECO_LOG); grep -E 'RSZ-0032|FLW-0851|worst slack' $(ECO_LOG); \
+	  rm -f $(ECO_LOG); database=$(RESULTS)/5_3_fillcell.odb; \
+	  for sdc in $(or $(FLOW_ECO_HOLD_SDCS),$(FLOW_ECO_HOLD_SDC)); do \
+	    STAGE_DB=$$database OUTPUT_DB=$@ ECO_HOLD_SDC=$$sdc \
+	    SLOW_LIB_FILES='$(FLOW_SLOW_LIB_FILES)' FAST_LIB_FILES='$(FLOW_FAST_LIB_FILES)' \
+	    PLATFORM_DIR=$(FLOW_PLATFORM_DIR) DONT_USE_CELLS='$(FLOW_DONT_USE_CELLS)' \
+	    HOLD_SLACK_MARGIN=$(FLOW_ECO_HOLD_MARGIN) FILL_CELLS='$(FLOW_FILL_CELLS)' \
+	    FASTROUTE_TCL=$(FLOW_FASTROUTE_TCL) MIN_ROUTING_LAYER=$(FLOW_MIN_ROUTING_LAYER) \
+	    MAX_ROUTING_LAYER=$(FLOW_MAX_ROUTING_LAYER) MIN_CLK_ROUTING_LAYER=$(FLOW_MIN_CLK_ROUTING_LAYER) \
+	      $(PNR_EXE) -exit -no_init -threads $(NUM_CORES) $(FLOW_ECO_TCL) \
+	      > $(ECO_LOG).tmp 2>&1 || { tail $(ECO_LOG).tmp; exit 1; }; \
+	    cat $(ECO_LOG).tmp >> $(ECO_LOG); rm $(ECO_LOG).tmp; database=$@; \
+	  done; \
+	  grep -E 'RSZ-0032|FLW-0851|worst slack' $(ECO_LOG); \
 	fi
 
 # ----------------------------------------------------------------------------
@@ -428,6 +432,36 @@ $(VIEW_DIR)/$(DESIGN).lef: $(RESULTS)/6_final.odb flow/common/write_views.tcl $(
 	done
 	ls $(VIEW_DIR)
 
+# Views of the version 2 top. The flow constraints waive hold at the
+# partition's scan inputs, scan outputs and configuration inputs, which are
+# held or asynchronous while the functional clocks run, so the views above
+# carry no hold check there. These views keep those checks, and the top's
+# own constraints judge them by mode.
+VIEW_V2_DIR = $(BUILD)/views_v2
+VIEW_V2_EDITS = -e 's/^set_false_path -hold -from \[get_ports cfg_\*\]$$/\# &/' \
+                -e 's/^set_false_path -hold -from \$$static_inputs$$/set_false_path -hold -from [get_ports {lane_rst_n core_rst_n}]/' \
+                -e 's/^set_false_path -hold -to \$$static_outputs$$/set_false_path -hold -to [get_ports sts_*]/'
+
+views-v2: $(VIEW_V2_DIR)/$(DESIGN).lef
+
+$(VIEW_V2_DIR)/$(DESIGN).lef: $(RESULTS)/6_final.odb flow/common/write_views.tcl $(BUILD)/synth.inputs
+	mkdir -p $(VIEW_V2_DIR)
+	grep -v '^ *set_driving_cell' $(FLOW_SDC_FILE) | sed $(VIEW_V2_EDITS) > $(VIEW_V2_DIR)/views.sdc
+	@changed=$$(grep -v '^ *set_driving_cell' $(FLOW_SDC_FILE) | diff - $(VIEW_V2_DIR)/views.sdc | grep -c '^>'); \
+	  test $$changed -eq 3 || { echo "FAIL views v2: $$changed hold exceptions changed in $(FLOW_SDC_FILE), not 3"; exit 1; }
+	for corner in SS TT FF; do \
+	  case $$corner in \
+	    SS) libs='$(FLOW_SLOW_LIB_FILES)'; lef=1 ;; \
+	    TT) libs='$(FLOW_TC_NLDM_LIB_FILES)'; lef= ;; \
+	    FF) libs='$(FLOW_FAST_LIB_FILES)'; lef= ;; \
+	  esac; \
+	  CORNER_NAME=$$corner CORNER_LIB_FILES="$$libs" WRITE_LEF=$$lef STAGE_DB=$< \
+	  VIEW_SDC=$(VIEW_V2_DIR)/views.sdc VIEW_DIR=$(VIEW_V2_DIR) PLATFORM_DIR=$(FLOW_PLATFORM_DIR) \
+	    $(PNR_EXE) -exit -no_init -threads $(NUM_CORES) flow/common/write_views.tcl \
+	    > $(VIEW_V2_DIR)/$$corner.log 2>&1 || { tail $(VIEW_V2_DIR)/$$corner.log; exit 1; }; \
+	done
+	ls $(VIEW_V2_DIR)
+
 # ----------------------------------------------------------------------------
 # Sign-off of the lane
 # ----------------------------------------------------------------------------
@@ -629,7 +663,7 @@ CHECKS  = build/checks
 # Folder names also tell the ECO's layout (top_eco1) from the release's
 CHECK_TAG = $(patsubst ilv_%,%,$(DESIGN))
 LEVEL_CHECKS = check-scan check-util
-TOP_CHECKS   = check-flat check-congestion
+TOP_CHECKS   = check-flat check-congestion check-hold
 
 .PHONY: checks check-xstate check-mux check-pins check-eco-bench $(LEVEL_CHECKS) $(TOP_CHECKS)
 
@@ -701,7 +735,7 @@ FLAT_DIR        = $(CHECKS)/flat_$(CHECK_TAG)
 FLAT_NETLISTS   = $(RESULTS)/6_final.v $(LANE_NETLIST)
 FLAT_TOP_SPEF   = $(RESULTS)/6_final.spef
 FLAT_LANE_SPEF  = build/ilv_lane/results/6_final.spef
-FLAT_LANE_VIEW  = build/ilv_lane/views/ilv_lane.lef
+FLAT_LANE_VIEW  = $(filter %/ilv_lane.lef,$(FLOW_ADDITIONAL_LEFS))
 FLAT_PARTITIONS = $(foreach lane,0 1 2 3,u_lane$(lane) $(FLAT_LANE_SPEF))
 FLAT_SS_LIBS    = $(filter-out %/ilv_lane_SS.lib,$(FLOW_SLOW_LIB_FILES))
 FLAT_FF_LIBS    = $(filter-out %/ilv_lane_FF.lib,$(FLOW_FAST_LIB_FILES))
@@ -722,6 +756,12 @@ FLAT_SESSION    = NETLISTS='$(FLAT_NETLISTS)' TOP=ilv_top TOP_SPEF=$(FLAT_TOP_SP
 # clock at each corner.
 FLAT_SIGNOFF = build/signoff/$(DESIGN)
 
+# The views of version 2 time every lane pin class, so only there does the
+# shift constraint lose no lane view line, and only there are flat and view
+# slack compared class by class.
+FLAT_BOUNDARY          = $(filter %/views_v2/ilv_lane.lef,$(FLAT_LANE_VIEW))
+FLAT_SHIFT_VIEW_LINES  = $(if $(FLAT_BOUNDARY),0,1)
+
 check-flat: scripts/flat_load.tcl scripts/flat_timing.tcl scripts/flat_sdc.py flow/common/check_clocks.tcl
 	$(call need_files,flat timing,$(FLAT_NETLISTS) $(FLAT_TOP_SPEF) $(FLAT_LANE_SPEF) $(RESULTS)/6_final.odb)
 	@test -f $(FLAT_SIGNOFF)/report.json \
@@ -734,12 +774,14 @@ check-flat: scripts/flat_load.tcl scripts/flat_timing.tcl scripts/flat_sdc.py fl
 	  echo "FAIL flat timing: $(LANE_NETLIST) is newer than $(FLAT_LANE_VIEW), on which the top was laid out"; status=1; \
 	fi; \
 	for mode in F1 F2 shift; do \
-	  sdc=constraints/ilv_top_$$(echo $$mode | tr A-Z a-z).sdc; \
+	  case $$mode in F1) sdc=constraints/ilv_top_f1.sdc ;; F2) sdc=constraints/ilv_top_f2.sdc ;; \
+	    shift) sdc=$(FLOW_SHIFT_HOLD_SDC) ;; esac; \
 	  grep -v -e '^set_disable_timing .*\[get_cells u_lane\*\]' -e '^set_min_delay .*\[get_pins u_lane\*/cfg_\*\]' \
 	    $$sdc > $(FLAT_DIR)/$$mode.sdc; \
 	  removed=$$(( $$(wc -l < $$sdc) - $$(wc -l < $(FLAT_DIR)/$$mode.sdc) )); \
-	  if [ $$removed -ne 1 ]; then \
-	    echo "FAIL flat timing $$mode: $$removed lane view lines left out of $$sdc, not 1"; status=1; \
+	  expected=$$(case $$mode in shift) echo $(FLAT_SHIFT_VIEW_LINES) ;; *) echo 1 ;; esac); \
+	  if [ $$removed -ne $$expected ]; then \
+	    echo "FAIL flat timing $$mode: $$removed lane view lines left out of $$sdc, not $$expected"; status=1; \
 	  fi; \
 	  for corner in SS FF TT; do \
 	    case $$corner in SS) libs='$(FLAT_SS_LIBS)' ;; FF) libs='$(FLAT_FF_LIBS)' ;; TT) libs='$(FLAT_TT_LIBS)' ;; esac; \
@@ -755,6 +797,26 @@ check-flat: scripts/flat_load.tcl scripts/flat_timing.tcl scripts/flat_sdc.py fl
 	done; \
 	python3 scripts/flat_compare.py $(FLAT_SIGNOFF)/report.json $(RESULTS)/6_final.odb \
 	  $(FLAT_DIR)/timing_*.log || status=1; \
+	if [ -n '$(FLAT_BOUNDARY)' ]; then \
+	  for mode in F1 F2 shift; do \
+	    case $$mode in F1) sdc=constraints/ilv_top_f1.sdc ;; F2) sdc=constraints/ilv_top_f2.sdc ;; \
+	      shift) sdc=$(FLOW_SHIFT_HOLD_SDC) ;; esac; \
+	    for corner in SS FF TT; do \
+	      case $$corner in SS) libs='$(FLOW_SLOW_LIB_FILES)' ;; FF) libs='$(FLOW_FAST_LIB_FILES)' ;; \
+	        TT) libs='$(FLAT_TT_LIBS) $(dir $(FLAT_LANE_VIEW))ilv_lane_TT.lib' ;; esac; \
+	      python3 scripts/flat_sdc.py $$sdc $(FLAT_SIGNOFF)/timing/$$mode/$$corner/effective.sdc \
+	        $(FLAT_DIR)/view_$${mode}_$$corner.sdc > /dev/null || { echo "FAIL boundary timing $$mode $$corner: no constraints"; status=1; continue; }; \
+	      BOUNDARY_SETUP=view MODE=$$mode CORNER=$$corner CORNER_LIB_FILES="$$libs" STAGE_DB=$(RESULTS)/6_final.odb \
+	      TOP_SPEF=$(FLAT_TOP_SPEF) MODE_SDC=$(FLAT_DIR)/view_$${mode}_$$corner.sdc \
+	        timeout 900 $(PNR_EXE) -exit -no_init -threads 4 scripts/boundary_timing.tcl \
+	        > $(FLAT_DIR)/boundary_$${mode}_$$corner.log 2>&1 \
+	        || { tail -3 $(FLAT_DIR)/boundary_$${mode}_$$corner.log; echo "FAIL boundary timing $$mode $$corner: session failed"; status=1; }; \
+	    done; \
+	  done; \
+	  python3 scripts/boundary_compare.py 3 $(FLAT_DIR)/timing_*.log -- $(FLAT_DIR)/boundary_*.log \
+	    > $(FLAT_DIR)/boundary.txt || status=1; \
+	  tail -1 $(FLAT_DIR)/boundary.txt; \
+	fi; \
 	for mode in F1 F2; do for corner in SS FF; do \
 	  case $$corner in SS) libs='$(FLAT_SS_LIBS)' ;; FF) libs='$(FLAT_FF_LIBS)' ;; esac; \
 	  log=$(FLAT_DIR)/clocks_$${mode}_$$corner.log; \
@@ -763,6 +825,46 @@ check-flat: scripts/flat_load.tcl scripts/flat_timing.tcl scripts/flat_sdc.py fl
 	    timeout 900 $(PNR_EXE) -exit -no_init -threads 4 flow/common/check_clocks.tcl > $$log 2>&1 || status=1; \
 	  grep -E '^(mode|F[12]) ' $$log || { tail -3 $$log; echo "FAIL clocks $$mode $$corner: no result"; status=1; }; \
 	done; done; \
+	test $$status -eq 0
+
+# Hold buffers of the routed top by the stage that inserted them, the modes
+# that need them and their path class, timed at the fast corner on the final
+# parasitics. HOLD_BUFFER_LIMIT, where given, bounds their number.
+HOLD_DIR    = $(CHECKS)/hold_$(CHECK_TAG)
+HOLD_STAGES = place:3_4_place_resized tree:4_1_cts shift:4_cts routed:6_1_fill
+# An ECO's earlier stages are those of the database it starts from
+HOLD_STAGE_DB = $(if $(and $(FLOW_ECO_START),$(filter-out routed:%,$(1))),$(dir $(FLOW_ECO_START)),$(RESULTS)/)$(lastword $(subst :, ,$(1))).odb
+HOLD_BUFFER_LIMIT ?=
+
+check-hold: scripts/hold_census.tcl scripts/hold_census.py
+	$(call need_files,hold census,$(foreach stage,$(HOLD_STAGES),$(call HOLD_STAGE_DB,$(stage))) \
+	  $(RESULTS)/6_final.odb $(FLAT_TOP_SPEF))
+	@rm -rf $(HOLD_DIR) && mkdir -p $(HOLD_DIR)
+	@status=0; \
+	for entry in $(foreach stage,$(HOLD_STAGES),$(firstword $(subst :, ,$(stage))):$(call HOLD_STAGE_DB,$(stage))); do \
+	  stage=$${entry%%:*}; MODE_SDC= STAGE_DB=$${entry#*:} OUTPUT=$(HOLD_DIR)/names_$$stage.txt \
+	    $(PNR_EXE) -exit -no_init -threads 1 scripts/hold_census.tcl > $(HOLD_DIR)/names_$$stage.log 2>&1 \
+	    || { tail -3 $(HOLD_DIR)/names_$$stage.log; echo "FAIL hold census: no list of stage $$stage"; status=1; }; \
+	done; \
+	for mode in F1 F2 shift; do \
+	  case $$mode in F1) sdc=constraints/ilv_top_f1.sdc ;; F2) sdc=constraints/ilv_top_f2.sdc ;; \
+	    shift) sdc=$(FLOW_SHIFT_HOLD_SDC) ;; esac; \
+	  CORNER_LIB_FILES='$(FLOW_FAST_LIB_FILES)' MODE_NAME=$$mode MODE_SDC=$$sdc STAGE_DB=$(RESULTS)/6_final.odb \
+	  SPEF=$(FLAT_TOP_SPEF) PLATFORM_DIR=$(FLOW_PLATFORM_DIR) OUTPUT=$(HOLD_DIR)/paths_$$mode.txt \
+	    timeout 1800 $(PNR_EXE) -exit -no_init -threads 4 scripts/hold_census.tcl > $(HOLD_DIR)/paths_$$mode.log 2>&1 \
+	    || { tail -3 $(HOLD_DIR)/paths_$$mode.log; echo "FAIL hold census $$mode: session failed"; status=1; }; \
+	done; \
+	python3 scripts/hold_census.py \
+	  $$(for stage in $(HOLD_STAGES); do printf '%s=%s,' $${stage%%:*} $(HOLD_DIR)/names_$${stage%%:*}.txt; done | sed 's/,$$//') \
+	  place=$(FLOW_HOLD_SLACK_MARGIN),tree=$(FLOW_HOLD_SLACK_MARGIN),shift=$(FLOW_HOLD_SLACK_MARGIN),routed=$(FLOW_ECO_HOLD_MARGIN) \
+	  F1=$(HOLD_DIR)/paths_F1.txt F2=$(HOLD_DIR)/paths_F2.txt shift=$(HOLD_DIR)/paths_shift.txt \
+	  --table $(HOLD_DIR)/buffers.tsv > $(HOLD_DIR)/census.txt || status=1; \
+	cat $(HOLD_DIR)/census.txt; \
+	count=$$(awk '$$1 == "all" {print $$NF}' $(HOLD_DIR)/census.txt); \
+	if [ -z "$$count" ]; then echo "FAIL hold census: no total"; status=1; \
+	elif [ -n '$(HOLD_BUFFER_LIMIT)' ] && [ $$count -gt $(HOLD_BUFFER_LIMIT) ]; then \
+	  echo "FAIL hold census: $$count hold buffers, limit $(HOLD_BUFFER_LIMIT)"; status=1; \
+	else echo "PASS hold census: $$count hold buffers$(if $(HOLD_BUFFER_LIMIT), against a limit of $(HOLD_BUFFER_LIMIT))"; fi; \
 	test $$status -eq 0
 
 # Overflow of the top's global route, and its congestion map. An ECO's
