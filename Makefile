@@ -12,7 +12,7 @@ FLOW_HOME     ?= /opt/orfs/flow
 .DELETE_ON_ERROR:
 .PHONY: help synth floorplan floorplan-picture place ci-place equiv check-floorplan views views-v2 timing-place \
         timing-route check-clocks picture lane-place equiv-lane ci early clean-layout cts groute route \
-        final gds signoff-lane signoff-top signoff-eco1 signoff handoff handoff-sources check-handoff eco-source eco-picture FORCE
+        final gds signoff-lane signoff-top signoff-eco1 signoff-v2 signoff handoff handoff-sources check-handoff eco-source eco-picture FORCE
 
 help:
 	@echo "make synth | floorplan | place | cts | groute | route | final | gds | views"
@@ -489,12 +489,23 @@ signoff-eco1:
 	signoff run signoff/ilv_top_eco1.toml
 
 # ----------------------------------------------------------------------------
-# Sign-off of both levels and the ECO
+# Sign-off of the version 2 top, laid out again
+# ----------------------------------------------------------------------------
+# The patched RTL is laid out from synthesis on the lane's second set of
+# views, which are written from its routed database as it stands.
+signoff-v2:
+	$(MAKE) final gds views views-v2 DESIGN_CONFIG=flow/ilv_lane/config.mk
+	$(MAKE) synth final gds DESIGN_CONFIG=flow/ilv_top_v2/config.mk
+	signoff run signoff/ilv_top_v2.toml
+
+# ----------------------------------------------------------------------------
+# Sign-off of both levels, the ECO and the version 2 top
 # ----------------------------------------------------------------------------
 signoff:
 	$(MAKE) signoff-lane
 	$(MAKE) signoff-top
 	$(MAKE) signoff-eco1
+	$(MAKE) signoff-v2
 	$(MAKE) checks
 	$(MAKE) handoff check-handoff
 
@@ -510,10 +521,15 @@ HANDOFF         ?= build/handoff
 HANDOFF_CHECK   ?= build/handoff_check
 HANDOFF_LEVELS  ?= ilv_lane ilv_top
 
-# Release 1.1 hands off the lane of release 1.0 and the top after its ECO.
-# Each level's layout and sign-off run are reached through a link by the
-# level's name.
-HANDOFF_FROM    ?= ilv_lane:ilv_lane ilv_top:ilv_top_eco1
+# Release 1.2 hands off the lane of release 1.0, with the views that also
+# time its scan and configuration pins, and the version 2 top laid out on
+# them. Each level's layout and sign-off run are reached through a link by
+# the level's name.
+HANDOFF_FROM       ?= ilv_lane:ilv_lane ilv_top:ilv_top_v2
+HANDOFF_LANE_VIEWS ?= views_v2
+HANDOFF_SHIFT_SDC  ?= constraints/ilv_top_v2_shift.sdc
+handoff_views       = $(if $(filter ilv_lane,$(1)),$(HANDOFF_LANE_VIEWS),views)
+handoff_constraints = $(if $(filter ilv_top_shift,$(1)_$(2)),$(HANDOFF_SHIFT_SDC),constraints/$(1)_$(2).sdc)
 HANDOFF_SOURCES  = build/handoff_from
 HANDOFF_LAYOUTS  = $(HANDOFF_SOURCES)/layout
 HANDOFF_SIGNOFF ?= $(HANDOFF_SOURCES)/signoff
@@ -568,19 +584,20 @@ handoff-sources:
 
 handoff: handoff-sources
 	$(call need_files,hand-off,$(foreach level,$(HANDOFF_LEVELS),$(HANDOFF_LAYOUTS)/$(level)/final.gds \
-	  $(HANDOFF_LAYOUTS)/$(level)/views/$(level).lef $(HANDOFF_LAYOUTS)/$(level)/results/6_final.v \
+	  $(HANDOFF_LAYOUTS)/$(level)/$(call handoff_views,$(level))/$(level).lef $(HANDOFF_LAYOUTS)/$(level)/results/6_final.v \
 	  $(HANDOFF_SIGNOFF)/$(level)/report.json \
-	  $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_LAYOUTS)/$(level)/views/$(level)_$(corner).lib \
+	  $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_LAYOUTS)/$(level)/$(call handoff_views,$(level))/$(level)_$(corner).lib \
 	    $(HANDOFF_SIGNOFF)/$(level)/parasitics/$(corner).spef)))
 	python3 scripts/handoff_manifest.py --current $(HANDOFF_SIGNOFF) $(HANDOFF_LEVELS)
 	rm -rf $(HANDOFF) $(HANDOFF_CHECK)/arrival
 	mkdir -p $(addprefix $(HANDOFF)/,$(HANDOFF_LEVELS))
 	set -e; for level in $(HANDOFF_LEVELS); do \
+	  views=views; if [ $$level = ilv_lane ]; then views=$(HANDOFF_LANE_VIEWS); fi; \
 	  gzip -n -9 -c $(HANDOFF_LAYOUTS)/$$level/final.gds > $(HANDOFF)/$$level/$$level.gds.gz; \
-	  $(UNSTAMP) $(HANDOFF_LAYOUTS)/$$level/views/$$level.lef > $(HANDOFF)/$$level/$$level.lef; \
+	  $(UNSTAMP) $(HANDOFF_LAYOUTS)/$$level/$$views/$$level.lef > $(HANDOFF)/$$level/$$level.lef; \
 	  $(UNSTAMP) $(HANDOFF_LAYOUTS)/$$level/results/6_final.v > $(HANDOFF)/$$level/$$level.v; \
 	  for corner in $(HANDOFF_CORNERS); do \
-	    $(UNSTAMP) $(HANDOFF_LAYOUTS)/$$level/views/$${level}_$$corner.lib | gzip -n -9 > $(HANDOFF)/$$level/$${level}_$$corner.lib.gz; \
+	    $(UNSTAMP) $(HANDOFF_LAYOUTS)/$$level/$$views/$${level}_$$corner.lib | gzip -n -9 > $(HANDOFF)/$$level/$${level}_$$corner.lib.gz; \
 	  done; \
 	  spef=$(HANDOFF_SIGNOFF)/$$level/parasitics; \
 	  if [ $$(sha256sum $(foreach corner,$(HANDOFF_CORNERS),$$spef/$(corner).spef) | cut -d' ' -f1 | sort -u | wc -l) -eq 1 ]; then \
@@ -602,7 +619,7 @@ handoff_sdc_file = $(HANDOFF)/$(call handoff_level,$(1))/$(1).sdc
 
 $(HANDOFF_CHECK)/arrival/%.log: scripts/flat_sdc.py scripts/handoff_arrival.tcl scripts/handoff_load.tcl scripts/handoff_sdc.py
 	@mkdir -p $(dir $@)
-	python3 scripts/flat_sdc.py constraints/$(call handoff_level,$*)_$(call handoff_mode,$*).sdc \
+	python3 scripts/flat_sdc.py $(call handoff_constraints,$(call handoff_level,$*),$(call handoff_mode,$*)) \
 	  $(HANDOFF_SIGNOFF)/$(call handoff_level,$*)/timing/$(patsubst f%,F%,$(call handoff_mode,$*))/$(call handoff_corner,$*)/effective.sdc \
 	  $(@:.log=_reference.sdc) > $(@:.log=_reference.log) || { cat $(@:.log=_reference.log); exit 1; }
 	sed -i '/^source \/opt\/signoff\/sdc.tcl/d' $(@:.log=_reference.sdc)
@@ -610,7 +627,7 @@ $(HANDOFF_CHECK)/arrival/%.log: scripts/flat_sdc.py scripts/handoff_arrival.tcl 
 	  timeout 900 $(TIMER) -no_init -no_splash -threads 1 -exit scripts/handoff_arrival.tcl > $@.tmp 2>&1 \
 	  || { status=$$?; tail -3 $@.tmp; echo "FAIL hand-off arrival $*: session status $$status"; exit 1; }
 	mv $@.tmp $@
-	python3 scripts/handoff_sdc.py constraints/$(call handoff_level,$*)_$(call handoff_mode,$*).sdc \
+	python3 scripts/handoff_sdc.py $(call handoff_constraints,$(call handoff_level,$*),$(call handoff_mode,$*)) \
 	  $(HANDOFF_SIGNOFF)/$(call handoff_level,$*) $(patsubst f%,F%,$(call handoff_mode,$*)) \
 	  $(call handoff_corner,$*) $@ $(call handoff_sdc_file,$*) || { rm -f $@; exit 1; }
 
@@ -979,6 +996,7 @@ check-eco-bench:
 # verdict is the sign-off's own and does not count here. So is the ECO's.
 TOP_SIGNOFF = build/signoff/ilv_top
 ECO_SIGNOFF = build/signoff/ilv_top_eco1
+V2_SIGNOFF  = build/signoff/ilv_top_v2
 
 # Every check that applies to the lane, then those of the top once it is
 # routed, then each check on its faulty inputs. A failing check does not stop the others, and the lane's final
@@ -1022,6 +1040,25 @@ checks:
 	  $(MAKE) --no-print-directory check-eco-bench || failures=$$((failures + 1)); \
 	else \
 	  echo "FAIL ECO checks: build/ilv_top_eco1/results/6_final.odb does not exist"; failures=$$((failures + 1)); \
+	fi; \
+	if [ -f build/ilv_top_v2/results/6_final.odb ]; then \
+	  if [ ! -f $(V2_SIGNOFF)/report.json ] || [ build/ilv_top_v2/final.def -nt $(V2_SIGNOFF)/report.json ] \
+	     || [ build/ilv_top_v2/final.gds -nt $(V2_SIGNOFF)/report.json ]; then \
+	    echo "The version 2 top's sign-off run is missing or older than its layout, and is made again"; \
+	    mkdir -p build/signoff; signoff run signoff/ilv_top_v2.toml > build/signoff/ilv_top_v2.log 2>&1; \
+	    tail -1 build/signoff/ilv_top_v2.log; \
+	  fi; \
+	  for target in check-scan check-util check-flat check-congestion "check-hold HOLD_BUFFER_LIMIT=981"; do \
+	    $(MAKE) --no-print-directory $$target DESIGN_CONFIG=flow/ilv_top_v2/config.mk || failures=$$((failures + 1)); \
+	  done; \
+	  $(MAKE) --no-print-directory check-xstate DESIGN_CONFIG=flow/ilv_lane/config.mk \
+	    XSTATE_JSON=designs/ilv_top_v2.json XSTATE_DIR=$(CHECKS)/xstate_v2_rtl || failures=$$((failures + 1)); \
+	  $(MAKE) --no-print-directory check-xstate DESIGN_CONFIG=flow/ilv_lane/config.mk NETLIST=synth \
+	    XSTATE_SYNTH="build/ilv_top_v2/synth.v build/ilv_lane/synth.v" XSTATE_DIR=$(CHECKS)/xstate_v2_synth \
+	    || failures=$$((failures + 1)); \
+	  DESIGN_JSON=designs/ilv_top_v2.json sh tests/run_pin_checks.sh || failures=$$((failures + 1)); \
+	else \
+	  echo "FAIL version 2 checks: build/ilv_top_v2/results/6_final.odb does not exist"; failures=$$((failures + 1)); \
 	fi; \
 	sh tests/check_bad_inputs.sh || failures=$$((failures + 1)); \
 	echo "checks: $$failures failing"; test $$failures -eq 0
