@@ -41,3 +41,17 @@ ilv_top_eco1,setup_slack_ns,0.167509
 ilv_top_eco1,synth_cells,9136
 ilv_top_eco1,timed_endpoints,24111
 ilv_top_eco1,wire_length_um,267840
+ilv_top_v2,bench_frame_cycles,256
+ilv_top_v2,cell_area_um2,2051.49
+ilv_top_v2,core_area_um2,37652.1
+ilv_top_v2,die_area_um2,38576.8
+ilv_top_v2,excepted_endpoints,1300
+ilv_top_v2,exceptions,44
+ilv_top_v2,hold_slack_ns,0.002314
+ilv_top_v2,max_delays_ns,1
+ilv_top_v2,period_ns,1
+ilv_top_v2,power_mw,91.0064
+ilv_top_v2,setup_slack_ns,0.17296
+ilv_top_v2,synth_cells,9136
+ilv_top_v2,timed_endpoints,24111
+ilv_top_v2,wire_length_um,260860
