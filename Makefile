@@ -658,6 +658,8 @@ ci:
 	signoff run signoff/ilv_top.toml --only lock,design,bench,mutants,coverage --out build/signoff/ci_ilv_top
 	$(MAKE) eco-source DESIGN_CONFIG=flow/ilv_top_eco1/config.mk
 	signoff run signoff/ilv_top_eco1.toml --only lock,design,bench,mutants,coverage --out build/signoff/ci_ilv_top_eco1
+	$(MAKE) eco-source DESIGN_CONFIG=flow/ilv_top_v2/config.mk
+	signoff run signoff/ilv_top_v2.toml --only lock,design --out build/signoff/ci_ilv_top_v2
 	$(MAKE) ci-place equiv check-floorplan early DESIGN_CONFIG=flow/ilv_lane/config.mk
 	$(MAKE) final gds views DESIGN_CONFIG=flow/ilv_lane/config.mk
 	$(MAKE) synth DESIGN_CONFIG=flow/ilv_top/config.mk
@@ -830,7 +832,7 @@ check-flat: scripts/flat_load.tcl scripts/flat_timing.tcl scripts/flat_sdc.py fl
 	        || { tail -3 $(FLAT_DIR)/boundary_$${mode}_$$corner.log; echo "FAIL boundary timing $$mode $$corner: session failed"; status=1; }; \
 	    done; \
 	  done; \
-	  python3 scripts/boundary_compare.py 3 $(FLAT_DIR)/timing_*.log -- $(FLAT_DIR)/boundary_*.log \
+	  python3 scripts/boundary_compare.py 3 tests/boundary_terms.txt $(FLAT_DIR)/timing_*.log -- $(FLAT_DIR)/boundary_*.log \
 	    > $(FLAT_DIR)/boundary.txt || status=1; \
 	  tail -1 $(FLAT_DIR)/boundary.txt; \
 	fi; \

@@ -285,5 +285,52 @@ json.dump(report, open(sys.argv[2], "w"))' "$record/report.json" "$bad/no_arriva
   fi
 fi
 
+# ============================================================================
+# Lane boundary, hold census and port slack of the version 2 top
+# ============================================================================
+flat=build/checks/flat_top_v2
+if have boundary "$flat/timing_shift_FF.log" "$flat/boundary_shift_FF.log"; then
+
+  # A view that loses the hold check at a lane scan input
+  grep -v '^boundary shift FF scan_in hold' "$flat/boundary_shift_FF.log" > "$bad/boundary_shift_FF.log"
+  echo "boundary shift FF scan_in hold none" >> "$bad/boundary_shift_FF.log"
+  expect_failure boundary_one_sided 'scan_in +hold .*timed on one side only' \
+    python3 scripts/boundary_compare.py 3 tests/boundary_terms.txt "$flat/timing_shift_FF.log" -- \
+      "$bad/boundary_shift_FF.log"
+
+  # A view whose scan output hold reads 20 ps better than flat, beyond its term
+  awk '$1 == "boundary" && $4 == "scan_out" && $5 == "hold" { $6 += 20 } { print }' \
+    "$flat/boundary_shift_FF.log" > "$bad/boundary_shift_FF_late.log"
+  expect_failure boundary_beyond_term 'scan_out +hold .*over the limit' \
+    python3 scripts/boundary_compare.py 3 tests/boundary_terms.txt "$flat/timing_shift_FF.log" -- \
+      "$bad/boundary_shift_FF_late.log"
+fi
+
+hold=build/checks/hold_top_v2
+if have hold_census "$hold/paths_F1.txt" "$hold/names_routed.txt"; then
+
+  # A path report cut short in the middle of a buffer's block
+  head -n 200 "$hold/paths_F1.txt" > "$bad/hold_paths_cut.txt"
+  expect_failure hold_census_cut 'FAIL hold census: .*incomplete' \
+    python3 scripts/hold_census.py routed="$hold/names_routed.txt" routed=5 F1="$bad/hold_paths_cut.txt"
+fi
+
+if have port_slack build/signoff/ilv_top_v2/report.json; then
+
+  # A sign-off run without its shift timing at FF
+  mkdir -p "$bad/port_signoff/timing"
+  rm -rf "$bad/port_signoff/timing/"*
+  for mode in F1 F2 shift; do
+    ln -s "$root/build/signoff/ilv_top_v2/timing/$mode" "$bad/port_signoff/timing/$mode"
+  done
+  rm "$bad/port_signoff/timing/shift"
+  mkdir -p "$bad/port_signoff/timing/shift"
+  for corner in SS TT; do
+    ln -s "$root/build/signoff/ilv_top_v2/timing/shift/$corner" "$bad/port_signoff/timing/shift/$corner"
+  done
+  expect_failure port_slack_missing 'FAIL port slack: no .*shift/FF/sta.tsv' \
+    python3 scripts/port_slack.py "$bad/port_signoff"
+fi
+
 echo "faulty inputs: $failures checks passed that must fail, or could not run"
 [ "$failures" -eq 0 ]
