@@ -495,7 +495,7 @@ signoff-eco1:
 # views, which are written from its routed database as it stands.
 signoff-v2:
 	$(MAKE) final gds views views-v2 DESIGN_CONFIG=flow/ilv_lane/config.mk
-	$(MAKE) synth final gds DESIGN_CONFIG=flow/ilv_top_v2/config.mk
+	$(MAKE) synth final gds views DESIGN_CONFIG=flow/ilv_top_v2/config.mk
 	signoff run signoff/ilv_top_v2.toml
 
 # ----------------------------------------------------------------------------
@@ -1064,3 +1064,5 @@ checks:
 	fi; \
 	sh tests/check_bad_inputs.sh || failures=$$((failures + 1)); \
 	echo "checks: $$failures failing"; test $$failures -eq 0
+
+include power.mk

@@ -26,9 +26,9 @@ if [ "$status" -ne 0 ]; then
 elif [ "$last" != "BENCH PASS" ]; then
   verdict=FAIL
   reason="last line: $last"
-elif grep -qiE 'BENCH FAIL|error|assertion' "$log"; then
+elif grep -qiE 'BENCH FAIL|\berror\b|assertion' "$log"; then
   verdict=FAIL
-  reason=$(grep -m1 -iE 'BENCH FAIL|error|assertion' "$log")
+  reason=$(grep -m1 -iE 'BENCH FAIL|\berror\b|assertion' "$log")
 fi
 
 # Mux switch runs are summed up by their worst switch
