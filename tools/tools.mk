@@ -61,11 +61,12 @@ $(EQUIV_WORK)/pass: $(EQUIV_WORK)/in/placed.v $(BUILD)/synth/synth.v tools/eqche
 simulate = $(SIM_EXE) sim --threads 4 --timescale 1ns/1ps $(if $(6),-nospecify) \
            $(addprefix -D,$(3)) -f $(1) --top $(2) $(4) > $(5) 2>&1
 
-# $(call simulate_dump,FILE_LIST,TOP,DEFINES,PLUSARGS,LOG,VCD): a zero-delay
-# netlist run as above that dumps every net to VCD for the power analysis.
-# The build threads are pinned too, since the dump writer runs on them.
+# $(call simulate_dump,FILE_LIST,TOP,DEFINES,PLUSARGS,LOG,VCD,ZERO_START): a
+# zero-delay netlist run as above that dumps every net to VCD for the power
+# analysis. The build threads are pinned too, since the dump writer runs on
+# them. With ZERO_START not empty, every flop cell starts at 0 in place of X.
 simulate_dump = $(SIM_EXE) sim --threads 4 --build-threads 4 --timescale 1ns/1ps -nospecify \
-                $(addprefix -D,$(3)) -f $(1) --top $(2) $(4) -vcd $(6) > $(5) 2>&1
+                $(if $(7),-initreg 0) $(addprefix -D,$(3)) -f $(1) --top $(2) $(4) -vcd $(6) > $(5) 2>&1
 
 # ----------------------------------------------------------------------------
 # Testbench in the simulator
