@@ -35,6 +35,13 @@ POWER_RUNS = F1:workload F2:skew_f2
 # ----------------------------------------------------------------------------
 # Activity and power
 # ----------------------------------------------------------------------------
+# The functional runs start every flop at 0. The register file's write
+# registers behind CTRL.clear_counters take their reset at the first clk_cfg
+# edge, one clk_core edge after the core reset lets go, and in four states
+# their X turns the version 2 event counters X for good, though either value
+# of clear leaves the counters at 0. From X, skew_f2 then reads ALIGN_ERRORS
+# as 0 on the version 2 netlist.
+#
 # Zero-delay runs of the routed top with the routed lanes give each mode's
 # activity, and one power session a mode splits the TT power by group. A run
 # that fails its testbench fails the target, and its dump is still read, so
@@ -50,7 +57,7 @@ power: $(CHECKS)/models/cells.f scripts/power_split.py scripts/power_split.tcl s
 	@dir=$(POWER_DIR); dumps=$(POWER_DUMPS); status=0; cycles=; \
 	for run in $(POWER_RUNS); do \
 	  mode=$${run%%:*}; test=$${run#*:}; sim=0; \
-	  timeout 1200 $(call simulate_dump,$$dir/bench.f,ilv_tb,,+test=$$test +period_ns=1,$$dir/sim_$$mode.log,$$dumps/$$mode.vcd) \
+	  timeout 1200 $(call simulate_dump,$$dir/bench.f,ilv_tb,,+test=$$test +period_ns=1,$$dir/sim_$$mode.log,$$dumps/$$mode.vcd,zero) \
 	    || sim=$$?; \
 	  scripts/bench_result.sh "power activity $$mode test=$$test" $$dir/sim_$$mode.log $$sim || status=1; \
 	done; \
