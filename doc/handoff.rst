@@ -11,9 +11,12 @@ Jepara-ILV Hand-off
 
 The hand-off holds the views of both hardened levels, the lane partition
 ``ilv_lane`` and the top ``ilv_top``, taken from their signed-off layouts.
-In release 1.1 the lane's views come from release 1.0's layout and the
-top's from the layout of its ECO (run eco1_counter_clear), whose sign-off
-configuration is ``signoff/ilv_top_eco1.toml``. ``make handoff`` writes them
+In release 1.2 the lane's layout is release 1.0's, and its Liberty views
+are its second set (``build/ilv_lane/views_v2``), which keep the hold checks
+of its scan and configuration pins. The top's views come from the version 2
+layout (run v2_hold_recovery), whose sign-off configuration is
+``signoff/ilv_top_v2.toml`` and whose shift constraints are
+``constraints/ilv_top_v2_shift.sdc``. ``make handoff`` writes them
 to ``build/handoff/LEVEL/`` and is never committed. The files of one level
 are listed below.
 
@@ -95,15 +98,16 @@ written. The sessions therefore read a copy of the kit's sequential views
 without that one condition, as the sign-off run does. An integrator who
 times shift with the kit's views as they stand must expect the same loss.
 
-The comparison below was made by ``make check-handoff`` at commit 2790168
-on the layouts of lane run 005_wide_die and of the top's ECO, run
-eco1_counter_clear, as signed off with ``--record``. The checks are setup,
+The comparison below was made by ``make check-handoff`` on the layouts of
+lane run 005_wide_die and of the version 2 top, run v2_hold_recovery, as
+signed off with ``--record``, before the release commit (whose fresh clone
+gave the same figures, ``runs/release_1_2.rst``). The checks are setup,
 hold, output setup and hold, recovery and, in the lane's functional modes,
 removal, and the setup column gives the worst of setup and output setup.
 All 18 sessions passed. ``make handoff`` and ``make check-handoff`` took
-2.2 minutes together, with four sessions at a time. Release 1.0's run on
-the top of run top_005_outline gave the same figures, but for the top's
-setup in shift at SS (529.8 ps).
+1.7 minutes together, with four sessions at a time. Release 1.1's run on
+the top of run eco1_counter_clear gave the top's figures of that layout
+(setup 167.5 ps at SS, hold 17.0 ps in F1 and 10.9 ps in shift at FF).
 
 =====  =====  =====================  =====================  ================
 Level  Mode   Setup at SS, ps        Hold at FF, ps         Largest gap, ps
@@ -112,9 +116,9 @@ Level  Mode   Setup at SS, ps        Hold at FF, ps         Largest gap, ps
 lane   F1     34.5, 34.5             7.8, 7.8               0.0
 lane   F2     34.5, 34.5             7.8, 7.8               0.0
 lane   shift  723.8, 723.8           5.2, 5.2               3.8
-top    F1     167.5, 167.5           17.0, 17.0             0.0
-top    F2     167.5, 167.5           17.0, 17.0             0.0
-top    shift  529.9, 529.9           10.9, 10.9             0.0
+top    F1     173.0, 173.0           8.0, 8.0               0.0
+top    F2     173.0, 173.0           8.0, 8.0               0.0
+top    shift  537.4, 537.4           2.3, 2.3               0.0
 =====  =====  =====================  =====================  ================
 
 The one difference is the lane's output setup in shift at SS, 779.7 ps

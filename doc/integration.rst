@@ -42,6 +42,19 @@ utilization at the floorplan. The tables below therefore serve both releases.
 Their figures were read on release 1.0, and the port group slacks of
 section 4.2 were not read again on the ECO's layout.
 
+Release 1.2 lays the same version 2 top out again from synthesis (run
+v2_hold_recovery), with the outline, ports, pin positions and pin order of
+release 1.1, which the sign-off's frozen check holds, so it takes 1.1's
+place unchanged. Its lanes are those of release 1.0, entering through a
+second set of views that also carry the hold checks of their scan and
+configuration pins (section 10). The top carries 546 hold buffers in place
+of 1,963 and 2,051.5 um² of cells in place of 2,157.0 um². The clock
+insertion of section 3.4, the port slacks of section 4.2, the power of
+section 7.2 and the slacks of section 8 were read again on its layout, and
+the tables give its figures. The outline, pins, supply pins and scan chains
+of sections 2 and 6 are those of release 1.1 and were not read again,
+except that ``make checks`` found the same 20 chains with the same lengths.
+
 2. Physical view
 ================
 
@@ -231,30 +244,33 @@ the RTL and on the synthesized and routed netlists.
 The insertion delays below are counted from the top's clock pin to the
 registers, with the derates taken off. They come from the flat clock check
 (``make check-flat``) on the routed netlists and parasitics of runs
-005_wide_die and top_005_outline, in ``make checks`` at 8d3d405. F1 and F2
-give the same figures for clk_core and clk_cfg. The skew is the spread within
-one lane, or within the top's registers.
+005_wide_die and v2_hold_recovery. F1 and F2 give the same figures for
+clk_core and clk_cfg. The skew is the spread within one lane, or within the
+top's registers.
 
 ===========================  ======  ================  ============  ==============
 Clock and registers          Corner  Arrival (ps)      Skew (ps)     Target (ps)
 ===========================  ======  ================  ============  ==============
-clk_core, top                SS      306.5 to 326.0    19.6          350, skew 80
-clk_core, in the lanes       SS      299.6 to 328.4    23.6 to 24.2  600, skew 80
-clk_cfg, register file       SS      353.1 to 361.1    7.9           420, skew 80
-clk_hb in F1, in the lanes   SS      329.3 to 352.0    20.5 to 20.6  600, skew 80
-clk_lb in F2, in the lanes   SS      331.1 to 353.8    19.2 to 19.3  600, skew 80
-clk_core, top                FF      173.5 to 192.5    19.0          350, skew 80
-clk_core, in the lanes       FF      175.1 to 183.9    5.5 to 5.7    600, skew 80
-clk_cfg, register file       FF      198.2 to 204.6    6.4           420, skew 80
-clk_hb in F1, in the lanes   FF      184.4 to 202.0    15.5 to 15.7  600, skew 80
-clk_lb in F2, in the lanes   FF      185.5 to 202.7    14.7 to 15.0  600, skew 80
+clk_core, top                SS      307.5 to 334.4    27.0          350, skew 80
+clk_core, in the lanes       SS      286.9 to 316.9    25.7 to 26.0  600, skew 80
+clk_cfg, register file       SS      328.0 to 335.6    7.6           420, skew 80
+clk_hb in F1, in the lanes   SS      326.9 to 349.7    20.8          600, skew 80
+clk_lb in F2, in the lanes   SS      330.0 to 353.2    19.3 to 19.5  600, skew 80
+clk_core, top                FF      176.7 to 195.2    18.5          350, skew 80
+clk_core, in the lanes       FF      168.7 to 178.9    5.7 to 6.1    600, skew 80
+clk_cfg, register file       FF      179.1 to 183.9    4.8           420, skew 80
+clk_hb in F1, in the lanes   FF      183.3 to 200.2    15.5 to 15.7  600, skew 80
+clk_lb in F2, in the lanes   FF      184.9 to 202.4    14.7 to 15.0  600, skew 80
 ===========================  ======  ================  ============  ==============
 
-Across all four lanes the lane clock spreads over 22.7 ps in F1 and 22.6 ps
-in F2 at SS, and 17.5 ps and 17.2 ps at FF, against the 100 ps target across
-the hierarchy. clk_core over both levels spreads over 28.9 ps at SS, for
+Across all four lanes the lane clock spreads over 22.8 ps in F1 and 23.2 ps
+in F2 at SS, and 16.9 ps and 17.5 ps at FF, against the 100 ps target across
+the hierarchy. clk_core over both levels spreads over 47.6 ps at SS, for
 which there is no target. The SRAM clock pins and the divider are clocked
-early on purpose (131.1 to 258.2 ps at SS) and are left out of the skew.
+early on purpose (84.3 to 240.2 ps at SS) and are left out of the skew. In
+release 1.1 clk_cfg reached its registers at 353.1 to 361.1 ps at SS,
+because the divider hung one level lower on the clk_core tree (run
+v2_hold_recovery, section 2.4).
 
 The port budgets of section 4 count from the mean clock arrival at the top's
 port registers. The top's sign-off at 8d3d405 on the layout of run
@@ -318,26 +334,28 @@ typical only.
 
 The worst slack of each port group is listed below, over the SS, TT and FF
 corners, with the corner at which it occurs. It comes from the top's
-sign-off at 8d3d405, on the layout of run top_005_outline.
-The dm paths end inside the lanes and are timed through the lanes' views.
+sign-off run of run v2_hold_recovery, read by ``scripts/port_slack.py``,
+which takes every path that starts or ends at a port of the group. The dm
+paths end inside the lanes and are timed through the lanes' views.
 
 ===========================  ======  ==================  ==================
 Ports                        Mode    Setup (ps)          Hold (ps)
 ===========================  ======  ==================  ==================
-dmN_* (est.)                 F1      +186.6 (FF)         +269.9 (SS)
-dmN_* (est.)                 F2      +200.3 (FF)         +377.4 (SS)
-fec_*                        F1, F2  +172.6 (SS)         +31.3 (FF)
-s_axi_* inputs               F1, F2  +515.0 (SS)         +27.2 (FF)
-s_axi_* outputs, cfg_irq     F1, F2  +311.7 (SS)         +97.2 (FF)
-reset inputs (1.0 ns bound)  F1, F2  +722.0 (SS)         none (asynchronous)
-scan_in                      shift   +5,541.5 (SS)       +10.9 (FF)
-scan_out                     shift   +529.8 (SS)         +63.6 (FF)
+dmN_* (est.)                 F1      +186.4 (FF)         +270.7 (SS)
+dmN_* (est.)                 F2      +200.9 (FF)         +377.8 (SS)
+fec_*                        F1, F2  +173.0 (SS)         +27.4 (FF)
+s_axi_* inputs               F1, F2  +489.7 (SS)         +32.6 (FF)
+s_axi_* outputs, cfg_irq     F1, F2  +355.7 (SS)         +95.0 (FF)
+reset inputs (1.0 ns bound)  F1, F2  +727.0 (SS)         none (asynchronous)
+scan_in                      shift   +5,530.4 (SS)       +2.3 (FF)
+scan_out                     shift   +537.4 (SS)         +63.6 (FF)
 ===========================  ======  ==================  ==================
 
-The top's worst setup slack, +167.5 ps at SS, is not at a port but on the
-frame controller's path from ``u_frame_ctrl.row_count[0]`` to
-``u_read_seq.identity``. The scan_in hold slack is also the top's worst hold
-slack.
+The top's worst setup slack, +173.0 ps at SS, is at the fec outputs. The
+scan_in hold slack, +2.3 ps at FF, is also the top's worst hold slack. The
+hold repair worked to 5 ps in release 1.2, and the flow's repair read this
+path at +8.6 ps, because it takes the port budget's reference register from
+the fast corner alone while sign-off takes another of equal mean arrival.
 
 5. Resets
 =========
@@ -452,28 +470,48 @@ The results are listed below.
 Level      Mode    Power            Run                   Note
 =========  ======  ===============  ====================  ==========================
 ilv_lane   F1      5.20 mW          005_wide_die
-ilv_top    F1      91.16 mW (est.)  top_005_outline       lanes and SRAMs included
-both       F2      not measured
-both       shift   not measured
+ilv_top    F1      91.01 mW (est.)  v2_hold_recovery      lanes and SRAMs included
 =========  ======  ===============  ====================  ==========================
 
 The top's figure is made up as listed below, from its sign-off power
-report. Each lane counts with the 5.20 mW of its own run.
+report. Each lane counts with the 5.20 mW of its own run. Release 1.1's top
+drew 91.16 mW, with 7.56 mW in its own cells.
 
 =========================================  ==========
 Part                                       Power
 =========================================  ==========
-top's own cells                            7.56 mW
-SRAMs, from their typical Liberty view     22.81 mW
+top's own cells                            7.43 mW
+SRAMs, from their typical Liberty view     22.77 mW
 SRAMs, 5 mW each as the limits assume      40.00 mW
 four lanes at 5.20 mW                      20.80 mW
-total                                      91.16 mW
+total                                      91.01 mW
 =========================================  ==========
 
 The sign-off command adds the assumed 5 mW of each SRAM to the power that
 its Liberty view already gives (about 2.85 mW), so each SRAM counts as about
 7.85 mW. The SRAM's power thus rests on its typical-only view and the
 assumption, and the top's power and IR drop are estimates.
+
+``make power`` gives the power of each mode, split by group, from
+zero-delay simulations of the routed top with the lanes as their routed
+netlists, at TT. F1 takes the workload run, F2 the testbench's sustained F2
+run (skew_f2), and shift a shift through every chain. The SRAMs count at
+their Liberty power alone, without the assumed 5 mW. The figures of run
+v2_hold_recovery are listed below in mW.
+
+==================  ========  ========  ========
+Group               F1        F2        Shift
+==================  ========  ========  ========
+SRAMs (Liberty)     22.773    22.798    3.197
+Lanes (4, flat)     20.639    20.254    4.498
+Clock network       1.344     1.269     0.228
+Registers           2.466     2.223     0.467
+Hold buffers        0.030     0.025     0.027
+Other logic         3.985     3.580     0.552
+Total               51.237    50.150    8.969
+==================  ========  ========  ========
+
+The functional runs start every flop at 0 (section 9).
 
 7.3 Static IR drop
 ------------------
@@ -502,57 +540,62 @@ grid down to the top's M7 straps is not part of these figures.
 -----------------------------------
 
 The worst setup and hold slack of each level is listed below from the
-sign-off runs at 8d3d405, on the layouts of runs 005_wide_die and
-top_005_outline. The top is timed on the lanes' views and the SRAM's
-typical view, so its figures are estimates.
+recorded sign-off runs on the layouts of runs 005_wide_die and
+v2_hold_recovery. The top is timed on the lanes' second views and the
+SRAM's typical view, so its figures are estimates.
 
 =====  ======  ==================  ==================  ==================  ==================
 Mode   Corner  Lane setup (ps)     Lane hold (ps)      Top setup (ps,      Top hold (ps,
                                                        est.)               est.)
 =====  ======  ==================  ==================  ==================  ==================
-F1     SS      +34.5               +20.9               +167.5              +47.0
-F1     TT      +78.4               +14.5               +205.6              +28.7
-F1     FF      +103.5              +7.8                +186.6              +17.0
-F2     SS      +34.5               +23.7               +167.5              +47.0
-F2     TT      +78.4               +14.5               +219.6              +28.7
-F2     FF      +103.5              +7.8                +200.3              +17.0
-shift  SS      +723.8              +23.6               +529.8              +55.7
-shift  TT      +819.2              +14.5               +673.4              +27.9
-shift  FF      +869.0              +5.2                +753.1              +10.9
+F1     SS      +34.5               +20.9               +173.0              +38.6
+F1     TT      +78.4               +14.5               +205.2              +19.7
+F1     FF      +103.5              +7.8                +186.4              +8.0
+F2     SS      +34.5               +23.7               +173.0              +38.6
+F2     TT      +78.4               +14.5               +220.3              +19.7
+F2     FF      +103.5              +7.8                +200.9              +8.0
+shift  SS      +723.8              +23.6               +537.4              +35.2
+shift  TT      +819.2              +14.5               +680.2              +15.6
+shift  FF      +869.0              +5.2                +760.3              +2.3
 =====  ======  ==================  ==================  ==================  ==================
 
 The worst figures of each level (lane +34.5 ps setup and +5.2 ps hold, top
-+167.5 ps and +10.9 ps) equal those recorded for the two runs in
-``runs/signoff.csv``.
++173.0 ps and +2.3 ps) equal those recorded for the two runs in
+``runs/signoff.csv``. The top's hold is lower than release 1.1's (+10.9 ps)
+because its repair now works to 5 ps in every mode.
 
 8.2 Flat timing across the hierarchy
 ------------------------------------
 
 The flat check (``make check-flat``) times the routed top and four copies of
 the routed lane with their parasitics, under the sign-off constraints of each
-mode. Its results in ``make checks`` at 8d3d405, on the layouts of runs
-005_wide_die and top_005_outline, are listed below. Paths through the SRAMs
-still rest on the SRAM's typical view.
+mode. Its results on the layouts of runs 005_wide_die and v2_hold_recovery
+are listed below. Paths through the SRAMs still rest on the SRAM's typical
+view.
 
 =====  ======  ==========  =========  ========
 Mode   Corner  Setup (ps)  Hold (ps)  Failing
 =====  ======  ==========  =========  ========
-F1     SS      +150.4      +23.5      0
-F1     TT      +204.9      +14.6      0
-F1     FF      +186.0      +7.6       0
-F2     SS      +151.8      +23.5      0
-F2     TT      +218.7      +14.5      0
-F2     FF      +199.5      +7.6       0
-shift  SS      +477.0      +22.8      0
-shift  TT      +636.0      +14.0      0
-shift  FF      +724.3      +7.6       0
+F1     SS      +148.4      +23.5      0
+F1     TT      +203.5      +14.6      0
+F1     FF      +184.8      +7.9       0
+F2     SS      +148.4      +23.5      0
+F2     TT      +218.1      +14.5      0
+F2     FF      +198.9      +7.9       0
+shift  SS      +482.1      +22.8      0
+shift  TT      +641.9      +14.0      0
+shift  FF      +730.9      +5.1       0
 =====  ======  ==========  =========  ========
 
-Flat setup at SS reads 17.1 ps (F1) and 15.7 ps (F2) below the top's
-sign-off, and 52.8 ps below it in shift, where the top times the lanes by
-their views. Flat hold at FF reads 9.4 ps below it in F1 and F2 and 3.3 ps
-in shift. The worst flat hold, +7.6 ps at FF in every mode, lies inside lane
-2 (``u_lane2``).
+Flat setup at SS reads 24.6 ps below the top's sign-off in F1 and F2, and
+55.3 ps below it in shift, where the top times the lanes by their views.
+Flat hold at FF reads 0.1 ps below it in F1 and F2 and 2.8 ps above it in
+shift. The same check also times the worst path through each class of lane
+pins both flat and on the views, in every mode and corner, and the two
+agree within 3 ps except where a term that a Liberty view cannot express
+applies (run v2_hold_recovery, section 4.3). The largest of those on the
+optimistic side is 11 ps, on hold paths from the lanes' lane-clock outputs
+in shift, whose flat slack is +67.9 ps or more.
 
 8.3 Clock mux switch
 --------------------
@@ -582,10 +625,22 @@ pulse widths are those of the bench's clocks and not of the routed tree.
 The following items were not checked, or are weak, on the layouts of these
 notes:
 
-* **Flat hold at the lanes' scan inputs.** Flat timing read the top's
-  shift paths into the lanes' scan inputs 12.8 ps worse than the lanes' views
-  do (record of run top_005_outline). The hold repair on the routed top keeps
-  20 ps in shift to cover that gap, and its cause was not found.
+* **Lane views.** The lane views of release 1.0 carry no hold check at the
+  lanes' scan, configuration and status pins, so the tops of releases 1.0
+  and 1.1 were timed and repaired without them. Release 1.2's second views
+  carry those of the scan and configuration pins. Three terms stay that no Liberty view can express, each sized
+  and listed in ``tests/boundary_terms.txt``: the lane clock mux OR, whose
+  two inputs switch together in shift (up to 11 ps optimistic in hold on
+  the lane-clock outputs), the lane's own clock reconvergence credit (up to
+  12 ps pessimistic), and the F1 and F2 bounds that ignore clock latency
+  through the lane pins.
+* **Counters from X.** In four states from X, the version 2 event counters
+  stay unknown after reset on the synthesized and routed netlists, because
+  the register file's write registers behind CTRL.clear_counters take their
+  reset one clk_core edge after the core reset lets go. Either value of
+  clear leaves the counters at 0, so the RTL and two-state runs pass, and
+  ``make power`` starts its functional activity runs with every flop at 0.
+  Logic that uses clear for more than zeroing must allow for that edge.
 * **SRAM.** The SRAM has no layout, so DRC and LVS take it as a black box of
   its LEF pins. Its timing view is typical only, with a 10% derate, and its
   power comes from that view plus the assumed 5 mW.
@@ -613,10 +668,14 @@ notes:
   reason and not verified. The top does not see the crossings inside the
   lanes, shift is not searched, and Gray coding and data stability are left
   to the testbench.
-* **Power.** Only F1 was measured, and glitch power is left out.
-* **Scan.** Only shift is timed and simulated. Capture (test_mode 1, scan_en
-  0) is neither timed nor simulated, and no ATPG pattern set or fault
-  coverage exists.
+* **Power.** Glitch power is left out, and F2 takes the sustained F2 run
+  of the testbench, whose traffic differs from the workload's.
+* **Scan.** Only shift is simulated. Shift timing also checks every scan
+  flop's D pin, since the kit's hold check on D has an unconditional arc,
+  so a capture cycle on scan_clk is timed with it, the capture race into the
+  lanes' configuration pins included (run v2_hold_recovery, section 2.3).
+  Capture is not simulated, and no ATPG pattern set or fault coverage
+  exists.
 * **Clocks.** The insertion delay and skew of scan_clk in shift, and of
   every clock at TT, were not measured by the project's clock check.
 * **Open items.** ``signoff/pending`` is empty.
@@ -657,3 +716,9 @@ SPEF                    extracted parasitics of the lane and of the top
 SDC                     one per mode (F1, F2 and shift), with the clock reference of
                         each port budget written as numbers
 ======================  ==============================================================
+
+In release 1.2 the lane's Liberty views are its second set
+(``build/ilv_lane/views_v2``), written from the same routed lane with the
+hold checks of its scan and configuration pins kept, and the top's
+views, netlist, parasitics and GDS are those of run v2_hold_recovery. The
+lane's LEF, GDS, netlist and parasitics are those of release 1.0.

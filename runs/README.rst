@@ -44,13 +44,15 @@ top_003_signoff       2026-12-22  sign-off        +173.6     0          +10.9   
 top_004_final_die     2026-12-22  sign-off        +161.4     0          +3.5        0         0        2,102
 top_005_outline       2026-12-22  sign-off        +167.5     0          +10.9       0         0        2,150
 eco1_counter_clear    2026-12-23  sign-off        +167.5     0          +10.9       0         0        2,157
+v2_hold_recovery      2026-12-23  sign-off        +173.0     0          +2.3        0         0        2,051
 ====================  ==========  ==============  =========  =========  ==========  ========  =======  ============
 
 Run top_001 never reached sign-off. Its slack is that of F1 at the slow
 corner on placement parasitics with ideal clocks, as its record explains.
 Run eco1_counter_clear is the functional ECO of release 1.1 on the routed
 database of top_005_outline. Its overflow is that of the ECO's incremental
-global route.
+global route. Run v2_hold_recovery is the version 2 top of release 1.2, laid
+out again from synthesis on the die and pins of release 1.1.
 
 3. Recorded figures
 -------------------
@@ -61,7 +63,9 @@ signoff/ilv_lane.toml --record`` on the layout of run 005, and the top's by
 ``signoff run signoff/ilv_top.toml --record`` on the layout of run
 top_005_outline. The ECO's rows (``ilv_top_eco1``) were written by ``signoff
 run signoff/ilv_top_eco1.toml --record`` on the layout of run
-eco1_counter_clear. All three runs ended SIGNOFF PASS.
+eco1_counter_clear, and the version 2 top's (``ilv_top_v2``) by ``signoff
+run signoff/ilv_top_v2.toml --record`` on the layout of run
+v2_hold_recovery. All four runs ended SIGNOFF PASS.
 
 4. Testbench runs
 -----------------
@@ -84,3 +88,5 @@ levels, ``make signoff`` from a fresh clone and the hand-off, with the
 manifest that ``make handoff`` wrote (``release_1_0_manifest.txt``).
 ``release_1_1.rst`` records release 1.1 in the same way, with the ECO's
 configuration as a third, and ``release_1_1_manifest.txt``.
+``release_1_2.rst`` records release 1.2, with the version 2 top as a
+fourth configuration, and ``release_1_2_manifest.txt``.
