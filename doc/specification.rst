@@ -940,7 +940,9 @@ The design has 20 scan chains. Each lane has 4 (its scan_in[3:0] and
 scan_out[3:0]), which are top chains 4n to 4n + 3 for lane n. The top's
 logic has chains 16 to 19. Scan flops replace the functional flops after the
 floorplan, and the chains are stitched by location after the first global
-placement.
+placement. The spare flops (section 14) are on no chain, and the scan checks
+count them apart from the chained flops by their instance prefix
+``spare_``.
 
 Chains are ordered by clock domain. A lock-up latch (DLLx1_ASAP7_75t_R,
 clocked by the launching domain's clock) is inserted at every change of
@@ -1164,3 +1166,338 @@ is itself reset by the front-end reset, whose synchronizer holds it for two
 lane clock edges after the lane clock restarts, so the flag is cleared on the
 second of them, while ``sts_overflow`` is still held at 0 by the same reset.
 The fault changes no port and no SRAM pin.
+
+14. Change provisions
+=====================
+
+Release 1.3 lays out both levels again, as ``ilv_lane_spare`` and
+``ilv_top_spare``, to be the base from which later metal-only changes start.
+The lane keeps the outline, ports and pins of lane run 005, and the top those
+of the version 2 top of release 1.2. Each level carries spare cells, which
+are made in clusters after global placement and fixed there. A change
+connects them with new wires and leaves the cells and their placement as
+they are.
+
+14.1 Likely changes
+-------------------
+
+The spares are sized from the late changes listed below.
+
+=====  ==========================================  ==================  ============================================
+Item   Change                                      Unit                Placed near
+=====  ==========================================  ==================  ============================================
+\(a)   repeat of the version 2 change (counter     ilv_event_counters  the 64 counter registers
+       clear and ID)                               ilv_regfile         the write address, strobe and data
+                                                                       registers, and the read address registers
+\(b)   polarity or decode fix                      ilv_frame_ctrl      the state, window and set state registers
+\(c)   new control bit (for example CTRL bit 2)    ilv_regfile         the write address and data registers, and
+                                                                       the s_axi_rdata registers
+\(d)   changed ID value                            ilv_regfile         the read address registers and the
+                                                                       s_axi_rdata registers
+=====  ==========================================  ==================  ============================================
+
+**(a) Version 2 repeat.** The version 2 change (``eco/counter_clear.patch``,
+built in release 1.1 as an ECO of 82 cells) added no register. Six gates
+beside the write registers of the register file decode the clear (AND5,
+AND4, NOR3, NOR2, AND3 and NAND2). A root buffer and four leaf buffers carry
+it to the event counters, where an AND2 in front of the D of each of the 64
+counter registers clears that register. Seven gates beside the read address
+registers give ID bits 1:0 their new values (two AND5, two INV, AND3, AND2 and
+AO21). The spare buffers are BUFx2, where release 1.1 used BUFx4 for the
+clear, so each leaf of 16 gates must be timed with the weaker buffer and
+split over two buffers if it fails.
+
+**(b) Frame controller fix.** A polarity fix puts an inverter into one path,
+or an XOR2 where the polarity depends on a second signal. A decode fix
+changes one term of a compare or of a state decode, such as the compare of
+window_count with WINDOW_LAST. It takes an inverter on each compare input
+that changes, and a NAND2 or NOR2 for a qualifier that is added. row_valid
+and row_first arrive late in the cycle (section 7), so a fix must be made on
+the registered side of the pop decision, never in the final AND-OR terms of
+row_pop.
+
+**(c) New control bit.** A new read-write bit takes one flop of the register
+file's own kind, SDFHx1. That flop has no reset pin and only an inverted
+output (QN), so the bit is built as follows:
+
+* an AO22 used as a 2:1 multiplexer, with an inverter on its select, loads
+  the write data when the write enable is high and holds the bit otherwise;
+* an AND2 with rst_n after the multiplexer gives the synchronous reset, and
+  its output is the D of the flop;
+* an AND2 forms the write enable from the register's write decode and the
+  data bit's strobe;
+* an inverter on QN gives the bit's value to the hold input, the new output
+  and the read;
+* an AO22 with one input tied high ORs the bit, ANDed with the register's
+  read select, into the D of its s_axi_rdata register.
+
+These counts assume that nets for the register's write decode and read
+select can be found in the netlist. Where they cannot, both are built from
+the address registers as in (a), at up to 14 two-input gates for the write
+decode (as the clear decode) and 11 for the read select (as the ID select).
+
+**(d) Changed ID value.** A changed ID bit whose constant reaches a gate
+input in the netlist is a rewire to the tie cell of the other value, or
+through an inverter. Where synthesis has folded the constant into the read
+logic, as it had for version 2, the bit is set or cleared at the D of its
+s_axi_rdata register by the select of a read at address 0. A bit that goes
+to 1 takes an AO22 with one input tied high, and a bit that goes to 0 an
+AND2 with the select's inverse. The select is the ID select of (a). For
+example, a version 3 (0x494C5603) changes bit 0 alone.
+
+14.2 Gates by spare kind
+------------------------
+
+The spares offer two-input gates only, so each cell of a change is counted
+in the spare kinds that make it. The rules are listed below.
+
+==========  ===================================  =====
+Cell        Spare gates                          Gates
+==========  ===================================  =====
+AND2        AND2, or AO22 with a pair tied low   1
+AND3        AND2, AND2                           2
+AND4        NAND2, NAND2, NOR2                   3
+AND5        NAND2, NAND2, NOR2, AND2             4
+NOR3        NOR2, INV, AND2                      3
+AO21        AO22 with one input tied high        1
+INV         INV                                  1
+BUFx4       BUFx2, or AND2 with inputs joined    1
+==========  ===================================  =====
+
+The gates of the version 2 repeat then follow as listed below. AND-capable
+gates are those that an AND2 or an AO22 can serve, and all others are
+counted apart.
+
+=============  ===========================================  =====  ===========  ======
+Group          Cells of version 2                           Gates  AND-capable  Others
+=============  ===========================================  =====  ===========  ======
+counter gates  64 AND2                                      64     64           0
+clear buffers  5 BUFx4                                      5      0            5
+clear decode   AND5, AND4, NOR3, NOR2, AND3, NAND2          14     4            10
+ID bits        two AND5, two INV, AND3, AND2, AO21          14     6            8
+total          82                                           97     74           23
+=============  ===========================================  =====  ===========  ======
+
+Beyond the 64 counter gates the repeat takes 33 gates, of which 10 are
+AND-capable and 23 are others. The cells of every change by spare kind are
+listed below. Row (b) holds both a polarity and a decode fix, and row (d)
+changes two bits, one in each direction.
+
+=========  ===  ===  =====  ====  ====  =====  =====  ====  ====  ====  =====
+Change     inv  buf  nand2  nor2  and2  aoi22  oai22  ao22  xor2  flop  Total
+=========  ===  ===  =====  ====  ====  =====  =====  ====  ====  ====  =====
+\(a)       3    5    9      6     73    0      0      1     0     0     97
+\(b)       2    0    1      1     0     0      0      0     1     0     5
+\(c)       2    0    0      0     2     0      0      2     0     1     7
+\(d)       2    0    4      2     5     0      0      1     0     0     14
+=========  ===  ===  =====  ====  ====  =====  =====  ====  ====  ====  =====
+
+Row (d) is part of row (a) and is not added to it.
+
+14.3 Spare kinds
+----------------
+
+Each spare kind has one master, of the kit's RVT flavour. The flop is the
+register file's kind, the kit's scan flop, which has no asynchronous reset,
+so reset is built as synchronous logic in front of it. The masters are
+listed below. Every cell is 0.27 um high.
+
+======  ===================  ==========  ===========
+Kind    Master               Width (um)  Inputs tied
+======  ===================  ==========  ===========
+inv     INVx1_ASAP7_75t_R    0.162       high
+buf     BUFx2_ASAP7_75t_R    0.270       high
+nand2   NAND2x1_ASAP7_75t_R  0.324       low
+nor2    NOR2x1_ASAP7_75t_R   0.324       low
+and2    AND2x2_ASAP7_75t_R   0.324       low
+aoi22   AOI22x1_ASAP7_75t_R  0.540       low
+oai22   OAI22x1_ASAP7_75t_R  0.540       low
+ao22    AO22x1_ASAP7_75t_R   0.486       low
+xor2    XOR2x2_ASAP7_75t_R   0.594       low
+flop    SDFHx1_ASAP7_75t_R   1.350       low
+tielo   TIELOx1_ASAP7_75t_R  0.162
+tiehi   TIEHIx1_ASAP7_75t_R  0.162
+======  ===================  ==========  ===========
+
+The AO22 also serves as a 2:1 multiplexer with an inverter on its select.
+A cluster has as many tie cells as keep every tie cell at 36 inputs or fewer.
+The mixes of the lane, top grid, top pool and top decode clusters are listed
+below, and their widths and areas include the tie cells.
+
+=================  ======  ========  ========  ==========
+Kind               Lane    Top grid  Top pool  Top decode
+=================  ======  ========  ========  ==========
+inv                5       1         2         3
+buf                5       1         3         2
+nand2              5       1         3         6
+nor2               5       1         3         6
+and2               4       2         16        4
+aoi22              2       1         1         2
+oai22              2       1         1         2
+ao22               4       1         4         2
+xor2               2       1         1         1
+flop               2       1         1         1
+spares             36      11        35        29
+inputs tied low    72      26        74        62
+tielo              2       1         3         2
+inputs tied high   10      2         5         5
+tiehi              1       1         1         1
+total width (um)   15.174  5.562     13.878    11.772
+area (um²)         4.097   1.502     3.747     3.178
+=================  ======  ========  ========  ==========
+
+14.4 Lane clusters
+------------------
+
+The lane has 6 clusters on a grid of 2 columns by 3 rows over its 48.3 x 72.9
+um core. Their centres lie 24.2 um apart in x and 24.3 um in y, each in the
+middle of one sixth of the core, as listed below.
+
+=======  ==========  ==========
+Cluster  Centre x    Centre y
+=======  ==========  ==========
+g0       12.60 um    12.69 um
+g1       36.76 um    12.69 um
+g2       12.60 um    36.99 um
+g3       36.76 um    36.99 um
+g4       12.60 um    61.29 um
+g5       36.76 um    61.29 um
+=======  ==========  ==========
+
+The points of the core farthest from every centre lie 12.1 um from the
+nearest one in x and 12.15 um in y, which is sqrt(12.1² + 12.15²) = 17.1 um.
+No standard cell of the lane may lie more than 20 um from a cluster centre.
+The 6 clusters hold 216 spares, where 1.5% of the lane's about 13,100 placed
+standard cells would be 197. They take 6 x 4.097 = 24.6 um².
+
+No change of the lane is foreseen. Its mix is general, for small fixes of
+the kind of (b) in the front end or the FIFO.
+
+14.5 Top grid and pool
+----------------------
+
+The top has a grid of 31 clusters over its standard-cell area outside the
+routing band, which is left without clusters. Along each strip of that area
+the clusters are at most 28 um apart, as listed below.
+
+==================  ======================  ==================================  ========
+Strip               Clusters                Centres                             Count
+==================  ======================  ==================================  ========
+SRAM channels       c0 to c11               x 24.67, 71.57, 118.47 and 165.37   12
+                                            um, each at y 22, 50 and 78 um
+east strip          c12 to c14              x 196.82 um, y 22, 50 and 78 um     3
+south strip         s0 to s7                y 4.6 um, x 14 to 196 um, 26 um     8
+                                            apart
+north port strip    n0 to n7                y 185.4 um, x 14 to 196 um, 26 um   8
+                                            apart
+==================  ======================  ==================================  ========
+
+A square grid of pitch 30 um puts every point within 15 x sqrt(2) = 21.2 um
+of a centre, and every standard cell of the top outside the routing band
+must lie within that distance of a cluster centre. No strip is wider than
+16 um, so with clusters 28 um apart along it the farthest point of a strip
+lies about sqrt(14² + 8²) = 16.2 um from a centre. The 31 clusters hold 341
+grid spares, where 1.5% of the top's about 14,500 placed standard cells
+would be 218.
+
+The pool adds five clusters, sized to the version 2 repeat of section 14.2.
+Two (p0 and p1) are centred on the event counters' cells, two (p2 and p3)
+on the cells of the counters and the register file together, and one
+decode cluster (p4) on the register file's write and read address
+registers, which the clear and ID decode of a repeat reads. These lie at
+the east edge, beyond reach of the other four. A pool spare counts when it
+lies within 15 um of a cell of the counters or of the register file. The
+pool holds 169 spares, and its kinds are set against the repeat below.
+
+================  ====  ==================  =======
+Kind              Pool  Version 2 repeat    In hand
+================  ====  ==================  =======
+and2 and ao22     86    74                  12
+inv               11    3                   8
+buf               14    5                   9
+nand2             18    9                   9
+nor2              18    6                   12
+aoi22             6     0                   6
+oai22             6     0                   6
+xor2              5     0                   5
+flop              5     0                   5
+others            83    23                  60
+================  ====  ==================  =======
+
+The pool must hold at least 64 AND-capable gates and 25 others. The repeat
+takes 74 and 23, because its decode and ID gates need 10 AND-capable gates
+besides the 64 counter gates, and the pool's 86 and 83 cover both. A new
+control bit counted as in row (c) still fits in the pool after a repeat.
+The top's spares take 31 x 1.502 + 4 x 3.747 + 3.178 = 64.7 um². The top's
+cell-area goal of 2,116.2 um² is the 2,051.5 um² of release 1.2 plus
+exactly this.
+
+14.6 Ties, keeping and the spare list
+-------------------------------------
+
+Every spare input is tied low through its cluster's tie cells, except the
+inputs of inverters and buffers, which are tied high, so that both tie cells
+have loads. Every output is left open. A spare is named
+``spare_<cluster>_<kind>_<n>`` (for example ``spare_p2_and2_15``), and its
+tie cells ``spare_<cluster>_tielo_<n>`` and ``spare_<cluster>_tiehi_<n>``.
+
+The flow makes the spares after global placement. Each cluster is a compact
+block of rows nearest its centre, with at most 5 um of each row, on the site
+grid, and it is fixed (FIXED in the DEF), so that detailed placement moves
+the logic around it. The combinational spares, the tie cells and their nets
+are dont_touch. The spare flops are not, because a dont_touch flop stops the
+clock tree builder. A spare flop has CLK, D, SE and SI tied low. It is on no
+scan chain and is no clock tree sink.
+
+The flow lists every spare (instance, master, location, orientation,
+placement status and dont_touch) when it makes them. It lists them again
+after every later stage and stops on any difference, which is a spare that
+was sized, moved or removed. The list is handed off beside the views.
+
+14.7 Metal-only changes
+-----------------------
+
+A metal-only change on the base is made in the following steps:
+
+1. The nearest free spares of the kinds needed are taken, from the pool first
+   for the event counters and the register file. A spare must lie within
+   30 um (Manhattan) of the registers that it serves.
+2. Their inputs are disconnected from the tie nets and connected to the new
+   nets.
+3. The base layers are left untouched. The cells, their placement and the
+   wells do not change, and only the routing and via layers do.
+
+The spare mapping run checks the base for this. It maps the version 2 change
+of section 14.2 onto the top's spares as a dry run. Each gate goes to a
+distinct free spare of a usable kind within 30 um (Manhattan) of the
+registers that its cell serves, and the run fails if a gate finds none.
+
+14.8 Lane clock window in shift
+-------------------------------
+
+In shift the top puts scan_clk on a lane's clk_core pin through its clk_core
+tree and on the clk_hb and clk_lb pins through the lane clock trees, while
+the lane's shift constraints clock all three pins at once. The lane's
+clk_core tree is the shorter one, so the top's tree reaches clk_core later,
+and hold from a lane-clock register to a clk_core register inside the lane
+must keep that difference in hand. The lane of run 005 kept 100 ps both
+ways. The spare lane keeps a stated window instead: clk_core reaches the
+lane pin between the early and the late end listed below after clk_hb and
+clk_lb (rising edges, early arrival against late and late against early).
+Hold from a lane-clock register to a clk_core register keeps the late end
+in hand, and hold the other way takes the early end as credit. The top's
+trees scale with the corner, so each corner has its own window.
+
+======  ===========================  ================  ============
+Corner  Version 2 top (release 1.2)  First spare top   Window
+======  ===========================  ================  ============
+SS      54.4 to 136.2 ps             64.1 to 152.1 ps  40 to 170 ps
+TT      42.4 to 104.1 ps             48.5 to 116.9 ps  30 to 135 ps
+FF      36.5 to 84.8 ps              40.6 to 96.2 ps   25 to 110 ps
+======  ===========================  ================  ============
+
+A first window, 10 ps wider than the version 2 top's figures, was broken by
+lane 2 of the first layout of the spare top (96.2 ps at FF against 95). The
+window now lies at least 11 ps below the least and 14 ps above the most of
+both tops. The top's own clock check holds every lane inside it at SS, TT
+and FF.
