@@ -12,7 +12,8 @@ FLOW_HOME     ?= /opt/orfs/flow
 .DELETE_ON_ERROR:
 .PHONY: help synth floorplan floorplan-picture place ci-place equiv check-floorplan views views-v2 timing-place \
         timing-route check-clocks picture lane-place equiv-lane ci early clean-layout cts groute route \
-        final gds signoff-lane signoff-top signoff-eco1 signoff-v2 signoff handoff handoff-sources check-handoff eco-source eco-picture FORCE
+        final gds signoff-lane signoff-top signoff-eco1 signoff-v2 signoff-lane-spare signoff-top-spare signoff \
+        handoff handoff-sources check-handoff eco-source eco-picture FORCE
 
 help:
 	@echo "make synth | floorplan | place | cts | groute | route | final | gds | views"
@@ -42,7 +43,7 @@ FLOW_VARIABLES := DESIGN_NAME VERILOG_FILES SDC_FILE LIB_FILES SLOW_LIB_FILES FA
                   POST_DETAIL_ROUTE_TCL PRE_FILLCELL_TCL PRE_FINAL_REPORT_TCL ILV_FLOW_SDC \
                   HOLD_SLACK_MARGIN SHIFT_HOLD_SDC ECO_TCL ECO_HOLD_SDC ECO_HOLD_SDCS ECO_HOLD_MARGIN \
                   ECO_PATCH ECO_SOURCE ECO_START ECO_EDIT_TCL ECO_HOLD_TCL ECO_MODES \
-                  FILL_CELLS \
+                  FILL_CELLS SHIFT_HOLD_TCL SPARE_PLAN SPARE_LIST LANE_BUILD LANE_WINDOW_SDC BOUNDARY_TERMS \
                   MIN_ROUTING_LAYER MIN_CLK_ROUTING_LAYER \
                   SCAN_OUTPUTS CLOCK_PORTS MAX_ROUTING_LAYER PARTITIONS
 
@@ -85,7 +86,7 @@ FLOORPLAN_INPUTS = $(DESIGN_CONFIG) $(wildcard flow/common/*.mk) $(FLOW_PRE_FLOO
                    $(FLOW_MACRO_PLACEMENT_TCL) $(filter $(CURDIR)/%,$(FLOW_FASTROUTE_TCL))
 PLACE_INPUTS     = $(FLOW_PRE_IO_PLACEMENT_TCL) $(FLOW_POST_GLOBAL_PLACE_SKIP_IO_TCL) \
                    $(FLOW_POST_GLOBAL_PLACE_TCL) $(FLOW_PRE_RESIZE_TCL) $(FLOW_POST_RESIZE_TCL) \
-                   $(FLOW_PRE_DETAIL_PLACE_TCL)
+                   $(FLOW_PRE_DETAIL_PLACE_TCL) $(if $(FLOW_SPARE_PLAN),$(FLOW_SPARE_PLAN) flow/common/spare_list.tcl)
 
 $(BUILD)/floorplan.inputs: FORCE
 	$(call content_stamp,$(FLOORPLAN_INPUTS),,rm -f $(RESULTS)/[2-6]_*;)
@@ -93,8 +94,9 @@ $(BUILD)/floorplan.inputs: FORCE
 $(BUILD)/place.inputs: FORCE
 	$(call content_stamp,$(PLACE_INPUTS),,rm -f $(RESULTS)/[3-6]_*;)
 
+SHIFT_HOLD_TCL = $(or $(FLOW_SHIFT_HOLD_TCL),flow/common/repair_shift.tcl)
 CTS_INPUTS   = $(FLOW_PRE_CTS_TCL) $(FLOW_POST_CTS_TCL) $(FLOW_ILV_FLOW_SDC) \
-               $(if $(FLOW_SHIFT_HOLD_SDC),$(FLOW_SHIFT_HOLD_SDC) flow/common/repair_shift.tcl)
+               $(if $(FLOW_SHIFT_HOLD_SDC),$(FLOW_SHIFT_HOLD_SDC) $(SHIFT_HOLD_TCL))
 ROUTE_INPUTS = $(FLOW_PRE_GLOBAL_ROUTE_TCL) $(FLOW_POST_GLOBAL_ROUTE_TCL) \
                $(FLOW_PRE_DETAIL_ROUTE_TCL) $(FLOW_POST_DETAIL_ROUTE_TCL) \
                $(FLOW_PRE_FILLCELL_TCL) $(FLOW_PRE_FINAL_REPORT_TCL) \
@@ -105,6 +107,41 @@ $(BUILD)/cts.inputs: FORCE
 
 $(BUILD)/route.inputs: FORCE
 	$(call content_stamp,$(ROUTE_INPUTS),,rm -f $(RESULTS)/[5-6]_* $(RESULTS)/route.guide;)
+
+# ----------------------------------------------------------------------------
+# Spare cells
+# ----------------------------------------------------------------------------
+# Where SPARE_PLAN is set, the spares are made after global placement and
+# listed there (SPARE_LIST). After every later stage the list is written
+# again from the stage's database and must be the same, since no repair may
+# size, move or remove a spare; a difference stops the flow.
+define spare_compare
+	$(if $(FLOW_SPARE_PLAN),@for database in $(1); do \
+	  list=$(BUILD)/spares/$$(basename $$database .odb).tsv; mkdir -p $(BUILD)/spares; \
+	  STAGE_DB=$$database OUTPUT=$$list $(PNR_EXE) -exit -no_init -threads 1 flow/common/spare_list.tcl \
+	    > $$list.log 2>&1 || { tail -3 $$list.log; echo "FAIL spares: no list of $$database"; exit 1; }; \
+	  if ! cmp -s $(FLOW_SPARE_LIST) $$list; then \
+	    diff $(FLOW_SPARE_LIST) $$list | head -10; \
+	    echo "FAIL spares: $$database differs from the spares made after global placement ($(FLOW_SPARE_LIST))"; \
+	    exit 1; \
+	  fi; \
+	  echo "spares: $$(($$(wc -l < $$list) - 1)) unchanged in $$database"; \
+	done)
+endef
+
+# The comparison alone, on the databases given (every stage by default)
+SPARE_COMPARE_DBS ?= $(wildcard $(addprefix $(RESULTS)/,3_4_place_resized.odb 3_place.odb 4_1_cts.odb \
+                       4_cts.odb 5_1_grt.odb 5_route.odb 6_final.odb))
+.PHONY: spare-compare layout-session
+spare-compare:
+	$(if $(FLOW_SPARE_PLAN),,@echo "FAIL spares: $(DESIGN_CONFIG) has no SPARE_PLAN"; exit 1)
+	$(call need_files,spares,$(FLOW_SPARE_LIST) $(SPARE_COMPARE_DBS))
+	$(call spare_compare,$(SPARE_COMPARE_DBS))
+
+# A Tcl script of one's own in the layout tool, as the faulty-input tests
+# use to edit a copy of a database
+layout-session:
+	$(PNR_EXE) -exit -no_init -threads 1 $(SCRIPT)
 
 # ----------------------------------------------------------------------------
 # Synthesis into the flow
@@ -138,6 +175,7 @@ place: $(BUILD)/placed.def $(BUILD)/placed.png
 
 $(RESULTS)/3_place.odb: $(STAGE_INPUTS) $(BUILD)/place.inputs FORCE
 	$(FLOW_STAGE) place
+	$(call spare_compare,$(RESULTS)/3_4_place_resized.odb $@)
 
 $(RESULTS)/3_3_place_gp.odb: $(STAGE_INPUTS) $(BUILD)/place.inputs FORCE
 	$(FLOW_STAGE) $(abspath $@)
@@ -181,13 +219,15 @@ $(RESULTS)/4_cts.odb: $(STAGE_INPUTS) $(BUILD)/place.inputs $(BUILD)/cts.inputs 
 	  SLOW_LIB_FILES='$(FLOW_SLOW_LIB_FILES)' FAST_LIB_FILES='$(FLOW_FAST_LIB_FILES)' \
 	  PLATFORM_DIR=$(FLOW_PLATFORM_DIR) DONT_USE_CELLS='$(FLOW_DONT_USE_CELLS)' \
 	  HOLD_SLACK_MARGIN=$(FLOW_HOLD_SLACK_MARGIN) \
-	    $(PNR_EXE) -exit -no_init -threads $(NUM_CORES) flow/common/repair_shift.tcl \
+	    $(PNR_EXE) -exit -no_init -threads $(NUM_CORES) $(SHIFT_HOLD_TCL) \
 	    > $(SHIFT_HOLD_LOG).tmp 2>&1 || { tail $(SHIFT_HOLD_LOG).tmp; exit 1; }; \
 	  mv $(SHIFT_HOLD_LOG).tmp $(SHIFT_HOLD_LOG); grep -E 'RSZ-0032|worst slack' $(SHIFT_HOLD_LOG); \
 	fi
+	$(call spare_compare,$(RESULTS)/4_1_cts.odb $@)
 
 $(RESULTS)/5_1_grt.odb: $(RESULTS)/4_cts.odb $(BUILD)/route.inputs FORCE
 	$(FLOW_STAGE) grt
+	$(call spare_compare,$@)
 
 # Where ECO_TCL is set, the filled route is mended by that script on
 # extracted wires, in a session of its own, whenever the route is new. Its
@@ -212,6 +252,7 @@ $(RESULTS)/5_route.odb: $(RESULTS)/5_1_grt.odb FORCE
 	  done; \
 	  grep -E 'RSZ-0032|FLW-0851|worst slack' $(ECO_LOG); \
 	fi
+	$(call spare_compare,$@)
 
 # ----------------------------------------------------------------------------
 # Final database, DEF and GDS
@@ -222,6 +263,7 @@ gds: $(BUILD)/final.gds
 ifeq ($(FLOW_ECO_START),)
 $(RESULTS)/6_final.odb: $(RESULTS)/5_route.odb FORCE
 	$(FLOW_STAGE) $(abspath $(BUILD))/logs/6_report.log
+	$(call spare_compare,$@)
 endif
 
 $(BUILD)/final.def: $(RESULTS)/6_final.odb flow/common/export.tcl
@@ -499,13 +541,29 @@ signoff-v2:
 	signoff run signoff/ilv_top_v2.toml
 
 # ----------------------------------------------------------------------------
-# Sign-off of both levels, the ECO and the version 2 top
+# Sign-off of the tape-out base, both levels laid out with spare cells
+# ----------------------------------------------------------------------------
+# The top stands on the spare lane's views, and its check of levels reads
+# the spare lane's own sign-off run.
+signoff-lane-spare:
+	$(MAKE) final gds views views-v2 DESIGN_CONFIG=flow/ilv_lane_spare/config.mk
+	signoff run signoff/ilv_lane_spare.toml
+
+signoff-top-spare:
+	$(MAKE) final gds views views-v2 DESIGN_CONFIG=flow/ilv_lane_spare/config.mk
+	$(MAKE) synth final gds views DESIGN_CONFIG=flow/ilv_top_spare/config.mk
+	signoff run signoff/ilv_top_spare.toml
+
+# ----------------------------------------------------------------------------
+# Sign-off of every level and release
 # ----------------------------------------------------------------------------
 signoff:
 	$(MAKE) signoff-lane
 	$(MAKE) signoff-top
 	$(MAKE) signoff-eco1
 	$(MAKE) signoff-v2
+	$(MAKE) signoff-lane-spare
+	$(MAKE) signoff-top-spare
 	$(MAKE) checks
 	$(MAKE) handoff check-handoff
 
@@ -521,15 +579,17 @@ HANDOFF         ?= build/handoff
 HANDOFF_CHECK   ?= build/handoff_check
 HANDOFF_LEVELS  ?= ilv_lane ilv_top
 
-# Release 1.2 hands off the lane of release 1.0, with the views that also
-# time its scan and configuration pins, and the version 2 top laid out on
-# them. Each level's layout and sign-off run are reached through a link by
-# the level's name.
-HANDOFF_FROM       ?= ilv_lane:ilv_lane ilv_top:ilv_top_v2
-HANDOFF_LANE_VIEWS ?= views_v2
-HANDOFF_SHIFT_SDC  ?= constraints/ilv_top_v2_shift.sdc
+# Release 1.3 hands off the tape-out base: the lane and the version 2 top
+# laid out with spare cells, the lane with the views that also time its
+# scan and configuration pins, and each level's spare list. Each level's
+# layout and sign-off run are reached through a link by the level's name.
+HANDOFF_FROM            ?= ilv_lane:ilv_lane_spare ilv_top:ilv_top_spare
+HANDOFF_LANE_VIEWS      ?= views_v2
+HANDOFF_SHIFT_SDC       ?= constraints/ilv_top_v2_shift.sdc
+HANDOFF_LANE_SHIFT_SDC  ?= constraints/ilv_lane_spare_shift.sdc
 handoff_views       = $(if $(filter ilv_lane,$(1)),$(HANDOFF_LANE_VIEWS),views)
-handoff_constraints = $(if $(filter ilv_top_shift,$(1)_$(2)),$(HANDOFF_SHIFT_SDC),constraints/$(1)_$(2).sdc)
+handoff_constraints = $(if $(filter ilv_top_shift,$(1)_$(2)),$(HANDOFF_SHIFT_SDC),$(if \
+                        $(filter ilv_lane_shift,$(1)_$(2)),$(HANDOFF_LANE_SHIFT_SDC),constraints/$(1)_$(2).sdc))
 HANDOFF_SOURCES  = build/handoff_from
 HANDOFF_LAYOUTS  = $(HANDOFF_SOURCES)/layout
 HANDOFF_SIGNOFF ?= $(HANDOFF_SOURCES)/signoff
@@ -585,6 +645,7 @@ handoff-sources:
 handoff: handoff-sources
 	$(call need_files,hand-off,$(foreach level,$(HANDOFF_LEVELS),$(HANDOFF_LAYOUTS)/$(level)/final.gds \
 	  $(HANDOFF_LAYOUTS)/$(level)/$(call handoff_views,$(level))/$(level).lef $(HANDOFF_LAYOUTS)/$(level)/results/6_final.v \
+	  $(HANDOFF_LAYOUTS)/$(level)/spares/6_final.tsv \
 	  $(HANDOFF_SIGNOFF)/$(level)/report.json \
 	  $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_LAYOUTS)/$(level)/$(call handoff_views,$(level))/$(level)_$(corner).lib \
 	    $(HANDOFF_SIGNOFF)/$(level)/parasitics/$(corner).spef)))
@@ -596,6 +657,7 @@ handoff: handoff-sources
 	  gzip -n -9 -c $(HANDOFF_LAYOUTS)/$$level/final.gds > $(HANDOFF)/$$level/$$level.gds.gz; \
 	  $(UNSTAMP) $(HANDOFF_LAYOUTS)/$$level/$$views/$$level.lef > $(HANDOFF)/$$level/$$level.lef; \
 	  $(UNSTAMP) $(HANDOFF_LAYOUTS)/$$level/results/6_final.v > $(HANDOFF)/$$level/$$level.v; \
+	  cp $(HANDOFF_LAYOUTS)/$$level/spares/6_final.tsv $(HANDOFF)/$$level/$${level}_spares.tsv; \
 	  for corner in $(HANDOFF_CORNERS); do \
 	    $(UNSTAMP) $(HANDOFF_LAYOUTS)/$$level/$$views/$${level}_$$corner.lib | gzip -n -9 > $(HANDOFF)/$$level/$${level}_$$corner.lib.gz; \
 	  done; \
@@ -660,6 +722,9 @@ ci:
 	signoff run signoff/ilv_top_eco1.toml --only lock,design,bench,mutants,coverage --out build/signoff/ci_ilv_top_eco1
 	$(MAKE) eco-source DESIGN_CONFIG=flow/ilv_top_v2/config.mk
 	signoff run signoff/ilv_top_v2.toml --only lock,design --out build/signoff/ci_ilv_top_v2
+	signoff run signoff/ilv_lane_spare.toml --only lock,design --out build/signoff/ci_ilv_lane_spare
+	$(MAKE) eco-source DESIGN_CONFIG=flow/ilv_top_spare/config.mk
+	signoff run signoff/ilv_top_spare.toml --only lock,design --out build/signoff/ci_ilv_top_spare
 	$(MAKE) ci-place equiv check-floorplan early DESIGN_CONFIG=flow/ilv_lane/config.mk
 	$(MAKE) final gds views DESIGN_CONFIG=flow/ilv_lane/config.mk
 	$(MAKE) synth DESIGN_CONFIG=flow/ilv_top/config.mk
@@ -682,9 +747,12 @@ CHECKS  = build/checks
 # Folder names also tell the ECO's layout (top_eco1) from the release's
 CHECK_TAG = $(patsubst ilv_%,%,$(DESIGN))
 LEVEL_CHECKS = check-scan check-util
-TOP_CHECKS   = check-flat check-congestion check-hold
+TOP_CHECKS   = check-flat check-congestion check-lane-window
 
-.PHONY: checks check-xstate check-mux check-pins check-eco-bench $(LEVEL_CHECKS) $(TOP_CHECKS)
+.PHONY: checks check-xstate check-mux check-pins check-eco-bench check-hold $(LEVEL_CHECKS) $(TOP_CHECKS)
+
+comma := ,
+space := $(subst ,, )
 
 # Fails naming the first of the given files that is missing
 define need_files
@@ -693,7 +761,9 @@ define need_files
 	done
 endef
 
-LANE_NETLIST = build/ilv_lane/results/6_final.v
+# A top names the lane layout that it stands on, release 1.0's by default
+LANE_BUILD   = $(or $(FLOW_LANE_BUILD),build/ilv_lane)
+LANE_NETLIST = $(LANE_BUILD)/results/6_final.v
 
 ifneq ($(LEVEL),$(patsubst ilv_%,%,$(FLOW_DESIGN_NAME)))
 $(LEVEL_CHECKS):
@@ -740,6 +810,22 @@ check-util: scripts/check_util.tcl
 
 endif
 
+# Spare cells of the final layout against the list made after global
+# placement, their ties and open outputs, the reach of the clusters and the
+# share of spares, for the level that the design places
+SPARES_DIR      ?= $(CHECKS)/spares_$(CHECK_TAG)
+SPARES_DEF      ?= $(BUILD)/final.def
+SPARES_LIST     ?= $(RESULTS)/3_3_spares.tsv
+SPARES_CLUSTERS ?= $(RESULTS)/3_3_spare_clusters.tsv
+
+.PHONY: check-spares
+check-spares: scripts/spare_check.py
+	$(call need_files,spare cells,$(SPARES_DEF) $(SPARES_LIST) $(SPARES_CLUSTERS))
+	@mkdir -p $(SPARES_DIR)
+	@status=0; python3 scripts/spare_check.py $(LEVEL) $(SPARES_DEF) $(SPARES_LIST) $(SPARES_CLUSTERS) \
+	  --lef $(FLOW_SC_LEF) $(FLOW_ADDITIONAL_LEFS) > $(SPARES_DIR)/check.log 2>&1 || status=1; \
+	cat $(SPARES_DIR)/check.log; test $$status -eq 0
+
 # ----------------------------------------------------------------------------
 # Checks of the top over its lanes
 # ----------------------------------------------------------------------------
@@ -753,7 +839,7 @@ else
 FLAT_DIR        = $(CHECKS)/flat_$(CHECK_TAG)
 FLAT_NETLISTS   = $(RESULTS)/6_final.v $(LANE_NETLIST)
 FLAT_TOP_SPEF   = $(RESULTS)/6_final.spef
-FLAT_LANE_SPEF  = build/ilv_lane/results/6_final.spef
+FLAT_LANE_SPEF  = $(LANE_BUILD)/results/6_final.spef
 FLAT_LANE_VIEW  = $(filter %/ilv_lane.lef,$(FLOW_ADDITIONAL_LEFS))
 FLAT_PARTITIONS = $(foreach lane,0 1 2 3,u_lane$(lane) $(FLAT_LANE_SPEF))
 FLAT_SS_LIBS    = $(filter-out %/ilv_lane_SS.lib,$(FLOW_SLOW_LIB_FILES))
@@ -832,7 +918,7 @@ check-flat: scripts/flat_load.tcl scripts/flat_timing.tcl scripts/flat_sdc.py fl
 	        || { tail -3 $(FLAT_DIR)/boundary_$${mode}_$$corner.log; echo "FAIL boundary timing $$mode $$corner: session failed"; status=1; }; \
 	    done; \
 	  done; \
-	  python3 scripts/boundary_compare.py 3 tests/boundary_terms.txt $(FLAT_DIR)/timing_*.log -- $(FLAT_DIR)/boundary_*.log \
+	  python3 scripts/boundary_compare.py 3 $(or $(FLOW_BOUNDARY_TERMS),tests/boundary_terms.txt) $(FLAT_DIR)/timing_*.log -- $(FLAT_DIR)/boundary_*.log \
 	    > $(FLAT_DIR)/boundary.txt || status=1; \
 	  tail -1 $(FLAT_DIR)/boundary.txt; \
 	fi; \
@@ -846,45 +932,31 @@ check-flat: scripts/flat_load.tcl scripts/flat_timing.tcl scripts/flat_sdc.py fl
 	done; done; \
 	test $$status -eq 0
 
-# Hold buffers of the routed top by the stage that inserted them, the modes
-# that need them and their path class, timed at the fast corner on the final
-# parasitics. HOLD_BUFFER_LIMIT, where given, bounds their number.
-HOLD_DIR    = $(CHECKS)/hold_$(CHECK_TAG)
-HOLD_STAGES = place:3_4_place_resized tree:4_1_cts shift:4_cts routed:6_1_fill
-# An ECO's earlier stages are those of the database it starts from
-HOLD_STAGE_DB = $(if $(and $(FLOW_ECO_START),$(filter-out routed:%,$(1))),$(dir $(FLOW_ECO_START)),$(RESULTS)/)$(lastword $(subst :, ,$(1))).odb
-HOLD_BUFFER_LIMIT ?=
+# scan_clk at every lane's clk_core pin against its clk_hb and clk_lb pins
+# in shift, at each corner, inside the window that the lane's shift
+# constraints allow (LANE_WINDOW_SDC, its shift_windows line)
+LANE_WINDOW_SDC  = $(FLOW_LANE_WINDOW_SDC)
+LANE_WINDOW_DIR ?= $(CHECKS)/lane_window_$(CHECK_TAG)
+LANE_WINDOW_TCL ?=
+LANE_WINDOW_TT_LIBS = $(FLOW_TC_NLDM_LIB_FILES) $(FLOW_PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib \
+                      $(dir $(FLAT_LANE_VIEW))ilv_lane_TT.lib
 
-check-hold: scripts/hold_census.tcl scripts/hold_census.py
-	$(call need_files,hold census,$(foreach stage,$(HOLD_STAGES),$(call HOLD_STAGE_DB,$(stage))) \
-	  $(RESULTS)/6_final.odb $(FLAT_TOP_SPEF))
-	@rm -rf $(HOLD_DIR) && mkdir -p $(HOLD_DIR)
-	@status=0; \
-	for entry in $(foreach stage,$(HOLD_STAGES),$(firstword $(subst :, ,$(stage))):$(call HOLD_STAGE_DB,$(stage))); do \
-	  stage=$${entry%%:*}; MODE_SDC= STAGE_DB=$${entry#*:} OUTPUT=$(HOLD_DIR)/names_$$stage.txt \
-	    $(PNR_EXE) -exit -no_init -threads 1 scripts/hold_census.tcl > $(HOLD_DIR)/names_$$stage.log 2>&1 \
-	    || { tail -3 $(HOLD_DIR)/names_$$stage.log; echo "FAIL hold census: no list of stage $$stage"; status=1; }; \
-	done; \
-	for mode in F1 F2 shift; do \
-	  case $$mode in F1) sdc=constraints/ilv_top_f1.sdc ;; F2) sdc=constraints/ilv_top_f2.sdc ;; \
-	    shift) sdc=$(FLOW_SHIFT_HOLD_SDC) ;; esac; \
-	  CORNER_LIB_FILES='$(FLOW_FAST_LIB_FILES)' MODE_NAME=$$mode MODE_SDC=$$sdc STAGE_DB=$(RESULTS)/6_final.odb \
-	  SPEF=$(FLAT_TOP_SPEF) PLATFORM_DIR=$(FLOW_PLATFORM_DIR) OUTPUT=$(HOLD_DIR)/paths_$$mode.txt \
-	    timeout 1800 $(PNR_EXE) -exit -no_init -threads 4 scripts/hold_census.tcl > $(HOLD_DIR)/paths_$$mode.log 2>&1 \
-	    || { tail -3 $(HOLD_DIR)/paths_$$mode.log; echo "FAIL hold census $$mode: session failed"; status=1; }; \
-	done; \
-	python3 scripts/hold_census.py \
-	  $$(for stage in $(HOLD_STAGES); do printf '%s=%s,' $${stage%%:*} $(HOLD_DIR)/names_$${stage%%:*}.txt; done | sed 's/,$$//') \
-	  place=$(FLOW_HOLD_SLACK_MARGIN),tree=$(FLOW_HOLD_SLACK_MARGIN),shift=$(FLOW_HOLD_SLACK_MARGIN),routed=$(FLOW_ECO_HOLD_MARGIN) \
-	  F1=$(HOLD_DIR)/paths_F1.txt F2=$(HOLD_DIR)/paths_F2.txt shift=$(HOLD_DIR)/paths_shift.txt \
-	  --table $(HOLD_DIR)/buffers.tsv > $(HOLD_DIR)/census.txt || status=1; \
-	cat $(HOLD_DIR)/census.txt; \
-	count=$$(awk '$$1 == "all" {print $$NF}' $(HOLD_DIR)/census.txt); \
-	if [ -z "$$count" ]; then echo "FAIL hold census: no total"; status=1; \
-	elif [ -n '$(HOLD_BUFFER_LIMIT)' ] && [ $$count -gt $(HOLD_BUFFER_LIMIT) ]; then \
-	  echo "FAIL hold census: $$count hold buffers, limit $(HOLD_BUFFER_LIMIT)"; status=1; \
-	else echo "PASS hold census: $$count hold buffers$(if $(HOLD_BUFFER_LIMIT), against a limit of $(HOLD_BUFFER_LIMIT))"; fi; \
-	test $$status -eq 0
+check-lane-window: scripts/lane_clock_window.tcl
+	$(call need_files,lane clock window,$(LANE_WINDOW_SDC) $(RESULTS)/6_final.odb $(RESULTS)/6_final.spef)
+	@rm -rf $(LANE_WINDOW_DIR) && mkdir -p $(LANE_WINDOW_DIR)
+	@windows=$$(sed -n 's/^set shift_windows {\(.*\)}$$/\1/p' $(LANE_WINDOW_SDC)); \
+	test -n "$$windows" || { echo "FAIL lane clock window: no shift_windows line in $(LANE_WINDOW_SDC)"; exit 1; }; \
+	status=0; for corner in SS TT FF; do \
+	  case $$corner in SS) libs='$(FLOW_SLOW_LIB_FILES)' ;; FF) libs='$(FLOW_FAST_LIB_FILES)' ;; \
+	    TT) libs='$(LANE_WINDOW_TT_LIBS)' ;; esac; \
+	  window=$$(echo "$$windows" | sed -n "s/.*$$corner {\([-0-9. ]*\)}.*/\1/p"); \
+	  test -n "$$window" || { echo "FAIL lane clock window: no $$corner window in $(LANE_WINDOW_SDC)"; status=1; continue; }; \
+	  log=$(LANE_WINDOW_DIR)/$$corner.log; \
+	  CORNER=$$corner WINDOW="$$window" CORNER_LIB_FILES="$$libs" STAGE_DB=$(RESULTS)/6_final.odb \
+	  SPEF=$(RESULTS)/6_final.spef MODE_SDC=$(FLOW_SHIFT_HOLD_SDC) EXTRA_TCL='$(LANE_WINDOW_TCL)' \
+	    timeout 900 $(PNR_EXE) -exit -no_init -threads 4 scripts/lane_clock_window.tcl > $$log 2>&1 || status=1; \
+	  grep -E '^(u_lane|lane |PASS|FAIL|INFO)' $$log || { tail -3 $$log; echo "FAIL lane clock window $$corner: no result"; status=1; }; \
+	done; test $$status -eq 0
 
 # Overflow of the top's global route, and its congestion map. An ECO's
 # global route is the one that its edit script saved.
@@ -915,6 +987,51 @@ check-congestion: scripts/check_congestion.tcl
 	test $$status -eq 0
 
 endif
+
+# Hold buffers of a routed level by the stage that inserted them, the modes
+# that need them and their path class, timed at the fast corner on the final
+# parasitics. HOLD_BUFFER_LIMIT, where given, bounds their number.
+HOLD_DIR    = $(CHECKS)/hold_$(CHECK_TAG)
+# The spare flows also repair on the global route, on estimates, and settle
+# hold on the filled route only. Each stage's buffers are judged against the
+# margin that the routed repair keeps, since that is what sign-off must see.
+HOLD_STAGES = place:3_4_place_resized tree:4_1_cts shift:4_cts $(if $(FLOW_SPARE_PLAN),groute:5_1_grt) routed:6_1_fill
+HOLD_MARGINS = $(if $(FLOW_SPARE_PLAN),$(foreach stage,$(HOLD_STAGES),$(firstword $(subst :, ,$(stage)))=$(FLOW_ECO_HOLD_MARGIN)),\
+                 place=$(FLOW_HOLD_SLACK_MARGIN),tree=$(FLOW_HOLD_SLACK_MARGIN),shift=$(FLOW_HOLD_SLACK_MARGIN),routed=$(FLOW_ECO_HOLD_MARGIN))
+# An ECO's earlier stages are those of the database it starts from
+HOLD_STAGE_DB = $(if $(and $(FLOW_ECO_START),$(filter-out routed:%,$(1))),$(dir $(FLOW_ECO_START)),$(RESULTS)/)$(lastword $(subst :, ,$(1))).odb
+HOLD_BUFFER_LIMIT ?=
+
+check-hold: scripts/hold_census.tcl scripts/hold_census.py
+	$(call need_files,hold census,$(foreach stage,$(HOLD_STAGES),$(call HOLD_STAGE_DB,$(stage))) \
+	  $(RESULTS)/6_final.odb $(RESULTS)/6_final.spef)
+	@rm -rf $(HOLD_DIR) && mkdir -p $(HOLD_DIR)
+	@status=0; \
+	for entry in $(foreach stage,$(HOLD_STAGES),$(firstword $(subst :, ,$(stage))):$(call HOLD_STAGE_DB,$(stage))); do \
+	  stage=$${entry%%:*}; MODE_SDC= STAGE_DB=$${entry#*:} OUTPUT=$(HOLD_DIR)/names_$$stage.txt \
+	    $(PNR_EXE) -exit -no_init -threads 1 scripts/hold_census.tcl > $(HOLD_DIR)/names_$$stage.log 2>&1 \
+	    || { tail -3 $(HOLD_DIR)/names_$$stage.log; echo "FAIL hold census: no list of stage $$stage"; status=1; }; \
+	done; \
+	for mode in F1 F2 shift; do \
+	  case $$mode in F1) sdc=constraints/$(FLOW_DESIGN_NAME)_f1.sdc ;; F2) sdc=constraints/$(FLOW_DESIGN_NAME)_f2.sdc ;; \
+	    shift) sdc=$(FLOW_SHIFT_HOLD_SDC) ;; esac; \
+	  CORNER_LIB_FILES='$(FLOW_FAST_LIB_FILES)' MODE_NAME=$$mode MODE_SDC=$$sdc STAGE_DB=$(RESULTS)/6_final.odb \
+	  SPEF=$(RESULTS)/6_final.spef PLATFORM_DIR=$(FLOW_PLATFORM_DIR) OUTPUT=$(HOLD_DIR)/paths_$$mode.txt \
+	    timeout 1800 $(PNR_EXE) -exit -no_init -threads 4 scripts/hold_census.tcl > $(HOLD_DIR)/paths_$$mode.log 2>&1 \
+	    || { tail -3 $(HOLD_DIR)/paths_$$mode.log; echo "FAIL hold census $$mode: session failed"; status=1; }; \
+	done; \
+	python3 scripts/hold_census.py \
+	  $$(for stage in $(HOLD_STAGES); do printf '%s=%s,' $${stage%%:*} $(HOLD_DIR)/names_$${stage%%:*}.txt; done | sed 's/,$$//') \
+	  $(subst $(space),$(comma),$(strip $(HOLD_MARGINS))) \
+	  F1=$(HOLD_DIR)/paths_F1.txt F2=$(HOLD_DIR)/paths_F2.txt shift=$(HOLD_DIR)/paths_shift.txt \
+	  --table $(HOLD_DIR)/buffers.tsv > $(HOLD_DIR)/census.txt || status=1; \
+	cat $(HOLD_DIR)/census.txt; \
+	count=$$(awk '$$1 == "all" {print $$NF}' $(HOLD_DIR)/census.txt); \
+	if [ -z "$$count" ]; then echo "FAIL hold census: no total"; status=1; \
+	elif [ -n '$(HOLD_BUFFER_LIMIT)' ] && [ $$count -gt $(HOLD_BUFFER_LIMIT) ]; then \
+	  echo "FAIL hold census: $$count hold buffers, limit $(HOLD_BUFFER_LIMIT)"; status=1; \
+	else echo "PASS hold census: $$count hold buffers$(if $(HOLD_BUFFER_LIMIT), against a limit of $(HOLD_BUFFER_LIMIT))"; fi; \
+	test $$status -eq 0
 
 $(CHECKS)/models/cells.f: scripts/cell_models.sh
 	scripts/cell_models.sh $(FLOW_PLATFORM_DIR)/verilog/stdcell $(CHECKS)/models
@@ -993,12 +1110,34 @@ check-eco-bench:
 	  fi; \
 	done; test $$status -eq 0
 
+# The version 2 change, as the ECO's routed top holds it, mapped gate by
+# gate onto free spares of the tape-out base, each spare within
+# SPARE_REACH um of the registers that its gate serves. No layout is made.
+SPARE_MAPPING_DIR  ?= $(CHECKS)/spare_mapping
+SPARE_MAPPING_ECO  ?= build/ilv_top_eco1/final.def
+SPARE_MAPPING_BASE ?= build/ilv_top_spare/final.def
+SPARE_MAPPING_LIST ?= build/ilv_top_spare/results/3_3_spares.tsv
+SPARE_REACH        ?= 30
+
+.PHONY: check-spare-mapping
+check-spare-mapping: scripts/spare_mapping.py
+	$(call need_files,spare mapping,$(SPARE_MAPPING_ECO) $(SPARE_MAPPING_BASE) $(SPARE_MAPPING_LIST))
+	@mkdir -p $(SPARE_MAPPING_DIR)
+	@status=0; python3 scripts/spare_mapping.py --reach $(SPARE_REACH) --table $(SPARE_MAPPING_DIR)/pieces.tsv \
+	  $(SPARE_MAPPING_ECO) $(SPARE_MAPPING_BASE) $(SPARE_MAPPING_LIST) > $(SPARE_MAPPING_DIR)/mapping.log 2>&1 \
+	  || status=1; \
+	cat $(SPARE_MAPPING_DIR)/mapping.log; \
+	grep -qE '^(PASS|FAIL) spare mapping' $(SPARE_MAPPING_DIR)/mapping.log \
+	  || { echo "FAIL spare mapping: no result in $(SPARE_MAPPING_DIR)/mapping.log"; status=1; }; \
+	test $$status -eq 0
+
 # The top's sign-off run, whose port references the flat check reads, is
 # made again first when it is missing or older than the top's layout. Its
 # verdict is the sign-off's own and does not count here. So is the ECO's.
 TOP_SIGNOFF = build/signoff/ilv_top
 ECO_SIGNOFF = build/signoff/ilv_top_eco1
 V2_SIGNOFF  = build/signoff/ilv_top_v2
+SPARE_SIGNOFF = build/signoff/ilv_top_spare
 
 # Every check that applies to the lane, then those of the top once it is
 # routed, then each check on its faulty inputs. A failing check does not stop the others, and the lane's final
@@ -1061,6 +1200,34 @@ checks:
 	  DESIGN_JSON=designs/ilv_top_v2.json sh tests/run_pin_checks.sh || failures=$$((failures + 1)); \
 	else \
 	  echo "FAIL version 2 checks: build/ilv_top_v2/results/6_final.odb does not exist"; failures=$$((failures + 1)); \
+	fi; \
+	if [ -f build/ilv_lane_spare/results/6_final.odb ]; then \
+	  for target in check-scan check-util check-mux check-clocks check-spares "check-hold HOLD_BUFFER_LIMIT=755"; do \
+	    $(MAKE) --no-print-directory $$target DESIGN_CONFIG=flow/ilv_lane_spare/config.mk \
+	      -o build/ilv_lane_spare/results/6_final.odb || failures=$$((failures + 1)); \
+	  done; \
+	else \
+	  echo "FAIL spare lane checks: build/ilv_lane_spare/results/6_final.odb does not exist"; failures=$$((failures + 1)); \
+	fi; \
+	if [ -f build/ilv_top_spare/results/6_final.odb ]; then \
+	  if [ ! -f $(SPARE_SIGNOFF)/report.json ] || [ build/ilv_top_spare/final.def -nt $(SPARE_SIGNOFF)/report.json ] \
+	     || [ build/ilv_top_spare/final.gds -nt $(SPARE_SIGNOFF)/report.json ]; then \
+	    echo "The spare top's sign-off run is missing or older than its layout, and is made again"; \
+	    mkdir -p build/signoff; signoff run signoff/ilv_top_spare.toml > build/signoff/ilv_top_spare.log 2>&1; \
+	    tail -1 build/signoff/ilv_top_spare.log; \
+	  fi; \
+	  for target in check-scan check-util check-flat check-congestion check-lane-window check-spares \
+	                "check-hold HOLD_BUFFER_LIMIT=546" check-spare-mapping; do \
+	    $(MAKE) --no-print-directory $$target DESIGN_CONFIG=flow/ilv_top_spare/config.mk || failures=$$((failures + 1)); \
+	  done; \
+	  $(MAKE) --no-print-directory check-xstate DESIGN_CONFIG=flow/ilv_lane/config.mk \
+	    XSTATE_JSON=designs/ilv_top_spare.json XSTATE_DIR=$(CHECKS)/xstate_spare_rtl || failures=$$((failures + 1)); \
+	  $(MAKE) --no-print-directory check-xstate DESIGN_CONFIG=flow/ilv_lane/config.mk NETLIST=synth \
+	    XSTATE_SYNTH="build/ilv_top_spare/synth.v build/ilv_lane_spare/synth.v" XSTATE_DIR=$(CHECKS)/xstate_spare_synth \
+	    || failures=$$((failures + 1)); \
+	  DESIGN_JSON=designs/ilv_top_spare.json sh tests/run_pin_checks.sh || failures=$$((failures + 1)); \
+	else \
+	  echo "FAIL spare top checks: build/ilv_top_spare/results/6_final.odb does not exist"; failures=$$((failures + 1)); \
 	fi; \
 	sh tests/check_bad_inputs.sh || failures=$$((failures + 1)); \
 	echo "checks: $$failures failing"; test $$failures -eq 0
