@@ -201,14 +201,20 @@ def latency(elements):
 
 
 def scan_flops(modules, name):
-    """Scan flops of a module, its partitions' included."""
+    """Scan flops of a module, its partitions' included, and spare flops apart."""
     count = 0
-    for cell, _ in modules[name]["instances"].values():
+    spares = 0
+    for instance, (cell, _) in modules[name]["instances"].items():
         if cell in modules:
-            count += scan_flops(modules, cell)
+            inner, inner_spares = scan_flops(modules, cell)
+            count += inner
+            spares += inner_spares
         elif re.match(r"SDF[HL]x", cell):
-            count += 1
-    return count
+            if instance.lstrip("\\").startswith("spare_"):
+                spares += 1
+            else:
+                count += 1
+    return count, spares
 
 
 def trace_chains(top, paths):
@@ -233,14 +239,17 @@ def trace_chains(top, paths):
         print(f"chain {port[9:-1]} from {start} flops {flops} rising {kinds.count('rise')} "
               f"falling {kinds.count('fall')} latches {kinds.count('latch')} "
               f"inverters {kinds.count('invert')} latency {latency(elements)} inverted {inverted}")
-    print(f"netlist scan flops {scan_flops(modules, top)}")
+    count, spares = scan_flops(modules, top)
+    print(f"netlist scan flops {count}")
+    print(f"netlist spare flops {spares}")
 
 
 def read_chains(path):
     chains = {}
     for line in open(path):
         fields = line.split()
-        if fields[:3] == ["netlist", "scan", "flops"] and len(fields) == 4:
+        if fields[0:1] == ["netlist"] and fields[2:3] == ["flops"] and fields[1] in ("scan", "spare") \
+                and len(fields) == 4:
             continue
         if len(fields) != 18 or fields[0] != "chain":
             raise TraceError(f"{path}: unparsed line: {line.strip()}")
@@ -279,8 +288,12 @@ def compare(chains_path, log_path):
     if netlist != [str(total)]:
         failures += 1
         print(f"FAIL chains hold {total} flops, the netlist {' '.join(netlist) or 'an unknown count'}")
+    spares = [line.split()[3] for line in open(chains_path) if line.startswith("netlist spare flops ")]
+    if len(spares) != 1:
+        failures += 1
+        print("FAIL chains: no count of spare flops")
     print(f"{'PASS' if failures == 0 else 'FAIL'} scan shift: {len(chains)} chains, {total} flops, "
-          f"{failures} misses")
+          f"{' '.join(spares) or 'unknown'} spare flops on no chain, {failures} misses")
     return failures == 0
 
 

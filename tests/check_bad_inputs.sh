@@ -332,5 +332,113 @@ if have port_slack build/signoff/ilv_top_v2/report.json; then
     python3 scripts/port_slack.py "$bad/port_signoff"
 fi
 
+# ============================================================================
+# Spare cells
+# ============================================================================
+spares=build/ilv_lane_spare
+if have spares $spares/final.def $spares/results/3_3_spares.tsv $spares/results/3_3_spare_clusters.tsv; then
+
+  # One spare taken out of the lane's layout with its connections
+  awk '/^COMPONENTS [0-9]+ ;$/ { print "COMPONENTS", $2 - 1, ";"; next }
+       $1 == "-" && $2 == "spare_g2_nand2_1" { next }
+       { gsub(/\( spare_g2_nand2_1 [A-Z0-9]+ \) ?/, ""); print }' $spares/final.def > "$bad/spare_removed.def"
+  expect_failure spare_removed 'FAIL spare list: cluster g2 has [0-9]+ spares in the DEF, [0-9]+ in the cluster table' \
+    make --no-print-directory check-spares DESIGN_CONFIG=flow/ilv_lane_spare/config.mk \
+      SPARES_DEF="$bad/spare_removed.def" SPARES_DIR="$bad/spare_removed"
+
+  # One spare input taken off its tie net
+  sed 's/( spare_g3_and2_0 B ) \{0,1\}//' $spares/final.def > "$bad/spare_floating.def"
+  expect_failure spare_floating 'FAIL spare ties: spare_g3_and2_0 input B is floating' \
+    make --no-print-directory check-spares DESIGN_CONFIG=flow/ilv_lane_spare/config.mk \
+      SPARES_DEF="$bad/spare_floating.def" SPARES_DIR="$bad/spare_floating"
+fi
+
+# The spare list of a placed lane in which one spare flop was sized up must
+# stop the flow
+if have spare_resized $spares/results/3_place.odb $spares/results/3_3_spares.tsv; then
+  cat > "$bad/spare_resized.tcl" <<'SCRIPT'
+read_db $::env(STAGE_DB)
+set inst [[ord::get_db_block] findInst spare_g1_flop_0]
+$inst swapMaster [[ord::get_db] findMaster SDFHx2_ASAP7_75t_R]
+write_db $::env(OUTPUT_DB)
+SCRIPT
+  STAGE_DB=$spares/results/3_place.odb OUTPUT_DB="$bad/spare_resized.odb" \
+    make --no-print-directory layout-session SCRIPT="$bad/spare_resized.tcl" > "$bad/spare_resized_edit.log" 2>&1
+  expect_failure spare_resized 'FAIL spares: .*spare_resized.odb differs from the spares made after global placement' \
+    make --no-print-directory spare-compare DESIGN_CONFIG=flow/ilv_lane_spare/config.mk \
+      SPARE_COMPARE_DBS="$bad/spare_resized.odb"
+fi
+
+# A chained flop of the lane with spares left out of its chain: the next
+# flop takes its scan input in place of its output
+lane_spare=$spares/results/6_final.v
+if have scan_spare_unchained "$lane_spare"; then
+  python3 - "$lane_spare" "$bad/lane_spare_unchained.v" <<'SCRIPT'
+import re
+import sys
+text = open(sys.argv[1]).read()
+flops = list(re.finditer(r"^ *SDFHx\d_ASAP7_75t_[LR] +(\S+) +\((.*?)\);", text, re.M | re.S))
+pin = lambda body, name: re.search(r"\." + name + r"\(([^)]*)\)", body)
+scan_inputs = {}
+for flop in flops:
+    si = pin(flop.group(2), "SI")
+    if si:
+        scan_inputs.setdefault(si.group(1).strip(), []).append(flop)
+for flop in flops:
+    qn, si = pin(flop.group(2), "QN"), pin(flop.group(2), "SI")
+    if flop.group(1).startswith("spare_") or not qn or not si:
+        continue
+    loads = scan_inputs.get(qn.group(1).strip(), [])
+    if len(loads) == 1 and loads[0] is not flop:
+        following = loads[0]
+        body = following.group(2).replace(pin(following.group(2), "SI").group(0), ".SI(" + si.group(1) + ")")
+        text = text[:following.start(2)] + body + text[following.end(2):]
+        print(f"{flop.group(1)} left out of its chain")
+        break
+else:
+    sys.exit("no chained flop found")
+open(sys.argv[2], "w").write(text)
+SCRIPT
+  [ $? -eq 0 ] || { echo "FAIL scan_spare_unchained: no faulty netlist made"; failures=$((failures + 1)); }
+  expect_failure scan_spare_unchained '^FAIL chains hold [0-9]+ flops, the netlist [0-9]+' \
+    make --no-print-directory check-scan DESIGN_CONFIG=flow/ilv_lane_spare/config.mk \
+      SCAN_NETLISTS="$bad/lane_spare_unchained.v" SCAN_DIR="$bad/scan_spare_unchained"
+fi
+
+# ============================================================================
+# Lane clock window of the top
+# ============================================================================
+# scan_clk 60 ps late at one lane's clk_core pin puts it outside the window
+if have lane_window build/ilv_top_spare/results/6_final.odb build/ilv_top_spare/results/6_final.spef; then
+  cat > "$bad/lane_window_late.tcl" <<'SCRIPT'
+set load [get_pins u_lane2/clk_core]
+set driver [get_pins -of_objects [get_nets -of_objects $load] -filter "direction == output"]
+set_assigned_delay -net -from $driver -to $load 60
+SCRIPT
+  expect_failure lane_window_late 'FAIL lane clock window FF: 1 lanes outside' \
+    make --no-print-directory check-lane-window DESIGN_CONFIG=flow/ilv_top_spare/config.mk \
+      LANE_WINDOW_TCL="$root/$bad/lane_window_late.tcl" LANE_WINDOW_DIR="$bad/lane_window_late"
+fi
+
+# ============================================================================
+# Spare mapping
+# ============================================================================
+# The base without any AND2 or AO22 of the pool, in its list and its DEF,
+# cannot carry the counter gates within reach
+base=build/ilv_top_spare
+if have spare_mapping build/ilv_top_eco1/final.def $base/final.def $base/results/3_3_spares.tsv; then
+  removed='spare_p[0-9]+_(and2|ao22)_[0-9]+'
+  awk -F '\t' -v removed="^$removed\$" '$1 !~ removed' $base/results/3_3_spares.tsv > "$bad/spares_no_pool_and.tsv"
+  count=$(grep -cE "^ *- $removed " $base/final.def)
+  awk -v removed="^$removed\$" -v count="$count" '
+       /^COMPONENTS [0-9]+ ;$/ { print "COMPONENTS", $2 - count, ";"; next }
+       $1 == "-" && $2 ~ removed { next }
+       { gsub(/\( spare_p[0-9]+_(and2|ao22)_[0-9]+ [A-Z0-9]+ \) ?/, ""); print }' \
+    $base/final.def > "$bad/spares_no_pool_and.def"
+  expect_failure spare_mapping_no_pool_and 'FAIL spare mapping: [0-9]+ of [0-9]+ pieces unmapped' \
+    make --no-print-directory check-spare-mapping SPARE_MAPPING_BASE="$bad/spares_no_pool_and.def" \
+      SPARE_MAPPING_LIST="$bad/spares_no_pool_and.tsv" SPARE_MAPPING_DIR="$bad/spare_mapping_no_pool_and"
+fi
+
 echo "faulty inputs: $failures checks passed that must fail, or could not run"
 [ "$failures" -eq 0 ]
