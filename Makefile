@@ -43,7 +43,7 @@ FLOW_VARIABLES := DESIGN_NAME VERILOG_FILES SDC_FILE LIB_FILES SLOW_LIB_FILES FA
                   POST_DETAIL_ROUTE_TCL PRE_FILLCELL_TCL PRE_FINAL_REPORT_TCL ILV_FLOW_SDC \
                   HOLD_SLACK_MARGIN SHIFT_HOLD_SDC ECO_TCL ECO_HOLD_SDC ECO_HOLD_SDCS ECO_HOLD_MARGIN \
                   ECO_PATCH ECO_SOURCE ECO_START ECO_EDIT_TCL ECO_HOLD_TCL ECO_MODES \
-                  FILL_CELLS SHIFT_HOLD_TCL SPARE_PLAN SPARE_LIST LANE_BUILD LANE_WINDOW_SDC BOUNDARY_TERMS \
+                  FILL_CELLS SHIFT_HOLD_TCL SPARE_PLAN SPARE_LIST LANE_BUILD LANE_WINDOW_SDC \
                   MIN_ROUTING_LAYER MIN_CLK_ROUTING_LAYER \
                   SCAN_OUTPUTS CLOCK_PORTS MAX_ROUTING_LAYER PARTITIONS
 
@@ -75,15 +75,20 @@ define content_stamp
 	@if cmp -s $@.tmp $@; then rm $@.tmp; else mv $@.tmp $@; echo "changed: $@"; $(3) fi
 endef
 
+# A top is synthesized and laid out on its partitions' views, so their
+# content counts too
+PARTITION_VIEWS = $(sort $(filter %/ilv_lane.lef %/ilv_lane_SS.lib %/ilv_lane_TT.lib %/ilv_lane_FF.lib,\
+                    $(FLOW_ADDITIONAL_LEFS) $(FLOW_LIB_FILES) $(FLOW_SLOW_LIB_FILES) $(FLOW_FAST_LIB_FILES)))
+
 $(BUILD)/synth.inputs: FORCE
-	$(call content_stamp,$(FLOW_VERILOG_FILES) $(FLOW_SDC_FILE) tools/synth.tcl,\
+	$(call content_stamp,$(FLOW_VERILOG_FILES) $(FLOW_SDC_FILE) tools/synth.tcl $(PARTITION_VIEWS),\
 	  '$(FLOW_LIB_FILES)' '$(FLOW_DONT_USE_CELLS)',)
 
 # A routing layer file of the project's own counts from the floorplan on,
 # since the placer reads its capacities too. The platform's is left out.
 FLOORPLAN_INPUTS = $(DESIGN_CONFIG) $(wildcard flow/common/*.mk) $(FLOW_PRE_FLOORPLAN_TCL) \
                    $(FLOW_POST_FLOORPLAN_TCL) $(FLOW_TAPCELL_TCL) $(FLOW_PDN_TCL) \
-                   $(FLOW_MACRO_PLACEMENT_TCL) $(filter $(CURDIR)/%,$(FLOW_FASTROUTE_TCL))
+                   $(FLOW_MACRO_PLACEMENT_TCL) $(filter $(CURDIR)/%,$(FLOW_FASTROUTE_TCL)) $(PARTITION_VIEWS)
 PLACE_INPUTS     = $(FLOW_PRE_IO_PLACEMENT_TCL) $(FLOW_POST_GLOBAL_PLACE_SKIP_IO_TCL) \
                    $(FLOW_POST_GLOBAL_PLACE_TCL) $(FLOW_PRE_RESIZE_TCL) $(FLOW_POST_RESIZE_TCL) \
                    $(FLOW_PRE_DETAIL_PLACE_TCL) $(if $(FLOW_SPARE_PLAN),$(FLOW_SPARE_PLAN) flow/common/spare_list.tcl)
@@ -132,7 +137,7 @@ endef
 # The comparison alone, on the databases given (every stage by default)
 SPARE_COMPARE_DBS ?= $(wildcard $(addprefix $(RESULTS)/,3_4_place_resized.odb 3_place.odb 4_1_cts.odb \
                        4_cts.odb 5_1_grt.odb 5_route.odb 6_final.odb))
-.PHONY: spare-compare layout-session
+.PHONY: spare-compare layout-session spare-picture
 spare-compare:
 	$(if $(FLOW_SPARE_PLAN),,@echo "FAIL spares: $(DESIGN_CONFIG) has no SPARE_PLAN"; exit 1)
 	$(call need_files,spares,$(FLOW_SPARE_LIST) $(SPARE_COMPARE_DBS))
@@ -287,6 +292,14 @@ $(BUILD)/final.gds: $(RESULTS)/6_final.gds flow/common/gds_pins.py
 
 clean-layout:
 	rm -rf $(RESULTS)/[2-6]_* $(BUILD)/placed.def $(BUILD)/placed.png
+
+# The spare clusters on the routed die
+spare-picture: $(BUILD)/spares.png
+
+$(BUILD)/spares.png: $(BUILD)/final.def flow/common/spare_picture.tcl
+	QT_QPA_PLATFORM=offscreen TECH_LEF=$(FLOW_TECH_LEF) SC_LEF='$(FLOW_SC_LEF) $(FLOW_ADDITIONAL_LEFS)' \
+	  DEF_FILE=$< IMAGE_FILE=$@ IMAGE_RESOLUTION=$(if $(filter ilv_lane,$(FLOW_DESIGN_NAME)),0.05,0.2) \
+	  timeout 600 openroad -gui -no_init -threads 4 flow/common/spare_picture.tcl
 
 # ----------------------------------------------------------------------------
 # Functional ECO on a routed database
@@ -865,6 +878,10 @@ FLAT_SIGNOFF = build/signoff/$(DESIGN)
 # shift constraint lose no lane view line, and only there are flat and view
 # slack compared class by class.
 FLAT_BOUNDARY          = $(filter %/views_v2/ilv_lane.lef,$(FLAT_LANE_VIEW))
+
+# The terms that the views cannot express belong to the lane layout whose
+# views the top stands on, and were measured for each
+BOUNDARY_TERMS ?= $(if $(filter build/ilv_lane_spare,$(LANE_BUILD)),tests/boundary_terms_spare.txt,tests/boundary_terms.txt)
 FLAT_SHIFT_VIEW_LINES  = $(if $(FLAT_BOUNDARY),0,1)
 
 check-flat: scripts/flat_load.tcl scripts/flat_timing.tcl scripts/flat_sdc.py flow/common/check_clocks.tcl
@@ -918,7 +935,7 @@ check-flat: scripts/flat_load.tcl scripts/flat_timing.tcl scripts/flat_sdc.py fl
 	        || { tail -3 $(FLAT_DIR)/boundary_$${mode}_$$corner.log; echo "FAIL boundary timing $$mode $$corner: session failed"; status=1; }; \
 	    done; \
 	  done; \
-	  python3 scripts/boundary_compare.py 3 $(or $(FLOW_BOUNDARY_TERMS),tests/boundary_terms.txt) $(FLAT_DIR)/timing_*.log -- $(FLAT_DIR)/boundary_*.log \
+	  python3 scripts/boundary_compare.py 3 $(BOUNDARY_TERMS) $(FLAT_DIR)/timing_*.log -- $(FLAT_DIR)/boundary_*.log \
 	    > $(FLAT_DIR)/boundary.txt || status=1; \
 	  tail -1 $(FLAT_DIR)/boundary.txt; \
 	fi; \
@@ -934,7 +951,8 @@ check-flat: scripts/flat_load.tcl scripts/flat_timing.tcl scripts/flat_sdc.py fl
 
 # scan_clk at every lane's clk_core pin against its clk_hb and clk_lb pins
 # in shift, at each corner, inside the window that the lane's shift
-# constraints allow (LANE_WINDOW_SDC, its shift_windows line)
+# constraints allow (LANE_WINDOW_SDC, its shift_windows line), and clk_hb
+# against clk_lb inside the branch window (shift_branch_windows)
 LANE_WINDOW_SDC  = $(FLOW_LANE_WINDOW_SDC)
 LANE_WINDOW_DIR ?= $(CHECKS)/lane_window_$(CHECK_TAG)
 LANE_WINDOW_TCL ?=
@@ -945,14 +963,16 @@ check-lane-window: scripts/lane_clock_window.tcl
 	$(call need_files,lane clock window,$(LANE_WINDOW_SDC) $(RESULTS)/6_final.odb $(RESULTS)/6_final.spef)
 	@rm -rf $(LANE_WINDOW_DIR) && mkdir -p $(LANE_WINDOW_DIR)
 	@windows=$$(sed -n 's/^set shift_windows {\(.*\)}$$/\1/p' $(LANE_WINDOW_SDC)); \
-	test -n "$$windows" || { echo "FAIL lane clock window: no shift_windows line in $(LANE_WINDOW_SDC)"; exit 1; }; \
+	branches=$$(sed -n 's/^set shift_branch_windows {\(.*\)}$$/\1/p' $(LANE_WINDOW_SDC)); \
+	test -n "$$windows" -a -n "$$branches" || { echo "FAIL lane clock window: no shift_windows or shift_branch_windows line in $(LANE_WINDOW_SDC)"; exit 1; }; \
 	status=0; for corner in SS TT FF; do \
 	  case $$corner in SS) libs='$(FLOW_SLOW_LIB_FILES)' ;; FF) libs='$(FLOW_FAST_LIB_FILES)' ;; \
 	    TT) libs='$(LANE_WINDOW_TT_LIBS)' ;; esac; \
 	  window=$$(echo "$$windows" | sed -n "s/.*$$corner {\([-0-9. ]*\)}.*/\1/p"); \
-	  test -n "$$window" || { echo "FAIL lane clock window: no $$corner window in $(LANE_WINDOW_SDC)"; status=1; continue; }; \
+	  branch=$$(echo "$$branches" | sed -n "s/.*$$corner {[-0-9.]* \([-0-9.]*\)}.*/\1/p"); \
+	  test -n "$$window" -a -n "$$branch" || { echo "FAIL lane clock window: no $$corner window in $(LANE_WINDOW_SDC)"; status=1; continue; }; \
 	  log=$(LANE_WINDOW_DIR)/$$corner.log; \
-	  CORNER=$$corner WINDOW="$$window" CORNER_LIB_FILES="$$libs" STAGE_DB=$(RESULTS)/6_final.odb \
+	  CORNER=$$corner WINDOW="$$window" BRANCH_WINDOW="$$branch" CORNER_LIB_FILES="$$libs" STAGE_DB=$(RESULTS)/6_final.odb \
 	  SPEF=$(RESULTS)/6_final.spef MODE_SDC=$(FLOW_SHIFT_HOLD_SDC) EXTRA_TCL='$(LANE_WINDOW_TCL)' \
 	    timeout 900 $(PNR_EXE) -exit -no_init -threads 4 scripts/lane_clock_window.tcl > $$log 2>&1 || status=1; \
 	  grep -E '^(u_lane|lane |PASS|FAIL|INFO)' $$log || { tail -3 $$log; echo "FAIL lane clock window $$corner: no result"; status=1; }; \

@@ -148,3 +148,32 @@ set core_registers [clock_sinks clk_core]
 set_min_delay $shift_window_late -from $lane_registers -to $core_registers
 # clk_core to lane-clock registers: clk_core arrives at least the early end after
 set_min_delay [expr { -$shift_window_early }] -from $core_registers -to $lane_registers
+
+# The clock mux's select synchronizers of each branch sit on that branch's
+# own clock pin, ahead of the mux, and the top's clk_hb and clk_lb trees
+# reach the two pins up to a stated window apart, either way round, at each
+# corner. Hold between the two branches keeps the window in hand.
+set shift_branch_windows {FF {0 30} TT {0 38} SS {0 50}}
+lassign [shift_window $shift_branch_windows] unused shift_branch_window
+proc branch_only { ports other_ports } {
+  set other [dict create]
+  foreach register [clock_sinks $other_ports] {
+    dict set other [get_full_name $register] 1
+  }
+  set only {}
+  foreach register [clock_sinks $ports] {
+    if { ![dict exists $other [get_full_name $register]] } {
+      lappend only $register
+    }
+  }
+  if { [llength $only] == 0 } {
+    error "ilv_lane_spare_shift.sdc: no register clocked from $ports alone"
+  }
+  return $only
+}
+set hb_branch [branch_only clk_hb clk_lb]
+set lb_branch [branch_only clk_lb clk_hb]
+# clk_hb branch to clk_lb branch: clk_lb may arrive the window after
+set_min_delay $shift_branch_window -from $hb_branch -to $lb_branch
+# clk_lb branch to clk_hb branch: clk_hb may arrive the window after
+set_min_delay $shift_branch_window -from $lb_branch -to $hb_branch

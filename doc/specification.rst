@@ -1386,13 +1386,15 @@ Strip               Clusters                Centres                             
 SRAM channels       c0 to c11               x 24.67, 71.57, 118.47 and 165.37   12
                                             um, each at y 22, 50 and 78 um
 east strip          c12 to c14              x 196.82 um, y 22, 50 and 78 um     3
-south strip         s0 to s7                y 4.6 um, x 14 to 196 um, 26 um     8
+south strip         s0 to s7                y 6.7 um, x 14 to 196 um, 26 um     8
                                             apart
 north port strip    n0 to n7                y 185.4 um, x 14 to 196 um, 26 um   8
                                             apart
 ==================  ======================  ==================================  ========
 
-A square grid of pitch 30 um puts every point within 15 x sqrt(2) = 21.2 um
+The south clusters stand in the strip's upper rows, clear of the fec pin
+edge, where clusters at the strip's middle left two gcells of the global
+route over capacity. A square grid of pitch 30 um puts every point within 15 x sqrt(2) = 21.2 um
 of a centre, and every standard cell of the top outside the routing band
 must lie within that distance of a cluster centre. No strip is wider than
 16 um, so with clusters 28 um apart along it the farthest point of a strip
@@ -1499,5 +1501,23 @@ FF      36.5 to 84.8 ps              40.6 to 96.2 ps   25 to 110 ps
 A first window, 10 ps wider than the version 2 top's figures, was broken by
 lane 2 of the first layout of the spare top (96.2 ps at FF against 95). The
 window now lies at least 11 ps below the least and 14 ps above the most of
-both tops. The top's own clock check holds every lane inside it at SS, TT
-and FF.
+both tops.
+
+The lane clock mux's select synchronizers of each branch are clocked from
+that branch's own pin, ahead of the mux, so they see the top's clk_hb and
+clk_lb trees apart as well. Hold between the two branches keeps a second
+window in hand, either way round: clk_hb and clk_lb reach the lane's pins
+at most the branch window apart, late against early.
+
+======  ===========================  ================  =============
+Corner  Version 2 top (release 1.2)  Spare top         Branch window
+======  ===========================  ================  =============
+SS      32.8 ps                      32.2 ps           50 ps
+TT      24.0 ps                      23.8 ps           38 ps
+FF      18.9 ps                      18.1 ps           30 ps
+======  ===========================  ================  =============
+
+Without the branch window, flat timing of the spare top in shift at FF
+missed hold by 2.2 ps on these synchronizers, which the lane had repaired
+to its 5 ps margin alone. The top's own clock check holds every lane inside
+both windows at SS, TT and FF.

@@ -9,10 +9,13 @@
 # rising arrival at clk_core, clk_hb and clk_lb, and the least and the most
 # by which clk_core follows either lane-clock pin (early against late and
 # late against early). With WINDOW given as "EARLY LATE" in ps, a lane
-# outside it fails.
+# outside it fails. The clock mux's two branches see the clk_hb and clk_lb
+# pins, and BRANCH_WINDOW, where given, bounds how far apart either way the
+# two arrive (late against early).
 #
 # Environment: CORNER_LIB_FILES, STAGE_DB, SPEF, MODE_SDC, CORNER, WINDOW
-# (optional), EXTRA_TCL (optional, sourced once the parasitics are read).
+# and BRANCH_WINDOW (optional), EXTRA_TCL (optional, sourced once the
+# parasitics are read).
 
 foreach library $::env(CORNER_LIB_FILES) {
   read_liberty $library
@@ -45,13 +48,18 @@ if { [info exists ::env(WINDOW)] && $::env(WINDOW) ne "" } {
   }
 }
 lassign $window window_early window_late
+set branch_window {}
+if { [info exists ::env(BRANCH_WINDOW)] && $::env(BRANCH_WINDOW) ne "" } {
+  set branch_window $::env(BRANCH_WINDOW)
+}
 
 set corner $::env(CORNER)
 set failures 0
 set lanes 0
 set least {}
 set most {}
-puts [format "%-7s %-6s %17s %17s %17s %9s %9s" lane corner clk_core_ps clk_hb_ps clk_lb_ps least_ps most_ps]
+set branches {}
+puts [format "%-7s %-6s %17s %17s %17s %9s %9s %9s" lane corner clk_core_ps clk_hb_ps clk_lb_ps least_ps most_ps branch_ps]
 foreach lane {u_lane0 u_lane1 u_lane2 u_lane3} {
   if { [[ord::get_db_block] findInst $lane] eq "NULL" } {
     puts "FAIL lane clock window: no instance $lane"
@@ -64,10 +72,13 @@ foreach lane {u_lane0 u_lane1 u_lane2 u_lane3} {
   set cells {}
   foreach pin {clk_hb clk_lb} {
     lassign [arrival $lane/$pin] early late
+    set $pin [list $early $late]
     lappend cells [format "%8.1f:%-8.1f" $early $late]
     lappend lane_least [expr { $core_early - $late }]
     lappend lane_most [expr { $core_late - $early }]
   }
+  set branch [expr { max([lindex $clk_hb 1] - [lindex $clk_lb 0], [lindex $clk_lb 1] - [lindex $clk_hb 0]) }]
+  lappend branches $branch
   set lane_least [tcl::mathfunc::min {*}$lane_least]
   set lane_most [tcl::mathfunc::max {*}$lane_most]
   lappend least $lane_least
@@ -77,20 +88,24 @@ foreach lane {u_lane0 u_lane1 u_lane2 u_lane3} {
     set verdict "  outside $window_early to $window_late ps"
     incr failures
   }
-  puts [format "%-7s %-6s %8.1f:%-8.1f %s %s %9.1f %9.1f%s" $lane $corner $core_early $core_late \
-          [lindex $cells 0] [lindex $cells 1] $lane_least $lane_most $verdict]
+  if { $branch_window ne {} && $branch > $branch_window } {
+    append verdict "  branches over $branch_window ps apart"
+    incr failures
+  }
+  puts [format "%-7s %-6s %8.1f:%-8.1f %s %s %9.1f %9.1f %9.1f%s" $lane $corner $core_early $core_late \
+          [lindex $cells 0] [lindex $cells 1] $lane_least $lane_most $branch $verdict]
 }
 if { $lanes != 4 } {
   puts "FAIL lane clock window: $lanes lanes"
   exit 1
 }
-set range [format "clk_core %.1f to %.1f ps after the lane clock pins" \
-             [tcl::mathfunc::min {*}$least] [tcl::mathfunc::max {*}$most]]
+set range [format "clk_core %.1f to %.1f ps after the lane clock pins, clk_hb and clk_lb up to %.1f ps apart" \
+             [tcl::mathfunc::min {*}$least] [tcl::mathfunc::max {*}$most] [tcl::mathfunc::max {*}$branches]]
 if { $window eq {} } {
   puts "INFO lane clock window $corner: $range"
 } elseif { $failures } {
-  puts "FAIL lane clock window $corner: $failures lanes outside $window_early to $window_late ps, $range"
+  puts "FAIL lane clock window $corner: $failures lanes outside $window_early to $window_late ps or branches over $branch_window ps, $range"
   exit 1
 } else {
-  puts "PASS lane clock window $corner: $range, window $window_early to $window_late ps"
+  puts "PASS lane clock window $corner: $range, window $window_early to $window_late ps, branches $branch_window ps"
 }

@@ -35,10 +35,12 @@ foreach {region x} {channel0 24.67 channel1 71.57 channel2 118.47 channel3 165.3
   }
 }
 
-# South strip under the SRAMs, and the port strip above the lanes
+# South strip under the SRAMs, in its upper rows, clear of the fec pin
+# edge, where the first layout left two gcells of the global route over
+# capacity; and the port strip above the lanes
 set index 0
 foreach x {14.0 40.0 66.0 92.0 118.0 144.0 170.0 196.0} {
-  lappend spare_clusters [list s$index south [list $x 4.6] $grid_mix]
+  lappend spare_clusters [list s$index south [list $x 6.7] $grid_mix]
   lappend spare_clusters [list n$index north [list $x 185.4] $grid_mix]
   incr index
 }
