@@ -570,6 +570,8 @@ signoff-top-spare:
 # ----------------------------------------------------------------------------
 # Sign-off of every level and release
 # ----------------------------------------------------------------------------
+# The hand-off is made even where an own check fails, and the target then
+# fails with the checks' status.
 signoff:
 	$(MAKE) signoff-lane
 	$(MAKE) signoff-top
@@ -577,8 +579,9 @@ signoff:
 	$(MAKE) signoff-v2
 	$(MAKE) signoff-lane-spare
 	$(MAKE) signoff-top-spare
-	$(MAKE) checks
-	$(MAKE) handoff check-handoff
+	status=0; $(MAKE) checks || status=$$?; \
+	$(MAKE) handoff check-handoff || status=$$?; \
+	test $$status -eq 0
 
 # ----------------------------------------------------------------------------
 # Hand-off views

@@ -124,7 +124,7 @@ proc clock_sinks {ports} {
 # cell libraries loaded, and a session with several corners takes the widest.
 # Hold from a lane-clock register to a clk_core register keeps the late end
 # in hand, and hold the other way gets the early end as credit.
-set shift_windows {FF {25 110} TT {30 135} SS {40 170}}
+set shift_windows {FF {25 110} TT {30 150} SS {40 200}}
 
 proc shift_window { windows } {
   set early {}

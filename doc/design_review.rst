@@ -143,6 +143,42 @@ through against the RTL. The cases that stood are listed below.
 |        | stated the clear's timing.           |            |                                      |                                    |
 +--------+--------------------------------------+------------+--------------------------------------+------------------------------------+
 
+The spare-cell plan of release 1.3 was reviewed once against the
+requirements, the locked limits and release 1.2. Its findings SR1 to SR5
+are listed below in the same way.
+
++--------+--------------------------------------+------------+--------------------------------------+------------------------------------+
+| ID     | Failing case                         | Severity   | Fix or outcome                       | Covered by                         |
++========+======================================+============+======================================+====================================+
+| SR1    | With the lane's 100 ps shift bound   | high       | The spare lane keeps a stated window | ``make check-lane-window`` on      |
+|        | gone, the top's trees reach a lane's |            | for clk_core after the lane clock    | ilv_top_spare at SS, TT and FF;    |
+|        | clk_core and lane-clock pins at      |            | pins, per corner (Specification,     | faulty input lane_window_late;     |
+|        | different times that no view arc     |            | section 14.8), and the top's own     | flat timing in shift at FF         |
+|        | carries, and flat hold in shift      |            | clock check holds every lane inside  | (``make check-flat``)              |
+|        | fails.                               |            | it.                                  |                                    |
++--------+--------------------------------------+------------+--------------------------------------+------------------------------------+
+| SR2    | A dont_touch spare flop stops the    | high       | dont_touch on combinational spares,  | the flow's spare list comparison   |
+|        | clock tree builder.                  |            | tie cells and tie nets only; the     | after every stage; faulty input    |
+|        |                                      |            | flow lists the spares after every    | spare_resized                      |
+|        |                                      |            | stage and stops on a difference.     |                                    |
++--------+--------------------------------------+------------+--------------------------------------+------------------------------------+
+| SR3    | A spare flop of another kind needs   | medium     | Spare flops are the register file's  | ``make check-scan`` on both spare  |
+|        | extra gates in a change, and a spare |            | SDFHx1 with every input tied low, on | levels; faulty input               |
+|        | scan flop fails the scan counts.     |            | no chain; the scan checks count      | scan_spare_unchained               |
+|        |                                      |            | ``spare_*`` apart.                   |                                    |
++--------+--------------------------------------+------------+--------------------------------------+------------------------------------+
+| SR4    | The boundary terms sat within 1 ps   | medium     | The terms are measured again on the  | ``tests/boundary_terms_spare.txt`` |
+|        | of the version 2 figures, so a new   |            | spare top by the same comparison,    | and ``make check-flat`` on         |
+|        | lane breaks the boundary check.      |            | with an allowance of 5% and at least | ilv_top_spare; the per-class table |
+|        |                                      |            | 2 ps, before its sign-off.           | in ``runs/spare_base.rst``         |
++--------+--------------------------------------+------------+--------------------------------------+------------------------------------+
+| SR5    | 1.5% of the top's cells on a grid    | medium     | A pool of five clusters at the event | ``make check-spares`` (pool) and   |
+|        | gives about 50 AND-capable spares,   |            | counters and the register file with  | ``make check-spare-mapping``;      |
+|        | few near the counters, against the   |            | 86 AND-capable gates and 83 others   | faulty input                       |
+|        | 64 AND2 and 18 more gates of         |            | (Specification, section 14.5).       | spare_mapping_no_pool_and          |
+|        | version 2.                           |            |                                      |                                    |
++--------+--------------------------------------+------------+--------------------------------------+------------------------------------+
+
 2. Status
 =========
 

@@ -1376,9 +1376,9 @@ the kind of (b) in the front end or the FIFO.
 14.5 Top grid and pool
 ----------------------
 
-The top has a grid of 31 clusters over its standard-cell area outside the
+The top has a grid of 32 clusters over its standard-cell area outside the
 routing band, which is left without clusters. Along each strip of that area
-the clusters are at most 28 um apart, as listed below.
+the clusters are at most 30 um apart, as listed below.
 
 ==================  ======================  ==================================  ========
 Strip               Clusters                Centres                             Count
@@ -1386,21 +1386,24 @@ Strip               Clusters                Centres                             
 SRAM channels       c0 to c11               x 24.67, 71.57, 118.47 and 165.37   12
                                             um, each at y 22, 50 and 78 um
 east strip          c12 to c14              x 196.82 um, y 22, 50 and 78 um     3
-south strip         s0 to s7                y 6.7 um, x 14 to 196 um, 26 um     8
-                                            apart
+south strip         s0 to s8                y 6.7 um, x 14 to 196 um, under     9
+                                            the SRAMs, 16 to 30 um apart
 north port strip    n0 to n7                y 185.4 um, x 14 to 196 um, 26 um   8
                                             apart
 ==================  ======================  ==================================  ========
 
 The south clusters stand in the strip's upper rows, clear of the fec pin
-edge, where clusters at the strip's middle left two gcells of the global
-route over capacity. A square grid of pitch 30 um puts every point within 15 x sqrt(2) = 21.2 um
+edge, and under the SRAMs, clear of the channel mouths. Clusters at the
+strip's middle and at the mouths left two and seven gcells of the global
+route over capacity in earlier layouts.
+
+A square grid of pitch 30 um puts every point within 15 x sqrt(2) = 21.2 um
 of a centre, and every standard cell of the top outside the routing band
 must lie within that distance of a cluster centre. No strip is wider than
-16 um, so with clusters 28 um apart along it the farthest point of a strip
-lies about sqrt(14² + 8²) = 16.2 um from a centre. The 31 clusters hold 341
-grid spares, where 1.5% of the top's about 14,500 placed standard cells
-would be 218.
+16 um, so with clusters at most 30 um apart along it the farthest point of
+a strip lies about sqrt(15² + 8²) = 17.0 um from a centre. The 32 clusters
+hold 352 grid spares, where 1.5% of the top's about 14,500 placed standard
+cells would be 218.
 
 The pool adds five clusters, sized to the version 2 repeat of section 14.2.
 Two (p0 and p1) are centred on the event counters' cells, two (p2 and p3)
@@ -1430,8 +1433,8 @@ The pool must hold at least 64 AND-capable gates and 25 others. The repeat
 takes 74 and 23, because its decode and ID gates need 10 AND-capable gates
 besides the 64 counter gates, and the pool's 86 and 83 cover both. A new
 control bit counted as in row (c) still fits in the pool after a repeat.
-The top's spares take 31 x 1.502 + 4 x 3.747 + 3.178 = 64.7 um². The top's
-cell-area goal of 2,116.2 um² is the 2,051.5 um² of release 1.2 plus
+The top's spares take 32 x 1.502 + 4 x 3.747 + 3.178 = 66.2 um². The top's
+cell-area goal of 2,117.7 um² is the 2,051.5 um² of release 1.2 plus
 exactly this.
 
 14.6 Ties, keeping and the spare list
@@ -1490,18 +1493,23 @@ Hold from a lane-clock register to a clk_core register keeps the late end
 in hand, and hold the other way takes the early end as credit. The top's
 trees scale with the corner, so each corner has its own window.
 
-======  ===========================  ================  ============
-Corner  Version 2 top (release 1.2)  First spare top   Window
-======  ===========================  ================  ============
-SS      54.4 to 136.2 ps             64.1 to 152.1 ps  40 to 170 ps
-TT      42.4 to 104.1 ps             48.5 to 116.9 ps  30 to 135 ps
-FF      36.5 to 84.8 ps              40.6 to 96.2 ps   25 to 110 ps
-======  ===========================  ================  ============
+======  ===========================  ==========================  ============
+Corner  Version 2 top (release 1.2)  Spare tops, four layouts    Window
+======  ===========================  ==========================  ============
+SS      54.4 to 136.2 ps             55.1 to 173.1 ps            40 to 200 ps
+TT      42.4 to 104.1 ps             42.6 to 129.6 ps            30 to 150 ps
+FF      36.5 to 84.8 ps              36.0 to 104.9 ps            25 to 110 ps
+======  ===========================  ==========================  ============
 
 A first window, 10 ps wider than the version 2 top's figures, was broken by
-lane 2 of the first layout of the spare top (96.2 ps at FF against 95). The
-window now lies at least 11 ps below the least and 14 ps above the most of
-both tops.
+lane 2 of the first layout of the spare top (96.2 ps at FF against 95), and
+a second (SS 170 ps, TT 135 ps) by a later layout at SS (173.1 ps). The top
+rebalances its clk_core tree to the lane views of each layout, and over the
+layouts its latest arrival at the lane pins moved by up to 37 ps at SS and
+20 ps at FF. The late end at FF, where hold binds and each picosecond costs
+lane hold buffers, keeps 5 ps above the largest figure. At SS and TT the
+lane's hold paths keep 33 and 8.5 ps of slack even at the wider late ends
+listed, which stand 27 and 20 ps above the largest figures.
 
 The lane clock mux's select synchronizers of each branch are clocked from
 that branch's own pin, ahead of the mux, so they see the top's clk_hb and

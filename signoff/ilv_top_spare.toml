@@ -27,11 +27,11 @@ reason = "the tape-out base takes the place of the version 2 top of release 1.2,
 # ============================================================================
 
 # Against the version 2 top of release 1.2 (2,051.5 um2, 91.006 mW, +173.0
-# ps at SS in F1 and F2). The area may grow by the 64.7 um2 of spare cells
+# ps at SS in F1 and F2). The area may grow by the 66.2 um2 of spare cells
 # and ties that the specification plans, and nothing else.
 [[goal]]
 figure = "cell_area_um2"
-max    = 2116.2
+max    = 2117.7
 
 [[goal]]
 figure = "power_mw"

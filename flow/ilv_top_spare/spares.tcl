@@ -1,9 +1,9 @@
 # ----------------------------------------------------------------------------
 # spares.tcl : spare cell plan of the top (specification, change provisions)
 # ----------------------------------------------------------------------------
-# A grid of 31 clusters at a pitch of at most 28 um over the standard-cell
+# A grid of 32 clusters at a pitch of at most 30 um over the standard-cell
 # area outside the routing band: three down the middle of each SRAM channel
-# and of the east strip, eight along the south strip and eight along the
+# and of the east strip, nine along the south strip and eight along the
 # north port strip. Beside it, a pool of five clusters at the event counters
 # and the register file holds the gates of a change the size of version 2.
 
@@ -35,12 +35,16 @@ foreach {region x} {channel0 24.67 channel1 71.57 channel2 118.47 channel3 165.3
   }
 }
 
-# South strip under the SRAMs, in its upper rows, clear of the fec pin
-# edge, where the first layout left two gcells of the global route over
-# capacity; and the port strip above the lanes
+# South strip, in its upper rows clear of the fec pin edge and under the
+# SRAMs, clear of the channel mouths, where clusters left gcells of the
+# global route over capacity; and the port strip above the lanes
+set index 0
+foreach x {14.0 40.0 58.0 88.0 104.0 134.0 150.0 180.0 196.0} {
+  lappend spare_clusters [list s$index south [list $x 6.7] $grid_mix]
+  incr index
+}
 set index 0
 foreach x {14.0 40.0 66.0 92.0 118.0 144.0 170.0 196.0} {
-  lappend spare_clusters [list s$index south [list $x 6.7] $grid_mix]
   lappend spare_clusters [list n$index north [list $x 185.4] $grid_mix]
   incr index
 }
