@@ -13,6 +13,20 @@ ilv_lane,setup_slack_ns,0.034532
 ilv_lane,synth_cells,11775
 ilv_lane,timed_endpoints,22201
 ilv_lane,wire_length_um,58260.9
+ilv_lane_spare,bench_frame_cycles,256
+ilv_lane_spare,cell_area_um2,2355.36
+ilv_lane_spare,core_area_um2,3519.32
+ilv_lane_spare,die_area_um2,3651.36
+ilv_lane_spare,excepted_endpoints,2098
+ilv_lane_spare,exceptions,46
+ilv_lane_spare,hold_slack_ns,0.003468
+ilv_lane_spare,max_delays_ns,1
+ilv_lane_spare,period_ns,1
+ilv_lane_spare,power_mw,5.1095
+ilv_lane_spare,setup_slack_ns,0.037003
+ilv_lane_spare,synth_cells,11775
+ilv_lane_spare,timed_endpoints,22201
+ilv_lane_spare,wire_length_um,58099.2
 ilv_top,bench_frame_cycles,256
 ilv_top,cell_area_um2,2149.68
 ilv_top,core_area_um2,37652.1
@@ -41,6 +55,20 @@ ilv_top_eco1,setup_slack_ns,0.167509
 ilv_top_eco1,synth_cells,9136
 ilv_top_eco1,timed_endpoints,24111
 ilv_top_eco1,wire_length_um,267840
+ilv_top_spare,bench_frame_cycles,256
+ilv_top_spare,cell_area_um2,2096.87
+ilv_top_spare,core_area_um2,37652.1
+ilv_top_spare,die_area_um2,38576.8
+ilv_top_spare,excepted_endpoints,1300
+ilv_top_spare,exceptions,44
+ilv_top_spare,hold_slack_ns,0.003127
+ilv_top_spare,max_delays_ns,1
+ilv_top_spare,period_ns,1
+ilv_top_spare,power_mw,90.7037
+ilv_top_spare,setup_slack_ns,0.175706
+ilv_top_spare,synth_cells,9103
+ilv_top_spare,timed_endpoints,24111
+ilv_top_spare,wire_length_um,265753
 ilv_top_v2,bench_frame_cycles,256
 ilv_top_v2,cell_area_um2,2051.49
 ilv_top_v2,core_area_um2,37652.1

@@ -406,6 +406,17 @@ SCRIPT
 fi
 
 # ============================================================================
+# Boundary terms of the spare base
+# ============================================================================
+# Sized from release 1.2's causes alone, the spare top's comparison leaves
+# rows that no term explains
+if have boundary_terms build/checks/flat_top_spare/boundary.txt; then
+  expect_failure boundary_terms_unexplained 'FAIL boundary terms: no term for shift' \
+    python3 scripts/boundary_terms.py 3 build/checks/flat_top_spare/boundary.txt "a faulty input" \
+      tests/boundary_terms.txt
+fi
+
+# ============================================================================
 # Lane clock window of the top
 # ============================================================================
 # scan_clk 60 ps late at one lane's clk_core pin puts it outside the window
