@@ -23,10 +23,13 @@ Run                   Date        Stage reached   WNS (ps)   TNS (ps)   Hold WNS
 003_shift_hold        2026-12-22  sign-off        +38.8      0          +3.9        0         0      2,353
 004_bench_macro       2026-12-22  sign-off        +38.8      0          +3.9        0         0      2,353
 005_wide_die          2026-12-22  sign-off        +34.5      0          +5.2        0         0      2,407
+spare_base            2026-12-23  sign-off        +37.0      0          +3.5        0         0      2,355
 ====================  ==========  ==============  =========  =========  ==========  ========  =====  ============
 
 Run 002 never reached sign-off. Its figures are those of the flow at the end
-of the clock tree stage, as the run record explains.
+of the clock tree stage, as the run record explains. Run spare_base is the
+lane of release 1.3, laid out again with spare cells on the floorplan and
+pins of run 005.
 
 2. Top runs
 -----------
@@ -45,6 +48,7 @@ top_004_final_die     2026-12-22  sign-off        +161.4     0          +3.5    
 top_005_outline       2026-12-22  sign-off        +167.5     0          +10.9       0         0        2,150
 eco1_counter_clear    2026-12-23  sign-off        +167.5     0          +10.9       0         0        2,157
 v2_hold_recovery      2026-12-23  sign-off        +173.0     0          +2.3        0         0        2,051
+spare_base            2026-12-23  sign-off        +175.7     0          +3.1        1         0        2,097
 ====================  ==========  ==============  =========  =========  ==========  ========  =======  ============
 
 Run top_001 never reached sign-off. Its slack is that of F1 at the slow
@@ -52,7 +56,9 @@ corner on placement parasitics with ideal clocks, as its record explains.
 Run eco1_counter_clear is the functional ECO of release 1.1 on the routed
 database of top_005_outline. Its overflow is that of the ECO's incremental
 global route. Run v2_hold_recovery is the version 2 top of release 1.2, laid
-out again from synthesis on the die and pins of release 1.1.
+out again from synthesis on the die and pins of release 1.1. Run spare_base
+is the version 2 top of release 1.3, laid out again with spare cells on the
+die and pins of release 1.2 and on the spare lane's views.
 
 3. Recorded figures
 -------------------
@@ -65,7 +71,9 @@ top_005_outline. The ECO's rows (``ilv_top_eco1``) were written by ``signoff
 run signoff/ilv_top_eco1.toml --record`` on the layout of run
 eco1_counter_clear, and the version 2 top's (``ilv_top_v2``) by ``signoff
 run signoff/ilv_top_v2.toml --record`` on the layout of run
-v2_hold_recovery. All four runs ended SIGNOFF PASS.
+v2_hold_recovery. The spare levels' rows (``ilv_lane_spare`` and
+``ilv_top_spare``) were written by ``signoff run ... --record`` on the
+layouts of run spare_base. All six runs ended SIGNOFF PASS.
 
 4. Testbench runs
 -----------------
@@ -90,3 +98,5 @@ manifest that ``make handoff`` wrote (``release_1_0_manifest.txt``).
 configuration as a third, and ``release_1_1_manifest.txt``.
 ``release_1_2.rst`` records release 1.2, with the version 2 top as a
 fourth configuration, and ``release_1_2_manifest.txt``.
+``release_1_3.rst`` records release 1.3, the tape-out base, with both spare
+levels as a fifth and sixth configuration, and ``release_1_3_manifest.txt``.
