@@ -11,14 +11,17 @@ Jepara-ILV Hand-off
 
 The hand-off holds the views of both hardened levels, the lane partition
 ``ilv_lane`` and the top ``ilv_top``, taken from their signed-off layouts.
-In release 1.2 the lane's layout is release 1.0's, and its Liberty views
-are its second set (``build/ilv_lane/views_v2``), which keep the hold checks
-of its scan and configuration pins. The top's views come from the version 2
-layout (run v2_hold_recovery), whose sign-off configuration is
-``signoff/ilv_top_v2.toml`` and whose shift constraints are
-``constraints/ilv_top_v2_shift.sdc``. ``make handoff`` writes them
-to ``build/handoff/LEVEL/`` and is never committed. The files of one level
-are listed below.
+In release 1.3 both come from the spare base (run spare_base). The lane's
+views are those of the layout ``ilv_lane_spare``, signed off with
+``signoff/ilv_lane_spare.toml``, and its LEF and Liberty views are its
+second set (``build/ilv_lane_spare/views_v2``), which keep the hold checks
+of its scan and configuration pins. The top's views are those of the layout
+``ilv_top_spare``, signed off with ``signoff/ilv_top_spare.toml``, whose
+shift constraints are ``constraints/ilv_top_v2_shift.sdc``. ``make handoff``
+finds each level's layout and sign-off run through the pairs in
+``HANDOFF_FROM`` (``ilv_lane:ilv_lane_spare ilv_top:ilv_top_spare``), writes
+them to ``build/handoff/LEVEL/`` under the level's own name, and is never
+committed. The files of one level are listed below.
 
 =============================  ==============================================
 File                           Contents
@@ -32,16 +35,27 @@ File                           Contents
 ``LEVEL.spef.gz``              parasitics of the sign-off run, for every corner
 ``LEVEL_MODE_CORNER.sdc``      stand-alone constraints of mode F1, F2 or shift
                                at corner SS, TT or FF
+``LEVEL_spares.tsv``           spare list, one line per spare and tie cell
+                               (instance, master, x_um, y_um, orient, status,
+                               dont_touch)
 =============================  ==============================================
+
+The spare list is the one that the flow wrote from the final database of
+the level, copied unchanged. Its columns are described in the Jepara-ILV
+Integration Notes, section 2.6.
 
 ``make handoff`` fails when a layout, view or constraints file that a
 level's sign-off run read has changed since, because the hand-off SDCs take
 their clock references from that run. ``MANIFEST.txt`` gives the commit,
 each level's sign-off verdict, whether every other file that the run read
-is unchanged too, and the SHA-256 checksum of every view. The parasitics are those that the sign-off run
-extracted. ASAP7 has one set of extraction rules, so its three corners give
-the same file and one file serves them all. Where the corners differ, one
-file per corner is written instead (``LEVEL_CORNER.spef.gz``).
+is unchanged too, and the SHA-256 checksum of every file, the spare lists
+included. For release 1.3 it names commit 6bdf7d4, the verdict PASS for
+both levels with configurations ``ilv_lane_spare`` and ``ilv_top_spare``,
+and 38 and 44 files read by the two runs, all unchanged. The parasitics are
+those that the sign-off run extracted. ASAP7 has one set of extraction
+rules, so its three corners give the same file and one file serves them all.
+Where the corners differ, one file per corner is written instead
+(``LEVEL_CORNER.spef.gz``).
 
 2. Constraints
 ==============
@@ -67,17 +81,30 @@ derates of the sign-off (5% early and late on cells and nets, and 10% on
 the SRAM, whose view is typical only) stand in the constraints already, and
 ``set_propagated_clock`` is added for the routed clock trees.
 
-On the layouts of section 3 the first ``make handoff``, which still had a
-10 ps bound, stopped at the top's shift constraints at SS. Their reference
-register (``u_bank_if5.sram_data[35]``) arrives at 402.9 to 464.1 ps in the
+The sources are ``constraints/LEVEL_MODE.sdc``, except in shift. The lane's
+shift constraints come from ``constraints/ilv_lane_spare_shift.sdc`` and the
+top's from ``constraints/ilv_top_v2_shift.sdc``. The lane's shift file holds
+the lane clock windows of all three corners (Jepara-ILV Integration Notes,
+section 3.5) and takes the window of the session's corner from the names of
+the cell libraries loaded (``get_libs``). A session that loads the kit's
+libraries of one corner, whose names contain ``_SS_``, ``_TT_`` or
+``_FF_``, gets that corner's window. A session that loads several corners
+gets the widest (the smallest early end and the largest late end), and a
+session that loads none stops with an error. The window lines are copied
+through unchanged, so the corner in a file's name sets only its clock
+arrivals, and the libraries decide the window.
+
+Note that the lane's shift constraints also find the registers of each clock
+tree through a procedure that uses the timer's own commands
+(``sta::is_clock``). Only OpenSTA and tools built on it accept them.
+
+In release 1.2 the first ``make handoff``, which still had a 10 ps bound,
+stopped at the top's shift constraints at SS. Their reference register
+(``u_bank_if5.sram_data[35]``) arrived at 402.9 to 464.1 ps in the
 hand-off session, a midpoint 10.04 ps from the sign-off mean of 423.4 ps,
 and no hand-off was written. The bound is now the record's 20 ps, because it
 only catches a wrong reference pin, and the slack comparison of section 3 is
 the check on the numbers.
-
-Note that the shift constraints of the lane find the registers of each
-clock tree through a procedure that uses the timer's own commands
-(``sta::is_clock``), which only OpenSTA and tools built on it accept.
 
 3. Timing from the views alone
 ==============================
@@ -99,33 +126,36 @@ without that one condition, as the sign-off run does. An integrator who
 times shift with the kit's views as they stand must expect the same loss.
 
 The comparison below was made by ``make check-handoff`` on the layouts of
-lane run 005_wide_die and of the version 2 top, run v2_hold_recovery, as
-signed off with ``--record``, before the release commit (whose fresh clone
-gave the same figures, ``runs/release_1_2.rst``). The checks are setup,
-hold, output setup and hold, recovery and, in the lane's functional modes,
-removal, and the setup column gives the worst of setup and output setup.
-All 18 sessions passed. ``make handoff`` and ``make check-handoff`` took
-1.7 minutes together, with four sessions at a time. Release 1.1's run on
-the top of run eco1_counter_clear gave the top's figures of that layout
-(setup 167.5 ps at SS, hold 17.0 ps in F1 and 10.9 ps in shift at FF).
+run spare_base, as signed off with ``--record``, and is read from the end
+lines of each session's log. The checks are setup, hold, output setup and
+hold, recovery and, in the lane's functional modes, removal, and the setup
+column gives the worst of setup and output setup. All 18 sessions passed,
+with 0 misses. Release 1.2's run, on lane run 005_wide_die and run
+v2_hold_recovery, gave the lane 34.5 ps of setup at SS and 7.8 ps of hold in
+F1 and 5.2 ps in shift at FF, and the top 173.0 ps, 8.0 ps and 2.3 ps.
 
 =====  =====  =====================  =====================  ================
 Level  Mode   Setup at SS, ps        Hold at FF, ps         Largest gap, ps
               (hand-off, sign-off)   (hand-off, sign-off)   (any corner)
 =====  =====  =====================  =====================  ================
-lane   F1     34.5, 34.5             7.8, 7.8               0.0
-lane   F2     34.5, 34.5             7.8, 7.8               0.0
-lane   shift  723.8, 723.8           5.2, 5.2               3.8
-top    F1     173.0, 173.0           8.0, 8.0               0.0
-top    F2     173.0, 173.0           8.0, 8.0               0.0
-top    shift  537.4, 537.4           2.3, 2.3               0.0
+lane   F1     37.0, 37.0             4.2, 4.2               0.0
+lane   F2     37.0, 37.0             4.2, 4.2               0.0
+lane   shift  726.1, 726.1           3.5, 3.5               13.9
+top    F1     175.7, 175.7           3.1, 3.1               0.0
+top    F2     175.7, 175.7           3.1, 3.1               0.0
+top    shift  542.5, 542.5           3.1, 3.1               0.0
 =====  =====  =====================  =====================  ================
 
-The one difference is the lane's output setup in shift at SS, 779.7 ps
-against the record's 775.9 ps, which is not the worst setup of that mode.
-The record's worst path there ends at ``sts_marker_miss``, which is bounded
-by ``set_max_delay`` alone and counts from the port edge, so the generated
-numbers do not reach it. Its cause was not found.
+The one difference is the lane's output setup in shift at SS, 785.4 ps
+against the record's 771.4 ps, which is not the worst setup of that mode.
+The record's figure is at ``sts_marker_miss``, a port bounded by
+``set_max_delay`` alone. The sign-off run's path table gives that path the
+check role setup, and its record counts it as output setup. The session
+names each item by the timer's check role, so that path falls under setup,
+whose worst is 726.1 ps in both. The session's worst output setup is at
+``scan_out[3]``, at the 785.4 ps that the sign-off run's path table also
+gives that port. The session's own slack on the ``sts_marker_miss`` path was
+not read.
 
 ``tests/check_bad_inputs.sh`` writes the lane's constraints again from a
 record whose clock arrivals are 50 ps late, and the comparison then fails

@@ -17,46 +17,61 @@ logic. The chip sees ``ilv_top`` only. Its function, ports and registers are
 defined in the Jepara-ILV Specification and the Jepara-ILV Interface
 document.
 
-The figures in these notes come from lane run 005_wide_die and top run
-top_005_outline, recorded in ``runs/``. Both levels were signed off with
-``--record`` at commit 8d3d405, the lane on its unchanged layout of run
-005_wide_die, and ``make checks`` then ran on the same two layouts. Each
-table names its source. A figure that rests on the lanes' abstract views or
-on the SRAM's typical-only timing view is marked (est.).
+Release 1.3 is the tape-out base, from which later metal-only changes
+start. Both levels were laid out again with spare cells (section 2.6), the
+lane as ``ilv_lane_spare`` and the top as ``ilv_top_spare``. The lane keeps
+the floorplan, ports, pins, pin order and outline of lane run 005_wide_die.
+The top is built from the version 2 RTL on the new lane's second views and
+keeps the outline, ports, pins and pin order of the version 2 top of release
+1.2. The sign-off's frozen check found no change to any of these at either
+level, so the spare base takes release 1.2's place in the same slots.
+Function, registers, clocks, modes, port budgets and the number of scan
+chains do not change. The spare lane carries 569 hold buffers in place of
+1,511 and 2,355.4 um² of cells in place of 2,407.0 um². The spare top
+carries 211 hold buffers in place of 546 and 2,096.9 um² of cells in place
+of 2,051.5 um², of which the spares take 66.2 um².
 
-Both levels ended SIGNOFF PASS, and ``runs/signoff.csv`` holds their
-figures. The top's die of 38,577 um² is within the specification's limit of
-38,590 um², and ``make checks`` ended with no failing check.
+The figures in these notes come from run spare_base (``runs/spare_base.rst``)
+unless a table names another run. ``signoff run --record`` ended SIGNOFF
+PASS on both levels, and ``runs/signoff.csv`` holds their figures. The top's
+die of 38,577 um² is within the specification's limit of 38,590 um². A
+figure that rests on the lanes' abstract views or on the SRAM's typical-only
+timing view is marked (est.).
 
-Release 1.1 is version 2 of the block. It adds CTRL.clear_counters and reads
-ID 0x494C5602 (Jepara-ILV Interface, section 6.4). Its top is the routed top
-of run top_005_outline with the functional ECO of run eco1_counter_clear,
-which adds 82 gates in free sites, moves no cell and leaves the outline,
-pins, power grid, clock tree and scan chains as they were. Its lanes are
-those of release 1.0. The ECO's sign-off run ended SIGNOFF PASS, with the
-worst setup and hold slack of every mode and corner within 0.1 ps of release
-1.0's. On the ECO's layout, ``make checks`` found the same worst flat slack
-(+7.6 ps, hold in F1, F2 and shift at FF), insertion delays within 0.1 ps of
-those in section 3.4, the same 20 chains of section 6, and the same
-utilization at the floorplan. The tables below therefore serve both releases.
-Their figures were read on release 1.0, and the port group slacks of
-section 4.2 were not read again on the ECO's layout.
+The releases are listed below.
 
-Release 1.2 lays the same version 2 top out again from synthesis (run
-v2_hold_recovery), with the outline, ports, pin positions and pin order of
-release 1.1, which the sign-off's frozen check holds, so it takes 1.1's
-place unchanged. Its lanes are those of release 1.0, entering through a
-second set of views that also carry the hold checks of their scan and
-configuration pins (section 10). The top carries 546 hold buffers in place
-of 1,963 and 2,051.5 um² of cells in place of 2,157.0 um². The clock
-insertion of section 3.4, the port slacks of section 4.2, the power of
-section 7.2 and the slacks of section 8 were read again on its layout, and
-the tables give its figures. The outline, pins, supply pins and scan chains
-of sections 2 and 6 are those of release 1.1 and were not read again,
-except that ``make checks`` found the same 20 chains with the same lengths.
+=======  ========================  ==============================  ====================================
+Release  Lane                      Top                             Change
+=======  ========================  ==============================  ====================================
+1.0      run 005_wide_die          run top_005_outline             first release, signed off at commit
+                                                                   8d3d405
+1.1      as 1.0                    run top_005_outline with the    version 2 (CTRL.clear_counters, ID
+                                   ECO of run eco1_counter_clear   0x494C5602)
+1.2      as 1.0, second views      run v2_hold_recovery            version 2 top laid out again from
+                                                                   synthesis
+1.3      ``ilv_lane_spare``,       ``ilv_top_spare``, run          both levels laid out again with
+         second views, run         spare_base                      spare cells
+         spare_base
+=======  ========================  ==============================  ====================================
+
+Release 1.1 adds CTRL.clear_counters and reads ID 0x494C5602 (Jepara-ILV
+Interface, section 6.4). Its ECO adds 82 gates in free sites, moves no cell
+and leaves the outline, pins, power grid, clock tree and scan chains as they
+were, and its worst setup and hold slack of every mode and corner were
+within 0.1 ps of release 1.0's. Release 1.2 laid the version 2 top out
+again with the pins of release 1.1, on lane views that also carry the hold
+checks of the lanes' scan and configuration pins (section 10). Its top
+carried 546 hold buffers in place of 1,963 and 2,051.5 um² of cells in
+place of 2,157.0 um².
 
 2. Physical view
 ================
+
+The spare base keeps the outlines and pins of releases 1.0 to 1.2, which
+the sign-off's frozen check holds. The figures of sections 2.1 to 2.5 were
+read on runs 005_wide_die and top_005_outline, and the final DEFs of the spare
+base give the same dies, lane origins, and layers and counts of supply pin
+shapes.
 
 2.1 Outlines
 ------------
@@ -165,6 +180,62 @@ ilv_lane   M6     14 horizontal straps per rail, 0.288 um wide on a 5.4 um pitch
 The top's M7 straps join the lanes' M6 pins and feed the SRAMs' M4 supply
 pins. The chip's grid must land on the top's M7 straps from M8.
 
+2.6 Spare cells
+---------------
+
+Both levels carry spare cells for metal-only changes. The flow makes them in
+clusters after global placement, on a grid over each level's standard-cell
+area, and the top adds a pool of five clusters at the event counters and the
+register file, sized for a repeat of the version 2 change (Jepara-ILV
+Specification, section 14). The top's routing band has no clusters. The
+spares of the spare base are listed below.
+
+=========  ========  ======  =====  =========  ===============  ==========
+Level      Clusters  Spares  Flops  Tie cells  Listed cells     Area
+=========  ========  ======  =====  =========  ===============  ==========
+ilv_lane   6         216     12     18         234              24.6 um²
+ilv_top    37        521     37     83         604              66.2 um²
+=========  ========  ======  =====  =========  ===============  ==========
+
+The kinds are INVx1, BUFx2, NAND2x1, NOR2x1, AND2x2, AOI22x1, OAI22x1,
+AO22x1, XOR2x2 and the register file's scan flop SDFHx1, all of the RVT
+flavour. A spare is named ``spare_<cluster>_<kind>_<n>`` (for example
+``spare_p2_and2_15``), and the tie cells of its cluster
+``spare_<cluster>_tielo_<n>`` and ``spare_<cluster>_tiehi_<n>``. Every spare
+input is tied through the tie cells of its own cluster, high on inverters
+and buffers and low on all other kinds, and every output is left open.
+Spares and tie cells are fixed. The combinational spares, the tie cells and
+their nets are dont_touch. The spare flops are not, because a dont_touch flop
+stops the clock tree builder. Their clock, data, scan enable and scan input
+are tied low, and they are on no scan chain and no clock tree. The flow
+lists the spares again after every stage from placement on, and at both
+levels no spare was sized, moved or removed.
+
+Each level's spare list (``LEVEL_spares.tsv``) is handed off beside the
+views. It holds one line per spare and tie cell of the final layout, in the
+columns listed below.
+
+==============  ===============================================================
+Column          Content
+==============  ===============================================================
+instance        instance name
+master          cell master (for example AND2x2_ASAP7_75t_R)
+x_um, y_um      lower-left corner in the level's own coordinates, in um
+orient          R0 or MX, which are N and FS in the DEF
+status          FIRM, which is FIXED in the DEF
+dont_touch      1 for combinational spares and tie cells, 0 for spare flops
+==============  ===============================================================
+
+A metal-only change starts from this base. It takes the nearest free spares
+of the kinds needed, from the pool first for the event counters and the
+register file, each within 30 um (Manhattan) of the registers that it
+serves. Their inputs are taken off the tie nets and connected to the new
+nets. The cells, their placement and the wells do not change, and only
+routing and via layers do (Jepara-ILV Specification, section 14.7). The dry
+mapping of the version 2 change onto the spare top placed its 82 cells, as
+97 two-input gates, on distinct spares at most 26.7 um from their registers,
+and left 1 AND2 and 17 AO22 gates free in the pool.
+
 3. Clocks
 =========
 
@@ -243,52 +314,89 @@ the RTL and on the synthesized and routed netlists.
 
 The insertion delays below are counted from the top's clock pin to the
 registers, with the derates taken off. They come from the flat clock check
-(``make check-flat``) on the routed netlists and parasitics of runs
-005_wide_die and v2_hold_recovery. F1 and F2 give the same figures for
-clk_core and clk_cfg. The skew is the spread within one lane, or within the
-top's registers.
+(``make check-flat``) on the routed netlists and parasitics of run
+spare_base. F1 and F2 give the same figures for clk_core and clk_cfg. The
+skew is the spread within one lane, or within the top's registers.
 
 ===========================  ======  ================  ============  ==============
 Clock and registers          Corner  Arrival (ps)      Skew (ps)     Target (ps)
 ===========================  ======  ================  ============  ==============
-clk_core, top                SS      307.5 to 334.4    27.0          350, skew 80
-clk_core, in the lanes       SS      286.9 to 316.9    25.7 to 26.0  600, skew 80
-clk_cfg, register file       SS      328.0 to 335.6    7.6           420, skew 80
-clk_hb in F1, in the lanes   SS      326.9 to 349.7    20.8          600, skew 80
-clk_lb in F2, in the lanes   SS      330.0 to 353.2    19.3 to 19.5  600, skew 80
-clk_core, top                FF      176.7 to 195.2    18.5          350, skew 80
-clk_core, in the lanes       FF      168.7 to 178.9    5.7 to 6.1    600, skew 80
-clk_cfg, register file       FF      179.1 to 183.9    4.8           420, skew 80
-clk_hb in F1, in the lanes   FF      183.3 to 200.2    15.5 to 15.7  600, skew 80
-clk_lb in F2, in the lanes   FF      184.9 to 202.4    14.7 to 15.0  600, skew 80
+clk_core, top                SS      290.4 to 319.7    29.2          350, skew 80
+clk_core, in the lanes       SS      281.1 to 310.8    14.0 to 14.1  600, skew 80
+clk_cfg, register file       SS      345.2 to 358.3    13.1          420, skew 80
+clk_hb in F1, in the lanes   SS      320.1 to 347.9    24.9          600, skew 80
+clk_lb in F2, in the lanes   SS      323.3 to 352.6    24.9          600, skew 80
+clk_core, top                FF      154.0 to 182.0    28.0          350, skew 80
+clk_core, in the lanes       FF      158.8 to 182.5    5.1 to 7.1    600, skew 80
+clk_cfg, register file       FF      181.0 to 191.1    10.1          420, skew 80
+clk_hb in F1, in the lanes   FF      181.0 to 198.8    15.1          600, skew 80
+clk_lb in F2, in the lanes   FF      182.2 to 201.6    15.1          600, skew 80
 ===========================  ======  ================  ============  ==============
 
-Across all four lanes the lane clock spreads over 22.8 ps in F1 and 23.2 ps
-in F2 at SS, and 16.9 ps and 17.5 ps at FF, against the 100 ps target across
-the hierarchy. clk_core over both levels spreads over 47.6 ps at SS, for
+Across all four lanes the lane clock spreads over 27.7 ps in F1 and 29.3 ps
+in F2 at SS, and 17.8 ps and 19.5 ps at FF, against the 100 ps target across
+the hierarchy. clk_core over both levels spreads over 38.6 ps at SS, for
 which there is no target. The SRAM clock pins and the divider are clocked
-early on purpose (84.3 to 240.2 ps at SS) and are left out of the skew. In
-release 1.1 clk_cfg reached its registers at 353.1 to 361.1 ps at SS,
-because the divider hung one level lower on the clk_core tree (run
-v2_hold_recovery, section 2.4).
+early on purpose (79.8 to 257.3 ps at SS) and are left out of the skew.
+Release 1.2 gave 307.5 to 334.4 ps for clk_core at the top and at most
+353.2 ps for the lane clocks at SS.
 
 The port budgets of section 4 count from the mean clock arrival at the top's
-port registers. The top's sign-off at 8d3d405 on the layout of run
-top_005_outline measured the means listed below, from the clock pin with the
-derates on.
+port registers. The top's sign-off on run spare_base measured the means
+listed below, from the clock pin with the derates on.
 
 ==========  =========  =========  =========
 Clock       SS         TT         FF
 ==========  =========  =========  =========
-clk_core    313.5 ps   228.6 ps   180.7 ps
-clk_cfg     355.7 ps   256.9 ps   201.0 ps
-scan_clk    423.4 ps   313.0 ps   249.8 ps
+clk_core    307.5 ps   220.3 ps   172.2 ps
+clk_cfg     351.3 ps   243.8 ps   183.3 ps
+scan_clk    430.6 ps   317.9 ps   254.4 ps
 ==========  =========  =========  =========
 
 The decoder's clk_core must reach its capture registers at the
 same time as the top's port registers for the fec budget to hold as stated.
 The insertion delay and skew of scan_clk in shift, and of every clock at
 TT, were not measured by the project's clock check.
+
+3.5 Lane clock windows in shift
+-------------------------------
+
+In shift the top puts scan_clk on each lane's clk_core pin through its
+clk_core tree, and on the clk_hb and clk_lb pins through the lane clock
+trees. The lane's own shift constraints clock all three pins at the same
+instant, so hold inside the lane between lane-clock and clk_core registers
+depends on how far apart the top's trees reach the pins. The spare lane is
+timed for the windows listed below (Jepara-ILV Specification, section
+14.8). At every lane, clk_core must reach its pin between the early and the
+late end after clk_hb and clk_lb (rising edges, early against late and late
+against early), and clk_hb and clk_lb must reach theirs at most the branch
+window apart, either way round.
+
+======  ===============  =============
+Corner  clk_core window  Branch window
+======  ===============  =============
+SS      40 to 200 ps     50 ps
+TT      30 to 150 ps     38 ps
+FF      25 to 110 ps     30 ps
+======  ===============  =============
+
+The top's own clock check (``make check-lane-window``) holds every lane
+inside both windows. Its figures on the routed spare top, over the four
+lanes, are listed below.
+
+======  ==============================  ========================  ======
+Corner  clk_core after the lane clocks  clk_hb against clk_lb     Result
+======  ==============================  ========================  ======
+SS      66.9 to 161.2 ps                at most 34.3 ps           pass
+TT      46.1 to 120.8 ps                at most 25.6 ps           pass
+FF      36.4 to 97.8 ps                 at most 19.8 ps           pass
+======  ==============================  ========================  ======
+
+A top that uses these lanes, a changed one included, must keep its trees
+inside both windows. The lane's worst hold in shift at FF (+3.5 ps, section
+8.1) is on a path from a FIFO entry on the lane clock to the row output
+register on clk_core, which keeps the late end of the window in hand. The
+lanes of releases 1.0 to 1.2 kept 100 ps both ways instead.
 
 4. Port timing
 ==============
@@ -334,28 +442,28 @@ typical only.
 
 The worst slack of each port group is listed below, over the SS, TT and FF
 corners, with the corner at which it occurs. It comes from the top's
-sign-off run of run v2_hold_recovery, read by ``scripts/port_slack.py``,
-which takes every path that starts or ends at a port of the group. The dm
-paths end inside the lanes and are timed through the lanes' views.
+sign-off on run spare_base, read by ``scripts/port_slack.py``, which takes
+every path that starts or ends at a port of the group. The dm paths end
+inside the lanes and are timed through the lanes' views.
 
 ===========================  ======  ==================  ==================
 Ports                        Mode    Setup (ps)          Hold (ps)
 ===========================  ======  ==================  ==================
-dmN_* (est.)                 F1      +186.4 (FF)         +270.7 (SS)
-dmN_* (est.)                 F2      +200.9 (FF)         +377.8 (SS)
-fec_*                        F1, F2  +173.0 (SS)         +27.4 (FF)
-s_axi_* inputs               F1, F2  +489.7 (SS)         +32.6 (FF)
-s_axi_* outputs, cfg_irq     F1, F2  +355.7 (SS)         +95.0 (FF)
-reset inputs (1.0 ns bound)  F1, F2  +727.0 (SS)         none (asynchronous)
-scan_in                      shift   +5,530.4 (SS)       +2.3 (FF)
-scan_out                     shift   +537.4 (SS)         +63.6 (FF)
+dmN_* (est.)                 F1      +186.3 (FF)         +259.1 (SS)
+dmN_* (est.)                 F2      +200.3 (FF)         +365.4 (SS)
+fec_*                        F1, F2  +175.7 (SS)         +26.2 (FF)
+s_axi_* inputs               F1, F2  +523.7 (SS)         +28.8 (FF)
+s_axi_* outputs, cfg_irq     F1, F2  +366.5 (SS)         +75.1 (FF)
+reset inputs (1.0 ns bound)  F1, F2  +734.9 (SS)         none (asynchronous)
+scan_in                      shift   +5,542.3 (SS)       +8.1 (FF)
+scan_out                     shift   +542.5 (SS)         +89.6 (FF)
 ===========================  ======  ==================  ==================
 
-The top's worst setup slack, +173.0 ps at SS, is at the fec outputs. The
-scan_in hold slack, +2.3 ps at FF, is also the top's worst hold slack. The
-hold repair worked to 5 ps in release 1.2, and the flow's repair read this
-path at +8.6 ps, because it takes the port budget's reference register from
-the fast corner alone while sign-off takes another of equal mean arrival.
+The top's worst setup slack, +175.7 ps at SS, is at the fec outputs. Its
+worst hold slack, +3.1 ps at FF, is not at a port but at a scan input
+between two of its own registers (``u_output_reg.fec_data[425]``). In
+release 1.2 the scan_in ports held the top's worst hold slack, +2.3 ps at
+FF, and they now read +8.1 ps.
 
 5. Resets
 =========
@@ -469,22 +577,22 @@ The results are listed below.
 =========  ======  ===============  ====================  ==========================
 Level      Mode    Power            Run                   Note
 =========  ======  ===============  ====================  ==========================
-ilv_lane   F1      5.20 mW          005_wide_die
-ilv_top    F1      91.01 mW (est.)  v2_hold_recovery      lanes and SRAMs included
+ilv_lane   F1      5.11 mW          spare_base
+ilv_top    F1      90.70 mW (est.)  spare_base            lanes and SRAMs included
 =========  ======  ===============  ====================  ==========================
 
 The top's figure is made up as listed below, from its sign-off power
-report. Each lane counts with the 5.20 mW of its own run. Release 1.1's top
-drew 91.16 mW, with 7.56 mW in its own cells.
+report. Each lane counts with the 5.11 mW of its own run. Release 1.2's top
+drew 91.01 mW, with 7.43 mW in its own cells and 5.20 mW in each lane.
 
 =========================================  ==========
 Part                                       Power
 =========================================  ==========
 top's own cells                            7.43 mW
-SRAMs, from their typical Liberty view     22.77 mW
+SRAMs, from their typical Liberty view     22.83 mW
 SRAMs, 5 mW each as the limits assume      40.00 mW
-four lanes at 5.20 mW                      20.80 mW
-total                                      91.01 mW
+four lanes at 5.11 mW                      20.44 mW
+total                                      90.70 mW
 =========================================  ==========
 
 The sign-off command adds the assumed 5 mW of each SRAM to the power that
@@ -497,21 +605,23 @@ zero-delay simulations of the routed top with the lanes as their routed
 netlists, at TT. F1 takes the workload run, F2 the testbench's sustained F2
 run (skew_f2), and shift a shift through every chain. The SRAMs count at
 their Liberty power alone, without the assumed 5 mW. The figures of run
-v2_hold_recovery are listed below in mW.
+spare_base are listed below in mW.
 
 ==================  ========  ========  ========
 Group               F1        F2        Shift
 ==================  ========  ========  ========
-SRAMs (Liberty)     22.773    22.798    3.197
-Lanes (4, flat)     20.639    20.254    4.498
-Clock network       1.344     1.269     0.228
-Registers           2.466     2.223     0.467
-Hold buffers        0.030     0.025     0.027
-Other logic         3.985     3.580     0.552
-Total               51.237    50.150    8.969
+SRAMs (Liberty)     22.829    22.855    3.197
+Lanes (4, flat)     20.279    19.890    4.430
+Clock network       1.303     1.225     0.220
+Registers           2.451     2.211     0.465
+Hold buffers        0.011     0.010     0.012
+Other logic         4.071     3.657     0.569
+Total               50.944    49.847    8.893
 ==================  ========  ========  ========
 
-The functional runs start every flop at 0 (section 9).
+Each lane draws 4.875 to 5.175 mW in F1 and 4.936 to 4.999 mW in F2.
+Release 1.2's top gave 51.237 mW in F1, 50.150 mW in F2 and 8.969 mW in
+shift. The functional runs start every flop at 0 (section 9).
 
 7.3 Static IR drop
 ------------------
@@ -524,14 +634,15 @@ below.
 =========  ====  ==============================  =====  ======================
 Level      Rail  Drop                            Share  Run
 =========  ====  ==============================  =====  ======================
-ilv_lane   VDD   0.247% (1.73 mV)                1%     005_wide_die
-ilv_lane   VSS   0.238% (1.66 mV)                1%     005_wide_die
-ilv_top    VDD   0.510% (3.57 mV) (est.)         2%     top_005_outline
-ilv_top    VSS   0.508% (3.56 mV) (est.)         2%     top_005_outline
+ilv_lane   VDD   0.403% (2.82 mV)                1%     spare_base
+ilv_lane   VSS   0.268% (1.87 mV)                1%     spare_base
+ilv_top    VDD   0.510% (3.57 mV) (est.)         2%     spare_base
+ilv_top    VSS   0.508% (3.56 mV) (est.)         2%     spare_base
 =========  ====  ==============================  =====  ======================
 
-The two levels add to at most 0.76% of the 3%. The drop of the chip's
-grid down to the top's M7 straps is not part of these figures.
+The two levels add to at most 0.91% of the 3%. The lane's VDD drop of
+release 1.2 was 0.247%. The drop of the chip's grid down to the top's M7
+straps is not part of these figures.
 
 8. Results
 ==========
@@ -540,62 +651,67 @@ grid down to the top's M7 straps is not part of these figures.
 -----------------------------------
 
 The worst setup and hold slack of each level is listed below from the
-recorded sign-off runs on the layouts of runs 005_wide_die and
-v2_hold_recovery. The top is timed on the lanes' second views and the
-SRAM's typical view, so its figures are estimates.
+recorded sign-off runs of run spare_base. The top is timed on the spare
+lane's second views and the SRAM's typical view, so its figures are
+estimates.
 
 =====  ======  ==================  ==================  ==================  ==================
 Mode   Corner  Lane setup (ps)     Lane hold (ps)      Top setup (ps,      Top hold (ps,
                                                        est.)               est.)
 =====  ======  ==================  ==================  ==================  ==================
-F1     SS      +34.5               +20.9               +173.0              +38.6
-F1     TT      +78.4               +14.5               +205.2              +19.7
-F1     FF      +103.5              +7.8                +186.4              +8.0
-F2     SS      +34.5               +23.7               +173.0              +38.6
-F2     TT      +78.4               +14.5               +220.3              +19.7
-F2     FF      +103.5              +7.8                +200.9              +8.0
-shift  SS      +723.8              +23.6               +537.4              +35.2
-shift  TT      +819.2              +14.5               +680.2              +15.6
-shift  FF      +869.0              +5.2                +760.3              +2.3
+F1     SS      +37.0               +11.4               +175.7              +35.4
+F1     TT      +79.3               +11.5               +208.6              +16.0
+F1     FF      +103.6              +4.2                +186.3              +3.1
+F2     SS      +37.0               +22.7               +175.7              +35.4
+F2     TT      +79.3               +11.5               +223.5              +16.0
+F2     FF      +103.6              +4.2                +200.3              +3.1
+shift  SS      +726.1              +22.7               +542.5              +35.4
+shift  TT      +820.7              +8.5                +679.7              +16.0
+shift  FF      +870.1              +3.5                +757.0              +3.1
 =====  ======  ==================  ==================  ==================  ==================
 
-The worst figures of each level (lane +34.5 ps setup and +5.2 ps hold, top
-+173.0 ps and +2.3 ps) equal those recorded for the two runs in
-``runs/signoff.csv``. The top's hold is lower than release 1.1's (+10.9 ps)
-because its repair now works to 5 ps in every mode.
+The worst figures of each level (lane +37.0 ps setup and +3.5 ps hold, top
++175.7 ps and +3.1 ps) equal those recorded for the two levels in
+``runs/signoff.csv``. Release 1.2 gave the lane +34.5 ps and +5.2 ps and the
+top +173.0 ps and +2.3 ps. The lane's hold at FF in F1 and F2 is lower than
+release 1.2's (section 9).
 
 8.2 Flat timing across the hierarchy
 ------------------------------------
 
 The flat check (``make check-flat``) times the routed top and four copies of
 the routed lane with their parasitics, under the sign-off constraints of each
-mode. Its results on the layouts of runs 005_wide_die and v2_hold_recovery
-are listed below. Paths through the SRAMs still rest on the SRAM's typical
-view.
+mode. Its results on run spare_base are listed below. Paths through the
+SRAMs still rest on the SRAM's typical view.
 
 =====  ======  ==========  =========  ========
 Mode   Corner  Setup (ps)  Hold (ps)  Failing
 =====  ======  ==========  =========  ========
-F1     SS      +148.4      +23.5      0
-F1     TT      +203.5      +14.6      0
-F1     FF      +184.8      +7.9       0
-F2     SS      +148.4      +23.5      0
-F2     TT      +218.1      +14.5      0
-F2     FF      +198.9      +7.9       0
-shift  SS      +482.1      +22.8      0
-shift  TT      +641.9      +14.0      0
-shift  FF      +730.9      +5.1       0
+F1     SS      +166.3      +23.9      0
+F1     TT      +209.1      +12.2      0
+F1     FF      +187.0      +5.1       0
+F2     SS      +170.6      +23.9      0
+F2     TT      +223.7      +12.2      0
+F2     FF      +200.8      +5.1       0
+shift  SS      +482.4      +23.2      0
+shift  TT      +637.1      +11.9      0
+shift  FF      +723.8      +3.3       0
 =====  ======  ==========  =========  ========
 
-Flat setup at SS reads 24.6 ps below the top's sign-off in F1 and F2, and
-55.3 ps below it in shift, where the top times the lanes by their views.
-Flat hold at FF reads 0.1 ps below it in F1 and F2 and 2.8 ps above it in
-shift. The same check also times the worst path through each class of lane
-pins both flat and on the views, in every mode and corner, and the two
-agree within 3 ps except where a term that a Liberty view cannot express
-applies (run v2_hold_recovery, section 4.3). The largest of those on the
-optimistic side is 11 ps, on hold paths from the lanes' lane-clock outputs
-in shift, whose flat slack is +67.9 ps or more.
+Flat setup at SS reads 9.4 ps below the top's sign-off in F1, 5.1 ps below
+it in F2 and 60.1 ps below it in shift, where the top times the lanes by
+their views. Flat hold at FF reads 2.0 ps above it in F1 and F2 and 0.2 ps
+above it in shift. The worst flat slack, +3.3 ps of hold in shift at FF, is
+on a lane's configuration input, where the views read +5.5 ps. The same
+check also times the worst path through each class of lane pins both flat
+and on the views, in every mode and corner. The two agree within 3 ps
+except in 52 rows, each covered by a term that a Liberty view cannot
+express, measured again on the spare base and listed in
+``tests/boundary_terms_spare.txt``. The largest hold term on the optimistic
+side is 10.8 ps, on the lanes' scan outputs in shift at SS, whose flat
+slack there is +160.9 ps. Optimistic hold terms apply only to classes whose
+flat slack is +15.7 ps or more. Release 1.2's flat check gave +148.4 ps
+setup at SS and +5.1 ps hold at FF.
 
 8.3 Clock mux switch
 --------------------
@@ -627,13 +743,28 @@ notes:
 
 * **Lane views.** The lane views of release 1.0 carry no hold check at the
   lanes' scan, configuration and status pins, so the tops of releases 1.0
-  and 1.1 were timed and repaired without them. Release 1.2's second views
-  carry those of the scan and configuration pins. Three terms stay that no Liberty view can express, each sized
-  and listed in ``tests/boundary_terms.txt``: the lane clock mux OR, whose
-  two inputs switch together in shift (up to 11 ps optimistic in hold on
-  the lane-clock outputs), the lane's own clock reconvergence credit (up to
-  12 ps pessimistic), and the F1 and F2 bounds that ignore clock latency
+  and 1.1 were timed and repaired without them. The second views of
+  release 1.2 and of the spare lane carry those of the scan and
+  configuration pins. Three terms stay that no Liberty view can express,
+  each measured again on the spare base and listed in
+  ``tests/boundary_terms_spare.txt``: the lane clock mux OR, whose two
+  inputs switch together in shift (up to 10.8 ps optimistic in hold on the
+  lane-clock outputs), the lane's own clock reconvergence credit (up to
+  11.3 ps pessimistic), and the F1 and F2 bounds that ignore clock latency
   through the lane pins.
+* **Lane clock windows.** The windows of section 3.5 rest on the version 2
+  top and four layouts of the spare top. The lane's constraints take them
+  as given, so a top whose trees reach the lane pins outside them leaves
+  lane hold in shift optimistic, and only the top's own clock check and
+  flat timing show it.
+* **Lane hold at FF.** The lane's hold at FF in F1 and F2 is +4.2 ps, against
+  release 1.2's +7.8 ps, since hold is now settled to the 5 ps margin only
+  on extracted wires and nothing is added on placement estimates.
+* **Top congestion.** The top's global route left 1 track of overflow on
+  1 gcell (M4 at (97.5, 4.0) um, in the central south strip), which the
+  project's own congestion check reports as a miss. The router's own count
+  was 1 track, and detailed routing ended with 0 violations. On the same
+  strip, release 1.2's router counted 2 tracks, which the check read as 0.
 * **Counters from X.** In four states from X, the version 2 event counters
   stay unknown after reset on the synthesized and routed netlists, because
   the register file's write registers behind CTRL.clear_counters take their
@@ -648,7 +779,7 @@ notes:
   metal and vias to the cells' pins and extracts no device, and at the top it
   traces the lanes to their pins without looking inside them.
 * **DRC.** Rules that the kit's stock blocks also break are not judged, which
-  leaves 15,705 markers in 13 rules in the lane and 35,404 markers in 15
+  leaves 15,639 markers in 13 rules in the lane and 35,453 markers in 15
   rules in the top. The deck ran on 36 of the lane's 40 windows and on 80 of
   the top's 399 windows.
 * **Equivalence.** The project's equivalence check proves the netlist after
@@ -715,10 +846,16 @@ netlist                 routed netlist of the lane and of the top
 SPEF                    extracted parasitics of the lane and of the top
 SDC                     one per mode (F1, F2 and shift), with the clock reference of
                         each port budget written as numbers
+spare list              every spare and tie cell of the lane and of the top (section 2.6)
 ======================  ==============================================================
 
-In release 1.2 the lane's Liberty views are its second set
-(``build/ilv_lane/views_v2``), written from the same routed lane with the
-hold checks of its scan and configuration pins kept, and the top's
-views, netlist, parasitics and GDS are those of run v2_hold_recovery. The
-lane's LEF, GDS, netlist and parasitics are those of release 1.0.
+In release 1.3 both levels come from run spare_base. The lane's LEF and
+Liberty views are its second set (``build/ilv_lane_spare/views_v2``),
+written from the routed spare lane with the hold checks of its scan and
+configuration pins kept, and its GDS, netlist and parasitics are those of
+the same layout. The top's views come from ``ilv_top_spare``. The cells keep
+the names ``ilv_lane`` and ``ilv_top``. The lane's shift constraints carry
+the windows of section 3.5 and take them from the corner of the cell
+libraries loaded (Jepara-ILV Hand-off, section 2). In release 1.2 the
+lane's LEF, GDS, netlist and parasitics were those of release 1.0, and the
+top's those of run v2_hold_recovery.

@@ -1517,13 +1517,13 @@ clk_lb trees apart as well. Hold between the two branches keeps a second
 window in hand, either way round: clk_hb and clk_lb reach the lane's pins
 at most the branch window apart, late against early.
 
-======  ===========================  ================  =============
-Corner  Version 2 top (release 1.2)  Spare top         Branch window
-======  ===========================  ================  =============
-SS      32.8 ps                      32.2 ps           50 ps
-TT      24.0 ps                      23.8 ps           38 ps
-FF      18.9 ps                      18.1 ps           30 ps
-======  ===========================  ================  =============
+======  ===========================  =================  =============
+Corner  Version 2 top (release 1.2)  Final spare top    Branch window
+======  ===========================  =================  =============
+SS      32.8 ps                      34.3 ps            50 ps
+TT      24.0 ps                      25.6 ps            38 ps
+FF      18.9 ps                      19.8 ps            30 ps
+======  ===========================  =================  =============
 
 Without the branch window, flat timing of the spare top in shift at FF
 missed hold by 2.2 ps on these synchronizers, which the lane had repaired
