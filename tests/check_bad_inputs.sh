@@ -227,20 +227,21 @@ fi
 # lane's hand-off is made in its own folder, its constraints are written
 # again from the shifted record, and its timing must then miss the sign-off
 # slack.
-record=build/signoff/ilv_lane
+# The lane of the hand-off is the spare base's
+record=build/signoff/ilv_lane_spare
 
 # A sign-off record of another lane layout
 if have handoff_stale "$record/report.json"; then
   mkdir -p "$bad/stale_signoff/ilv_lane"
   python3 -c 'import json, sys
 report = json.load(open(sys.argv[1]))
-report["inputs"]["build/ilv_lane/final.gds"] = "0" * 64
+report["inputs"]["build/ilv_lane_spare/final.gds"] = "0" * 64
 json.dump(report, open(sys.argv[2], "w"))' "$record/report.json" "$bad/stale_signoff/ilv_lane/report.json"
   expect_failure handoff_stale 'FAIL hand-off: ilv_lane changed since its sign-off run' \
     python3 scripts/handoff_manifest.py --current "$bad/stale_signoff" ilv_lane
 fi
 
-if have handoff_offset "$record/report.json" build/ilv_lane/final.gds build/ilv_lane/results/6_final.v; then
+if have handoff_offset "$record/report.json" build/ilv_lane_spare/final.gds build/ilv_lane_spare/results/6_final.v; then
   rm -rf "$bad/handoff" "$bad/handoff_check" "$bad/handoff_signoff" "$bad/no_arrival_signoff"
   if ! make --no-print-directory handoff HANDOFF="$bad/handoff" HANDOFF_CHECK="$bad/handoff_check" \
        HANDOFF_LEVELS=ilv_lane > "$bad/handoff.log" 2>&1; then
@@ -259,7 +260,9 @@ json.dump(report, open(sys.argv[2], "w"))' "$record/report.json" "$bad/handoff_s
       run=$(basename "$arrival" .log)
       set -- $(echo "$run" | tr _ ' ')
       awk '$1 == "arrival" && NF == 5 { $4 += 50; $5 += 50 } { print }' "$arrival" > "$bad/$run.arrival"
-      python3 scripts/handoff_sdc.py "constraints/ilv_lane_$3.sdc" "$bad/handoff_signoff/ilv_lane" \
+      sdc=constraints/ilv_lane_$3.sdc
+      [ "$3" = shift ] && sdc=constraints/ilv_lane_spare_shift.sdc
+      python3 scripts/handoff_sdc.py "$sdc" "$bad/handoff_signoff/ilv_lane" \
         "$(echo "$3" | sed 's/^f/F/')" "$4" "$bad/$run.arrival" "$bad/handoff/ilv_lane/$run.sdc" > /dev/null
     done
     expect_failure handoff_offset 'FAIL ilv_lane .*largest difference' \
