@@ -298,8 +298,10 @@ beyond 3 ps has positive flat slack, which the comparison requires.
 8. Other own checks
 -------------------
 
-The other own checks of release 1.2 ran on both spare layouts. Their lines,
-from the working build of the release commit, are listed below.
+The other own checks of release 1.2 ran on both spare layouts, in the
+``make signoff`` of a fresh clone of commit 6bdf7d4, whose layouts are those
+of this record byte for byte (same DEF checksums). Their results are listed
+below.
 
 =====================================  ====================================================
 Check                                  Result
@@ -309,7 +311,7 @@ Scan shift, lane (``check-scan``)      4 chains, 3,609 flops, 12 spare flops on 
 Scan shift, top                        20 chains, 17,090 flops, 85 spare flops on no
                                        chain, 0 misses
 Utilization at the floorplan           lane 62.5%, top 56.1%, SLVT 0%
-Clock trees of the lane                skew 12.8 (clk_core), 24.7 ps (lane clocks) at SS
+Clock trees of the lane                skew 13.1 (clk_core), 24.9 ps (lane clocks) at SS
 Clock mux switch, lane netlist         13 switches, at most 3 old and 3 new cycles
 Four-state reset, both netlists        pass on the synthesized netlists of both spare
                                        levels
@@ -350,10 +352,13 @@ layout, and no layout was kept for its figure alone.
   ahead). The counter reads and the clear path are timed, and pass, with
   3 hold buffers between clk_cfg and clk_core.
 * The top's placement changes with every change of the lane's views, and
-  its hold buffers (98 to 388), lane clock arrivals and congestion moved
-  with it. The windows rest on five layouts, and a later top may need them
-  wider at SS or TT, which costs the lane nothing, or at FF, which costs
-  lane hold buffers.
+  its hold buffers, lane clock arrivals and congestion moved with it. Once
+  the clusters were compact, the top's hold buffers ranged from 98 to 388
+  over its layouts; the first layout, with clusters strung along the SRAM
+  channels' rows, took 867, 735 of them on SRAM pins. The windows rest on
+  the version 2 top and four layouts of the spare top, two later layouts
+  fell inside them, and a later top may need them wider at SS or TT, which
+  costs the lane nothing, or at FF, which costs lane hold buffers.
 * The lane's hold at FF is +4.2 ps in F1 and F2 and +3.5 ps in shift,
   against run 005's +7.8 and +5.2 ps, because nothing is repaired beyond
   the 5 ps margin. Flat timing at FF read +5.1 and +3.3 ps.
