@@ -236,7 +236,7 @@ bits 1:0 are ignored. The map is listed below, with n the lane number.
 Offset             Name                 Access  Content
 =================  ===================  ======  =========================================
 0x000              ID                   RO      block identifier
-0x004              CTRL                 RW      output column order, counter clear
+0x004              CTRL                 RW      output column order, counter clear and freeze
 0x008              STATUS               RO      lane status and set states
 0x00C              IRQ_STATUS           W1C     interrupt events
 0x010              IRQ_ENABLE           RW      interrupt enables
@@ -260,9 +260,10 @@ The fields of each register are listed below.
 =================  =====  ==============  ======  ==========  ===============================================
 Register           Bits   Field           Access  Reset       Meaning
 =================  =====  ==============  ======  ==========  ===============================================
-ID                 31:0   id              RO      0x494C5602  "ILV" and version 2
+ID                 31:0   id              RO      0x494C5603  "ILV" and version 3
 CTRL               0      shuffle         RW      0           0 carrier-interleaved, 1 identity (section 3.2)
 CTRL               1      clear_counters  WO      0           1 clears the three counters (section 6.4), reads 0
+CTRL               2      freeze_counters RW      0           1 holds the three counters (section 6.5)
 STATUS             3:0    locked          RO      0           lane n LOCKED, in bit n
 STATUS             7:4    overflow        RO      0           lane n overflow flag, in bit 4 + n
 STATUS             11:8   marker_miss     RO      0           lane n marker miss flag, in bit 8 + n
@@ -297,7 +298,9 @@ CTRL.clear_counters. cfg_irq is the OR of the IRQ_STATUS bits whose enable
 is set, registered on clk_cfg.
 
 Version 1 of the block (release 1.0) reads ID 0x494C5601 and has no
-CTRL.clear_counters. Bit 1 of CTRL is reserved there.
+CTRL.clear_counters. Bit 1 of CTRL is reserved there. Version 2 (releases
+1.1 to 1.3) reads ID 0x494C5602 and has no CTRL.freeze_counters, and bit 2
+of CTRL is reserved there.
 
 6.3 Configuration use
 ---------------------
@@ -347,6 +350,37 @@ clear leaves IRQ_STATUS alone, so an event that is not counted still sets its
 bit. A read whose address is accepted at H or later returns the cleared count
 and the events counted since. A read accepted one clk_cfg cycle before H
 returns the count before the clear.
+
+6.5 Counter freeze
+------------------
+
+While CTRL.freeze_counters is 1, FRAME_COUNT, ALIGN_ERRORS and
+INCOMPLETE_FRAMES keep their values, so that software reads the three as
+one snapshot. An event in that time is not counted, and it still sets its
+IRQ_STATUS bit. CTRL.clear_counters still clears the counters while they
+are frozen, since the clear wins. The bit is written with CTRL.shuffle under
+WSTRB bit 0, and a write with WSTRB bit 0 clear leaves it unchanged.
+
+The bit is stored in clk_cfg at the edge after H, the edge at which the
+later of the write's two channels is accepted, and the counters in clk_core
+see it from the clk_core edge after that. The timing is listed below in
+cycles after H, for a write that sets the bit and for one that clears it.
+
+====================================================  =======  ========
+Event                                                 clk_cfg  clk_core
+====================================================  =======  ========
+Last edge at which an event is counted (write of 1)   1        2
+First edge at which an event is not counted           1.5      3
+Last edge at which an event is not counted (write 0)  1        2
+First edge at which an event is counted again         1.5      3
+BVALID rises, CTRL reads the new value                1        2
+====================================================  =======  ========
+
+A write that sets both clear_counters and freeze_counters clears the
+counters at the two clk_core edges after H and holds them at 0 from the
+third. cfg_rst_n clears the bit, so counting resumes after that reset.
+core_rst_n clears the counters and leaves the bit, which lies in the
+register file.
 
 7. AXI4-Lite slave
 ==================
@@ -439,6 +473,25 @@ resource is listed below.
 | clk_cfg cycle after a write of | The write response is lost, and CTRL takes its reset value.  |
 | CTRL.clear_counters is         |                                                              |
 | accepted                       |                                                              |
++--------------------------------+--------------------------------------------------------------+
+| counter event in a clk_core    | The event is not counted, and its IRQ_STATUS bit is set      |
+| cycle while the counters are   | (section 6.5).                                               |
+| frozen                         |                                                              |
++--------------------------------+--------------------------------------------------------------+
+| write of CTRL.clear_counters   | The counters are cleared and stay at 0 until the freeze      |
+| while the counters are frozen, | ends, since the clear wins (section 6.5).                    |
+| or with freeze_counters set in |                                                              |
+| the same write                 |                                                              |
++--------------------------------+--------------------------------------------------------------+
+| read of CTRL stalled by RREADY | RDATA keeps the value loaded when the read was accepted. The |
+| low while a write of           | write takes effect, and a later read returns the new bit.    |
+| freeze_counters takes effect   |                                                              |
++--------------------------------+--------------------------------------------------------------+
+| cfg_rst_n asserted while a     | RVALID falls within one clk_cfg cycle and RDATA loads 0. The |
+| read of ID is in progress      | read response is lost.                                       |
++--------------------------------+--------------------------------------------------------------+
+| cfg_rst_n asserted while the   | The bit is cleared, and counting resumes at the next event.  |
+| counters are frozen            |                                                              |
 +--------------------------------+--------------------------------------------------------------+
 | lane reaches a set that is     | It waits at row_first with the other lanes, and the          |
 | still being read               | alignment window does not run. Its FIFO absorbs the wait, or |
