@@ -11,6 +11,7 @@ CLUSTERS  the cluster table written with it
 """
 import argparse
 import fnmatch
+import itertools
 import math
 import re
 import sys
@@ -23,13 +24,28 @@ NOT_LOGIC = ("TAPCELL", "FILLER", "DECAP")
 ORIENTS = {"R0": "N", "R90": "W", "R180": "S", "R270": "E",
            "MY": "FN", "MYR90": "FE", "MX": "FS", "MXR90": "FW"}
 SPARE_NAME = re.compile(r"^spare_([A-Za-z0-9]+)_([a-z0-9]+)_([0-9]+)$")
+TIE_LEVELS = {"tielo": 0, "tiehi": 1}
+# Combinational spare kinds by input pins and output value
+KIND_FUNCTIONS = {
+    "inv":   (("A",), lambda a: not a),
+    "buf":   (("A",), lambda a: a),
+    "nand2": (("A", "B"), lambda a, b: not (a and b)),
+    "nor2":  (("A", "B"), lambda a, b: not (a or b)),
+    "and2":  (("A", "B"), lambda a, b: a and b),
+    "aoi22": (("A1", "A2", "B1", "B2"), lambda a1, a2, b1, b2: not ((a1 and a2) or (b1 and b2))),
+    "oai22": (("A1", "A2", "B1", "B2"), lambda a1, a2, b1, b2: not ((a1 or a2) and (b1 or b2))),
+    "ao22":  (("A1", "A2", "B1", "B2"), lambda a1, a2, b1, b2: (a1 and a2) or (b1 and b2)),
+    "xor2":  (("A", "B"), lambda a, b: a != b),
+}
 SPARE_HEADER = ["instance", "master", "x_um", "y_um", "orient", "status", "dont_touch"]
 CLUSTER_HEADER = ["cluster", "region", "x_um", "y_um", "cells"]
 DETAIL_LINES = 12
+# Scripts that read through this one fail under their own name
+FAIL_LABEL = "spares"
 
 
 def unreadable(message):
-    print(f"FAIL spares: {message}")
+    print(f"FAIL {FAIL_LABEL}: {message}")
     sys.exit(1)
 
 
@@ -317,13 +333,14 @@ def nearest(point, centres):
 
 
 # Spares of the DEF by region and kind
-def print_table(components, clusters):
+def print_table(components, clusters, used):
     regions = []
     for cluster in clusters.values():
         if cluster["region"] not in regions:
             regions.append(cluster["region"])
     columns = KINDS + ["ties", "cells"]
-    counts = {region: dict.fromkeys(columns, 0) for region in regions + ["unknown", "all"]}
+    rows = regions + ["unknown", "all"] + ([] if used is None else ["used"])
+    counts = {region: dict.fromkeys(columns, 0) for region in rows}
     for name in components:
         match = SPARE_NAME.match(name)
         if not match or match.group(2) not in KINDS + list(TIES):
@@ -332,10 +349,77 @@ def print_table(components, clusters):
         for row in (region, "all"):
             counts[row]["ties" if match.group(2) in TIES else match.group(2)] += 1
             counts[row]["cells"] += 1
+    for name in used or {}:
+        counts["used"][SPARE_NAME.match(name).group(2)] += 1
+        counts["used"]["cells"] += 1
     print(f"{'region':<10}" + "".join(f"{column:>7}" for column in columns))
     for region, row in counts.items():
         if region != "unknown" or row["cells"]:
             print(f"{region:<10}" + "".join(f"{row[column]:>7}" for column in columns))
+
+
+def pin_nets(nets):
+    table = {}
+    for net, pins in nets.items():
+        for instance, pin in pins:
+            table[(instance, pin)] = net
+    return table
+
+
+def find_tie_nets(spares, components, masters, pin_net):
+    tie_nets = {}
+    problems = []
+    for name, spare in spares.items():
+        if spare["kind"] not in TIES or name not in components:
+            continue
+        master = masters[components[name]["master"]]
+        if not master["name"].startswith(TIES[spare["kind"]]):
+            problems.append(f"{name} is a {master['name']}, not a {TIES[spare['kind']]} cell")
+        for pin in master["outputs"]:
+            if (name, pin) in pin_net:
+                tie_nets[pin_net[(name, pin)]] = (spare["cluster"], spare["kind"], name)
+    return tie_nets, problems
+
+
+# A spare is in use once an input leaves the tie nets or an output drives a
+# net. A floating input alone does not make it used.
+def find_used(spares, components, masters, pin_net, nets, tie_nets):
+    used = {}
+    for name, spare in sorted(spares.items()):
+        if spare["kind"] in TIES or name not in components:
+            continue
+        master = masters[components[name]["master"]]
+        connections = {pin: pin_net.get((name, pin)) for pin in master["inputs"] + master["outputs"]}
+        if (any(connections[pin] is not None and connections[pin] not in tie_nets for pin in master["inputs"])
+                or any(connections[pin] is not None and len(nets[connections[pin]]) > 1
+                       for pin in master["outputs"])):
+            used[name] = connections
+    return used
+
+
+def tie_faults(kind, connections, tie_nets):
+    """Inputs still tied that hold the output constant or mask a connected
+    input. An AO22 with a pair tied low still works as an AND2."""
+    pins, function = KIND_FUNCTIONS[kind]
+    tied = {pin: TIE_LEVELS[tie_nets[connections[pin]][1]] for pin in pins if connections[pin] in tie_nets}
+    if not tied:
+        return []
+    free = [pin for pin in pins if pin not in tied and connections[pin] is not None]
+    results = {}
+    for values in itertools.product((0, 1), repeat=len(free)):
+        levels = dict(tied, **dict(zip(free, values)))
+        results[values] = bool(function(*(levels.get(pin, 0) for pin in pins)))
+    tie_names = sorted({connections[pin] for pin in tied})
+    on_tie = (f"input {', '.join(tied)} {'is' if len(tied) == 1 else 'are'} still on tie "
+              f"net{'s' if len(tie_names) > 1 else ''} {', '.join(tie_names)}")
+    if len(set(results.values())) == 1:
+        return [f"{on_tie}, so its output is constant {int(next(iter(results.values())))}"]
+    faults = []
+    for index, pin in enumerate(free):
+        if all(results[values] == results[values[:index] + (1 - values[index],) + values[index + 1:]]
+               for values in results):
+            faults.append(f"{on_tie}, so its output no longer depends on {pin}")
+    return faults
 
 
 def main():
@@ -354,6 +438,9 @@ def main():
     parser.add_argument("--pool-near", nargs="+", default=["u_event_counters.*", "u_regfile.*"])
     parser.add_argument("--sram-master", default="fakeram_*")
     parser.add_argument("--lane-master", default="ilv_lane")
+    parser.add_argument("--changed", action="store_true",
+                        help="a metal-only change of the level, in which spares may be used")
+    parser.add_argument("--used-table", help="TSV of the used spares' pins and nets (with --changed)")
     options = parser.parse_args()
 
     masters = read_lef(options.lef)
@@ -364,7 +451,11 @@ def main():
         if component["master"] not in masters:
             unreadable(f"{options.def_file}: master {component['master']} of {name} is in no LEF")
 
-    print_table(components, clusters)
+    pin_net = pin_nets(nets)
+    tie_nets, tie_problems = find_tie_nets(spares, components, masters, pin_net)
+    used = find_used(spares, components, masters, pin_net, nets, tie_nets) if options.changed else None
+
+    print_table(components, clusters, used)
     results = Results()
 
     # ------------------------------------------------------------------------
@@ -405,25 +496,18 @@ def main():
     # ------------------------------------------------------------------------
     # Ties and open outputs
     # ------------------------------------------------------------------------
-    problems = []
-    pin_net = {}
-    for net, pins in nets.items():
-        for instance, pin in pins:
-            pin_net[(instance, pin)] = net
-    tie_nets = {}
-    for name, spare in spares.items():
-        if spare["kind"] not in TIES or name not in components:
-            continue
-        master = masters[components[name]["master"]]
-        if not master["name"].startswith(TIES[spare["kind"]]):
-            problems.append(f"{name} is a {master['name']}, not a {TIES[spare['kind']]} cell")
-        for pin in master["outputs"]:
-            if (name, pin) in pin_net:
-                tie_nets[pin_net[(name, pin)]] = (spare["cluster"], spare["kind"], name)
+    problems = list(tie_problems)
+    used = used or {}
+    free_names = [name for name, spare in spares.items()
+                  if spare["kind"] not in TIES and name in components and name not in used]
+    logic_ties = []
     for net, (cluster, kind, driver) in sorted(tie_nets.items()):
         for instance, pin in nets[net]:
             if instance == "PIN":
                 problems.append(f"tie net {net} of cluster {cluster} reaches port {pin}")
+            elif options.changed and instance not in spares:
+                # A change may rewire a logic input to a tie (a changed ID bit)
+                logic_ties.append(f"tie net {net} of cluster {cluster} reaches {instance} {pin}")
             elif instance != driver and (instance not in spares or spares[instance]["cluster"] != cluster
                                          or spares[instance]["kind"] in TIES):
                 problems.append(f"tie net {net} of cluster {cluster} reaches {instance} {pin}")
@@ -432,7 +516,7 @@ def main():
     outputs = 0
     open_outputs = 0
     for name, spare in sorted(spares.items()):
-        if spare["kind"] in TIES or name not in components:
+        if spare["kind"] in TIES or name not in components or name in used:
             continue
         master = masters[components[name]["master"]]
         for pin in master["inputs"]:
@@ -457,9 +541,59 @@ def main():
                 problems.append(f"{name} output {pin} drives {net}, a net of {len(nets[net])} pins")
             else:
                 open_outputs += 1
+    which = "spare inputs" if not options.changed else f"inputs of the {len(free_names)} free spares"
     results.check("spare ties", problems,
-                  f"{tied} of {inputs} spare inputs on {len(tie_nets)} tie nets of their own clusters, "
+                  f"{tied} of {inputs} {which} on {len(tie_nets)} tie nets of their own clusters, "
                   f"{open_outputs} of {outputs} outputs open")
+
+    # ------------------------------------------------------------------------
+    # Spares used by a change
+    # ------------------------------------------------------------------------
+    if options.changed:
+        problems = []
+        rows = []
+        for name, connections in used.items():
+            spare = spares[name]
+            master = masters[components[name]["master"]]
+            shown = []
+            for pin, net in connections.items():
+                if net in tie_nets:
+                    shown.append(f"{pin} -> {net} (tie {TIE_LEVELS[tie_nets[net][1]]})")
+                else:
+                    shown.append(f"{pin} -> {net or 'open'}")
+                region = clusters[spare["cluster"]]["region"] if spare["cluster"] in clusters else "-"
+                rows.append([name, spare["kind"], spare["cluster"], region, pin,
+                             "input" if pin in master["inputs"] else "output", net or "-",
+                             str(TIE_LEVELS[tie_nets[net][1]]) if net in tie_nets else "-"])
+            print(f"INFO spare used: {name} {spare['kind']}: " + ", ".join(shown))
+            for pin in master["inputs"]:
+                if connections[pin] is None:
+                    problems.append(f"{name} input {pin} is floating")
+            for pin in master["outputs"]:
+                if connections[pin] is None or len(nets[connections[pin]]) < 2:
+                    problems.append(f"{name} is used, but its output {pin} is open")
+            if spare["kind"] == "flop":
+                for pin in FLOP_LOW_PINS:
+                    if connections.get(pin) in tie_nets:
+                        problems.append(f"{name} input {pin} is still on tie net {connections[pin]}")
+            elif spare["kind"] in KIND_FUNCTIONS:
+                problems += [f"{name} {fault}" for fault in tie_faults(spare["kind"], connections, tie_nets)]
+        for line in logic_ties:
+            print(f"INFO spare tie use: {line}")
+        if options.used_table:
+            with open(options.used_table, "w") as table:
+                table.write("instance\tkind\tcluster\tregion\tpin\tdirection\tnet\ttie\n")
+                for row in rows:
+                    table.write("\t".join(row) + "\n")
+        kinds = {}
+        for name in used:
+            kinds[spares[name]["kind"]] = kinds.get(spares[name]["kind"], 0) + 1
+        mix = ", ".join(f"{kind} {kinds[kind]}" for kind in KINDS if kind in kinds) or "none"
+        summary = (f"{len(used)} used spares ({mix}) and {len(free_names)} free, "
+                   f"{len(logic_ties)} logic inputs on spare tie nets")
+        if not used:
+            summary = f"no spare is used in a changed layout, {len(free_names)} free"
+        results.check("spare use", problems, summary, not used)
 
     # ------------------------------------------------------------------------
     # Reach of the clusters and share of the spares
@@ -535,9 +669,11 @@ def main():
                   f"limit {limit} um")
 
     counted = [spare for name, spare in spares.items() if spare["kind"] not in TIES and name in components
-               and spare["cluster"] in grid]
+               and spare["cluster"] in grid and name not in used]
     share = 100.0 * len(counted) / len(logic)
     which = "spares" if options.level == "lane" else "grid spares"
+    if options.changed:
+        which = "free " + which
     results.check("spare share", [],
                   f"{len(counted)} {which} without ties, {share:.3f}% of {len(logic)} placed standard cells, "
                   f"limit {options.share_pct}%", share < options.share_pct)
@@ -559,7 +695,7 @@ def main():
         pool = 0
         for name, spare in spares.items():
             if (spare["kind"] in TIES or name not in components or spare["cluster"] not in clusters
-                    or clusters[spare["cluster"]]["region"] != "pool"):
+                    or clusters[spare["cluster"]]["region"] != "pool" or name in used):
                 continue
             pool += 1
             x, y = centre(components[name], masters, units)
@@ -571,7 +707,8 @@ def main():
                 else:
                     other += 1
         results.check("spare pool", [],
-                      f"{and_capable} AND-capable and {other} other of {pool} pool spares within {reach} um of "
+                      f"{and_capable} AND-capable and {other} other of {pool} {'free ' if options.changed else ''}"
+                      f"pool spares within {reach} um of "
                       f"{' or '.join(options.pool_near)}, limits {options.pool_and} and {options.pool_other}",
                       and_capable < options.pool_and or other < options.pool_other)
 

@@ -38,6 +38,7 @@ PIECE_FUNCTIONS = {
     "nand2": (2, lambda a, b: not (a and b)),
     "nor2":  (2, lambda a, b: not (a or b)),
     "ao21":  (3, lambda a1, a2, b: (a1 and a2) or b),
+    "xor2":  (2, lambda a, b: a != b),
 }
 
 # Spare kinds of the plan, by their pins
@@ -91,6 +92,7 @@ SUBSTITUTES = {
     "nor2":  [("nor2", {"A": 0, "B": 1})],
     # AO22 with B2 on tie-high
     "ao21":  [("ao22", {"A1": 0, "A2": 1, "B1": 2, "B2": HIGH})],
+    "xor2":  [("xor2", {"A": 0, "B": 1})],
 }
 
 
@@ -422,6 +424,36 @@ def read_spares(path, base, pool_pattern):
     return spares
 
 
+TIE_KINDS = ("tielo", "tiehi")
+AND_CAPABLE = ("and2", "ao22")
+
+
+def exclude_used(changed, spares):
+    """Marks the spares that a changed layout uses as taken: an input off the
+    tie nets, or an output that drives a net. Returns them by name."""
+    tie_nets = set()
+    for name, spare in spares.items():
+        if spare["kind"] in TIE_KINDS:
+            tie_nets |= {net for pin, net in changed.pins.get(name, {}).items() if pin in OUTPUT_PINS}
+    used = {}
+    for name, spare in spares.items():
+        cell = changed.cells.get(name)
+        if cell is None:
+            raise MappingError(f"{name} of the spare list is not in {changed.path}")
+        if (cell["master"] != spare["master"] or cell["x"] is None
+                or abs(cell["x"] - spare["x"]) > 0.0015 or abs(cell["y"] - spare["y"]) > 0.0015):
+            raise MappingError(f"{name} is sized or moved in {changed.path}")
+        if spare["kind"] in TIE_KINDS:
+            continue
+        for pin, net in changed.pins.get(name, {}).items():
+            if (len(changed.nets[net]) > 1) if pin in OUTPUT_PINS else net not in tie_nets:
+                used[name] = spare
+                spare["free"] = False
+                spare["used"] = True
+                break
+    return used
+
+
 # ============================================================================
 # Pieces and their assignment
 # ============================================================================
@@ -585,9 +617,12 @@ def report(pieces, spares, taken, eco, base, eco_cells, arguments):
     gates = [spare for spare in spares.values() if spare["kind"] not in ("tielo", "tiehi")]
     print(f"spare mapping: {len(eco_cells)} {arguments.prefix}* cells of {eco.path} in {len(pieces)} pieces, "
           f"{len(gates)} spares in {base.path}, reach {arguments.reach:.1f} um")
-    joined = sum(1 for spare in gates if not spare["free"])
+    joined = sum(1 for spare in gates if not spare["free"] and not spare.get("used"))
     if joined:
         print(f"spare mapping: {joined} of the spares are joined to logic already and are left out")
+    used = [name for name, spare in spares.items() if spare.get("used")]
+    if used:
+        print(f"spare mapping: {len(used)} spares used in {arguments.exclude_used} are left out")
     print()
 
     print(f"{'group':<14} {'cells':>5} {'pieces':>6} {'mapped':>6} {'largest_um':>10} {'link_um':>8}  spares used")
@@ -627,6 +662,58 @@ def report(pieces, spares, taken, eco, base, eco_cells, arguments):
                 out.write("\t".join(fields) + "\n")
 
 
+def left_over(spares, taken):
+    left = {}
+    for name, spare in spares.items():
+        if spare["kind"] not in TIE_KINDS and spare["free"] and name not in taken:
+            key = (spare["kind"], spare["region"])
+            left[key] = left.get(key, 0) + 1
+    return left
+
+
+def report_reserve(spares, used, left_base, left_changed, arguments):
+    """Spares left after the mapping on the base and on the changed layout,
+    and what the change spent of them, by kind and as AND-capable and
+    other spares."""
+    regions = ("pool", "grid")
+    total = {}
+    for spare in spares.values():
+        if spare["kind"] not in TIE_KINDS:
+            total[(spare["kind"], spare["region"])] = total.get((spare["kind"], spare["region"]), 0) + 1
+    taken = {}
+    for spare in used.values():
+        taken[(spare["kind"], spare["region"])] = taken.get((spare["kind"], spare["region"]), 0) + 1
+    kinds = sorted({kind for kind, _ in total})
+    groups = [(kind, [kind]) for kind in kinds]
+    groups += [("and2 and ao22", [kind for kind in kinds if kind in AND_CAPABLE]),
+               ("others", [kind for kind in kinds if kind not in AND_CAPABLE])]
+
+    print(f"spares left after the repeat, on the base and without the {len(used)} spares used in "
+          f"{arguments.exclude_used}")
+    header = "".join(f" {column:>9}" for column in ("spares", "used", "base", "changed", "spent"))
+    print(f"{'':<14}  {' pool ':-^49}  {' grid ':-^49}")
+    print(f"{'kind':<14} {header} {header}")
+    for label, members in groups:
+        line = f"{label:<14}"
+        for region in regions:
+            figures = [sum(table.get((kind, region), 0) for kind in members)
+                       for table in (total, taken, left_base, left_changed)]
+            figures.append(figures[2] - figures[3])
+            line += " " + "".join(f" {figure:>9}" for figure in figures)
+        print(line)
+    print()
+    pool = {label: [sum(table.get((kind, "pool"), 0) for kind in members)
+                    for table in (left_base, left_changed)]
+            for label, members in groups[-2:]}
+    print(f"spare mapping: the change uses {sum(1 for s in used.values() if s['region'] == 'pool')} pool and "
+          f"{sum(1 for s in used.values() if s['region'] == 'grid')} grid spares. After the repeat the pool keeps "
+          f"{pool['and2 and ao22'][1]} AND-capable and {pool['others'][1]} other spares, against "
+          f"{pool['and2 and ao22'][0]} and {pool['others'][0]} on the base, so the change spent "
+          f"{pool['and2 and ao22'][0] - pool['and2 and ao22'][1]} and {pool['others'][0] - pool['others'][1]} "
+          f"of the pool's reserve")
+    print()
+
+
 # ============================================================================
 # Main
 # ============================================================================
@@ -640,6 +727,8 @@ def main():
     parser.add_argument("--prefix", default="eco1_", help="instance prefix of the ECO's cells")
     parser.add_argument("--pool", default=r"p\d+", help="cluster names of the pool (regular expression)")
     parser.add_argument("--table", help="TSV of every piece and its spare")
+    parser.add_argument("--exclude-used", metavar="CHANGED_DEF",
+                        help="changed layout of the base whose used spares are not free")
     arguments = parser.parse_args()
 
     check_tables()
@@ -666,10 +755,20 @@ def main():
         return base.location(matches[0])
 
     served, endpoints = served_points(eco, eco_cells, base)
+
+    # The base's own mapping first, to compare the reserve with
+    used = {}
+    if arguments.exclude_used:
+        pieces, _ = make_pieces(eco, eco_cells, served, locate)
+        left_base = left_over(spares, assign(pieces, spares, arguments.reach))
+        used = exclude_used(Design(arguments.exclude_used), spares)
+
     pieces, output_piece = make_pieces(eco, eco_cells, served, locate)
     taken = assign(pieces, spares, arguments.reach)
     measure_links(pieces, output_piece, spares, eco, eco_cells, endpoints, locate)
     report(pieces, spares, taken, eco, base, eco_cells, arguments)
+    if arguments.exclude_used:
+        report_reserve(spares, used, left_base, left_over(spares, taken), arguments)
 
     unmapped = [piece for piece in pieces if piece["spare"] is None]
     for piece in unmapped:
