@@ -3,16 +3,22 @@
 # hold_census.py : hold buffers by stage, mode and path class
 # ----------------------------------------------------------------------------
 """Usage: hold_census.py STAGES MARGINS REPORT... [--table OUT.tsv]
+                      [--base STAGE BASE_NETLIST NETLIST]
 
 STAGES   stage=names_file,... in flow order; a buffer belongs to the first
          stage whose list holds it, and the last list is the routed database
 MARGINS  stage=ps,... the hold margin that each stage's repair worked to
 REPORT   mode=census_file, one per mode, from hold_census.tcl
+--base   a change that may add no buffer: the routed hold buffers must be
+         those of STAGE, the base's routed database, and every buffer cell
+         of NETLIST must stand in BASE_NETLIST under the same name and kind
 """
 
 import re
 import statistics
 import sys
+
+BUFFER_CELL = re.compile(r"^\s*((?:BUFx|HB\d+x)\S*)\s+(\\\S+|\S+)\s*\(", re.M)
 
 # ============================================================================
 # Path classes
@@ -194,6 +200,41 @@ def classify(path, registers):
 
 
 # ============================================================================
+# Against the base
+# ============================================================================
+def buffer_cells(path):
+    try:
+        text = open(path).read()
+    except OSError as error:
+        fail(f"cannot read {path}: {error}")
+    cells = {name.strip(): cell for cell, name in BUFFER_CELL.findall(text)}
+    if not cells:
+        fail(f"no buffer cell in {path}")
+    return cells
+
+
+def against_base(stage_names, base_stage, base_netlist, netlist):
+    """Hold buffers and every buffer cell of a change against its base."""
+    stages = dict(stage_names)
+    if base_stage not in stages:
+        fail(f"no stage {base_stage} to compare with")
+    final = stage_names[-1][1]
+    base = stages[base_stage]
+    added, removed = sorted(final - base), sorted(base - final)
+    before, after = buffer_cells(base_netlist), buffer_cells(netlist)
+    new = sorted(set(after) - set(before))
+    gone = sorted(set(before) - set(after))
+    sized = sorted(name for name in set(after) & set(before) if after[name] != before[name])
+    misses = [f"{text} {len(names)} ({' '.join(names[:5])})" for text, names in (
+        ("hold buffers added", added), ("hold buffers removed", removed), ("new buffer cells", new),
+        ("buffer cells gone", gone), ("buffer cells of another kind", sized)) if names]
+    print(f"\n{'FAIL' if misses else 'PASS'} hold buffers against the base: {len(final)} routed, "
+          f"{len(base)} in the base, {len(after)} buffer cells, {len(before)} in the base"
+          + "".join(f"; {miss}" for miss in misses))
+    return not misses
+
+
+# ============================================================================
 # Census
 # ============================================================================
 def main():
@@ -202,6 +243,13 @@ def main():
     if "--table" in sys.argv:
         table = sys.argv[sys.argv.index("--table") + 1]
         arguments.remove(table)
+    base = None
+    if "--base" in sys.argv:
+        base = sys.argv[sys.argv.index("--base") + 1:sys.argv.index("--base") + 4]
+        if len(base) != 3 or any(item.startswith("--") for item in base):
+            fail("--base needs a stage, the base's netlist and the netlist")
+        for item in base:
+            arguments.remove(item)
     if len(arguments) < 3:
         fail(__doc__.strip())
 
@@ -277,6 +325,9 @@ def main():
                              f"{path['launch_clock']:.2f}\t{path['capture_clock']:.2f}\t"
                              f"{path['library_hold'] + path['uncertainty'] + path['crpr']:.2f}\t"
                              f"{path['slack']:.2f}\t{path['chain']:.2f}\n")
+
+    if base and not against_base(stage_names, *base):
+        sys.exit(1)
 
 
 if __name__ == "__main__":

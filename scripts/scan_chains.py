@@ -7,18 +7,27 @@
 Usage: scan_chains.py trace TOP NETLIST... > CHAINS
        scan_chains.py cycles CHAINS
        scan_chains.py compare CHAINS SIMULATION_LOG
+       scan_chains.py against BASE_CHAINS CHAINS [CHAIN:+FLOPS...]
 
 trace gives each chain's scan_in index, its flops, lock-up latches and
 inverters, the cycles from a bit on scan_in to the same bit on scan_out and
 whether it arrives inverted. Hardened partitions are traced through their own
 netlists, which must be given too. cycles gives the shifts that the bench
 needs, and compare prints PASS or FAIL for every chain and exits 1 on a miss.
+
+Spare flops (instance prefix spare_) with scan input, scan enable and clock
+tied are counted apart. A spare whose three pins are connected has been
+taken into a chain by a change, and counts as a chained flop. against holds
+the chains of a changed layout to those of its base, each chain as long as
+before except for the flops that the change adds to it.
 """
 import math
 import re
 import sys
 
 OUTPUT_PINS = {"Y", "QN", "Q", "GCLK", "H", "L", "CON", "SN"}
+TIE_CELL = re.compile(r"TIE(LO|HI)x")
+SPARE_PINS = ("SI", "SE", "CLK")
 STATEMENT = re.compile(r"^\s*(\S+)\s+(\\\S+|\S+)\s*\((.*)\)\s*$", re.S)
 CONNECTION = re.compile(r"\.(\w+)\s*\(\s*(\{[^}]*\}|\\\S+\s|[^()\s]+)?\s*\)")
 
@@ -163,7 +172,7 @@ def trace(modules, name, net):
         cell, pins = instance_of(module, instance)
         if cell in modules:
             inner, port = trace(modules, cell, pin)
-            elements.extend(reversed(inner))
+            elements.extend((kind, f"{instance}/{name}") for kind, name in reversed(inner))
             net = pins[port]
         elif re.match(r"(BUFx|HB\d)", cell):
             net = pins["A"]
@@ -200,21 +209,50 @@ def latency(elements):
     return math.floor(time - SAMPLE_PHASE) + 1
 
 
-def scan_flops(modules, name):
-    """Scan flops of a module, its partitions' included, and spare flops apart."""
+def spare_chained(modules, module, instance, pins):
+    """Whether a spare flop is stitched into a chain, or tied as made."""
+    tied = []
+    for pin in SPARE_PINS:
+        net = pins.get(pin, "")
+        if not net or re.fullmatch(r"1'b[01]", net):
+            tied.append(pin)
+            continue
+        found = driver(modules, module, net)
+        if found is not None and TIE_CELL.match(instance_of(module, found[0])[0]):
+            tied.append(pin)
+    if tied and len(tied) < len(SPARE_PINS):
+        raise TraceError(f"spare flop {instance} has {' '.join(tied)} tied and the other scan pins connected")
+    return not tied
+
+
+def scan_flops(modules, name, prefix=""):
+    """Scan flops of a module, its partitions' included, and spare flops apart.
+
+    Returns the chained flop count, the unused spare count and the names of
+    the spares that are chained."""
     count = 0
     spares = 0
-    for instance, (cell, _) in modules[name]["instances"].items():
+    chained = []
+    module = modules[name]
+    for instance, (cell, pins) in module["instances"].items():
         if cell in modules:
-            inner, inner_spares = scan_flops(modules, cell)
+            inner, inner_spares, inner_chained = scan_flops(modules, cell, f"{prefix}{instance}/")
             count += inner
             spares += inner_spares
+            chained += inner_chained
         elif re.match(r"SDF[HL]x", cell):
-            if instance.lstrip("\\").startswith("spare_"):
-                spares += 1
-            else:
+            if not instance.lstrip("\\").startswith("spare_"):
                 count += 1
-    return count, spares
+            elif spare_chained(modules, module, instance, pins):
+                count += 1
+                chained.append(prefix + instance)
+            else:
+                spares += 1
+    return count, spares, chained
+
+
+def is_spare(name):
+    return name.rsplit("/", 1)[-1].lstrip("\\").startswith("spare_")
 
 
 def trace_chains(top, paths):
@@ -239,9 +277,14 @@ def trace_chains(top, paths):
         print(f"chain {port[9:-1]} from {start} flops {flops} rising {kinds.count('rise')} "
               f"falling {kinds.count('fall')} latches {kinds.count('latch')} "
               f"inverters {kinds.count('invert')} latency {latency(elements)} inverted {inverted}")
-    count, spares = scan_flops(modules, top)
+        for kind, name in elements:
+            if kind in ("rise", "fall") and is_spare(name):
+                print(f"spare on chain {port[9:-1]} {name}")
+    count, spares, chained = scan_flops(modules, top)
     print(f"netlist scan flops {count}")
     print(f"netlist spare flops {spares}")
+    for name in chained:
+        print(f"spare connected {name}")
 
 
 def read_chains(path):
@@ -251,12 +294,32 @@ def read_chains(path):
         if fields[0:1] == ["netlist"] and fields[2:3] == ["flops"] and fields[1] in ("scan", "spare") \
                 and len(fields) == 4:
             continue
+        if fields[0:3] == ["spare", "on", "chain"] and len(fields) == 5:
+            continue
+        if fields[0:2] == ["spare", "connected"] and len(fields) == 3:
+            continue
         if len(fields) != 18 or fields[0] != "chain":
             raise TraceError(f"{path}: unparsed line: {line.strip()}")
         chains[fields[1]] = dict(zip(fields[2::2], fields[3::2]))
     if not chains:
         raise TraceError(f"{path}: no chains")
     return chains
+
+
+def read_counts(path):
+    """Chained and unused spare flop counts, and the chained spares by both views."""
+    counts = {}
+    on_chains = {}
+    connected = set()
+    for line in open(path):
+        fields = line.split()
+        if fields[0:1] == ["netlist"] and len(fields) == 4:
+            counts[fields[1]] = int(fields[3])
+        elif fields[0:3] == ["spare", "on", "chain"]:
+            on_chains[fields[4]] = fields[3]
+        elif fields[0:2] == ["spare", "connected"]:
+            connected.add(fields[2])
+    return counts, on_chains, connected
 
 
 def compare(chains_path, log_path):
@@ -292,8 +355,65 @@ def compare(chains_path, log_path):
     if len(spares) != 1:
         failures += 1
         print("FAIL chains: no count of spare flops")
-    print(f"{'PASS' if failures == 0 else 'FAIL'} scan shift: {len(chains)} chains, {total} flops, "
-          f"{' '.join(spares) or 'unknown'} spare flops on no chain, {failures} misses")
+    _, on_chains, connected = read_counts(chains_path)
+    for name in sorted(connected - set(on_chains)):
+        failures += 1
+        print(f"FAIL spare flop {name}: scan pins connected, but on no chain")
+    for name in sorted(set(on_chains) - connected):
+        failures += 1
+        print(f"FAIL spare flop {name}: on chain {on_chains[name]} with tied scan pins")
+    stitched = "".join(f", {name} on chain {on_chains[name]}" for name in sorted(on_chains))
+    print(f"{'PASS' if failures == 0 else 'FAIL'} scan shift: {len(chains)} chains, {total} flops"
+          f"{stitched}, {' '.join(spares) or 'unknown'} spare flops on no chain, {failures} misses")
+    return failures == 0
+
+
+def against(base_path, chains_path, changes):
+    """Chains of a changed layout against its base's and the flops added."""
+    base = read_chains(base_path)
+    chains = read_chains(chains_path)
+    added = {}
+    for change in changes:
+        match = re.fullmatch(r"(\d+):\+(\d+)", change)
+        if not match or match.group(1) not in base:
+            raise TraceError(f"change {change} is not CHAIN:+FLOPS for a chain of the base")
+        added[match.group(1)] = added.get(match.group(1), 0) + int(match.group(2))
+    failures = 0
+    if set(base) != set(chains):
+        failures += 1
+        print(f"FAIL chains against the base: chains {' '.join(sorted(set(base) ^ set(chains), key=int))} "
+              f"on one side only")
+    unchanged = 0
+    for chain in sorted(set(base) & set(chains), key=int):
+        before, after = base[chain], chains[chain]
+        extra = added.get(chain, 0)
+        expected = dict(before, flops=str(int(before["flops"]) + extra),
+                        inverted=str((int(before["inverted"]) + extra) % 2))
+        keys = ("flops", "latches", "inverters", "inverted")
+        if all(after[key] == expected[key] for key in keys):
+            if extra == 0:
+                unchanged += 1
+                continue
+            print(f"PASS chain {chain:>2} against the base: {after['flops']} flops, base {before['flops']} + {extra}, "
+                  f"inverted {after['inverted']}, base {before['inverted']}")
+            continue
+        failures += 1
+        shown = ", ".join(f"{key} {after[key]} (expected {expected[key]})" for key in keys
+                          if after[key] != expected[key])
+        print(f"FAIL chain {chain:>2} against the base: {shown}, {extra} flops added by the change")
+    base_counts, _, _ = read_counts(base_path)
+    counts, _, _ = read_counts(chains_path)
+    flops = sum(added.values())
+    for key in ("scan", "spare"):
+        if key not in base_counts or key not in counts:
+            raise TraceError(f"no {key} flop count in {base_path if key not in base_counts else chains_path}")
+    if counts["scan"] != base_counts["scan"] + flops or counts["spare"] != base_counts["spare"] - flops:
+        failures += 1
+        print(f"FAIL flops against the base: {counts['scan']} chained and {counts['spare']} spare, "
+              f"base {base_counts['scan']} and {base_counts['spare']}, {flops} spares taken into chains")
+    print(f"{'PASS' if failures == 0 else 'FAIL'} chains against the base: {unchanged} chains unchanged, "
+          f"{len(added)} with {flops} flops added, {counts['scan']} chained and {counts['spare']} spare flops "
+          f"(base {base_counts['scan']} and {base_counts['spare']}), {failures} misses")
     return failures == 0
 
 
@@ -307,6 +427,9 @@ def main():
             print(longest + 300)
         elif command == "compare" and len(sys.argv) == 4:
             if not compare(sys.argv[2], sys.argv[3]):
+                sys.exit(1)
+        elif command == "against" and len(sys.argv) >= 4:
+            if not against(sys.argv[2], sys.argv[3], sys.argv[4:]):
                 sys.exit(1)
         else:
             sys.exit(__doc__)

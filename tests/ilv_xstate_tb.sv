@@ -223,6 +223,9 @@ module ilv_xstate_tb;
     bready = 1'b0;
   endtask
 
+  // The read data is taken at the edge that completes the handshake
+  logic [31:0] read_data;
+
   task automatic axi_read(bit [11:0] address);
     @(posedge cfg_clk_o);
     #0.1;
@@ -237,8 +240,53 @@ module ilv_xstate_tb;
     araddr = 'x;
     while (!rvalid)
       @(posedge cfg_clk_o);
+    read_data = rdata;
     #0.1;
     rready = 1'b0;
+  endtask
+
+  // ==========================================================================
+  // Register reads
+  // ==========================================================================
+  // +freeze_counters marks version 3, whose CTRL bit 2 must read 0 after
+  // every reset of the register file.
+  //
+  // The counters are judged from the first core_rst_n alone on. At power-up
+  // core_rst_n is released while the register file still holds its power-up
+  // clear, and a netlist takes that unknown clear into every counter although
+  // the counters stay 0 whether it is 0 or 1. Earlier reads are only counted.
+  bit freeze_bit       = 1'b0;
+  bit counters_armed   = 1'b0;
+  int register_reads   = 0;
+  int unjudged_unknown = 0;
+
+  task automatic read_known(bit [11:0] address, string name, bit judged = 1'b1);
+    axi_read(address);
+    register_reads++;
+    if ($isunknown(read_data) && !judged) begin
+      unjudged_unknown++;
+      $display("note: %0.3f ns, %s: %s reads %h before the counters are judged", $realtime, phase, name,
+               read_data);
+    end else if ($isunknown(read_data)) begin
+      errors++;
+      $display("BENCH FAIL %0.3f ns, %s: %s reads %h", $realtime, phase, name, read_data);
+    end
+  endtask
+
+  task automatic read_registers();
+    read_known(12'h020, "FRAME_COUNT", counters_armed);
+    read_known(12'h024, "ALIGN_ERRORS", counters_armed);
+    read_known(12'h028, "INCOMPLETE_FRAMES", counters_armed);
+    read_known(12'h004, "CTRL");
+  endtask
+
+  task automatic expect_freeze(bit value);
+    read_known(12'h004, "CTRL");
+    if (read_data[2] !== value) begin
+      errors++;
+      $display("BENCH FAIL %0.3f ns, %s: CTRL.freeze_counters reads %b, not %b", $realtime, phase,
+               read_data[2], value);
+    end
   endtask
 
   task automatic settle(string name, int cycles = 50);
@@ -248,6 +296,7 @@ module ilv_xstate_tb;
       axi_read(12'h008);
       axi_write(12'h00c, 32'hf);
     end
+    read_registers();
   endtask
 
   // ==========================================================================
@@ -256,6 +305,7 @@ module ilv_xstate_tb;
   initial begin
     int timeout_ns;
     timeout_ns = 40000;
+    freeze_bit = $test$plusargs("freeze_counters");
     fork
       begin
         #(timeout_ns);
@@ -293,6 +343,11 @@ module ilv_xstate_tb;
     check("cfg_rst_n");
     cfg_rst_n = 1'b1;
 
+    phase = "after the joint reset";
+    read_registers();
+    if (freeze_bit)
+      expect_freeze(1'b0);
+
     // Every lane enabled on clk_hb, in traffic long enough for a frame out
     phase = "configuration";
     for (int lane = 0; lane < 4; lane++) begin
@@ -307,14 +362,25 @@ module ilv_xstate_tb;
 
     // Each reset alone, in traffic
     core_rst_n = 1'b0;
+    counters_armed = 1'b1;
     settle("core_rst_n alone");
     core_rst_n = 1'b1;
     settle("after core_rst_n");
 
+    // The freeze is set before the register file's own reset clears it
+    if (freeze_bit) begin
+      phase = "freeze before cfg_rst_n";
+      axi_read(12'h004);
+      axi_write(12'h004, read_data & ~32'h2 | 32'h4);
+      expect_freeze(1'b1);
+    end
     cfg_rst_n = 1'b0;
     phase = "cfg_rst_n alone";
     repeat (50) @(posedge clk_core);
     cfg_rst_n = 1'b1;
+    phase = "after cfg_rst_n";
+    if (freeze_bit)
+      expect_freeze(1'b0);
     settle("after cfg_rst_n");
 
     for (int lane = 0; lane < 4; lane++) begin
@@ -327,10 +393,12 @@ module ilv_xstate_tb;
     $display("%0d control outputs watched from the joint reset to %0.1f ns", $bits(core_controls) +
              $bits(cfg_controls) + $bits(lane_controls), $realtime);
     $display("%0d rows popped from lane 0, %0d fec beats", row_pops, fec_beats);
+    $display("%0d register reads of the counters and CTRL, %0d unknown before the counters are judged, freeze bit %s",
+             register_reads, unjudged_unknown, freeze_bit ? "checked" : "not checked");
     if (errors == 0)
       $display("BENCH PASS");
     else
-      $display("BENCH FAIL %0d unknown values", errors);
+      $display("BENCH FAIL %0d unknown values or wrong reads", errors);
     $finish;
   end
 
