@@ -12,8 +12,8 @@ FLOW_HOME     ?= /opt/orfs/flow
 .DELETE_ON_ERROR:
 .PHONY: help synth floorplan floorplan-picture place ci-place equiv check-floorplan views views-v2 timing-place \
         timing-route check-clocks picture lane-place equiv-lane ci early clean-layout cts groute route \
-        final gds signoff-lane signoff-top signoff-eco1 signoff-v2 signoff-lane-spare signoff-top-spare signoff \
-        handoff handoff-sources check-handoff eco-source eco-picture FORCE
+        final gds signoff-lane signoff-top signoff-eco1 signoff-v2 signoff-lane-spare signoff-top-spare signoff-meco1 signoff \
+        handoff handoff-sources check-handoff eco-source eco-picture meco-picture FORCE
 
 help:
 	@echo "make synth | floorplan | place | cts | groute | route | final | gds | views"
@@ -43,6 +43,7 @@ FLOW_VARIABLES := DESIGN_NAME VERILOG_FILES SDC_FILE LIB_FILES SLOW_LIB_FILES FA
                   POST_DETAIL_ROUTE_TCL PRE_FILLCELL_TCL PRE_FINAL_REPORT_TCL ILV_FLOW_SDC \
                   HOLD_SLACK_MARGIN SHIFT_HOLD_SDC ECO_TCL ECO_HOLD_SDC ECO_HOLD_SDCS ECO_HOLD_MARGIN \
                   ECO_PATCH ECO_SOURCE ECO_START ECO_EDIT_TCL ECO_HOLD_TCL ECO_MODES \
+                  MECO_START MECO_EDIT_TCL MECO_ROUTE_TCL MECO_NETS \
                   FILL_CELLS SHIFT_HOLD_TCL SPARE_PLAN SPARE_LIST LANE_BUILD LANE_WINDOW_SDC \
                   MIN_ROUTING_LAYER MIN_CLK_ROUTING_LAYER \
                   SCAN_OUTPUTS CLOCK_PORTS MAX_ROUTING_LAYER PARTITIONS
@@ -265,7 +266,7 @@ $(RESULTS)/5_route.odb: $(RESULTS)/5_1_grt.odb FORCE
 final: $(BUILD)/final.def $(BUILD)/final.png
 gds: $(BUILD)/final.gds
 
-ifeq ($(FLOW_ECO_START),)
+ifeq ($(FLOW_ECO_START)$(FLOW_MECO_START),)
 $(RESULTS)/6_final.odb: $(RESULTS)/5_route.odb FORCE
 	$(FLOW_STAGE) $(abspath $(BUILD))/logs/6_report.log
 	$(call spare_compare,$@)
@@ -282,7 +283,7 @@ $(BUILD)/final.png: $(BUILD)/final.def flow/common/picture.tcl
 # deck reads pins from datatype 20, so they are copied there.
 # The flow streams again on every call, which changes the file's date stamps,
 # so it is called only when the final database is new.
-ifeq ($(FLOW_ECO_START),)
+ifeq ($(FLOW_ECO_START)$(FLOW_MECO_START),)
 $(RESULTS)/6_final.gds: $(RESULTS)/6_final.odb
 	$(FLOW_STAGE) gds
 endif
@@ -317,7 +318,8 @@ $(FLOW_ECO_SOURCE)/applied: $(BUILD)/src.inputs
 	rm -rf $(FLOW_ECO_SOURCE)
 	mkdir -p $(FLOW_ECO_SOURCE)
 	cp -r rtl tb $(FLOW_ECO_SOURCE)/
-	cd $(FLOW_ECO_SOURCE) && patch -p1 --no-backup-if-mismatch < $(FLOW_ECO_PATCH)
+	cd $(FLOW_ECO_SOURCE) && for patch in $(FLOW_ECO_PATCH); do \
+	  patch -p1 --no-backup-if-mismatch < $$patch || exit 1; done
 	touch $@
 
 $(BUILD)/synth.inputs: $(FLOW_ECO_SOURCE)/applied
@@ -371,6 +373,75 @@ $(BUILD)/eco.png: $(BUILD)/final.def $(dir $(FLOW_ECO_EDIT_TCL))eco_picture.tcl
 	QT_QPA_PLATFORM=offscreen TECH_LEF=$(FLOW_TECH_LEF) SC_LEF='$(FLOW_SC_LEF) $(FLOW_ADDITIONAL_LEFS)' \
 	  DEF_FILE=$< IMAGE_FILE=$@ ZOOM_IMAGE_FILE=$(BUILD)/eco_zoom.png IMAGE_RESOLUTION=0.25 \
 	  timeout 600 openroad -gui -no_init -threads 4 $(dir $(FLOW_ECO_EDIT_TCL))eco_picture.tcl
+endif
+
+# ----------------------------------------------------------------------------
+# Metal-only change on a routed database
+# ----------------------------------------------------------------------------
+# Where MECO_START is set, MECO_EDIT_TCL wires spares of that routed database
+# and names the nets whose pins changed. Those nets alone are routed by
+# MECO_ROUTE_TCL in a session where every other net is special wiring, and
+# their routes are spliced into the edited DEF, which becomes the database
+# that the flow's final report and GDS steps take.
+ifneq ($(FLOW_MECO_START),)
+MECO_LEFS = TECH_LEF=$(FLOW_TECH_LEF) SC_LEF='$(FLOW_SC_LEF)' ADDITIONAL_LEFS='$(FLOW_ADDITIONAL_LEFS)'
+
+$(BUILD)/meco.inputs: FORCE
+	$(call content_stamp,$(FLOW_MECO_START) $(FLOW_MECO_EDIT_TCL) $(FLOW_MECO_ROUTE_TCL) $(FLOW_MECO_NETS) \
+	  flow/ilv_top_meco1/meco_import.tcl scripts/meco_route_def.py,,)
+
+$(RESULTS)/6_1_fill.odb: $(BUILD)/meco.inputs
+	mkdir -p $(RESULTS) $(BUILD)/logs $(BUILD)/reports
+	cp $(dir $(FLOW_MECO_START))6_1_fill.sdc $(RESULTS)/6_1_fill.sdc
+	STAGE_DB=$(FLOW_MECO_START) MECO_NETS=$(FLOW_MECO_NETS) SPARE_REACH_DBU=30000 \
+	CHANGED_NETS=$(RESULTS)/6_0_meco_nets.txt USED_SPARES=$(RESULTS)/6_0_meco_spares.tsv \
+	OUTPUT_DB=$(RESULTS)/6_0_meco_edit.odb OUTPUT_DEF=$(RESULTS)/6_0_meco_edit.def \
+	  $(PNR_EXE) -exit -no_init -threads $(NUM_CORES) $(FLOW_MECO_EDIT_TCL) \
+	  > $(BUILD)/logs/6_0_meco_edit.log 2>&1 || { tail -20 $(BUILD)/logs/6_0_meco_edit.log; exit 1; }
+	grep -E '^spare |FLW-0907' $(BUILD)/logs/6_0_meco_edit.log
+	python3 scripts/meco_route_def.py hold $(RESULTS)/6_0_meco_edit.def $(RESULTS)/6_0_meco_nets.txt \
+	  $(RESULTS)/6_0_meco_held.def
+	HELD_DEF=$(RESULTS)/6_0_meco_held.def ROUTED_DEF=$(RESULTS)/6_0_meco_routed.def \
+	MIN_ROUTING_LAYER=$(FLOW_MIN_ROUTING_LAYER) CONGESTION_REPORT=$(BUILD)/reports/meco_congestion.rpt \
+	DRC_REPORT=$(BUILD)/reports/meco_route_drc.rpt $(MECO_LEFS) \
+	  $(PNR_EXE) -exit -no_init -threads $(NUM_CORES) $(FLOW_MECO_ROUTE_TCL) \
+	  > $(BUILD)/logs/6_0_meco_route.log 2>&1 || { tail -20 $(BUILD)/logs/6_0_meco_route.log; exit 1; }
+	grep -E 'GRT-0018|Number of violations' $(BUILD)/logs/6_0_meco_route.log | tail -2
+	test ! -s $(BUILD)/reports/meco_route_drc.rpt || { echo "FAIL route of the changed nets: violations left"; exit 1; }
+	python3 scripts/meco_route_def.py splice $(RESULTS)/6_0_meco_edit.def $(RESULTS)/6_0_meco_routed.def \
+	  $(RESULTS)/6_0_meco_nets.txt $(RESULTS)/6_1_meco.def
+	SPLICED_DEF=$(RESULTS)/6_1_meco.def OUTPUT_DB=$@ $(MECO_LEFS) USED_SPARES=$(RESULTS)/6_0_meco_spares.tsv \
+	BASE_SPARES=$(dir $(FLOW_MECO_START))3_3_spares.tsv \
+	  $(PNR_EXE) -exit -no_init -threads $(NUM_CORES) flow/ilv_top_meco1/meco_import.tcl \
+	  > $(BUILD)/logs/6_0_meco_import.log 2>&1 || { tail -20 $(BUILD)/logs/6_0_meco_import.log; exit 1; }
+
+$(RESULTS)/6_final.odb: $(RESULTS)/6_1_fill.odb
+	$(FLOW_STAGE) do-6_report
+
+$(RESULTS)/6_final.gds: $(RESULTS)/6_final.odb
+	$(FLOW_STAGE) do-gds
+
+# The spare list of the change, as the base's with a last column that marks
+# each spare used or free
+meco-spares: $(BUILD)/spares/6_final.tsv
+
+$(BUILD)/spares/6_final.tsv: $(RESULTS)/6_final.odb flow/common/spare_list.tcl
+	mkdir -p $(dir $@)
+	STAGE_DB=$< OUTPUT=$@.tmp $(PNR_EXE) -exit -no_init -threads 1 flow/common/spare_list.tcl > $@.log 2>&1 \
+	  || { tail -3 $@.log; exit 1; }
+	awk -F'\t' -v OFS='\t' 'FNR == NR { used[$$1] = 1; next } FNR == 1 { print $$0, "use"; next } \
+	  { print $$0, ($$1 in used) ? "used" : "free" }' $(RESULTS)/6_0_meco_spares.tsv $@.tmp > $@
+	rm $@.tmp
+	echo "spares: $$(grep -c 'used$$' $@) used, $$(grep -c 'free$$' $@) free in $@"
+
+# The used spares (group 0), new nets (1) and base nets rerouted (2)
+meco-picture: $(BUILD)/meco.png
+
+$(BUILD)/meco.png: $(BUILD)/final.def flow/ilv_top_meco1/meco_picture.tcl
+	QT_QPA_PLATFORM=offscreen TECH_LEF=$(FLOW_TECH_LEF) SC_LEF='$(FLOW_SC_LEF) $(FLOW_ADDITIONAL_LEFS)' \
+	  DEF_FILE=$< IMAGE_FILE=$@ ZOOM_IMAGE_FILE=$(BUILD)/meco_zoom.png IMAGE_RESOLUTION=0.2 \
+	  USED_SPARES=$(RESULTS)/6_0_meco_spares.tsv CHANGED_NETS=$(RESULTS)/6_0_meco_nets.txt \
+	  timeout 600 openroad -gui -no_init -threads 4 flow/ilv_top_meco1/meco_picture.tcl
 endif
 
 # ----------------------------------------------------------------------------
@@ -567,6 +638,13 @@ signoff-top-spare:
 	$(MAKE) synth final gds views DESIGN_CONFIG=flow/ilv_top_spare/config.mk
 	signoff run signoff/ilv_top_spare.toml
 
+# Version 3 as a metal-only change on the routed spare top
+signoff-meco1:
+	$(MAKE) final gds views views-v2 DESIGN_CONFIG=flow/ilv_lane_spare/config.mk
+	$(MAKE) synth final gds views DESIGN_CONFIG=flow/ilv_top_spare/config.mk
+	$(MAKE) synth final gds views meco-spares meco-picture DESIGN_CONFIG=flow/ilv_top_meco1/config.mk
+	signoff run signoff/ilv_top_meco1.toml
+
 # ----------------------------------------------------------------------------
 # Sign-off of every level and release
 # ----------------------------------------------------------------------------
@@ -579,6 +657,7 @@ signoff:
 	$(MAKE) signoff-v2
 	$(MAKE) signoff-lane-spare
 	$(MAKE) signoff-top-spare
+	$(MAKE) signoff-meco1
 	status=0; $(MAKE) checks || status=$$?; \
 	$(MAKE) handoff check-handoff || status=$$?; \
 	test $$status -eq 0
@@ -599,7 +678,9 @@ HANDOFF_LEVELS  ?= ilv_lane ilv_top
 # laid out with spare cells, the lane with the views that also time its
 # scan and configuration pins, and each level's spare list. Each level's
 # layout and sign-off run are reached through a link by the level's name.
-HANDOFF_FROM            ?= ilv_lane:ilv_lane_spare ilv_top:ilv_top_spare
+HANDOFF_FROM            ?= ilv_lane:ilv_lane_spare ilv_top:ilv_top_meco1
+# The base that the top's metal-only change started from goes beside it
+HANDOFF_BASE            ?= ilv_top_spare
 HANDOFF_LANE_VIEWS      ?= views_v2
 HANDOFF_SHIFT_SDC       ?= constraints/ilv_top_v2_shift.sdc
 HANDOFF_LANE_SHIFT_SDC  ?= constraints/ilv_lane_spare_shift.sdc
@@ -686,6 +767,10 @@ handoff: handoff-sources
 	    done; \
 	  fi; \
 	done
+	$(if $(HANDOFF_BASE),mkdir -p $(HANDOFF)/$(HANDOFF_BASE) && \
+	  gzip -n -9 -c build/$(HANDOFF_BASE)/final.gds > $(HANDOFF)/$(HANDOFF_BASE)/$(HANDOFF_BASE).gds.gz && \
+	  $(UNSTAMP) build/$(HANDOFF_BASE)/results/6_final.v > $(HANDOFF)/$(HANDOFF_BASE)/$(HANDOFF_BASE).v && \
+	  cp build/$(HANDOFF_BASE)/spares/6_final.tsv $(HANDOFF)/$(HANDOFF_BASE)/$(HANDOFF_BASE)_spares.tsv)
 	$(MAKE) --no-print-directory $(HANDOFF_SEQ_LIBS)
 	$(MAKE) --no-print-directory -j 4 $(addprefix $(HANDOFF_CHECK)/arrival/,$(addsuffix .log,$(HANDOFF_RUNS)))
 	python3 scripts/handoff_manifest.py $(HANDOFF) $(HANDOFF_SIGNOFF) $(HANDOFF_LEVELS) > $(HANDOFF)/MANIFEST.txt
@@ -741,6 +826,9 @@ ci:
 	signoff run signoff/ilv_lane_spare.toml --only lock,design --out build/signoff/ci_ilv_lane_spare
 	$(MAKE) eco-source DESIGN_CONFIG=flow/ilv_top_spare/config.mk
 	signoff run signoff/ilv_top_spare.toml --only lock,design --out build/signoff/ci_ilv_top_spare
+	$(MAKE) eco-source DESIGN_CONFIG=flow/ilv_top_meco1/config.mk
+	signoff run signoff/ilv_top_meco1.toml --only lock,design,bench,mutants,coverage --out build/signoff/ci_ilv_top_meco1
+	$(MAKE) check-counters check-freeze-mutants
 	$(MAKE) ci-place equiv check-floorplan early DESIGN_CONFIG=flow/ilv_lane/config.mk
 	$(MAKE) final gds views DESIGN_CONFIG=flow/ilv_lane/config.mk
 	$(MAKE) synth DESIGN_CONFIG=flow/ilv_top/config.mk
@@ -790,6 +878,12 @@ SCAN_NETLISTS = $(RESULTS)/6_final.v $(if $(filter top,$(LEVEL)),$(LANE_NETLIST)
 SCAN_MODELS   = $(if $(filter top,$(LEVEL)),$(FLOW_PLATFORM_DIR)/verilog/fakeram_256x128.v)
 SCAN_DIR     ?= $(CHECKS)/scan_$(CHECK_TAG)
 
+# A metal-only change is held to the chains of the layout it starts from.
+# Version 3 stitches its CTRL flop into chain 16, one flop longer.
+SCAN_BASE_NETLISTS = $(if $(FLOW_MECO_START),$(dir $(FLOW_MECO_START))6_final.v $(LANE_NETLIST))
+SCAN_CHANGES_ilv_top_meco1 = 16:+1
+SCAN_CHANGES ?= $(SCAN_CHANGES_$(DESIGN))
+
 # Scan shift through every chain of the final netlist, against the chains
 # traced in it
 check-scan: $(CHECKS)/models/cells.f
@@ -802,11 +896,16 @@ check-scan: $(CHECKS)/models/cells.f
 	timeout 1200 $(call simulate,$$dir/files.f,ilv_scan_tb,$(if $(filter top,$(LEVEL)),SCAN_TOP),+cycles=$$cycles,$$dir/sim.log,netlist) \
 	  || status=$$?; \
 	python3 scripts/scan_chains.py compare $$dir/chains.txt $$dir/sim.log || status=1; \
-	test $$status -eq 0 || { echo "FAIL scan shift $(LEVEL): simulation status $$status, log $$dir/sim.log"; exit 1; }
+	if [ -n '$(SCAN_BASE_NETLISTS)' ]; then \
+	  python3 scripts/scan_chains.py trace ilv_$(LEVEL) $(SCAN_BASE_NETLISTS) > $$dir/base_chains.txt \
+	    && python3 scripts/scan_chains.py against $$dir/base_chains.txt $$dir/chains.txt $(SCAN_CHANGES) \
+	    || status=1; \
+	fi; \
+	test $$status -eq 0 || { echo "FAIL scan shift $(LEVEL): status $$status, log $$dir/sim.log"; exit 1; }
 
 UTIL_DIR ?= $(CHECKS)
 # An ECO's floorplan is that of the database it starts from
-UTIL_FLOORPLAN = $(if $(FLOW_ECO_START),$(dir $(FLOW_ECO_START)),$(RESULTS)/)2_floorplan.odb
+UTIL_FLOORPLAN = $(if $(or $(FLOW_ECO_START),$(FLOW_MECO_START)),$(dir $(or $(FLOW_ECO_START),$(FLOW_MECO_START))),$(RESULTS)/)2_floorplan.odb
 
 # Utilization by the plan's measure at the floorplan and at the end, and the
 # share of SLVT cells
@@ -833,14 +932,25 @@ SPARES_DIR      ?= $(CHECKS)/spares_$(CHECK_TAG)
 SPARES_DEF      ?= $(BUILD)/final.def
 SPARES_LIST     ?= $(RESULTS)/3_3_spares.tsv
 SPARES_CLUSTERS ?= $(RESULTS)/3_3_spare_clusters.tsv
+SPARES_OPTIONS  ?=
 
-.PHONY: check-spares
+.PHONY: check-spares check-spares-meco1
 check-spares: scripts/spare_check.py
 	$(call need_files,spare cells,$(SPARES_DEF) $(SPARES_LIST) $(SPARES_CLUSTERS))
 	@mkdir -p $(SPARES_DIR)
 	@status=0; python3 scripts/spare_check.py $(LEVEL) $(SPARES_DEF) $(SPARES_LIST) $(SPARES_CLUSTERS) \
-	  --lef $(FLOW_SC_LEF) $(FLOW_ADDITIONAL_LEFS) > $(SPARES_DIR)/check.log 2>&1 || status=1; \
+	  --lef $(FLOW_SC_LEF) $(FLOW_ADDITIONAL_LEFS) $(SPARES_OPTIONS) > $(SPARES_DIR)/check.log 2>&1 || status=1; \
 	cat $(SPARES_DIR)/check.log; test $$status -eq 0
+
+# The same on the metal-only change of version 3, against the spare top's
+# list, with the used spares listed by pin and net in used.tsv
+SPARES_MECO1_DEF ?= build/ilv_top_meco1/final.def
+SPARES_MECO1_DIR ?= $(CHECKS)/spares_top_meco1
+
+check-spares-meco1:
+	@$(MAKE) --no-print-directory check-spares DESIGN_CONFIG=flow/ilv_top_spare/config.mk \
+	  SPARES_DEF=$(SPARES_MECO1_DEF) SPARES_DIR=$(SPARES_MECO1_DIR) \
+	  SPARES_OPTIONS="--changed --used-table $(SPARES_MECO1_DIR)/used.tsv"
 
 # ----------------------------------------------------------------------------
 # Checks of the top over its lanes
@@ -986,6 +1096,20 @@ check-lane-window: scripts/lane_clock_window.tcl
 CONGESTION_DIR = $(CHECKS)/congestion_$(CHECK_TAG)
 CONGESTION_DB  = $(RESULTS)/$(if $(FLOW_ECO_START),6_0_eco_groute.odb,5_1_grt.odb)
 
+# A metal-only change routes its changed nets alone, with every other net
+# held as special wiring that the router counts as used capacity, so the
+# route's own congestion table is the change's overflow.
+MECO_ROUTE_LOG         ?= $(BUILD)/logs/6_0_meco_route.log
+MECO_CONGESTION_REPORT ?= $(BUILD)/reports/meco_congestion.rpt
+
+ifneq ($(FLOW_MECO_START),)
+check-congestion: scripts/route_congestion.py
+	$(call need_files,congestion of the changed nets,$(MECO_ROUTE_LOG) $(RESULTS)/6_0_meco_nets.txt)
+	@mkdir -p $(CONGESTION_DIR)
+	@status=0; python3 scripts/route_congestion.py $(MECO_ROUTE_LOG) $(RESULTS)/6_0_meco_nets.txt \
+	  $(MECO_CONGESTION_REPORT) > $(CONGESTION_DIR)/check.log 2>&1 || status=1; \
+	cat $(CONGESTION_DIR)/check.log; test $$status -eq 0
+else
 check-congestion: scripts/check_congestion.tcl
 	$(call need_files,congestion,$(CONGESTION_DB))
 	@mkdir -p $(CONGESTION_DIR)
@@ -1008,6 +1132,7 @@ check-congestion: scripts/check_congestion.tcl
 	if [ -s $$dir/congestion.png ]; then echo "congestion map: $$dir/congestion.png"; \
 	else tail -3 $$dir/picture.log; echo "FAIL congestion: no map"; status=1; fi; \
 	test $$status -eq 0
+endif
 
 endif
 
@@ -1018,11 +1143,16 @@ HOLD_DIR    = $(CHECKS)/hold_$(CHECK_TAG)
 # The spare flows also repair on the global route, on estimates, and settle
 # hold on the filled route only. Each stage's buffers are judged against the
 # margin that the routed repair keeps, since that is what sign-off must see.
-HOLD_STAGES = place:3_4_place_resized tree:4_1_cts shift:4_cts $(if $(FLOW_SPARE_PLAN),groute:5_1_grt) routed:6_1_fill
+HOLD_STAGES = place:3_4_place_resized tree:4_1_cts shift:4_cts $(if $(FLOW_SPARE_PLAN),groute:5_1_grt) \
+              $(if $(FLOW_MECO_START),base:6_1_fill) routed:6_1_fill
 HOLD_MARGINS = $(if $(FLOW_SPARE_PLAN),$(foreach stage,$(HOLD_STAGES),$(firstword $(subst :, ,$(stage)))=$(FLOW_ECO_HOLD_MARGIN)),\
                  place=$(FLOW_HOLD_SLACK_MARGIN),tree=$(FLOW_HOLD_SLACK_MARGIN),shift=$(FLOW_HOLD_SLACK_MARGIN),routed=$(FLOW_ECO_HOLD_MARGIN))
-# An ECO's earlier stages are those of the database it starts from
-HOLD_STAGE_DB = $(if $(and $(FLOW_ECO_START),$(filter-out routed:%,$(1))),$(dir $(FLOW_ECO_START)),$(RESULTS)/)$(lastword $(subst :, ,$(1))).odb
+# An ECO's earlier stages are those of the database it starts from. A
+# metal-only change may add no buffer, so its routed buffers and its netlist's
+# buffer cells must be those of its base.
+HOLD_START    = $(or $(FLOW_ECO_START),$(FLOW_MECO_START))
+HOLD_STAGE_DB = $(if $(and $(HOLD_START),$(filter-out routed:%,$(1))),$(dir $(HOLD_START)),$(RESULTS)/)$(lastword $(subst :, ,$(1))).odb
+HOLD_BASE     = $(if $(FLOW_MECO_START),--base base $(dir $(FLOW_MECO_START))6_final.v $(RESULTS)/6_final.v)
 HOLD_BUFFER_LIMIT ?=
 
 check-hold: scripts/hold_census.tcl scripts/hold_census.py
@@ -1047,7 +1177,7 @@ check-hold: scripts/hold_census.tcl scripts/hold_census.py
 	  $$(for stage in $(HOLD_STAGES); do printf '%s=%s,' $${stage%%:*} $(HOLD_DIR)/names_$${stage%%:*}.txt; done | sed 's/,$$//') \
 	  $(subst $(space),$(comma),$(strip $(HOLD_MARGINS))) \
 	  F1=$(HOLD_DIR)/paths_F1.txt F2=$(HOLD_DIR)/paths_F2.txt shift=$(HOLD_DIR)/paths_shift.txt \
-	  --table $(HOLD_DIR)/buffers.tsv > $(HOLD_DIR)/census.txt || status=1; \
+	  --table $(HOLD_DIR)/buffers.tsv $(HOLD_BASE) > $(HOLD_DIR)/census.txt || status=1; \
 	cat $(HOLD_DIR)/census.txt; \
 	count=$$(awk '$$1 == "all" {print $$NF}' $(HOLD_DIR)/census.txt); \
 	if [ -z "$$count" ]; then echo "FAIL hold census: no total"; status=1; \
@@ -1060,27 +1190,30 @@ $(CHECKS)/models/cells.f: scripts/cell_models.sh
 	scripts/cell_models.sh $(FLOW_PLATFORM_DIR)/verilog/stdcell $(CHECKS)/models
 
 # No control output unknown after each reset, four-state from X, on the RTL
-# or with NETLIST=synth on both levels' synthesized netlists
+# or with NETLIST=synth on both levels' synthesized netlists (NETLIST=final
+# names a run on the final netlists given in XSTATE_SYNTH)
 NETLIST    ?= rtl
 XSTATE_DIR ?= $(CHECKS)/xstate_$(NETLIST)
 XSTATE_JSON  ?= designs/ilv_top.json
 XSTATE_RTL    = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' \
                   $(XSTATE_JSON))
 XSTATE_SYNTH ?= build/ilv_top/synth.v build/ilv_lane/synth.v
+# +freeze_counters for version 3, whose CTRL bit 2 must read 0 after reset
+XSTATE_PLUSARGS ?=
 
-check-xstate: tests/ilv_xstate_tb.sv $(if $(filter synth,$(NETLIST)),$(CHECKS)/models/cells.f)
-	$(call need_files,four-state after reset,$(if $(filter synth,$(NETLIST)),$(XSTATE_SYNTH),$(XSTATE_RTL)))
+check-xstate: tests/ilv_xstate_tb.sv $(if $(filter synth final,$(NETLIST)),$(CHECKS)/models/cells.f)
+	$(call need_files,four-state after reset,$(if $(filter synth final,$(NETLIST)),$(XSTATE_SYNTH),$(XSTATE_RTL)))
 	@mkdir -p $(XSTATE_DIR)
-ifeq ($(NETLIST),synth)
+ifneq ($(filter synth final,$(NETLIST)),)
 	@{ cat $(CHECKS)/models/cells.f; \
 	   realpath $(FLOW_PLATFORM_DIR)/verilog/fakeram_256x128.v $(XSTATE_SYNTH) tests/ilv_xstate_tb.sv; } \
 	  > $(XSTATE_DIR)/files.f
 else
 	@realpath tb/models/*.sv $(XSTATE_RTL) tests/ilv_xstate_tb.sv > $(XSTATE_DIR)/files.f
 endif
-	@status=0; timeout 600 $(call simulate,$(XSTATE_DIR)/files.f,ilv_xstate_tb,,,$(XSTATE_DIR)/sim.log,$(filter synth,$(NETLIST))) \
+	@status=0; timeout 600 $(call simulate,$(XSTATE_DIR)/files.f,ilv_xstate_tb,,$(XSTATE_PLUSARGS),$(XSTATE_DIR)/sim.log,$(filter synth final,$(NETLIST))) \
 	  || status=$$?; \
-	scripts/bench_result.sh "four-state after reset, $(NETLIST)" $(XSTATE_DIR)/sim.log $$status 'watched|beats'
+	scripts/bench_result.sh "four-state after reset, $(NETLIST)" $(XSTATE_DIR)/sim.log $$status 'watched|beats|register reads'
 
 # Lane clock mux switch on the RTL mux and on the mux of the final lane
 # netlist. The run with an impossible limit must fail.
@@ -1133,6 +1266,28 @@ check-eco-bench:
 	  fi; \
 	done; test $$status -eq 0
 
+# Event counters of version 3 at their limits, frozen and cleared, against a
+# cycle model. The top's testbench cannot reach FRAME_COUNT's low-half carry
+# or a saturated error count in its time, and may not reach inside the
+# design, so this testbench drives the counters' own ports.
+COUNTERS_DIR = $(CHECKS)/event_counters
+
+.PHONY: check-counters check-freeze-mutants
+check-counters: tests/ilv_event_counters_tb.sv
+	@$(MAKE) --no-print-directory eco-source DESIGN_CONFIG=flow/ilv_top_meco1/config.mk > /dev/null
+	@mkdir -p $(COUNTERS_DIR)
+	@realpath build/ilv_top_meco1/src/rtl/ilv_event_counters.sv tests/ilv_event_counters_tb.sv > $(COUNTERS_DIR)/files.f
+	@status=0; timeout 300 $(call simulate,$(COUNTERS_DIR)/files.f,ilv_event_counters_tb,,,$(COUNTERS_DIR)/sim.log,) \
+	  || status=$$?; \
+	scripts/bench_result.sh "event counters at their limits" $(COUNTERS_DIR)/sim.log $$status '^reached'
+
+# Mutants of the version 3 freeze and the version 2 clear, each run through
+# the testbench runs that touch CTRL and the counters, and through the
+# counters' own testbench, in the simulator
+check-freeze-mutants: tests/run_freeze_mutants.sh tests/freeze_mutants.txt tests/ilv_event_counters_tb.sv
+	@$(MAKE) --no-print-directory eco-source DESIGN_CONFIG=flow/ilv_top_meco1/config.mk > /dev/null
+	@sh tests/run_freeze_mutants.sh tools/$(SIM_EXE)_bench.sh
+
 # The version 2 change, as the ECO's routed top holds it, mapped gate by
 # gate onto free spares of the tape-out base, each spare within
 # SPARE_REACH um of the registers that its gate serves. No layout is made.
@@ -1154,6 +1309,63 @@ check-spare-mapping: scripts/spare_mapping.py
 	  || { echo "FAIL spare mapping: no result in $(SPARE_MAPPING_DIR)/mapping.log"; status=1; }; \
 	test $$status -eq 0
 
+# The version 2 repeat again, on the metal-only change of version 3 without
+# the spares that it uses, with the pool's reserve on the base and after the
+# change
+SPARE_REPEAT_DIR     ?= $(CHECKS)/spare_mapping_repeat
+SPARE_REPEAT_CHANGED ?= build/ilv_top_meco1/final.def
+
+.PHONY: check-spare-mapping-repeat
+check-spare-mapping-repeat: scripts/spare_mapping.py
+	$(call need_files,spare mapping repeat,$(SPARE_MAPPING_ECO) $(SPARE_MAPPING_BASE) $(SPARE_MAPPING_LIST) \
+	  $(SPARE_REPEAT_CHANGED))
+	@mkdir -p $(SPARE_REPEAT_DIR)
+	@status=0; python3 scripts/spare_mapping.py --reach $(SPARE_REACH) --table $(SPARE_REPEAT_DIR)/pieces.tsv \
+	  --exclude-used $(SPARE_REPEAT_CHANGED) $(SPARE_MAPPING_ECO) $(SPARE_MAPPING_BASE) $(SPARE_MAPPING_LIST) \
+	  > $(SPARE_REPEAT_DIR)/mapping.log 2>&1 || status=1; \
+	cat $(SPARE_REPEAT_DIR)/mapping.log; \
+	grep -qE '^(PASS|FAIL) spare mapping' $(SPARE_REPEAT_DIR)/mapping.log \
+	  || { echo "FAIL spare mapping repeat: no result in $(SPARE_REPEAT_DIR)/mapping.log"; status=1; }; \
+	test $$status -eq 0
+
+# The frame controller fix, change (b), mapped onto free spares of the base
+# within SPARE_REACH um of its state, window and set state registers
+SPARE_FIX_DIR ?= $(CHECKS)/spare_mapping_b
+
+.PHONY: check-spare-mapping-b
+check-spare-mapping-b: scripts/spare_fix_mapping.py scripts/spare_mapping.py
+	$(call need_files,frame controller fix,$(SPARE_MAPPING_BASE) $(SPARE_MAPPING_LIST))
+	@mkdir -p $(SPARE_FIX_DIR)
+	@status=0; python3 scripts/spare_fix_mapping.py --reach $(SPARE_REACH) --table $(SPARE_FIX_DIR)/gates.tsv \
+	  $(SPARE_MAPPING_BASE) $(SPARE_MAPPING_LIST) > $(SPARE_FIX_DIR)/mapping.log 2>&1 || status=1; \
+	cat $(SPARE_FIX_DIR)/mapping.log; \
+	grep -qE '^(PASS|FAIL) frame controller fix' $(SPARE_FIX_DIR)/mapping.log \
+	  || { echo "FAIL frame controller fix: no result in $(SPARE_FIX_DIR)/mapping.log"; status=1; }; \
+	test $$status -eq 0
+
+# Distance from every standard cell of the routing band to its nearest free
+# spare of each kind, on the base or without the spares that a changed
+# layout (BAND_CHANGED) uses. It reads the spare top's LEF files.
+BAND_DIR     ?= $(CHECKS)/band_distance
+BAND_CHANGED ?=
+
+.PHONY: check-band-distance
+ifneq ($(DESIGN),ilv_top_spare)
+check-band-distance:
+	@$(MAKE) --no-print-directory $@ DESIGN_CONFIG=flow/ilv_top_spare/config.mk
+else
+check-band-distance: scripts/band_distance.py scripts/spare_check.py
+	$(call need_files,band distance,$(SPARE_MAPPING_BASE) $(SPARE_MAPPING_LIST) $(BAND_CHANGED))
+	@mkdir -p $(BAND_DIR)
+	@status=0; python3 scripts/band_distance.py --reach $(SPARE_REACH) --table $(BAND_DIR)/band.tsv \
+	  $(if $(BAND_CHANGED),--exclude-used $(BAND_CHANGED)) $(SPARE_MAPPING_BASE) $(SPARE_MAPPING_LIST) \
+	  --lef $(FLOW_SC_LEF) $(FLOW_ADDITIONAL_LEFS) > $(BAND_DIR)/band.log 2>&1 || status=1; \
+	cat $(BAND_DIR)/band.log; \
+	grep -qE '^band distance: [0-9]+ band cells' $(BAND_DIR)/band.log \
+	  || { echo "FAIL band distance: no result in $(BAND_DIR)/band.log"; status=1; }; \
+	test $$status -eq 0
+endif
+
 # The top's sign-off run, whose port references the flat check reads, is
 # made again first when it is missing or older than the top's layout. Its
 # verdict is the sign-off's own and does not count here. So is the ECO's.
@@ -1161,6 +1373,7 @@ TOP_SIGNOFF = build/signoff/ilv_top
 ECO_SIGNOFF = build/signoff/ilv_top_eco1
 V2_SIGNOFF  = build/signoff/ilv_top_v2
 SPARE_SIGNOFF = build/signoff/ilv_top_spare
+MECO_SIGNOFF  = build/signoff/ilv_top_meco1
 
 # Every check that applies to the lane, then those of the top once it is
 # routed, then each check on its faulty inputs. A failing check does not stop the others, and the lane's final
@@ -1251,6 +1464,35 @@ checks:
 	  DESIGN_JSON=designs/ilv_top_spare.json sh tests/run_pin_checks.sh || failures=$$((failures + 1)); \
 	else \
 	  echo "FAIL spare top checks: build/ilv_top_spare/results/6_final.odb does not exist"; failures=$$((failures + 1)); \
+	fi; \
+	if [ -f build/ilv_top_meco1/results/6_final.odb ]; then \
+	  if [ ! -f $(MECO_SIGNOFF)/report.json ] || [ build/ilv_top_meco1/final.def -nt $(MECO_SIGNOFF)/report.json ] \
+	     || [ build/ilv_top_meco1/final.gds -nt $(MECO_SIGNOFF)/report.json ]; then \
+	    echo "The metal-only change's sign-off run is missing or older than its layout, and is made again"; \
+	    mkdir -p build/signoff; signoff run signoff/ilv_top_meco1.toml > build/signoff/ilv_top_meco1.log 2>&1; \
+	    tail -1 build/signoff/ilv_top_meco1.log; \
+	  fi; \
+	  for target in check-scan check-util check-flat check-congestion check-lane-window \
+	                "check-hold HOLD_BUFFER_LIMIT=546"; do \
+	    $(MAKE) --no-print-directory $$target DESIGN_CONFIG=flow/ilv_top_meco1/config.mk || failures=$$((failures + 1)); \
+	  done; \
+	  for target in check-spares-meco1 check-spare-mapping-repeat check-spare-mapping-b check-band-distance \
+	                "check-band-distance BAND_CHANGED=build/ilv_top_meco1/final.def BAND_DIR=$(CHECKS)/band_distance_meco1"; do \
+	    $(MAKE) --no-print-directory $$target || failures=$$((failures + 1)); \
+	  done; \
+	  $(MAKE) --no-print-directory check-xstate DESIGN_CONFIG=flow/ilv_lane/config.mk XSTATE_PLUSARGS=+freeze_counters \
+	    XSTATE_JSON=designs/ilv_top_meco1.json XSTATE_DIR=$(CHECKS)/xstate_meco1_rtl || failures=$$((failures + 1)); \
+	  $(MAKE) --no-print-directory check-xstate DESIGN_CONFIG=flow/ilv_lane/config.mk NETLIST=synth \
+	    XSTATE_PLUSARGS=+freeze_counters XSTATE_SYNTH="build/ilv_top_meco1/synth.v build/ilv_lane_spare/synth.v" \
+	    XSTATE_DIR=$(CHECKS)/xstate_meco1_synth || failures=$$((failures + 1)); \
+	  $(MAKE) --no-print-directory check-xstate DESIGN_CONFIG=flow/ilv_lane/config.mk NETLIST=final \
+	    XSTATE_PLUSARGS=+freeze_counters \
+	    XSTATE_SYNTH="build/ilv_top_meco1/results/6_final.v build/ilv_lane_spare/results/6_final.v" \
+	    XSTATE_DIR=$(CHECKS)/xstate_meco1_final || failures=$$((failures + 1)); \
+	  DESIGN_JSON=designs/ilv_top_meco1.json sh tests/run_pin_checks.sh || failures=$$((failures + 1)); \
+	else \
+	  echo "FAIL metal-only change checks: build/ilv_top_meco1/results/6_final.odb does not exist"; \
+	  failures=$$((failures + 1)); \
 	fi; \
 	sh tests/check_bad_inputs.sh || failures=$$((failures + 1)); \
 	echo "checks: $$failures failing"; test $$failures -eq 0

@@ -454,5 +454,126 @@ if have spare_mapping build/ilv_top_eco1/final.def $base/final.def $base/results
       SPARE_MAPPING_LIST="$bad/spares_no_pool_and.tsv" SPARE_MAPPING_DIR="$bad/spare_mapping_no_pool_and"
 fi
 
+# ============================================================================
+# Spares used by a change
+# ============================================================================
+# A counter register's D taken through a spare AND2 whose second input was
+# left on its tie-low net, so that the register loads 0
+if have spare_use_tied $base/final.def $base/results/3_3_spares.tsv $base/results/3_3_spare_clusters.tsv; then
+  python3 - $base/final.def "$bad/spare_use_tied.def" <<'SCRIPT'
+import re
+import sys
+text = open(sys.argv[1]).read()
+spare = "spare_p2_and2_14"
+register = re.search(r"^ *- (u_event_counters\.\S+) SDF", text, re.M).group(1)
+data = f"( {register} D )"
+head, nets = text.split("\nNETS ", 1)
+count, nets = nets.split(" ;", 1)
+nets, found = re.subn(r"\( " + spare + r" A \) ?", "", nets)
+if found != 1 or nets.count(data) != 1:
+    sys.exit(f"{spare} A or {register} D is not on exactly one net")
+nets = nets.replace(data, f"( {spare} A )")
+nets = nets.replace("\nEND NETS", f"\n    - faulty_gate ( {spare} Y ) {data} + USE SIGNAL ;\nEND NETS", 1)
+open(sys.argv[2], "w").write(f"{head}\nNETS {int(count) + 1} ;{nets}")
+SCRIPT
+  [ $? -eq 0 ] || { echo "FAIL spare_use_tied: no faulty layout made"; failures=$((failures + 1)); }
+  expect_failure spare_use_tied 'FAIL spare use: spare_p2_and2_14 input B is still on tie net [^ ]+, so its output is constant 0' \
+    make --no-print-directory check-spares-meco1 SPARES_MECO1_DEF="$bad/spare_use_tied.def" \
+      SPARES_MECO1_DIR="$bad/spare_use_tied"
+fi
+
+# A change that uses every AND2 and AO22 of the pool leaves the repeat's
+# counter gates without spares in reach
+if have spare_mapping_repeat_used build/ilv_top_eco1/final.def $base/final.def $base/results/3_3_spares.tsv; then
+  python3 - $base/final.def "$bad/pool_and_used.def" <<'SCRIPT'
+import re
+import sys
+text = open(sys.argv[1]).read()
+head, nets = text.split("\nNETS ", 1)
+count, nets = nets.split(" ;", 1)
+taken = r"\( (spare_p\d+_(?:and2|ao22)_\d+) (A|A1) \) ?"
+inputs = re.findall(taken, nets)
+if not inputs:
+    sys.exit("no AND2 or AO22 of the pool")
+nets = re.sub(taken, "", nets)
+connections = " ".join(f"( {name} {pin} )" for name, pin in inputs)
+nets = nets.replace("\nEND NETS", f"\n    - faulty_use {connections} + USE SIGNAL ;\nEND NETS", 1)
+open(sys.argv[2], "w").write(f"{head}\nNETS {int(count) + 1} ;{nets}")
+SCRIPT
+  [ $? -eq 0 ] || { echo "FAIL spare_mapping_repeat_used: no faulty layout made"; failures=$((failures + 1)); }
+  expect_failure spare_mapping_repeat_used 'FAIL spare mapping: [0-9]+ of [0-9]+ pieces unmapped' \
+    make --no-print-directory check-spare-mapping-repeat SPARE_REPEAT_CHANGED="$bad/pool_and_used.def" \
+      SPARE_REPEAT_DIR="$bad/spare_mapping_repeat_used"
+fi
+
+# ============================================================================
+# Metal-only change of version 3
+# ============================================================================
+meco=build/ilv_top_meco1
+if have scan_meco1 $meco/results/6_final.v build/ilv_top_spare/results/6_final.v \
+     build/ilv_lane_spare/results/6_final.v; then
+
+  # The chain that takes the new flop, expected as long as in the base
+  expect_failure scan_meco1_length 'FAIL chain 16 against the base: flops [0-9]+ \(expected [0-9]+\)' \
+    make --no-print-directory check-scan DESIGN_CONFIG=flow/ilv_top_meco1/config.mk SCAN_CHANGES= \
+      SCAN_DIR="$bad/scan_meco1_length"
+
+  # The new flop's scan input left on its cluster's tie-low net
+  python3 - $meco/results/6_final.v "$bad/meco1_si_tied.v" <<'SCRIPT'
+import re
+import sys
+text = open(sys.argv[1]).read()
+for flop in re.finditer(r"^ *SDF[HL]x\S+ +(spare_(p\d+)_\S+) +\((.*?)\);", text, re.M | re.S):
+    si = re.search(r"\.SI\(([^)]*)\)", flop.group(3))
+    tie = re.search(rf"\bspare_{flop.group(2)}_tielo_\d+_net\b", text)
+    if si and "_tielo_" not in si.group(1) and tie:
+        body = flop.group(3).replace(si.group(0), f".SI({tie.group(0)})")
+        text = text[:flop.start(3)] + body + text[flop.end(3):]
+        print(f"{flop.group(1)} scan input tied to {tie.group(0)}")
+        break
+else:
+    sys.exit("no chained spare flop found")
+open(sys.argv[2], "w").write(text)
+SCRIPT
+  [ $? -eq 0 ] || { echo "FAIL scan_meco1_si_tied: no faulty netlist made"; failures=$((failures + 1)); }
+  expect_failure scan_meco1_si_tied 'FAIL scan_chains.py: spare_p[0-9]+_tielo_[0-9]+ .* on a chain' \
+    make --no-print-directory check-scan DESIGN_CONFIG=flow/ilv_top_meco1/config.mk \
+      SCAN_NETLISTS="$bad/meco1_si_tied.v build/ilv_lane_spare/results/6_final.v" SCAN_DIR="$bad/scan_meco1_si_tied"
+fi
+
+# A buffer cell that the base does not have
+if have hold_meco1 $meco/results/6_final.v $meco/results/6_final.odb build/ilv_top_spare/results/6_final.v; then
+  awk '!done && /^endmodule/ { print " BUFx2_ASAP7_75t_R hold_extra (.A(clk_core), .Y(hold_extra_net));"; done = 1 }
+       { print }' $meco/results/6_final.v > "$bad/meco1_new_buffer.v"
+  expect_failure hold_meco1_new_buffer 'FAIL hold buffers against the base: .*new buffer cells 1 \(hold_extra\)' \
+    make --no-print-directory check-hold DESIGN_CONFIG=flow/ilv_top_meco1/config.mk HOLD_DIR="$bad/hold_meco1_new_buffer" \
+      HOLD_BASE="--base base build/ilv_top_spare/results/6_final.v $bad/meco1_new_buffer.v"
+fi
+
+# Overflow on M4 in the route of the changed nets
+if have congestion_meco1 $meco/logs/6_0_meco_route.log $meco/results/6_0_meco_nets.txt; then
+  awk '/Final congestion report/ { table = 1 }
+       table && ($1 == "M4" || $1 == "Total") { sub(/0 \/  0 \/  0$/, "2 /  0 /  2") }
+       { print }' $meco/logs/6_0_meco_route.log > "$bad/meco1_route_overflow.log"
+  expect_failure congestion_meco1_overflow 'FAIL congestion of the changed nets: .*M4 overflows by 2 tracks' \
+    make --no-print-directory check-congestion DESIGN_CONFIG=flow/ilv_top_meco1/config.mk \
+      MECO_ROUTE_LOG="$bad/meco1_route_overflow.log" CONGESTION_DIR="$bad/congestion_meco1_overflow"
+fi
+
+# CTRL.freeze_counters without its reset, and the version 2 RTL, which has
+# no such bit, taken for version 3
+regfile=$meco/src/rtl/ilv_regfile.sv
+if have xstate_meco1 $regfile; then
+  sed '/freeze_counters  <= 1.b0;/d' $regfile > "$bad/ilv_regfile_freeze.sv"
+  rtl=$(python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' \
+          designs/ilv_top_meco1.json | sed "s|$regfile|$bad/ilv_regfile_freeze.sv|")
+  expect_failure xstate_freeze_reset_cut 'BENCH FAIL .*after the joint reset: CTRL reads' \
+    make --no-print-directory check-xstate XSTATE_RTL="$rtl" XSTATE_PLUSARGS=+freeze_counters \
+      XSTATE_DIR="$bad/xstate_freeze_reset_cut"
+fi
+expect_failure xstate_freeze_missing 'BENCH FAIL .*CTRL.freeze_counters reads 0, not 1' \
+  make --no-print-directory check-xstate XSTATE_JSON=designs/ilv_top_spare.json XSTATE_PLUSARGS=+freeze_counters \
+    XSTATE_DIR="$bad/xstate_freeze_missing"
+
 echo "faulty inputs: $failures checks passed that must fail, or could not run"
 [ "$failures" -eq 0 ]
