@@ -179,6 +179,42 @@ are listed below in the same way.
 |        | version 2.                           |            |                                      |                                    |
 +--------+--------------------------------------+------------+--------------------------------------+------------------------------------+
 
+The plan of release 1.4, version 3 as a metal-only change on the spare top,
+was reviewed once against the requirements, the locked limits and release
+1.3. Its findings MR1 to MR5 are listed below in the same way.
+
++--------+--------------------------------------+------------+--------------------------------------+------------------------------------+
+| ID     | Failing case                         | Severity   | Fix or outcome                       | Covered by                         |
++========+======================================+============+======================================+====================================+
+| MR1    | The release 1.1 edit moves wires on  | high       | Only the changed nets are routed, on | sign-off of ilv_top_meco1 with     |
+|        | every layer and adds cells, so the   |            | M2 to M5, with every other net held  | frozen (base layers, clock tree    |
+|        | mask target has no route that meets  |            | as special wiring, and spliced into  | but the new sink, V5 and above)    |
+|        | it.                                  |            | the base; no cell is added or sized, | and slack judged; the hold census  |
+|        |                                      |            | and hold on the new paths is met by  | against the base; faulty input     |
+|        |                                      |            | a spare buffer (Specification,       | hold_meco1_new_buffer              |
+|        |                                      |            | section 15).                         |                                    |
++--------+--------------------------------------+------------+--------------------------------------+------------------------------------+
+| MR2    | Version 3 spends the pool's reserve  | medium     | The change's gates are counted by    | ``make check-spare-mapping-repeat``|
+|        | for a repeat of version 2, and       |            | spare kind before the edit, and the  | on ilv_top_meco1; faulty input     |
+|        | nothing measures it.                 |            | repeat is mapped again without them, | spare_mapping_repeat_used          |
+|        |                                      |            | with the reserve spent stated.       |                                    |
++--------+--------------------------------------+------------+--------------------------------------+------------------------------------+
+| MR3    | Read-back and ID gates without the   | medium     | Every new input to an s_axi_rdata    | equiv of ilv_top_meco1; bench run  |
+|        | read-accept qualifier and reset      |            | register's D stands behind ar_held   | of the stalled CTRL read and of    |
+|        | break equivalence.                   |            | and the register file's reset.       | cfg_rst_n during an ID read        |
++--------+--------------------------------------+------------+--------------------------------------+------------------------------------+
+| MR4    | The frame controller change (b) has  | medium     | Mapped as a pass-or-fail dry run on  | ``make check-spare-mapping-b``     |
+|        | no spare in reach in the routing     |            | the base. It fails, so this base     | (fails, a listed miss) and         |
+|        | band.                                |            | does not provide for (b)             | ``make check-band-distance``       |
+|        |                                      |            | (Specification, section 14.9).       |                                    |
++--------+--------------------------------------+------------+--------------------------------------+------------------------------------+
+| MR5    | An unchained new flop makes the 64   | medium     | The new flop is stitched into top    | ``make check-scan`` on             |
+|        | counter registers' load paths        |            | chain 16 between write_data[2] and   | ilv_top_meco1 with chain 16 one    |
+|        | untestable by scan.                  |            | shuffle_identity.                    | flop longer and inverted; faulty   |
+|        |                                      |            |                                      | inputs scan_meco1_length and       |
+|        |                                      |            |                                      | scan_meco1_si_tied                 |
++--------+--------------------------------------+------------+--------------------------------------+------------------------------------+
+
 2. Status
 =========
 

@@ -1102,6 +1102,42 @@ incomplete set, so that a clear meets counts of 1. The run fails on the RTL of r
 1.0 (``make check-eco-bench``), and so do the runs axi and reset_core_cfg on
 its ID.
 
+Release 1.4 (version 3 of the block) adds CTRL.freeze_counters and ID
+0x494C5603 (Jepara-ILV Interface, section 6.5) in a second patch,
+``eco/freeze_counters.patch``, applied after the counter clear patch. The
+patched testbench expects ID 0x494C5603 and CTRL bit 2 in the runs axi and
+reset_core_cfg. The sign-off testbench holds at most twelve runs, so the run
+counters takes the place of clear in the version 3 list. It runs the clear
+cases, resets every domain and then runs the freeze cases listed below. The
+runs clear and freeze can still be run alone.
+
+==============  ==============================================================
+Run             Cases
+==============  ==============================================================
+counters        the clear cases above, then ID 0x494C5603, CTRL bit 2 reset
+                and read back with and without bit 0, writes with WSTRB bit 0
+                clear in both directions, bit 2 written to addresses next to
+                CTRL, a CTRL read held by RREADY low across a write of the
+                bit in both directions, cfg_rst_n while frozen and during an
+                ID read held or accepted one cycle earlier (RDATA 0
+                throughout), fec_last at H + 2 and H + 3 after a write of 1
+                and of 0, every counter held through an alignment error, an
+                incomplete set and frame ends while frozen with IRQ_STATUS
+                still set, counting resumed exactly, a clear while frozen,
+                and a clear and freeze in one write
+==============  ==============================================================
+
+The run counters fails on the version 2 RTL, and so do the runs freeze,
+clear, axi and reset_core_cfg of the version 3 testbench. FRAME_COUNT at its
+low-half carry and the saturated error counts cannot be reached at the ports
+within the run's time. The event counters' own testbench
+(``tests/ilv_event_counters_tb.sv``, ``make check-counters``) counts to them
+at the counters' ports and checks the freeze and the clear against a cycle
+model. ``make check-freeze-mutants`` runs the 37 mutants of
+``tests/freeze_mutants.txt``, of the version 3 freeze and the version 2
+clear, through the runs freeze, clear, axi and reset_core_cfg and that
+testbench, and each is caught.
+
 A lane that is disabled while its packer holds part of a row loses that part
 (section 3.3), so its first row after the enable holds only LLRs that came
 after it. A lane released from reset drops a marker captured within four
@@ -1167,6 +1203,14 @@ lane clock edges after the lane clock restarts, so the flag is cleared on the
 second of them, while ``sts_overflow`` is still held at 0 by the same reset.
 The fault changes no port and no SRAM pin.
 
+**High half counted without the freeze** (``frame_counted`` stuck at 1 in
+``frame_counted && frame_low_full``, version 3). FRAME_COUNT's high half
+would then count a frame that arrives while frozen at a low half of 0xFFFF.
+No run of the sign-off testbench reaches that count in its time, so the
+fault survives there. The event counters' own testbench
+(``make check-counters``) and the scripted mutant frame_high_stuck of
+``make check-freeze-mutants`` catch it.
+
 14. Change provisions
 =====================
 
@@ -1207,14 +1251,15 @@ AO21). The spare buffers are BUFx2, where release 1.1 used BUFx4 for the
 clear, so each leaf of 16 gates must be timed with the weaker buffer and
 split over two buffers if it fails.
 
-**(b) Frame controller fix.** A polarity fix puts an inverter into one path,
-or an XOR2 where the polarity depends on a second signal. A decode fix
-changes one term of a compare or of a state decode, such as the compare of
-window_count with WINDOW_LAST. It takes an inverter on each compare input
-that changes, and a NAND2 or NOR2 for a qualifier that is added. row_valid
-and row_first arrive late in the cycle (section 7), so a fix must be made on
-the registered side of the pop decision, never in the final AND-OR terms of
-row_pop.
+**(b) Frame controller fix.** The spare top does not provide for this change,
+since one of its gates finds no spare in reach (section 14.9). A polarity fix
+puts an inverter into one path, or an XOR2 where the polarity depends on a
+second signal. A decode fix changes one term of a compare or of a state
+decode, such as the compare of window_count with WINDOW_LAST. It takes an
+inverter on each compare input that changes, and a NAND2 or NOR2 for a
+qualifier that is added. row_valid and row_first arrive late in the cycle
+(section 7), so a fix must be made on the registered side of the pop decision,
+never in the final AND-OR terms of row_pop.
 
 **(c) New control bit.** A new read-write bit takes one flop of the register
 file's own kind, SDFHx1. That flop has no reset pin and only an inverted
@@ -1529,3 +1574,128 @@ Without the branch window, flat timing of the spare top in shift at FF
 missed hold by 2.2 ps on these synchronizers, which the lane had repaired
 to its 5 ps margin alone. The top's own clock check holds every lane inside
 both windows at SS, TT and FF.
+
+14.9 Reach of the routing band
+------------------------------
+
+The routing band (y 92.06 to 110.43 um) holds 4,608 of the top's 14,028
+placed standard cells. No grid cluster stands in it, and only the pool
+clusters p0 to p3 lie at its east end. The distance from each band cell to
+the nearest spare of each kind on the spare top is listed below, measured
+between cell centres (``make check-band-distance``).
+
+======  ======  ============  ================
+Kind    Spares  Largest (um)  Beyond 30 um (%)
+======  ======  ============  ================
+inv     43      55.2          40.5
+buf     46      54.9          40.7
+nand2   50      54.9          41.0
+nor2    50      55.2          41.7
+and2    132     54.9          40.8
+aoi22   38      55.1          43.0
+oai22   38      55.1          43.1
+ao22    50      55.0          40.8
+xor2    37      55.2          41.8
+flop    37      54.9          41.8
+======  ======  ============  ================
+
+The frame controller's registers are placed beside the channel 2 column,
+21 to 35 um from cluster c8 and at least 44 um from any other spare. The
+dry run of change (b) maps its gates onto the spares beside the state, set
+state, window count and window_expired registers
+(``make check-spare-mapping-b``). The polarity inverter, the XOR2, the NAND2
+and the NOR2 take the spares of c8 at 21.6 to 24.6 um. The inverter on a
+compare input finds none within 30 um, because c8 holds one inverter, and
+its nearest free inverter lies 46.4 um away. This base therefore does not
+provide for change (b), and section 14.1 lists it only as a change that a
+later base must provide for.
+
+15. Version 3 as a metal-only change
+====================================
+
+Release 1.4 makes version 3 of the block (CTRL.freeze_counters and ID
+0x494C5603, Jepara-ILV Interface, section 6.5) on the routed spare top of
+release 1.3, as the configuration ``ilv_top_meco1``. Every cell, fill and
+tie cell of the base stays where it is and as it is, and the change takes
+only spares. Its RTL and testbench changes stand in ``eco/freeze_counters.patch``,
+which the build applies after ``eco/counter_clear.patch``.
+
+15.1 Logic
+----------
+
+The freeze bit is a register-file flop in clk_cfg. It is loaded at the
+clk_cfg edge after the write's handshake, so the counters in clk_core stop
+counting from the third clk_core edge after the handshake edge and count
+again from the third clk_core edge after a write of 0 (Jepara-ILV
+Interface, section 6.5). The path from the flop to the counters is an
+ordinary clk_cfg to clk_core path of one clk_core cycle, as the clear's is.
+
+In the resynthesized version 3 netlist the new register's D cone holds 16
+cells, most of them shared with CTRL bit 0's write decode, and its QN feeds
+the counter enables and the read multiplexer. Synthesis restructured the rest
+of the netlist as well (9,161 cells against the spare top's 9,103), so the
+change is not copied gate by gate. It is built from the base's registers and
+nets by name, and equivalence with the resynthesized netlist proves every
+changed register's next state. The gates of the change are listed below by
+spare kind.
+
+==================  ===========================================  =====
+Group               Gates                                        Count
+==================  ===========================================  =====
+CTRL bit 2          flop, AND2 and NAND2 and INV for the write   6
+                    enable, AOI22 as the multiplexer, AND2 for
+                    the reset
+Counter enables     AND2 on the frame event into its OR with     7
+                    the reset-or-clear term, AND2 on the frame
+                    event's AND, NAND2 for its inverse, AO22 on
+                    the alignment and incomplete-set updates,
+                    AND2 on the one alignment bit that takes the
+                    event directly, BUF for hold
+Read data           NOR2 for the read accept, three NOR2, an INV  10
+                    and two AND2 for the CTRL select with the
+                    bit, BUF on the ID select, two AO22 into the
+                    D of s_axi_rdata[2] and s_axi_rdata[0]
+==================  ===========================================  =====
+
+The 23 spares are 1 flop, 7 AND2, 4 AO22, 2 NAND2, 4 NOR2, 2 INV, 2 BUF and
+1 AOI22, that is 11 AND-capable gates and 11 others beside the flop. All
+but two AO22 beside the s_axi_rdata registers lie in the pool clusters p0
+to p3. Every AO22 that serves as an OR takes its data net on both inputs of
+a pair, so that no used spare keeps an input on a tie net.
+
+Each counter event is gated where its fan-out to the counter registers
+leaves the fan-out to the interrupt pulses, and the pulses keep the
+ungated event. The alignment and incomplete-set events reach the counters
+over M6 and M7 from the frame controller, so they are gated after their OR
+with the reset-or-clear term, at the counters, where the nets are local.
+The new inputs to the s_axi_rdata registers stand behind the read accept
+(ar_held) and the register file's reset, as in the resynthesized cone, so
+that a read stalled across a CTRL write and a reset during an ID read load
+what version 3 loads.
+
+15.2 Wiring and masks
+---------------------
+
+The edit names the nets whose pins change, 58 in all: the new nets, the
+tie nets that the used spares leave, and the base nets that gain or lose a
+pin, none of which has wiring on V5 or above. Only these nets are routed,
+on M2 to M5, in a session in which every other net stands as special
+wiring, which the router never moves. Their routes are then spliced into
+the edited base. No filler is removed, no fill is added, and no cell is
+added or sized. The masks of M1 to M5 and V1 to V4 change, and V5 and every
+layer above stay as they were, which the sign-off configuration holds.
+
+15.3 Hold and scan
+------------------
+
+In shift both trees run on scan_clk, and the clk_cfg branch of the new
+flop leads the counters' clk_core branch. A spare buffer carries the
+freeze's inverse to the counter gates, so that these paths keep at least
+11.6 ps of hold at FF, where they kept 2.0 ps without it. Hold on the other
+new paths is met by the spares' own delay and wire.
+
+The new flop is clocked from the clk_cfg leaf net of u_regfile.shuffle_identity
+and is stitched into that register's top scan chain between
+u_regfile.write_data[2] and u_regfile.shuffle_identity, so scan controls and
+observes it like every other register and the counter enables stay
+testable. That chain becomes one flop longer, and its inversion flips.

@@ -55,6 +55,20 @@ ilv_top_eco1,setup_slack_ns,0.167509
 ilv_top_eco1,synth_cells,9136
 ilv_top_eco1,timed_endpoints,24111
 ilv_top_eco1,wire_length_um,267840
+ilv_top_meco1,bench_frame_cycles,256
+ilv_top_meco1,cell_area_um2,2096.87
+ilv_top_meco1,core_area_um2,37652.1
+ilv_top_meco1,die_area_um2,38576.8
+ilv_top_meco1,excepted_endpoints,1300
+ilv_top_meco1,exceptions,44
+ilv_top_meco1,hold_slack_ns,0.003127
+ilv_top_meco1,max_delays_ns,1
+ilv_top_meco1,period_ns,1
+ilv_top_meco1,power_mw,90.7057
+ilv_top_meco1,setup_slack_ns,0.13024
+ilv_top_meco1,synth_cells,9161
+ilv_top_meco1,timed_endpoints,24117
+ilv_top_meco1,wire_length_um,266441
 ilv_top_spare,bench_frame_cycles,256
 ilv_top_spare,cell_area_um2,2096.87
 ilv_top_spare,core_area_um2,37652.1
