@@ -31,6 +31,20 @@ chains do not change. The spare lane carries 569 hold buffers in place of
 carries 211 hold buffers in place of 546 and 2,096.9 um² of cells in place
 of 2,051.5 um², of which the spares take 66.2 um².
 
+Release 1.4 delivers version 3 of the block, which adds
+CTRL.freeze_counters and reads ID 0x494C5603 (Jepara-ILV Interface, section
+6.5), as a metal-only change on the routed spare top (``ilv_top_meco1``, run
+meco1_version3). It uses 23 spares of the pool and changes the wiring of 58
+nets on M1 to M5 and V1 to V4. No cell was added, moved or sized, and the
+outline, ports, pins, pin order, power grid, clock tree (but for one new
+clk_cfg sink), V5 and every layer above are those of the spare top, which
+the sign-off's frozen check confirmed. The lane is unchanged. The hand-off
+holds the version 3 top, with a spare list that marks each spare used or
+free, and beside it the GDS, netlist and spare list of the spare top that
+the change started from. Top chain 16 holds the new flop, between
+``u_regfile.write_data[2]`` and ``u_regfile.shuffle_identity``, so it is 665
+flops long in place of 664, and its output is inverted against its input.
+
 The figures in these notes come from run spare_base (``runs/spare_base.rst``)
 unless a table names another run. ``signoff run --record`` ended SIGNOFF
 PASS on both levels, and ``runs/signoff.csv`` holds their figures. The top's
@@ -52,6 +66,8 @@ Release  Lane                      Top                             Change
 1.3      ``ilv_lane_spare``,       ``ilv_top_spare``, run          both levels laid out again with
          second views, run         spare_base                      spare cells
          spare_base
+1.4      as 1.3                    ``ilv_top_meco1``, run          version 3 (CTRL.freeze_counters, ID
+                                   meco1_version3                  0x494C5603) on the spare top's metal
 =======  ========================  ==============================  ====================================
 
 Release 1.1 adds CTRL.clear_counters and reads ID 0x494C5602 (Jepara-ILV
@@ -441,8 +457,8 @@ typical only.
 ---------------------
 
 The worst slack of each port group is listed below, over the SS, TT and FF
-corners, with the corner at which it occurs. It comes from the top's
-sign-off on run spare_base, read by ``scripts/port_slack.py``, which takes
+corners, with the corner at which it occurs. It comes from the sign-off of
+the version 3 top on run meco1_version3, read by ``scripts/port_slack.py``, which takes
 every path that starts or ends at a port of the group. The dm paths end
 inside the lanes and are timed through the lanes' views.
 
@@ -451,15 +467,18 @@ Ports                        Mode    Setup (ps)          Hold (ps)
 ===========================  ======  ==================  ==================
 dmN_* (est.)                 F1      +186.3 (FF)         +259.1 (SS)
 dmN_* (est.)                 F2      +200.3 (FF)         +365.4 (SS)
-fec_*                        F1, F2  +175.7 (SS)         +26.2 (FF)
-s_axi_* inputs               F1, F2  +523.7 (SS)         +28.8 (FF)
-s_axi_* outputs, cfg_irq     F1, F2  +366.5 (SS)         +75.1 (FF)
+fec_*                        F1, F2  +175.6 (SS)         +26.2 (FF)
+s_axi_* inputs               F1, F2  +522.9 (SS)         +28.8 (FF)
+s_axi_* outputs, cfg_irq     F1, F2  +362.3 (SS)         +75.1 (FF)
 reset inputs (1.0 ns bound)  F1, F2  +734.9 (SS)         none (asynchronous)
 scan_in                      shift   +5,542.3 (SS)       +8.1 (FF)
 scan_out                     shift   +542.5 (SS)         +89.6 (FF)
 ===========================  ======  ==================  ==================
 
-The top's worst setup slack, +175.7 ps at SS, is at the fec outputs. Its
+The spare top's figures differ from these by at most 4.2 ps (s_axi_*
+outputs), and every other group is as it was. The version 3 top's worst
+setup slack, +130.2 ps at SS, lies inside it, from the clear decode to
+INCOMPLETE_FRAMES. The spare top's, +175.7 ps at SS, was at the fec outputs. Its
 worst hold slack, +3.1 ps at FF, is not at a port but at a scan input
 between two of its own registers (``u_output_reg.fec_data[425]``). In
 release 1.2 the scan_in ports held the top's worst hold slack, +2.3 ps at

@@ -49,6 +49,7 @@ top_005_outline       2026-12-22  sign-off        +167.5     0          +10.9   
 eco1_counter_clear    2026-12-23  sign-off        +167.5     0          +10.9       0         0        2,157
 v2_hold_recovery      2026-12-23  sign-off        +173.0     0          +2.3        0         0        2,051
 spare_base            2026-12-23  sign-off        +175.7     0          +3.1        1         0        2,097
+meco1_version3        2026-12-23  sign-off        +130.2     0          +3.1        0         0        2,097
 ====================  ==========  ==============  =========  =========  ==========  ========  =======  ============
 
 Run top_001 never reached sign-off. Its slack is that of F1 at the slow
@@ -58,7 +59,9 @@ database of top_005_outline. Its overflow is that of the ECO's incremental
 global route. Run v2_hold_recovery is the version 2 top of release 1.2, laid
 out again from synthesis on the die and pins of release 1.1. Run spare_base
 is the version 2 top of release 1.3, laid out again with spare cells on the
-die and pins of release 1.2 and on the spare lane's views.
+die and pins of release 1.2 and on the spare lane's views. Run meco1_version3
+is version 3 of release 1.4, a metal-only change on the routed database of
+spare_base. Its overflow is that of the changed nets' own global route.
 
 3. Recorded figures
 -------------------
@@ -73,7 +76,8 @@ eco1_counter_clear, and the version 2 top's (``ilv_top_v2``) by ``signoff
 run signoff/ilv_top_v2.toml --record`` on the layout of run
 v2_hold_recovery. The spare levels' rows (``ilv_lane_spare`` and
 ``ilv_top_spare``) were written by ``signoff run ... --record`` on the
-layouts of run spare_base. All six runs ended SIGNOFF PASS.
+layouts of run spare_base, and the metal-only change's (``ilv_top_meco1``)
+on the layout of run meco1_version3. All seven runs ended SIGNOFF PASS.
 
 4. Testbench runs
 -----------------
@@ -100,3 +104,6 @@ configuration as a third, and ``release_1_1_manifest.txt``.
 fourth configuration, and ``release_1_2_manifest.txt``.
 ``release_1_3.rst`` records release 1.3, the tape-out base, with both spare
 levels as a fifth and sixth configuration, and ``release_1_3_manifest.txt``.
+``release_1_4.rst`` records release 1.4, version 3 as a metal-only change,
+with ``ilv_top_meco1`` as a seventh configuration, and
+``release_1_4_manifest.txt``.
