@@ -257,37 +257,37 @@ After reset LANEn_CTRL reads 0x00027208.
 
 The fields of each register are listed below.
 
-=================  =====  ==============  ======  ==========  ===============================================
-Register           Bits   Field           Access  Reset       Meaning
-=================  =====  ==============  ======  ==========  ===============================================
-ID                 31:0   id              RO      0x494C5603  "ILV" and version 3
-CTRL               0      shuffle         RW      0           0 carrier-interleaved, 1 identity (section 3.2)
-CTRL               1      clear_counters  WO      0           1 clears the three counters (section 6.4), reads 0
-CTRL               2      freeze_counters RW      0           1 holds the three counters (section 6.5)
-STATUS             3:0    locked          RO      0           lane n LOCKED, in bit n
-STATUS             7:4    overflow        RO      0           lane n overflow flag, in bit 4 + n
-STATUS             11:8   marker_miss     RO      0           lane n marker miss flag, in bit 8 + n
-STATUS             12     set0_reading    RO      0           set 0 is being read
-STATUS             13     set1_reading    RO      0           set 1 is being read
-IRQ_STATUS         0      frame_done      W1C     0           a frame's last beat was delivered
-IRQ_STATUS         1      align_error     W1C     0           the alignment window expired
-IRQ_STATUS         2      incomplete      W1C     0           a set was ended as incomplete
-IRQ_STATUS         3      overflow        W1C     0           an enabled lane's overflow flag rose
-IRQ_ENABLE         3:0    enable          RW      0           bit b passes IRQ_STATUS bit b to cfg_irq
-FRAME_COUNT        31:0   frames          RO      0           frames delivered, incremented after fec_last
-ALIGN_ERRORS       15:0   align_errors    RO      0           alignment errors, stops at 0xFFFF
-INCOMPLETE_FRAMES  15:0   incomplete      RO      0           incomplete sets, stops at 0xFFFF
-LANEn_CTRL         0      enable          RW      0           1 runs the lane
-LANEn_CTRL         1      clk_sel         RW      0           0 clk_hb (F1), 1 clk_lb (F2)
-LANEn_CTRL         3:2    format          RW      2           LLR width code (section 3.1)
-LANEn_CTRL         11:4   scale           RW      0x20        unsigned, 3 integer and 5 fraction bits
-LANEn_CTRL         14:12  sat             RW      7           saturation level L, output in -L to +L
-LANEn_CTRL         20:16  tolerance       RW      2           sign bits that may differ in a marker match
-LANEn_MARKER       31:0   marker          RW      0xB2E14D3C  sign of LLR i of the marker, in bit i
-LANEn_STATUS       0      locked          RO      0           lane n is LOCKED
-LANEn_STATUS       1      overflow        RO      0           lane n overflow flag
-LANEn_STATUS       2      marker_miss     RO      0           lane n marker miss flag
-=================  =====  ==============  ======  ==========  ===============================================
+=================  =====  ===============  ======  ==========  ===============================================
+Register           Bits   Field            Access  Reset       Meaning
+=================  =====  ===============  ======  ==========  ===============================================
+ID                 31:0   id               RO      0x494C5603  "ILV" and version 3
+CTRL               0      shuffle          RW      0           0 carrier-interleaved, 1 identity (section 3.2)
+CTRL               1      clear_counters   WO      0           1 clears the three counters (section 6.4), reads 0
+CTRL               2      freeze_counters  RW      0           1 holds the three counters (section 6.5)
+STATUS             3:0    locked           RO      0           lane n LOCKED, in bit n
+STATUS             7:4    overflow         RO      0           lane n overflow flag, in bit 4 + n
+STATUS             11:8   marker_miss      RO      0           lane n marker miss flag, in bit 8 + n
+STATUS             12     set0_reading     RO      0           set 0 is being read
+STATUS             13     set1_reading     RO      0           set 1 is being read
+IRQ_STATUS         0      frame_done       W1C     0           a frame's last beat was delivered
+IRQ_STATUS         1      align_error      W1C     0           the alignment window expired
+IRQ_STATUS         2      incomplete       W1C     0           a set was ended as incomplete
+IRQ_STATUS         3      overflow         W1C     0           an enabled lane's overflow flag rose
+IRQ_ENABLE         3:0    enable           RW      0           bit b passes IRQ_STATUS bit b to cfg_irq
+FRAME_COUNT        31:0   frames           RO      0           frames delivered, incremented after fec_last
+ALIGN_ERRORS       15:0   align_errors     RO      0           alignment errors, stops at 0xFFFF
+INCOMPLETE_FRAMES  15:0   incomplete       RO      0           incomplete sets, stops at 0xFFFF
+LANEn_CTRL         0      enable           RW      0           1 runs the lane
+LANEn_CTRL         1      clk_sel          RW      0           0 clk_hb (F1), 1 clk_lb (F2)
+LANEn_CTRL         3:2    format           RW      2           LLR width code (section 3.1)
+LANEn_CTRL         11:4   scale            RW      0x20        unsigned, 3 integer and 5 fraction bits
+LANEn_CTRL         14:12  sat              RW      7           saturation level L, output in -L to +L
+LANEn_CTRL         20:16  tolerance        RW      2           sign bits that may differ in a marker match
+LANEn_MARKER       31:0   marker           RW      0xB2E14D3C  sign of LLR i of the marker, in bit i
+LANEn_STATUS       0      locked           RO      0           lane n is LOCKED
+LANEn_STATUS       1      overflow         RO      0           lane n overflow flag
+LANEn_STATUS       2      marker_miss      RO      0           lane n marker miss flag
+=================  =====  ===============  ======  ==========  ===============================================
 
 The lane status bits are the lane's flags synchronized into clk_cfg, so they
 follow the lane by two to three clk_cfg cycles, and they read 0 while the

@@ -1649,12 +1649,12 @@ Counter enables     AND2 on the frame event into its OR with     7
                     the reset-or-clear term, AND2 on the frame
                     event's AND, NAND2 for its inverse, AO22 on
                     the alignment and incomplete-set updates,
-                    AND2 on the one alignment bit that takes the
+                    AND2 on the alignment bit that takes the
                     event directly, BUF for hold
-Read data           NOR2 for the read accept, three NOR2, an INV  10
+Read data           NOR2 for the read accept, three NOR2, INV    10
                     and two AND2 for the CTRL select with the
-                    bit, BUF on the ID select, two AO22 into the
-                    D of s_axi_rdata[2] and s_axi_rdata[0]
+                    bit, BUF on the ID select, two AO22 into
+                    the D of s_axi_rdata[2] and [0]
 ==================  ===========================================  =====
 
 The 23 spares are 1 flop, 7 AND2, 4 AO22, 2 NAND2, 4 NOR2, 2 INV, 2 BUF and
