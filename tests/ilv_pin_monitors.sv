@@ -17,6 +17,10 @@ package ilv_pin_pkg;
   int          sram_monitors  [BANKS] = '{default: 0};
   int unsigned sram_writes    [BANKS] = '{default: 0};
   int unsigned sram_reads     [BANKS] = '{default: 0};
+  int unsigned fill_rows      [BANKS] = '{default: 0};
+  int unsigned full_writes    [BANKS] = '{default: 0};
+  int unsigned cut_fills      [BANKS] = '{default: 0};
+  int unsigned cut_writes     [BANKS] = '{default: 0};
   bit [BANKS-1:0] sram_enable  = '0;
   bit [BANKS-1:0] sram_write   = '0;
 
@@ -55,6 +59,10 @@ package ilv_pin_pkg;
     foreach (sram_writes[bank]) begin
       sram_writes[bank] = 0;
       sram_reads[bank]  = 0;
+      fill_rows[bank]   = 0;
+      full_writes[bank] = 0;
+      cut_fills[bank]   = 0;
+      cut_writes[bank]  = 0;
     end
   endfunction
 
@@ -64,9 +72,10 @@ endpackage
 // SRAM macro
 // ============================================================================
 module ilv_sram_monitor (
-  input logic clk,
-  input logic ce_in,
-  input logic we_in
+  input logic       clk,
+  input logic       ce_in,
+  input logic       we_in,
+  input logic [7:0] addr_in
 );
 
   import ilv_pin_pkg::*;
@@ -87,11 +96,34 @@ module ilv_sram_monitor (
     if (bank >= 0) begin
       sram_enable[bank] = ce_in === 1'b1;
       sram_write[bank]  = ce_in === 1'b1 && we_in === 1'b1;
-      if (ce_in === 1'b1 && we_in === 1'b1)
+      if (ce_in === 1'b1 && we_in === 1'b1) begin
         sram_writes[bank]++;
-      else if (ce_in === 1'b1)
+        count_fill();
+      end else if (ce_in === 1'b1) begin
         sram_reads[bank]++;
+      end
     end
+
+  // Fills of the bank's set. Row 0 is the only row that writes address
+  // (bank mod 4), so a write there ends a fill that has not reached 256 rows.
+  function automatic void count_fill();
+    if (addr_in === 8'(bank % 4)) begin
+      if (fill_rows[bank] != 0) begin
+        cut_fills[bank]++;
+        cut_writes[bank] += fill_rows[bank];
+        if (bank % 4 == 0)
+          $display("[%0.3f ns] pin checks: set %0d cut after %0d rows at the SRAM pins", $realtime, bank / 4,
+                   fill_rows[bank]);
+      end
+      fill_rows[bank] = 1;
+    end else begin
+      fill_rows[bank]++;
+    end
+    if (fill_rows[bank] == 256) begin
+      full_writes[bank] += 256;
+      fill_rows[bank] = 0;
+    end
+  endfunction
 
 endmodule
 
@@ -186,6 +218,7 @@ module ilv_pin_checks;
       clock_checks = 1'b1;
       clear_counts();
       ilv_tb.frames.clear_bank_counts();
+      clear_model_fills();
     end
 
   // --------------------------------------------------------------------------
@@ -214,26 +247,85 @@ module ilv_pin_checks;
     else if (++cycles == 4) begin
       clear_counts();
       ilv_tb.frames.clear_bank_counts();
+      clear_model_fills();
     end
   end
 
-  // Writes and reads of each bank against the model's rows and reads
+  // --------------------------------------------------------------------------
+  // Sets cut off in the model
+  // --------------------------------------------------------------------------
+  // A set that ends incomplete holds the rows popped before the lane's
+  // first row arrived. How many of them a lane reset leaves in the FIFO
+  // depends on the crossing latency, which the model shortens, so writes
+  // of cut sets are counted apart and only writes of full sets must agree.
+  int unsigned model_cut_fills  [BANKS];
+  int unsigned model_cut_writes [BANKS];
+  int          model_incomplete = 0;
+  ilv_model_pkg::frame_model model_seen;
+
+  function automatic void clear_model_fills();
+    foreach (model_cut_fills[bank]) begin
+      model_cut_fills[bank]  = 0;
+      model_cut_writes[bank] = 0;
+    end
+    model_seen       = ilv_tb.frames;
+    model_incomplete = ilv_tb.frames.incomplete_frames;
+  endfunction
+
+  always @(negedge ilv_tb.clk_core)
+    if (started && ilv_tb.frames != null) begin
+      if (ilv_tb.frames != model_seen) begin
+        model_seen       = ilv_tb.frames;
+        model_incomplete = ilv_tb.frames.incomplete_frames;
+      end else if (ilv_tb.frames.incomplete_frames != model_incomplete) begin
+        model_incomplete = ilv_tb.frames.incomplete_frames;
+        for (int offset = 0; offset < 4; offset++) begin
+          model_cut_fills[4 * ilv_tb.frames.write_set + offset]++;
+          model_cut_writes[4 * ilv_tb.frames.write_set + offset] += ilv_tb.frames.write_row;
+        end
+        $display("[%0.3f ns] pin checks: set %0d cut after %0d rows in the model", $realtime,
+                 ilv_tb.frames.write_set, ilv_tb.frames.write_row);
+      end
+    end
+
+  function automatic int unsigned model_open_rows(int bank);
+    if (ilv_tb.frames.writing && ilv_tb.frames.write_set == bank / 4)
+      return ilv_tb.frames.write_row;
+    return 0;
+  endfunction
+
+  // Writes of full sets, cut sets and reads of each bank against the model
   final
     if (started) begin
       int unsigned writes;
       int unsigned reads;
-      writes = 0;
-      reads  = 0;
+      int unsigned cut_rows;
+      int unsigned model_cut_rows;
+      writes         = 0;
+      reads          = 0;
+      cut_rows       = 0;
+      model_cut_rows = 0;
       foreach (sram_writes[bank]) begin
-        if (sram_writes[bank] != ilv_tb.frames.bank_writes[bank] || sram_reads[bank] != ilv_tb.frames.bank_reads[bank])
-          fail($sformatf("bank %0d took %0d writes and %0d reads, the model %0d writes and %0d reads", bank,
-                         sram_writes[bank], sram_reads[bank], ilv_tb.frames.bank_writes[bank],
-                         ilv_tb.frames.bank_reads[bank]));
-        writes += sram_writes[bank];
-        reads  += sram_reads[bank];
+        int unsigned model_open;
+        int unsigned model_full;
+        int unsigned sram_cut;
+        int unsigned model_cut;
+        model_open = model_open_rows(bank);
+        model_full = ilv_tb.frames.bank_writes[bank] - model_cut_writes[bank] - model_open;
+        sram_cut   = cut_fills[bank] + (fill_rows[bank] != 0);
+        model_cut  = model_cut_fills[bank] + (model_open != 0);
+        if (full_writes[bank] != model_full || sram_reads[bank] != ilv_tb.frames.bank_reads[bank])
+          fail($sformatf("bank %0d took %0d writes of full sets and %0d reads, the model %0d writes and %0d reads",
+                         bank, full_writes[bank], sram_reads[bank], model_full, ilv_tb.frames.bank_reads[bank]));
+        if (sram_cut != model_cut)
+          fail($sformatf("bank %0d had %0d cut or open sets, the model %0d", bank, sram_cut, model_cut));
+        writes         += sram_writes[bank];
+        reads          += sram_reads[bank];
+        cut_rows       += cut_writes[bank] + fill_rows[bank];
+        model_cut_rows += model_cut_writes[bank] + model_open;
       end
-      $display("pin checks: %0d SRAM writes and %0d reads since the last reset, %0d clock switches, %0d lane resets",
-               writes, reads, switches, reset_checks);
+      $display("pin checks: %0d SRAM writes (%0d in cut sets, the model %0d) and %0d reads since the last reset, %0d clock switches, %0d lane resets",
+               writes, cut_rows, model_cut_rows, reads, switches, reset_checks);
     end
 
   // --------------------------------------------------------------------------
@@ -397,9 +489,10 @@ endmodule
 // Binds
 // ============================================================================
 bind fakeram_256x128 ilv_sram_monitor u_sram_monitor (
-  .clk   (clk),
-  .ce_in (ce_in),
-  .we_in (we_in)
+  .clk     (clk),
+  .ce_in   (ce_in),
+  .we_in   (we_in),
+  .addr_in (addr_in)
 );
 
 bind OR2x2_ASAP7_75t_R ilv_lane_clock_monitor u_clock_monitor (
