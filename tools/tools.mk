@@ -68,6 +68,12 @@ simulate = $(SIM_EXE) sim --threads 4 --timescale 1ns/1ps $(if $(6),-nospecify) 
 simulate_dump = $(SIM_EXE) sim --threads 4 --build-threads 4 --timescale 1ns/1ps -nospecify \
                 $(if $(7),-initreg 0) $(addprefix -D,$(3)) -f $(1) --top $(2) $(4) -vcd $(6) > $(5) 2>&1
 
+# $(call simulate_sdf,FILE_LIST,TOP,DEFINES,PLUSARGS,LOG,SCOPE=SDF ...): a
+# netlist run with the cells' specify blocks, every SDF file annotated on its
+# scope at its min values. Timing checks are reported and do not act.
+simulate_sdf = $(SIM_EXE) sim --threads 4 --timescale 1ns/1ps $(addprefix -sdf min:,$(6)) \
+               $(addprefix -D,$(3)) -f $(1) --top $(2) $(4) > $(5) 2>&1
+
 # ----------------------------------------------------------------------------
 # Testbench in the simulator
 # ----------------------------------------------------------------------------
