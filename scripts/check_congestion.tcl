@@ -5,6 +5,16 @@
 read_db $::env(STAGE_DB)
 set tech  [ord::get_db_tech]
 set block [ord::get_db_block]
+
+# A routed database keeps the grid of its first global route, which later
+# repairs leave stale. With ROUTED_AS_IS set, an empty incremental session
+# makes the router count every net's wires as they are.
+if { [info exists ::env(ROUTED_AS_IS)] && $::env(ROUTED_AS_IS) } {
+  source $::env(FASTROUTE_TCL)
+  global_route -start_incremental
+  global_route -end_incremental
+}
+
 set grid  [$block getGCellGrid]
 set grid_x [$grid getGridX]
 set grid_y [$grid getGridY]

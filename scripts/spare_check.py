@@ -422,6 +422,141 @@ def tie_faults(kind, connections, tie_nets):
     return faults
 
 
+# ============================================================================
+# Reach of every kind from every logic cell
+# ============================================================================
+# Physical-only cells have no logic that a change could reach, and tie cells
+# only hold a constant, so neither is judged
+PHYSICAL_ONLY = {"tap": ("TAPCELL",), "fill": ("FILLER",), "decap": ("DECAP",), "tie": ("TIEHI", "TIELO")}
+
+
+def check_reach_all(options, results, spares, components, masters, units, nets, pin_net, tie_nets, used):
+    # A spare whose output drives a net or whose input left its tie net is
+    # taken, in a base as in a changed layout
+    taken = set(used) | set(find_used(spares, components, masters, pin_net, nets, tie_nets))
+    free = {kind: [] for kind in KINDS}
+    for name, spare in sorted(spares.items()):
+        if spare["kind"] in KINDS and name in components and name not in taken:
+            free[spare["kind"]].append(name)
+    empty = [kind for kind in KINDS if not free[kind]]
+    if empty:
+        unreadable(f"no free spare of kind {', '.join(empty)}")
+
+    left_out = dict.fromkeys(list(PHYSICAL_ONLY) + ["spare"], 0)
+    cells = []
+    unplaced = []
+    for name, component in sorted(components.items()):
+        master = masters[component["master"]]
+        if master["class"] != "CORE":
+            continue
+        group = next((group for group, prefixes in PHYSICAL_ONLY.items()
+                      if master["name"].startswith(prefixes)), None)
+        if name.startswith("spare_"):
+            group = "spare"
+        if group is not None:
+            left_out[group] += 1
+        elif component["status"] == "UNPLACED":
+            unplaced.append(name)
+        else:
+            cells.append(name)
+    if not cells:
+        unreadable(f"{options.def_file}: no placed logic cell")
+    points = [centre(components[name], masters, units) for name in cells]
+    print(f"INFO spare reach by kind: {len(cells)} placed logic cells judged, left out "
+          + ", ".join(f"{count} {group}" for group, count in left_out.items())
+          + f" cells; {len(taken)} spares taken, distance between cell centres")
+
+    print(f"{'kind':<6} {'free':>5} {'largest_um':>10} {'manhattan_um':>12} {'beyond':>6} {'share_%':>7}  "
+          f"farthest cell and its nearest free spare")
+    problems = [f"{name} is not placed" for name in unplaced]
+    largest = (0.0, None, None)
+    beyond_any = set()
+    columns = {}
+    for kind in KINDS:
+        targets = [(centre(components[name], masters, units), name) for name in free[kind]]
+        distance = []
+        manhattan = 0.0
+        for x, y in points:
+            squared, name = min(((x - sx) ** 2 + (y - sy) ** 2, name) for (sx, sy), name in targets)
+            distance.append((math.sqrt(squared), name))
+            manhattan = max(manhattan, min(abs(x - sx) + abs(y - sy) for (sx, sy), _ in targets))
+        worst = max(range(len(cells)), key=lambda index: distance[index][0])
+        beyond = [index for index, (value, _) in enumerate(distance) if value > options.reach_all]
+        beyond_any.update(beyond)
+        share = 100.0 * len(beyond) / len(cells)
+        cell = cells[worst]
+        print(f"{kind:<6} {len(free[kind]):>5} {distance[worst][0]:>10.2f} {manhattan:>12.2f} "
+              f"{len(beyond):>6} {share:>7.2f}  {cell} at {points[worst][0]:.2f} {points[worst][1]:.2f} um "
+              f"-> {distance[worst][1]}")
+        if beyond:
+            problems.append(f"{len(beyond)} cells ({share:.2f}%) lie more than {options.reach_all} um from "
+                            f"every free {kind}, {cell} {distance[worst][0]:.2f} um")
+        if distance[worst][0] > largest[0]:
+            largest = (distance[worst][0], kind, cell)
+        columns[kind] = distance
+    if options.reach_table:
+        with open(options.reach_table, "w") as table:
+            table.write("cell\tx_um\ty_um\t" + "\t".join(f"{kind}_um" for kind in KINDS) + "\n")
+            for index, name in enumerate(cells):
+                table.write(f"{name}\t{points[index][0]:.3f}\t{points[index][1]:.3f}\t"
+                            + "\t".join(f"{columns[kind][index][0]:.3f}" for kind in KINDS) + "\n")
+    results.check("spare reach by kind", problems,
+                  f"largest distance {largest[0]:.2f} um (Euclidean, {largest[1]} from {largest[2]}), "
+                  f"{len(beyond_any)} of {len(cells)} placed logic cells beyond {options.reach_all} um "
+                  f"of some kind, limit {options.reach_all} um")
+
+
+# ============================================================================
+# Clusters of the routing band
+# ============================================================================
+def check_band_clusters(options, results, spares, clusters, components, centres, used):
+    # Spacing and row are judged on the plan's centres. The cells of a
+    # cluster snap to sites and rows around that centre, so the centre of
+    # its placed cells may stand a little off it, by at most band_offset_um.
+    low, high = options.band_y
+    band = sorted((name for name, cluster in clusters.items() if cluster["region"] == options.band_region),
+                  key=lambda name: clusters[name]["planned"][0])
+    problems = []
+    if not band:
+        problems.append(f"no cluster of region {options.band_region} in {options.cluster_table}")
+    print(f"{'cluster':<8} {'planned_um':>15} {'placed_um':>15} {'offset_um':>9} {'inv':>4} {'free_inv':>8} "
+          f"{'gap_um':>7} {'placed_gap_um':>13}")
+    previous = None
+    for name in band:
+        if name not in centres:
+            problems.append(f"cluster {name} has no spare placed")
+            continue
+        x, y = clusters[name]["planned"]
+        placed_x, placed_y = centres[name]
+        offset = math.hypot(placed_x - x, placed_y - y)
+        inverters = [spare for spare, data in spares.items()
+                     if data["cluster"] == name and data["kind"] == "inv" and spare in components]
+        free = [spare for spare in inverters if spare not in used]
+        gap = None
+        placed_gap = None
+        if previous is not None:
+            gap = math.hypot(x - clusters[previous]["planned"][0], y - clusters[previous]["planned"][1])
+            placed_gap = math.hypot(placed_x - centres[previous][0], placed_y - centres[previous][1])
+        print(f"{name:<8} {x:>7.2f} {y:>7.2f} {placed_x:>7.2f} {placed_y:>7.2f} {offset:>9.2f} {len(inverters):>4} "
+              f"{len(free):>8} {'-' if gap is None else f'{gap:.2f}':>7} "
+              f"{'-' if placed_gap is None else f'{placed_gap:.2f}':>13}")
+        if not low <= y <= high:
+            problems.append(f"cluster {name} is centred at y {y:.2f} um, outside the band (y {low} to {high} um)")
+        if offset > options.band_offset_um:
+            problems.append(f"cluster {name} is placed {offset:.2f} um off its centre, more than "
+                            f"{options.band_offset_um} um")
+        if gap is not None and gap > options.band_spacing_um:
+            problems.append(f"clusters {previous} and {name} are {gap:.2f} um apart, more than "
+                            f"{options.band_spacing_um} um")
+        if len(free) < options.band_inverters:
+            problems.append(f"cluster {name} has {len(free)} free inverters, fewer than {options.band_inverters}")
+        previous = name
+    results.check("band clusters", problems,
+                  f"{len(band)} clusters of region {options.band_region}, centres within y {low} to {high} um, "
+                  f"at most {options.band_spacing_um} um apart and placed within {options.band_offset_um} um "
+                  f"of them, at least {options.band_inverters} free inverters each")
+
+
 def main():
     parser = argparse.ArgumentParser(description="Spare cells of a routed level against their list.")
     parser.add_argument("level", choices=["lane", "top"])
@@ -441,6 +576,17 @@ def main():
     parser.add_argument("--changed", action="store_true",
                         help="a metal-only change of the level, in which spares may be used")
     parser.add_argument("--used-table", help="TSV of the used spares' pins and nets (with --changed)")
+    parser.add_argument("--reach-all", type=float, metavar="UM",
+                        help="largest distance from every placed logic cell to a free spare of each kind")
+    parser.add_argument("--reach-table", help="TSV of every cell's distance by kind (with --reach-all)")
+    parser.add_argument("--band-clusters", action="store_true",
+                        help="the clusters of the routing band against their row, spacing and inverters")
+    parser.add_argument("--band-region", default="band")
+    parser.add_argument("--band-y", type=float, nargs=2, default=[92.0, 110.0], metavar=("LOW", "HIGH"))
+    parser.add_argument("--band-spacing-um", type=float, default=30.0)
+    parser.add_argument("--band-offset-um", type=float, default=2.0,
+                        help="largest distance of a band cluster's placed cells' centre from its planned centre")
+    parser.add_argument("--band-inverters", type=int, default=2)
     options = parser.parse_args()
 
     masters = read_lef(options.lef)
@@ -711,6 +857,11 @@ def main():
                       f"pool spares within {reach} um of "
                       f"{' or '.join(options.pool_near)}, limits {options.pool_and} and {options.pool_other}",
                       and_capable < options.pool_and or other < options.pool_other)
+
+    if options.reach_all is not None:
+        check_reach_all(options, results, spares, components, masters, units, nets, pin_net, tie_nets, used)
+    if options.band_clusters:
+        check_band_clusters(options, results, spares, clusters, components, centres, used)
 
     sys.exit(1 if results.failures else 0)
 

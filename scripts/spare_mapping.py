@@ -483,11 +483,11 @@ def manhattan(a, b):
     return abs(a[0] - b[0]) + abs(a[1] - b[1])
 
 
-def candidates(piece, spares, reach):
+def candidates(piece, spares, reach, substitutes=None):
     """Free spares within reach that can build a piece, as (rank, distance,
     name), rank 0 being the piece's own kind."""
     found = []
-    for rank, (kind, _) in enumerate(SUBSTITUTES[piece["function"]]):
+    for rank, (kind, _) in enumerate((substitutes or SUBSTITUTES)[piece["function"]]):
         for name, spare in spares.items():
             if spare["kind"] == kind and spare["free"]:
                 distance = manhattan((spare["x"], spare["y"]), piece["centroid"])
@@ -496,12 +496,12 @@ def candidates(piece, spares, reach):
     return sorted(found)
 
 
-def assign(pieces, spares, reach):
+def assign(pieces, spares, reach, substitutes=None):
     """Nearest free spare first, phase by phase, and in each phase a spare
     of the piece's own kind before another. A piece left over then takes a
     spare from a mapped piece that can move to another within reach, so
     that a piece stays unmapped only where no assignment exists."""
-    options = [candidates(piece, spares, reach) for piece in pieces]
+    options = [candidates(piece, spares, reach, substitutes) for piece in pieces]
     holder = {}
     for phase in sorted({piece["phase"] for piece in pieces}):
         ranked = sorted((rank, distance, index, name)
@@ -533,9 +533,9 @@ def assign(pieces, spares, reach):
     return set(holder)
 
 
-def nearest_free(piece, spares, taken):
+def nearest_free(piece, spares, taken, substitutes=None):
     best = None
-    for kind, _ in SUBSTITUTES[piece["function"]]:
+    for kind, _ in (substitutes or SUBSTITUTES)[piece["function"]]:
         for name, spare in spares.items():
             if spare["kind"] == kind and spare["free"] and name not in taken:
                 distance = manhattan((spare["x"], spare["y"]), piece["centroid"])
