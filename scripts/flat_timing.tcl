@@ -35,3 +35,18 @@ report_checks -path_delay min -sort_by_slack -group_path_count 3 -digits 1 > $::
 # Worst slack through each class of lane pins
 # ----------------------------------------------------------------------------
 source [file join [file dirname [info script]] boundary_classes.tcl]
+
+# ----------------------------------------------------------------------------
+# Hold by path class against a target
+# ----------------------------------------------------------------------------
+# Only where FLAT_HOLD_TARGET is given, at the corners of FLAT_HOLD_CORNERS
+# (FF by default)
+if { [info exists ::env(FLAT_HOLD_TARGET)] && $::env(FLAT_HOLD_TARGET) ne "" } {
+  set hold_corners FF
+  if { [info exists ::env(FLAT_HOLD_CORNERS)] && $::env(FLAT_HOLD_CORNERS) ne "" } {
+    set hold_corners $::env(FLAT_HOLD_CORNERS)
+  }
+  if { $corner in $hold_corners } {
+    source [file join [file dirname [info script]] flat_hold_classes.tcl]
+  }
+}

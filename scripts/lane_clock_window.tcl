@@ -15,7 +15,11 @@
 #
 # Environment: CORNER_LIB_FILES, STAGE_DB, SPEF, MODE_SDC, CORNER, WINDOW
 # and BRANCH_WINDOW (optional), EXTRA_TCL (optional, sourced once the
-# parasitics are read).
+# parasitics are read). With PARASITICS=placement the wires are estimated
+# from placement with the platform's layer values (PLATFORM_DIR) and clock
+# wires at those of CLOCK_WIRE_LAYER (optional), as the flow does at the
+# tree stage, and SPEF is not read. CHECK_NAME (optional) names the check
+# in its result lines.
 
 foreach library $::env(CORNER_LIB_FILES) {
   read_liberty $library
@@ -24,7 +28,26 @@ read_db $::env(STAGE_DB)
 set ::clock_tree_built 1
 read_sdc $::env(MODE_SDC)
 set_propagated_clock [all_clocks]
-read_spef $::env(SPEF)
+set parasitics extracted
+if { [info exists ::env(PARASITICS)] && $::env(PARASITICS) ne "" } {
+  set parasitics $::env(PARASITICS)
+}
+switch $parasitics {
+  extracted {
+    read_spef $::env(SPEF)
+  }
+  placement {
+    source $::env(PLATFORM_DIR)/setRC.tcl
+    if { [info exists ::env(CLOCK_WIRE_LAYER)] && $::env(CLOCK_WIRE_LAYER) ne "" } {
+      set_wire_rc -clock -layer $::env(CLOCK_WIRE_LAYER)
+    }
+    estimate_parasitics -placement
+  }
+  default {
+    puts "FAIL lane clock window: PARASITICS '$parasitics' is neither extracted nor placement"
+    exit 1
+  }
+}
 if { [info exists ::env(EXTRA_TCL)] && $::env(EXTRA_TCL) ne "" } {
   source $::env(EXTRA_TCL)
 }
@@ -54,6 +77,10 @@ if { [info exists ::env(BRANCH_WINDOW)] && $::env(BRANCH_WINDOW) ne "" } {
 }
 
 set corner $::env(CORNER)
+set check_name "lane clock window"
+if { [info exists ::env(CHECK_NAME)] && $::env(CHECK_NAME) ne "" } {
+  set check_name $::env(CHECK_NAME)
+}
 set failures 0
 set lanes 0
 set least {}
@@ -102,10 +129,10 @@ if { $lanes != 4 } {
 set range [format "clk_core %.1f to %.1f ps after the lane clock pins, clk_hb and clk_lb up to %.1f ps apart" \
              [tcl::mathfunc::min {*}$least] [tcl::mathfunc::max {*}$most] [tcl::mathfunc::max {*}$branches]]
 if { $window eq {} } {
-  puts "INFO lane clock window $corner: $range"
+  puts "INFO $check_name $corner: $range"
 } elseif { $failures } {
-  puts "FAIL lane clock window $corner: $failures lanes outside $window_early to $window_late ps or branches over $branch_window ps, $range"
+  puts "FAIL $check_name $corner: $failures lanes outside $window_early to $window_late ps or branches over $branch_window ps, $range"
   exit 1
 } else {
-  puts "PASS lane clock window $corner: $range, window $window_early to $window_late ps, branches $branch_window ps"
+  puts "PASS $check_name $corner: $range, window $window_early to $window_late ps, branches $branch_window ps"
 }
