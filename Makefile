@@ -12,7 +12,7 @@ FLOW_HOME     ?= /opt/orfs/flow
 .DELETE_ON_ERROR:
 .PHONY: help synth floorplan floorplan-picture place ci-place equiv check-floorplan views views-v2 timing-place \
         timing-route check-clocks picture lane-place equiv-lane ci early clean-layout cts groute route \
-        final gds signoff-lane signoff-top signoff-eco1 signoff-v2 signoff-lane-spare signoff-top-spare signoff-meco1 signoff \
+        final gds signoff-lane signoff-top signoff-eco1 signoff-v2 signoff-lane-spare signoff-top-spare signoff-meco1 signoff-revb signoff \
         handoff handoff-sources check-handoff eco-source eco-picture meco-picture FORCE
 
 help:
@@ -40,7 +40,7 @@ FLOW_VARIABLES := DESIGN_NAME VERILOG_FILES SDC_FILE LIB_FILES SLOW_LIB_FILES FA
                   POST_GLOBAL_PLACE_SKIP_IO_TCL POST_GLOBAL_PLACE_TCL PRE_RESIZE_TCL \
                   POST_RESIZE_TCL PRE_DETAIL_PLACE_TCL PRE_CTS_TCL POST_CTS_TCL \
                   PRE_GLOBAL_ROUTE_TCL POST_GLOBAL_ROUTE_TCL PRE_DETAIL_ROUTE_TCL \
-                  POST_DETAIL_ROUTE_TCL PRE_FILLCELL_TCL PRE_FINAL_REPORT_TCL ILV_FLOW_SDC \
+                  POST_DETAIL_ROUTE_TCL PRE_FILLCELL_TCL PRE_FINAL_REPORT_TCL ILV_FLOW_SDC PRE_GLOBAL_PLACE_TCL \
                   HOLD_SLACK_MARGIN SHIFT_HOLD_SDC ECO_TCL ECO_HOLD_SDC ECO_HOLD_SDCS ECO_HOLD_MARGIN \
                   ECO_PATCH ECO_SOURCE ECO_START ECO_EDIT_TCL ECO_HOLD_TCL ECO_MODES \
                   MECO_START MECO_EDIT_TCL MECO_ROUTE_TCL MECO_NETS \
@@ -90,7 +90,7 @@ $(BUILD)/synth.inputs: FORCE
 FLOORPLAN_INPUTS = $(DESIGN_CONFIG) $(wildcard flow/common/*.mk) $(FLOW_PRE_FLOORPLAN_TCL) \
                    $(FLOW_POST_FLOORPLAN_TCL) $(FLOW_TAPCELL_TCL) $(FLOW_PDN_TCL) \
                    $(FLOW_MACRO_PLACEMENT_TCL) $(filter $(CURDIR)/%,$(FLOW_FASTROUTE_TCL)) $(PARTITION_VIEWS)
-PLACE_INPUTS     = $(FLOW_PRE_IO_PLACEMENT_TCL) $(FLOW_POST_GLOBAL_PLACE_SKIP_IO_TCL) \
+PLACE_INPUTS     = $(FLOW_PRE_IO_PLACEMENT_TCL) $(FLOW_POST_GLOBAL_PLACE_SKIP_IO_TCL) $(FLOW_PRE_GLOBAL_PLACE_TCL) \
                    $(FLOW_POST_GLOBAL_PLACE_TCL) $(FLOW_PRE_RESIZE_TCL) $(FLOW_POST_RESIZE_TCL) \
                    $(FLOW_PRE_DETAIL_PLACE_TCL) $(if $(FLOW_SPARE_PLAN),$(FLOW_SPARE_PLAN) flow/common/spare_list.tcl)
 
@@ -645,19 +645,44 @@ signoff-meco1:
 	$(MAKE) synth final gds views meco-spares meco-picture DESIGN_CONFIG=flow/ilv_top_meco1/config.mk
 	signoff run signoff/ilv_top_meco1.toml
 
+# Revision B of the top, version 3 in every layer, whose frozen check holds
+# it against the routed spare top
+signoff-revb:
+	$(MAKE) final gds views views-v2 DESIGN_CONFIG=flow/ilv_lane_spare/config.mk
+	$(MAKE) synth final gds views DESIGN_CONFIG=flow/ilv_top_spare/config.mk
+	$(MAKE) synth final gds views spare-picture DESIGN_CONFIG=flow/ilv_top_revb/config.mk
+	signoff run signoff/ilv_top_revb.toml
+
 # ----------------------------------------------------------------------------
 # Sign-off of every level and release
 # ----------------------------------------------------------------------------
-# The hand-off is made even where an own check fails, and the target then
-# fails with the checks' status.
+# The releases up to 1.2 stand on the first lane, and those from 1.3 on the
+# spare lane, so the two lines are laid out side by side. The spare top's
+# frozen check reads the version 2 top, so the spare line's tops are signed
+# off once the first line is done. Each line's calls name a design of their
+# own, so that the two never write one flow settings file at once. The
+# hand-off is made even where an own check fails, and the target then fails
+# with the checks' status.
+.PHONY: signoff-first-line signoff-spare-layouts signoff-spare-line
+signoff-first-line:
+	$(MAKE) -j1 signoff-lane
+	$(MAKE) -j1 signoff-top
+	$(MAKE) -j1 signoff-eco1
+	$(MAKE) -j1 signoff-v2
+
+signoff-spare-layouts:
+	$(MAKE) -j1 signoff-lane-spare DESIGN_CONFIG=flow/ilv_lane_spare/config.mk
+	$(MAKE) -j1 synth final gds views DESIGN_CONFIG=flow/ilv_top_spare/config.mk
+	$(MAKE) -j1 synth final gds views meco-spares meco-picture DESIGN_CONFIG=flow/ilv_top_meco1/config.mk
+	$(MAKE) -j1 synth final gds views spare-picture DESIGN_CONFIG=flow/ilv_top_revb/config.mk
+
+signoff-spare-line: signoff-first-line signoff-spare-layouts
+	$(MAKE) -j1 signoff-top-spare DESIGN_CONFIG=flow/ilv_lane_spare/config.mk
+	$(MAKE) -j1 signoff-meco1 DESIGN_CONFIG=flow/ilv_lane_spare/config.mk
+	$(MAKE) -j1 signoff-revb DESIGN_CONFIG=flow/ilv_lane_spare/config.mk
+
 signoff:
-	$(MAKE) signoff-lane
-	$(MAKE) signoff-top
-	$(MAKE) signoff-eco1
-	$(MAKE) signoff-v2
-	$(MAKE) signoff-lane-spare
-	$(MAKE) signoff-top-spare
-	$(MAKE) signoff-meco1
+	$(MAKE) -j2 signoff-spare-line
 	status=0; $(MAKE) checks || status=$$?; \
 	$(MAKE) handoff check-handoff || status=$$?; \
 	test $$status -eq 0
@@ -674,13 +699,15 @@ HANDOFF         ?= build/handoff
 HANDOFF_CHECK   ?= build/handoff_check
 HANDOFF_LEVELS  ?= ilv_lane ilv_top
 
-# Release 1.3 hands off the tape-out base: the lane and the version 2 top
-# laid out with spare cells, the lane with the views that also time its
-# scan and configuration pins, and each level's spare list. Each level's
-# layout and sign-off run are reached through a link by the level's name.
-HANDOFF_FROM            ?= ilv_lane:ilv_lane_spare ilv_top:ilv_top_meco1
-# The base that the top's metal-only change started from goes beside it
-HANDOFF_BASE            ?= ilv_top_spare
+# Release 2.0 hands off revision B of the top on the spare lane, the lane
+# with the views that also time its scan and configuration pins, and each
+# level's spare list. Each level's layout and sign-off run are reached
+# through a link by the level's name.
+HANDOFF_FROM            ?= ilv_lane:ilv_lane_spare ilv_top:ilv_top_revb
+# Where the top is a metal-only change, the base that it started from goes
+# beside it (release 1.4: HANDOFF_FROM with ilv_top:ilv_top_meco1 and
+# HANDOFF_BASE=ilv_top_spare)
+HANDOFF_BASE            ?=
 HANDOFF_LANE_VIEWS      ?= views_v2
 HANDOFF_SHIFT_SDC       ?= constraints/ilv_top_v2_shift.sdc
 HANDOFF_LANE_SHIFT_SDC  ?= constraints/ilv_lane_spare_shift.sdc
@@ -828,7 +855,9 @@ ci:
 	signoff run signoff/ilv_top_spare.toml --only lock,design --out build/signoff/ci_ilv_top_spare
 	$(MAKE) eco-source DESIGN_CONFIG=flow/ilv_top_meco1/config.mk
 	signoff run signoff/ilv_top_meco1.toml --only lock,design,bench,mutants,coverage --out build/signoff/ci_ilv_top_meco1
-	$(MAKE) check-counters check-freeze-mutants
+	$(MAKE) eco-source DESIGN_CONFIG=flow/ilv_top_revb/config.mk
+	signoff run signoff/ilv_top_revb.toml --only lock,design --out build/signoff/ci_ilv_top_revb
+	$(MAKE) check-counters check-freeze-mutants check-read-edge check-write-count
 	$(MAKE) ci-place equiv check-floorplan early DESIGN_CONFIG=flow/ilv_lane/config.mk
 	$(MAKE) final gds views DESIGN_CONFIG=flow/ilv_lane/config.mk
 	$(MAKE) synth DESIGN_CONFIG=flow/ilv_top/config.mk
@@ -1136,6 +1165,30 @@ endif
 
 endif
 
+# The cause of one hot gcell (TRACE_SPOT, layer and um), traced on a tree
+# stage's database: the global route as the flow runs it, with and without
+# the spare clusters named in TRACE_WITHOUT, the gcell use along its row,
+# and the nets whose route guides cross it. No layout is changed.
+TRACE_DB      ?= build/ilv_top_spare/results/4_cts.odb
+TRACE_SPOT    ?= M4 97.5 4.0
+TRACE_WITHOUT ?= s3 s4
+TRACE_DIR     ?= $(CHECKS)/congestion_trace
+
+.PHONY: congestion-trace
+congestion-trace: scripts/congestion_trace.tcl scripts/congestion_guides.py
+	$(call need_files,congestion trace,$(TRACE_DB))
+	@rm -rf $(TRACE_DIR) && mkdir -p $(TRACE_DIR)
+	@status=0; for variant in with without; do \
+	  without=$$(test $$variant = without && echo '$(TRACE_WITHOUT)'); \
+	  STAGE_DB=$(TRACE_DB) FASTROUTE_TCL=$(FLOW_FASTROUTE_TCL) MIN_ROUTING_LAYER=$(FLOW_MIN_ROUTING_LAYER) \
+	  MAX_ROUTING_LAYER=$(FLOW_MAX_ROUTING_LAYER) MIN_CLK_ROUTING_LAYER=$(FLOW_MIN_CLK_ROUTING_LAYER) \
+	  SPOT='$(TRACE_SPOT)' WITHOUT="$$without" GUIDE_FILE=$(TRACE_DIR)/$$variant.guide OUTPUT=$(TRACE_DIR)/$$variant.txt \
+	    timeout 900 $(PNR_EXE) -exit -no_init -threads 2 scripts/congestion_trace.tcl > $(TRACE_DIR)/$$variant.log 2>&1 \
+	    || { tail -3 $(TRACE_DIR)/$$variant.log; echo "FAIL congestion trace: session $$variant failed"; status=1; continue; }; \
+	  echo "== clusters $$variant $(TRACE_WITHOUT)"; grep -E '^(overflow|row)' $(TRACE_DIR)/$$variant.txt; \
+	  python3 scripts/congestion_guides.py $(TRACE_DIR)/$$variant.guide $(TRACE_SPOT) | head -4 || status=1; \
+	done; test $$status -eq 0
+
 # Hold buffers of a routed level by the stage that inserted them, the modes
 # that need them and their path class, timed at the fast corner on the final
 # parasitics. HOLD_BUFFER_LIMIT, where given, bounds their number.
@@ -1374,6 +1427,7 @@ ECO_SIGNOFF = build/signoff/ilv_top_eco1
 V2_SIGNOFF  = build/signoff/ilv_top_v2
 SPARE_SIGNOFF = build/signoff/ilv_top_spare
 MECO_SIGNOFF  = build/signoff/ilv_top_meco1
+REVB_SIGNOFF  = build/signoff/ilv_top_revb
 
 # Every check that applies to the lane, then those of the top once it is
 # routed, then each check on its faulty inputs. A failing check does not stop the others, and the lane's final
@@ -1494,7 +1548,43 @@ checks:
 	  echo "FAIL metal-only change checks: build/ilv_top_meco1/results/6_final.odb does not exist"; \
 	  failures=$$((failures + 1)); \
 	fi; \
+	if [ -f build/ilv_top_revb/results/6_final.odb ]; then \
+	  if [ ! -f $(REVB_SIGNOFF)/report.json ] || [ build/ilv_top_revb/final.def -nt $(REVB_SIGNOFF)/report.json ] \
+	     || [ build/ilv_top_revb/final.gds -nt $(REVB_SIGNOFF)/report.json ]; then \
+	    echo "Revision B's sign-off run is missing or older than its layout, and is made again"; \
+	    mkdir -p build/signoff; signoff run signoff/ilv_top_revb.toml > build/signoff/ilv_top_revb.log 2>&1; \
+	    tail -1 build/signoff/ilv_top_revb.log; \
+	  fi; \
+	  for target in check-scan check-util check-flat check-congestion check-lane-window check-flat-hold \
+	                check-lane-window-tree check-lane-window-routed check-clock-join "check-hold HOLD_BUFFER_LIMIT=300"; do \
+	    $(MAKE) --no-print-directory $$target DESIGN_CONFIG=flow/ilv_top_revb/config.mk || failures=$$((failures + 1)); \
+	  done; \
+	  for target in check-spares-revb check-congestion-revb check-spare-mapping-revb; do \
+	    $(MAKE) --no-print-directory $$target || failures=$$((failures + 1)); \
+	  done; \
+	  $(MAKE) --no-print-directory check-xstate DESIGN_CONFIG=flow/ilv_lane/config.mk XSTATE_PLUSARGS=+freeze_counters \
+	    XSTATE_JSON=designs/ilv_top_revb.json XSTATE_DIR=$(CHECKS)/xstate_revb_rtl || failures=$$((failures + 1)); \
+	  $(MAKE) --no-print-directory check-xstate DESIGN_CONFIG=flow/ilv_lane/config.mk NETLIST=synth \
+	    XSTATE_PLUSARGS=+freeze_counters XSTATE_SYNTH="build/ilv_top_revb/synth.v build/ilv_lane_spare/synth.v" \
+	    XSTATE_DIR=$(CHECKS)/xstate_revb_synth || failures=$$((failures + 1)); \
+	  $(MAKE) --no-print-directory check-xstate DESIGN_CONFIG=flow/ilv_lane/config.mk NETLIST=final \
+	    XSTATE_PLUSARGS=+freeze_counters \
+	    XSTATE_SYNTH="build/ilv_top_revb/results/6_final.v build/ilv_lane_spare/results/6_final.v" \
+	    XSTATE_DIR=$(CHECKS)/xstate_revb_final || failures=$$((failures + 1)); \
+	  DESIGN_JSON=designs/ilv_top_revb.json sh tests/run_pin_checks.sh || failures=$$((failures + 1)); \
+	else \
+	  echo "FAIL revision B checks: build/ilv_top_revb/results/6_final.odb does not exist"; failures=$$((failures + 1)); \
+	fi; \
+	for target in check-read-edge check-read-edge-netlist check-read-edge-sdf check-write-count; do \
+	  $(MAKE) --no-print-directory $$target || failures=$$((failures + 1)); \
+	done; \
 	sh tests/check_bad_inputs.sh || failures=$$((failures + 1)); \
 	echo "checks: $$failures failing"; test $$failures -eq 0
 
 include power.mk
+
+# Checks of revision B's spares, congestion and timing, and the directed
+# testbench cases
+include scripts/revb_spare_checks.mk
+include scripts/revb_timing_checks.mk
+include tests/directed.mk

@@ -575,5 +575,131 @@ expect_failure xstate_freeze_missing 'BENCH FAIL .*CTRL.freeze_counters reads 0,
   make --no-print-directory check-xstate XSTATE_JSON=designs/ilv_top_spare.json XSTATE_PLUSARGS=+freeze_counters \
     XSTATE_DIR="$bad/xstate_freeze_missing"
 
+# ============================================================================
+# Revision B's spare and congestion checks on the spare top
+# ============================================================================
+# The spare top has no clusters in the routing band, so band cells lie
+# beyond reach and the frame controller fix finds no spare there. Its global
+# route left one gcell over capacity.
+base=build/ilv_top_spare
+if have revb_spares $base/final.def $base/results/3_3_spares.tsv $base/results/3_3_spare_clusters.tsv; then
+  expect_failure revb_spare_reach 'FAIL spare reach by kind: [0-9]+ cells \([0-9.]+%\) lie more than 30' \
+    make --no-print-directory check-spares-revb REVB_BUILD=$base REVB_CHECKS_DIR="$bad/revb_spare_reach"
+  expect_failure revb_band_clusters 'FAIL band clusters: no cluster of region band' \
+    make --no-print-directory check-spares-revb REVB_BUILD=$base REVB_CHECKS_DIR="$bad/revb_band_clusters"
+fi
+
+if have revb_mapping build/ilv_top_eco1/final.def $base/final.def $base/results/3_3_spares.tsv; then
+  expect_failure revb_mapping_frame_fix 'FAIL frame controller fix: [0-9]+ of [0-9]+ gates unmapped' \
+    make --no-print-directory check-spare-mapping-revb REVB_BUILD=$base REVB_CHECKS_DIR="$bad/revb_mapping"
+fi
+
+# Every AO22 taken before the new control bit leaves its multiplexer and
+# read-back without a spare, and every AND2 and AO22 the changed ID's gates
+if have revb_mapping_taken $base/final.def $base/results/3_3_spares.tsv; then
+  awk -F '\t' 'NR == 1 { print "spare" } $1 ~ /^spare_[a-z0-9]+_ao22_[0-9]+$/ { print $1 }' \
+    $base/results/3_3_spares.tsv > "$bad/taken_ao22.tsv"
+  expect_failure revb_control_bit_no_ao22 'FAIL new control bit \(CTRL bit 3\): 2 of 7 gates unmapped' \
+    python3 scripts/spare_change_mapping.py control-bit --taken "$bad/taken_ao22.tsv" \
+      $base/final.def $base/results/3_3_spares.tsv
+  awk -F '\t' 'NR == 1 { print "spare" } $1 ~ /^spare_[a-z0-9]+_(and2|ao22)_[0-9]+$/ { print $1 }' \
+    $base/results/3_3_spares.tsv > "$bad/taken_and.tsv"
+  expect_failure revb_id_no_and 'FAIL changed ID \(0x494C5603 to 0x494C5604\): 3 of 5 gates unmapped' \
+    python3 scripts/spare_change_mapping.py id --taken "$bad/taken_and.tsv" \
+      $base/final.def $base/results/3_3_spares.tsv
+fi
+
+if have revb_congestion $base/results/5_1_grt.odb $base/results/5_route.odb $base/logs/5_1_grt.log \
+     $base/logs/5_2_route.log $base/logs/5_4_eco.log $base/reports/5_route_drc.rpt; then
+  expect_failure revb_congestion 'FAIL congestion: overflow 1 tracks on 1 gcells' \
+    make --no-print-directory check-congestion-revb REVB_BUILD=$base REVB_CHECKS_DIR="$bad/revb_congestion"
+
+  # The global route read as the route after the repair
+  expect_failure revb_congestion_as_is 'FAIL congestion after the hold repair: overflow 1 tracks on 1 gcells' \
+    make --no-print-directory check-congestion-revb REVB_BUILD=$base REVB_ROUTE_DB=$base/results/5_1_grt.odb \
+      REVB_CHECKS_DIR="$bad/revb_congestion_as_is"
+
+  expect_failure revb_router_global_route 'FAIL router overflow, global route: the table at line [0-9]+ gives 1 tracks' \
+    python3 scripts/route_reports.py overflow "router overflow, global route" $base/logs/5_1_grt.log
+
+  # The repair's incremental global route prints no table of its own
+  expect_failure revb_router_hold_repair 'FAIL router overflow, hold repair: no congestion report of the router' \
+    python3 scripts/route_reports.py overflow "router overflow, hold repair" $base/logs/5_4_eco.log \
+      --session FLW-0851
+
+  # The last violation count of the detailed route set to 3
+  awk '{ line[NR] = $0 } /DRT-0199/ { last = NR }
+       END { for (n = 1; n <= NR; n++) { if (n == last) sub(/= [0-9]+\./, "= 3.", line[n]); print line[n] } }' \
+    $base/logs/5_2_route.log > "$bad/route_violations.log"
+  expect_failure revb_route_violations 'FAIL route violations, detailed route: .* ends with 3 violations' \
+    python3 scripts/route_reports.py violations "route violations, detailed route" "$bad/route_violations.log"
+fi
+
+# ============================================================================
+# Flat hold by class, lane clock targets and the divider on revision A
+# ============================================================================
+# Revision A keeps +3.3 ps of flat hold in shift at FF, from the register
+# file into lane 3's configuration pins, under the +5 ps target
+spare_top=build/ilv_top_spare/results
+spare_signoff=build/signoff/ilv_top_spare/report.json
+if have flat_hold_spare $spare_top/6_final.v $spare_top/6_final.spef $spare_top/6_final.odb "$spare_signoff"; then
+  expect_failure flat_hold_spare 'FAIL flat hold by class: [0-9]+ of [0-9]+ mode and class results under \+5\.0 ps' \
+    make --no-print-directory check-flat-hold DESIGN_CONFIG=flow/ilv_top_spare/config.mk \
+      FLAT_HOLD_DIR="$bad/flat_hold_spare"
+
+  # F1 alone passes the target. Its log without the lane to top line, and
+  # with no path into the lanes, must not.
+  log="$bad/flat_hold_spare/timing_F1_FF.log"
+  if have flat_hold_class_cut "$log" "${log%.log}_hold_classes.tsv"; then
+    mkdir -p "$bad/flat_hold_class_cut" "$bad/flat_hold_no_path"
+    sed '/^hold_class F1 FF lane_top /d' "$log" > "$bad/flat_hold_class_cut/timing_F1_FF.log"
+    sed 's/^\(hold_class F1 FF top_lane\) .*/\1 none/' "$log" > "$bad/flat_hold_no_path/timing_F1_FF.log"
+    for case in flat_hold_class_cut flat_hold_no_path; do
+      cp "${log%.log}_hold_classes.tsv" "$bad/$case/"
+    done
+    expect_failure flat_hold_class_cut 'FAIL flat hold by class: .* has no result for lane_top' \
+      python3 scripts/flat_compare.py --hold-target 5 "$spare_signoff" $spare_top/6_final.odb \
+        "$bad/flat_hold_class_cut/timing_F1_FF.log"
+    expect_failure flat_hold_no_path 'FAIL flat hold by class: F1 FF top_lane has no path' \
+      python3 scripts/flat_compare.py --hold-target 5 "$spare_signoff" $spare_top/6_final.odb \
+        "$bad/flat_hold_no_path/timing_F1_FF.log"
+  fi
+fi
+
+# Revision A's tree stage, on placement estimates, puts clk_core up to
+# 114.7 ps after the lane clock pins at FF, against a target of 100 ps
+if have lane_target_tree $spare_top/4_cts.odb; then
+  expect_failure lane_target_tree_spare 'FAIL lane clock target at the tree stage FF: [0-9]+ lanes outside 25 to 100.0 ps' \
+    make --no-print-directory check-lane-window-tree DESIGN_CONFIG=flow/ilv_top_spare/config.mk \
+      LANE_WINDOW_TREE_DIR="$bad/lane_target_tree_spare"
+
+  # A tree stage database cut short
+  head -c 1000000 $spare_top/4_cts.odb > "$bad/cts_cut.odb"
+  expect_failure lane_target_tree_cut 'FAIL lane clock target at the tree stage SS: no result' \
+    make --no-print-directory check-lane-window-tree DESIGN_CONFIG=flow/ilv_top_spare/config.mk \
+      LANE_WINDOW_TREE_DB="$bad/cts_cut.odb" LANE_WINDOW_TREE_DIR="$bad/lane_target_tree_cut"
+fi
+
+# Routed, revision A keeps 97.8 ps at FF. An 8 ps wire to lane 0's clk_core
+# pin gives 104.8 ps, inside the lane's window of 110 ps but over the target.
+if have lane_target_routed $spare_top/6_final.odb $spare_top/6_final.spef; then
+  cat > "$bad/lane_target_late.tcl" <<'SCRIPT'
+set load [get_pins u_lane0/clk_core]
+set driver [get_pins -of_objects [get_nets -of_objects $load] -filter "direction == output"]
+set_assigned_delay -net -from $driver -to $load 8
+SCRIPT
+  expect_failure lane_target_routed_late 'FAIL lane clock target routed FF: 1 lanes outside 25 to 100.0 ps' \
+    make --no-print-directory check-lane-window-routed DESIGN_CONFIG=flow/ilv_top_spare/config.mk \
+      LANE_WINDOW_TCL="$root/$bad/lane_target_late.tcl" LANE_WINDOW_ROUTED_DIR="$bad/lane_target_routed_late"
+fi
+
+# On revision A the divider hangs at the clk_core root and clk_cfg trails
+# the event counters, so a trail limit of 0 ps fails
+if have clock_join $spare_top/4_cts.odb $spare_top/6_final.odb $spare_top/6_final.spef; then
+  expect_failure clock_join_trail 'FAIL clock join tree SS: clk_cfg trails the event counters by [0-9.]+ ps, limit 0 ps' \
+    make --no-print-directory check-clock-join DESIGN_CONFIG=flow/ilv_top_spare/config.mk \
+      CLOCK_JOIN_TRAIL_LIMIT=0 CLOCK_JOIN_DIR="$bad/clock_join_trail"
+fi
+
 echo "faulty inputs: $failures checks passed that must fail, or could not run"
 [ "$failures" -eq 0 ]

@@ -1,0 +1,44 @@
+# ----------------------------------------------------------------------------
+# config.mk : revision B of the top, version 3 in every layer
+# ----------------------------------------------------------------------------
+include $(dir $(lastword $(MAKEFILE_LIST)))../ilv_top_spare/config.mk
+
+ILV_REVB_FLOW := $(ILV_ROOT)/flow/ilv_top_revb
+
+# ----------------------------------------------------------------------------
+# Inputs
+# ----------------------------------------------------------------------------
+# Version 3 is the freeze patch applied after the counter clear patch,
+# synthesized afresh on the spare lane's second views
+export ECO_PATCH      = $(ILV_ROOT)/eco/counter_clear.patch $(ILV_ROOT)/eco/freeze_counters.patch
+export ECO_SOURCE     = $(ILV_ROOT)/build/ilv_top_revb/src
+export VERILOG_FILES := $(patsubst $(ILV_ROOT)/build/ilv_top_spare/src/%,$(ECO_SOURCE)/%,$(VERILOG_FILES))
+
+# ----------------------------------------------------------------------------
+# Placement and spare cells
+# ----------------------------------------------------------------------------
+# A density cap over the south strip's hot span, and clusters on the
+# routing band's centre line besides release 1.3's grid and pool
+export PRE_GLOBAL_PLACE_TCL  = $(ILV_REVB_FLOW)/global_place_pre.tcl
+export POST_GLOBAL_PLACE_TCL = $(ILV_REVB_FLOW)/global_place_post.tcl
+export SPARE_PLAN            = $(ILV_REVB_FLOW)/spares.tcl
+
+# ----------------------------------------------------------------------------
+# Clock tree
+# ----------------------------------------------------------------------------
+# The lane clock windows in shift are met on the tree stage's wires by delay
+# on scan_clk ahead of the lane clock test muxes, and on a lane's own
+# lane-clock pins where it needs more, ahead of the shift hold repair
+export SHIFT_HOLD_TCL = $(ILV_REVB_FLOW)/shift_balance.tcl
+
+# ----------------------------------------------------------------------------
+# Hold
+# ----------------------------------------------------------------------------
+# Flat timing across the lanes must keep +5 ps at FF on every path with a
+# segment in the top. The routed repair keeps 8 ps on its own parasitics,
+# where revision A's 5 ps left +3.1 ps on sign-off's, and 11 ps more at the
+# lane outputs whose views are optimistic in hold.
+export ECO_HOLD_SDCS   = $(ILV_ROOT)/constraints/ilv_top_f1.sdc $(ILV_ROOT)/constraints/ilv_top_f2.sdc \
+                         $(ILV_ROOT)/constraints/ilv_top_revb_hold_shift.sdc
+export ECO_HOLD_MARGIN = 8
+export ECO_TCL         = $(ILV_REVB_FLOW)/eco_hold.tcl
