@@ -27,8 +27,8 @@ export SPARE_PLAN            = $(ILV_REVB_FLOW)/spares.tcl
 # Clock tree
 # ----------------------------------------------------------------------------
 # The lane clock windows in shift are met on the tree stage's wires by delay
-# on scan_clk ahead of the lane clock test muxes, and on a lane's own
-# lane-clock pins where it needs more, ahead of the shift hold repair
+# on scan_clk ahead of the lane clock test muxes, or on a lane's own clock
+# pins where it alone needs it, ahead of the shift hold repair
 export SHIFT_HOLD_TCL = $(ILV_REVB_FLOW)/shift_balance.tcl
 
 # ----------------------------------------------------------------------------
@@ -36,8 +36,9 @@ export SHIFT_HOLD_TCL = $(ILV_REVB_FLOW)/shift_balance.tcl
 # ----------------------------------------------------------------------------
 # Flat timing across the lanes must keep +5 ps at FF on every path with a
 # segment in the top. The routed repair keeps 8 ps on its own parasitics,
-# where revision A's 5 ps left +3.1 ps on sign-off's, and 11 ps more at the
-# lane outputs whose views are optimistic in hold.
+# where revision A's 5 ps left +3.1 ps on sign-off's, and in shift the spare
+# lane's boundary terms more at the lane pins whose views overstate hold.
+# Its session prints the router's overflow table of the nets it reroutes.
 export ECO_HOLD_SDCS   = $(ILV_ROOT)/constraints/ilv_top_f1.sdc $(ILV_ROOT)/constraints/ilv_top_f2.sdc \
                          $(ILV_ROOT)/constraints/ilv_top_revb_hold_shift.sdc
 export ECO_HOLD_MARGIN = 8
