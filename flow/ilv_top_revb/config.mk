@@ -32,6 +32,11 @@ export SPARE_PLAN            = $(ILV_REVB_FLOW)/spares.tcl
 export SHIFT_HOLD_TCL = $(ILV_REVB_FLOW)/shift_balance.tcl
 
 # ----------------------------------------------------------------------------
+# Setup
+# ----------------------------------------------------------------------------
+export POST_DETAIL_ROUTE_TCL = $(ILV_REVB_FLOW)/route_setup.tcl
+
+# ----------------------------------------------------------------------------
 # Hold
 # ----------------------------------------------------------------------------
 # Flat timing across the lanes must keep +5 ps at FF on every path with a
