@@ -51,6 +51,7 @@ REVB_CONGESTION_DIR ?= $(REVB_CHECKS_DIR)/congestion
 REVB_LOGS            = $(REVB_BUILD)/logs
 REVB_ROUTE_DB       ?= $(REVB_BUILD)/results/5_route.odb
 REVB_REPAIR_SESSION  = FLW-0851
+REVB_SETUP_SESSION   = FLW-0991
 
 check-congestion-revb: scripts/check_congestion.tcl scripts/route_reports.py
 	$(call need_files,congestion revision B,$(REVB_BUILD)/results/4_cts.odb $(REVB_BUILD)/results/5_1_grt.odb $(REVB_ROUTE_DB) \
@@ -74,6 +75,8 @@ check-congestion-revb: scripts/check_congestion.tcl scripts/route_reports.py
 	  --newer-than $(REVB_BUILD)/results/4_cts.odb \
 	  --reports $$(sed -n 's/^global_route .*-congestion_report_file \([^ ]*\).*/\1/p' $(REVB_LOGS)/5_1_grt.log) \
 	  || failed="$$failed router-global-route"; \
+	python3 scripts/route_reports.py overflow "router overflow, setup repair" $(REVB_LOGS)/5_2_route.log \
+	  --session '$(REVB_SETUP_SESSION)' || failed="$$failed router-setup-repair"; \
 	python3 scripts/route_reports.py overflow "router overflow, hold repair" $(REVB_LOGS)/5_4_eco.log \
 	  --session '$(REVB_REPAIR_SESSION)' || failed="$$failed router-hold-repair"; \
 	python3 scripts/route_reports.py violations "route violations, detailed route" $(REVB_LOGS)/5_2_route.log \
