@@ -657,34 +657,44 @@ signoff-revb:
 # Sign-off of every level and release
 # ----------------------------------------------------------------------------
 # The releases up to 1.2 stand on the first lane, and those from 1.3 on the
-# spare lane, so the two lines are laid out side by side. The spare top's
-# frozen check reads the version 2 top, so the spare line's tops are signed
-# off once the first line is done. Each line's calls name a design of their
-# own, so that the two never write one flow settings file at once. The
-# hand-off is made even where an own check fails, and the target then fails
-# with the checks' status.
-.PHONY: signoff-first-line signoff-spare-layouts signoff-spare-line
-signoff-first-line:
-	$(MAKE) -j1 signoff-lane
-	$(MAKE) -j1 signoff-top
-	$(MAKE) -j1 signoff-eco1
-	$(MAKE) -j1 signoff-v2
+# spare lane, so the two lines are laid out side by side. Each line's calls
+# name a design of their own, so that the two never write one flow settings
+# file at once. Every top's check of levels reads its lane's sign-off run,
+# so the lanes are signed off first, then the six tops, at most
+# SIGNOFF_JOBS at once. SIGNOFF_FLAGS is given to every run (--release for
+# a release). The hand-off is made even where a sign-off run or an own check
+# fails, and the target then fails with their status.
+SIGNOFF_FLAGS ?=
+SIGNOFF_JOBS  ?= 3
+SIGNOFF_LANES  = ilv_lane ilv_lane_spare
+SIGNOFF_TOPS   = ilv_top ilv_top_eco1 ilv_top_v2 ilv_top_spare ilv_top_meco1 ilv_top_revb
+
+.PHONY: signoff-first-layouts signoff-spare-layouts
+signoff-first-layouts:
+	$(MAKE) -j1 final gds views views-v2 DESIGN_CONFIG=flow/ilv_lane/config.mk
+	$(MAKE) -j1 final gds views DESIGN_CONFIG=flow/ilv_top/config.mk
+	$(MAKE) -j1 synth final gds views DESIGN_CONFIG=flow/ilv_top_eco1/config.mk
+	$(MAKE) -j1 synth final gds views DESIGN_CONFIG=flow/ilv_top_v2/config.mk
 
 signoff-spare-layouts:
-	$(MAKE) -j1 signoff-lane-spare DESIGN_CONFIG=flow/ilv_lane_spare/config.mk
+	$(MAKE) -j1 final gds views views-v2 DESIGN_CONFIG=flow/ilv_lane_spare/config.mk
 	$(MAKE) -j1 synth final gds views DESIGN_CONFIG=flow/ilv_top_spare/config.mk
 	$(MAKE) -j1 synth final gds views meco-spares meco-picture DESIGN_CONFIG=flow/ilv_top_meco1/config.mk
 	$(MAKE) -j1 synth final gds views spare-picture DESIGN_CONFIG=flow/ilv_top_revb/config.mk
 
-signoff-spare-line: signoff-first-line signoff-spare-layouts
-	$(MAKE) -j1 signoff-top-spare DESIGN_CONFIG=flow/ilv_lane_spare/config.mk
-	$(MAKE) -j1 signoff-meco1 DESIGN_CONFIG=flow/ilv_lane_spare/config.mk
-	$(MAKE) -j1 signoff-revb DESIGN_CONFIG=flow/ilv_lane_spare/config.mk
-
 signoff:
-	$(MAKE) -j2 signoff-spare-line
-	status=0; $(MAKE) checks || status=$$?; \
-	$(MAKE) handoff check-handoff || status=$$?; \
+	$(MAKE) -j2 signoff-first-layouts signoff-spare-layouts DESIGN_CONFIG=flow/ilv_lane_spare/config.mk
+	mkdir -p build/signoff
+	status=0; for group in "$(SIGNOFF_LANES)" "$(SIGNOFF_TOPS)"; do \
+	  printf '%s\n' $$group | xargs -P $(SIGNOFF_JOBS) -I CONFIG sh -c \
+	    'signoff run signoff/CONFIG.toml $(SIGNOFF_FLAGS) > build/signoff/CONFIG.log 2>&1; echo $$? > build/signoff/CONFIG.status'; \
+	  for config in $$group; do \
+	    tail -1 build/signoff/$$config.log; \
+	    test "$$(cat build/signoff/$$config.status 2>/dev/null)" = 0 || status=1; \
+	  done; \
+	done; \
+	$(MAKE) checks || status=1; \
+	$(MAKE) handoff check-handoff || status=1; \
 	test $$status -eq 0
 
 # ----------------------------------------------------------------------------
