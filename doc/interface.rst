@@ -458,8 +458,12 @@ resource is listed below.
 | the cycle in which its event   |                                                              |
 | arrives                        |                                                              |
 +--------------------------------+--------------------------------------------------------------+
-| read of a counter in the cycle | The read returns the value before the increment.             |
-| in which it increments         |                                                              |
+| read of a counter in the cycle | The read returns the value before the increment in silicon,  |
+| in which it increments         | where hold from the counter to the clk_cfg register that     |
+|                                | loads RDATA is met. A zero-delay simulation, of the RTL or   |
+|                                | of a netlist, returns the value after the increment, since   |
+|                                | there the divided clock rises a delta cycle after the        |
+|                                | clk_core registers have updated.                             |
 +--------------------------------+--------------------------------------------------------------+
 | counter event in a clk_core    | The clear wins (section 6.4).                                |
 | cycle of a counter clear       |                                                              |
