@@ -215,6 +215,47 @@ was reviewed once against the requirements, the locked limits and release
 |        |                                      |            |                                      | scan_meco1_si_tied                 |
 +--------+--------------------------------------+------------+--------------------------------------+------------------------------------+
 
+The plan of release 2.0, revision B of the top with version 3 in every
+layer, was reviewed once against the requirements, the locked limits and
+releases 1.3 and 1.4. Its findings RB1 to RB5 are listed below in the same
+way.
+
++--------+--------------------------------------+------------+--------------------------------------+------------------------------------+
+| ID     | Failing case                         | Severity   | Fix or outcome                       | Covered by                         |
++========+======================================+============+======================================+====================================+
+| RB1    | Revision A's one gcell over capacity | high       | Traced on revision A: taking s3 and  | ``make congestion-trace`` on       |
+|        | lies where the south strip clusters  |            | s4 out left 2 tracks over, so the    | revision A; ``make                 |
+|        | stand, so the reach rule and a clean |            | strip's own logic is the cause. A    | check-congestion-revb`` and the    |
+|        | route can conflict.                  |            | 35% density cap over x 80 to 112 um  | spare check's reach on revision B; |
+|        |                                      |            | and s3, s4 at x 80 and 111 um in the | faulty input revb_congestion       |
+|        |                                      |            | row against the SRAMs (Specification,|                                    |
+|        |                                      |            | section 16.4).                       |                                    |
++--------+--------------------------------------+------------+--------------------------------------+------------------------------------+
+| RB2    | A new top tree can break the lane's  | high       | Lane windows measured at FF after    | ``make check-lane-window-tree``    |
+|        | shift window at FF.                  |            | the tree stage, with delay on the    | and ``check-lane-window-routed``   |
+|        |                                      |            | lane clock branches where needed     | on revision B; faulty inputs       |
+|        |                                      |            | (Specification, section 16.5).       | lane_target_tree_spare and         |
+|        |                                      |            |                                      | lane_target_routed_late            |
++--------+--------------------------------------+------------+--------------------------------------+------------------------------------+
+| RB3    | A +5 ps hold target judged on the    | medium     | The routed repair keeps 8 ps and the | ``make check-flat-hold`` on        |
+|        | lane views misses lane-output paths  |            | lane boundary terms at the lane pins | revision B; faulty input           |
+|        | and buys buffers on row_in.          |            | in shift; the target is judged flat  | flat_hold_spare                    |
+|        |                                      |            | by path class (section 16.6).        |                                    |
++--------+--------------------------------------+------------+--------------------------------------+------------------------------------+
+| RB4    | The congestion check never sees the  | medium     | The check also reads the routed top  | ``make check-congestion-revb``;    |
+|        | routed hold repair.                  |            | as routed after the repair, and the  | faulty inputs revb_congestion,     |
+|        |                                      |            | router's own overflow tables of the  | revb_congestion_as_is and          |
+|        |                                      |            | global route and of every reroute.   | revb_router_hold_repair            |
++--------+--------------------------------------+------------+--------------------------------------+------------------------------------+
+| RB5    | Revision B would build in two        | medium     | The SRAM write monitor was at fault  | ``make check-write-count``,        |
+|        | version 3 mismatches.                |            | (sets cut by a lane reset); the      | ``check-read-edge``,               |
+|        |                                      |            | counter read at its increment edge   | ``check-read-edge-netlist`` and    |
+|        |                                      |            | returns the value before in silicon  | ``check-read-edge-sdf``; the pin   |
+|        |                                      |            | and after in zero-delay simulation,  | checks on revision B's sources     |
+|        |                                      |            | which the Interface, section 9, now  |                                    |
+|        |                                      |            | states. Version 3 and its ID stay.   |                                    |
++--------+--------------------------------------+------------+--------------------------------------+------------------------------------+
+
 2. Status
 =========
 

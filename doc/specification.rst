@@ -1699,3 +1699,187 @@ and is stitched into that register's top scan chain between
 u_regfile.write_data[2] and u_regfile.shuffle_identity, so scan controls and
 observes it like every other register and the counter enables stay
 testable. That chain becomes one flop longer, and its inversion flips.
+
+16. Revision B of the top
+=========================
+
+Release 2.0 lays the top out again as revision B, the configuration
+``ilv_top_revb`` of ``ilv_top``, with version 3 of the block in every layer.
+Its sources are rtl/ with ``eco/counter_clear.patch`` and
+``eco/freeze_counters.patch`` applied in that order, synthesized afresh
+(9,173 cells) on the spare lane's second views. The lane is the spare lane
+of release 1.3, unchanged, so its hold of +4.2 ps (F1, F2) and +3.5 ps
+(shift) at FF stays the hold inside the lanes. Revision B becomes the top of
+the hand-off. The spare top of release 1.3 (revision A) and its metal-only
+change stay built and signed off.
+
+16.1 Frozen items
+-----------------
+
+Revision B takes the place of revision A wherever a part was planned with
+it. The sign-off configuration holds the items below against the routed
+spare top.
+
+==========  ===============================================================
+Item        Held
+==========  ===============================================================
+ports       every port's name, direction and width
+pins        every pin's layer, shape and position
+pin_order   the order of the pins along each edge
+outline     the die and core areas (206.172 x 187.11 um)
+==========  ===============================================================
+
+The SRAM rows, the lanes' row and the data flow stay as in revision A, and
+so does the floorplan script.
+
+16.2 Spares
+-----------
+
+Every placed standard cell of the top, band included, must lie within
+30 um of a free spare of every kind, measured between cell centres. The
+grid and the pool of release 1.3 (section 14.5) stay, with two changes. The
+south strip clusters s3 and s4 stand at the edges of the span under banks 5
+and 2 (section 16.3), and the routing band gets eight clusters of its own
+on its centre line. A frame controller fix takes an inverter on each
+compare input that changes, so each band cluster holds three. The clusters
+are listed below.
+
+==================  ============  ==============================================  =====
+Strip               Clusters      Centres (um)                                    Cells
+==================  ============  ==============================================  =====
+SRAM channels       c0 to c11     x 24.67, 71.57, 118.47, 165.37; y 22, 50, 78     13
+east strip          c12 to c14    x 196.82; y 22, 50 and 78                        13
+south strip         s0 to s8      y 6.7 at x 14, 40, 58, 134, 150, 180 and 196;   13
+                                  y 7.8 at x 80 (s3) and 111 (s4)
+north port strip    n0 to n7      y 185.4; x 14 to 196, 26 apart                  13
+routing band        b0 to b7      y 101; x 8, 34, 60, 90, 120, 148, 176 and 202   18
+pool                p0 to p4      at the event counters and the register file     32, 39
+==================  ============  ==============================================  =====
+
+A band cluster holds 3 INV, 1 BUF, 2 NAND2, 2 NOR2, 2 AND2, 1 AOI22, 1
+OAI22, 1 AO22, 2 XOR2 and 1 flop with its tie cells. The band's centres
+stand in the gaps of revision A's global route: its horizontal layers are
+used most at x 90 to 120 um (80%) and least towards both ends, so b3 and
+b4 stand at that span's edges, 30 um apart, and no cluster stands inside
+it. The counters and the register file were placed at the band's east end
+(x 165 to 185 um), so the pool stands there too and still holds 86
+AND-capable gates and 83 others within 15 um of them. Revision B carries
+748 spare cells, 649 of them gates and flops, and its 480 grid and band
+gates are 3.41% of its 14,086 placed standard cells. The farthest placed
+logic cell lies 17.25 um from its nearest free spare of any kind
+(``make check-spares-revb``).
+
+16.3 Likely changes on revision B
+---------------------------------
+
+A base that already holds versions 2 and 3 expects the changes below. Each
+is mapped onto the routed revision B as a dry run before release, gate by
+gate onto distinct free spares within 30 um (Manhattan) of the centroid of
+the registers that the gate serves (``make check-spare-mapping-revb``).
+Each later change is mapped without the spares of the earlier ones, so
+the table shows the pool's reserve after all four.
+
+=====  ===========================================  =====  ============  ======
+Item   Change                                       Gates  Largest (um)  Result
+=====  ===========================================  =====  ============  ======
+\(a)   a change of the counters of version 2's      97     24.1          pass
+       size (the version 2 change again)
+\(b)   a frame controller fix (section 14.1)        5      3.8           pass
+\(c)   a new control bit, CTRL bit 3                7      24.0          pass
+\(d)   a changed ID, 0x494C5603 to 0x494C5604       5      29.2          pass
+=====  ===========================================  =====  ============  ======
+
+After all four the pool keeps 14 AND-capable gates and 62 others.
+
+16.4 Congestion in the south strip
+----------------------------------
+
+Revision A's global route left one gcell over capacity, M4 at (97.5,
+4.0) um, in the south strip under banks 5 and 2. There the strip is 7 um
+high between the core's edge and the SRAMs, which block M2 to M4, and
+M2, M4 and M6 run at 92 to 100% of their tracks from x 80 to 112 um. The
+nets across the gcell are the read rotate's and the output register's,
+several of which run 50 um or more along the strip. With s3 and s4 taken
+out of the same placement, the global route still left 2 tracks over at x
+97.5 um, so the clusters were not the cause (``make congestion-trace``).
+The cause is the density of that logic in the strip, whose wiring must
+cross the span.
+
+Revision B caps the placement density over x 80 to 112 um of the strip at
+35% during global placement. The cap is taken off before the spares are
+made, since the detailed placer treats it as a hard blockage. It brings the
+span from 26 to 32% of its rows to 11 to 19%. With s3 and s4 at x 80 and
+111 um in the row against the SRAMs, every strip cell stays within 17 um of
+a cluster. Trial layouts with the same cap and the clusters in the strip's
+middle row, or at x 83 and 108 um, left one gcell over at the corner of
+bank 5 (M2 at 77.5, 8.0 um), where the cells that the cap moves out meet
+channel 1's mouth. The trials are listed in the run record of revision B.
+
+16.5 Clock trees
+----------------
+
+The lane's shift windows (section 14.8) bind the top's trees. At the tree
+stage, on placement estimates, every lane's clk_core pin must arrive at
+most 100 ps after its clk_hb and clk_lb pins at FF (window 110 ps), and the
+two lane-clock pins at most 25 ps apart (window 30 ps). SS and TT are held
+in the same proportion to their windows, as listed below.
+
+======  ================  ==============  ================  ===============
+Corner  Window            Late target     Branch window     Branch target
+======  ================  ==============  ================  ===============
+FF      25 to 110 ps      100.0 ps        30 ps             25.0 ps
+TT      30 to 150 ps      136.4 ps        38 ps             31.7 ps
+SS      40 to 200 ps      181.8 ps        50 ps             41.7 ps
+======  ================  ==============  ================  ===============
+
+After the tree stage the flow measures each lane at FF. Where a lane
+arrives later than 97 ps, delay is added on scan_clk ahead of the clk_hb
+and clk_lb test muxes, which the functional clocks never pass, or on that
+lane's own lane-clock pins, as long as clk_core stays at least 42 ps after
+them. The tree stage's estimates put clk_core 13 to 17 ps later than
+revision A's routed top did, so that floor keeps the routed early end clear
+of 25 ps. Revision B's tree needed no delay. The figures are listed below
+(``make check-lane-window-tree check-lane-window-routed``).
+
+======  ==================  ==========  ==================  ==========
+Corner  Tree stage          Branches    Routed              Branches
+======  ==================  ==========  ==================  ==========
+FF      38.6 to 95.4 ps     18.4 ps     37.2 to 91.1 ps     17.2 ps
+TT      46.6 to 120.0 ps    24.1 ps     44.3 to 113.9 ps    22.7 ps
+SS      62.0 to 163.5 ps    33.0 ps     58.1 to 154.0 ps    31.0 ps
+======  ==================  ==========  ==================  ==========
+
+The divider hangs on the clk_core root net, below the clk_core test mux, as
+in revision A. On the routed top, clk_cfg reaches the register file 8.4 ps
+after the event counters' clk_core at SS and 4.5 ps before it at FF
+(``make check-clock-join``).
+
+16.6 Hold
+---------
+
+Hold at FF must keep at least +5 ps in every mode on every path with a
+segment in the top. It is judged on flat timing of the top's and the
+lanes' routed netlists and parasitics, class by class, because the lane
+views overstate hold at the scan_out and status outputs by about 11 ps and
+understate it at row_in by 11.3 ps. Sign-off on the views must keep hold at
+or above 0.
+
+The routed repair keeps 8 ps on the flow's own parasitics, where revision
+A's 5 ps left +3.1 ps on sign-off's. In shift it keeps the spare lane's
+boundary terms more at the lane pins whose views overstate hold: 13 ps at
+the scan_out ports and at the status synchronizers' first stage, and 6 ps at
+the lane clock pins, which capture the cfg and dm inputs. The hold buffers
+stay at most 300. The census and the flat hold by class are listed in the
+run record of revision B.
+
+16.7 Setup, area and power
+--------------------------
+
+Setup at SS must keep at least +150 ps in F1 and F2, the cell area at most
+2,130 um² and the power at most 90.9 mW. The area is revision A's
+2,096.9 um² plus the band's 144 spare cells, version 3's logic, the hold
+buffers and the setup repair. The tree stage repairs setup to the flow's
+10 ps, and a wider margin there moved the tree's cells and the lane clock
+windows, which then took 355 hold buffers. Setup is therefore repaired to
+170 ps once more on the extracted wires of the detailed route, with the
+tree as built, and the nets of each changed cell are routed again.
