@@ -69,6 +69,20 @@ ilv_top_meco1,setup_slack_ns,0.13024
 ilv_top_meco1,synth_cells,9161
 ilv_top_meco1,timed_endpoints,24117
 ilv_top_meco1,wire_length_um,266441
+ilv_top_revb,bench_frame_cycles,256
+ilv_top_revb,cell_area_um2,2111.52
+ilv_top_revb,core_area_um2,37652.1
+ilv_top_revb,die_area_um2,38576.8
+ilv_top_revb,excepted_endpoints,1300
+ilv_top_revb,exceptions,44
+ilv_top_revb,hold_slack_ns,0.007242
+ilv_top_revb,max_delays_ns,1
+ilv_top_revb,period_ns,1
+ilv_top_revb,power_mw,90.8007
+ilv_top_revb,setup_slack_ns,0.169009
+ilv_top_revb,synth_cells,9161
+ilv_top_revb,timed_endpoints,24117
+ilv_top_revb,wire_length_um,265020
 ilv_top_spare,bench_frame_cycles,256
 ilv_top_spare,cell_area_um2,2096.87
 ilv_top_spare,core_area_um2,37652.1
