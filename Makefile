@@ -1032,8 +1032,9 @@ FLAT_SIGNOFF = build/signoff/$(DESIGN)
 FLAT_BOUNDARY          = $(filter %/views_v2/ilv_lane.lef,$(FLAT_LANE_VIEW))
 
 # The terms that the views cannot express belong to the lane layout whose
-# views the top stands on, and were measured for each
-BOUNDARY_TERMS ?= $(if $(filter build/ilv_lane_spare,$(LANE_BUILD)),tests/boundary_terms_spare.txt,tests/boundary_terms.txt)
+# views the top stands on, and were measured for each, and again on
+# revision B, whose trees reach the lane pins differently
+BOUNDARY_TERMS ?= $(if $(filter ilv_top_revb,$(DESIGN)),tests/boundary_terms_revb.txt,$(if $(filter build/ilv_lane_spare,$(LANE_BUILD)),tests/boundary_terms_spare.txt,tests/boundary_terms.txt))
 FLAT_SHIFT_VIEW_LINES  = $(if $(FLAT_BOUNDARY),0,1)
 
 check-flat: scripts/flat_load.tcl scripts/flat_timing.tcl scripts/flat_sdc.py flow/common/check_clocks.tcl
