@@ -11,17 +11,16 @@ Jepara-ILV Hand-off
 
 The hand-off holds the views of both hardened levels, the lane partition
 ``ilv_lane`` and the top ``ilv_top``, taken from their signed-off layouts.
-In release 1.4 the lane comes from the spare base (run spare_base) and the
-top from version 3, the metal-only change on the spare top (run
-meco1_version3). The lane's
+In release 2.0 the lane comes from the spare base (run spare_base) and the
+top from revision B (run revb). The lane's
 views are those of the layout ``ilv_lane_spare``, signed off with
 ``signoff/ilv_lane_spare.toml``, and its LEF and Liberty views are its
 second set (``build/ilv_lane_spare/views_v2``), which keep the hold checks
 of its scan and configuration pins. The top's views are those of the layout
-``ilv_top_meco1``, signed off with ``signoff/ilv_top_meco1.toml``, whose
+``ilv_top_revb``, signed off with ``signoff/ilv_top_revb.toml``, whose
 shift constraints are ``constraints/ilv_top_v2_shift.sdc``. ``make handoff``
 finds each level's layout and sign-off run through the pairs in
-``HANDOFF_FROM`` (``ilv_lane:ilv_lane_spare ilv_top:ilv_top_meco1``), writes
+``HANDOFF_FROM`` (``ilv_lane:ilv_lane_spare ilv_top:ilv_top_revb``), writes
 them to ``build/handoff/LEVEL/`` under the level's own name, and is never
 committed. The files of one level are listed below.
 
@@ -43,12 +42,11 @@ File                           Contents
 =============================  ==============================================
 
 The spare list is the one that the flow wrote from the final database of
-the level, copied unchanged. The top's list adds a last column, ``use``,
-which marks each spare ``used`` by version 3 or ``free``. Beside the two
-levels, ``build/handoff/ilv_top_spare/`` holds the GDS, routed netlist and
-spare list of the spare top that version 3 started from, so that a later
-metal-only change can start from either. Its columns are described in the Jepara-ILV
-Integration Notes, section 2.6.
+the level, copied unchanged. Its columns are described in the Jepara-ILV
+Integration Notes, section 2.6. Release 1.4 handed off the version 3 top
+as a metal-only change, with a last column ``use`` in its list and the
+spare top beside it (``HANDOFF_FROM`` with ``ilv_top:ilv_top_meco1`` and
+``HANDOFF_BASE=ilv_top_spare``), and both stay buildable.
 
 ``make handoff`` fails when a layout, view or constraints file that a
 level's sign-off run read has changed since, because the hand-off SDCs take

@@ -45,6 +45,19 @@ the change started from. Top chain 16 holds the new flop, between
 ``u_regfile.write_data[2]`` and ``u_regfile.shuffle_identity``, so it is 665
 flops long in place of 664, and its output is inverted against its input.
 
+Release 2.0 delivers revision B of the top (``ilv_top_revb``, run revb),
+version 3 laid out again in every layer from its sources on the spare lane,
+with the outline, ports, pins and pin order of the spare top, which the
+sign-off's frozen check confirmed. Function, registers and ID are those of
+version 3, and the lane is unchanged. Revision B carries its own spares: the
+spare top's grid and pool and eight clusters in the routing band, so that
+every placed cell lies within 30 um of a free spare of every kind. It holds
+116 hold buffers and 2,111.5 um² of cells and draws 90.801 mW (est.). The
+hand-off holds revision B with its spare list. The spare top and its
+metal-only change stay built and signed off, for parts already made on
+them, and are not in the hand-off. Top chain 16 holds 664 flops again, with
+CTRL bit 2 an ordinary scan flop of the register file.
+
 The figures in these notes come from run spare_base (``runs/spare_base.rst``)
 unless a table names another run. ``signoff run --record`` ended SIGNOFF
 PASS on both levels, and ``runs/signoff.csv`` holds their figures. The top's
@@ -68,6 +81,8 @@ Release  Lane                      Top                             Change
          spare_base
 1.4      as 1.3                    ``ilv_top_meco1``, run          version 3 (CTRL.freeze_counters, ID
                                    meco1_version3                  0x494C5603) on the spare top's metal
+2.0      as 1.3                    ``ilv_top_revb``, run revb      version 3 in every layer, revision B
+                                                                   of the top
 =======  ========================  ==============================  ====================================
 
 Release 1.1 adds CTRL.clear_counters and reads ID 0x494C5602 (Jepara-ILV
@@ -203,15 +218,21 @@ Both levels carry spare cells for metal-only changes. The flow makes them in
 clusters after global placement, on a grid over each level's standard-cell
 area, and the top adds a pool of five clusters at the event counters and the
 register file, sized for a repeat of the version 2 change (Jepara-ILV
-Specification, section 14). The top's routing band has no clusters. The
-spares of the spare base are listed below.
+Specification, section 14). The spare top's routing band has no clusters.
+Revision B adds eight clusters on the band's centre line, so that every
+placed cell of the top lies within 30 um of a free spare of every kind
+(Jepara-ILV Specification, section 16.2). The spares of each level are
+listed below.
 
-=========  ========  ======  =====  =========  ===============  ==========
-Level      Clusters  Spares  Flops  Tie cells  Listed cells     Area
-=========  ========  ======  =====  =========  ===============  ==========
-ilv_lane   6         216     12     18         234              24.6 um²
-ilv_top    37        521     37     83         604              66.2 um²
-=========  ========  ======  =====  =========  ===============  ==========
+============  ========  ======  =====  =========  ===============
+Level         Clusters  Spares  Flops  Tie cells  Listed cells
+============  ========  ======  =====  =========  ===============
+ilv_lane      6         216     12     18         234
+ilv_top       37        521     37     83         604
+(spare top)
+ilv_top       45        649     45     99         748
+(revision B)
+============  ========  ======  =====  =========  ===============
 
 The kinds are INVx1, BUFx2, NAND2x1, NOR2x1, AND2x2, AOI22x1, OAI22x1,
 AO22x1, XOR2x2 and the register file's scan flop SDFHx1, all of the RVT
@@ -250,7 +271,10 @@ nets. The cells, their placement and the wells do not change, and only
 routing and via layers do (Jepara-ILV Specification, section 14.7). The dry
 mapping of the version 2 change onto the spare top placed its 82 cells, as
 97 two-input gates, on distinct spares at most 26.7 um from their registers,
-and left 1 AND2 and 17 AO22 gates free in the pool.
+and left 1 AND2 and 17 AO22 gates free in the pool. On revision B the
+version 2 change again, a frame controller fix, a new control bit and a
+changed ID each map within 30 um, one after the other on the spares that the
+earlier ones leave (Jepara-ILV Specification, section 16.3).
 
 3. Clocks
 =========
@@ -330,36 +354,37 @@ the RTL and on the synthesized and routed netlists.
 
 The insertion delays below are counted from the top's clock pin to the
 registers, with the derates taken off. They come from the flat clock check
-(``make check-flat``) on the routed netlists and parasitics of run
-spare_base. F1 and F2 give the same figures for clk_core and clk_cfg. The
-skew is the spread within one lane, or within the top's registers.
+(``make check-flat``) on the routed netlists and parasitics of run revb.
+F1 and F2 give the same figures for clk_core and clk_cfg. The skew is the
+spread within one lane, or within the top's registers.
 
 ===========================  ======  ================  ============  ==============
 Clock and registers          Corner  Arrival (ps)      Skew (ps)     Target (ps)
 ===========================  ======  ================  ============  ==============
-clk_core, top                SS      290.4 to 319.7    29.2          350, skew 80
-clk_core, in the lanes       SS      281.1 to 310.8    14.0 to 14.1  600, skew 80
-clk_cfg, register file       SS      345.2 to 358.3    13.1          420, skew 80
-clk_hb in F1, in the lanes   SS      320.1 to 347.9    24.9          600, skew 80
-clk_lb in F2, in the lanes   SS      323.3 to 352.6    24.9          600, skew 80
-clk_core, top                FF      154.0 to 182.0    28.0          350, skew 80
-clk_core, in the lanes       FF      158.8 to 182.5    5.1 to 7.1    600, skew 80
-clk_cfg, register file       FF      181.0 to 191.1    10.1          420, skew 80
-clk_hb in F1, in the lanes   FF      181.0 to 198.8    15.1          600, skew 80
-clk_lb in F2, in the lanes   FF      182.2 to 201.6    15.1          600, skew 80
+clk_core, top                SS      290.7 to 319.2    28.5          350, skew 80
+clk_core, in the lanes       SS      277.5 to 323.3    22.7 to 25.2  600, skew 80
+clk_cfg, register file       SS      308.9 to 315.8    7.0           420, skew 80
+clk_hb in F1, in the lanes   SS      326.4 to 352.3    24.9          600, skew 80
+clk_lb in F2, in the lanes   SS      327.4 to 353.0    24.9          600, skew 80
+clk_core, top                FF      164.3 to 182.1    17.8          350, skew 80
+clk_core, in the lanes       FF      162.6 to 181.3    4.7 to 5.8    600, skew 80
+clk_cfg, register file       FF      168.6 to 172.5    3.9           420, skew 80
+clk_hb in F1, in the lanes   FF      184.0 to 199.9    15.1          600, skew 80
+clk_lb in F2, in the lanes   FF      184.8 to 200.6    15.3          600, skew 80
 ===========================  ======  ================  ============  ==============
 
-Across all four lanes the lane clock spreads over 27.7 ps in F1 and 29.3 ps
-in F2 at SS, and 17.8 ps and 19.5 ps at FF, against the 100 ps target across
-the hierarchy. clk_core over both levels spreads over 38.6 ps at SS, for
+Across all four lanes the lane clock spreads over 25.8 ps in F1 and 25.6 ps
+in F2 at SS, and 15.9 ps and 15.8 ps at FF, against the 100 ps target across
+the hierarchy. clk_core over both levels spreads over 45.8 ps at SS, for
 which there is no target. The SRAM clock pins and the divider are clocked
-early on purpose (79.8 to 257.3 ps at SS) and are left out of the skew.
-Release 1.2 gave 307.5 to 334.4 ps for clk_core at the top and at most
-353.2 ps for the lane clocks at SS.
+early on purpose and are left out of the skew. The spare top of run
+spare_base gave 290.4 to 319.7 ps for clk_core at the top and at most 352.6
+ps for the lane clocks at SS.
 
 The port budgets of section 4 count from the mean clock arrival at the top's
 port registers. The top's sign-off on run spare_base measured the means
-listed below, from the clock pin with the derates on.
+listed below, from the clock pin with the derates on. They were not read
+again on revision B, whose sign-off takes its own means.
 
 ==========  =========  =========  =========
 Clock       SS         TT         FF
@@ -458,31 +483,31 @@ typical only.
 
 The worst slack of each port group is listed below, over the SS, TT and FF
 corners, with the corner at which it occurs. It comes from the sign-off of
-the version 3 top on run meco1_version3, read by ``scripts/port_slack.py``, which takes
-every path that starts or ends at a port of the group. The dm paths end
-inside the lanes and are timed through the lanes' views.
+revision B on run revb, read by ``scripts/port_slack.py``, which takes every
+path that starts or ends at a port of the group. The dm paths end inside the
+lanes and are timed through the lanes' views.
 
 ===========================  ======  ==================  ==================
 Ports                        Mode    Setup (ps)          Hold (ps)
 ===========================  ======  ==================  ==================
-dmN_* (est.)                 F1      +186.3 (FF)         +259.1 (SS)
-dmN_* (est.)                 F2      +200.3 (FF)         +365.4 (SS)
-fec_*                        F1, F2  +175.6 (SS)         +26.2 (FF)
-s_axi_* inputs               F1, F2  +522.9 (SS)         +28.8 (FF)
-s_axi_* outputs, cfg_irq     F1, F2  +362.3 (SS)         +75.1 (FF)
-reset inputs (1.0 ns bound)  F1, F2  +734.9 (SS)         none (asynchronous)
-scan_in                      shift   +5,542.3 (SS)       +8.1 (FF)
-scan_out                     shift   +542.5 (SS)         +89.6 (FF)
+dmN_* (est.)                 F1      +189.6 (FF)         +252.9 (SS)
+dmN_* (est.)                 F2      +203.4 (FF)         +363.0 (SS)
+fec_*                        F1, F2  +189.0 (SS)         +29.3 (FF)
+s_axi_* inputs               F1, F2  +514.6 (SS)         +34.7 (FF)
+s_axi_* outputs, cfg_irq     F1, F2  +487.5 (SS)         +44.8 (FF)
+reset inputs (1.0 ns bound)  F1, F2  +696.9 (SS)         none (asynchronous)
+scan_in                      shift   +5,517.5 (SS)       +10.3 (FF)
+scan_out                     shift   +560.8 (SS)         +44.8 (FF)
 ===========================  ======  ==================  ==================
 
-The spare top's figures differ from these by at most 4.2 ps (s_axi_*
-outputs), and every other group is as it was. The version 3 top's worst
-setup slack, +130.2 ps at SS, lies inside it, from the clear decode to
-INCOMPLETE_FRAMES. The spare top's, +175.7 ps at SS, was at the fec outputs. Its
-worst hold slack, +3.1 ps at FF, is not at a port but at a scan input
-between two of its own registers (``u_output_reg.fec_data[425]``). In
-release 1.2 the scan_in ports held the top's worst hold slack, +2.3 ps at
-FF, and they now read +8.1 ps.
+Revision B's worst setup slack, +169.0 ps at SS, lies inside the top, from
+the read sequencer's set select to the read rotate's data registers, and
+the fec outputs follow at +189.0 ps. Before revision B's routed setup
+repair the fec outputs read +122.5 ps (Jepara-ILV Specification, section
+16.7). Its worst hold slack on the views, +7.2 ps at FF, is not at a port.
+The version 3 top of release 1.4 (run meco1_version3) gave +175.6 ps at the
+fec outputs, +130.2 ps inside, and +8.1 ps of hold at scan_in; the spare top's
+figures differed from those by at most 4.2 ps.
 
 5. Resets
 =========
@@ -597,21 +622,21 @@ The results are listed below.
 Level      Mode    Power            Run                   Note
 =========  ======  ===============  ====================  ==========================
 ilv_lane   F1      5.11 mW          spare_base
-ilv_top    F1      90.70 mW (est.)  spare_base            lanes and SRAMs included
+ilv_top    F1      90.80 mW (est.)  revb                  lanes and SRAMs included
 =========  ======  ===============  ====================  ==========================
 
 The top's figure is made up as listed below, from its sign-off power
-report. Each lane counts with the 5.11 mW of its own run. Release 1.2's top
-drew 91.01 mW, with 7.43 mW in its own cells and 5.20 mW in each lane.
+report. Each lane counts with the 5.11 mW of its own run. The spare top of
+release 1.3 drew 90.70 mW, with 7.43 mW in its own cells.
 
 =========================================  ==========
 Part                                       Power
 =========================================  ==========
-top's own cells                            7.43 mW
-SRAMs, from their typical Liberty view     22.83 mW
+top's own cells                            7.59 mW
+SRAMs, from their typical Liberty view     22.77 mW
 SRAMs, 5 mW each as the limits assume      40.00 mW
 four lanes at 5.11 mW                      20.44 mW
-total                                      90.70 mW
+total                                      90.80 mW
 =========================================  ==========
 
 The sign-off command adds the assumed 5 mW of each SRAM to the power that
@@ -624,7 +649,8 @@ zero-delay simulations of the routed top with the lanes as their routed
 netlists, at TT. F1 takes the workload run, F2 the testbench's sustained F2
 run (skew_f2), and shift a shift through every chain. The SRAMs count at
 their Liberty power alone, without the assumed 5 mW. The figures of run
-spare_base are listed below in mW.
+spare_base are listed below in mW. ``make power`` was not run on revision
+B.
 
 ==================  ========  ========  ========
 Group               F1        F2        Shift

@@ -1707,7 +1707,7 @@ Release 2.0 lays the top out again as revision B, the configuration
 ``ilv_top_revb`` of ``ilv_top``, with version 3 of the block in every layer.
 Its sources are rtl/ with ``eco/counter_clear.patch`` and
 ``eco/freeze_counters.patch`` applied in that order, synthesized afresh
-(9,173 cells) on the spare lane's second views. The lane is the spare lane
+(9,161 cells by the sign-off's count) on the spare lane's second views. The lane is the spare lane
 of release 1.3, unchanged, so its hold of +4.2 ps (F1, F2) and +3.5 ps
 (shift) at FF stays the hold inside the lanes. Revision B becomes the top of
 the hand-off. The spare top of release 1.3 (revision A) and its metal-only

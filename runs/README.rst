@@ -50,6 +50,7 @@ eco1_counter_clear    2026-12-23  sign-off        +167.5     0          +10.9   
 v2_hold_recovery      2026-12-23  sign-off        +173.0     0          +2.3        0         0        2,051
 spare_base            2026-12-23  sign-off        +175.7     0          +3.1        1         0        2,097
 meco1_version3        2026-12-23  sign-off        +130.2     0          +3.1        0         0        2,097
+revb                  2026-12-24  sign-off        +169.0     0          +7.2        0         0        2,112
 ====================  ==========  ==============  =========  =========  ==========  ========  =======  ============
 
 Run top_001 never reached sign-off. Its slack is that of F1 at the slow
@@ -61,7 +62,9 @@ out again from synthesis on the die and pins of release 1.1. Run spare_base
 is the version 2 top of release 1.3, laid out again with spare cells on the
 die and pins of release 1.2 and on the spare lane's views. Run meco1_version3
 is version 3 of release 1.4, a metal-only change on the routed database of
-spare_base. Its overflow is that of the changed nets' own global route.
+spare_base. Its overflow is that of the changed nets' own global route. Run
+revb is revision B of release 2.0, version 3 laid out again in every layer
+on the die and pins of spare_base, with clusters in the routing band.
 
 3. Recorded figures
 -------------------
@@ -77,7 +80,8 @@ run signoff/ilv_top_v2.toml --record`` on the layout of run
 v2_hold_recovery. The spare levels' rows (``ilv_lane_spare`` and
 ``ilv_top_spare``) were written by ``signoff run ... --record`` on the
 layouts of run spare_base, and the metal-only change's (``ilv_top_meco1``)
-on the layout of run meco1_version3. All seven runs ended SIGNOFF PASS.
+on the layout of run meco1_version3, and revision B's (``ilv_top_revb``) on
+the layout of run revb. All eight runs ended SIGNOFF PASS.
 
 4. Testbench runs
 -----------------
@@ -106,4 +110,6 @@ fourth configuration, and ``release_1_2_manifest.txt``.
 levels as a fifth and sixth configuration, and ``release_1_3_manifest.txt``.
 ``release_1_4.rst`` records release 1.4, version 3 as a metal-only change,
 with ``ilv_top_meco1`` as a seventh configuration, and
-``release_1_4_manifest.txt``.
+``release_1_4_manifest.txt``. ``release_2_0.rst`` records release 2.0,
+revision B of the top, with ``ilv_top_revb`` as an eighth configuration, and
+``release_2_0_manifest.txt``.
