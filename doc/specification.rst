@@ -1739,7 +1739,7 @@ Every placed standard cell of the top, band included, must lie within
 30 um of a free spare of every kind, measured between cell centres. The
 grid and the pool of release 1.3 (section 14.5) stay, with two changes. The
 south strip clusters s3 and s4 stand at the edges of the span under banks 5
-and 2 (section 16.3), and the routing band gets eight clusters of its own
+and 2 (section 16.4), and the routing band gets eight clusters of its own
 on its centre line. A frame controller fix takes an inverter on each
 compare input that changes, so each band cluster holds three. The clusters
 are listed below.
@@ -1758,8 +1758,9 @@ pool                p0 to p4      at the event counters and the register file   
 
 A band cluster holds 3 INV, 1 BUF, 2 NAND2, 2 NOR2, 2 AND2, 1 AOI22, 1
 OAI22, 1 AO22, 2 XOR2 and 1 flop with its tie cells. The band's centres
-stand in the gaps of revision A's global route: its horizontal layers are
-used most at x 90 to 120 um (80%) and least towards both ends, so b3 and
+stand in the gaps of a first global route of revision B, made with the band
+clusters spread evenly: the band's horizontal layers were used most at x 90
+to 120 um (80%) and least towards both ends, so b3 and
 b4 stand at that span's edges, 30 um apart, and no cluster stands inside
 it. The counters and the register file were placed at the band's east end
 (x 165 to 185 um), so the pool stands there too and still holds 86
