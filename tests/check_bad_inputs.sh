@@ -169,7 +169,7 @@ fi
 # Set 1 written as a whole in every cycle that the writer points at it
 if pin_fault set_idle_writes ilv_bank_arbiter.sv \
      's/assign bank_write\[7:4\] = {4{write_enable \& write_set}};/assign bank_write[7:4] = {4{write_set}};/'; then
-  expect_failure pins_set_idle_writes 'bank 4 took [0-9]+ writes and [0-9]+ reads, the model' \
+  expect_failure pins_set_idle_writes 'bank 4 took [0-9]+ writes of full sets and [0-9]+ reads, the model' \
     sh tests/run_pin_checks.sh "$bad/pins_set_idle_writes/rtl" workload
 fi
 
