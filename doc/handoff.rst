@@ -53,8 +53,8 @@ level's sign-off run read has changed since, because the hand-off SDCs take
 their clock references from that run. ``MANIFEST.txt`` gives the commit,
 each level's sign-off verdict, whether every other file that the run read
 is unchanged too, and the SHA-256 checksum of every file, the spare lists
-included. For release 1.4 it names commit ad1a4dc, the verdict PASS for
-both levels with configurations ``ilv_lane_spare`` and ``ilv_top_meco1``,
+included. For release 2.0 it names commit 6881988, the verdict PASS for
+both levels with configurations ``ilv_lane_spare`` and ``ilv_top_revb``,
 and 38 and 44 files read by the two runs, all unchanged. The parasitics are
 those that the sign-off run extracted. ASAP7 has one set of extraction
 rules, so its three corners give the same file and one file serves them all.
