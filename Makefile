@@ -46,7 +46,7 @@ FLOW_VARIABLES := DESIGN_NAME VERILOG_FILES SDC_FILE LIB_FILES SLOW_LIB_FILES FA
                   MECO_START MECO_EDIT_TCL MECO_ROUTE_TCL MECO_NETS \
                   FILL_CELLS SHIFT_HOLD_TCL SPARE_PLAN SPARE_LIST LANE_BUILD LANE_WINDOW_SDC \
                   MIN_ROUTING_LAYER MIN_CLK_ROUTING_LAYER \
-                  SCAN_OUTPUTS CLOCK_PORTS MAX_ROUTING_LAYER PARTITIONS
+                  SCAN_OUTPUTS CLOCK_PORTS MAX_ROUTING_LAYER PARTITIONS MODE_SDC_STEM
 
 # Read on every call, since a variable on the command line can change them
 $(BUILD)/flow.mk: FORCE
@@ -61,6 +61,10 @@ endif
 
 SCAN_OUTPUTS = $(FLOW_SCAN_OUTPUTS)
 CLOCK_PORTS  = $(FLOW_CLOCK_PORTS)
+
+# Each mode's sign-off constraints are STEM_MODE.sdc. A speed grade names
+# its own stem.
+MODE_SDC_STEM = $(or $(FLOW_MODE_SDC_STEM),constraints/$(FLOW_DESIGN_NAME))
 
 include tools/tools.mk
 
@@ -328,7 +332,7 @@ eco-source: $(FLOW_ECO_SOURCE)/applied
 endif
 
 ifneq ($(FLOW_ECO_START),)
-ECO_MODE_SDCS = $(foreach mode,$(FLOW_ECO_MODES),constraints/$(FLOW_DESIGN_NAME)_$(mode).sdc)
+ECO_MODE_SDCS = $(foreach mode,$(FLOW_ECO_MODES),$(MODE_SDC_STEM)_$(mode).sdc)
 ECO_RECORD   ?= $(dir $(FLOW_ECO_START))../synth/registers.tsv
 ECO_ENV       = PLATFORM_DIR=$(FLOW_PLATFORM_DIR) FASTROUTE_TCL=$(FLOW_FASTROUTE_TCL) \
                 FILL_CELLS='$(FLOW_FILL_CELLS)' DONT_USE_CELLS='$(FLOW_DONT_USE_CELLS)' \
@@ -343,7 +347,7 @@ $(RESULTS)/6_1_fill.odb: $(BUILD)/eco.inputs
 	mkdir -p $(RESULTS) $(BUILD)/logs
 	cp $(dir $(FLOW_ECO_START))6_1_fill.sdc $(RESULTS)/6_1_fill.sdc
 	STAGE_DB=$(FLOW_ECO_START) OUTPUT_DB=$(RESULTS)/6_0_eco_edit.odb GROUTE_DB=$(RESULTS)/6_0_eco_groute.odb \
-	MODE_SDC=constraints/$(FLOW_DESIGN_NAME)_$(firstword $(FLOW_ECO_MODES)).sdc \
+	MODE_SDC=$(MODE_SDC_STEM)_$(firstword $(FLOW_ECO_MODES)).sdc \
 	REGISTER_RECORD=$(ECO_RECORD) SLOW_LIB_FILES='$(FLOW_SLOW_LIB_FILES)' $(ECO_ENV) \
 	  $(PNR_EXE) -exit -no_init -threads $(NUM_CORES) $(FLOW_ECO_EDIT_TCL) \
 	  > $(BUILD)/logs/6_0_eco_edit.log 2>&1 || { tail -20 $(BUILD)/logs/6_0_eco_edit.log; exit 1; }
@@ -351,7 +355,7 @@ $(RESULTS)/6_1_fill.odb: $(BUILD)/eco.inputs
 	db=$(RESULTS)/6_0_eco_edit.odb; \
 	for mode in $(FLOW_ECO_MODES); do \
 	  STAGE_DB=$$db OUTPUT_DB=$(RESULTS)/6_0_eco_hold_$$mode.odb \
-	  MODE_SDC=constraints/$(FLOW_DESIGN_NAME)_$$mode.sdc HOLD_SLACK_MARGIN=$(FLOW_ECO_HOLD_MARGIN) \
+	  MODE_SDC=$(MODE_SDC_STEM)_$$mode.sdc HOLD_SLACK_MARGIN=$(FLOW_ECO_HOLD_MARGIN) \
 	  FAST_LIB_FILES='$(FLOW_FAST_LIB_FILES)' $(ECO_ENV) \
 	    $(PNR_EXE) -exit -no_init -threads $(NUM_CORES) $(FLOW_ECO_HOLD_TCL) \
 	    > $(BUILD)/logs/6_0_eco_hold_$$mode.log 2>&1 || { tail -20 $(BUILD)/logs/6_0_eco_hold_$$mode.log; exit 1; }; \
@@ -496,7 +500,7 @@ define timing_run
 	    slow) libs='$(FLOW_SLOW_LIB_FILES)'; delay=max ;; \
 	    fast) libs='$(FLOW_FAST_LIB_FILES)'; delay=min ;; \
 	  esac; \
-	  MODE=$$mode MODE_SDC=constraints/$(FLOW_DESIGN_NAME)_$$mode.sdc STAGE_DB=$(3) \
+	  MODE=$$mode MODE_SDC=$(MODE_SDC_STEM)_$$mode.sdc STAGE_DB=$(3) \
 	  CORNER_LIB_FILES="$$libs" PATH_DELAY=$$delay PARASITICS=$(4) PLATFORM_DIR=$(FLOW_PLATFORM_DIR) \
 	  REPORT_FILE=$(BUILD)/timing/$(5)_$${mode}_$$corner.rpt \
 	    $(PNR_EXE) -exit -no_init -threads $(NUM_CORES) flow/common/report_timing.tcl \
@@ -524,7 +528,7 @@ check-clocks: $(RESULTS)/6_final.odb flow/common/check_clocks.tcl
 	    slow) libs='$(FLOW_SLOW_LIB_FILES)' ;; \
 	    fast) libs='$(FLOW_FAST_LIB_FILES)' ;; \
 	  esac; \
-	  MODE=$$mode CORNER=$$corner MODE_SDC=constraints/$(FLOW_DESIGN_NAME)_$$mode.sdc STAGE_DB=$< \
+	  MODE=$$mode CORNER=$$corner MODE_SDC=$(MODE_SDC_STEM)_$$mode.sdc STAGE_DB=$< \
 	  CORNER_LIB_FILES="$$libs" TARGETS=$(TARGETS) PLATFORM_DIR=$(FLOW_PLATFORM_DIR) \
 	    $(PNR_EXE) -exit -no_init -threads $(NUM_CORES) flow/common/check_clocks.tcl \
 	    > $(CLOCKS_DIR)/clocks_$${mode}_$$corner.log 2>&1 || status=1; \
@@ -1049,7 +1053,7 @@ check-flat: scripts/flat_load.tcl scripts/flat_timing.tcl scripts/flat_sdc.py fl
 	  echo "FAIL flat timing: $(LANE_NETLIST) is newer than $(FLAT_LANE_VIEW), on which the top was laid out"; status=1; \
 	fi; \
 	for mode in F1 F2 shift; do \
-	  case $$mode in F1) sdc=constraints/ilv_top_f1.sdc ;; F2) sdc=constraints/ilv_top_f2.sdc ;; \
+	  case $$mode in F1) sdc=$(MODE_SDC_STEM)_f1.sdc ;; F2) sdc=$(MODE_SDC_STEM)_f2.sdc ;; \
 	    shift) sdc=$(FLOW_SHIFT_HOLD_SDC) ;; esac; \
 	  grep -v -e '^set_disable_timing .*\[get_cells u_lane\*\]' -e '^set_min_delay .*\[get_pins u_lane\*/cfg_\*\]' \
 	    $$sdc > $(FLAT_DIR)/$$mode.sdc; \
@@ -1074,7 +1078,7 @@ check-flat: scripts/flat_load.tcl scripts/flat_timing.tcl scripts/flat_sdc.py fl
 	  $(FLAT_DIR)/timing_*.log || status=1; \
 	if [ -n '$(FLAT_BOUNDARY)' ]; then \
 	  for mode in F1 F2 shift; do \
-	    case $$mode in F1) sdc=constraints/ilv_top_f1.sdc ;; F2) sdc=constraints/ilv_top_f2.sdc ;; \
+	    case $$mode in F1) sdc=$(MODE_SDC_STEM)_f1.sdc ;; F2) sdc=$(MODE_SDC_STEM)_f2.sdc ;; \
 	      shift) sdc=$(FLOW_SHIFT_HOLD_SDC) ;; esac; \
 	    for corner in SS FF TT; do \
 	      case $$corner in SS) libs='$(FLOW_SLOW_LIB_FILES)' ;; FF) libs='$(FLOW_FAST_LIB_FILES)' ;; \
@@ -1230,7 +1234,7 @@ check-hold: scripts/hold_census.tcl scripts/hold_census.py
 	    || { tail -3 $(HOLD_DIR)/names_$$stage.log; echo "FAIL hold census: no list of stage $$stage"; status=1; }; \
 	done; \
 	for mode in F1 F2 shift; do \
-	  case $$mode in F1) sdc=constraints/$(FLOW_DESIGN_NAME)_f1.sdc ;; F2) sdc=constraints/$(FLOW_DESIGN_NAME)_f2.sdc ;; \
+	  case $$mode in F1) sdc=$(MODE_SDC_STEM)_f1.sdc ;; F2) sdc=$(MODE_SDC_STEM)_f2.sdc ;; \
 	    shift) sdc=$(FLOW_SHIFT_HOLD_SDC) ;; esac; \
 	  CORNER_LIB_FILES='$(FLOW_FAST_LIB_FILES)' MODE_NAME=$$mode MODE_SDC=$$sdc STAGE_DB=$(RESULTS)/6_final.odb \
 	  SPEF=$(RESULTS)/6_final.spef PLATFORM_DIR=$(FLOW_PLATFORM_DIR) OUTPUT=$(HOLD_DIR)/paths_$$mode.txt \
@@ -1599,3 +1603,4 @@ include power.mk
 include scripts/revb_spare_checks.mk
 include scripts/revb_timing_checks.mk
 include tests/directed.mk
+include tests/netlist.mk

@@ -18,7 +18,7 @@ POWER_NETLISTS  = $(RESULTS)/6_final.v $(LANE_NETLIST)
 POWER_TOP_SPEF  = $(RESULTS)/6_final.spef
 POWER_LANE_SPEF = $(LANE_BUILD)/results/6_final.spef
 POWER_LIBS      = $(FLOW_TC_NLDM_LIB_FILES) $(FLOW_PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib
-POWER_SDCS      = F1=constraints/ilv_top_f1.sdc F2=constraints/ilv_top_f2.sdc shift=$(FLOW_SHIFT_HOLD_SDC)
+POWER_SDCS      = F1=$(MODE_SDC_STEM)_f1.sdc F2=$(MODE_SDC_STEM)_f2.sdc shift=$(FLOW_SHIFT_HOLD_SDC)
 
 # An ECO's testbench is its patched copy
 POWER_BENCH     = $(if $(FLOW_ECO_SOURCE),$(FLOW_ECO_SOURCE),$(CURDIR))/tb

@@ -40,7 +40,7 @@ check-flat-hold: scripts/flat_load.tcl scripts/flat_timing.tcl scripts/flat_hold
 	  echo "FAIL flat hold: $(LANE_NETLIST) is newer than $(FLAT_LANE_VIEW), on which the top was laid out"; status=1; \
 	fi; \
 	for mode in $(FLAT_HOLD_MODES); do \
-	  case $$mode in F1) sdc=constraints/ilv_top_f1.sdc ;; F2) sdc=constraints/ilv_top_f2.sdc ;; \
+	  case $$mode in F1) sdc=$(MODE_SDC_STEM)_f1.sdc ;; F2) sdc=$(MODE_SDC_STEM)_f2.sdc ;; \
 	    shift) sdc=$(FLOW_SHIFT_HOLD_SDC) ;; *) echo "FAIL flat hold: no mode $$mode"; status=1; continue ;; esac; \
 	  grep -v -e '^set_disable_timing .*\[get_cells u_lane\*\]' -e '^set_min_delay .*\[get_pins u_lane\*/cfg_\*\]' \
 	    $$sdc > $(FLAT_HOLD_DIR)/$$mode.sdc; \
@@ -136,7 +136,7 @@ CLOCK_JOIN_TRAIL_LIMIT ?=
 
 check-clock-join: scripts/clock_join.tcl
 	$(call need_files,clock join,$(CLOCK_JOIN_TREE_DB) $(RESULTS)/6_final.odb $(RESULTS)/6_final.spef \
-	  constraints/$(FLOW_DESIGN_NAME)_f1.sdc $(FLOW_PLATFORM_DIR)/setRC.tcl)
+	  $(MODE_SDC_STEM)_f1.sdc $(FLOW_PLATFORM_DIR)/setRC.tcl)
 	@rm -rf $(CLOCK_JOIN_DIR) && mkdir -p $(CLOCK_JOIN_DIR)
 	@status=0; for stage in tree routed; do for corner in SS FF; do \
 	  case $$corner in SS) libs='$(FLOW_SLOW_LIB_FILES)' ;; FF) libs='$(FLOW_FAST_LIB_FILES)' ;; esac; \
@@ -147,7 +147,7 @@ check-clock-join: scripts/clock_join.tcl
 	  log=$(CLOCK_JOIN_DIR)/$${stage}_$$corner.log; \
 	  env $$parasitics STAGE=$$stage CORNER=$$corner CORNER_LIB_FILES="$$libs" \
 	  PLATFORM_DIR=$(FLOW_PLATFORM_DIR) CLOCK_WIRE_LAYER=$(TREE_CLOCK_WIRE_LAYER) \
-	  MODE_SDC=constraints/$(FLOW_DESIGN_NAME)_f1.sdc TRAIL_LIMIT='$(CLOCK_JOIN_TRAIL_LIMIT)' \
+	  MODE_SDC=$(MODE_SDC_STEM)_f1.sdc TRAIL_LIMIT='$(CLOCK_JOIN_TRAIL_LIMIT)' \
 	    timeout 900 $(PNR_EXE) -exit -no_init -threads 4 scripts/clock_join.tcl > $$log 2>&1 || status=1; \
 	  grep -E '^(clock join|PASS|FAIL)' $$log || { tail -3 $$log; echo "FAIL clock join $$stage $$corner: no result"; status=1; }; \
 	done; done; test $$status -eq 0
