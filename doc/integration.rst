@@ -382,17 +382,25 @@ spare_base gave 290.4 to 319.7 ps for clk_core at the top and at most 352.6
 ps for the lane clocks at SS.
 
 The port budgets of section 4 count from the mean clock arrival at the top's
-port registers. The top's sign-off on run spare_base measured the means
-listed below, from the clock pin with the derates on. They were not read
-again on revision B, whose sign-off takes its own means.
+port registers. The means that revision B's sign-off took on run revb are
+listed below, from the clock pin with the derates on, beside those of the
+spare top's sign-off on run spare_base. F1 and F2 give the same figures.
+The sign-off writes each budget against the register whose arrival lies
+nearest the mean, which on run revb stands at most 0.3 ps off it. The
+clk_cfg mean is given for the register file alone. No budget counts from it,
+because the AXI budgets count from the edge of cfg_clk_o at its pin
+(section 4.1).
 
-==========  =========  =========  =========
-Clock       SS         TT         FF
-==========  =========  =========  =========
-clk_core    307.5 ps   220.3 ps   172.2 ps
-clk_cfg     351.3 ps   243.8 ps   183.3 ps
-scan_clk    430.6 ps   317.9 ps   254.4 ps
-==========  =========  =========  =========
+==========  ==========  ========  ========  ========
+Clock       Run         SS (ps)   TT (ps)   FF (ps)
+==========  ==========  ========  ========  ========
+clk_core    revb        298.0     217.1     172.0
+clk_core    spare_base  307.5     220.3     172.2
+clk_cfg     revb        310.0     219.4     168.9
+clk_cfg     spare_base  351.3     243.8     183.3
+scan_clk    revb        421.7     310.7     247.5
+scan_clk    spare_base  430.6     317.9     254.4
+==========  ==========  ========  ========  ========
 
 The decoder's clk_core must reach its capture registers at the
 same time as the top's port registers for the fec budget to hold as stated.

@@ -16,7 +16,9 @@ REVB_CLUSTERS   ?= $(REVB_BUILD)/results/3_3_spare_clusters.tsv
 # Spares
 # ============================================================================
 # The checks of release 1.3, then the reach of every spare kind from every
-# logic cell, band included, and the band's own clusters
+# logic cell, band included, and the band's own clusters. The band's spacing
+# is judged on the placed cells' centres as well as on the plan's, since
+# the cells snap to sites and can stand farther apart than planned.
 REVB_SPARES_DIR ?= $(REVB_CHECKS_DIR)/spares
 
 ifneq ($(DESIGN_CONFIG),$(REVB_CONFIG))
@@ -29,11 +31,11 @@ check-spares-revb: scripts/spare_check.py
 	@mkdir -p $(REVB_SPARES_DIR)
 	@status=0; python3 scripts/spare_check.py top $(REVB_DEF) $(REVB_SPARES) $(REVB_CLUSTERS) \
 	  --lef $(FLOW_SC_LEF) $(FLOW_ADDITIONAL_LEFS) --reach-all $(SPARE_REACH) \
-	  --reach-table $(REVB_SPARES_DIR)/reach.tsv --band-clusters \
+	  --reach-table $(REVB_SPARES_DIR)/reach.tsv --band-clusters --band-placed \
 	  > $(REVB_SPARES_DIR)/check.log 2>&1 || status=1; \
 	cat $(REVB_SPARES_DIR)/check.log; \
 	for rule in 'spare list' 'spare ties' 'spare reach' 'spare share' 'spare pool' 'spare reach by kind' \
-	            'band clusters'; do \
+	            'band clusters' 'band placed spacing'; do \
 	  grep -qE "^(PASS|FAIL) $$rule:" $(REVB_SPARES_DIR)/check.log \
 	    || { echo "FAIL spare cells revision B: no result for $$rule"; status=1; }; \
 	done; \

@@ -513,10 +513,14 @@ def check_band_clusters(options, results, spares, clusters, components, centres,
     # Spacing and row are judged on the plan's centres. The cells of a
     # cluster snap to sites and rows around that centre, so the centre of
     # its placed cells may stand a little off it, by at most band_offset_um.
+    # Snapping can also take two neighbours farther apart than planned, so
+    # with band_placed the spacing is judged again between placed centres.
     low, high = options.band_y
     band = sorted((name for name, cluster in clusters.items() if cluster["region"] == options.band_region),
                   key=lambda name: clusters[name]["planned"][0])
     problems = []
+    placed_problems = []
+    widest_placed = None
     if not band:
         problems.append(f"no cluster of region {options.band_region} in {options.cluster_table}")
     print(f"{'cluster':<8} {'planned_um':>15} {'placed_um':>15} {'offset_um':>9} {'inv':>4} {'free_inv':>8} "
@@ -548,6 +552,12 @@ def check_band_clusters(options, results, spares, clusters, components, centres,
         if gap is not None and gap > options.band_spacing_um:
             problems.append(f"clusters {previous} and {name} are {gap:.2f} um apart, more than "
                             f"{options.band_spacing_um} um")
+        if placed_gap is not None:
+            if widest_placed is None or placed_gap > widest_placed[0]:
+                widest_placed = (placed_gap, previous, name)
+            if placed_gap > options.band_spacing_um:
+                placed_problems.append(f"clusters {previous} and {name} have placed centres {placed_gap:.2f} um "
+                                       f"apart, more than {options.band_spacing_um} um")
         if len(free) < options.band_inverters:
             problems.append(f"cluster {name} has {len(free)} free inverters, fewer than {options.band_inverters}")
         previous = name
@@ -555,6 +565,16 @@ def check_band_clusters(options, results, spares, clusters, components, centres,
                   f"{len(band)} clusters of region {options.band_region}, centres within y {low} to {high} um, "
                   f"at most {options.band_spacing_um} um apart and placed within {options.band_offset_um} um "
                   f"of them, at least {options.band_inverters} free inverters each")
+
+    # Placed centres, from the DEF, which the spare list check holds to the list
+    if options.band_placed:
+        if widest_placed is None:
+            placed_problems.append(f"fewer than two clusters of region {options.band_region} are placed")
+            summary = "no pair of placed band clusters to judge"
+        else:
+            summary = (f"largest distance between neighbouring placed centres {widest_placed[0]:.2f} um "
+                       f"({widest_placed[1]} to {widest_placed[2]}), limit {options.band_spacing_um} um")
+        results.check("band placed spacing", placed_problems, summary)
 
 
 def main():
@@ -587,6 +607,8 @@ def main():
     parser.add_argument("--band-offset-um", type=float, default=2.0,
                         help="largest distance of a band cluster's placed cells' centre from its planned centre")
     parser.add_argument("--band-inverters", type=int, default=2)
+    parser.add_argument("--band-placed", action="store_true",
+                        help="judge the band clusters' spacing on their placed cells' centres too")
     options = parser.parse_args()
 
     masters = read_lef(options.lef)
@@ -860,7 +882,7 @@ def main():
 
     if options.reach_all is not None:
         check_reach_all(options, results, spares, components, masters, units, nets, pin_net, tie_nets, used)
-    if options.band_clusters:
+    if options.band_clusters or options.band_placed:
         check_band_clusters(options, results, spares, clusters, components, centres, used)
 
     sys.exit(1 if results.failures else 0)
