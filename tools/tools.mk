@@ -68,11 +68,26 @@ simulate = $(SIM_EXE) sim --threads 4 --timescale 1ns/1ps $(if $(6),-nospecify) 
 simulate_dump = $(SIM_EXE) sim --threads 4 --build-threads 4 --timescale 1ns/1ps -nospecify \
                 $(if $(7),-initreg 0) $(addprefix -D,$(3)) -f $(1) --top $(2) $(4) -vcd $(6) > $(5) 2>&1
 
-# $(call simulate_sdf,FILE_LIST,TOP,DEFINES,PLUSARGS,LOG,SCOPE=SDF ...): a
-# netlist run with the cells' specify blocks, every SDF file annotated on its
-# scope at its min values. Timing checks are reported and do not act.
-simulate_sdf = $(SIM_EXE) sim --threads 4 --timescale 1ns/1ps $(addprefix -sdf min:,$(6)) \
+# $(call simulate_sdf,FILE_LIST,TOP,DEFINES,PLUSARGS,LOG,SCOPE=SDF ...,DELAYS,VIOLATIONS,PORT_WIRES):
+# a netlist run with the cells' specify blocks, every SDF file annotated on
+# its scope at its DELAYS values (min or max, min if empty). Timing checks
+# are reported and do not act, and with VIOLATIONS given each one is listed
+# in that file. With PORT_WIRES not empty, the wires that end on a scope's
+# own output ports are annotated too.
+simulate_sdf = $(SIM_EXE) sim --threads 4 --timescale 1ns/1ps $(addprefix -sdf $(or $(7),min):,$(6)) \
+               $(if $(8),-tchk_report $(8)) $(if $(9),-sdf_port_wires) \
                $(addprefix -D,$(3)) -f $(1) --top $(2) $(4) > $(5) 2>&1
+
+# $(call simulate_sdf_result,LOG,FILES,BENCH_LOG): the annotation and timing
+# check summary of a simulate_sdf run, one line each. It fails unless FILES
+# SDF files were annotated in full and the checks were reported, and writes
+# the testbench's own lines to BENCH_LOG.
+simulate_sdf_result = \
+  sed -nE 's/^\[sdf\] .*\/([^/ ]*) \(([A-Za-z]*), scope ([^)]*)\): cells ([0-9/]*).*INTERCONNECT\/PORT ([0-9]*) \(([0-9]*) applied.*/    \1 on \3 (\2): cells \4, wires \6 of \5/p' $(1); \
+  sed -n 's/^\[tchk\] timing checks ([^)]*): /    timing checks: /p' $(1); \
+  grep -v -e '^\[sdf\]' -e '^\[tchk\]' -e '^$(SIM_EXE): ' $(1) > $(3); \
+  test "$$(grep '^\[sdf\]' $(1) | grep -c '(0 not found, 0 CELLTYPE mismatch).*, 0 unresolved)')" -eq $(2) && \
+  ! grep -q 'entries were not applied' $(1) && grep -q '^\[tchk\]' $(1)
 
 # ----------------------------------------------------------------------------
 # Testbench in the simulator
