@@ -23,6 +23,13 @@ export SDC_FILE   = $(ILV_ROOT)/constraints/ilv_lane_1100_flow.sdc
 export MODE_SDC_STEM = $(ILV_ROOT)/constraints/ilv_lane_1100
 
 # ----------------------------------------------------------------------------
+# Placement
+# ----------------------------------------------------------------------------
+# The spare lane's pins, from its own pin placement
+export PRE_IO_PLACEMENT_TCL = $(ILV_GRADE_FLOW)/pins.tcl
+export LANE_PIN_FILE        = $(ILV_ROOT)/build/ilv_lane_spare/results/3_2_place_iop.tcl
+
+# ----------------------------------------------------------------------------
 # Hold
 # ----------------------------------------------------------------------------
 export SHIFT_HOLD_SDC = $(ILV_ROOT)/constraints/ilv_lane_1100_shift.sdc
