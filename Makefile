@@ -46,7 +46,7 @@ FLOW_VARIABLES := DESIGN_NAME VERILOG_FILES SDC_FILE LIB_FILES SLOW_LIB_FILES FA
                   MECO_START MECO_EDIT_TCL MECO_ROUTE_TCL MECO_NETS \
                   FILL_CELLS SHIFT_HOLD_TCL SPARE_PLAN SPARE_LIST LANE_BUILD LANE_WINDOW_SDC \
                   MIN_ROUTING_LAYER MIN_CLK_ROUTING_LAYER \
-                  SCAN_OUTPUTS CLOCK_PORTS MAX_ROUTING_LAYER PARTITIONS MODE_SDC_STEM
+                  SCAN_OUTPUTS CLOCK_PORTS MAX_ROUTING_LAYER PARTITIONS MODE_SDC_STEM LANE_CROSSING_PS LANE_PIN_FILE
 
 # Read on every call, since a variable on the command line can change them
 $(BUILD)/flow.mk: FORCE
@@ -96,7 +96,8 @@ FLOORPLAN_INPUTS = $(DESIGN_CONFIG) $(wildcard flow/common/*.mk) $(FLOW_PRE_FLOO
                    $(FLOW_MACRO_PLACEMENT_TCL) $(filter $(CURDIR)/%,$(FLOW_FASTROUTE_TCL)) $(PARTITION_VIEWS)
 PLACE_INPUTS     = $(FLOW_PRE_IO_PLACEMENT_TCL) $(FLOW_POST_GLOBAL_PLACE_SKIP_IO_TCL) $(FLOW_PRE_GLOBAL_PLACE_TCL) \
                    $(FLOW_POST_GLOBAL_PLACE_TCL) $(FLOW_PRE_RESIZE_TCL) $(FLOW_POST_RESIZE_TCL) \
-                   $(FLOW_PRE_DETAIL_PLACE_TCL) $(if $(FLOW_SPARE_PLAN),$(FLOW_SPARE_PLAN) flow/common/spare_list.tcl)
+                   $(FLOW_PRE_DETAIL_PLACE_TCL) $(if $(FLOW_SPARE_PLAN),$(FLOW_SPARE_PLAN) flow/common/spare_list.tcl) \
+                   $(FLOW_LANE_PIN_FILE)
 
 $(BUILD)/floorplan.inputs: FORCE
 	$(call content_stamp,$(FLOORPLAN_INPUTS),,rm -f $(RESULTS)/[2-6]_*;)
@@ -657,23 +658,50 @@ signoff-revb:
 	$(MAKE) synth final gds views spare-picture DESIGN_CONFIG=flow/ilv_top_revb/config.mk
 	signoff run signoff/ilv_top_revb.toml
 
+# Speed grade 1100: the lane on the spare lane's flow and the top on
+# revision B's, whose frozen check holds it against revision B's layout
+signoff-1100:
+	$(MAKE) final gds views views-v2 DESIGN_CONFIG=flow/ilv_lane_spare/config.mk
+	$(MAKE) synth final gds views spare-picture DESIGN_CONFIG=flow/ilv_top_revb/config.mk
+	$(MAKE) final gds views views-v2 DESIGN_CONFIG=flow/ilv_lane_1100/config.mk
+	signoff run signoff/ilv_lane_1100.toml
+	$(MAKE) synth final gds views spare-picture DESIGN_CONFIG=flow/ilv_top_1100/config.mk
+	signoff run signoff/ilv_top_1100.toml
+
+# The gap before speed grade 1100: the spare lane and revision B as
+# released, timed on the grade's constraints and measured on its clocks and
+# bench, before any change. Timing and power runs only, no sign-off.
+GAP_1100 = build/signoff/gap_1100
+
+.PHONY: gap-1100
+gap-1100:
+	mkdir -p $(GAP_1100)
+	signoff run signoff/gap/ilv_lane_1100_gap.toml --only timing,power -v -j 4 --out $(GAP_1100)/ilv_lane \
+	  > $(GAP_1100)/ilv_lane.log 2>&1 || { tail -5 $(GAP_1100)/ilv_lane.log; exit 1; }
+	signoff run signoff/gap/ilv_top_1100_gap.toml --only timing,power -v -j 4 --out $(GAP_1100)/ilv_top \
+	  > $(GAP_1100)/ilv_top.log 2>&1 || { tail -5 $(GAP_1100)/ilv_top.log; exit 1; }
+	python3 scripts/gap_table.py $(GAP_1100)/ilv_lane > $(GAP_1100)/ilv_lane.txt
+	python3 scripts/gap_table.py $(GAP_1100)/ilv_top --macro u_lane=lane --macro u_ram=sram > $(GAP_1100)/ilv_top.txt
+	grep -h '^figures: power_mw=' $(GAP_1100)/ilv_lane.log $(GAP_1100)/ilv_top.log
+
 # ----------------------------------------------------------------------------
 # Sign-off of every level and release
 # ----------------------------------------------------------------------------
-# The releases up to 1.2 stand on the first lane, and those from 1.3 on the
-# spare lane, so the two lines are laid out side by side. Each line's calls
-# name a design of their own, so that the two never write one flow settings
-# file at once. Every top's check of levels reads its lane's sign-off run,
-# so the lanes are signed off first, then the six tops, at most
-# SIGNOFF_JOBS at once. SIGNOFF_FLAGS is given to every run (--release for
-# a release). The hand-off is made even where a sign-off run or an own check
-# fails, and the target then fails with their status.
+# The releases up to 1.2 stand on the first lane, those from 1.3 on the
+# spare lane and speed grade 1100 on its own lane, so the three lines are
+# laid out side by side. Each line's calls name a design of their own, so
+# that no two write one flow settings file at once. Every top's check of
+# levels reads its lane's sign-off run, so the lanes are signed off first,
+# then the seven tops, at most SIGNOFF_JOBS at once. SIGNOFF_FLAGS is given
+# to every run (--release for a release). The hand-offs are made even where
+# a sign-off run or an own check fails, and the target then fails with
+# their status.
 SIGNOFF_FLAGS ?=
 SIGNOFF_JOBS  ?= 3
-SIGNOFF_LANES  = ilv_lane ilv_lane_spare
-SIGNOFF_TOPS   = ilv_top ilv_top_eco1 ilv_top_v2 ilv_top_spare ilv_top_meco1 ilv_top_revb
+SIGNOFF_LANES  = ilv_lane ilv_lane_spare ilv_lane_1100
+SIGNOFF_TOPS   = ilv_top ilv_top_eco1 ilv_top_v2 ilv_top_spare ilv_top_meco1 ilv_top_revb ilv_top_1100
 
-.PHONY: signoff-first-layouts signoff-spare-layouts
+.PHONY: signoff-first-layouts signoff-spare-layouts signoff-grade-layouts signoff-1100
 signoff-first-layouts:
 	$(MAKE) -j1 final gds views views-v2 DESIGN_CONFIG=flow/ilv_lane/config.mk
 	$(MAKE) -j1 final gds views DESIGN_CONFIG=flow/ilv_top/config.mk
@@ -686,8 +714,12 @@ signoff-spare-layouts:
 	$(MAKE) -j1 synth final gds views meco-spares meco-picture DESIGN_CONFIG=flow/ilv_top_meco1/config.mk
 	$(MAKE) -j1 synth final gds views spare-picture DESIGN_CONFIG=flow/ilv_top_revb/config.mk
 
+signoff-grade-layouts:
+	$(MAKE) -j1 final gds views views-v2 DESIGN_CONFIG=flow/ilv_lane_1100/config.mk
+	$(MAKE) -j1 synth final gds views spare-picture DESIGN_CONFIG=flow/ilv_top_1100/config.mk
+
 signoff:
-	$(MAKE) -j2 signoff-first-layouts signoff-spare-layouts DESIGN_CONFIG=flow/ilv_lane_spare/config.mk
+	$(MAKE) -j3 signoff-first-layouts signoff-spare-layouts signoff-grade-layouts DESIGN_CONFIG=flow/ilv_lane_spare/config.mk
 	mkdir -p build/signoff
 	status=0; for group in "$(SIGNOFF_LANES)" "$(SIGNOFF_TOPS)"; do \
 	  printf '%s\n' $$group | xargs -P $(SIGNOFF_JOBS) -I CONFIG sh -c \
@@ -699,6 +731,7 @@ signoff:
 	done; \
 	$(MAKE) checks || status=1; \
 	$(MAKE) handoff check-handoff || status=1; \
+	$(MAKE) handoff-1100 || status=1; \
 	test $$status -eq 0
 
 # ----------------------------------------------------------------------------
@@ -725,10 +758,12 @@ HANDOFF_BASE            ?=
 HANDOFF_LANE_VIEWS      ?= views_v2
 HANDOFF_SHIFT_SDC       ?= constraints/ilv_top_v2_shift.sdc
 HANDOFF_LANE_SHIFT_SDC  ?= constraints/ilv_lane_spare_shift.sdc
+# A speed grade's mode constraints carry its name (ilv_top_1100_f1.sdc)
+HANDOFF_GRADE           ?=
 handoff_views       = $(if $(filter ilv_lane,$(1)),$(HANDOFF_LANE_VIEWS),views)
 handoff_constraints = $(if $(filter ilv_top_shift,$(1)_$(2)),$(HANDOFF_SHIFT_SDC),$(if \
-                        $(filter ilv_lane_shift,$(1)_$(2)),$(HANDOFF_LANE_SHIFT_SDC),constraints/$(1)_$(2).sdc))
-HANDOFF_SOURCES  = build/handoff_from
+                        $(filter ilv_lane_shift,$(1)_$(2)),$(HANDOFF_LANE_SHIFT_SDC),constraints/$(1)$(HANDOFF_GRADE)_$(2).sdc))
+HANDOFF_SOURCES ?= build/handoff_from
 HANDOFF_LAYOUTS  = $(HANDOFF_SOURCES)/layout
 HANDOFF_SIGNOFF ?= $(HANDOFF_SOURCES)/signoff
 HANDOFF_MODES    = f1 f2 shift
@@ -834,6 +869,17 @@ $(HANDOFF_CHECK)/arrival/%.log: scripts/flat_sdc.py scripts/handoff_arrival.tcl 
 	python3 scripts/handoff_sdc.py $(call handoff_constraints,$(call handoff_level,$*),$(call handoff_mode,$*)) \
 	  $(HANDOFF_SIGNOFF)/$(call handoff_level,$*) $(patsubst f%,F%,$(call handoff_mode,$*)) \
 	  $(call handoff_corner,$*) $@ $(call handoff_sdc_file,$*) || { rm -f $@; exit 1; }
+
+# Speed grade 1100 is handed off beside release 2.0, in folders of its own
+# and on its own mode constraints
+HANDOFF_1100 = HANDOFF=build/handoff_1100 HANDOFF_CHECK=build/handoff_check_1100 \
+               HANDOFF_SOURCES=build/handoff_from_1100 HANDOFF_FROM="ilv_lane:ilv_lane_1100 ilv_top:ilv_top_1100" \
+               HANDOFF_GRADE=_1100 HANDOFF_SHIFT_SDC=constraints/ilv_top_1100_shift.sdc \
+               HANDOFF_LANE_SHIFT_SDC=constraints/ilv_lane_1100_shift.sdc
+
+.PHONY: handoff-1100
+handoff-1100:
+	$(MAKE) --no-print-directory handoff check-handoff $(HANDOFF_1100)
 
 # Worst slack of every level, mode and corner from the hand-off views alone,
 # against the recorded sign-off run. A session that fails leaves its log
@@ -1015,7 +1061,7 @@ FLAT_SS_LIBS    = $(filter-out %/ilv_lane_SS.lib,$(FLOW_SLOW_LIB_FILES))
 FLAT_FF_LIBS    = $(filter-out %/ilv_lane_FF.lib,$(FLOW_FAST_LIB_FILES))
 FLAT_TT_LIBS    = $(FLOW_TC_NLDM_LIB_FILES) $(FLOW_PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib
 FLAT_SESSION    = NETLISTS='$(FLAT_NETLISTS)' TOP=ilv_top TOP_SPEF=$(FLAT_TOP_SPEF) \
-                  PARTITION_SPEF='$(FLAT_PARTITIONS)'
+                  PARTITION_SPEF='$(FLAT_PARTITIONS)' LANE_CROSSING_PS=$(FLOW_LANE_CROSSING_PS)
 
 # Flat timing of every mode and corner against the top's own sign-off slack,
 # then insertion delay and skew by level in the functional modes. The top's
@@ -1443,6 +1489,10 @@ V2_SIGNOFF  = build/signoff/ilv_top_v2
 SPARE_SIGNOFF = build/signoff/ilv_top_spare
 MECO_SIGNOFF  = build/signoff/ilv_top_meco1
 REVB_SIGNOFF  = build/signoff/ilv_top_revb
+GRADE_SIGNOFF = build/signoff/ilv_top_1100
+
+# The grade's testbench runs at its own clocks
+GRADE_BENCH_CHECKS ?= check-mux-1100 check-workload-1100
 
 # Every check that applies to the lane, then those of the top once it is
 # routed, then each check on its faulty inputs. A failing check does not stop the others, and the lane's final
@@ -1574,7 +1624,7 @@ checks:
 	                check-lane-window-tree check-lane-window-routed check-clock-join "check-hold HOLD_BUFFER_LIMIT=300"; do \
 	    $(MAKE) --no-print-directory $$target DESIGN_CONFIG=flow/ilv_top_revb/config.mk || failures=$$((failures + 1)); \
 	  done; \
-	  for target in check-spares-revb check-congestion-revb check-spare-mapping-revb; do \
+	  for target in check-spares-revb check-congestion-revb check-spare-mapping-revb check-netlist check-netlist-sdf; do \
 	    $(MAKE) --no-print-directory $$target || failures=$$((failures + 1)); \
 	  done; \
 	  $(MAKE) --no-print-directory check-xstate DESIGN_CONFIG=flow/ilv_lane/config.mk XSTATE_PLUSARGS=+freeze_counters \
@@ -1590,6 +1640,44 @@ checks:
 	else \
 	  echo "FAIL revision B checks: build/ilv_top_revb/results/6_final.odb does not exist"; failures=$$((failures + 1)); \
 	fi; \
+	if [ -f build/ilv_lane_1100/results/6_final.odb ]; then \
+	  for target in check-scan check-util check-mux check-clocks check-spares "check-hold HOLD_BUFFER_LIMIT=755" \
+	                $(GRADE_LANE_CHECKS); do \
+	    $(MAKE) --no-print-directory $$target DESIGN_CONFIG=flow/ilv_lane_1100/config.mk \
+	      -o build/ilv_lane_1100/results/6_final.odb || failures=$$((failures + 1)); \
+	  done; \
+	else \
+	  echo "FAIL grade 1100 lane checks: build/ilv_lane_1100/results/6_final.odb does not exist"; failures=$$((failures + 1)); \
+	fi; \
+	if [ -f build/ilv_top_1100/results/6_final.odb ]; then \
+	  if [ ! -f $(GRADE_SIGNOFF)/report.json ] || [ build/ilv_top_1100/final.def -nt $(GRADE_SIGNOFF)/report.json ] \
+	     || [ build/ilv_top_1100/final.gds -nt $(GRADE_SIGNOFF)/report.json ]; then \
+	    echo "The grade 1100 top's sign-off run is missing or older than its layout, and is made again"; \
+	    mkdir -p build/signoff; signoff run signoff/ilv_top_1100.toml > build/signoff/ilv_top_1100.log 2>&1; \
+	    tail -1 build/signoff/ilv_top_1100.log; \
+	  fi; \
+	  for target in check-scan check-util check-flat check-congestion check-lane-window check-flat-hold \
+	                check-lane-window-tree check-lane-window-routed check-clock-join "check-hold HOLD_BUFFER_LIMIT=300" \
+	                $(GRADE_TOP_CHECKS); do \
+	    $(MAKE) --no-print-directory $$target DESIGN_CONFIG=flow/ilv_top_1100/config.mk || failures=$$((failures + 1)); \
+	  done; \
+	  for target in check-spares-revb check-congestion-revb check-spare-mapping-revb; do \
+	    $(MAKE) --no-print-directory $$target REVB_BUILD=build/ilv_top_1100 REVB_CONFIG=flow/ilv_top_1100/config.mk \
+	      || failures=$$((failures + 1)); \
+	  done; \
+	  $(MAKE) --no-print-directory check-xstate DESIGN_CONFIG=flow/ilv_lane/config.mk NETLIST=synth \
+	    XSTATE_PLUSARGS=+freeze_counters XSTATE_SYNTH="build/ilv_top_1100/synth.v build/ilv_lane_1100/synth.v" \
+	    XSTATE_DIR=$(CHECKS)/xstate_1100_synth || failures=$$((failures + 1)); \
+	  $(MAKE) --no-print-directory check-xstate DESIGN_CONFIG=flow/ilv_lane/config.mk NETLIST=final \
+	    XSTATE_PLUSARGS=+freeze_counters \
+	    XSTATE_SYNTH="build/ilv_top_1100/results/6_final.v build/ilv_lane_1100/results/6_final.v" \
+	    XSTATE_DIR=$(CHECKS)/xstate_1100_final || failures=$$((failures + 1)); \
+	  for target in $(GRADE_BENCH_CHECKS); do \
+	    $(MAKE) --no-print-directory $$target || failures=$$((failures + 1)); \
+	  done; \
+	else \
+	  echo "FAIL grade 1100 checks: build/ilv_top_1100/results/6_final.odb does not exist"; failures=$$((failures + 1)); \
+	fi; \
 	for target in check-read-edge check-read-edge-netlist check-read-edge-sdf check-write-count; do \
 	  $(MAKE) --no-print-directory $$target || failures=$$((failures + 1)); \
 	done; \
@@ -1602,5 +1690,7 @@ include power.mk
 # testbench cases
 include scripts/revb_spare_checks.mk
 include scripts/revb_timing_checks.mk
+include scripts/grade_checks.mk
 include tests/directed.mk
 include tests/netlist.mk
+include tests/grade_1100.mk

@@ -27,8 +27,12 @@ set_propagated_clock [all_clocks]
 # that the Makefile leaves out here. Flat, the lane constraints apply instead:
 # the clock mux OR passes one branch, and the FIFO and mux crossings between
 # the lane clocks and clk_core are bounded by one clk_core period, untimed
-# for hold.
+# for hold. A speed grade gives its own period.
 set mode $::env(MODE)
+set crossing_ps 1000
+if { [info exists ::env(LANE_CROSSING_PS)] && $::env(LANE_CROSSING_PS) ne "" } {
+  set crossing_ps $::env(LANE_CROSSING_PS)
+}
 foreach {instance spef} $::env(PARTITION_SPEF) {
   switch $mode {
     F1 { set_disable_timing -from B -to Y [get_cells $instance/u_clock_mux.u_or] }
@@ -38,7 +42,7 @@ foreach {instance spef} $::env(PARTITION_SPEF) {
 if { $mode ne "shift" } {
   foreach {from to} {clk_hb clk_core  clk_core clk_hb  clk_lb clk_core  clk_core clk_lb
                      clk_hb clk_lb    clk_lb clk_hb} {
-    set_max_delay 1000 -ignore_clock_latency -from [get_clocks $from] -to [get_clocks $to]
+    set_max_delay $crossing_ps -ignore_clock_latency -from [get_clocks $from] -to [get_clocks $to]
     set_false_path -hold -from [get_clocks $from] -to [get_clocks $to]
   }
 }
