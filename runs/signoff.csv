@@ -13,6 +13,20 @@ ilv_lane,setup_slack_ns,0.034532
 ilv_lane,synth_cells,11775
 ilv_lane,timed_endpoints,22201
 ilv_lane,wire_length_um,58260.9
+ilv_lane_1100,bench_frame_cycles,256
+ilv_lane_1100,cell_area_um2,2351.65
+ilv_lane_1100,core_area_um2,3519.32
+ilv_lane_1100,die_area_um2,3651.36
+ilv_lane_1100,excepted_endpoints,2098
+ilv_lane_1100,exceptions,46
+ilv_lane_1100,hold_slack_ns,0.003806
+ilv_lane_1100,max_delays_ns,0.9091
+ilv_lane_1100,period_ns,0.9091
+ilv_lane_1100,power_mw,5.60309
+ilv_lane_1100,setup_slack_ns,0.016668
+ilv_lane_1100,synth_cells,11721
+ilv_lane_1100,timed_endpoints,22201
+ilv_lane_1100,wire_length_um,60433.6
 ilv_lane_spare,bench_frame_cycles,256
 ilv_lane_spare,cell_area_um2,2355.36
 ilv_lane_spare,core_area_um2,3519.32
