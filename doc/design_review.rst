@@ -256,6 +256,35 @@ way.
 |        |                                      |            | states. Version 3 and its ID stay.   |                                    |
 +--------+--------------------------------------+------------+--------------------------------------+------------------------------------+
 
+The plan of release 2.1, speed grade 1100, was reviewed once against the
+requirements, the grade's locked limits and release 2.0. Its findings GR1
+to GR4 are listed below in the same way.
+
++--------+--------------------------------------+------------+--------------------------------------+------------------------------------+
+| ID     | Failing case                         | Severity   | Fix or outcome                       | Covered by                         |
++========+======================================+============+======================================+====================================+
+| GR1    | The lane's falling-edge dm capture   | high       | The grade assumes 150 to 450 ps:     | ``make check-lane-arrival`` on     |
+|        | fails hold at 990 MHz with the       |            | dm -400 ps minimum and 304.0 / 384.8 | the grade top and revision B; the  |
+|        | specification's assumed insertion    |            | ps maximum (Specification, section   | lane's sign-off at the grade; the  |
+|        | of 300 to 550 ps.                    |            | 17.3); the top's check holds the     | window 200 to 450 ps fails on      |
+|        |                                      |            | lane clock arrival inside it.        | revision B at FF                   |
++--------+--------------------------------------+------------+--------------------------------------+------------------------------------+
+| GR2    | Power caps of 1.1 times the base     | medium     | Both unchanged layouts measured at   | ``make gap-1100``; the goals of    |
+|        | leave nothing for the remedies.      |            | the grade's clocks and bench first   | both grade sign-off runs           |
+|        |                                      |            | (5.615 and 99.718 mW), caps 1.02     |                                    |
+|        |                                      |            | times them (5.73 and 101.72 mW).     |                                    |
++--------+--------------------------------------+------------+--------------------------------------+------------------------------------+
+| GR3    | The top's binding path was named as  | medium     | At the grade revision B reads +78.1  | ``make gap-1100`` (gap table by    |
+|        | the fec outputs.                     |            | ps on the read path and +98.1 ps on  | mode, corner, clock and class)     |
+|        |                                      |            | the fec outputs; no fec miss, so     |                                    |
+|        |                                      |            | the strip keeps its cap, s3 and s4.  |                                    |
++--------+--------------------------------------+------------+--------------------------------------+------------------------------------+
+| GR4    | The testbench fixes the lane clocks  | medium     | One bench patch makes the lane       | ``make check-mux-1100`` and        |
+|        | at 900 and 750 MHz.                  |            | clocks' half-periods run arguments   | ``check-workload-1100``; the       |
+|        |                                      |            | with the released defaults.          | grade's sign-off bench; a 504 ps   |
+|        |                                      |            |                                      | pulse fails the mux check          |
++--------+--------------------------------------+------------+--------------------------------------+------------------------------------+
+
 2. Status
 =========
 

@@ -656,23 +656,23 @@ assumption, and the top's power and IR drop are estimates.
 zero-delay simulations of the routed top with the lanes as their routed
 netlists, at TT. F1 takes the workload run, F2 the testbench's sustained F2
 run (skew_f2), and shift a shift through every chain. The SRAMs count at
-their Liberty power alone, without the assumed 5 mW. The figures of run
-spare_base are listed below in mW. ``make power`` was not run on revision
-B.
+their Liberty power alone, without the assumed 5 mW. The figures of runs
+spare_base and revb are listed below in mW.
 
-==================  ========  ========  ========
-Group               F1        F2        Shift
-==================  ========  ========  ========
-SRAMs (Liberty)     22.829    22.855    3.197
-Lanes (4, flat)     20.279    19.890    4.430
-Clock network       1.303     1.225     0.220
-Registers           2.451     2.211     0.465
-Hold buffers        0.011     0.010     0.012
-Other logic         4.071     3.657     0.569
-Total               50.944    49.847    8.893
-==================  ========  ========  ========
+==================  ==================  ==================  ==================
+Group               F1 (spare / revb)   F2 (spare / revb)   Shift (spare / revb)
+==================  ==================  ==================  ==================
+SRAMs (Liberty)     22.829 / 22.768     22.855 / 22.793     3.197 / 3.196
+Lanes (4, flat)     20.279 / 20.273     19.890 / 19.883     4.430 / 4.429
+Clock network       1.303 / 1.430       1.225 / 1.346       0.220 / 0.238
+Registers           2.451 / 2.473       2.211 / 2.230       0.465 / 0.469
+Hold buffers        0.011 / 0.002       0.010 / 0.002       0.012 / 0.009
+Other logic         4.071 / 4.093       3.657 / 3.674       0.569 / 0.569
+Total               50.944 / 51.039     49.847 / 49.928     8.893 / 8.910
+==================  ==================  ==================  ==================
 
-Each lane draws 4.875 to 5.175 mW in F1 and 4.936 to 4.999 mW in F2.
+On revision B each lane draws 4.889 to 5.164 mW in F1 and 4.949 to 4.988
+mW in F2 (spare_base 4.875 to 5.175 and 4.936 to 4.999 mW).
 Release 1.2's top gave 51.237 mW in F1, 50.150 mW in F2 and 8.969 mW in
 shift. The functional runs start every flop at 0 (section 9).
 

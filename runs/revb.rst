@@ -290,33 +290,83 @@ below, and wrote revision B's figures to ``runs/signoff.csv``. Excerpts:
 The release runs of all eight configurations are recorded in
 ``runs/release_2_0.rst``.
 
-9. Not checked or left open
----------------------------
+9. Measured after the release
+-----------------------------
+
+``make power`` ran on the layout of run revb as built, with the routed spare
+lane, and no stage was made again. Its activity runs passed (workload in F1
+and skew_f2 in F2 with 256-cycle frames, and a shift through all 20 chains).
+The power at TT is listed below in mW against run spare_base, with the SRAMs
+at their Liberty power alone.
+
+::
+
+   PASS power activity F1 test=workload
+   PASS power activity F2 test=skew_f2
+   PASS power activity shift
+   PASS scan shift: 20 chains, 17091 flops, 93 spare flops on no chain, 0 misses
+
+==================  ================  ================  ================
+Group               F1 (A / B)        F2 (A / B)        Shift (A / B)
+==================  ================  ================  ================
+SRAMs (Liberty)     22.829 / 22.768   22.855 / 22.793   3.197 / 3.196
+Lanes (4, flat)     20.279 / 20.273   19.890 / 19.883   4.430 / 4.429
+Clock network       1.303 / 1.430     1.225 / 1.346     0.220 / 0.238
+Registers           2.451 / 2.473     2.211 / 2.230     0.465 / 0.469
+Hold buffers        0.011 / 0.002     0.010 / 0.002     0.012 / 0.009
+Other logic         4.071 / 4.093     3.657 / 3.674     0.569 / 0.569
+Total               50.944 / 51.039   49.847 / 49.928   8.893 / 8.910
+==================  ================  ================  ================
+
+The top's own cells draw 7.998 mW in F1 against 7.836 mW. The hold buffer
+group counts 114 cells, because hold6429 and hold6430 lie on clock nets and
+count in the clock network. Each lane draws 4.889 to 5.164 mW in F1.
+
+The port budget means were read again from the sign-off of run revb and
+replace those of run spare_base in the Integration Notes, section 3.4. At SS
+clk_core's mean fell from 307.5 to 298.0 ps, clk_cfg's from 351.3 to
+310.0 ps and scan_clk's from 430.6 to 421.7 ps. The sign-off's reference
+registers lie at most 0.3 ps off these means.
+
+``make check-spares-revb`` now also judges the band clusters' spacing on
+their placed cells' centres. The cells snap to sites, so b3 and b4, planned
+30 um apart, stand 30.02 um apart as placed:
+
+::
+
+   PASS band clusters: 8 clusters of region band, centres within y 92.0 to 110.0 um, at most 30.0 um apart ...
+   FAIL band placed spacing: clusters b3 and b4 have placed centres 30.02 um apart, more than 30.0 um
+
+The layout and the limit stay, and this is a listed miss. The same rule
+passes on a copy of the DEF and spare list with b4's cells moved 0.1 um
+west (29.92 um), and fails on the spare top, which has no band clusters.
+
+The netlist runs' BENCH FAIL and the SDF run's timing check violations
+were traced after the release (run ``runs/netlist_sim.rst``). The unknown
+fec_data bits came from the kit's SRAM model, which ORs each write into an
+unknown array, and from the register file's synchronously reset flops
+while clk_cfg is stopped in reset. With the testbench's SRAM model and a
+known start for those flops, the workload ends BENCH PASS on revision B's
+routed netlists (``make check-netlist``).
+
+10. Not checked or left open
+----------------------------
 
 * The SRAM write monitor no longer compares the rows written into sets that
   a lane reset cuts off, so a wrong number of them would go unseen there.
-* The SDF run of the counter read annotated the fast corner at min values
-  on the F1 constraints only. It left 1,052 wire delays into lane pins out,
-  wrote 3,178 timing arcs that the timer had left out as zero, and its
-  timing checks reported 193 violations on 41 instances, most of them the
-  first stages of the lane FIFO pointer synchronizers, which were not
-  traced. The case checks FRAME_COUNT in run workload only.
-* Every netlist run in the project's own simulator ends with BENCH FAIL on
-  unknown fec_data bits from 800 ns on, on revision B's netlist and on the
-  spare top's alike, while the RTL and the sign-off's gate-level runs pass.
-  The cause was not traced, so the read-edge netlist cases judge only their
-  own reads.
+* The timed netlist runs at SS end BENCH FAIL, because the testbench samples
+  fec_* 500 ps after the clk_core edge at the pin while the outputs change
+  up to 568 ps after it (run netlist_sim).
 * Revision B's CTS result moved by up to 17 ps at the lane pins between
   trial layouts whose placements differed only in a few clusters. The tree
   of run revb needed no delay, and the balancing step was seen to act only
   in trials.
-* The band clusters are judged on their planned centres. b3 and b4 stand 30
-  um apart by plan, and their placed cells' centres 30.02 um.
+* The placed centres of band clusters b3 and b4 stand 30.02 um apart
+  against the 30 um rule, so ``make check-spares-revb`` fails on revision B.
 * Change (d) maps with 0.8 um to spare, and the mappings measure to the
   centroid of the registers served, so a gate may stand up to 53 um from
   one of them. (c) and (d) assume that the write decode and read select
   nets exist.
 * The routed setup repair swapped 219 cells to the low-threshold flavour,
   which raised power by about 0.01 mW on the trial runs.
-* ``make power`` was not run on revision B, and the port budget means of
-  the Integration Notes, section 3.4, were not read again.
+* Power was measured at the specification's clocks only.

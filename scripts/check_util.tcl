@@ -18,6 +18,7 @@ set cell_area      0.0
 set partition_area 0.0
 set cells          0
 set slvt           0
+set lvt            0
 set fill           0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
@@ -35,6 +36,8 @@ foreach inst [$block getInsts] {
     incr cells
     if { [string match *_SL [$master getName]] } {
       incr slvt
+    } elseif { [string match *_L [$master getName]] } {
+      incr lvt
     }
   }
 }
@@ -71,4 +74,6 @@ set verdict [expr { $slvt_pct <= $limit ? "PASS" : "FAIL" }]
 incr failures [expr { $slvt_pct > $limit }]
 puts [format "%-4s SLVT share  %-9s %5.1f%%  (%d of %d cells, limit %s%%)" \
         $verdict $stage $slvt_pct $slvt $cells $limit]
+puts [format "INFO LVT share   %-9s %5.1f%%  (%d of %d cells)" \
+        $stage [expr { 100.0 * $lvt / $cells }] $lvt $cells]
 exit [expr { $failures ? 1 : 0 }]
