@@ -917,6 +917,11 @@ ci:
 	signoff run signoff/ilv_top_meco1.toml --only lock,design,bench,mutants,coverage --out build/signoff/ci_ilv_top_meco1
 	$(MAKE) eco-source DESIGN_CONFIG=flow/ilv_top_revb/config.mk
 	signoff run signoff/ilv_top_revb.toml --only lock,design --out build/signoff/ci_ilv_top_revb
+	$(MAKE) eco-source DESIGN_CONFIG=flow/ilv_lane_1100/config.mk
+	signoff run signoff/ilv_lane_1100.toml --only lock,design,bench --out build/signoff/ci_ilv_lane_1100
+	$(MAKE) eco-source DESIGN_CONFIG=flow/ilv_top_1100/config.mk
+	signoff run signoff/ilv_top_1100.toml --only lock,design,bench --out build/signoff/ci_ilv_top_1100
+	$(MAKE) check-workload-1100
 	$(MAKE) check-counters check-freeze-mutants check-read-edge check-write-count
 	$(MAKE) ci-place equiv check-floorplan early DESIGN_CONFIG=flow/ilv_lane/config.mk
 	$(MAKE) final gds views DESIGN_CONFIG=flow/ilv_lane/config.mk

@@ -55,6 +55,20 @@ ilv_top,setup_slack_ns,0.167509
 ilv_top,synth_cells,8955
 ilv_top,timed_endpoints,24111
 ilv_top,wire_length_um,267175
+ilv_top_1100,bench_frame_cycles,256
+ilv_top_1100,cell_area_um2,2113.62
+ilv_top_1100,core_area_um2,37652.1
+ilv_top_1100,die_area_um2,38576.8
+ilv_top_1100,excepted_endpoints,1300
+ilv_top_1100,exceptions,44
+ilv_top_1100,hold_slack_ns,0.00739
+ilv_top_1100,max_delays_ns,0.9091
+ilv_top_1100,period_ns,0.9091
+ilv_top_1100,power_mw,99.6347
+ilv_top_1100,setup_slack_ns,0.107048
+ilv_top_1100,synth_cells,9135
+ilv_top_1100,timed_endpoints,24117
+ilv_top_1100,wire_length_um,267004
 ilv_top_eco1,bench_frame_cycles,256
 ilv_top_eco1,cell_area_um2,2157.01
 ilv_top_eco1,core_area_um2,37652.1

@@ -35,3 +35,7 @@ export LANE_PIN_FILE        = $(ILV_ROOT)/build/ilv_lane_spare/results/3_2_place
 export SHIFT_HOLD_SDC = $(ILV_ROOT)/constraints/ilv_lane_1100_shift.sdc
 export ECO_HOLD_SDCS  = $(ILV_ROOT)/constraints/ilv_lane_1100_f1.sdc $(ILV_ROOT)/constraints/ilv_lane_1100_f2.sdc \
                         $(ILV_ROOT)/constraints/ilv_lane_1100_shift.sdc
+
+# The routed hold repair prints the router's overflow table of each of its
+# reroutes, which the lane's congestion check reads
+export ECO_TCL = $(ILV_ROOT)/flow/ilv_top_revb/eco_hold.tcl

@@ -23,6 +23,9 @@ export LANE_BUILD     = build/ilv_lane_1100
 ILV_LANE_VIEWS        = $(ILV_ROOT)/$(LANE_BUILD)/views_v2
 export ADDITIONAL_GDS = $(ILV_ROOT)/$(LANE_BUILD)/final.gds
 
+# Flat timing bounds the lanes' crossings by the grade's core period
+export LANE_CROSSING_PS = 909.1
+
 # The grade lane's shift windows, which the top's clock check holds
 export LANE_WINDOW_SDC = $(ILV_ROOT)/constraints/ilv_lane_1100_shift.sdc
 
