@@ -688,8 +688,9 @@ gap-1100:
 # Sign-off of every level and release
 # ----------------------------------------------------------------------------
 # The releases up to 1.2 stand on the first lane, those from 1.3 on the
-# spare lane and speed grade 1100 on its own lane, so the three lines are
-# laid out side by side. Each line's calls name a design of their own, so
+# spare lane and speed grade 1100 on its own lane, so the first line and
+# the spare lane are laid out side by side, and then the spare tops beside
+# the grade. Each line's calls name a design of their own, so
 # that no two write one flow settings file at once. Every top's check of
 # levels reads its lane's sign-off run, so the lanes are signed off first,
 # then the seven tops, at most SIGNOFF_JOBS at once. SIGNOFF_FLAGS is given
@@ -701,7 +702,7 @@ SIGNOFF_JOBS  ?= 3
 SIGNOFF_LANES  = ilv_lane ilv_lane_spare ilv_lane_1100
 SIGNOFF_TOPS   = ilv_top ilv_top_eco1 ilv_top_v2 ilv_top_spare ilv_top_meco1 ilv_top_revb ilv_top_1100
 
-.PHONY: signoff-first-layouts signoff-spare-layouts signoff-grade-layouts signoff-1100
+.PHONY: signoff-first-layouts signoff-spare-layouts signoff-spare-tops signoff-grade-layouts signoff-1100
 signoff-first-layouts:
 	$(MAKE) -j1 final gds views views-v2 DESIGN_CONFIG=flow/ilv_lane/config.mk
 	$(MAKE) -j1 final gds views DESIGN_CONFIG=flow/ilv_top/config.mk
@@ -710,16 +711,21 @@ signoff-first-layouts:
 
 signoff-spare-layouts:
 	$(MAKE) -j1 final gds views views-v2 DESIGN_CONFIG=flow/ilv_lane_spare/config.mk
+	$(MAKE) -j2 signoff-spare-tops signoff-grade-layouts DESIGN_CONFIG=flow/ilv_top_revb/config.mk
+
+signoff-spare-tops:
 	$(MAKE) -j1 synth final gds views DESIGN_CONFIG=flow/ilv_top_spare/config.mk
 	$(MAKE) -j1 synth final gds views meco-spares meco-picture DESIGN_CONFIG=flow/ilv_top_meco1/config.mk
 	$(MAKE) -j1 synth final gds views spare-picture DESIGN_CONFIG=flow/ilv_top_revb/config.mk
 
+# The grade lane takes its pins from the spare lane's placement, so it
+# starts once the spare lane is laid out
 signoff-grade-layouts:
 	$(MAKE) -j1 final gds views views-v2 DESIGN_CONFIG=flow/ilv_lane_1100/config.mk
 	$(MAKE) -j1 synth final gds views spare-picture DESIGN_CONFIG=flow/ilv_top_1100/config.mk
 
 signoff:
-	$(MAKE) -j3 signoff-first-layouts signoff-spare-layouts signoff-grade-layouts DESIGN_CONFIG=flow/ilv_lane_spare/config.mk
+	$(MAKE) -j2 signoff-first-layouts signoff-spare-layouts DESIGN_CONFIG=flow/ilv_lane_spare/config.mk
 	mkdir -p build/signoff
 	status=0; for group in "$(SIGNOFF_LANES)" "$(SIGNOFF_TOPS)"; do \
 	  printf '%s\n' $$group | xargs -P $(SIGNOFF_JOBS) -I CONFIG sh -c \
