@@ -1095,7 +1095,7 @@ FLAT_BOUNDARY          = $(filter %/views_v2/ilv_lane.lef,$(FLAT_LANE_VIEW))
 # The terms that the views cannot express belong to the lane layout whose
 # views the top stands on, and were measured for each, and again on
 # revision B, whose trees reach the lane pins differently
-BOUNDARY_TERMS ?= $(if $(filter ilv_top_revb,$(DESIGN)),tests/boundary_terms_revb.txt,$(if $(filter build/ilv_lane_spare,$(LANE_BUILD)),tests/boundary_terms_spare.txt,tests/boundary_terms.txt))
+BOUNDARY_TERMS ?= $(if $(filter ilv_top_1100,$(DESIGN)),tests/boundary_terms_1100.txt,$(if $(filter ilv_top_revb,$(DESIGN)),tests/boundary_terms_revb.txt,$(if $(filter build/ilv_lane_spare,$(LANE_BUILD)),tests/boundary_terms_spare.txt,tests/boundary_terms.txt)))
 FLAT_SHIFT_VIEW_LINES  = $(if $(FLAT_BOUNDARY),0,1)
 
 check-flat: scripts/flat_load.tcl scripts/flat_timing.tcl scripts/flat_sdc.py flow/common/check_clocks.tcl
@@ -1501,6 +1501,7 @@ SPARE_SIGNOFF = build/signoff/ilv_top_spare
 MECO_SIGNOFF  = build/signoff/ilv_top_meco1
 REVB_SIGNOFF  = build/signoff/ilv_top_revb
 GRADE_SIGNOFF = build/signoff/ilv_top_1100
+SOCKET_1100   = build/signoff/ilv_top_1100_socket
 
 # The grade's testbench runs at its own clocks
 GRADE_BENCH_CHECKS ?= check-mux-1100 check-workload-1100
@@ -1666,6 +1667,11 @@ checks:
 	    echo "The grade 1100 top's sign-off run is missing or older than its layout, and is made again"; \
 	    mkdir -p build/signoff; signoff run signoff/ilv_top_1100.toml > build/signoff/ilv_top_1100.log 2>&1; \
 	    tail -1 build/signoff/ilv_top_1100.log; \
+	  fi; \
+	  if [ ! -f $(SOCKET_1100)/report.json ] || [ build/ilv_top_1100/final.def -nt $(SOCKET_1100)/report.json ]; then \
+	    echo "The grade 1100 top's timing at 1.0 GHz is missing or older than its layout, and is made again"; \
+	    signoff run signoff/gap/ilv_top_1100_socket.toml --only timing --out $(SOCKET_1100) \
+	      > build/signoff/ilv_top_1100_socket.log 2>&1; tail -1 build/signoff/ilv_top_1100_socket.log; \
 	  fi; \
 	  for target in check-scan check-util check-flat check-congestion check-lane-window check-flat-hold \
 	                check-lane-window-tree check-lane-window-routed check-clock-join "check-hold HOLD_BUFFER_LIMIT=300" \

@@ -19,8 +19,7 @@ gds   = "build/ilv_top_1100/final.gds"
 
 # The grade's routed top on the grade lane's views, timed at the
 # specification's constraints and clocks, as revision B is signed off. Run
-# with --only timing. The lane has no sign-off run of its own at the grade
-# yet, so the lane report is the spare lane's.
+# with --only timing (make check-socket).
 
 # ============================================================================
 # Modes
@@ -50,7 +49,7 @@ name   = "ilv_lane"
 lef    = "build/ilv_lane_1100/views_v2/ilv_lane.lef"
 gds    = "build/ilv_lane_1100/final.gds"
 lib    = { slow = "build/ilv_lane_1100/views_v2/ilv_lane_SS.lib", typical = "build/ilv_lane_1100/views_v2/ilv_lane_TT.lib", fast = "build/ilv_lane_1100/views_v2/ilv_lane_FF.lib" }
-report = "build/signoff/ilv_lane_spare/report.json"
+report = "build/signoff/ilv_lane_1100/report.json"
 
 # ============================================================================
 # Crossings
