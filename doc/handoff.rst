@@ -61,6 +61,19 @@ rules, so its three corners give the same file and one file serves them all.
 Where the corners differ, one file per corner is written instead
 (``LEVEL_CORNER.spef.gz``).
 
+
+Release 2.1 hands off speed grade 1100 beside release 2.0. ``make
+handoff-1100`` writes the grade's lane (``ilv_lane_1100``, signed off with
+``signoff/ilv_lane_1100.toml``, its second views) and top
+(``ilv_top_1100``, ``signoff/ilv_top_1100.toml``) to
+``build/handoff_1100/LEVEL/`` in the same files and under the same cell
+names, with ``MANIFEST.txt`` of its own, and times them in
+``build/handoff_check_1100/``. The grade's mode constraints are
+``constraints/ilv_lane_1100_*.sdc`` and ``constraints/ilv_top_1100_*.sdc``,
+and its shift constraints ``ilv_lane_1100_shift.sdc`` and
+``ilv_top_1100_shift.sdc``. The grade's integration notes are the
+Jepara-ILV Integration Notes, section 11.
+
 2. Constraints
 ==============
 

@@ -912,3 +912,106 @@ the windows of section 3.5 and take them from the corner of the cell
 libraries loaded (Jepara-ILV Hand-off, section 2). In release 1.2 the
 lane's LEF, GDS, netlist and parasitics were those of release 1.0, and the
 top's those of run v2_hold_recovery.
+
+
+11. Speed grade 1100
+====================
+
+A grade 1100 part is the same block closed at clk_core 1.1 GHz, clk_cfg
+550 MHz, clk_hb 990 MHz and clk_lb 825 MHz (Jepara-ILV Interface, section
+10, and Specification, section 17). Its lane ``ilv_lane_1100`` has the spare
+lane's outline, pins and pin order, and its top ``ilv_top_1100`` has revision
+B's, so it is placed as revision B is (section 2), with the same supply
+pins, obstructions and layers. Its views come from ``make handoff-1100``
+(Jepara-ILV Hand-off, section 1), and the chip integrates it on its own
+mode constraints, ``constraints/ilv_top_1100_f1.sdc``, ``_f2.sdc`` and
+``_shift.sdc``.
+
+11.1 Clocks
+-----------
+
+The lane clocks must reach the lanes' registers 150 to 450 ps after the
+top's clk_hb and clk_lb pins, which the lane's dm budgets assume. Flat
+timing of the grade's routed top with its lanes (``make
+check-lane-arrival``) gives the arrivals below, with the mode's 5% derates
+(early to late) and without them (insertion).
+
+======  ======================  ======================  ======================
+Mode    SS (early to late)      TT                      FF
+======  ======================  ======================  ======================
+F1      292.1 to 363.3 ps       211.1 to 263.6 ps       164.3 to 209.0 ps
+F2      296.0 to 365.9 ps       214.0 to 265.2 ps       166.6 to 210.2 ps
+======  ======================  ======================  ======================
+
+Without derates the insertion is 184.4 to 200.2 ps at FF and 327.5 to
+348.5 ps at SS. In shift the register file's clock takes 2 delay buffers on
+its test mux's scan_clk input, which the functional clocks never pass. The
+divider's output joins the clk_core tree one level below the core test
+mux, and clk_cfg arrives 0.8 ps (SS) and 15.0 ps (FF) ahead of
+the event counters on the routed top (``make check-clock-join``).
+
+11.2 Port timing
+----------------
+
+The grade's budgets are those of the Interface, section 10, counted from
+the same references as in section 4. The worst slack of each port group in
+the grade top's sign-off run is listed below.
+
+===========================  ======  ==================  ==================
+Ports                        Mode    Setup (ps)          Hold (ps)
+===========================  ======  ==================  ==================
+dmN_* (est.)                 F1      +198.9 (FF)         +194.0 (SS)
+dmN_* (est.)                 F2      +210.7 (FF)         +293.1 (SS)
+fec_*                        F1, F2  +107.0 (SS)         +24.5 (FF)
+s_axi_* inputs               F1, F2  +371.4 (SS)         +29.3 (FF)
+s_axi_* outputs, cfg_irq     F1, F2  +389.9 (SS)         +47.9 (FF)
+reset inputs (0.909 ns)      F1, F2  +638.3 (SS)         none (asynchronous)
+scan_in                      shift   +5,514.7 (SS)       +17.3 (FF)
+scan_out                     shift   +5,495.1 (SS)       +44.1 (FF)
+===========================  ======  ==================  ==================
+
+The grade's worst setup slack, +107.0 ps at SS, lies at the fec outputs.
+
+11.3 In a 1.0 GHz socket
+------------------------
+
+A grade 1100 part may stand in a 1.0 GHz socket. Its routed top with its
+lanes was timed at the specification's constraints (section 4) in every
+mode, on the lanes' views by the sign-off's timing checks
+(``signoff/gap/ilv_top_1100_socket.toml``) and flat with the lanes' own
+1.0 GHz constraints (``make check-socket``). Every figure is at or above 0,
+as listed below in ps (setup / hold).
+
+======  ===============================  ===============================
+Mode    Views, SS / TT / FF              Flat, SS / FF
+======  ===============================  ===============================
+F1      +197.9 / +38.8, +239.0 / +19.8,  +162.2 / +22.8, +207.2 / +5.1
+        +209.0 / +7.4
+F2      +197.9 / +38.8, +253.2 / +19.8,  +171.1 / +22.8, +220.9 / +5.1
+        +222.6 / +7.4
+shift   +729.2 / +38.8, +824.8 / +19.8,  +601.3 / +22.1, +806.3 / +4.8
+        +878.6 / +7.4
+======  ===============================  ===============================
+
+The flat hold of +4.8 ps in shift at FF lies inside a lane (a row packer
+path), where the lane's own sign-off keeps +3.8 ps. The dm margins grow
+with the longer half period, and the lanes' clock arrival stays inside the
+150 to 450 ps that the grade assumes, so the grade's lane budgets also hold
+at 1.0 GHz.
+
+11.4 Power
+----------
+
+The grade lane draws 5.6031 mW and the grade top 99.635 mW (est.) on the
+workload at 990 MHz with clk_core at 1.1 GHz at TT, from their sign-off
+runs, with each SRAM counted at 5.5 mW. The static IR drop stays inside the
+1% and 2% shares of section 7.3 in both sign-off runs.
+
+11.5 Spares
+-----------
+
+Both levels keep the spare plan of section 2.6, and the grade's spare lists
+are handed off beside its views. On the grade's placement the dry mappings
+of the likely changes (c) and (d) each leave one gate 33.2 and 33.3 um from
+the nearest free AND-capable spare, against the 30 um rule, so those two
+changes would need a longer wire there (``runs/grade_1100.rst``).

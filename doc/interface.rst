@@ -543,3 +543,55 @@ resource is listed below.
 
 Where a case is not listed, the requests use different resources and their
 order is free.
+
+10. Speed grade 1100
+====================
+
+Speed grade 1100 is a faster bin of the same block. Its ports, registers,
+resets and the cycle behaviour at its ports are those of sections 2 to 9,
+and only its clocks and port timing differ. Its clocks are listed below.
+
+==========  ===========  ==========  ======  =============================================
+Clock       Frequency    Period      Modes   Relation
+==========  ===========  ==========  ======  =============================================
+clk_core    1.1 GHz      909.1 ps    F1, F2  reference of the core
+clk_cfg     550 MHz      1,818.2 ps  F1, F2  clk_core / 2 from the on-block divider,
+                                             forwarded at cfg_clk_o
+clk_hb      990 MHz      1,010.1 ps  F1      asynchronous to clk_core, clk_cfg and clk_lb
+clk_lb      825 MHz      1,212.1 ps  F2      asynchronous to clk_core, clk_cfg and clk_hb
+scan_clk    100 MHz      10.0 ns     shift   clocks every register in shift
+==========  ===========  ==========  ======  =============================================
+
+Setup uncertainty is 30 ps (40 ps on clk_lb) and hold uncertainty 10 ps, as
+at the specification's clocks. The grade's port timing is listed below, in
+the form of section 4 and counted from the same references.
+
++--------------------------+--------+-----------+-------------------+-------------------+
+| Ports                    | Mode   | Clock     | Input delay       | Output delay      |
++==========================+========+===========+===================+===================+
+| dmN_valid, dmN_count,    | F1     | clk_hb    | 0.050 / 0.4040 ns |                   |
+| dmN_data                 |        |           |                   |                   |
++--------------------------+--------+-----------+-------------------+-------------------+
+| dmN_valid, dmN_count,    | F2     | clk_lb    | 0.050 / 0.4848 ns |                   |
+| dmN_data                 |        |           |                   |                   |
++--------------------------+--------+-----------+-------------------+-------------------+
+| fec_valid, fec_first,    | F1, F2 | clk_core  |                   | -0.030 / 0.500 ns |
+| fec_last, fec_data       |        |           |                   |                   |
++--------------------------+--------+-----------+-------------------+-------------------+
+| s_axi_* inputs           | F1, F2 | cfg_clk_o | 0 / 1.1 ns        |                   |
++--------------------------+--------+-----------+-------------------+-------------------+
+| s_axi_* outputs, cfg_irq | F1, F2 | cfg_clk_o |                   | 0 / 1.1 ns        |
++--------------------------+--------+-----------+-------------------+-------------------+
+| core_rst_n, cfg_rst_n,   | F1, F2 | none      | asynchronous,     |                   |
+| lane_rst_n               |        |           | 0.909 ns to the   |                   |
+|                          |        |           | synchronizers     |                   |
++--------------------------+--------+-----------+-------------------+-------------------+
+| every port               | shift  | scan_clk  | 0 / 4.0 ns        | 0 / 4.0 ns        |
++--------------------------+--------+-----------+-------------------+-------------------+
+
+The dm window still runs from 50 ps to 40% of the lane period after the
+lane clock's rising edge at the top's pin. The decoder's 500 ps setup and
+30 ps hold and the AXI master's 1.1 ns are the neighbours' own figures and
+do not scale, so they take a larger share of the shorter periods. Drivers,
+loads and the reset pulse width are as in section 4. The lane's budgets at
+the grade are derived in the Jepara-ILV Specification, section 17.3.

@@ -1884,3 +1884,337 @@ buffers and the setup repair. The tree stage repairs setup to the flow's
 windows, which then took 355 hold buffers. Setup is therefore repaired to
 170 ps once more on the extracted wires of the detailed route, with the
 tree as built, and the nets of each changed cell are routed again.
+
+17. Speed grade 1100
+====================
+
+Speed grade 1100 is a faster bin of the block, for a transponder that runs
+its front end and its decoder 10% faster. Every functional clock is 10%
+above the specification's, and the clock, mode and port names are
+unchanged. The grade is laid out as the configurations
+``ilv_lane_1100`` and ``ilv_top_1100`` of the modules ``ilv_lane`` and
+``ilv_top``. Its sources are those of revision B, rtl/ with
+``eco/counter_clear.patch`` and ``eco/freeze_counters.patch`` applied in
+that order (version 3, ID 0x494C5603). The released configurations stay
+buildable and signed off, and the hand-off delivers the grade's views and
+per-mode constraints beside revision B's.
+
+17.1 Clocks
+-----------
+
+The grade's clocks are listed below against the specification's. Its mode
+constraints are ``constraints/ilv_lane_1100_{f1,f2,shift}.sdc`` and
+``constraints/ilv_top_1100_{f1,f2,shift}.sdc``.
+
+==========  ===================  ==========================  ===========
+Clock       Specification        Grade 1100                  Modes
+==========  ===================  ==========================  ===========
+clk_core    1.0 GHz, 1,000 ps    1.1 GHz, 909.1 ps           F1, F2
+clk_cfg     500 MHz, 2,000 ps    550 MHz, 1,818.2 ps         F1, F2
+clk_hb      900 MHz, 1,111.1 ps  990 MHz, 1,010.1 ps         F1
+clk_lb      750 MHz, 1,333.3 ps  825 MHz, 1,212.1 ps         F2
+scan_clk    100 MHz, 10.0 ns     100 MHz, 10.0 ns            shift
+==========  ===================  ==========================  ===========
+
+clk_cfg is still clk_core divided by two in the on-block divider (section
+2.3). The uncertainty stays 30 ps for setup (40 ps on clk_lb) and 10 ps for
+hold.
+
+The lane clocks keep their ratio to clk_core, 0.9 in F1 and 0.75 in F2, so
+every figure that the design counts in cycles holds unchanged. The pointer
+round trip of section 4 takes 5.76 ns in F1 and 6.36 ns in F2, which at
+0.99 and 0.825 rows per ns is again 5.7 and 5.25 rows. The FIFO depth of 12
+and the 4 rows of residual skew that it absorbs therefore stand as derived
+in section 4. The figures below also stay in cycles and shrink in time.
+
+=====================================  =====================  ===========  ==========
+Figure                                 Cycles                 1.0 GHz      Grade 1100
+=====================================  =====================  ===========  ==========
+alignment window                       11 clk_core            11.0 ns      10.0 ns
+frame read out                         256 clk_core, one      256.0 ns     232.7 ns
+                                       beat each
+swap to the first output beat          at most 6 clk_core     6.0 ns       5.45 ns
+lane clock mux switch, F1 to F2        3 old and 3 new lane   7.33 ns      6.67 ns
+                                       clock cycles
+=====================================  =====================  ===========  ==========
+
+17.2 Limits at the ports
+------------------------
+
+The neighbours' figures at the ports are given in time, not in cycles.
+The demapper's data is valid from 50 ps to 40% of the lane period after its
+edge, which is 404.0 ps in F1 and 484.8 ps in F2. Its stable part, 0.6 of
+the period plus 50 ps, shrinks from 716.7 to 656.1 ps in F1 and from 850.0
+to 777.3 ps in F2. The decoder still needs 500 ps of setup and 30 ps of
+hold at the fec pins, and the AXI master still takes 1.1 ns of input and
+output delay. The fec and AXI paths therefore lose the whole 10% of their
+period, as listed below. The Jepara-ILV Interface, section 10, gives the
+grade's port timing.
+
+===========================  ========================  ===========  ==========
+Ports                        Time left to the block    1.0 GHz      Grade 1100
+===========================  ========================  ===========  ==========
+fec outputs                  clk_core period less      500.0 ps     409.1 ps
+                             500 ps
+AXI inputs and outputs       clk_cfg period less       900.0 ps     718.2 ps
+                             1.1 ns
+===========================  ========================  ===========  ==========
+
+Every bound that section 12 sets at one clk_core period (crossings,
+quasi-static configuration, ports of the other mode and resets) is 909.1 ps
+at both levels. For
+static IR drop each SRAM is taken to draw 5.5 mW, the specification's
+5 mW scaled with the clock, which makes 44 mW for the eight. The drop is
+still shared as 1% in the lane and 2% at the top (section 9).
+
+The read path of section 5.4 keeps one clk_core cycle. With the SRAM's
+240 ps, the 30 ps uncertainty and the SRAM clocked 60 ps early, 699.1 ps
+remain for the set select, the rotation, the wire and the register setup,
+where the specification's period left 790 ps (estimate, typical-only SRAM
+model).
+
+17.3 Lane port budgets
+----------------------
+
+The lane's budgets are derived again at the grade's periods, in the same
+way as in section 7. The dm minimum cannot keep the assumed insertion of
+300 to 550 ps. L0 captures on the falling edge, so the hold margin before
+the path's own delay is the minimum input delay plus T/2 less 10 ps. With
+-500 ps that is -4.95 ps in F1 at 1,010.1 ps, where it was +45.6 ps at
+1,111.1 ps. The spare lane's worst F1 hold at SS, +11.4 ps at dm_data[91]
+in its sign-off on run spare_base, would fall to about -39 ps. In that
+sign-off every one of the 199 dm inputs holds by less than the 50.5 ps
+lost, at SS, TT and FF alike, so each would need repair, and with the
+spare lane's 569 hold buffers that passes the lane's cap of 755.
+
+The grade therefore assumes that the lane clock reaches the lane's
+registers 150 to 450 ps after the top's clk_hb or clk_lb pin. Revision B
+measured 184.0 to 200.6 ps at FF and 326.4 to 353.0 ps at SS (Jepara-ILV
+Integration Notes, section 3.4), which keeps 34.0 ps above the early end
+and 97.0 ps below the late end. The input delays follow below.
+
+=====================  ===================  ==========  ==========
+Input delay            Derivation           F1          F2
+=====================  ===================  ==========  ==========
+maximum                0.4 T + 50 - 150     304.0 ps    384.8 ps
+minimum                50 + 0 - 450         -400.0 ps   -400.0 ps
+=====================  ===================  ==========  ==========
+
+T is the lane period (1,010.1 ps in F1 and 1,212.1 ps in F2). The margins
+of the falling-edge capture before the path's own delay are computed below.
+
+=========  ==============================  ================================  ================================
+Margin     Derivation                      F1                                F2
+=========  ==============================  ================================  ================================
+setup      T/2 - maximum - uncertainty     505.1 - 304.0 - 30 = 171.0 ps     606.1 - 384.8 - 40 = 181.2 ps
+hold       minimum + T/2 - uncertainty     -400.0 + 505.1 - 10 = 95.1 ps     -400.0 + 606.1 - 10 = 196.1 ps
+=========  ==============================  ================================  ================================
+
+The figures are computed from unrounded periods. On the same path the
+spare lane's F1 hold at SS becomes about +60.9 ps (estimate), which is
++11.4 ps plus the 100 ps of the higher minimum, less the 50.5 ps of the
+shorter half period.
+
+The top's clock check must hold the arrival of every lane clock at the
+lane's registers inside 150 to 450 ps at SS, TT and FF. This is tighter
+than the 600 ps insertion target of section 8, which stays.
+
+The row and row_pop budgets keep the specification's shares of the
+clk_core period. R0 keeps 0.2 of the period (181.8 ps) to the pin, so the
+row outputs get an output delay of 0.8 x 909.1 = 727.3 ps. row_pop reaches
+the lane pin at 0.6 of the period, an input delay of 545.5 ps, and leaves
+363.6 ps less 30 ps of uncertainty to reach the R0 load enables and the
+read pointer. The lane's grade budgets are summarized below.
+
++------------------------+----------+--------------------------+---------------------+
+| Lane port              | Clock    | Setup budget             | Hold budget         |
++========================+==========+==========================+=====================+
+| dm_valid, dm_count,    | lane,    | input 304.0 ps (F1),     | input -400.0 ps     |
+| dm_data                | falling  | 384.8 ps (F2)            |                     |
+|                        | edge     |                          |                     |
++------------------------+----------+--------------------------+---------------------+
+| row_valid, row_first,  | clk_core | output 727.3 ps          | output 0 ps         |
+| row_data               |          |                          |                     |
++------------------------+----------+--------------------------+---------------------+
+| row_pop                | clk_core | input 545.5 ps           | input 0 ps          |
++------------------------+----------+--------------------------+---------------------+
+| cfg_*                  | none     | 909.1 ps from the pin    | none (crossing)     |
++------------------------+----------+--------------------------+---------------------+
+| sts_*                  | none     | 909.1 ps to the pin      | none (crossing)     |
++------------------------+----------+--------------------------+---------------------+
+| lane_rst_n, core_rst_n | none     | 909.1 ps from the pin    | none (asynchronous) |
++------------------------+----------+--------------------------+---------------------+
+
+17.4 Footprint and spares
+-------------------------
+
+A grade 1100 part must fit wherever revision B was placed, and its lanes
+must fit the same slots. The sign-off configurations hold the items below
+against the routed databases that the grade replaces.
+
+=========  ========================  ==============================================
+Level      Held against              Items
+=========  ========================  ==============================================
+lane       the spare lane            ports, pins, pin order and outline (die
+                                     49.356 x 73.98 um)
+top        revision B                ports, pins, pin order and outline (die
+                                     206.172 x 187.11 um)
+=========  ========================  ==============================================
+
+The spare plan of both levels is kept with the kit's RVT spares: the lane's
+six clusters (section 14.4), the top's grid and pool (section 14.5), the
+band clusters and positions of revision B (section 16.2), and every reach
+rule. The dry mappings of the likely changes (section 16.3) are run again
+on the grade's routed top. The south strip keeps its 35% density cap and
+the positions of s3 and s4 (section 16.4). The fec output registers are
+moved into the strip only if the grade's own timing shows a fec miss,
+because about 81 fec flops there would take the strip back to revision A's
+density, which overflowed.
+
+17.5 Timing closure
+-------------------
+
+The work starts from the released layouts. The spare lane and revision B
+are timed as they stand at the grade's constraints, in every mode at SS and
+FF, and the gap is listed by clock and path class with the worst paths
+read. The worst setup slack at SS of the main classes is listed below,
+from the sign-off of run spare_base (lane) and run revb (top), with a
+linear estimate at the grade that subtracts the time each class loses
+(sections 17.2 and 17.3), and the figure measured on the unchanged layouts
+at the grade's constraints (``make gap-1100``).
+
+=====  ================================  ==========  ============  ================
+Level  Path class                        Released    Grade (est.)  Grade (measured)
+=====  ================================  ==========  ============  ================
+lane   row outputs, R0 to the pin        +37.0 ps    +18.8 ps      +18.8 ps
+lane   row_pop into the read pointer     +70.3 ps    +33.9 ps      +33.9 ps
+lane   dm inputs, F1                     +201.9 ps   +41.7 ps      +41.8 ps
+lane   lane clock registers, F1          +173.4 ps   +72.4 ps      +72.5 ps
+top    read path, set select to the      +169.0 ps   +78.1 ps      +78.1 ps
+       read rotate's data registers
+top    fec outputs                       +189.0 ps   +98.1 ps      +98.1 ps
+top    AXI outputs and cfg_irq           +487.5 ps   +305.7 ps     +305.7 ps
+=====  ================================  ==========  ============  ================
+
+The row paths lose only 18.2 and 36.4 ps, because their budgets scale with
+the period. At the top the one-cycle read path binds, and the remedies
+below are judged on it first.
+
+Each failing path is closed by the first remedy of the list below that
+closes it, and a later remedy is taken only where the earlier ones have
+been tried on that path.
+
+1. Placement that shortens the long wires of the path.
+2. A smaller fan-out on the read sequencer's set select.
+3. Lower latency of the clock tree at the path's capture registers, as far
+   as the skew limits of 80 ps per domain and 100 ps across the hierarchy
+   and the SRAMs' input hold allow.
+4. Sizing and the kit's low-threshold flavours. SLVT cells must stay at
+   most 35% of each level's cells by count, and the LVT and SLVT shares of
+   each level are measured and listed in its run record.
+5. An RTL change. Its reason must be a failing path that the
+   implementation cannot close. It is written as a third patch, applied to
+   a copy after the two version patches, and rtl/ and the released patches
+   stay as they are. The cycle behaviour at the ports (Jepara-ILV
+   Interface) is kept, so any added latency lies inside a lane ahead of its
+   FIFO or is recovered inside the top.
+
+The lane is laid out first, since its shift windows bind the top's tree.
+Its windows are measured again on its routed layout as in section 14.8, and
+the top's tree holds them at the tree stage and routed, with the tree-stage
+targets of section 16.5 taken in the same proportion to the new windows.
+
+17.6 Targets
+------------
+
+The grade's targets are listed below. Setup, flat timing and the lane clock
+arrival are judged at the grade's clocks.
+
+==========================================  ========================  ========================
+Target                                      Lane                      Top
+==========================================  ========================  ========================
+setup at SS, every mode                     0 ps or more              0 ps or more
+flat setup, every mode and corner           0 ps or more              0 ps or more
+hold on the views, every mode and corner    0 ps or more              0 ps or more
+flat hold at FF, paths with a top segment   not applicable            +5 ps or more, by class
+hold inside the lane at FF                  +4.2 ps or more (F1,      not applicable
+                                            F2), +3.5 ps or more
+                                            (shift)
+hold buffers                                755 at most               300 at most
+gcells over capacity                        0                         0
+cell area                                   2,473 um² at most         2,217 um² at most
+power                                       5.73 mW at most           101.72 mW at most
+SLVT share by count                         35% at most               35% at most
+lane clock arrival at the lane registers    not applicable            150 to 450 ps, every
+                                                                      corner
+==========================================  ========================  ========================
+
+Congestion is read on the global route before detailed routing and again
+after the routed repairs, by the project's check and by the router's own
+overflow tables. It matters most in the top's south strip,
+where half of revision B's placement trials left one gcell over. Cell area
+may grow by at most 5%, from the spare lane's 2,355.4 um² (1.05 x 2,355.4 =
+2,473.2 um²) and revision B's 2,111.5 um² (1.05 x 2,111.5 = 2,217.1 um²).
+
+Power grows with the clock, and a cap of 1.1 times the released figure
+would leave nothing for the remedies. For the spare lane it would be
+1.1 x 5.1095 = 5.6205 mW, which the clock alone uses up before any
+low-threshold cell, hold buffer or added area. The unchanged spare lane and
+revision B are therefore measured first at the grade's clocks and activity,
+and each level's cap is 1.02 times its own figure, rounded up to 0.01 mW.
+The 2% pays for the low-threshold leakage, the added area and the hold
+buffers. The figures are listed below.
+
+=====  ========================  ===================  ===========
+Level  Unchanged layout          Power at the grade   Cap
+=====  ========================  ===================  ===========
+lane   spare lane                5.615 mW             5.73 mW
+top    revision B                99.718 mW            101.72 mW
+=====  ========================  ===================  ===========
+
+Both figures come from ``make gap-1100``, on the workload at 990 MHz with
+clk_core at 1.1 GHz at TT. The top's figure counts each lane at the spare
+lane's 5.615 mW and each SRAM at 5.5 mW.
+
+17.7 Testbench at the grade's clocks
+------------------------------------
+
+The released testbench and the clock mux testbench hold the lane clocks'
+half-periods as constants (555 / 556 ps and 666 / 667 ps), and only
+clk_core's period is a run argument (``+period_ns``). The grade's bench is
+the released testbench with ``tests/grade_1100_bench.patch`` applied to the
+copy after the two version patches. It makes the half-periods run arguments
+(``+hb_high_ns``, ``+hb_low_ns``, ``+lb_high_ns`` and ``+lb_low_ns``) with
+the released values as defaults, and it must change nothing else. The
+grade's runs use the arguments below.
+
+===========  ===================  ===========================================
+Clock        Half-periods         Arguments
+===========  ===================  ===========================================
+clk_core     period 909.1 ps      ``+period_ns=0.9091``
+clk_hb       505.0 / 505.1 ps     ``+hb_high_ns=0.505 +hb_low_ns=0.5051``
+clk_lb       606.0 / 606.1 ps     ``+lb_high_ns=0.606 +lb_low_ns=0.6061``
+===========  ===================  ===========================================
+
+The workload runs at these clocks for the grade's throughput, which must
+again be 256 beats per frame in consecutive clk_core cycles, and for the
+activity that the power figures use. The mux switch is simulated at the
+grade's clocks on the RTL and on the netlist. Each switch must complete
+within 3 old and 3 new clock cycles with no pulse shorter than half the
+faster period, which the clock mux testbench takes as 505.05 ps less its
+1 ps clock resolution.
+
+17.8 Grade 1100 parts at 1.0 GHz
+--------------------------------
+
+The grade's routed top, with its lanes, is also timed at the
+specification's constraints in every mode at SS and FF, so that the
+Jepara-ILV Integration Notes can state whether a grade 1100 part may stand
+in a 1.0 GHz socket. Every period is then longer and every figure at the
+ports is the specification's. The lane's dm margins grow with the half
+period, to +145.6 ps for hold and +181.2 ps for setup in F1 with the
+grade's assumed insertion, against +95.1 and +171.0 ps at the grade. The
+result of that run (``make check-socket``) is a pass: every mode at SS and
+FF keeps setup and hold at or above 0, at worst +162.2 ps of setup and
++4.8 ps of hold flat, so a grade 1100 part may stand in a 1.0 GHz socket
+(Jepara-ILV Integration Notes, section 11.3).

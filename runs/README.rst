@@ -24,12 +24,14 @@ Run                   Date        Stage reached   WNS (ps)   TNS (ps)   Hold WNS
 004_bench_macro       2026-12-22  sign-off        +38.8      0          +3.9        0         0      2,353
 005_wide_die          2026-12-22  sign-off        +34.5      0          +5.2        0         0      2,407
 spare_base            2026-12-23  sign-off        +37.0      0          +3.5        0         0      2,355
+grade_1100            2026-12-24  sign-off        +16.7      0          +3.8        0         0      2,352
 ====================  ==========  ==============  =========  =========  ==========  ========  =====  ============
 
 Run 002 never reached sign-off. Its figures are those of the flow at the end
 of the clock tree stage, as the run record explains. Run spare_base is the
 lane of release 1.3, laid out again with spare cells on the floorplan and
-pins of run 005.
+pins of run 005. Run grade_1100 is the lane of speed grade 1100 on the
+spare lane's outline and pins, timed at 1.1 GHz.
 
 2. Top runs
 -----------
@@ -51,6 +53,7 @@ v2_hold_recovery      2026-12-23  sign-off        +173.0     0          +2.3    
 spare_base            2026-12-23  sign-off        +175.7     0          +3.1        1         0        2,097
 meco1_version3        2026-12-23  sign-off        +130.2     0          +3.1        0         0        2,097
 revb                  2026-12-24  sign-off        +169.0     0          +7.2        0         0        2,112
+grade_1100            2026-12-24  sign-off        +107.0     0          +7.4        0         0        2,114
 ====================  ==========  ==============  =========  =========  ==========  ========  =======  ============
 
 Run top_001 never reached sign-off. Its slack is that of F1 at the slow
@@ -64,7 +67,9 @@ die and pins of release 1.2 and on the spare lane's views. Run meco1_version3
 is version 3 of release 1.4, a metal-only change on the routed database of
 spare_base. Its overflow is that of the changed nets' own global route. Run
 revb is revision B of release 2.0, version 3 laid out again in every layer
-on the die and pins of spare_base, with clusters in the routing band.
+on the die and pins of spare_base, with clusters in the routing band. Run
+grade_1100 is the top of speed grade 1100 on revision B's die and pins,
+timed at 1.1 GHz.
 
 3. Recorded figures
 -------------------
@@ -81,7 +86,9 @@ v2_hold_recovery. The spare levels' rows (``ilv_lane_spare`` and
 ``ilv_top_spare``) were written by ``signoff run ... --record`` on the
 layouts of run spare_base, and the metal-only change's (``ilv_top_meco1``)
 on the layout of run meco1_version3, and revision B's (``ilv_top_revb``) on
-the layout of run revb. All eight runs ended SIGNOFF PASS.
+the layout of run revb, and those of speed grade 1100 (``ilv_lane_1100`` and
+``ilv_top_1100``) on the layouts of run grade_1100. All ten runs ended
+SIGNOFF PASS.
 
 4. Testbench runs
 -----------------
@@ -112,4 +119,6 @@ levels as a fifth and sixth configuration, and ``release_1_3_manifest.txt``.
 with ``ilv_top_meco1`` as a seventh configuration, and
 ``release_1_4_manifest.txt``. ``release_2_0.rst`` records release 2.0,
 revision B of the top, with ``ilv_top_revb`` as an eighth configuration, and
-``release_2_0_manifest.txt``.
+``release_2_0_manifest.txt``. ``release_2_1.rst`` records release 2.1,
+speed grade 1100, with ``ilv_lane_1100`` and ``ilv_top_1100`` as a ninth
+and tenth configuration, and its two manifests.
