@@ -246,6 +246,30 @@ clk_hb to clk_lb (50/38/30)             +52.1 / +26.5 / +10.3  +61.8 / +32.6 / +
 clk_lb to clk_hb (50/38/30)             +46.5 / +21.9 / +7.2   +52.9 / +25.5 / +9.3
 ======================================  =====================  =====================
 
+Each new check was seen to fail once on a bad input, as listed below.
+
+===============================  ==================================================================
+Check                            Bad input and outcome
+===============================  ==================================================================
+``scripts/gap_table.py``         a run folder without timing folders, and a slack row cut short:
+                                 ``FAIL gap table`` and exit 1 on each
+check-lane-arrival               window 200 to 450 ps on revision B at FF: ``FAIL lane clock
+                                 arrival F1 FF: 4 lanes outside 200 to 450 ps``
+check-socket                     the top's F1 constraints with clk_core at 700 ps: F1 SS setup
+                                 -141.9 ps, ``FAIL socket``
+check-lane-windows-lane          the grade lane's shift constraints with the FF late end at 120
+                                 ps: -4.9 ps, ``FAIL lane shift windows FF``
+check-congestion-lane            the grade lane's first layout, whose hold repair printed no
+                                 router table: ``FAIL lane router overflow, hold repair``
+check-flat (grade terms)         the grade top compared against the spare lane's terms: ``FAIL
+                                 boundary timing: 3 rows over 3.0 ps``
+check-mux-1100                   a 504 ps high phase on clk_hb, run in every call: fails on the
+                                 pulse limit, as it must
+check-workload-1100              clk_core at 1.05 ns under the grade's lane clocks, run in every
+                                 call: fails, as it must
+band placed spacing              revision B and the grade top as built (30.02 um), listed above
+===============================  ==================================================================
+
 6. Not checked or left open
 ---------------------------
 
