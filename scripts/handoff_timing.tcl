@@ -12,6 +12,11 @@ foreach delay {max min} {
   foreach path [find_timing_paths -path_delay $delay -group_path_count 100000000 -endpoint_path_count 1] {
     set role [$path check_role]
     set item [expr {[dict exists $names $role] ? [dict get $names $role] : [string map {" " _} $role]}]
+    # The timer gives a path delay that ends at an output port the role of a
+    # register check, where sign-off counts it with the output checks
+    if { [get_property [get_property $path endpoint] is_port] } {
+      set item [expr {$delay eq "max" ? "output_setup" : "output_hold"}]
+    }
     set slack [get_property $path slack]
     if { ![dict exists $worst $item] || $slack < [dict get $worst $item] } {
       dict set worst $item $slack
