@@ -927,7 +927,7 @@ ci:
 	signoff run signoff/ilv_lane_1100.toml --only lock,design,bench --out build/signoff/ci_ilv_lane_1100
 	$(MAKE) eco-source DESIGN_CONFIG=flow/ilv_top_1100/config.mk
 	signoff run signoff/ilv_top_1100.toml --only lock,design,bench --out build/signoff/ci_ilv_top_1100
-	$(MAKE) check-workload-1100
+	$(MAKE) check-workload-1100 check-counters-1100
 	$(MAKE) check-counters check-freeze-mutants check-read-edge check-write-count
 	$(MAKE) ci-place equiv check-floorplan early DESIGN_CONFIG=flow/ilv_lane/config.mk
 	$(MAKE) final gds views DESIGN_CONFIG=flow/ilv_lane/config.mk
@@ -1504,7 +1504,7 @@ GRADE_SIGNOFF = build/signoff/ilv_top_1100
 SOCKET_1100   = build/signoff/ilv_top_1100_socket
 
 # The grade's testbench runs at its own clocks
-GRADE_BENCH_CHECKS ?= check-mux-1100 check-workload-1100
+GRADE_BENCH_CHECKS ?= check-mux-1100 check-workload-1100 check-counters-1100
 
 # Every check that applies to the lane, then those of the top once it is
 # routed, then each check on its faulty inputs. A failing check does not stop the others, and the lane's final

@@ -285,6 +285,8 @@ band placed spacing              revision B and the grade top as built (30.02 um
   replay of the clear needs a whole-ns period), so the grade's sign-off
   bench runs it at 1.0 ns, and the counter clear and freeze are not
   exercised at the grade's clocks.
+  Release 2.2 runs them at 910, 1,010 and 1,212 ps with a patch of the
+  replay check (``make check-counters-1100``, specification section 17.7).
 * Power was measured on the workload at 990 MHz in F1 only, as the sign-off
   takes it. No F2 power at 825 MHz and no ``make power`` split were run on
   the grade.

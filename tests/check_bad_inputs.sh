@@ -701,5 +701,143 @@ if have clock_join $spare_top/4_cts.odb $spare_top/6_final.odb $spare_top/6_fina
       CLOCK_JOIN_TRAIL_LIMIT=0 CLOCK_JOIN_DIR="$bad/clock_join_trail"
 fi
 
+# ============================================================================
+# Speed grade 1100
+# ============================================================================
+# A gap run folder without its timing folders, and one whose first slack row
+# is cut to three fields
+gap=build/signoff/gap_1100/ilv_lane
+if have gap_table "$gap/report.json" "$gap/timing/F1/SS/sta.tsv"; then
+  rm -rf "$bad/gap_no_timing" "$bad/gap_row_cut"
+  mkdir -p "$bad/gap_no_timing" "$bad/gap_row_cut/timing/F1/SS"
+  cp "$gap/report.json" "$bad/gap_no_timing/"
+  expect_failure gap_table_no_timing 'FAIL gap table: no timing/MODE/CORNER/sta.tsv' \
+    python3 scripts/gap_table.py "$bad/gap_no_timing"
+  awk -F '\t' '$1 == "slack" && !done { print $1 "\t" $2 "\t" $3 "\t" $4; done = 1; next } { print }' \
+    "$gap/timing/F1/SS/sta.tsv" > "$bad/gap_row_cut/timing/F1/SS/sta.tsv"
+  expect_failure gap_table_row_cut 'FAIL gap table: .*unparsed slack row' \
+    python3 scripts/gap_table.py "$bad/gap_row_cut"
+fi
+
+# An early end of 200 ps, which revision B's lane clocks reach ahead of at FF
+revb_top=build/ilv_top_revb/results
+if have lane_arrival $revb_top/6_final.v $revb_top/6_final.spef build/ilv_lane_spare/results/6_final.spef; then
+  expect_failure lane_arrival_window 'FAIL lane clock arrival F1 FF: [0-9]+ lanes outside 200 to 450 ps' \
+    make --no-print-directory check-lane-arrival DESIGN_CONFIG=flow/ilv_top_revb/config.mk \
+      LANE_ARRIVAL_WINDOW="200 450" LANE_ARRIVAL_CORNERS=FF LANE_ARRIVAL_DIR="$bad/lane_arrival_window"
+fi
+
+# The grade top's socket with clk_core at 700 ps in the F1 constraints
+grade_top=build/ilv_top_1100
+if have socket $grade_top/results/6_final.v $grade_top/results/6_final.spef \
+     build/signoff/ilv_top_1100_socket/report.json; then
+  sed 's/^\(create_clock -name clk_core -period\) 1000 /\1 700 /' constraints/ilv_top_f1.sdc > "$bad/socket_f1.sdc"
+  if cmp -s constraints/ilv_top_f1.sdc "$bad/socket_f1.sdc"; then
+    echo "FAIL socket_fast_core: the fault was not made in constraints/ilv_top_f1.sdc"
+    failures=$((failures + 1))
+  else
+    expect_failure socket_fast_core '^F1 +SS +-[0-9.]+ .*FAIL$|^FAIL socket: ' \
+      make --no-print-directory check-socket DESIGN_CONFIG=flow/ilv_top_1100/config.mk SOCKET_CORNERS=SS \
+        SOCKET_TOP_SDCS="F1=$bad/socket_f1.sdc F2=constraints/ilv_top_f2.sdc shift=constraints/ilv_top_v2_shift.sdc" \
+        SOCKET_DIR="$bad/socket_fast_core"
+  fi
+fi
+
+# The grade lane's shift windows with the late end at FF moved from 110 to
+# 120 ps
+grade_lane=build/ilv_lane_1100
+if have lane_windows $grade_lane/results/6_final.odb $grade_lane/results/6_final.spef; then
+  sed 's/^set shift_windows {FF {25 110} /set shift_windows {FF {25 120} /' constraints/ilv_lane_1100_shift.sdc \
+    > "$bad/lane_windows_shift.sdc"
+  if cmp -s constraints/ilv_lane_1100_shift.sdc "$bad/lane_windows_shift.sdc"; then
+    echo "FAIL lane_windows_late_end: the fault was not made in constraints/ilv_lane_1100_shift.sdc"
+    failures=$((failures + 1))
+  else
+    expect_failure lane_windows_late_end 'FAIL lane shift windows FF: [0-9]+ classes below 0 ps' \
+      make --no-print-directory check-lane-windows-lane DESIGN_CONFIG=flow/ilv_lane_1100/config.mk \
+        LANE_WINDOWS_SDC="$bad/lane_windows_shift.sdc" LANE_WINDOWS_DIR="$bad/lane_windows_late_end" \
+        -o $grade_lane/results/6_final.odb
+  fi
+fi
+
+# The grade lane's logs with the router's table of the last hold repair
+# session taken out
+if have congestion_lane $grade_lane/logs/5_1_grt.log $grade_lane/logs/5_2_route.log $grade_lane/logs/5_4_eco.log; then
+  rm -rf "$bad/lane_logs"
+  mkdir -p "$bad/lane_logs"
+  cp -p $grade_lane/logs/5_1_grt.log $grade_lane/logs/5_2_route.log "$bad/lane_logs/"
+  awk 'NR == FNR { if (/Final congestion report/) last = FNR; next }
+       FNR == last { table = 1 }
+       table { if ($1 == "Total") table = 0; next }
+       { print }' $grade_lane/logs/5_4_eco.log $grade_lane/logs/5_4_eco.log > "$bad/lane_logs/5_4_eco.log"
+  expect_failure congestion_lane_no_table 'FAIL lane router overflow, hold repair: no congestion report of the router' \
+    make --no-print-directory check-congestion-lane DESIGN_CONFIG=flow/ilv_lane_1100/config.mk \
+      LANE_LOGS="$bad/lane_logs" LANE_CONGESTION_DIR="$bad/congestion_lane_no_table" -o $grade_lane/results/6_final.odb
+fi
+
+# The grade top's flat and view comparison against the spare base's terms
+flat=build/checks/flat_top_1100
+if have boundary_terms_grade "$flat/timing_F1_SS.log" "$flat/boundary_F1_SS.log"; then
+  expect_failure boundary_terms_grade 'over the limit$|FAIL boundary timing: [0-9]+ rows over 3.0 ps' \
+    python3 scripts/boundary_compare.py 3 tests/boundary_terms_spare.txt "$flat"/timing_*.log -- \
+      "$flat"/boundary_*.log
+fi
+
+# Band cluster b1 of the grade top placed 6 um west, so that its centre
+# stands about 32 um from b2's
+if have band_spacing $grade_top/final.def $grade_top/results/3_3_spares.tsv $grade_top/results/3_3_spare_clusters.tsv; then
+  awk '$1 == "-" && $2 ~ /^spare_b1_/ && match($0, /\( [0-9]+ [0-9]+ \)/) {
+         split(substr($0, RSTART + 2, RLENGTH - 4), xy, " ")
+         $0 = substr($0, 1, RSTART - 1) "( " (xy[1] - 6000) " " xy[2] " )" substr($0, RSTART + RLENGTH)
+         moved++ }
+       { print }
+       END { if (!moved) exit 1 }' $grade_top/final.def > "$bad/band_b1_west.def"
+  if [ $? -ne 0 ]; then
+    echo "FAIL band_spacing_b1_west: no spare of cluster b1 in $grade_top/final.def"
+    failures=$((failures + 1))
+  else
+    expect_failure band_spacing_b1_west 'FAIL band placed spacing: clusters b1 and b2 have placed centres 3[0-9.]+ um apart' \
+      make --no-print-directory check-spares-revb REVB_BUILD=$grade_top REVB_CONFIG=flow/ilv_top_1100/config.mk \
+        REVB_DEF="$bad/band_b1_west.def" REVB_CHECKS_DIR="$bad/band_spacing_b1_west"
+  fi
+fi
+
+# The grade's sources without the grade's bench patch
+rm -rf "$bad/grade_source_unpatched"
+mkdir -p "$bad/grade_source_unpatched"
+cp -r rtl tb "$bad/grade_source_unpatched/"
+expect_failure grade_source_unpatched 'FAIL grade 1100 sources: .*/tb/ilv_tb.sv has no lane clock run arguments' \
+  make --no-print-directory grade-1100-source GRADE_CONFIG= GRADE_SOURCE="$bad/grade_source_unpatched"
+
+# The counters run at the grade's clocks, on the grade's sources with the
+# frame counter's freeze gate or the counters' clear taken out
+counters_fault() {
+  name=$1
+  expression=$2
+  pattern=$3
+  rm -rf "$bad/$name"
+  mkdir -p "$bad/$name"
+  cp -r build/ilv_top_1100/src/rtl build/ilv_top_1100/src/tb "$bad/$name/"
+  sed -i "$expression" "$bad/$name/rtl/ilv_event_counters.sv"
+  if cmp -s build/ilv_top_1100/src/rtl/ilv_event_counters.sv "$bad/$name/rtl/ilv_event_counters.sv"; then
+    echo "FAIL $name: the fault was not made in ilv_event_counters.sv"
+    failures=$((failures + 1))
+    return
+  fi
+  expect_failure "$name" "$pattern" \
+    make --no-print-directory check-counters-1100 GRADE_CONFIG= GRADE_SOURCE="$bad/$name" \
+      COUNTERS_1100_DIR="$bad/${name}_run"
+}
+
+if make --no-print-directory grade-1100-source > "$bad/grade_source.log" 2>&1; then
+  counters_fault counters_1100_freeze_lost 's/frame_done \& ~freeze;/frame_done;/' \
+    'BENCH FAIL .*FRAME_COUNT after frame [0-9]+, freeze 1: 0x0*[1-9]'
+  counters_fault counters_1100_clear_lost 's/if (!rst_n || clear) begin/if (!rst_n) begin/' \
+    'BENCH FAIL .*FRAME_COUNT read with the clear in mid-frame returned [1-9]'
+else
+  echo "FAIL counters_1100: cannot make the grade's sources (log $bad/grade_source.log)"
+  failures=$((failures + 1))
+fi
+
 echo "faulty inputs: $failures checks passed that must fail, or could not run"
 [ "$failures" -eq 0 ]
