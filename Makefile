@@ -658,6 +658,14 @@ signoff-revb:
 	$(MAKE) synth final gds views spare-picture DESIGN_CONFIG=flow/ilv_top_revb/config.mk
 	signoff run signoff/ilv_top_revb.toml
 
+# Memory derivative M64: revision B on sixteen 256x64 SRAMs, held against
+# revision B's layout, whose macro sites and pins it takes
+signoff-m64:
+	$(MAKE) final gds views views-v2 DESIGN_CONFIG=flow/ilv_lane_spare/config.mk
+	$(MAKE) synth final gds views spare-picture DESIGN_CONFIG=flow/ilv_top_revb/config.mk
+	$(MAKE) synth final gds views spare-picture DESIGN_CONFIG=flow/ilv_top_m64/config.mk
+	signoff run signoff/ilv_top_m64.toml
+
 # Speed grade 1100: the lane on the spare lane's flow and the top on
 # revision B's, whose frozen check holds it against revision B's layout
 signoff-1100:
@@ -700,9 +708,10 @@ gap-1100:
 SIGNOFF_FLAGS ?=
 SIGNOFF_JOBS  ?= 3
 SIGNOFF_LANES  = ilv_lane ilv_lane_spare ilv_lane_1100
-SIGNOFF_TOPS   = ilv_top ilv_top_eco1 ilv_top_v2 ilv_top_spare ilv_top_meco1 ilv_top_revb ilv_top_1100
+SIGNOFF_TOPS   = ilv_top ilv_top_eco1 ilv_top_v2 ilv_top_spare ilv_top_meco1 ilv_top_revb ilv_top_1100 ilv_top_m64
 
-.PHONY: signoff-first-layouts signoff-spare-layouts signoff-spare-tops signoff-grade-layouts signoff-1100
+.PHONY: signoff-first-layouts signoff-spare-layouts signoff-spare-tops signoff-grade-layouts signoff-1100 \
+        signoff-meco-layout signoff-m64-layout signoff-m64
 signoff-first-layouts:
 	$(MAKE) -j1 final gds views views-v2 DESIGN_CONFIG=flow/ilv_lane/config.mk
 	$(MAKE) -j1 final gds views DESIGN_CONFIG=flow/ilv_top/config.mk
@@ -713,10 +722,18 @@ signoff-spare-layouts:
 	$(MAKE) -j1 final gds views views-v2 DESIGN_CONFIG=flow/ilv_lane_spare/config.mk
 	$(MAKE) -j2 signoff-spare-tops signoff-grade-layouts DESIGN_CONFIG=flow/ilv_top_revb/config.mk
 
+# The metal-only change starts from the spare top, and the derivative from
+# revision B's macro sites and pins, so both follow revision B side by side
 signoff-spare-tops:
 	$(MAKE) -j1 synth final gds views DESIGN_CONFIG=flow/ilv_top_spare/config.mk
-	$(MAKE) -j1 synth final gds views meco-spares meco-picture DESIGN_CONFIG=flow/ilv_top_meco1/config.mk
 	$(MAKE) -j1 synth final gds views spare-picture DESIGN_CONFIG=flow/ilv_top_revb/config.mk
+	$(MAKE) -j2 signoff-meco-layout signoff-m64-layout DESIGN_CONFIG=flow/ilv_top_spare/config.mk
+
+signoff-meco-layout:
+	$(MAKE) -j1 synth final gds views meco-spares meco-picture DESIGN_CONFIG=flow/ilv_top_meco1/config.mk
+
+signoff-m64-layout:
+	$(MAKE) -j1 synth final gds views spare-picture DESIGN_CONFIG=flow/ilv_top_m64/config.mk
 
 # The grade lane takes its pins from the spare lane's placement, so it
 # starts once the spare lane is laid out
@@ -738,6 +755,7 @@ signoff:
 	$(MAKE) checks || status=1; \
 	$(MAKE) handoff check-handoff || status=1; \
 	$(MAKE) handoff-1100 || status=1; \
+	$(MAKE) handoff-m64 || status=1; \
 	test $$status -eq 0
 
 # ----------------------------------------------------------------------------
@@ -766,9 +784,13 @@ HANDOFF_SHIFT_SDC       ?= constraints/ilv_top_v2_shift.sdc
 HANDOFF_LANE_SHIFT_SDC  ?= constraints/ilv_lane_spare_shift.sdc
 # A speed grade's mode constraints carry its name (ilv_top_1100_f1.sdc)
 HANDOFF_GRADE           ?=
+# A derivative of the top alone names its own top constraints
+# (ilv_top_m64_f1.sdc) beside the lane's released ones
+HANDOFF_TOP_GRADE       ?= $(HANDOFF_GRADE)
 handoff_views       = $(if $(filter ilv_lane,$(1)),$(HANDOFF_LANE_VIEWS),views)
 handoff_constraints = $(if $(filter ilv_top_shift,$(1)_$(2)),$(HANDOFF_SHIFT_SDC),$(if \
-                        $(filter ilv_lane_shift,$(1)_$(2)),$(HANDOFF_LANE_SHIFT_SDC),constraints/$(1)$(HANDOFF_GRADE)_$(2).sdc))
+                        $(filter ilv_lane_shift,$(1)_$(2)),$(HANDOFF_LANE_SHIFT_SDC),constraints/$(1)$(if \
+                        $(filter ilv_top,$(1)),$(HANDOFF_TOP_GRADE),$(HANDOFF_GRADE))_$(2).sdc))
 HANDOFF_SOURCES ?= build/handoff_from
 HANDOFF_LAYOUTS  = $(HANDOFF_SOURCES)/layout
 HANDOFF_SIGNOFF ?= $(HANDOFF_SOURCES)/signoff
@@ -787,11 +809,12 @@ handoff_corner = $(word 4,$(subst _, ,$(1)))
 
 # Cell views from the kit at each corner. The top adds the SRAM's typical
 # view, which its constraints derate, and the lane's hand-off view.
-HANDOFF_CELLS_SS = $(filter-out %/fakeram_256x128.lib %/ilv_lane_SS.lib,$(FLOW_SLOW_LIB_FILES))
-HANDOFF_CELLS_TT = $(filter-out %/fakeram_256x128.lib %/ilv_lane_TT.lib,$(FLOW_TC_NLDM_LIB_FILES))
-HANDOFF_CELLS_FF = $(filter-out %/fakeram_256x128.lib %/ilv_lane_FF.lib,$(FLOW_FAST_LIB_FILES))
+HANDOFF_SRAM    ?= fakeram_256x128
+HANDOFF_CELLS_SS = $(filter-out %/$(HANDOFF_SRAM).lib %/ilv_lane_SS.lib,$(FLOW_SLOW_LIB_FILES))
+HANDOFF_CELLS_TT = $(filter-out %/$(HANDOFF_SRAM).lib %/ilv_lane_TT.lib,$(FLOW_TC_NLDM_LIB_FILES))
+HANDOFF_CELLS_FF = $(filter-out %/$(HANDOFF_SRAM).lib %/ilv_lane_FF.lib,$(FLOW_FAST_LIB_FILES))
 handoff_libs = $(foreach lib,$(HANDOFF_CELLS_$(2)),$(if $(findstring _SEQ_,$(notdir $(lib))),$(HANDOFF_LIBERTY)/$(notdir $(lib)),$(lib))) \
-               $(if $(filter ilv_top,$(1)),$(FLOW_PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib \
+               $(if $(filter ilv_top,$(1)),$(FLOW_PLATFORM_DIR)/lib/NLDM/$(HANDOFF_SRAM).lib \
                  $(HANDOFF)/ilv_lane/ilv_lane_$(2).lib.gz)
 handoff_spef = $(firstword $(wildcard $(HANDOFF)/$(1)/$(1)_$(2).spef.gz $(HANDOFF)/$(1)/$(1).spef.gz))
 
@@ -887,6 +910,17 @@ HANDOFF_1100 = HANDOFF=build/handoff_1100 HANDOFF_CHECK=build/handoff_check_1100
 handoff-1100:
 	$(MAKE) --no-print-directory handoff check-handoff $(HANDOFF_1100)
 
+# The derivative M64 beside them, on the spare lane and its own top's
+# constraints and SRAM view
+HANDOFF_M64 = HANDOFF=build/handoff_m64 HANDOFF_CHECK=build/handoff_check_m64 \
+              HANDOFF_SOURCES=build/handoff_from_m64 HANDOFF_FROM="ilv_lane:ilv_lane_spare ilv_top:ilv_top_m64" \
+              HANDOFF_TOP_GRADE=_m64 HANDOFF_SHIFT_SDC=constraints/ilv_top_m64_shift.sdc \
+              HANDOFF_SRAM=fakeram_256x64
+
+.PHONY: handoff-m64
+handoff-m64:
+	$(MAKE) --no-print-directory handoff check-handoff $(HANDOFF_M64)
+
 # Worst slack of every level, mode and corner from the hand-off views alone,
 # against the recorded sign-off run. A session that fails leaves its log
 # without an end line, which the comparison counts as a miss.
@@ -928,6 +962,8 @@ ci:
 	$(MAKE) eco-source DESIGN_CONFIG=flow/ilv_top_1100/config.mk
 	signoff run signoff/ilv_top_1100.toml --only lock,design,bench --out build/signoff/ci_ilv_top_1100
 	$(MAKE) check-workload-1100 check-counters-1100
+	$(MAKE) eco-source DESIGN_CONFIG=flow/ilv_top_m64/config.mk
+	signoff run signoff/ilv_top_m64.toml --only lock,design --out build/signoff/ci_ilv_top_m64
 	$(MAKE) check-counters check-freeze-mutants check-read-edge check-write-count
 	$(MAKE) ci-place equiv check-floorplan early DESIGN_CONFIG=flow/ilv_lane/config.mk
 	$(MAKE) final gds views DESIGN_CONFIG=flow/ilv_lane/config.mk
@@ -1095,7 +1131,7 @@ FLAT_BOUNDARY          = $(filter %/views_v2/ilv_lane.lef,$(FLAT_LANE_VIEW))
 # The terms that the views cannot express belong to the lane layout whose
 # views the top stands on, and were measured for each, and again on
 # revision B, whose trees reach the lane pins differently
-BOUNDARY_TERMS ?= $(if $(filter ilv_top_1100,$(DESIGN)),tests/boundary_terms_1100.txt,$(if $(filter ilv_top_revb,$(DESIGN)),tests/boundary_terms_revb.txt,$(if $(filter build/ilv_lane_spare,$(LANE_BUILD)),tests/boundary_terms_spare.txt,tests/boundary_terms.txt)))
+BOUNDARY_TERMS ?= $(if $(filter ilv_top_1100,$(DESIGN)),tests/boundary_terms_1100.txt,$(if $(filter ilv_top_revb ilv_top_m64,$(DESIGN)),tests/boundary_terms_revb.txt,$(if $(filter build/ilv_lane_spare,$(LANE_BUILD)),tests/boundary_terms_spare.txt,tests/boundary_terms.txt)))
 FLAT_SHIFT_VIEW_LINES  = $(if $(FLAT_BOUNDARY),0,1)
 
 check-flat: scripts/flat_load.tcl scripts/flat_timing.tcl scripts/flat_sdc.py flow/common/check_clocks.tcl
@@ -1323,6 +1359,10 @@ XSTATE_JSON  ?= designs/ilv_top.json
 XSTATE_RTL    = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' \
                   $(XSTATE_JSON))
 XSTATE_SYNTH ?= build/ilv_top/synth.v build/ilv_lane/synth.v
+# The SRAM model of the netlist runs, and the testbench's models of the RTL
+# runs (the derivative's come from its patched copy)
+XSTATE_SRAM_MODEL ?= $(FLOW_PLATFORM_DIR)/verilog/fakeram_256x128.v
+XSTATE_MODELS     ?= tb/models
 # +freeze_counters for version 3, whose CTRL bit 2 must read 0 after reset
 XSTATE_PLUSARGS ?=
 
@@ -1331,10 +1371,10 @@ check-xstate: tests/ilv_xstate_tb.sv $(if $(filter synth final,$(NETLIST)),$(CHE
 	@mkdir -p $(XSTATE_DIR)
 ifneq ($(filter synth final,$(NETLIST)),)
 	@{ cat $(CHECKS)/models/cells.f; \
-	   realpath $(FLOW_PLATFORM_DIR)/verilog/fakeram_256x128.v $(XSTATE_SYNTH) tests/ilv_xstate_tb.sv; } \
+	   realpath $(XSTATE_SRAM_MODEL) $(XSTATE_SYNTH) tests/ilv_xstate_tb.sv; } \
 	  > $(XSTATE_DIR)/files.f
 else
-	@realpath tb/models/*.sv $(XSTATE_RTL) tests/ilv_xstate_tb.sv > $(XSTATE_DIR)/files.f
+	@realpath $(XSTATE_MODELS)/*.sv $(XSTATE_RTL) tests/ilv_xstate_tb.sv > $(XSTATE_DIR)/files.f
 endif
 	@status=0; timeout 600 $(call simulate,$(XSTATE_DIR)/files.f,ilv_xstate_tb,,$(XSTATE_PLUSARGS),$(XSTATE_DIR)/sim.log,$(filter synth final,$(NETLIST))) \
 	  || status=$$?; \
@@ -1501,10 +1541,18 @@ SPARE_SIGNOFF = build/signoff/ilv_top_spare
 MECO_SIGNOFF  = build/signoff/ilv_top_meco1
 REVB_SIGNOFF  = build/signoff/ilv_top_revb
 GRADE_SIGNOFF = build/signoff/ilv_top_1100
+M64_SIGNOFF   = build/signoff/ilv_top_m64
 SOCKET_1100   = build/signoff/ilv_top_1100_socket
 
 # The grade's testbench runs at its own clocks
 GRADE_BENCH_CHECKS ?= check-mux-1100 check-workload-1100 check-counters-1100
+
+# The derivative's layout checks are revision B's, and its function checks
+# those of its bench patch, wrapper and netlist
+M64_TOP_CHECKS = check-scan check-util check-flat check-congestion check-lane-window check-flat-hold \
+                 check-lane-window-tree check-lane-window-routed check-clock-join "check-hold HOLD_BUFFER_LIMIT=300" \
+                 check-lane-arrival
+M64_FUNCTION_CHECKS ?=
 
 # Every check that applies to the lane, then those of the top once it is
 # routed, then each check on its faulty inputs. A failing check does not stop the others, and the lane's final
@@ -1694,6 +1742,37 @@ checks:
 	  done; \
 	else \
 	  echo "FAIL grade 1100 checks: build/ilv_top_1100/results/6_final.odb does not exist"; failures=$$((failures + 1)); \
+	fi; \
+	if [ -f build/ilv_top_m64/results/6_final.odb ]; then \
+	  if [ ! -f $(M64_SIGNOFF)/report.json ] || [ build/ilv_top_m64/final.def -nt $(M64_SIGNOFF)/report.json ] \
+	     || [ build/ilv_top_m64/final.gds -nt $(M64_SIGNOFF)/report.json ]; then \
+	    echo "The derivative's sign-off run is missing or older than its layout, and is made again"; \
+	    mkdir -p build/signoff; signoff run signoff/ilv_top_m64.toml > build/signoff/ilv_top_m64.log 2>&1; \
+	    tail -1 build/signoff/ilv_top_m64.log; \
+	  fi; \
+	  for target in $(M64_TOP_CHECKS); do \
+	    $(MAKE) --no-print-directory $$target DESIGN_CONFIG=flow/ilv_top_m64/config.mk || failures=$$((failures + 1)); \
+	  done; \
+	  for target in check-spares-revb check-congestion-revb check-spare-mapping-revb; do \
+	    $(MAKE) --no-print-directory $$target REVB_BUILD=build/ilv_top_m64 REVB_CONFIG=flow/ilv_top_m64/config.mk \
+	      || failures=$$((failures + 1)); \
+	  done; \
+	  $(MAKE) --no-print-directory check-xstate DESIGN_CONFIG=flow/ilv_lane/config.mk XSTATE_PLUSARGS=+freeze_counters \
+	    XSTATE_JSON=designs/ilv_top_m64.json XSTATE_MODELS=build/ilv_top_m64/src/tb/models \
+	    XSTATE_DIR=$(CHECKS)/xstate_m64_rtl || failures=$$((failures + 1)); \
+	  for netlist in synth final; do \
+	    case $$netlist in synth) top=build/ilv_top_m64/synth.v; lane=build/ilv_lane_spare/synth.v ;; \
+	      final) top=build/ilv_top_m64/results/6_final.v; lane=build/ilv_lane_spare/results/6_final.v ;; esac; \
+	    $(MAKE) --no-print-directory check-xstate DESIGN_CONFIG=flow/ilv_lane/config.mk NETLIST=$$netlist \
+	      XSTATE_PLUSARGS=+freeze_counters XSTATE_SYNTH="$$top $$lane" \
+	      XSTATE_SRAM_MODEL=$(FLOW_PLATFORM_DIR)/verilog/fakeram_256x64.v \
+	      XSTATE_DIR=$(CHECKS)/xstate_m64_$$netlist || failures=$$((failures + 1)); \
+	  done; \
+	  for target in $(M64_FUNCTION_CHECKS); do \
+	    $(MAKE) --no-print-directory $$target || failures=$$((failures + 1)); \
+	  done; \
+	else \
+	  echo "FAIL derivative M64 checks: build/ilv_top_m64/results/6_final.odb does not exist"; failures=$$((failures + 1)); \
 	fi; \
 	for target in check-read-edge check-read-edge-netlist check-read-edge-sdf check-write-count; do \
 	  $(MAKE) --no-print-directory $$target || failures=$$((failures + 1)); \

@@ -2204,6 +2204,22 @@ within 3 old and 3 new clock cycles with no pulse shorter than half the
 faster period, which the clock mux testbench takes as 505.05 ps less its
 1 ps clock resolution.
 
+The counter clear and freeze are simulated at the grade's clocks as the
+testbench steps them in 1 ps: clk_core at 910 ps, clk_hb at 1,010 ps and
+clk_lb at 1,212 ps. The clear replays traffic every 1,111 clk_core cycles,
+which must be a whole number of clk_hb periods. In 1 ps steps 1,000 periods
+are met only at a whole-ns clk_core, so the released testbench fails these
+clocks at that check alone. At the stepped clocks the replay is exactly
+1,001 clk_hb periods, and ``make check-counters-1100`` runs the testbench
+with ``tests/grade_1100_counters.patch``, which accepts any whole number.
+The run passes with 83 frames checked, covering the clear 0 to 3 cycles
+ahead of a counted frame end, an incomplete set and an alignment error in
+both clk_cfg phases, and the freeze written 2 and 3 cycles ahead of a frame
+end. A run at clk_core 912 ps must fail on the replay check. The nominal
+909.1 ps cannot be stepped, because the testbench's edge arithmetic would
+drift from the simulated clock, so it is not run. The sign-off's own bench
+runs the counters at 1.0 ns with the released lane clocks.
+
 17.8 Grade 1100 parts at 1.0 GHz
 --------------------------------
 
@@ -2218,3 +2234,175 @@ result of that run (``make check-socket``) is a pass: every mode at SS and
 FF keeps setup and hold at or above 0, at worst +162.2 ps of setup and
 +4.8 ps of hold flat, so a grade 1100 part may stand in a 1.0 GHz socket
 (Jepara-ILV Integration Notes, section 11.3).
+
+18. Memory derivative M64
+=========================
+
+The derivative M64 builds revision B (version 3, 1.0 GHz, modes F1, F2 and
+shift) on a second memory cut, so that the block does not depend on the
+256x128 macro alone. It is the configuration ``ilv_top_m64`` of the module
+``ilv_top``, on the spare lane's views, with the names of clocks, modes and
+ports of revision B. A derivative part drops into revision B's place.
+
+18.1 Memory
+-----------
+
+Each bank's 256x128 SRAM is replaced by two of the kit's 256x64 SRAMs
+(``fakeram_256x64``). The 256x64 has the 256x128's pin kinds and timing
+arcs, at half the word and half the height, as listed below.
+
+================  ==================  ==================
+Item              fakeram_256x128     fakeram_256x64
+================  ==================  ==================
+Words x bits      256 x 128           256 x 64
+Size              16.72 x 84.0 um     16.72 x 42.0 um
+Pins              left edge, M4       left edge, M4
+Supply pins       M4 bars             M4 bars
+Instances         8                   16
+================  ==================  ==================
+
+The bank wrapper ``ilv_sram_2x256x64`` holds the two halves. The low half
+(``u_ram_low``) stores bits 63:0 and the high half (``u_ram_high``) bits
+127:64, and both take the bank's clock, address, chip enable and write
+enable. The wrapper has the ports of ``ilv_sram_256x128``. The change is
+``eco/m64_memory.patch``, applied to the copy of rtl/ and tb/ after the two
+version patches. It adds the wrapper and instantiates it in place of the
+256x128 wrapper, and changes nothing else, so the bank assignment, the
+arbiter, the read sequencer, the read rotate, the column shuffle, the
+register file and version 3 (ID 0x494C5603) are revision B's.
+
+18.2 Floorplan
+--------------
+
+The outline, the ports, the pins and the pin order are revision B's, held
+by the sign-off configuration against revision B's routed top, as in
+section 16.1. The lane row, the routing band, the pin channels and the east
+strip keep revision B's sizes. The south strip keeps its rows, its 35%
+density cap over the hot span and the spare clusters s3 and s4.
+
+Each bank's two halves stand one above the other where its 256x128 stood,
+mirrored as the bank was, so that both face the pair's pin channel. The
+high half's top edge is the 256x128's top edge (92.064 um). Two halves are
+exactly as tall as the 256x128 (2 x 42.0 um), so any gap between them makes
+the stack taller than the slot. The obstructions' M4 spacing needs a gap of
+at least 0.04 um (end of line and corner spacing), and the gap is kept on
+the 0.048 um M4 track grid so that the high half's pins stay on tracks.
+The gap is therefore 0.048 um, and the low half stands 0.048 um lower than
+the 256x128 did, at 8.016 um, inside the south strip's 0.54 um row halo.
+The strip's top full-width row (7.02 to 7.29 um) stays clear of the halo's
+new edge at 7.476 um, so the strip keeps every row.
+
+The halves' origins are listed below, in um. Each x is revision B's.
+
+======  =============  =========  =========  =========
+Bank    Orientation    x          Low half   High half
+======  =============  =========  =========  =========
+0       MY             1.296      8.016      50.064
+1       MY             48.168     8.016      50.064
+2       MY             95.094     8.016      50.064
+3       MY             141.966    8.016      50.064
+4       R0             31.320     8.016      50.064
+5       R0             78.246     8.016      50.064
+6       R0             125.118    8.016      50.064
+7       R0             172.044    8.016      50.064
+======  =============  =========  =========  =========
+
+18.3 Power grid and IR drop
+---------------------------
+
+The top's grid of section 16 is kept. Its M5 straps (4.32 um pitch) cross
+the M4 supply bars of every half, and a macro grid connects them. Each half
+is an SRAM of its own and is taken at the specification's 5 mW for power
+and IR drop, as the 256x128 is, so the sixteen halves add 80 mW of assumed
+power and the static drop at the top must stay within its 2%.
+
+18.4 Clock tree
+---------------
+
+The tree reaches sixteen SRAM clock pins in place of eight. The halves are
+held off the tree while it is built, and both halves of a bank are then
+hung on one clock buffer, placed midway between their clock pins and fed
+from the level of the tree that puts the low half nearest 90 ps ahead of
+the bank interface, as for revision B's SRAMs (section 16.5). The divider
+hangs on the clk_core root as in revision B.
+
+The lane windows in shift are those of section 16.5. The flow balances them
+at SS, TT and FF together, since release 2.1 found that a balance judged at
+FF alone can leave the routed early end short at SS. The aims per corner,
+inside the windows, are listed below. Each early aim stands 6 to 8 ps
+above the window's early end, about twice the drift from the tree stage to
+the routed top that revision B showed (1.4, 2.3 and 3.9 ps at FF, TT and
+SS). The late aims are the windows' own, since revision B's late ends came
+4 to 10 ps earlier once routed. Where every lane is late, delay goes on
+scan_clk ahead of the clk_hb and clk_lb test muxes. A lane that is still
+late then gets a buffer on its own lane-clock pins, the strongest that
+keeps it within its aims at every corner. The register file's scan_clk
+input then gets delay, as on the grade's top (section 17.5), until every
+lane configuration input meets hold at every corner. Every lane clock's arrival at the lane
+registers must stay within revision B's.
+
+======  ================  ==================
+Corner  Window            Aims of the flow
+======  ================  ==================
+FF      25 to 100.0 ps    31 to 100.0 ps
+TT      30 to 136.4 ps    36 to 136.4 ps
+SS      40 to 181.8 ps    46 to 181.8 ps
+======  ================  ==================
+
+18.5 Spares
+-----------
+
+The spare plan is revision B's: the grid, the pool, the band clusters and
+RVT spares, with every placed standard cell within 30 um of a free spare of
+each kind. The dry mappings of the likely changes (a) to (d) of section 16.3
+run again on the derivative.
+
+18.6 Targets
+------------
+
+The derivative's targets are listed below. Hold follows revision B
+(section 16.6).
+
+=========================  ============================================
+Item                       Target
+=========================  ============================================
+Setup at SS, F1 and F2     at least +150 ps
+Hold on the views          at least 0 in every mode and corner
+Flat hold at FF            at least +5 ps on every path with a top segment, per class
+Hold buffers               at most 300
+Cell area                  at most 2,150 um²
+Power                      at most 156.64 mW
+Static drop at the top     at most 2% per rail
+Congestion                 no gcell over capacity before detailed routing and after the routed repairs
+Route violations           0
+=========================  ============================================
+
+The cell area is revision B's 2,111.5 um² plus the buffering of eight more
+macros' address, control and clock pins. The power cap is derived from
+revision B's sign-off report. Each 256x64 view has the 256x128's clock pin
+energy (1.345 pJ) and leakage, and the SRAM clock runs every cycle, so
+each half draws about a 256x128's Liberty power, and every half is taken at
+5 mW besides. The cap is 1.02 times revision B's power with a second set of
+its eight SRAMs at their Liberty power and the assumed 5 mW each:
+1.02 x (90.80 + 22.77 + 40.0) = 156.64 mW. This counts every half at a
+256x128's clock, leakage and control power, and so slightly over-counts the
+data pins.
+
+18.7 Function
+-------------
+
+The function is shown unchanged in three ways. A directed testbench drives
+the 256x128 wrapper and the two-half wrapper side by side with the
+testbench's models and compares the read data every cycle. The workload,
+the mux switch, the throughput of 256 beats a frame and the mutants run on
+the patched sources, with mutants on the halves. The testbench takes the
+256x64 model and the pin checks of the halves from
+``tests/m64_bench.patch``, applied to the copy after the memory patch. The
+SRAM monitors are bound to both macro kinds with a slot for each half, both
+halves of a bank must show the same chip enable, write enable and address
+at every clock edge, a bank's writes are counted once, and the start check
+expects one monitor a bank on the released tops and two on the derivative.
+A half's chip enable or write enable stuck at 1 changes nothing at the
+ports, because every address is written again before it is next read, so
+the pin checks alone must kill those mutants. The workload must also end
+BENCH PASS on the derivative's routed netlist.

@@ -1,0 +1,169 @@
+# ----------------------------------------------------------------------------
+# ilv_top_m64_flow.sdc : derivative M64, all modes merged for implementation
+# ----------------------------------------------------------------------------
+
+# ============================================================================
+# Clocks
+# ============================================================================
+
+create_clock -name clk_core -period  1000 [get_ports clk_core]
+
+# The divide-by-two flop feeds its test mux, and the clock is defined on the
+# mux output because a generated clock on the flop's own output stops the
+# tree builder
+create_generated_clock -name clk_cfg -divide_by 2 \
+  -master_clock clk_core -source [get_ports clk_core] [get_pins u_cfg_test_mux.u_mux/Y]
+
+# Forwarded to the AXI master
+create_generated_clock -name cfg_clk_o -divide_by 1 \
+  -master_clock clk_cfg -source [get_pins u_cfg_test_mux.u_mux/Y] [get_ports cfg_clk_o]
+
+create_clock -name clk_hb   -period  1111 [get_ports clk_hb]
+create_clock -name clk_lb   -period  1333 [get_ports clk_lb]
+create_clock -name scan_clk -period 10000 [get_ports scan_clk]
+
+set_clock_uncertainty -setup 30 [get_clocks {clk_core clk_cfg cfg_clk_o clk_hb scan_clk}]
+set_clock_uncertainty -setup 40 [get_clocks clk_lb]
+set_clock_uncertainty -hold  10 [all_clocks]
+
+# test_mode is left free, so every test mux passes scan_clk beside its own
+# clock. They never run together.
+set_clock_groups -physically_exclusive \
+  -group scan_clk -group {clk_core clk_cfg cfg_clk_o clk_hb clk_lb}
+
+# clk_hb and clk_lb meet only behind each lane's clock mux, which passes one
+set_clock_groups -physically_exclusive -group clk_hb -group clk_lb
+
+# clk_cfg on the test mux output stops scan_clk there. Once the tree is built,
+# a second generated clock carries scan_clk on to the register file, so that
+# repair sees its shift paths. Two generated clocks on one pin stop the tree
+# builder, so this one waits for the tree.
+if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+  create_generated_clock -name scan_clk_cfg -combinational -add \
+    -master_clock scan_clk -source [get_ports scan_clk] [get_pins u_cfg_test_mux.u_mux/Y]
+  # Never together with the functional clocks, as for scan_clk itself
+  set_clock_groups -physically_exclusive \
+    -group scan_clk_cfg -group {clk_core clk_cfg cfg_clk_o clk_hb clk_lb}
+  set_clock_uncertainty -setup 30 [get_clocks scan_clk_cfg]
+  set_clock_uncertainty -hold  10 [get_clocks scan_clk_cfg]
+}
+
+# ============================================================================
+# Drivers, loads and derates
+# ============================================================================
+
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+set_load 10 [all_outputs]
+
+set_timing_derate -early -cell_delay 0.95
+set_timing_derate -late  -cell_delay 1.05
+set_timing_derate -early -net_delay  0.95
+set_timing_derate -late  -net_delay  1.05
+
+# The SRAM has a typical view only
+set_timing_derate -early -cell_delay 0.90 [get_lib_cells */fakeram_256x64]
+set_timing_derate -late  -cell_delay 1.10 [get_lib_cells */fakeram_256x64]
+
+source /opt/signoff/sdc.tcl
+
+# ============================================================================
+# North: demapper beats, either lane clock
+# ============================================================================
+
+set dm_inputs  [get_ports {dm*_valid dm*_count[*] dm*_data[*]}]
+
+set lane_clock [at_mean_arrival clk_hb]
+set_input_delay {*}$lane_clock -min  50.0 $dm_inputs
+set_input_delay {*}$lane_clock -max 444.4 $dm_inputs
+
+set lane_clock [at_mean_arrival clk_lb]
+set_input_delay {*}$lane_clock -min  50.0 -add_delay $dm_inputs
+set_input_delay {*}$lane_clock -max 533.3 -add_delay $dm_inputs
+
+# ============================================================================
+# South: decoder output, clk_core
+# ============================================================================
+
+set core_clock  [at_mean_arrival clk_core]
+set fec_outputs [get_ports {fec_valid fec_first fec_last fec_data[*]}]
+
+set_output_delay {*}$core_clock -min -30 $fec_outputs
+set_output_delay {*}$core_clock -max 500 $fec_outputs
+
+# ============================================================================
+# East: AXI4-Lite slave and interrupt, forwarded clk_cfg
+# ============================================================================
+
+# The AXI master is clocked by cfg_clk_o, so the east budgets count from that
+# clock's edge at its own port
+set axi_inputs  [get_ports {s_axi_awaddr[*] s_axi_awvalid s_axi_wdata[*] s_axi_wstrb[*]
+                            s_axi_wvalid s_axi_bready s_axi_araddr[*] s_axi_arvalid
+                            s_axi_rready}]
+set axi_outputs [get_ports {s_axi_awready s_axi_wready s_axi_bresp[*] s_axi_bvalid
+                            s_axi_arready s_axi_rdata[*] s_axi_rresp[*] s_axi_rvalid
+                            cfg_irq}]
+
+set_input_delay  -clock cfg_clk_o -min    0 $axi_inputs
+set_input_delay  -clock cfg_clk_o -max 1100 $axi_inputs
+set_output_delay -clock cfg_clk_o -min    0 $axi_outputs
+set_output_delay -clock cfg_clk_o -max 1100 $axi_outputs
+
+# ============================================================================
+# West: scan, scan_clk
+# ============================================================================
+
+# Shift budgets ride beside the functional ones, so that repair sees both
+set scan_clock [at_mean_arrival scan_clk]
+
+set_input_delay  {*}$scan_clock -min    0 -add_delay [concat $dm_inputs $axi_inputs]
+set_input_delay  {*}$scan_clock -max 4000 -add_delay [concat $dm_inputs $axi_inputs]
+set_output_delay {*}$scan_clock -min    0 -add_delay [concat $fec_outputs $axi_outputs]
+set_output_delay {*}$scan_clock -max 4000 -add_delay [concat $fec_outputs $axi_outputs]
+
+set_input_delay  {*}$scan_clock -min    0 [get_ports scan_in*]
+set_input_delay  {*}$scan_clock -max 4000 [get_ports scan_in*]
+set_output_delay {*}$scan_clock -min    0 [get_ports scan_out*]
+set_output_delay {*}$scan_clock -max 4000 [get_ports scan_out*]
+
+# The functional modes bound the scan ports and the lane chains to 1 ns as
+# well. Here that bound would count the tester's 4 ns port delays into it and
+# ask for -3 ns, so these paths keep the tester's budgets alone, and the
+# functional modes' bound is left to sign-off.
+
+# test_mode and scan_en are left free here, so that shift paths get hold
+# repair. The tester changes them only between its cycles, so they are timed
+# against scan_clk's period from the tester's edge.
+set_input_delay -clock scan_clk 0 [get_ports {test_mode scan_en}]
+# Static during a tester cycle, so no hold check
+set_false_path -hold -from [get_ports {test_mode scan_en}]
+
+# ============================================================================
+# Resets
+# ============================================================================
+
+# Raw resets assert at any time and are released through synchronizers. The
+# input delay only gives the bound a start.
+set_input_delay -clock clk_core 0 [get_ports {core_rst_n cfg_rst_n lane_rst_n[*]}]
+set_max_delay 1000 -ignore_clock_latency -from [get_ports {core_rst_n cfg_rst_n lane_rst_n[*]}]
+# Asynchronous inputs, so no hold check
+set_false_path -hold -from [get_ports {core_rst_n cfg_rst_n lane_rst_n[*]}]
+
+# The lanes release their own resets through synchronizers
+set_max_delay 1000 -ignore_clock_latency -through [get_pins {u_lane*/lane_rst_n u_lane*/core_rst_n}]
+# Asynchronous lane inputs, so no hold check
+set_false_path -hold -through [get_pins {u_lane*/lane_rst_n u_lane*/core_rst_n}]
+
+# ============================================================================
+# Clock crossings
+# ============================================================================
+
+# Lane configuration from the register file. The lanes synchronize the
+# enable and copy the rest only while disabled.
+set_max_delay 1000 -ignore_clock_latency -through [get_pins u_lane*/cfg_*]
+# Asynchronous to the lane clocks, so no hold check
+set_false_path -hold -through [get_pins u_lane*/cfg_*]
+
+# Lane status flags into their synchronizers on clk_cfg
+set_max_delay 1000 -ignore_clock_latency -through [get_pins u_lane*/sts_*] -to [get_clocks clk_cfg]
+# Asynchronous to clk_cfg, so no hold check
+set_false_path -hold -through [get_pins u_lane*/sts_*] -to [get_clocks clk_cfg]
