@@ -9,6 +9,7 @@ SYNTH_EXE  := gatesyn
 PNR_EXE    := /usr/local/bin/laypnr
 EQUIV_EXE  := eqcheck
 SIM_EXE    := poppy
+SIM_THREADS = 4
 
 # ----------------------------------------------------------------------------
 # Synthesis
@@ -55,10 +56,10 @@ $(EQUIV_WORK)/pass: $(EQUIV_WORK)/in/placed.v $(BUILD)/synth/synth.v tools/eqche
 # Simulation of the project's own checks
 # ----------------------------------------------------------------------------
 # $(call simulate,FILE_LIST,TOP,DEFINES,PLUSARGS,LOG,NETLIST): four states
-# from X on four threads. A netlist run (NETLIST not empty) leaves out the
-# cells' specify blocks, so it is zero-delay but for the 10 ps that the
+# from X on SIM_THREADS threads. A netlist run (NETLIST not empty) leaves out
+# the cells' specify blocks, so it is zero-delay but for the 10 ps that the
 # check models give every flop and latch output.
-simulate = $(SIM_EXE) sim --threads 4 --timescale 1ns/1ps $(if $(6),-nospecify) \
+simulate = $(SIM_EXE) sim --threads $(SIM_THREADS) --timescale 1ns/1ps $(if $(6),-nospecify) \
            $(addprefix -D,$(3)) -f $(1) --top $(2) $(4) > $(5) 2>&1
 
 # $(call simulate_dump,FILE_LIST,TOP,DEFINES,PLUSARGS,LOG,VCD,ZERO_START): a
@@ -74,7 +75,7 @@ simulate_dump = $(SIM_EXE) sim --threads 4 --build-threads 4 --timescale 1ns/1ps
 # are reported and do not act, and with VIOLATIONS given each one is listed
 # in that file. With PORT_WIRES not empty, the wires that end on a scope's
 # own output ports are annotated too.
-simulate_sdf = $(SIM_EXE) sim --threads 4 --timescale 1ns/1ps $(addprefix -sdf $(or $(7),min):,$(6)) \
+simulate_sdf = $(SIM_EXE) sim --threads $(SIM_THREADS) --timescale 1ns/1ps $(addprefix -sdf $(or $(7),min):,$(6)) \
                $(if $(8),-tchk_report $(8)) $(if $(9),-sdf_port_wires) \
                $(addprefix -D,$(3)) -f $(1) --top $(2) $(4) > $(5) 2>&1
 
