@@ -1552,7 +1552,7 @@ GRADE_BENCH_CHECKS ?= check-mux-1100 check-workload-1100 check-counters-1100
 M64_TOP_CHECKS = check-scan check-util check-flat check-congestion check-lane-window check-flat-hold \
                  check-lane-window-tree check-lane-window-routed check-clock-join "check-hold HOLD_BUFFER_LIMIT=300" \
                  check-lane-arrival
-M64_FUNCTION_CHECKS ?=
+M64_FUNCTION_CHECKS ?= check-wrapper-m64 equiv-m64 equiv-m64-revb check-netlist-m64
 
 # Every check that applies to the lane, then those of the top once it is
 # routed, then each check on its faulty inputs. A failing check does not stop the others, and the lane's final
@@ -1684,7 +1684,8 @@ checks:
 	                check-lane-window-tree check-lane-window-routed check-clock-join "check-hold HOLD_BUFFER_LIMIT=300"; do \
 	    $(MAKE) --no-print-directory $$target DESIGN_CONFIG=flow/ilv_top_revb/config.mk || failures=$$((failures + 1)); \
 	  done; \
-	  for target in check-spares-revb check-congestion-revb check-spare-mapping-revb check-netlist check-netlist-sdf; do \
+	  for target in check-spares-revb check-congestion-revb check-spare-mapping-revb check-netlist check-netlist-sdf \
+	                check-netlist-fec; do \
 	    $(MAKE) --no-print-directory $$target || failures=$$((failures + 1)); \
 	  done; \
 	  $(MAKE) --no-print-directory check-xstate DESIGN_CONFIG=flow/ilv_lane/config.mk XSTATE_PLUSARGS=+freeze_counters \
@@ -1790,3 +1791,4 @@ include scripts/grade_checks.mk
 include tests/directed.mk
 include tests/netlist.mk
 include tests/grade_1100.mk
+include tests/m64_wrapper.mk
