@@ -222,11 +222,50 @@ violations line for line. The checks on faulty inputs passed:
 * the causes without the scan-in rule leave 11 violations untraced and
   fail.
 
+4.3 fec outputs against the Interface's reference
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The testbench samples fec_* 500 ps after the clk_core edge at the top's pin,
+while the Jepara-ILV Interface, section 4, counts the decoder's 500 ps setup
+and 30 ps hold from the mean clk_core arrival that the sign-off run states.
+``make check-netlist-fec`` runs the same SDF runs with a monitor of every
+change of every fec_* bit against that reference
+(``tests/ilv_fec_monitor.sv``). ``scripts/netlist_fec_reference.py`` takes
+the reference register of the fec_* delays from revision B's sign-off
+constraints and its clk_core arrival from the run's timing tables: 297.957 ps
+at SS and 171.959 ps at FF, placed at 298 and 172 ps on the simulator's
+1 ps grid. The monitor requires each change at least 500 ps before the next
+reference edge and no change within 30 ps after one. The results are listed
+below.
+
+======  ===========  ==============  ============  ===========  =================
+Run     Edges        Cycles with a   Setup margin  Hold margin  Testbench
+        checked      change
+======  ===========  ==============  ============  ===========  =================
+f1-ss   2,121        1,285           +230 ps       +129 ps      BENCH FAIL (4.2)
+f1-ff   2,119        1,285           +371 ps       +37 ps       BENCH PASS
+f2-ss   3,466        1,799           +230 ps       +129 ps      BENCH FAIL (4.2)
+f2-ff   3,466        1,799           +371 ps       +37 ps       BENCH PASS
+======  ===========  ==============  ============  ===========  =================
+
+Every run has no violation and no unknown fec_data or RDATA. The sign-off
+run's own fec_* slack is +189.0 ps of setup at SS and +29.3 ps of hold at
+FF (``scripts/port_slack.py``), with derates and clock uncertainty that the
+simulation does not have. A reference moved by 200 ps on f1-ss fails with
+1,280 setup and 1,280 hold violations, and a copy of the sign-off tables
+without the arrival line stops the reference script. Both are run by the
+target. The pin-edge runs of section 4.2 stay in ``make checks`` as listed
+misses.
+
 5. Not done or left open
 ------------------------
 
 * The SS runs fail in the testbench, as section 4.2 gives, so their data is
-  checked only for unknown bits at SS.
+  checked only for unknown bits at SS. Section 4.3 times them against the
+  Interface's reference instead, where they pass.
+* The fec monitor judges timing only, every change of every fec_* bit
+  (fec_data while fec_valid is low too), and nothing before the reset is
+  released.
 * The timed runs start every flop but the register file's from unknown, and
   the zero-delay runs try three power-up values of the register file only.
 * The lane wires are added to the top's wires into lane pins, which takes the
