@@ -42,7 +42,7 @@ FLOW_VARIABLES := DESIGN_NAME VERILOG_FILES SDC_FILE LIB_FILES SLOW_LIB_FILES FA
                   PRE_GLOBAL_ROUTE_TCL POST_GLOBAL_ROUTE_TCL PRE_DETAIL_ROUTE_TCL \
                   POST_DETAIL_ROUTE_TCL PRE_FILLCELL_TCL PRE_FINAL_REPORT_TCL ILV_FLOW_SDC PRE_GLOBAL_PLACE_TCL \
                   HOLD_SLACK_MARGIN SHIFT_HOLD_SDC ECO_TCL ECO_HOLD_SDC ECO_HOLD_SDCS ECO_HOLD_MARGIN \
-                  ECO_PATCH ECO_SOURCE ECO_START ECO_EDIT_TCL ECO_HOLD_TCL ECO_MODES \
+                  ECO_PATCH ECO_SOURCE ECO_START ECO_EDIT_TCL ECO_HOLD_TCL ECO_MODES ECO_SETUP_TCL \
                   MECO_START MECO_EDIT_TCL MECO_ROUTE_TCL MECO_NETS \
                   FILL_CELLS SHIFT_HOLD_TCL SPARE_PLAN SPARE_LIST LANE_BUILD LANE_WINDOW_SDC \
                   MIN_ROUTING_LAYER MIN_CLK_ROUTING_LAYER \
@@ -111,7 +111,7 @@ CTS_INPUTS   = $(FLOW_PRE_CTS_TCL) $(FLOW_POST_CTS_TCL) $(FLOW_ILV_FLOW_SDC) \
 ROUTE_INPUTS = $(FLOW_PRE_GLOBAL_ROUTE_TCL) $(FLOW_POST_GLOBAL_ROUTE_TCL) \
                $(FLOW_PRE_DETAIL_ROUTE_TCL) $(FLOW_POST_DETAIL_ROUTE_TCL) \
                $(FLOW_PRE_FILLCELL_TCL) $(FLOW_PRE_FINAL_REPORT_TCL) \
-               $(FLOW_ECO_TCL) $(FLOW_ECO_HOLD_SDC) $(FLOW_ECO_HOLD_SDCS)
+               $(FLOW_ECO_TCL) $(FLOW_ECO_HOLD_SDC) $(FLOW_ECO_HOLD_SDCS) $(FLOW_ECO_SETUP_TCL)
 
 $(BUILD)/cts.inputs: FORCE
 	$(call content_stamp,$(CTS_INPUTS),,rm -f $(RESULTS)/[4-6]_*;)
@@ -242,14 +242,27 @@ $(RESULTS)/5_1_grt.odb: $(RESULTS)/4_cts.odb $(BUILD)/route.inputs FORCE
 
 # Where ECO_TCL is set, the filled route is mended by that script on
 # extracted wires, in a session of its own, whenever the route is new. Its
-# result stands in for the flow's copy of the filled route.
+# result stands in for the flow's copy of the filled route. Where
+# ECO_SETUP_TCL is set too, that script first repairs setup on the flow
+# constraints at the slow corner, and the hold repair starts from its result.
 ECO_LOG = $(BUILD)/logs/5_4_eco.log
+ECO_SETUP_LOG = $(BUILD)/logs/5_4_eco_setup.log
 
 $(RESULTS)/5_route.odb: $(RESULTS)/5_1_grt.odb FORCE
 	$(FLOW_STAGE) route
 	if [ -n '$(FLOW_ECO_TCL)' ] && { [ ! -e $(ECO_LOG) ] || \
 	     [ $(RESULTS)/5_3_fillcell.odb -nt $(ECO_LOG) ]; }; then \
 	  rm -f $(ECO_LOG); database=$(RESULTS)/5_3_fillcell.odb; \
+	  if [ -n '$(FLOW_ECO_SETUP_TCL)' ]; then \
+	    STAGE_DB=$$database OUTPUT_DB=$(RESULTS)/5_3_setup.odb ECO_SETUP_SDC=$(FLOW_ILV_FLOW_SDC) \
+	    SLOW_LIB_FILES='$(FLOW_SLOW_LIB_FILES)' PLATFORM_DIR=$(FLOW_PLATFORM_DIR) \
+	    DONT_USE_CELLS='$(FLOW_DONT_USE_CELLS)' FILL_CELLS='$(FLOW_FILL_CELLS)' FASTROUTE_TCL=$(FLOW_FASTROUTE_TCL) \
+	    MIN_ROUTING_LAYER=$(FLOW_MIN_ROUTING_LAYER) MAX_ROUTING_LAYER=$(FLOW_MAX_ROUTING_LAYER) \
+	    MIN_CLK_ROUTING_LAYER=$(FLOW_MIN_CLK_ROUTING_LAYER) \
+	      $(PNR_EXE) -exit -no_init -threads $(NUM_CORES) $(FLOW_ECO_SETUP_TCL) \
+	      > $(ECO_SETUP_LOG) 2>&1 || { tail $(ECO_SETUP_LOG); exit 1; }; \
+	    grep -E 'FLW-0992|worst slack' $(ECO_SETUP_LOG); database=$(RESULTS)/5_3_setup.odb; \
+	  fi; \
 	  for sdc in $(or $(FLOW_ECO_HOLD_SDCS),$(FLOW_ECO_HOLD_SDC)); do \
 	    STAGE_DB=$$database OUTPUT_DB=$@ ECO_HOLD_SDC=$$sdc \
 	    SLOW_LIB_FILES='$(FLOW_SLOW_LIB_FILES)' FAST_LIB_FILES='$(FLOW_FAST_LIB_FILES)' \
@@ -979,6 +992,10 @@ $(BUILD)/early.def: $(RESULTS)/3_3_place_gp.odb flow/common/export.tcl
 # ----------------------------------------------------------------------------
 # Checks beside sign-off
 # ----------------------------------------------------------------------------
+# The top's SRAM view, which has a typical corner only (the derivative's is
+# the 256x64's)
+TOP_SRAM_LIBS = $(filter %/fakeram_256x128.lib %/fakeram_256x64.lib,$(FLOW_SLOW_LIB_FILES))
+
 # Each prints PASS or FAIL with its figures and fails when it cannot run. They
 # read the finished stages and never start the flow. LEVEL picks the level
 # (lane or top), and a check of the other level runs under its own settings.
@@ -1011,7 +1028,7 @@ $(LEVEL_CHECKS):
 else
 
 SCAN_NETLISTS = $(RESULTS)/6_final.v $(if $(filter top,$(LEVEL)),$(LANE_NETLIST))
-SCAN_MODELS   = $(if $(filter top,$(LEVEL)),$(FLOW_PLATFORM_DIR)/verilog/fakeram_256x128.v)
+SCAN_MODELS   = $(if $(filter top,$(LEVEL)),$(patsubst %.lib,%.v,$(subst /lib/NLDM/,/verilog/,$(TOP_SRAM_LIBS))))
 SCAN_DIR     ?= $(CHECKS)/scan_$(CHECK_TAG)
 
 # A metal-only change is held to the chains of the layout it starts from.
@@ -1106,7 +1123,7 @@ FLAT_LANE_VIEW  = $(filter %/ilv_lane.lef,$(FLOW_ADDITIONAL_LEFS))
 FLAT_PARTITIONS = $(foreach lane,0 1 2 3,u_lane$(lane) $(FLAT_LANE_SPEF))
 FLAT_SS_LIBS    = $(filter-out %/ilv_lane_SS.lib,$(FLOW_SLOW_LIB_FILES))
 FLAT_FF_LIBS    = $(filter-out %/ilv_lane_FF.lib,$(FLOW_FAST_LIB_FILES))
-FLAT_TT_LIBS    = $(FLOW_TC_NLDM_LIB_FILES) $(FLOW_PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib
+FLAT_TT_LIBS    = $(FLOW_TC_NLDM_LIB_FILES) $(TOP_SRAM_LIBS)
 FLAT_SESSION    = NETLISTS='$(FLAT_NETLISTS)' TOP=ilv_top TOP_SPEF=$(FLAT_TOP_SPEF) \
                   PARTITION_SPEF='$(FLAT_PARTITIONS)' LANE_CROSSING_PS=$(FLOW_LANE_CROSSING_PS)
 
@@ -1206,7 +1223,7 @@ check-flat: scripts/flat_load.tcl scripts/flat_timing.tcl scripts/flat_sdc.py fl
 LANE_WINDOW_SDC  = $(FLOW_LANE_WINDOW_SDC)
 LANE_WINDOW_DIR ?= $(CHECKS)/lane_window_$(CHECK_TAG)
 LANE_WINDOW_TCL ?=
-LANE_WINDOW_TT_LIBS = $(FLOW_TC_NLDM_LIB_FILES) $(FLOW_PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib \
+LANE_WINDOW_TT_LIBS = $(FLOW_TC_NLDM_LIB_FILES) $(TOP_SRAM_LIBS) \
                       $(dir $(FLAT_LANE_VIEW))ilv_lane_TT.lib
 
 check-lane-window: scripts/lane_clock_window.tcl

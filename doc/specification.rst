@@ -2284,27 +2284,29 @@ Each bank's two halves stand one above the other where its 256x128 stood,
 mirrored as the bank was, so that both face the pair's pin channel. The
 high half's top edge is the 256x128's top edge (92.064 um). Two halves are
 exactly as tall as the 256x128 (2 x 42.0 um), so any gap between them makes
-the stack taller than the slot. The obstructions' M4 spacing needs a gap of
-at least 0.04 um (end of line and corner spacing), and the gap is kept on
-the 0.048 um M4 track grid so that the high half's pins stay on tracks.
-The gap is therefore 0.048 um, and the low half stands 0.048 um lower than
-the 256x128 did, at 8.016 um, inside the south strip's 0.54 um row halo.
-The strip's top full-width row (7.02 to 7.29 um) stays clear of the halo's
-new edge at 7.476 um, so the strip keeps every row.
+the stack taller than the slot. The halves' M4 obstructions cover them
+whole and count as wide metal, which the kit's spacing table keeps 0.072 um
+from other metal, and the gap is kept on the 0.048 um M4 track grid so
+that the high half's pins stay on tracks. The gap is therefore two tracks,
+0.096 um, and the low half stands 0.096 um lower than the 256x128 did, at
+7.968 um, inside the south strip's 0.54 um row halo. The strip's top
+full-width row (7.02 to 7.29 um) stays clear of the halo's new edge at
+7.428 um, so the strip keeps every row. A gap of one track (0.048 um) left
+the router eight M4 spacing faults, one between the halves of each bank.
 
 The halves' origins are listed below, in um. Each x is revision B's.
 
 ======  =============  =========  =========  =========
 Bank    Orientation    x          Low half   High half
 ======  =============  =========  =========  =========
-0       MY             1.296      8.016      50.064
-1       MY             48.168     8.016      50.064
-2       MY             95.094     8.016      50.064
-3       MY             141.966    8.016      50.064
-4       R0             31.320     8.016      50.064
-5       R0             78.246     8.016      50.064
-6       R0             125.118    8.016      50.064
-7       R0             172.044    8.016      50.064
+0       MY             1.296      7.968      50.064
+1       MY             48.168     7.968      50.064
+2       MY             95.094     7.968      50.064
+3       MY             141.966    7.968      50.064
+4       R0             31.320     7.968      50.064
+5       R0             78.246     7.968      50.064
+6       R0             125.118    7.968      50.064
+7       R0             172.044    7.968      50.064
 ======  =============  =========  =========  =========
 
 18.3 Power grid and IR drop
@@ -2354,8 +2356,11 @@ SS      40 to 181.8 ps    46 to 181.8 ps
 
 The spare plan is revision B's: the grid, the pool, the band clusters and
 RVT spares, with every placed standard cell within 30 um of a free spare of
-each kind. The dry mappings of the likely changes (a) to (d) of section 16.3
-run again on the derivative.
+each kind. Revision B's band clusters b2 to b4 stand 30 um apart, which
+left b3 and b4 30.02 um apart once placed, past the band's 30 um spacing.
+On the derivative b3, b4 and b5 move to 89, 118 and 147 um, so that
+neighbouring band clusters stand at most 29 um apart. The dry mappings of
+the likely changes (a) to (d) of section 16.3 run again on the derivative.
 
 18.6 Targets
 ------------
@@ -2378,7 +2383,11 @@ Route violations           0
 =========================  ============================================
 
 The cell area is revision B's 2,111.5 um² plus the buffering of eight more
-macros' address, control and clock pins. The power cap is derived from
+macros' address, control and clock pins. Setup is repaired to 170 ps on the
+filled route, with the tree as built, in a session of its own at the slow
+corner, ahead of the routed hold repair. Revision B repairs it inside the
+detailed route step, where on the derivative the router took the whole
+repair back for its cost in hold slack. The power cap is derived from
 revision B's sign-off report. Each 256x64 view has the 256x128's clock pin
 energy (1.345 pJ) and leakage, and the SRAM clock runs every cycle, so
 each half draws about a 256x128's Liberty power, and every half is taken at

@@ -54,10 +54,19 @@ REVB_LOGS            = $(REVB_BUILD)/logs
 REVB_ROUTE_DB       ?= $(REVB_BUILD)/results/5_route.odb
 REVB_REPAIR_SESSION  = FLW-0851
 REVB_SETUP_SESSION   = FLW-0991
+# A layout with a setup repair of its own on the filled route (the
+# derivative's ECO_SETUP_TCL) has its log judged the same way
+REVB_ECO_SETUP_LOG   = $(if $(FLOW_ECO_SETUP_TCL),$(REVB_LOGS)/5_4_eco_setup.log)
+REVB_ECO_SESSION     = FLW-0992
+REVB_ECO_SETUP_CHECKS = \
+  python3 scripts/route_reports.py overflow "router overflow, routed setup repair" $(REVB_ECO_SETUP_LOG) \
+    --session '$(REVB_ECO_SESSION)' || failed="$$failed router-routed-setup-repair"; \
+  python3 scripts/route_reports.py violations "route violations, routed setup repair" $(REVB_ECO_SETUP_LOG) \
+    --session '$(REVB_ECO_SESSION)' || failed="$$failed violations-routed-setup-repair";
 
 check-congestion-revb: scripts/check_congestion.tcl scripts/route_reports.py
 	$(call need_files,congestion revision B,$(REVB_BUILD)/results/4_cts.odb $(REVB_BUILD)/results/5_1_grt.odb $(REVB_ROUTE_DB) \
-	  $(REVB_LOGS)/5_1_grt.log $(REVB_LOGS)/5_2_route.log $(REVB_LOGS)/5_4_eco.log \
+	  $(REVB_LOGS)/5_1_grt.log $(REVB_LOGS)/5_2_route.log $(REVB_LOGS)/5_4_eco.log $(REVB_ECO_SETUP_LOG) \
 	  $(REVB_BUILD)/reports/5_route_drc.rpt)
 	@mkdir -p $(REVB_CONGESTION_DIR)/repair
 	@dir=$(REVB_CONGESTION_DIR); failed=; \
@@ -85,6 +94,7 @@ check-congestion-revb: scripts/check_congestion.tcl scripts/route_reports.py
 	  --drc-report $(REVB_BUILD)/reports/5_route_drc.rpt || failed="$$failed violations-route"; \
 	python3 scripts/route_reports.py violations "route violations, hold repair" $(REVB_LOGS)/5_4_eco.log \
 	  --session '$(REVB_REPAIR_SESSION)' || failed="$$failed violations-hold-repair"; \
+	$(if $(REVB_ECO_SETUP_LOG),$(REVB_ECO_SETUP_CHECKS)) \
 	if [ -n "$$failed" ]; then echo "FAIL congestion revision B:$$failed"; exit 1; fi; \
 	echo "PASS congestion revision B: no gcell over, no router overflow and no route violation"
 

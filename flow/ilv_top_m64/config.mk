@@ -44,6 +44,7 @@ export LANE_PIN_FILE        = $(ILV_ROOT)/build/ilv_top_revb/results/3_2_place_i
 # ----------------------------------------------------------------------------
 export PRE_GLOBAL_PLACE_TCL = $(ILV_M64_FLOW)/global_place_pre.tcl
 export POST_RESIZE_TCL      = $(ILV_M64_FLOW)/place_repair.tcl
+export SPARE_PLAN           = $(ILV_M64_FLOW)/spares.tcl
 
 # ----------------------------------------------------------------------------
 # Clock tree
@@ -58,3 +59,11 @@ export SHIFT_HOLD_TCL = $(ILV_M64_FLOW)/shift_balance.tcl
 # ----------------------------------------------------------------------------
 export ECO_HOLD_SDCS  = $(ILV_ROOT)/constraints/ilv_top_m64_f1.sdc $(ILV_ROOT)/constraints/ilv_top_m64_f2.sdc \
                         $(ILV_ROOT)/constraints/ilv_top_m64_hold_shift.sdc
+
+# ----------------------------------------------------------------------------
+# Setup
+# ----------------------------------------------------------------------------
+# Revision B's repair in the detailed route step is taken back on the
+# derivative, so the filled route gets a setup repair of its own ahead of
+# the routed hold repair
+export ECO_SETUP_TCL = $(ILV_M64_FLOW)/eco_setup.tcl

@@ -38,11 +38,13 @@ foreach lane {u_lane0 u_lane1 u_lane2 u_lane3} {
 # SRAM halves
 # ============================================================================
 # Two halves are exactly as tall as the 256x128, so the gap that the M4
-# obstructions need (0.024 um spacing, 0.04 um end of line and corner) moves
-# the low half down into the south strip's row halo. The gap is one M4
-# track, so that both halves keep their pins on tracks.
+# obstructions need moves the low half down into the south strip's row
+# halo. The obstructions are wide metal, which the spacing table holds
+# 0.072 um from other metal, and the gap is kept on the M4 track grid so
+# that both halves keep their pins on tracks: two tracks, 0.096 um. One
+# track left the router eight spacing faults between the halves.
 set m4_pitch   0.048
-set stack_gap  $m4_pitch
+set stack_gap  [expr { 2 * $m4_pitch }]
 set halves [get_cells -hierarchical -filter "ref_name == fakeram_256x64"]
 if { [llength $halves] != 16 } {
   utl::error FLW 972 "Expected 16 fakeram_256x64 instances, found [llength $halves]."

@@ -1,0 +1,81 @@
+# ----------------------------------------------------------------------------
+# eco_setup.tcl : setup repair on the filled route, slow corner
+# ----------------------------------------------------------------------------
+# Revision B repairs setup to 170 ps inside the detailed route step. On the
+# derivative the router took that repair back whole, because it cost hold
+# slack, and left the fec outputs at +145.4 ps and one scan_out crossing at
+# +5.0 ps at SS. The same repair in a session of its own, on the slow corner
+# alone, keeps its result, and the routed hold repair that follows mends hold
+# at FF in every mode.
+set setup_margin_ps 170
+
+foreach library $::env(SLOW_LIB_FILES) {
+  read_liberty $library
+}
+read_db $::env(STAGE_DB)
+set block [ord::get_db_block]
+
+# ----------------------------------------------------------------------------
+# Wires and constraints
+# ----------------------------------------------------------------------------
+source $::env(PLATFORM_DIR)/setRC.tcl
+source $::env(FASTROUTE_TCL)
+set_dont_use $::env(DONT_USE_CELLS)
+
+remove_fillers
+extract_parasitics -for_timing -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+set ::clock_tree_built 1
+read_sdc $::env(ECO_SETUP_SDC)
+set_propagated_clock [all_clocks]
+report_worst_slack -max
+
+# ----------------------------------------------------------------------------
+# Repair
+# ----------------------------------------------------------------------------
+set before [dict create]
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+}
+
+global_route -start_incremental
+repair_timing -setup -setup_margin $setup_margin_ps -skip_pin_swap -verbose
+detailed_placement
+global_connect
+
+# ----------------------------------------------------------------------------
+# Routing of the nets that changed
+# ----------------------------------------------------------------------------
+set changed [dict create]
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if { [dict exists $before $name] &&
+       [dict get $before $name] eq [list [[$inst getMaster] getName] {*}[$inst getLocation]] } {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if { $net ne "NULL" && [$net getSigType] in {SIGNAL CLOCK} } {
+      dict set changed [$net getName] $net
+    }
+  }
+}
+dict for {name net} $changed {
+  if { [$net getWire] ne "NULL" } {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
+utl::info FLW 992 "[dict size $changed] nets routed again after the setup repair."
+
+global_route -end_incremental -verbose
+detailed_route -droute_end_iter 64 -verbose 1
+
+# ----------------------------------------------------------------------------
+# Fill and result
+# ----------------------------------------------------------------------------
+filler_placement $::env(FILL_CELLS)
+global_connect
+check_placement
+
+extract_parasitics -for_timing -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+report_worst_slack -max
+write_db $::env(OUTPUT_DB)
