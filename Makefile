@@ -42,7 +42,7 @@ FLOW_VARIABLES := DESIGN_NAME VERILOG_FILES SDC_FILE LIB_FILES SLOW_LIB_FILES FA
                   PRE_GLOBAL_ROUTE_TCL POST_GLOBAL_ROUTE_TCL PRE_DETAIL_ROUTE_TCL \
                   POST_DETAIL_ROUTE_TCL PRE_FILLCELL_TCL PRE_FINAL_REPORT_TCL ILV_FLOW_SDC PRE_GLOBAL_PLACE_TCL \
                   HOLD_SLACK_MARGIN SHIFT_HOLD_SDC ECO_TCL ECO_HOLD_SDC ECO_HOLD_SDCS ECO_HOLD_MARGIN \
-                  ECO_PATCH ECO_SOURCE ECO_START ECO_EDIT_TCL ECO_HOLD_TCL ECO_MODES ECO_SETUP_TCL \
+                  ECO_PATCH ECO_SOURCE ECO_START ECO_EDIT_TCL ECO_HOLD_TCL ECO_MODES ECO_SETUP_TCL ECO_SETUP_SDCS \
                   MECO_START MECO_EDIT_TCL MECO_ROUTE_TCL MECO_NETS \
                   FILL_CELLS SHIFT_HOLD_TCL SPARE_PLAN SPARE_LIST LANE_BUILD LANE_WINDOW_SDC \
                   MIN_ROUTING_LAYER MIN_CLK_ROUTING_LAYER \
@@ -111,7 +111,7 @@ CTS_INPUTS   = $(FLOW_PRE_CTS_TCL) $(FLOW_POST_CTS_TCL) $(FLOW_ILV_FLOW_SDC) \
 ROUTE_INPUTS = $(FLOW_PRE_GLOBAL_ROUTE_TCL) $(FLOW_POST_GLOBAL_ROUTE_TCL) \
                $(FLOW_PRE_DETAIL_ROUTE_TCL) $(FLOW_POST_DETAIL_ROUTE_TCL) \
                $(FLOW_PRE_FILLCELL_TCL) $(FLOW_PRE_FINAL_REPORT_TCL) \
-               $(FLOW_ECO_TCL) $(FLOW_ECO_HOLD_SDC) $(FLOW_ECO_HOLD_SDCS) $(FLOW_ECO_SETUP_TCL)
+               $(FLOW_ECO_TCL) $(FLOW_ECO_HOLD_SDC) $(FLOW_ECO_HOLD_SDCS) $(FLOW_ECO_SETUP_TCL) $(FLOW_ECO_SETUP_SDCS)
 
 $(BUILD)/cts.inputs: FORCE
 	$(call content_stamp,$(CTS_INPUTS),,rm -f $(RESULTS)/[4-6]_*;)
@@ -243,8 +243,9 @@ $(RESULTS)/5_1_grt.odb: $(RESULTS)/4_cts.odb $(BUILD)/route.inputs FORCE
 # Where ECO_TCL is set, the filled route is mended by that script on
 # extracted wires, in a session of its own, whenever the route is new. Its
 # result stands in for the flow's copy of the filled route. Where
-# ECO_SETUP_TCL is set too, that script first repairs setup on the flow
-# constraints at the slow corner, and the hold repair starts from its result.
+# ECO_SETUP_TCL is set too, that script first repairs setup at the slow
+# corner on each of ECO_SETUP_SDCS in turn, and the hold repair starts from
+# its result.
 ECO_LOG = $(BUILD)/logs/5_4_eco.log
 ECO_SETUP_LOG = $(BUILD)/logs/5_4_eco_setup.log
 
@@ -254,14 +255,18 @@ $(RESULTS)/5_route.odb: $(RESULTS)/5_1_grt.odb FORCE
 	     [ $(RESULTS)/5_3_fillcell.odb -nt $(ECO_LOG) ]; }; then \
 	  rm -f $(ECO_LOG); database=$(RESULTS)/5_3_fillcell.odb; \
 	  if [ -n '$(FLOW_ECO_SETUP_TCL)' ]; then \
-	    STAGE_DB=$$database OUTPUT_DB=$(RESULTS)/5_3_setup.odb ECO_SETUP_SDC=$(FLOW_ILV_FLOW_SDC) \
-	    SLOW_LIB_FILES='$(FLOW_SLOW_LIB_FILES)' PLATFORM_DIR=$(FLOW_PLATFORM_DIR) \
-	    DONT_USE_CELLS='$(FLOW_DONT_USE_CELLS)' FILL_CELLS='$(FLOW_FILL_CELLS)' FASTROUTE_TCL=$(FLOW_FASTROUTE_TCL) \
-	    MIN_ROUTING_LAYER=$(FLOW_MIN_ROUTING_LAYER) MAX_ROUTING_LAYER=$(FLOW_MAX_ROUTING_LAYER) \
-	    MIN_CLK_ROUTING_LAYER=$(FLOW_MIN_CLK_ROUTING_LAYER) \
-	      $(PNR_EXE) -exit -no_init -threads $(NUM_CORES) $(FLOW_ECO_SETUP_TCL) \
-	      > $(ECO_SETUP_LOG) 2>&1 || { tail $(ECO_SETUP_LOG); exit 1; }; \
-	    grep -E 'FLW-0992|worst slack' $(ECO_SETUP_LOG); database=$(RESULTS)/5_3_setup.odb; \
+	    rm -f $(ECO_SETUP_LOG); \
+	    for sdc in $(or $(FLOW_ECO_SETUP_SDCS),$(FLOW_ILV_FLOW_SDC)); do \
+	      STAGE_DB=$$database OUTPUT_DB=$(RESULTS)/5_3_setup.odb ECO_SETUP_SDC=$$sdc \
+	      SLOW_LIB_FILES='$(FLOW_SLOW_LIB_FILES)' PLATFORM_DIR=$(FLOW_PLATFORM_DIR) \
+	      DONT_USE_CELLS='$(FLOW_DONT_USE_CELLS)' FILL_CELLS='$(FLOW_FILL_CELLS)' FASTROUTE_TCL=$(FLOW_FASTROUTE_TCL) \
+	      MIN_ROUTING_LAYER=$(FLOW_MIN_ROUTING_LAYER) MAX_ROUTING_LAYER=$(FLOW_MAX_ROUTING_LAYER) \
+	      MIN_CLK_ROUTING_LAYER=$(FLOW_MIN_CLK_ROUTING_LAYER) \
+	        $(PNR_EXE) -exit -no_init -threads $(NUM_CORES) $(FLOW_ECO_SETUP_TCL) \
+	        > $(ECO_SETUP_LOG).tmp 2>&1 || { tail $(ECO_SETUP_LOG).tmp; exit 1; }; \
+	      cat $(ECO_SETUP_LOG).tmp >> $(ECO_SETUP_LOG); rm $(ECO_SETUP_LOG).tmp; database=$(RESULTS)/5_3_setup.odb; \
+	    done; \
+	    grep -E 'FLW-0992|worst slack' $(ECO_SETUP_LOG); \
 	  fi; \
 	  for sdc in $(or $(FLOW_ECO_HOLD_SDCS),$(FLOW_ECO_HOLD_SDC)); do \
 	    STAGE_DB=$$database OUTPUT_DB=$@ ECO_HOLD_SDC=$$sdc \
@@ -1569,7 +1574,7 @@ GRADE_BENCH_CHECKS ?= check-mux-1100 check-workload-1100 check-counters-1100
 M64_TOP_CHECKS = check-scan check-util check-flat check-congestion check-lane-window check-flat-hold \
                  check-lane-window-tree check-lane-window-routed check-clock-join "check-hold HOLD_BUFFER_LIMIT=300" \
                  check-lane-arrival
-M64_FUNCTION_CHECKS ?= check-wrapper-m64 equiv-m64 equiv-m64-revb check-netlist-m64
+M64_FUNCTION_CHECKS ?= check-wrapper-m64 equiv-m64 equiv-m64-revb check-pins-m64 check-mutants-m64 check-netlist-m64
 
 # Every check that applies to the lane, then those of the top once it is
 # routed, then each check on its faulty inputs. A failing check does not stop the others, and the lane's final
@@ -1809,3 +1814,4 @@ include tests/directed.mk
 include tests/netlist.mk
 include tests/grade_1100.mk
 include tests/m64_wrapper.mk
+include tests/m64_bench.mk

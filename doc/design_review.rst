@@ -285,6 +285,33 @@ to GR4 are listed below in the same way.
 |        |                                      |            |                                      | pulse fails the mux check          |
 +--------+--------------------------------------+------------+--------------------------------------+------------------------------------+
 
+The plan of release 2.2, the memory derivative M64, was reviewed once
+against the requirements, the derivative's locked limits and release 2.1.
+Its findings MD1 to MD3 are listed below in the same way.
+
++--------+--------------------------------------+------------+--------------------------------------+------------------------------------+
+| ID     | Failing case                         | Severity   | Fix or outcome                       | Covered by                         |
++========+======================================+============+======================================+====================================+
+| MD1    | The power cap counted each half at   | high       | Each half is taken at 5 mW (limits)  | The derivative's sign-off goal of  |
+|        | 3.0 mW and took out only the 5 mW    |            | and the cap is 1.02 x (90.80 +       | 156.64 mW and its power split by   |
+|        | assumed of each 256x128, while each  |            | 22.77 + 40.0) = 156.64 mW, revision  | group against revision B's         |
+|        | half's view has the 256x128's clock  |            | B with a second set of its SRAMs.    | (``runs/m64.rst``)                 |
+|        | energy and leakage.                  |            | Integration notes, section 12.3.     |                                    |
++--------+--------------------------------------+------------+--------------------------------------+------------------------------------+
+| MD2    | The SRAM pin checks bind to the      | high       | ``tests/m64_bench.patch`` binds the  | ``make check-pins-m64`` on the     |
+|        | 256x128 alone with one slot a bank,  |            | monitors to both macro kinds with a  | derivative and revision B; the     |
+|        | so the derivative fails at start and |            | slot a half, checks that both halves | four enable-stuck-at-1 mutants     |
+|        | the halves' enable mutants survive.  |            | see the same enables and address,    | killed by the pin checks alone     |
+|        |                                      |            | counts a bank's writes once and      | (``check-mutants-m64``); three     |
+|        |                                      |            | expects one or two monitors a bank.  | faulty inputs fail                 |
++--------+--------------------------------------+------------+--------------------------------------+------------------------------------+
+| MD3    | Two halves are exactly 84.0 um       | low        | The low half moves down by the gap   | The derivative's floorplan         |
+|        | tall, so any gap between them makes  |            | into the south strip's row halo.     | picture, the halves' origins       |
+|        | the stack taller than the slot.      |            | The obstructions are wide metal, so  | (FLW-0975), the strip's rows and   |
+|        |                                      |            | the gap is two M4 tracks (0.096 um); | the floorplan utilization check;   |
+|        |                                      |            | one track left 8 spacing faults.     | sign-off drc                       |
++--------+--------------------------------------+------------+--------------------------------------+------------------------------------+
+
 2. Status
 =========
 

@@ -157,22 +157,23 @@ Level  Mode   Setup at SS, ps        Hold at FF, ps         Largest gap, ps
 =====  =====  =====================  =====================  ================
 lane   F1     37.0, 37.0             4.2, 4.2               0.0
 lane   F2     37.0, 37.0             4.2, 4.2               0.0
-lane   shift  726.1, 726.1           3.5, 3.5               13.9
+lane   shift  726.1, 726.1           3.5, 3.5               13.9 (0.0 now)
 top    F1     175.7, 175.7           3.1, 3.1               0.0
 top    F2     175.7, 175.7           3.1, 3.1               0.0
 top    shift  542.5, 542.5           3.1, 3.1               0.0
 =====  =====  =====================  =====================  ================
 
-The one difference is the lane's output setup in shift at SS, 785.4 ps
-against the record's 771.4 ps, which is not the worst setup of that mode.
-The record's figure is at ``sts_marker_miss``, a port bounded by
-``set_max_delay`` alone. The sign-off run's path table gives that path the
-check role setup, and its record counts it as output setup. The session
-names each item by the timer's check role, so that path falls under setup,
-whose worst is 726.1 ps in both. The session's worst output setup is at
-``scan_out[3]``, at the 785.4 ps that the sign-off run's path table also
-gives that port. The session's own slack on the ``sts_marker_miss`` path was
-not read.
+In that run the one difference was the lane's output setup in shift at SS,
+785.4 ps against the record's 771.4 ps. The record counts a path that ends
+at an output port with the output checks, also where ``set_max_delay``
+alone bounds it (``sts_marker_miss``), while the session named each item by
+the timer's check role, which is setup for such a path. On speed grade
+1100's lane that path is the worst of shift, and the grade's hand-off missed
+by up to 5,095.6 ps (release 2.1). The views were right. The session now
+names every item whose path ends at an output port output setup or output
+hold, as the record does. Timed again that way on release 2.0's and the
+grade's hand-offs, every one of the 36 sessions agrees with its sign-off
+run within 0.0 ps, the lane's shift sessions included.
 
 ``tests/check_bad_inputs.sh`` writes the lane's constraints again from a
 record whose clock arrivals are 50 ps late, and the comparison then fails

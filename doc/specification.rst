@@ -2383,11 +2383,22 @@ Route violations           0
 =========================  ============================================
 
 The cell area is revision B's 2,111.5 um² plus the buffering of eight more
-macros' address, control and clock pins. Setup is repaired to 170 ps on the
-filled route, with the tree as built, in a session of its own at the slow
-corner, ahead of the routed hold repair. Revision B repairs it inside the
-detailed route step, where on the derivative the router took the whole
-repair back for its cost in hold slack. The power cap is derived from
+macros' address, control and clock pins. The stacked halves move half of
+each bank's write data pins 40 um further from the lanes (the low half's,
+27 to 45 um above the south edge) and half of its read data pins 40 um
+further from the south strip (the high half's), so the derivative's data
+wires are longer than revision B's. Timing-driven global placement repaired
+slew and wire length on a half-spread placement and buffered 407 of the
+1,024 write data pins. The derivative is therefore placed without it, and
+the repair on the final placement buffered 2 of them.
+
+Setup is repaired to 170 ps on the filled route, with the tree as built, in
+a session of its own at the slow corner on the F1 and then the F2
+constraints, ahead of the routed hold repair. Revision B repairs it inside
+the detailed route step, where on the derivative the router took the whole
+repair back for its cost in hold slack. The same session then sizes down the
+cells on paths that keep 170 ps, since the placement repair, on ideal
+clocks, sized up about 7,000 cells for dm paths that the tree then met. The power cap is derived from
 revision B's sign-off report. Each 256x64 view has the 256x128's clock pin
 energy (1.345 pJ) and leakage, and the SRAM clock runs every cycle, so
 each half draws about a 256x128's Liberty power, and every half is taken at

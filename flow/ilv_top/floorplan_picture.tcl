@@ -25,9 +25,9 @@ gui::set_display_controls "Misc/Instances/Pins" visible false
 # ============================================================================
 set block [ord::get_db_block]
 foreach inst [$block getInsts] {
-  switch [[$inst getMaster] getName] {
-    ilv_lane        { gui::highlight_inst [$inst getName] 0 }
-    fakeram_256x128 { gui::highlight_inst [$inst getName] 2 }
+  switch -glob [[$inst getMaster] getName] {
+    ilv_lane  { gui::highlight_inst [$inst getName] 0 }
+    fakeram_* { gui::highlight_inst [$inst getName] 2 }
   }
 }
 

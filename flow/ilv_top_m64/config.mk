@@ -10,9 +10,10 @@ ILV_M64_FLOW := $(ILV_ROOT)/flow/ilv_top_m64
 # ----------------------------------------------------------------------------
 # Inputs
 # ----------------------------------------------------------------------------
-# Revision B's sources with the bank wrapper of two halves
+# Revision B's sources with the bank wrapper of two halves, and the
+# testbench's 256x64 model and pin checks of the halves in the same copy
 export ECO_PATCH      = $(ILV_ROOT)/eco/counter_clear.patch $(ILV_ROOT)/eco/freeze_counters.patch \
-                        $(ILV_ROOT)/eco/m64_memory.patch
+                        $(ILV_ROOT)/eco/m64_memory.patch $(ILV_ROOT)/tests/m64_bench.patch
 export ECO_SOURCE     = $(ILV_ROOT)/build/ilv_top_m64/src
 export VERILOG_FILES := $(patsubst $(ILV_ROOT)/build/ilv_top_revb/src/%,$(ECO_SOURCE)/%,$(VERILOG_FILES)) \
                         $(ECO_SOURCE)/rtl/ilv_sram_2x256x64.sv
@@ -36,12 +37,17 @@ export MODE_SDC_STEM  = $(ILV_ROOT)/constraints/ilv_top_m64
 export MACRO_PLACEMENT_TCL  = $(ILV_M64_FLOW)/macro_place.tcl
 export MACRO_BASE_FILE      = $(ILV_ROOT)/build/ilv_top_revb/results/2_2_floorplan_macro.tcl
 export PDN_TCL              = $(ILV_M64_FLOW)/pdn.tcl
-export PRE_IO_PLACEMENT_TCL = $(ILV_ROOT)/flow/ilv_lane_1100/pins.tcl
+export PRE_IO_PLACEMENT_TCL = $(ILV_M64_FLOW)/pins.tcl
 export LANE_PIN_FILE        = $(ILV_ROOT)/build/ilv_top_revb/results/3_2_place_iop.tcl
 
 # ----------------------------------------------------------------------------
 # Placement
 # ----------------------------------------------------------------------------
+# Timing-driven global placement repaired slew and length on a half-spread
+# placement, where the low halves' write data pins stand 40 um further from
+# the lanes than the 256x128's, and buffered 407 of their 1,024 pins (599 um2,
+# against revision B's 247 um2). The repair on the final placement buffered 2.
+export GPL_TIMING_DRIVEN    = 0
 export PRE_GLOBAL_PLACE_TCL = $(ILV_M64_FLOW)/global_place_pre.tcl
 export POST_RESIZE_TCL      = $(ILV_M64_FLOW)/place_repair.tcl
 export SPARE_PLAN           = $(ILV_M64_FLOW)/spares.tcl
@@ -65,5 +71,7 @@ export ECO_HOLD_SDCS  = $(ILV_ROOT)/constraints/ilv_top_m64_f1.sdc $(ILV_ROOT)/c
 # ----------------------------------------------------------------------------
 # Revision B's repair in the detailed route step is taken back on the
 # derivative, so the filled route gets a setup repair of its own ahead of
-# the routed hold repair
-export ECO_SETUP_TCL = $(ILV_M64_FLOW)/eco_setup.tcl
+# the routed hold repair, on each functional mode's sign-off constraints,
+# which also bound the lanes' scan_out crossings
+export ECO_SETUP_TCL  = $(ILV_M64_FLOW)/eco_setup.tcl
+export ECO_SETUP_SDCS = $(ILV_ROOT)/constraints/ilv_top_m64_f1.sdc $(ILV_ROOT)/constraints/ilv_top_m64_f2.sdc

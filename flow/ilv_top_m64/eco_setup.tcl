@@ -5,8 +5,8 @@
 # derivative the router took that repair back whole, because it cost hold
 # slack, and left the fec outputs at +145.4 ps and one scan_out crossing at
 # +5.0 ps at SS. The same repair in a session of its own, on the slow corner
-# alone, keeps its result, and the routed hold repair that follows mends hold
-# at FF in every mode.
+# alone and on each functional mode's constraints, keeps its result, and the
+# routed hold repair that follows mends hold at FF in every mode.
 set setup_margin_ps 170
 
 foreach library $::env(SLOW_LIB_FILES) {
@@ -39,6 +39,12 @@ foreach inst [$block getInsts] {
 
 global_route -start_incremental
 repair_timing -setup -setup_margin $setup_margin_ps -skip_pin_swap -verbose
+
+# The placement repair, on ideal clocks, sized up some 7,000 cells for dm
+# paths that the tree then met. Cells on paths that keep the setup margin
+# are sized down again, which took 73 um2 off a trial layout of the
+# derivative and kept its setup at SS.
+repair_timing -recover_power 100 -setup_margin $setup_margin_ps -verbose
 detailed_placement
 global_connect
 
