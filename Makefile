@@ -46,7 +46,8 @@ FLOW_VARIABLES := DESIGN_NAME VERILOG_FILES SDC_FILE LIB_FILES SLOW_LIB_FILES FA
                   MECO_START MECO_EDIT_TCL MECO_ROUTE_TCL MECO_NETS \
                   FILL_CELLS SHIFT_HOLD_TCL SPARE_PLAN SPARE_LIST LANE_BUILD LANE_WINDOW_SDC \
                   MIN_ROUTING_LAYER MIN_CLK_ROUTING_LAYER \
-                  SCAN_OUTPUTS CLOCK_PORTS MAX_ROUTING_LAYER PARTITIONS MODE_SDC_STEM LANE_CROSSING_PS LANE_PIN_FILE
+                  SCAN_OUTPUTS CLOCK_PORTS MAX_ROUTING_LAYER PARTITIONS MODE_SDC_STEM LANE_CROSSING_PS LANE_PIN_FILE \
+                  PIN_DEF_FILE
 
 # Read on every call, since a variable on the command line can change them
 $(BUILD)/flow.mk: FORCE
@@ -97,7 +98,7 @@ FLOORPLAN_INPUTS = $(DESIGN_CONFIG) $(wildcard flow/common/*.mk) $(FLOW_PRE_FLOO
 PLACE_INPUTS     = $(FLOW_PRE_IO_PLACEMENT_TCL) $(FLOW_POST_GLOBAL_PLACE_SKIP_IO_TCL) $(FLOW_PRE_GLOBAL_PLACE_TCL) \
                    $(FLOW_POST_GLOBAL_PLACE_TCL) $(FLOW_PRE_RESIZE_TCL) $(FLOW_POST_RESIZE_TCL) \
                    $(FLOW_PRE_DETAIL_PLACE_TCL) $(if $(FLOW_SPARE_PLAN),$(FLOW_SPARE_PLAN) flow/common/spare_list.tcl) \
-                   $(FLOW_LANE_PIN_FILE)
+                   $(FLOW_LANE_PIN_FILE) $(FLOW_PIN_DEF_FILE)
 
 $(BUILD)/floorplan.inputs: FORCE
 	$(call content_stamp,$(FLOORPLAN_INPUTS),,rm -f $(RESULTS)/[2-6]_*;)
@@ -1153,7 +1154,7 @@ FLAT_BOUNDARY          = $(filter %/views_v2/ilv_lane.lef,$(FLAT_LANE_VIEW))
 # The terms that the views cannot express belong to the lane layout whose
 # views the top stands on, and were measured for each, and again on
 # revision B, whose trees reach the lane pins differently
-BOUNDARY_TERMS ?= $(if $(filter ilv_top_1100,$(DESIGN)),tests/boundary_terms_1100.txt,$(if $(filter ilv_top_revb ilv_top_m64,$(DESIGN)),tests/boundary_terms_revb.txt,$(if $(filter build/ilv_lane_spare,$(LANE_BUILD)),tests/boundary_terms_spare.txt,tests/boundary_terms.txt)))
+BOUNDARY_TERMS ?= $(if $(filter ilv_top_1100,$(DESIGN)),tests/boundary_terms_1100.txt,$(if $(filter ilv_top_m64,$(DESIGN)),tests/boundary_terms_m64.txt,$(if $(filter ilv_top_revb,$(DESIGN)),tests/boundary_terms_revb.txt,$(if $(filter build/ilv_lane_spare,$(LANE_BUILD)),tests/boundary_terms_spare.txt,tests/boundary_terms.txt))))
 FLAT_SHIFT_VIEW_LINES  = $(if $(FLAT_BOUNDARY),0,1)
 
 check-flat: scripts/flat_load.tcl scripts/flat_timing.tcl scripts/flat_sdc.py flow/common/check_clocks.tcl

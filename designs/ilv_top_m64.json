@@ -99,6 +99,7 @@
   "model": "build/ilv_top_m64/src/tb/ilv_model_pkg.sv",
   "macros": [
     "fakeram_256x64",
+    "fakeram_256x128",
     "ilv_lane"
   ],
   "platform": "asap7",

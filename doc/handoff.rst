@@ -74,6 +74,17 @@ and its shift constraints ``ilv_lane_1100_shift.sdc`` and
 ``ilv_top_1100_shift.sdc``. The grade's integration notes are the
 Jepara-ILV Integration Notes, section 11.
 
+Release 2.2 hands off the memory derivative M64 beside them. ``make
+handoff-m64`` writes the spare lane (as in release 2.0) and the derivative's
+top (``ilv_top_m64``, signed off with ``signoff/ilv_top_m64.toml``) to
+``build/handoff_m64/LEVEL/`` in the same files and under the same cell
+names, with ``MANIFEST.txt`` of its own, and times them in
+``build/handoff_check_m64/``. The top's sessions read the 256x64 SRAM's
+Liberty (``HANDOFF_SRAM``) in place of the 256x128's. The derivative's mode
+constraints are ``constraints/ilv_top_m64_f1.sdc``, ``_f2.sdc`` and
+``_shift.sdc``, and its integration notes are the Jepara-ILV Integration
+Notes, section 12.
+
 2. Constraints
 ==============
 

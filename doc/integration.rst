@@ -1015,3 +1015,97 @@ are handed off beside its views. On the grade's placement the dry mappings
 of the likely changes (c) and (d) each leave one gate 33.2 and 33.3 um from
 the nearest free AND-capable spare, against the 30 um rule, so those two
 changes would need a longer wire there (``runs/grade_1100.rst``).
+
+12. Memory derivative M64
+=========================
+
+A derivative M64 part is revision B (version 3, ID 0x494C5603) built on
+sixteen of the kit's 256x64 SRAMs in place of eight 256x128 (Jepara-ILV
+Specification, section 18). It is placed as revision B is (section 2), with
+the same outline, pins, pin order, supply pins and layers, so it drops into
+revision B's place, and its lanes are the spare lane. Its views come from
+``make handoff-m64`` (Jepara-ILV Hand-off, section 1), and the chip
+integrates it on its own mode constraints, ``constraints/ilv_top_m64_f1.sdc``,
+``_f2.sdc`` and ``_shift.sdc``, which differ from revision B's only in the
+SRAM view that they derate.
+
+12.1 What stays
+---------------
+
+Every port, its direction, width, pin shape and position, every clock,
+mode, reset and port budget of sections 3 to 6, and the register map
+(Jepara-ILV Interface, sections 2 to 9) are revision B's. The derivative's
+frozen table holds its ports, pins, pin order and outline against revision
+B's routed top.
+
+12.2 What differs
+-----------------
+
+The macros are the table below. The sixteen halves take the places of
+revision B's eight SRAMs inside the top, which an integrator sees only in
+the GDS and in the top's power and drop.
+
+=============================  ==================  ===============================
+Instances                      Master              Placed
+=============================  ==================  ===============================
+``u_bankN.u_ram_low`` (N 0-7)  ``fakeram_256x64``  bits 63:0, lower half of slot N
+``u_bankN.u_ram_high``         ``fakeram_256x64``  bits 127:64, upper half of slot N
+``u_lane0`` to ``u_lane3``     ``ilv_lane``        as in revision B
+=============================  ==================  ===============================
+
+12.3 Power and IR drop
+----------------------
+
+The derivative draws 153.64 mW (est.) on the workload at TT in F1, from its
+sign-off run, against revision B's 90.80 mW, with each half counted at the
+specification's 5 mW besides its Liberty power. Each half's Liberty view has
+the 256x128's clock pin energy and leakage, and the SRAM clock runs every
+cycle, so the sixteen halves draw 45.26 mW from their views where revision
+B's eight drew 22.77 mW. The second memory thus costs 62.84 mW, listed below
+by group.
+
+==========================  ============  ============  ============
+Group                       Revision B    M64           Difference
+==========================  ============  ============  ============
+top's own cells             7.59 mW       7.94 mW       +0.35 mW
+SRAMs, Liberty              22.77 mW      45.26 mW      +22.49 mW
+SRAMs, 5 mW each assumed    40.00 mW      80.00 mW      +40.00 mW
+four lanes                  20.44 mW      20.44 mW      0
+total                       90.80 mW      153.64 mW     +62.84 mW
+==========================  ============  ============  ============
+
+The static drop at the top rises from 0.51% to 1.01% (7.09 mV) at that
+power, within the top's 2% of section 7.3, so with the lane's 0.40% the
+two levels take at most 1.41% of the 3%.
+
+12.4 Port timing
+----------------
+
+The port budgets are revision B's (section 4), and the worst slack of each
+port group in the derivative's sign-off run is listed below, with revision
+B's.
+
+===========================  ======  =====================  =====================
+Ports                        Mode    Setup, M64 / rev. B    Hold, M64 / rev. B
+===========================  ======  =====================  =====================
+dmN_* (est.)                 F1      +187.6 / +189.6 (FF)   +214.7 / +252.9 (SS)
+dmN_* (est.)                 F2      +202.7 / +203.4 (FF)   +323.2 / +363.0 (SS)
+fec_*                        F1, F2  +189.9 / +189.0 (SS)   +18.7 / +29.3 (FF)
+s_axi_* inputs               F1, F2  +512.2 / +514.6 (SS)   +41.1 / +34.7 (FF)
+s_axi_* outputs, cfg_irq     F1, F2  +375.3 / +487.5 (SS)   +48.3 / +44.8 (FF)
+reset inputs                 F1, F2  +659.8 / +696.9 (SS)   none
+scan_in                      shift   +5,453.7 / +5,517.5    +10.5 / +10.3 (FF)
+scan_out                     shift   +452.6 / +560.8        +79.8 / +44.8 (FF)
+===========================  ======  =====================  =====================
+
+Every lane clock reaches the lanes' registers 162.4 to 406.9 ps after the
+top's clk_hb and clk_lb pins at SS, TT and FF (``make
+check-lane-arrival``), inside the 150 to 450 ps that the dm budgets assume.
+
+12.5 Spares
+-----------
+
+The derivative keeps revision B's spare plan, with three band clusters moved
+by 1 to 2 um (Jepara-ILV Specification, section 18.5). Every placed cell
+stands within 30 um of a free spare of each kind, and the likely changes
+(a) to (d) map within 30 um. The spare list is handed off beside the views.

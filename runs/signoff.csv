@@ -83,6 +83,20 @@ ilv_top_eco1,setup_slack_ns,0.167509
 ilv_top_eco1,synth_cells,9136
 ilv_top_eco1,timed_endpoints,24111
 ilv_top_eco1,wire_length_um,267840
+ilv_top_m64,bench_frame_cycles,256
+ilv_top_m64,cell_area_um2,2190.56
+ilv_top_m64,core_area_um2,37652.1
+ilv_top_m64,die_area_um2,38576.8
+ilv_top_m64,excepted_endpoints,1300
+ilv_top_m64,exceptions,44
+ilv_top_m64,hold_slack_ns,0.005412
+ilv_top_m64,max_delays_ns,1
+ilv_top_m64,period_ns,1
+ilv_top_m64,power_mw,153.64
+ilv_top_m64,setup_slack_ns,0.172613
+ilv_top_m64,synth_cells,9159
+ilv_top_m64,timed_endpoints,24357
+ilv_top_m64,wire_length_um,263224
 ilv_top_meco1,bench_frame_cycles,256
 ilv_top_meco1,cell_area_um2,2096.87
 ilv_top_meco1,core_area_um2,37652.1

@@ -68,6 +68,11 @@ sdc  = ["constraints/ilv_top_m64_shift.sdc"]
 [[macro]]
 name = "fakeram_256x64"
 
+# Not placed here: the sources keep the 256x128 wrapper beside the new one,
+# and revision B's routed top, the frozen table's start, places it
+[[macro]]
+name = "fakeram_256x128"
+
 [[macro]]
 name   = "ilv_lane"
 lef    = "build/ilv_lane_spare/views_v2/ilv_lane.lef"

@@ -33,12 +33,12 @@ export MODE_SDC_STEM  = $(ILV_ROOT)/constraints/ilv_top_m64
 # Floorplan
 # ----------------------------------------------------------------------------
 # Revision B's outline and macro sites, each bank's site holding its two
-# halves, and revision B's pins from its own pin placement file
+# halves, and revision B's signal pins as its routed DEF has them
 export MACRO_PLACEMENT_TCL  = $(ILV_M64_FLOW)/macro_place.tcl
 export MACRO_BASE_FILE      = $(ILV_ROOT)/build/ilv_top_revb/results/2_2_floorplan_macro.tcl
 export PDN_TCL              = $(ILV_M64_FLOW)/pdn.tcl
 export PRE_IO_PLACEMENT_TCL = $(ILV_M64_FLOW)/pins.tcl
-export LANE_PIN_FILE        = $(ILV_ROOT)/build/ilv_top_revb/results/3_2_place_iop.tcl
+export PIN_DEF_FILE         = $(ILV_ROOT)/build/ilv_top_revb/final.def
 
 # ----------------------------------------------------------------------------
 # Placement

@@ -43,8 +43,29 @@ repair_timing -setup -setup_margin $setup_margin_ps -skip_pin_swap -verbose
 # The placement repair, on ideal clocks, sized up some 7,000 cells for dm
 # paths that the tree then met. Cells on paths that keep the setup margin
 # are sized down again, which took 73 um2 off a trial layout of the
-# derivative and kept its setup at SS.
+# derivative and kept its setup at SS. In F1 and F2 scan_clk is no clock,
+# and the recovery sized its tree down, which moved the lane windows in
+# shift past their late ends. Every cell that drives a clock net, and the
+# delay cells of the clock branches, are kept as they are.
+set clock_cells {}
+foreach inst [$block getInsts] {
+  set clocked [regexp {^(clkbuf|clkload|lane_clock_delay|cfg_clock_delay|sram_clock_buffer|divider_load_buffer)|test_mux|^u_clock_div} \
+                 [$inst getName]]
+  foreach iterm [$inst getITerms] {
+    if { [$iterm isOutputSignal] && [$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "CLOCK" } {
+      set clocked 1
+    }
+  }
+  if { $clocked && ![$inst isDoNotTouch] } {
+    $inst setDoNotTouch 1
+    lappend clock_cells $inst
+  }
+}
+utl::info FLW 998 "[llength $clock_cells] clock network cells kept out of the recovery."
 repair_timing -recover_power 100 -setup_margin $setup_margin_ps -verbose
+foreach inst $clock_cells {
+  $inst setDoNotTouch 0
+}
 detailed_placement
 global_connect
 
