@@ -54,6 +54,7 @@ spare_base            2026-12-23  sign-off        +175.7     0          +3.1    
 meco1_version3        2026-12-23  sign-off        +130.2     0          +3.1        0         0        2,097
 revb                  2026-12-24  sign-off        +169.0     0          +7.2        0         0        2,112
 grade_1100            2026-12-24  sign-off        +107.0     0          +7.4        0         0        2,114
+m64                   2026-12-24  sign-off        +172.6     0          +5.4        0         0        2,191
 ====================  ==========  ==============  =========  =========  ==========  ========  =======  ============
 
 Run top_001 never reached sign-off. Its slack is that of F1 at the slow
@@ -69,7 +70,9 @@ spare_base. Its overflow is that of the changed nets' own global route. Run
 revb is revision B of release 2.0, version 3 laid out again in every layer
 on the die and pins of spare_base, with clusters in the routing band. Run
 grade_1100 is the top of speed grade 1100 on revision B's die and pins,
-timed at 1.1 GHz.
+timed at 1.1 GHz. Run m64 is the memory derivative M64 of release 2.2,
+revision B on sixteen 256x64 SRAMs on revision B's die and pins, which ended
+SIGNOFF OPEN with its cell area goal open.
 
 3. Recorded figures
 -------------------
@@ -88,7 +91,8 @@ layouts of run spare_base, and the metal-only change's (``ilv_top_meco1``)
 on the layout of run meco1_version3, and revision B's (``ilv_top_revb``) on
 the layout of run revb, and those of speed grade 1100 (``ilv_lane_1100`` and
 ``ilv_top_1100``) on the layouts of run grade_1100. All ten runs ended
-SIGNOFF PASS.
+SIGNOFF PASS. The derivative's rows (``ilv_top_m64``) were written on the
+layout of run m64, whose run ended SIGNOFF OPEN.
 
 4. Testbench runs
 -----------------
