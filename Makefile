@@ -47,7 +47,7 @@ FLOW_VARIABLES := DESIGN_NAME VERILOG_FILES SDC_FILE LIB_FILES SLOW_LIB_FILES FA
                   FILL_CELLS SHIFT_HOLD_TCL SPARE_PLAN SPARE_LIST LANE_BUILD LANE_WINDOW_SDC \
                   MIN_ROUTING_LAYER MIN_CLK_ROUTING_LAYER \
                   SCAN_OUTPUTS CLOCK_PORTS MAX_ROUTING_LAYER PARTITIONS MODE_SDC_STEM LANE_CROSSING_PS LANE_PIN_FILE \
-                  PIN_DEF_FILE
+                  PIN_DEF_FILE MACRO_BASE_FILE
 
 # Read on every call, since a variable on the command line can change them
 $(BUILD)/flow.mk: FORCE
@@ -94,7 +94,8 @@ $(BUILD)/synth.inputs: FORCE
 # since the placer reads its capacities too. The platform's is left out.
 FLOORPLAN_INPUTS = $(DESIGN_CONFIG) $(wildcard flow/common/*.mk) $(FLOW_PRE_FLOORPLAN_TCL) \
                    $(FLOW_POST_FLOORPLAN_TCL) $(FLOW_TAPCELL_TCL) $(FLOW_PDN_TCL) \
-                   $(FLOW_MACRO_PLACEMENT_TCL) $(filter $(CURDIR)/%,$(FLOW_FASTROUTE_TCL)) $(PARTITION_VIEWS)
+                   $(FLOW_MACRO_PLACEMENT_TCL) $(FLOW_MACRO_BASE_FILE) $(filter $(CURDIR)/%,$(FLOW_FASTROUTE_TCL)) \
+                   $(PARTITION_VIEWS)
 PLACE_INPUTS     = $(FLOW_PRE_IO_PLACEMENT_TCL) $(FLOW_POST_GLOBAL_PLACE_SKIP_IO_TCL) $(FLOW_PRE_GLOBAL_PLACE_TCL) \
                    $(FLOW_POST_GLOBAL_PLACE_TCL) $(FLOW_PRE_RESIZE_TCL) $(FLOW_POST_RESIZE_TCL) \
                    $(FLOW_PRE_DETAIL_PLACE_TCL) $(if $(FLOW_SPARE_PLAN),$(FLOW_SPARE_PLAN) flow/common/spare_list.tcl) \
