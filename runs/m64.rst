@@ -283,8 +283,9 @@ four-state checks                   RTL, synthesized and final netlists pass
 sign-off bench, rtl, equiv          PASS
 ==================================  ==================================================
 
-The mutant run of ``check-mutants-m64`` took 2,092 s and was made before the
-bench patch joined the flow's copy, on a copy made the same way.
+The mutant run of ``check-mutants-m64`` on the flow's copy took 1,866 s:
+16 caught, 12 by the testbench and 4 by the pin checks alone, with the
+unmutated copy passing all 12 runs.
 
 9. Sign-off
 -----------
