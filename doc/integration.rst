@@ -333,8 +333,9 @@ LANEn_CTRL.clk_sel (0 selects clk_hb, 1 selects clk_lb). cfg_rst_n forces
 every select to clk_hb, and the reset value of the field is also clk_hb. A
 switch completes within 3 cycles of the old clock and 3 of the new one, so
 both clocks must run while a select changes. A lane can run, and leave its
-reset, with its unselected clock stopped (the ``reset_lanes`` testbench run
-and the clock mux bench).
+reset, with its unselected clock stopped low (the ``reset_lanes`` testbench
+run and the clock mux bench). A clock held high from power-up can keep its
+branch's gate open and the lane clock high.
 
 The select must change only while the lane is disabled (Jepara-ILV
 Interface, section 6.3). The ``mode_switch`` testbench run moves each lane
@@ -542,9 +543,13 @@ behind each.
 |                 | cycle. All lane selects go to     |                                     |
 |                 | clk_hb.                           |                                     |
 +-----------------+-----------------------------------+-------------------------------------+
-| lane_rst_n[n]   | Lane n's clock stops, and its     | Beats are accepted within 8 cycles  |
-|                 | front end, FIFO and clock mux are | of the selected clock. The lane     |
-|                 | reset. Its status bits read 0.    | hunts for the marker.               |
+| lane_rst_n[n]   | Lane n's clock stops, and its     | A beat launched at the eighth       |
+|                 | front end, FIFO and clock mux are | rising edge of the selected clock   |
+|                 | reset. Its status bits read 0.    | after the release, or later, is     |
+|                 |                                   | accepted, one launched at the       |
+|                 |                                   | seventh may be, and earlier beats   |
+|                 |                                   | are ignored. The lane hunts for the |
+|                 |                                   | marker.                             |
 +-----------------+-----------------------------------+-------------------------------------+
 
 At power-up all resets are asserted together, which holds the divider and

@@ -106,8 +106,8 @@ bits as the Jepara-ILV Specification (section 3.2) defines.
 A frame is delivered as 256 beats in consecutive clk_core cycles, with
 fec_first on beat 0 and fec_last on beat 255. Beat k carries LLR 32k + i of
 every lane's frame, for i = 0 to 31, as 4-bit two's complement values. Lane
-j's LLR lies in the column given below. fec_data has no meaning while
-fec_valid is 0.
+j's LLR lies in the column given below. While fec_valid is 0, fec_data has
+no meaning, and fec_first and fec_last are 0.
 
 ================  ==============================================
 CTRL.shuffle      Bits of lane j's LLR 32k + i in fec_data
@@ -172,8 +172,9 @@ clk_cfg, which is forwarded at cfg_clk_o. Inputs are driven by a
 BUFx4_ASAP7_75t_R cell and outputs drive 10 fF.
 
 Each reset must be held low for at least two cycles of the slowest clock of
-its domain. Assertion takes effect asynchronously, and release is
-synchronized inside the block.
+its domain. For lane_rst_n the slowest clock is the slower of clk_hb and
+clk_lb among those that run. Assertion takes effect asynchronously, and
+release is synchronized inside the block.
 
 5. Lane ports
 =============
@@ -291,11 +292,17 @@ LANEn_STATUS       2      marker_miss      RO      0           lane n marker mis
 
 The lane status bits are the lane's flags synchronized into clk_cfg, so they
 follow the lane by two to three clk_cfg cycles, and they read 0 while the
-lane is in reset. IRQ_STATUS.overflow is set when a lane's synchronized
-overflow flag rises while that lane's LANEn_CTRL.enable is 1. The counters
-are kept in the clk_core domain and are cleared by core_rst_n and by
-CTRL.clear_counters. cfg_irq is the OR of the IRQ_STATUS bits whose enable
-is set, registered on clk_cfg.
+lane is in reset. After core_rst_n the first frame is written into set 0.
+The counters are kept in the clk_core domain and are cleared by core_rst_n
+and by CTRL.clear_counters.
+
+An event sets its IRQ_STATUS bit at the first clk_cfg edge after the
+clk_core edge at which it is counted, or would be counted, and a zero-delay
+simulation sets it at that edge when it is also a clk_cfg edge.
+IRQ_STATUS.overflow is set when a lane's synchronized overflow flag rises
+while that lane's LANEn_CTRL.enable is 1, one clk_cfg edge after the lane's
+overflow bit in STATUS rises. cfg_irq is the OR of the IRQ_STATUS bits whose
+enable is set, registered on clk_cfg.
 
 Version 1 of the block (release 1.0) reads ID 0x494C5601 and has no
 CTRL.clear_counters. Bit 1 of CTRL is reserved there. Version 2 (releases
@@ -304,6 +311,10 @@ of CTRL is reserved there.
 
 6.3 Configuration use
 ---------------------
+
+After a write of LANEn_CTRL.enable, beats launched from the fourth rising
+edge of the lane clock after the clk_cfg edge at which BVALID of the write
+rises follow the new enable, and earlier beats may follow either value.
 
 The lane uses format, scale, sat, tolerance and marker from copies that it
 loads only while its synchronized enable is 0. A write that sets enable may
@@ -421,10 +432,12 @@ section 2.6.
 |                  | being delivered is cut off.      | first row, so fec_valid stays 0 for  |
 |                  | cfg_clk_o keeps running.         | at least one frame time.             |
 +------------------+----------------------------------+--------------------------------------+
-| lane_rst_n[n]    | Beats of lane n are ignored. The | Beats are accepted within 8 cycles   |
-|                  | lane clock of lane n stops. The  | of the selected clock. Earlier beats |
-|                  | status bits of lane n in STATUS  | are ignored, and the lane hunts for  |
-|                  | and LANEn_STATUS read 0.         | the marker.                          |
+| lane_rst_n[n]    | Beats of lane n are ignored. The | A beat launched at the eighth rising |
+|                  | lane clock of lane n stops. The  | edge of the selected clock after the |
+|                  | status bits of lane n in STATUS  | release, or later, is accepted, one  |
+|                  | and LANEn_STATUS read 0.         | launched at the seventh may be, and  |
+|                  |                                  | earlier beats are ignored. The lane  |
+|                  |                                  | hunts for the marker.                |
 +------------------+----------------------------------+--------------------------------------+
 | core_rst_n and   | clk_cfg and cfg_clk_o stop,      | clk_cfg restarts when either reset   |
 | cfg_rst_n        | since the divider is held in     | is released.                         |

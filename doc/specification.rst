@@ -184,7 +184,9 @@ clk_cfg cycle. RVALID, BVALID and cfg_irq fall, and the ready outputs stay low
 until the synchronizer releases. Every lane's clock select goes to clk_hb at
 the assertion, so a lane on clk_lb switches to clk_hb before its disable has
 taken effect. The reset values then disable all lanes, and each lane returns
-to hunting and clears its sticky flags. Rows already in the FIFOs still reach
+to hunting and clears its sticky flags. With clk_hb stopped, a lane on clk_lb
+loses its clock at the assertion instead, and keeps its state and status bits
+until software selects clk_lb again. Rows already in the FIFOs still reach
 the top. A set being filled stays open until the lanes are enabled again, when
 their first rows end it as incomplete. The core logic and its counters are not
 reset. A write of CTRL.clear_counters accepted in the clk_cfg cycle before
