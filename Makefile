@@ -982,6 +982,7 @@ ci:
 	$(MAKE) eco-source DESIGN_CONFIG=flow/ilv_top_1100/config.mk
 	signoff run signoff/ilv_top_1100.toml --only lock,design,bench --out build/signoff/ci_ilv_top_1100
 	$(MAKE) check-workload-1100 check-counters-1100
+	$(MAKE) check-pairing
 	$(MAKE) eco-source DESIGN_CONFIG=flow/ilv_top_m64/config.mk
 	signoff run signoff/ilv_top_m64.toml --only lock,design --out build/signoff/ci_ilv_top_m64
 	$(MAKE) check-counters check-freeze-mutants check-read-edge check-write-count
@@ -1722,6 +1723,7 @@ checks:
 	    XSTATE_SYNTH="build/ilv_top_revb/results/6_final.v build/ilv_lane_spare/results/6_final.v" \
 	    XSTATE_DIR=$(CHECKS)/xstate_revb_final || failures=$$((failures + 1)); \
 	  DESIGN_JSON=designs/ilv_top_revb.json sh tests/run_pin_checks.sh || failures=$$((failures + 1)); \
+	  $(MAKE) --no-print-directory check-pairing || failures=$$((failures + 1)); \
 	else \
 	  echo "FAIL revision B checks: build/ilv_top_revb/results/6_final.odb does not exist"; failures=$$((failures + 1)); \
 	fi; \
@@ -1817,3 +1819,4 @@ include tests/netlist.mk
 include tests/grade_1100.mk
 include tests/m64_wrapper.mk
 include tests/m64_bench.mk
+include tests/pairing.mk

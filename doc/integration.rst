@@ -799,6 +799,16 @@ pulse widths are those of the bench's clocks and not of the routed tree.
 The following items were not checked, or are weak, on the layouts of these
 notes:
 
+* **Frame pairing in releases 1.0 to 2.1 and in M64.** The tops of releases
+  1.0 to 2.1, and the derivative M64 (section 12), can deliver a frame that
+  splices rows of different frames after one lane stops in traffic (a
+  lane_rst_n, cfg_rst_n or LANEn_CTRL disable of one lane, or lanes released
+  apart). Their frame controller ends an open set only on a row_first with
+  all four heads valid, so the other lanes fill their FIFOs, drop rows, and
+  a stale row_first later pairs with a new frame. Revision B and the grade
+  1100 top as now built carry the repair of the Jepara-ILV Specification,
+  section 5.3, and the testbench runs reset_lanes, reset_core_cfg and
+  enables hold the cases.
 * **Lane views.** The lane views of release 1.0 carry no hold check at the
   lanes' scan, configuration and status pins, so the tops of releases 1.0
   and 1.1 were timed and repaired without them. The second views of

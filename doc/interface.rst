@@ -514,11 +514,29 @@ resource is listed below.
 | still being read               | alignment window does not run. Its FIFO absorbs the wait, or |
 |                                | drops rows and sets the sticky overflow flag.                |
 +--------------------------------+--------------------------------------------------------------+
-| row_first arrives before row   | The set is incomplete. It is discarded, INCOMPLETE_FRAMES is |
-| 256 of a set                   | incremented and IRQ_STATUS.incomplete is set. The early      |
-|                                | row_first is kept and starts the next pairing. If the other  |
-|                                | lanes do not show row_first within the alignment window, the |
-|                                | next case follows, with its overflow.                        |
+| row_first arrives before row   | The set is incomplete, also while another lane has no row.   |
+| 256 of a set                   | It is discarded, INCOMPLETE_FRAMES is incremented and        |
+|                                | IRQ_STATUS.incomplete is set. The early row_first is kept    |
+|                                | and starts the next pairing, unless its lane was held (the   |
+|                                | case after next). If the other lanes do not show row_first   |
+|                                | within the alignment window, the next case follows, with its |
+|                                | overflow.                                                    |
++--------------------------------+--------------------------------------------------------------+
+| a lane stops while a set is    | A lane stops when it is reset, disabled by LANEn_CTRL or by  |
+| being filled                   | cfg_rst_n, or loses its lock. Its lock flag falls, and the   |
+|                                | set is cut as incomplete 6 clk_core cycles after the fall    |
+|                                | reaches the frame controller (Jepara-ILV Specification,      |
+|                                | section 5.3). A lane stopped in its first frame after the    |
+|                                | marker, whose flag is still low, cuts the set with a later   |
+|                                | row_first (the case above).                                  |
++--------------------------------+--------------------------------------------------------------+
+| other lanes keep writing while | Their FIFOs can fill and drop rows. When the set is cut,     |
+| a set waits for a stopped lane | each lane whose head waited two or more cycles is flushed:   |
+|                                | its rows, row_first included, are discarded until its head   |
+|                                | is empty. No delivered frame holds rows of two frames of a   |
+|                                | lane, or frames of different times in different lanes. The   |
+|                                | frames cut or flushed are lost, and delivery resumes with    |
+|                                | the next frame that every lane sends whole.                  |
 +--------------------------------+--------------------------------------------------------------+
 | lanes do not all show          | When the window (Jepara-ILV Specification, section 5.3)      |
 | row_first within the alignment | expires, the waiting lanes' first rows are discarded,        |
@@ -533,7 +551,8 @@ resource is listed below.
 | row written into a full FIFO   | The row is dropped and the lane's sticky overflow flag is    |
 |                                | set. IRQ_STATUS.overflow is set when the flag rises on a     |
 |                                | lane whose LANEn_CTRL.enable is 1. The FIFOs of the waiting  |
-|                                | lanes fill in this way at an alignment error (above).        |
+|                                | lanes fill in this way at an alignment error, and those of   |
+|                                | the held lanes while a set waits for a stopped lane (above). |
 +--------------------------------+--------------------------------------------------------------+
 | configuration change while the | Not allowed. The lane keeps its copies until it is disabled  |
 | lane is enabled                | (section 6.3).                                               |
