@@ -1,24 +1,39 @@
 # ----------------------------------------------------------------------------
-# shift_balance.tcl : lane clock windows, then the shift hold repair
+# shift_balance.tcl : lane clock windows at three corners, shift hold
 # ----------------------------------------------------------------------------
-# The spare lane's shift hold rests on clk_core reaching each lane 25 to 110
-# ps after its clk_hb and clk_lb pins at the fast corner, and on the two
-# lane-clock pins arriving within 30 ps of each other. Here, on the tree
-# stage's wires, every lane is brought to at most 97 ps, by delay on
-# scan_clk ahead of the lane clock test muxes and on a lane's own lane-clock
-# pins, and the shift hold repair then runs as in revision A. The tree
-# stage's estimates put clk_core 13 to 17 ps later against the lane clocks
-# than the routed top of revision A showed, so the early end is kept at
-# 42 ps here to stay clear of 25 ps once routed.
-set late_target_ps   97.0
-set early_floor_ps   42.0
-set delay_cell       BUFx2_ASAP7_75t_R
-set most_buffers     6
-set lane_step_ps     16.0
-
-foreach library $::env(FAST_LIB_FILES) {
-  read_liberty $library
+# The balance of the lane clock branches in shift, judged at SS, TT and FF
+# together. A balance judged at FF alone left the routed early end short at
+# SS in release 2.1, and again on revision B with the frame pairing repair.
+# Each corner has its own aims inside the lane's windows (FF 25 to 110, TT
+# 30 to 150, SS 40 to 200 ps). The early floors stand 6 to 8 ps above the
+# windows' early ends. The late aims are the windows' own late ends, not the
+# top's clock check's tighter ones (100, 136.4 and 181.8 ps), because both
+# ends of every lane came 15 to 23 ps earlier from the tree stage to the
+# routed top on revision B with the frame pairing repair, which any delay
+# against the tighter ends took under the routed floors.
+set aims {
+  ff { 31.0 110.0 }
+  tt { 36.0 150.0 }
+  ss { 46.0 200.0 }
 }
+set delay_cell   BUFx2_ASAP7_75t_R
+set most_buffers 6
+
+# ============================================================================
+# Session at three corners
+# ============================================================================
+set tt_files {}
+foreach library $::env(SLOW_LIB_FILES) {
+  set typical [string map {_SS_ _TT_ _SS. _TT.} $library]
+  if { ![file exists $typical] } {
+    utl::error FLW 985 "No typical view $typical beside $library."
+  }
+  lappend tt_files $typical
+}
+define_corners ss tt ff
+foreach library $::env(SLOW_LIB_FILES) { read_liberty -corner ss $library }
+foreach library $tt_files               { read_liberty -corner tt $library }
+foreach library $::env(FAST_LIB_FILES) { read_liberty -corner ff $library }
 read_db $::env(STAGE_DB)
 set block [ord::get_db_block]
 
@@ -30,111 +45,194 @@ set_wire_rc -clock -layer M5
 estimate_parasitics -placement
 set_dont_use $::env(DONT_USE_CELLS)
 
-# Early and late rising scan_clk arrival at a pin, in ps
-proc arrival { pin } {
-  with_output_to_variable text { report_arrival -digits 3 $pin }
+# Early and late rising scan_clk arrival at a pin at one corner, in ps
+proc arrival { pin corner } {
+  with_output_to_variable text { report_arrival -scene $corner -digits 3 $pin }
   if { ![regexp {\(scan_clk \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late] } {
-    utl::error FLW 981 "No rising scan_clk arrival at $pin."
+    utl::error FLW 986 "No rising scan_clk arrival at $pin at $corner."
   }
   return [list $early $late]
 }
 
-# Over the four lanes, the most and the least by which clk_core follows the
-# lane-clock pins, and the largest distance between the two branches
-proc lane_figures { } {
-  set most {}
-  set least {}
-  set branch {}
-  foreach lane {u_lane0 u_lane1 u_lane2 u_lane3} {
-    lassign [arrival $lane/clk_core] core_early core_late
-    lassign [arrival $lane/clk_hb] hb_early hb_late
-    lassign [arrival $lane/clk_lb] lb_early lb_late
-    lappend most   [expr { $core_late - min($hb_early, $lb_early) }]
-    lappend least  [expr { $core_early - max($hb_late, $lb_late) }]
-    lappend branch [expr { max($hb_late - $lb_early, $lb_late - $hb_early) }]
-  }
-  return [list [tcl::mathfunc::max {*}$most] [tcl::mathfunc::min {*}$least] [tcl::mathfunc::max {*}$branch]]
+# Least and most by which clk_core follows a lane's lane-clock pins, and
+# the distance between its two branches, at one corner
+proc one_lane { lane corner } {
+  lassign [arrival $lane/clk_core $corner] core_early core_late
+  lassign [arrival $lane/clk_hb $corner] hb_early hb_late
+  lassign [arrival $lane/clk_lb $corner] lb_early lb_late
+  return [list [expr { $core_early - max($hb_late, $lb_late) }] \
+               [expr { $core_late - min($hb_early, $lb_early) }] \
+               [expr { max($hb_late - $lb_early, $lb_late - $hb_early) }]]
 }
 
-proc one_lane { lane } {
-  lassign [arrival $lane/clk_core] core_early core_late
-  lassign [arrival $lane/clk_hb] hb_early hb_late
-  lassign [arrival $lane/clk_lb] lb_early lb_late
-  return [list [expr { $core_late - min($hb_early, $lb_early) }] [expr { $core_early - max($hb_late, $lb_late) }]]
+# Over the four lanes at one corner
+proc lane_figures { corner } {
+  set least {}
+  set most {}
+  set branch {}
+  foreach lane {u_lane0 u_lane1 u_lane2 u_lane3} {
+    lassign [one_lane $lane $corner] lane_least lane_most lane_branch
+    lappend least $lane_least
+    lappend most $lane_most
+    lappend branch $lane_branch
+  }
+  return [list [tcl::mathfunc::min {*}$least] [tcl::mathfunc::max {*}$most] [tcl::mathfunc::max {*}$branch]]
 }
 
 proc report_lanes { label } {
-  lassign [lane_figures] most least branch
-  utl::info FLW 982 [format "Lanes %s: clk_core %.1f to %.1f ps after the lane clocks, branches up to %.1f ps apart." \
-                       $label $least $most $branch]
+  foreach corner {ss tt ff} {
+    lassign [lane_figures $corner] least most branch
+    utl::info FLW 982 [format "Lanes %s at %s: clk_core %.1f to %.1f ps after the lane clocks, branches up to %.1f ps apart." \
+                         $label [string toupper $corner] $least $most $branch]
+  }
 }
 
-# ----------------------------------------------------------------------------
-# Lane windows
-# ----------------------------------------------------------------------------
-# In shift the clk_hb and clk_lb test muxes pass scan_clk to the lane clock
-# trees. Delay goes on each mux's scan_clk input, which the functional
-# clocks never pass, one buffer at a time on both, while clk_core trails by
-# more than the target, unless a step as large as the last would take it
-# under the early floor.
-set block [ord::get_db_block]
-proc scan_input { mux } {
-  set iterm [[[ord::get_db_block] findInst $mux] findITerm B1]
+# Whether a lane is past a late aim or under a floor at any corner
+proc lane_past { lane } {
+  set early 0
+  set late 0
+  foreach {corner aim} $::aims {
+    lassign [one_lane $lane $corner] least most
+    if { $least < [lindex $aim 0] } { set early 1 }
+    if { $most > [lindex $aim 1] } { set late 1 }
+  }
+  return [list $early $late]
+}
+
+proc floors_kept { steps } {
+  foreach {corner aim} $::aims {
+    if { [lindex [lane_figures $corner] 0] - [dict get $steps $corner] < [lindex $aim 0] } {
+      return 0
+    }
+  }
+  return 1
+}
+
+proc delay_pin { pin cell } {
+  set slash [string last / $pin]
+  set inst [[ord::get_db_block] findInst [string range $pin 0 [expr { $slash - 1 }]]]
+  set iterm [$inst findITerm [string range $pin [expr { $slash + 1 }] end]]
   lassign [$iterm getAvgXY] found x y
-  return [list "$mux/B1" [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
+  set buffer [insert_buffer -load_pins [list $pin] -buffer_cell $cell \
+                -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+                -buffer_name lane_clock_delay -net_name lane_clock_delay_net]
+  return [get_name $buffer]
 }
 
+# ============================================================================
+# Lane windows
+# ============================================================================
+# While every lane is past a late aim, the whole tree is late: delay goes on
+# the scan_clk input of the clk_hb and clk_lb test muxes, one buffer on both
+# at a time, unless a step as large as the last would take a corner under
+# its floor.
 report_lanes before
 set added 0
-set step 12.0
+set steps {ss 22.0 tt 15.0 ff 11.0}
 for { set round 0 } { $round < $most_buffers } { incr round } {
-  lassign [lane_figures] most least
-  if { $most <= $late_target_ps || $least - $step < $early_floor_ps } {
+  set late_lanes [llength [lmap lane {u_lane0 u_lane1 u_lane2 u_lane3} {
+    if { ![lindex [lane_past $lane] 1] } { continue }
+    set lane
+  }]]
+  if { $late_lanes < 4 || ![floors_kept $steps] } {
     break
   }
+  set before [dict create]
+  foreach corner {ss tt ff} {
+    dict set before $corner [lindex [lane_figures $corner] 1]
+  }
   foreach mux {u_hb_test_mux.u_mux u_lb_test_mux.u_mux} {
-    lassign [scan_input $mux] pin x y
-    insert_buffer -load_pins [list $pin] -buffer_cell $delay_cell -location [list $x $y] \
-      -buffer_name lane_clock_delay -net_name lane_clock_delay_net
+    delay_pin $mux/B1 $delay_cell
     incr added
   }
   estimate_parasitics -placement
-  set step [expr { max(1.0, $most - [lindex [lane_figures] 0]) }]
+  foreach corner {ss tt ff} {
+    dict set steps $corner [expr { max(1.0, [dict get $before $corner] - [lindex [lane_figures $corner] 1]) }]
+  }
   report_lanes [format "with %d buffers" $added]
 }
 
-# A lane still past the target gets one more buffer on both of its own
-# lane-clock pins where its early end allows, and a lane under the early
-# floor one on its clk_core pin where its late end allows. The clk_core
-# buffer also delays the lane's clk_core in F1 and F2, where its paths to
-# and from the top keep over 100 ps of hold and setup slack.
+# A lane still past a late aim gets a buffer on both of its own lane-clock
+# pins, and a lane under a floor one on its clk_core pin. The lane's clock
+# pins are a heavy load, on which a BUFx2 took 18.5, 26 and 40 ps at FF, TT
+# and SS against 11.1, 14.9 and 21.7 ps on the test mux input, so the
+# strongest buffer is tried first, and the first that keeps the lane within
+# its aims at every corner stays. The clk_core buffer also delays the lane's
+# clk_core in F1 and F2, where its paths to and from the top keep over
+# 100 ps of hold and setup slack.
+set lane_delay_cells {BUFx12f_ASAP7_75t_R BUFx6f_ASAP7_75t_R BUFx4_ASAP7_75t_R BUFx2_ASAP7_75t_R}
+proc lane_text { lane } {
+  set text {}
+  foreach corner {ss tt ff} {
+    lassign [one_lane $lane $corner] least most
+    lappend text [format "%s %.1f to %.1f" [string toupper $corner] $least $most]
+  }
+  return [join $text ", "]
+}
+
 foreach lane {u_lane0 u_lane1 u_lane2 u_lane3} {
-  lassign [one_lane $lane] most least
-  set pins {}
-  if { $most > $late_target_ps && $least - $lane_step_ps >= $early_floor_ps } {
+  lassign [lane_past $lane] early late
+  if { $late && !$early } {
     set pins {clk_hb clk_lb}
-  } elseif { $least < $early_floor_ps && $most + $lane_step_ps <= $late_target_ps } {
+  } elseif { $early && !$late } {
     set pins {clk_core}
+  } else {
+    continue
   }
-  if { [llength $pins] } {
-    foreach pin $pins {
-      lassign [[[$block findInst $lane] findITerm $pin] getAvgXY] found x y
-      insert_buffer -load_pins [list $lane/$pin] -buffer_cell $delay_cell \
-        -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
-        -buffer_name lane_clock_delay -net_name lane_clock_delay_net
-      incr added
-    }
+  set kept {}
+  foreach cell $lane_delay_cells {
+    set buffers [lmap pin $pins { delay_pin $lane/$pin $cell }]
     estimate_parasitics -placement
-    lassign [one_lane $lane] most least
-    utl::info FLW 984 [format "%s: clk_core %.1f to %.1f ps after its lane clocks with its own delay." $lane $least $most]
+    set result [lane_past $lane]
+    utl::info FLW 990 "$lane with $cell on [join $pins {, }]: [lane_text $lane] ps."
+    if { $result eq {0 0} } {
+      set kept $cell
+      break
+    }
+    remove_buffers {*}$buffers
+    estimate_parasitics -placement
   }
+  if { $kept eq {} } {
+    utl::warn FLW 989 "$lane: no delay on [join $pins {, }] keeps it within its aims at every corner."
+    continue
+  }
+  incr added [llength $pins]
+  utl::info FLW 984 "$lane: $kept on [join $pins {, }], [lane_text $lane] ps."
 }
 utl::info FLW 983 "$added delay buffers on the lane clock branches."
 detailed_placement
 
-# ----------------------------------------------------------------------------
+# ============================================================================
+# Register file clock in shift
+# ============================================================================
+# The delay that brings clk_core into the windows also moves the lane clock
+# registers, which take the lanes' configuration, later against the register
+# file that launches it on scan_clk through its own test mux. As on the
+# grade's top, delay goes on that mux's scan_clk input, which the functional
+# clocks never pass, one buffer at a time while a lane configuration input
+# misses hold at any corner.
+set cfg_delay_most 6
+proc lane_cfg_misses { } {
+  return [llength [find_timing_paths -path_delay min -to [get_pins u_lane*/cfg_*] \
+                     -group_path_count 2000 -endpoint_path_count 1 -slack_max 0.0]]
+}
+
+set cfg_delay_added 0
+while { $cfg_delay_added < $cfg_delay_most && [lane_cfg_misses] > 0 } {
+  set iterm [[$block findInst u_cfg_test_mux.u_mux] findITerm B1]
+  lassign [$iterm getAvgXY] found x y
+  insert_buffer -load_pins [list u_cfg_test_mux.u_mux/B1] -buffer_cell $delay_cell \
+    -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+    -buffer_name cfg_clock_delay -net_name cfg_clock_delay_net
+  incr cfg_delay_added
+  estimate_parasitics -placement
+}
+utl::info FLW 988 "$cfg_delay_added delay buffers on the register file's scan_clk input, [lane_cfg_misses] lane configuration inputs still under 0."
+detailed_placement
+
+# ============================================================================
 # Shift hold
-# ----------------------------------------------------------------------------
+# ============================================================================
 estimate_parasitics -placement
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
 detailed_placement
@@ -143,5 +241,12 @@ global_connect
 
 estimate_parasitics -placement
 report_lanes final
+foreach {corner aim} $aims {
+  lassign [lane_figures $corner] least most
+  if { $least < [lindex $aim 0] || $most > [lindex $aim 1] } {
+    utl::warn FLW 987 [format "Lanes at %s: clk_core %.1f to %.1f ps after the lane clocks, aims %.1f to %.1f ps." \
+                         [string toupper $corner] $least $most {*}$aim]
+  }
+}
 report_worst_slack -min
 write_db $::env(OUTPUT_DB)
