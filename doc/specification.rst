@@ -186,10 +186,10 @@ the assertion, so a lane on clk_lb switches to clk_hb before its disable has
 taken effect. The reset values then disable all lanes, and each lane returns
 to hunting and clears its sticky flags. With clk_hb stopped, a lane on clk_lb
 loses its clock at the assertion instead, and keeps its state and status bits
-until software selects clk_lb again. Rows already in the FIFOs still reach
-the top. A set being filled stays open until the lanes are enabled again, when
-their first rows end it as incomplete. The core logic and its counters are not
-reset. A write of CTRL.clear_counters accepted in the clk_cfg cycle before
+until software selects clk_lb again. The lock flags of the disabled lanes
+fall, so a set being filled is cut as incomplete and the lanes held behind it
+are flushed (section 5.3). Rows still in the FIFOs reach the top and are
+discarded by alignment. The core logic and its counters are not reset. A write of CTRL.clear_counters accepted in the clk_cfg cycle before
 the assertion still clears the counters, and its write response is lost.
 
 **lane_rst_n[n] alone.** The clock mux of lane n turns both branches off, so
@@ -197,11 +197,13 @@ the lane clock stops. The front end, the lock machine, the status flags and
 both sides of the FIFO are held in reset. The sts_* outputs of lane n go to
 0 at the assertion, because the stopped lane clock cannot clear the flags
 and they would keep their power-up value. row_valid of lane n falls within
-three clk_core cycles (section 2.7) and stays low. The other lanes keep
-writing into their FIFOs and can overflow while the top waits for lane n in
-lockstep. After release the mux restarts the selected branch, the lane hunts
-for the marker, and its first row carries row_first. If a set was open, that
-row ends it as incomplete.
+three clk_core cycles (section 2.7) and stays low. If a set is open, it is
+cut as incomplete when the fall of lane n's lock flag reaches the frame
+controller, and the other lanes are flushed if they were held (section 5.3).
+A lane reset during its first frame after the marker, while its lock flag is
+still low, leaves the set open until a row_first reaches the top. After
+release the mux restarts the selected branch, the lane hunts for the marker,
+and its first row carries row_first.
 
 **core_rst_n and cfg_rst_n together.** The divider is held in reset and
 clk_cfg stops, so the register file keeps its contents, or its power-up value
@@ -442,7 +444,8 @@ The top contains the units listed below, one module each.
 Unit                   Function
 =====================  ==============================================================
 ilv_frame_ctrl         aligns the lanes on row_first, pops them in lockstep, counts
-                       rows and keeps the set states
+                       rows, keeps the set states, and cuts a set that a stopped
+                       lane leaves open
 ilv_bank_arbiter       steers the four lane rows to the eight bank write ports by
                        (L + r) mod 4, and asserts at most one write per bank
 ilv_bank_if            one per bank, registered address, write data, write enable
@@ -510,12 +513,47 @@ the 6 rows of the pointer round trip (section 4) this exceeds the 12 entries.
 The rows dropped belong to the frame that the error discards, but the lane's
 sticky overflow flag is set.
 
-In WRITE, each cycle in which all four heads are valid writes the next row,
-from row 1 to row 255. If any head is row_first, the set is incomplete. It
-is freed, INCOMPLETE_FRAMES is incremented and the controller returns to
-ALIGN without a pop, and the early row_first starts the next pairing. When
-row 255 has been popped the set becomes READING, its read starts, the write
-set toggles and the controller returns to ALIGN.
+In WRITE, each cycle in which all four heads are valid and none is
+row_first writes the next row, from row 1 to row 255. When row 255 has been
+popped the set becomes READING, its read starts, the write set toggles and
+the controller returns to ALIGN.
+
+A set in WRITE is cut as incomplete in two cases, listed below. A cut set is
+freed, INCOMPLETE_FRAMES is incremented and the controller returns to ALIGN
+without a pop.
+
+==========================  ==================================================
+Cause                       Cut
+==========================  ==================================================
+row_first at a valid head   in the same cycle, whatever the other heads hold.
+                            The row_first starts the next pairing.
+lock flag of a lane falls   6 clk_core cycles after the fall reaches the
+                            frame controller, if the set is still in WRITE
+==========================  ==================================================
+
+The lock flags are taken from the clk_cfg synchronizers of the status
+registers, so a fall reaches the frame controller two to three clk_cfg
+cycles after the lane's flag falls. The 6 cycles after that let the
+rows that the lane wrote before the fall reach its head, so that a frame
+completed just ahead of a lock loss is still delivered. The flags hold
+unknown values until clk_cfg has run two cycles after a joint reset, so a
+fall in the first 7 clk_core cycles after core_rst_n is ignored. A lane stops
+making rows when it is reset, disabled (by LANEn_CTRL or by cfg_rst_n) or
+loses its lock, and each of these drops its lock flag. In VERIFY, during the
+first frame after the marker is found, the flag is still low, and a lane
+stopped then cuts the set only with a later row_first.
+
+While a set waits for a lane that has stopped, the other lanes keep writing.
+Their FIFOs can fill and drop rows behind rows already held, a row_first
+among them, which would later pair as a whole frame. So each lane whose
+valid head has waited at least two cycles in WRITE when the set is cut is
+flushed. Its rows, row_first included, are popped and discarded until a cycle
+in which its head is empty, and it then aligns as above. Every row written
+after that cycle found the FIFO below full, so no delivered frame holds rows
+from both sides of a drop. A flushing lane does not wait at row_first, and the
+alignment window counts it as not waiting. A lane flushed at peak rate
+empties within about 120 clk_core cycles in F1 and 50 in F2, since the
+reader gains 0.1 and 0.25 rows a cycle on the writer.
 
 5.4 Read sequence and pipeline
 ------------------------------
@@ -1835,26 +1873,33 @@ TT      30 to 150 ps      136.4 ps        38 ps             31.7 ps
 SS      40 to 200 ps      181.8 ps        50 ps             41.7 ps
 ======  ================  ==============  ================  ===============
 
-After the tree stage the flow measures each lane at FF. Where a lane
-arrives later than 97 ps, delay is added on scan_clk ahead of the clk_hb
-and clk_lb test muxes, which the functional clocks never pass, or on that
-lane's own lane-clock pins, as long as clk_core stays at least 42 ps after
-them. The tree stage's estimates put clk_core 13 to 17 ps later than
-revision A's routed top did, so that floor keeps the routed early end clear
-of 25 ps. Revision B's tree needed no delay. The figures are listed below
-(``make check-lane-window-tree check-lane-window-routed``).
+After the tree stage the flow measures each lane at SS, TT and FF. While
+every lane is past its aim at some corner, delay is added on scan_clk ahead
+of the clk_hb and clk_lb test muxes, which the functional clocks never
+pass, and a lane still past it takes delay on its own lane-clock pins, as
+long as clk_core stays at least 31, 36 and 46 ps after them at FF, TT and
+SS. The aims are the windows' late ends, not the targets above, because
+both ends of every lane came 15 to 23 ps earlier from the tree stage to the
+routed top on this layout, and delay against the targets took the routed
+early ends under the windows. The register file's scan_clk then takes delay
+while a lane configuration input misses hold in shift. On revision B's
+tree no lane took delay and the register file's scan_clk took 3 buffers.
+The tree stage leaves three lanes past the 100 ps target at FF, which
+stands as a miss of the tree stage check, and every routed window holds.
+The figures are listed below (``make check-lane-window-tree
+check-lane-window-routed``).
 
 ======  ==================  ==========  ==================  ==========
 Corner  Tree stage          Branches    Routed              Branches
 ======  ==================  ==========  ==================  ==========
-FF      38.6 to 95.4 ps     18.4 ps     37.2 to 91.1 ps     17.2 ps
-TT      46.6 to 120.0 ps    24.1 ps     44.3 to 113.9 ps    22.7 ps
-SS      62.0 to 163.5 ps    33.0 ps     58.1 to 154.0 ps    31.0 ps
+FF      51.4 to 107.3 ps    18.8 ps     35.3 to 87.5 ps     20.6 ps
+TT      60.1 to 129.6 ps    24.6 ps     42.5 to 108.1 ps    26.6 ps
+SS      76.2 to 166.8 ps    33.5 ps     56.7 to 143.0 ps    35.7 ps
 ======  ==================  ==========  ==================  ==========
 
 The divider hangs on the clk_core root net, below the clk_core test mux, as
-in revision A. On the routed top, clk_cfg reaches the register file 8.4 ps
-after the event counters' clk_core at SS and 4.5 ps before it at FF
+in revision A. On the routed top, clk_cfg reaches the register file 22.7 ps
+after the event counters' clk_core at SS and 6.8 ps before it at FF
 (``make check-clock-join``).
 
 16.6 Hold
@@ -1872,8 +1917,10 @@ A's 5 ps left +3.1 ps on sign-off's. In shift it keeps the spare lane's
 boundary terms more at the lane pins whose views overstate hold: 13 ps at
 the scan_out ports and at the status synchronizers' first stage, and 6 ps at
 the lane clock pins, which capture the cfg and dm inputs. The hold buffers
-stay at most 300. The census and the flat hold by class are listed in the
-run record of revision B.
+stay at most 300. On the layout with the frame pairing repair the census
+counts 370, 186 of them from the tree stage on the SRAM write data of two
+banks, which stands as a miss. Flat hold keeps +8.12 ps. The figures are
+listed in the run records of revision B and of the frame pairing repair.
 
 16.7 Setup, area and power
 --------------------------
@@ -1885,7 +1932,11 @@ buffers and the setup repair. The tree stage repairs setup to the flow's
 10 ps, and a wider margin there moved the tree's cells and the lane clock
 windows, which then took 355 hold buffers. Setup is therefore repaired to
 170 ps once more on the extracted wires of the detailed route, with the
-tree as built, and the nets of each changed cell are routed again.
+tree as built, and the nets of each changed cell are routed again. With
+the frame pairing repair the setup keeps +188.8 ps and the power is
+90.861 mW, but the cell area is 2,152.8 um², past the limit, for the hold
+buffers of section 16.6. That goal stands open, with the attempts listed in
+the run record of the frame pairing repair.
 
 17. Speed grade 1100
 ====================

@@ -55,6 +55,8 @@ meco1_version3        2026-12-23  sign-off        +130.2     0          +3.1    
 revb                  2026-12-24  sign-off        +169.0     0          +7.2        0         0        2,112
 grade_1100            2026-12-24  sign-off        +107.0     0          +7.4        0         0        2,114
 m64                   2026-12-24  sign-off        +172.6     0          +5.4        0         0        2,191
+frame_pairing         2026-12-25  sign-off        +188.4     0          +5.0        0         0        2,153
+frame_pairing_1100    2026-12-25  sign-off        +122.9     0          +7.0        1         0        2,112
 ====================  ==========  ==============  =========  =========  ==========  ========  =======  ============
 
 Run top_001 never reached sign-off. Its slack is that of F1 at the slow
@@ -72,7 +74,12 @@ on the die and pins of spare_base, with clusters in the routing band. Run
 grade_1100 is the top of speed grade 1100 on revision B's die and pins,
 timed at 1.1 GHz. Run m64 is the memory derivative M64 of release 2.2,
 revision B on sixteen 256x64 SRAMs on revision B's die and pins, which ended
-SIGNOFF OPEN with its cell area goal open.
+SIGNOFF OPEN with its cell area goal open. Runs frame_pairing and frame_pairing_1100
+are revision B and the grade top laid out again with the frame pairing
+repair, on their own dies and pins, in one record. Revision B ended SIGNOFF
+OPEN with its cell area goal open, and the grade top SIGNOFF PASS. The
+grade's overflow is that of its global route, which detailed routing
+cleared.
 
 3. Recorded figures
 -------------------
