@@ -839,5 +839,14 @@ else
   failures=$((failures + 1))
 fi
 
+# ============================================================================
+# Frame pairing cases
+# ============================================================================
+# With the repair applied, no case fails, so the check that requires each
+# case to fail without it must fail
+expect_failure pairing_repaired '^FAIL pairing cases: every run passed' \
+  make --no-print-directory check-pairing PAIRING_DIR="$bad/pairing_repaired" \
+    PAIRING_PATCHES="eco/counter_clear.patch eco/freeze_counters.patch eco/frame_pairing.patch tests/frame_pairing_bench.patch"
+
 echo "faulty inputs: $failures checks passed that must fail, or could not run"
 [ "$failures" -eq 0 ]

@@ -11,6 +11,9 @@ PAIRING_CASES    = A B1 B2 B3
 # Revision B's sources with the pairing cases in the testbench but without
 # the repair of the frame controller. Each case must fail there with its own
 # message, which shows that the cases see the fault they were written for.
+# The bench is compiled without optimization, in under a minute where the
+# optimized build of its largest function takes over twenty, since the runs
+# only need to fail.
 check-pairing: $(PAIRING_PATCHES)
 	@rm -rf $(PAIRING_DIR)
 	@mkdir -p $(PAIRING_DIR)/src
@@ -21,7 +24,7 @@ check-pairing: $(PAIRING_PATCHES)
 	  top = json.loads(text); prefix = os.path.dirname(os.path.dirname(top["bench"]["files"][0])); \
 	  open(sys.argv[3], "w").write(text.replace(prefix + "/", sys.argv[2].rstrip("/") + "/"))' \
 	  $(PAIRING_JSON) $(PAIRING_DIR)/src $(PAIRING_DIR)/design.json
-	@if DESIGN_JSON=$(PAIRING_DIR)/design.json BENCH_BUILD=$(PAIRING_DIR)/tb sh tests/run_bench.sh \
+	@if DESIGN_JSON=$(PAIRING_DIR)/design.json BENCH_BUILD=$(PAIRING_DIR)/tb BENCH_OPT=-O0 sh tests/run_bench.sh \
 	     > $(PAIRING_DIR)/bench.txt 2>&1; then \
 	  echo "FAIL pairing cases: every run passed on the unrepaired frame controller"; exit 1; fi
 	@failures=0; for case in $(PAIRING_CASES); do \

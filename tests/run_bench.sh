@@ -9,8 +9,9 @@ cd "$root"
 
 # Another simulator is reached through a hook, called as
 # "HOOK FILELIST TOP PLUSARGS..."; without one the runs use Verilator.
-# DESIGN_JSON names another design description (the ECO's), and BENCH_BUILD
-# another build folder.
+# DESIGN_JSON names another design description (the ECO's), BENCH_BUILD
+# another build folder, and BENCH_OPT the compiler's optimization of the
+# bench (the generated code's own level where it is empty).
 hook=${1:-}
 design=${DESIGN_JSON:-designs/ilv_top.json}
 build=${BENCH_BUILD:-build/tb}/verilator
@@ -42,6 +43,7 @@ top=$(cat "$build/bench.top")
 if [ -z "$hook" ]; then
   verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1ps \
     --top-module "$top" -j 4 --Mdir "$build/bench" -o bench -f "$build/bench.f" \
+    ${BENCH_OPT:+-MAKEFLAGS "OPT_FAST=$BENCH_OPT"} \
     > "$build/build_bench.log" 2>&1 || { tail -20 "$build/build_bench.log"; exit 1; }
   verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1ps \
     --top-module ilv_clock_mux_tb -j 4 --Mdir "$build/mux" -o bench -f "$build/mux.f" \
