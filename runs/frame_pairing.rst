@@ -221,8 +221,8 @@ revision B's.
 * The grade top's global route has 1 track over on one gcell, not traced.
 * The dry mappings of changes (a) to (d) were not run on the new layouts,
   because they read release 1.1's layout, which this build did not make.
-  ``make checks`` was not run as a whole, and the hand-offs were not made
-  again from the new layouts.
+  ``make checks`` was not run as a whole. ``make handoff check-handoff``
+  and ``make handoff-1100`` were made again: 18 sessions each, 0 misses.
 * A lane stopped in its VERIFY frame, the first after the marker, drops no
   lock flag, so the set waits for its next row_first. The flush still keeps
   mixed frames out, but a first frame sent after such a stop can be lost.
