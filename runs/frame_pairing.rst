@@ -212,6 +212,11 @@ revision B's.
 6. Not done and weaknesses
 --------------------------
 
+CI ran from a fresh clone of commit a034c74 with an empty HOME and ended
+with exit 0 in 18 minutes, ``make check-pairing`` included. Later commits
+change documents and this record only.
+
+
 * Revision B's cell area (2,152.8 um² against 2,130 um²) and hold buffer
   count (370 against 300) miss their limits after three attempts, and its
   tree stage leaves three lanes past the 100 ps target at FF, while every
