@@ -535,8 +535,10 @@ resource is listed below.
 |                                | its rows, row_first included, are discarded until its head   |
 |                                | is empty. No delivered frame holds rows of two frames of a   |
 |                                | lane, or frames of different times in different lanes. The   |
-|                                | frames cut or flushed are lost, and delivery resumes with    |
-|                                | the next frame that every lane sends whole.                  |
+|                                | frames cut or flushed, and those whose rows a full FIFO      |
+|                                | dropped, are lost, and delivery resumes with the first frame |
+|                                | that every lane writes whole into its FIFO after the cut and |
+|                                | after its own flush.                                         |
 +--------------------------------+--------------------------------------------------------------+
 | lanes do not all show          | When the window (Jepara-ILV Specification, section 5.3)      |
 | row_first within the alignment | expires, the waiting lanes' first rows are discarded,        |
