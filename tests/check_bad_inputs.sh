@@ -842,11 +842,17 @@ fi
 # ============================================================================
 # Frame pairing cases
 # ============================================================================
-# With the repair applied, no case fails, so the check that requires each
-# case to fail without it must fail
+# With the repair and its lock loss cut applied, no case fails, so the check
+# that requires each case to fail without the repair must fail
 expect_failure pairing_repaired '^FAIL pairing cases: every run passed' \
   make --no-print-directory check-pairing PAIRING_DIR="$bad/pairing_repaired" \
-    PAIRING_PATCHES="eco/counter_clear.patch eco/freeze_counters.patch eco/frame_pairing.patch tests/frame_pairing_bench.patch"
+    PAIRING_PATCHES="eco/counter_clear.patch eco/freeze_counters.patch eco/frame_pairing.patch eco/lock_loss.patch tests/frame_pairing_bench.patch"
+
+# With the lock loss cut applied, case C passes, so the check that requires
+# it to fail without the cut must fail
+expect_failure lock_loss_mended '^FAIL lock loss cases: every run passed' \
+  make --no-print-directory check-lock-loss LOCK_LOSS_DIR="$bad/lock_loss_mended" \
+    LOCK_LOSS_PATCHES="eco/counter_clear.patch eco/freeze_counters.patch eco/frame_pairing.patch eco/lock_loss.patch tests/frame_pairing_bench.patch"
 
 echo "faulty inputs: $failures checks passed that must fail, or could not run"
 [ "$failures" -eq 0 ]

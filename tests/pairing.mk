@@ -1,12 +1,30 @@
 # ----------------------------------------------------------------------------
-# pairing.mk : frame pairing cases on the unrepaired frame controller
+# pairing.mk : frame pairing cases without the fixes they cover
 # ----------------------------------------------------------------------------
-PAIRING_DIR     ?= $(CHECKS)/pairing_unrepaired
-PAIRING_JSON     = designs/ilv_top_revb.json
-PAIRING_PATCHES  = eco/counter_clear.patch eco/freeze_counters.patch tests/frame_pairing_bench.patch
-PAIRING_CASES    = A B1 B2 B3
+PAIRING_DIR        ?= $(CHECKS)/pairing_unrepaired
+PAIRING_JSON        = designs/ilv_top_revb.json
+PAIRING_PATCHES     = eco/counter_clear.patch eco/freeze_counters.patch tests/frame_pairing_bench.patch
+PAIRING_CASES       = A B1 B2 B3
+LOCK_LOSS_DIR      ?= $(CHECKS)/lock_loss_unmended
+LOCK_LOSS_PATCHES   = eco/counter_clear.patch eco/freeze_counters.patch eco/frame_pairing.patch \
+                      tests/frame_pairing_bench.patch
+LOCK_LOSS_CASES     = C1
 
-.PHONY: check-pairing
+.PHONY: check-pairing check-lock-loss
+
+# $(call pairing_source,DIR,PATCHES): revision B's description and a copy of
+# rtl/ and tb/ in DIR with the patches applied in order
+define pairing_source
+@rm -rf $(1)
+@mkdir -p $(1)/src
+@cp -r rtl tb $(1)/src/
+@cd $(1)/src && for patch in $(2); do \
+	  patch -p1 -s --no-backup-if-mismatch < $(CURDIR)/$$patch || exit 1; done
+@python3 -c 'import json, os, sys; text = open(sys.argv[1]).read(); \
+	  top = json.loads(text); prefix = os.path.dirname(os.path.dirname(top["bench"]["files"][0])); \
+	  open(sys.argv[3], "w").write(text.replace(prefix + "/", sys.argv[2].rstrip("/") + "/"))' \
+	  $(PAIRING_JSON) $(1)/src $(1)/design.json
+endef
 
 # Revision B's sources with the pairing cases in the testbench but without
 # the repair of the frame controller. Each case must fail there with its own
@@ -15,15 +33,7 @@ PAIRING_CASES    = A B1 B2 B3
 # optimized build of its largest function takes over twenty, since the runs
 # only need to fail.
 check-pairing: $(PAIRING_PATCHES)
-	@rm -rf $(PAIRING_DIR)
-	@mkdir -p $(PAIRING_DIR)/src
-	@cp -r rtl tb $(PAIRING_DIR)/src/
-	@cd $(PAIRING_DIR)/src && for patch in $(PAIRING_PATCHES); do \
-	  patch -p1 -s --no-backup-if-mismatch < $(CURDIR)/$$patch || exit 1; done
-	@python3 -c 'import json, os, sys; text = open(sys.argv[1]).read(); \
-	  top = json.loads(text); prefix = os.path.dirname(os.path.dirname(top["bench"]["files"][0])); \
-	  open(sys.argv[3], "w").write(text.replace(prefix + "/", sys.argv[2].rstrip("/") + "/"))' \
-	  $(PAIRING_JSON) $(PAIRING_DIR)/src $(PAIRING_DIR)/design.json
+	$(call pairing_source,$(PAIRING_DIR),$(PAIRING_PATCHES))
 	@if DESIGN_JSON=$(PAIRING_DIR)/design.json BENCH_BUILD=$(PAIRING_DIR)/tb BENCH_OPT=-O0 sh tests/run_bench.sh \
 	     > $(PAIRING_DIR)/bench.txt 2>&1; then \
 	  echo "FAIL pairing cases: every run passed on the unrepaired frame controller"; exit 1; fi
@@ -32,5 +42,24 @@ check-pairing: $(PAIRING_PATCHES)
 	    echo "PASS pairing case $$case: fails on the unrepaired frame controller, as it must"; \
 	  else \
 	    echo "FAIL pairing case $$case: no failure on the unrepaired frame controller"; failures=$$((failures + 1)); \
+	  fi; \
+	done; test $$failures -eq 0
+
+# The repair without its lock loss cut, which cuts a set a fixed time after
+# a lane's lock flag falls. Part C1 of case C, in F2 with the lane that
+# loses its lock 4 lane cycles ahead, must fail there with its own message.
+# In F1 the same lead is lost or delivered by the phase of the lock flag's
+# synchronizer, so C2 and the trials are not required to fail.
+check-lock-loss: $(LOCK_LOSS_PATCHES)
+	$(call pairing_source,$(LOCK_LOSS_DIR),$(LOCK_LOSS_PATCHES))
+	@if DESIGN_JSON=$(LOCK_LOSS_DIR)/design.json BENCH_BUILD=$(LOCK_LOSS_DIR)/tb BENCH_OPT=-O0 sh tests/run_bench.sh \
+	     > $(LOCK_LOSS_DIR)/bench.txt 2>&1; then \
+	  echo "FAIL lock loss cases: every run passed on the repair without its lock loss cut"; exit 1; fi
+	@failures=0; for part in $(LOCK_LOSS_CASES); do \
+	  if grep -h -m1 "BENCH FAIL.*case C $$part[: ]" $(LOCK_LOSS_DIR)/tb/verilator/*.log; then \
+	    echo "PASS lock loss case C $$part: fails on the repair without its lock loss cut, as it must"; \
+	  else \
+	    echo "FAIL lock loss case C $$part: no failure on the repair without its lock loss cut"; \
+	    failures=$$((failures + 1)); \
 	  fi; \
 	done; test $$failures -eq 0
