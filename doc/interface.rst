@@ -523,10 +523,13 @@ resource is listed below.
 |                                | overflow.                                                    |
 +--------------------------------+--------------------------------------------------------------+
 | a lane stops while a set is    | A lane stops when it is reset, disabled by LANEn_CTRL or by  |
-| being filled                   | cfg_rst_n, or loses its lock. Its lock flag falls, and the   |
-|                                | set is cut as incomplete 6 clk_core cycles after the fall    |
-|                                | reaches the frame controller (Jepara-ILV Specification,      |
-|                                | section 5.3). A lane stopped in its first frame after the    |
+| being filled                   | cfg_rst_n, or loses its lock. Its lock flag falls. From 6    |
+|                                | clk_core cycles after the fall reaches the frame controller, |
+|                                | the set is cut as incomplete in the first cycle in which the |
+|                                | lane's head is empty (Jepara-ILV Specification, section      |
+|                                | 5.3). A frame that the lane wrote whole before the fall, and |
+|                                | the other lanes within the 4 rows of skew after it, is       |
+|                                | delivered. A lane stopped in its first frame after the       |
 |                                | marker, whose flag is still low, cuts the set with a later   |
 |                                | row_first (the case above).                                  |
 +--------------------------------+--------------------------------------------------------------+

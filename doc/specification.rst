@@ -527,21 +527,28 @@ Cause                       Cut
 ==========================  ==================================================
 row_first at a valid head   in the same cycle, whatever the other heads hold.
                             The row_first starts the next pairing.
-lock flag of a lane falls   6 clk_core cycles after the fall reaches the
-                            frame controller, if the set is still in WRITE
+lock flag of a lane falls   in the first cycle of WRITE in which the lane's
+                            head is empty, from 6 clk_core cycles after the
+                            fall reaches the frame controller until the
+                            lane's head is first seen empty, in any state
 ==========================  ==================================================
 
 The lock flags are taken from the clk_cfg synchronizers of the status
 registers, so a fall reaches the frame controller two to three clk_cfg
-cycles after the lane's flag falls. The 6 cycles after that let the
-rows that the lane wrote before the fall reach its head, so that a frame
-completed just ahead of a lock loss is still delivered. The flags hold
-unknown values until clk_cfg has run two cycles after a joint reset, so a
-fall in the first 7 clk_core cycles after core_rst_n is ignored. A lane stops
-making rows when it is reset, disabled (by LANEn_CTRL or by cfg_rst_n) or
-loses its lock, and each of these drops its lock flag. In VERIFY, during the
-first frame after the marker is found, the flag is still low, and a lane
-stopped then cuts the set only with a later row_first.
+cycles after the lane's flag falls. A lane writes no row after the fall
+until a new row_first, and 6 cycles after the fall has reached the frame
+controller every row that it wrote before the fall has reached its head.
+While that head holds rows the set waits, because the other lanes' rows of
+the same frame follow within the 4 rows of skew. A frame that the lane wrote
+whole before the fall, and the other lanes within the skew after it, is
+therefore delivered at any rate. An empty head in WRITE shows that the lane
+cannot complete the set. The flags hold unknown values until clk_cfg has run
+two cycles after a joint reset, so a fall in the first 7 clk_core cycles
+after core_rst_n is ignored. A lane stops making rows when it is reset,
+disabled (by LANEn_CTRL or by cfg_rst_n) or loses its lock, and each of
+these drops its lock flag. In VERIFY, during the first frame after the
+marker is found, the flag is still low, and a lane stopped then cuts the set
+only with a later row_first.
 
 While a set waits for a lane that has stopped, the other lanes keep writing.
 Their FIFOs can fill and drop rows behind rows already held, a row_first
