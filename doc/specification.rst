@@ -187,9 +187,10 @@ taken effect. The reset values then disable all lanes, and each lane returns
 to hunting and clears its sticky flags. With clk_hb stopped, a lane on clk_lb
 loses its clock at the assertion instead, and keeps its state and status bits
 until software selects clk_lb again. The lock flags of the disabled lanes
-fall, so a set being filled is cut as incomplete and the lanes held behind it
-are flushed (section 5.3). Rows still in the FIFOs reach the top and are
-discarded by alignment. The core logic and its counters are not reset. A write of CTRL.clear_counters accepted in the clk_cfg cycle before
+fall, so a set being filled is cut as incomplete at the first empty head of
+a disabled lane, unless the rows already written complete it, and the lanes
+held behind it are flushed (section 5.3). Rows left in the FIFOs after that
+are discarded by alignment. The core logic and its counters are not reset. A write of CTRL.clear_counters accepted in the clk_cfg cycle before
 the assertion still clears the counters, and its write response is lost.
 
 **lane_rst_n[n] alone.** The clock mux of lane n turns both branches off, so
@@ -198,8 +199,9 @@ both sides of the FIFO are held in reset. The sts_* outputs of lane n go to
 0 at the assertion, because the stopped lane clock cannot clear the flags
 and they would keep their power-up value. row_valid of lane n falls within
 three clk_core cycles (section 2.7) and stays low. If a set is open, it is
-cut as incomplete when the fall of lane n's lock flag reaches the frame
-controller, and the other lanes are flushed if they were held (section 5.3).
+cut as incomplete 6 clk_core cycles after the fall of lane n's lock flag
+reaches the frame controller, since lane n's head is empty by then, and the
+other lanes are flushed if they were held (section 5.3).
 A lane reset during its first frame after the marker, while its lock flag is
 still low, leaves the set open until a row_first reaches the top. After
 release the mux restarts the selected branch, the lane hunts for the marker,
