@@ -57,6 +57,8 @@ grade_1100            2026-12-24  sign-off        +107.0     0          +7.4    
 m64                   2026-12-24  sign-off        +172.6     0          +5.4        0         0        2,191
 frame_pairing         2026-12-25  sign-off        +188.4     0          +5.0        0         0        2,153
 frame_pairing_1100    2026-12-25  sign-off        +122.9     0          +7.0        1         0        2,112
+lock_loss             2026-12-25  sign-off        +187.7     0          +6.6        2         0        2,149
+lock_loss_1100        2026-12-25  sign-off        +71.5      0          +6.3        1         0        2,121
 ====================  ==========  ==============  =========  =========  ==========  ========  =======  ============
 
 Run top_001 never reached sign-off. Its slack is that of F1 at the slow
@@ -79,7 +81,10 @@ are revision B and the grade top laid out again with the frame pairing
 repair, on their own dies and pins, in one record. Revision B ended SIGNOFF
 OPEN with its cell area goal open, and the grade top SIGNOFF PASS. The
 grade's overflow is that of its global route, which detailed routing
-cleared.
+cleared. Runs lock_loss and lock_loss_1100 are the same two tops laid out
+again with the frame pairing repair's lock loss cut, on the same flows, in
+one record. They end as frame_pairing did, and both overflows are those of
+the global route, which detailed routing cleared.
 
 3. Recorded figures
 -------------------
