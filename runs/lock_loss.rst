@@ -180,6 +180,11 @@ the same limit. The config-copy rule of
 6. Not done and weaknesses
 --------------------------
 
+CI ran from a fresh clone of commit 327dbab with an empty HOME and ended
+with exit 0 in 22 minutes (1,329 s), ``make check-pairing`` and ``make
+check-lock-loss`` included. The commit that adds this paragraph changes
+only this record.
+
 * Revision B's cells take 2,148.9 um² against 2,130 um², and its lane
   windows at the tree stage reach 108.1 ps at FF against the tightened
   100 ps, as in run frame_pairing (``signoff/pending``). No new attempt was
