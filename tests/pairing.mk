@@ -9,8 +9,12 @@ LOCK_LOSS_DIR      ?= $(CHECKS)/lock_loss_unmended
 LOCK_LOSS_PATCHES   = eco/counter_clear.patch eco/freeze_counters.patch eco/frame_pairing.patch \
                       tests/frame_pairing_bench.patch
 LOCK_LOSS_CASES     = C1
+RELOCK_DIR         ?= $(CHECKS)/relock_unmended
+RELOCK_PATCHES      = eco/counter_clear.patch eco/freeze_counters.patch eco/frame_pairing.patch \
+                      eco/lock_loss.patch tests/frame_pairing_bench.patch
+RELOCK_CASES        = D1 D2
 
-.PHONY: check-pairing check-lock-loss
+.PHONY: check-pairing check-lock-loss check-relock
 
 # $(call pairing_source,DIR,PATCHES): revision B's description and a copy of
 # rtl/ and tb/ in DIR with the patches applied in order
@@ -60,6 +64,27 @@ check-lock-loss: $(LOCK_LOSS_PATCHES)
 	    echo "PASS lock loss case C $$part: fails on the repair without its lock loss cut, as it must"; \
 	  else \
 	    echo "FAIL lock loss case C $$part: no failure on the repair without its lock loss cut"; \
+	    failures=$$((failures + 1)); \
+	  fi; \
+	done; test $$failures -eq 0
+
+# The repair and its lock loss cut without the mend for missed markers, on
+# which a lane that left LOCKED through missed markers and took a marker
+# again before its head was seen empty stays marked lost. Parts D1 and D2 of
+# case D, in the run relock, must fail there with their own messages.
+check-relock: $(RELOCK_PATCHES)
+	$(call pairing_source,$(RELOCK_DIR),$(RELOCK_PATCHES))
+	@python3 -c 'import json, sys; top = json.load(open(sys.argv[1])); \
+	  top["bench"]["plusargs"] = [run for run in top["bench"]["plusargs"] if run.split()[0] == "+test=relock"]; \
+	  json.dump(top, open(sys.argv[1], "w"), indent=2)' $(RELOCK_DIR)/design.json
+	@if DESIGN_JSON=$(RELOCK_DIR)/design.json BENCH_BUILD=$(RELOCK_DIR)/tb BENCH_OPT=-O0 sh tests/run_bench.sh \
+	     > $(RELOCK_DIR)/bench.txt 2>&1; then \
+	  echo "FAIL relock cases: every run passed on the lock loss cut without its mend"; exit 1; fi
+	@failures=0; for part in $(RELOCK_CASES); do \
+	  if grep -h -m1 "BENCH FAIL.*case D $$part[: ]" $(RELOCK_DIR)/tb/verilator/*.log; then \
+	    echo "PASS relock case D $$part: fails on the lock loss cut without its mend, as it must"; \
+	  else \
+	    echo "FAIL relock case D $$part: no failure on the lock loss cut without its mend"; \
 	    failures=$$((failures + 1)); \
 	  fi; \
 	done; test $$failures -eq 0
