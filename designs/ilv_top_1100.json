@@ -87,7 +87,6 @@
       "+test=reset_core_cfg +hb_high_ns=0.505 +hb_low_ns=0.5051 +lb_high_ns=0.606 +lb_low_ns=0.6061",
       "+test=reset_lanes +hb_high_ns=0.505 +hb_low_ns=0.5051 +lb_high_ns=0.606 +lb_low_ns=0.6061",
       "+test=enables +hb_high_ns=0.505 +hb_low_ns=0.5051 +lb_high_ns=0.606 +lb_low_ns=0.6061",
-      "+test=relock +hb_high_ns=0.505 +hb_low_ns=0.5051 +lb_high_ns=0.606 +lb_low_ns=0.6061",
       "+test=mode_switch +hb_high_ns=0.505 +hb_low_ns=0.5051 +lb_high_ns=0.606 +lb_low_ns=0.6061",
       "+test=markers +hb_high_ns=0.505 +hb_low_ns=0.5051 +lb_high_ns=0.606 +lb_low_ns=0.6061",
       "+test=axi +hb_high_ns=0.505 +hb_low_ns=0.5051 +lb_high_ns=0.606 +lb_low_ns=0.6061",

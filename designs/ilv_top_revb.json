@@ -87,7 +87,6 @@
       "+test=reset_core_cfg",
       "+test=reset_lanes",
       "+test=enables",
-      "+test=relock",
       "+test=mode_switch",
       "+test=markers",
       "+test=axi",

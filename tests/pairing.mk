@@ -71,11 +71,12 @@ check-lock-loss: $(LOCK_LOSS_PATCHES)
 # The repair and its lock loss cut without the mend for missed markers, on
 # which a lane that left LOCKED through missed markers and took a marker
 # again before its head was seen empty stays marked lost. Parts D1 and D2 of
-# case D, in the run relock, must fail there with their own messages.
+# case D, at the end of the markers run, must fail there with their own
+# messages; the other runs are left out.
 check-relock: $(RELOCK_PATCHES)
 	$(call pairing_source,$(RELOCK_DIR),$(RELOCK_PATCHES))
 	@python3 -c 'import json, sys; top = json.load(open(sys.argv[1])); \
-	  top["bench"]["plusargs"] = [run for run in top["bench"]["plusargs"] if run.split()[0] == "+test=relock"]; \
+	  top["bench"]["plusargs"] = [run for run in top["bench"]["plusargs"] if run.split()[0] == "+test=markers"]; \
 	  json.dump(top, open(sys.argv[1], "w"), indent=2)' $(RELOCK_DIR)/design.json
 	@if DESIGN_JSON=$(RELOCK_DIR)/design.json BENCH_BUILD=$(RELOCK_DIR)/tb BENCH_OPT=-O0 sh tests/run_bench.sh \
 	     > $(RELOCK_DIR)/bench.txt 2>&1; then \
