@@ -523,13 +523,18 @@ resource is listed below.
 |                                | overflow.                                                    |
 +--------------------------------+--------------------------------------------------------------+
 | a lane stops while a set is    | A lane stops when it is reset, disabled by LANEn_CTRL or by  |
-| being filled                   | cfg_rst_n, or loses its lock. Its lock flag falls. From 6    |
-|                                | clk_core cycles after the fall reaches the frame controller, |
-|                                | the set is cut as incomplete in the first cycle in which the |
-|                                | lane's head is empty (Jepara-ILV Specification, section      |
-|                                | 5.3). A frame that the lane wrote whole before the fall, and |
-|                                | the other lanes within the 4 rows of skew after it, is       |
-|                                | delivered. A lane stopped in its first frame after the       |
+| being filled                   | cfg_rst_n, or loses its lock. Its lock flag falls. If the    |
+|                                | lane was reset or disabled, the set is cut as incomplete,    |
+|                                | from 6 clk_core cycles after the fall reaches the frame      |
+|                                | controller, in the first cycle in which the lane's head is   |
+|                                | empty (Jepara-ILV Specification, section 5.3). A frame that  |
+|                                | the lane wrote whole before the fall, and the other lanes    |
+|                                | within the 4 rows of skew after it, is delivered. A lane     |
+|                                | that loses its lock through missed markers does so after the |
+|                                | last row of a frame that it wrote whole, and cuts no set for |
+|                                | its fall, so a frame that every lane writes whole after the  |
+|                                | lane takes a marker again is delivered, however soon the     |
+|                                | marker follows. A lane stopped in its first frame after the  |
 |                                | marker, whose flag is still low, cuts the set with a later   |
 |                                | row_first (the case above).                                  |
 +--------------------------------+--------------------------------------------------------------+

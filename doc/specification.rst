@@ -529,28 +529,44 @@ Cause                       Cut
 ==========================  ==================================================
 row_first at a valid head   in the same cycle, whatever the other heads hold.
                             The row_first starts the next pairing.
-lock flag of a lane falls   in the first cycle of WRITE in which the lane's
-                            head is empty, from 6 clk_core cycles after the
-                            fall reaches the frame controller until the
-                            lane's head is first seen empty, in any state
+lock flag of a lane falls   while the lane's marker miss flag is clear, as
+                            after a reset or a disable: in the first cycle of
+                            WRITE in which the lane's head is empty, from 6
+                            clk_core cycles after the fall reaches the frame
+                            controller until the lane's head is first seen
+                            empty, in any state. A lane that left LOCKED
+                            through missed markers cuts no set for its fall.
 ==========================  ==================================================
 
 The lock flags are taken from the clk_cfg synchronizers of the status
 registers, so a fall reaches the frame controller two to three clk_cfg
-cycles after the lane's flag falls. A lane writes no row after the fall
-until a new row_first, and 6 cycles after the fall has reached the frame
-controller every row that it wrote before the fall has reached its head.
-While that head holds rows the set waits, because the other lanes' rows of
+cycles after the lane's flag falls. A lane stops making rows when it is
+reset, disabled (by LANEn_CTRL or by cfg_rst_n) or loses its lock, and each
+of these drops its lock flag. A lane writes no row after the fall until a
+new row_first, and 6 cycles after the fall has reached the frame controller
+every row that it wrote before the fall has reached its head. The flags hold
+unknown values until clk_cfg has run two cycles after a joint reset, so a
+fall in the first 7 clk_core cycles after core_rst_n is ignored.
+
+After the fall the lane is marked lost until its head is seen empty, from
+6 cycles after the fall on. While that head holds rows the set waits, because the other lanes' rows of
 the same frame follow within the 4 rows of skew. A frame that the lane wrote
 whole before the fall, and the other lanes within the skew after it, is
-therefore delivered at any rate. An empty head in WRITE shows that the lane
-cannot complete the set. The flags hold unknown values until clk_cfg has run
-two cycles after a joint reset, so a fall in the first 7 clk_core cycles
-after core_rst_n is ignored. A lane stops making rows when it is reset,
-disabled (by LANEn_CTRL or by cfg_rst_n) or loses its lock, and each of
-these drops its lock flag. In VERIFY, during the first frame after the
-marker is found, the flag is still low, and a lane stopped then cuts the set
-only with a later row_first.
+therefore delivered at any rate.
+
+A lane loses its lock through missed markers only at an expected marker
+position, after the last row of a frame that it wrote whole (section 3.3),
+and its sticky marker miss flag is set by then. It therefore completes its
+set with the rows that it wrote before the fall, and a marker that it takes
+again, however soon, starts a frame behind those rows, whose set may already
+be open when the lane's head is first seen empty. A reset or a disable
+clears the marker miss flag together with the lock flag, and the two flags
+pass the same synchronizer, so 6 cycles after the fall the frame controller
+tells the causes apart by the miss flag. A lane marked lost cuts only while
+its miss flag is clear: its empty head in WRITE then shows that it cannot
+complete the set. In VERIFY, during the first frame after the marker is
+found, the flag is still low, and a lane stopped then cuts the set only with
+a later row_first, unless it is still marked lost from an earlier fall.
 
 While a set waits for a lane that has stopped, the other lanes keep writing.
 Their FIFOs can fill and drop rows behind rows already held, a row_first
