@@ -57,6 +57,8 @@ export SPARE_PLAN           = $(ILV_M64_FLOW)/spares.tcl
 # ----------------------------------------------------------------------------
 export PRE_CTS_TCL    = $(ILV_M64_FLOW)/cts_pre.tcl
 export POST_CTS_TCL   = $(ILV_M64_FLOW)/cts_post.tcl
+# The SRAM halves' tree level nearest 90 ps ahead, as laid out in run m64
+export SRAM_LEAD_RULE = nearest
 export SHIFT_HOLD_SDC = $(ILV_ROOT)/constraints/ilv_top_m64_shift.sdc
 export SHIFT_HOLD_TCL = $(ILV_M64_FLOW)/shift_balance.tcl
 

@@ -36,6 +36,14 @@ export SPARE_PLAN            = $(ILV_REVB_FLOW)/spares.tcl
 # pins where it alone needs it, ahead of the shift hold repair
 export SHIFT_HOLD_TCL = $(ILV_REVB_FLOW)/shift_balance.tcl
 
+# Each SRAM's clock is fed from the tree level that puts it at least 90 ps
+# ahead of its bank interface at SS, where one exists. With the level
+# nearest 90 ps, banks 0, 1 and 4 of the lock loss mend's first layout came
+# 54 to 68 ps ahead, and their inputs took 416 of its 618 hold buffers; the
+# other banks, 76 to 86 ps ahead, took none. Setup on the SRAM inputs keeps
+# over 500 ps, and the SRAM's 218 ps clock to output covers the read side.
+export SRAM_LEAD_RULE = floor
+
 # ----------------------------------------------------------------------------
 # Setup
 # ----------------------------------------------------------------------------

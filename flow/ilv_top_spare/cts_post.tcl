@@ -46,15 +46,29 @@ proc mean_arrival { pins clock } {
   return [expr { $sum / $count }]
 }
 
-# The net of the path whose connection gives the lead closest to the aim
+# The net of the path whose connection gives the lead closest to the aim.
+# With SRAM_LEAD_RULE set to floor, the net with the smallest lead at or
+# above the aim, or with the largest lead where none reaches it.
 proc best_net { nets iterm reference reference_clock measured measured_clock aim } {
+  set floor [expr { [info exists ::env(SRAM_LEAD_RULE)] && $::env(SRAM_LEAD_RULE) eq "floor" }]
   set best {}
   foreach net $nets {
     $iterm disconnect
     $iterm connect $net
     set lead [expr { [mean_arrival $reference $reference_clock] -
                      [mean_arrival $measured $measured_clock] }]
-    if { $best eq {} || abs($lead - $aim) < abs([lindex $best 1] - $aim) } {
+    if { $best eq {} } {
+      set best [list $net $lead]
+      continue
+    }
+    set held [lindex $best 1]
+    if { $floor } {
+      set better [expr { ($lead >= $aim && ($held < $aim || $lead < $held)) ||
+                         ($lead < $aim && $held < $aim && $lead > $held) }]
+    } else {
+      set better [expr { abs($lead - $aim) < abs($held - $aim) }]
+    }
+    if { $better } {
       set best [list $net $lead]
     }
   }
