@@ -59,6 +59,9 @@ frame_pairing         2026-12-25  sign-off        +188.4     0          +5.0    
 frame_pairing_1100    2026-12-25  sign-off        +122.9     0          +7.0        1         0        2,112
 lock_loss             2026-12-25  sign-off        +187.7     0          +6.6        2         0        2,149
 lock_loss_1100        2026-12-25  sign-off        +71.5      0          +6.3        1         0        2,121
+relock_nearest        2026-12-25  sign-off        +181.8     0          +3.4        0         0        2,177
+relock                2026-12-25  sign-off        +187.1     0          +5.3        1         0        2,142
+relock_1100           2026-12-25  sign-off        +102.6     0          +6.8        1         0        2,153
 ====================  ==========  ==============  =========  =========  ==========  ========  =======  ============
 
 Run top_001 never reached sign-off. Its slack is that of F1 at the slow
@@ -84,6 +87,12 @@ grade's overflow is that of its global route, which detailed routing
 cleared. Runs lock_loss and lock_loss_1100 are the same two tops laid out
 again with the frame pairing repair's lock loss cut, on the same flows, in
 one record. They end as frame_pairing did, and both overflows are those of
+the global route, which detailed routing cleared. Runs relock_nearest,
+relock and relock_1100 are the two tops laid out again with the lock loss
+cut's mend, in one record: relock_nearest is revision B's first layout,
+whose SRAM clocks at the tree level nearest 90 ps ahead took 618 hold
+buffers, and relock and relock_1100 the layouts with each SRAM at least
+90 ps ahead. They end as lock_loss did, and their overflows are those of
 the global route, which detailed routing cleared.
 
 3. Recorded figures
@@ -104,7 +113,10 @@ on the layout of run meco1_version3, and revision B's (``ilv_top_revb``) on
 the layout of run revb, and those of speed grade 1100 (``ilv_lane_1100`` and
 ``ilv_top_1100``) on the layouts of run grade_1100. All ten runs ended
 SIGNOFF PASS. The derivative's rows (``ilv_top_m64``) were written on the
-layout of run m64, whose run ended SIGNOFF OPEN.
+layout of run m64, whose run ended SIGNOFF OPEN. Revision B's and the
+grade top's rows were written again on the layouts of run relock (and of
+relock_1100), whose runs ended SIGNOFF OPEN on revision B's cell area goal
+and SIGNOFF PASS.
 
 4. Testbench runs
 -----------------
