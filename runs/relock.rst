@@ -223,6 +223,11 @@ Sign-off's reports, in short (``build/signoff/*.log``):
 6. Not done and weaknesses
 --------------------------
 
+CI ran from a fresh clone of commit 62c1736 with an empty HOME and ended
+with exit 0 in 24 minutes (1,429 s), ``make check-pairing``, ``make
+check-lock-loss`` and ``make check-relock`` included. The commit that adds
+this paragraph changes only this record.
+
 * Revision B's cells take 2,142.3 um² against 2,130 um²
   (``signoff/pending``). No attempt aimed at area was made beyond the
   SRAM clock leads.
