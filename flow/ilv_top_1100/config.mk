@@ -12,7 +12,7 @@ include $(dir $(lastword $(MAKEFILE_LIST)))../ilv_top_revb/config.mk
 # same copy
 export ECO_PATCH      = $(ILV_ROOT)/eco/counter_clear.patch $(ILV_ROOT)/eco/freeze_counters.patch \
                         $(ILV_ROOT)/eco/frame_pairing.patch $(ILV_ROOT)/eco/lock_loss.patch \
-                        $(ILV_ROOT)/eco/missed_markers.patch \
+                        $(ILV_ROOT)/eco/missed_markers.patch $(ILV_ROOT)/eco/lane_reenable.patch \
                         $(ILV_ROOT)/tests/frame_pairing_bench.patch $(ILV_ROOT)/tests/grade_1100_bench.patch
 export ECO_SOURCE     = $(ILV_ROOT)/build/ilv_top_1100/src
 export VERILOG_FILES := $(patsubst $(ILV_ROOT)/build/ilv_top_revb/src/%,$(ECO_SOURCE)/%,$(VERILOG_FILES))

@@ -9,12 +9,12 @@ ILV_REVB_FLOW := $(ILV_ROOT)/flow/ilv_top_revb
 # Inputs
 # ----------------------------------------------------------------------------
 # Version 3 is the freeze patch applied after the counter clear patch, and
-# the frame pairing repair, its lock loss cut and the cut's mend for
-# missed markers after both, synthesized afresh on the spare lane's second
-# views
+# the frame pairing repair, its lock loss cut and the cut's mends for
+# missed markers and for a lane enabled again after both, synthesized
+# afresh on the spare lane's second views
 export ECO_PATCH      = $(ILV_ROOT)/eco/counter_clear.patch $(ILV_ROOT)/eco/freeze_counters.patch \
                         $(ILV_ROOT)/eco/frame_pairing.patch $(ILV_ROOT)/eco/lock_loss.patch \
-                        $(ILV_ROOT)/eco/missed_markers.patch \
+                        $(ILV_ROOT)/eco/missed_markers.patch $(ILV_ROOT)/eco/lane_reenable.patch \
                         $(ILV_ROOT)/tests/frame_pairing_bench.patch
 export ECO_SOURCE     = $(ILV_ROOT)/build/ilv_top_revb/src
 export VERILOG_FILES := $(patsubst $(ILV_ROOT)/build/ilv_top_spare/src/%,$(ECO_SOURCE)/%,$(VERILOG_FILES))
