@@ -982,7 +982,7 @@ ci:
 	$(MAKE) eco-source DESIGN_CONFIG=flow/ilv_top_1100/config.mk
 	signoff run signoff/ilv_top_1100.toml --only lock,design,bench --out build/signoff/ci_ilv_top_1100
 	$(MAKE) check-workload-1100 check-counters-1100
-	$(MAKE) check-pairing check-lock-loss check-relock
+	$(MAKE) check-pairing check-lock-loss check-relock check-reenable
 	$(MAKE) eco-source DESIGN_CONFIG=flow/ilv_top_m64/config.mk
 	signoff run signoff/ilv_top_m64.toml --only lock,design --out build/signoff/ci_ilv_top_m64
 	$(MAKE) check-counters check-freeze-mutants check-read-edge check-write-count
@@ -1726,6 +1726,7 @@ checks:
 	  $(MAKE) --no-print-directory check-pairing || failures=$$((failures + 1)); \
 	  $(MAKE) --no-print-directory check-lock-loss || failures=$$((failures + 1)); \
 	  $(MAKE) --no-print-directory check-relock || failures=$$((failures + 1)); \
+	  $(MAKE) --no-print-directory check-reenable || failures=$$((failures + 1)); \
 	else \
 	  echo "FAIL revision B checks: build/ilv_top_revb/results/6_final.odb does not exist"; failures=$$((failures + 1)); \
 	fi; \

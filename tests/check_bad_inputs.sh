@@ -842,23 +842,29 @@ fi
 # ============================================================================
 # Frame pairing cases
 # ============================================================================
-# With the repair, its lock loss cut and its mend applied, no case fails, so the check
+# With the repair, its lock loss cut and its mends applied, no case fails, so the check
 # that requires each case to fail without the repair must fail
 expect_failure pairing_repaired '^FAIL pairing cases: every run passed' \
   make --no-print-directory check-pairing PAIRING_DIR="$bad/pairing_repaired" \
-    PAIRING_PATCHES="eco/counter_clear.patch eco/freeze_counters.patch eco/frame_pairing.patch eco/lock_loss.patch eco/missed_markers.patch tests/frame_pairing_bench.patch"
+    PAIRING_PATCHES="eco/counter_clear.patch eco/freeze_counters.patch eco/frame_pairing.patch eco/lock_loss.patch eco/missed_markers.patch eco/lane_reenable.patch tests/frame_pairing_bench.patch"
 
 # With the lock loss cut applied, case C passes, so the check that requires
 # it to fail without the cut must fail
 expect_failure lock_loss_mended '^FAIL lock loss cases: every run passed' \
   make --no-print-directory check-lock-loss LOCK_LOSS_DIR="$bad/lock_loss_mended" \
-    LOCK_LOSS_PATCHES="eco/counter_clear.patch eco/freeze_counters.patch eco/frame_pairing.patch eco/lock_loss.patch eco/missed_markers.patch tests/frame_pairing_bench.patch"
+    LOCK_LOSS_PATCHES="eco/counter_clear.patch eco/freeze_counters.patch eco/frame_pairing.patch eco/lock_loss.patch eco/missed_markers.patch eco/lane_reenable.patch tests/frame_pairing_bench.patch"
 
 # With the mend for missed markers applied, case D passes, so the check that
 # requires it to fail without the mend must fail
 expect_failure relock_mended '^FAIL relock cases: every run passed' \
   make --no-print-directory check-relock RELOCK_DIR="$bad/relock_mended" \
-    RELOCK_PATCHES="eco/counter_clear.patch eco/freeze_counters.patch eco/frame_pairing.patch eco/lock_loss.patch eco/missed_markers.patch tests/frame_pairing_bench.patch"
+    RELOCK_PATCHES="eco/counter_clear.patch eco/freeze_counters.patch eco/frame_pairing.patch eco/lock_loss.patch eco/missed_markers.patch eco/lane_reenable.patch tests/frame_pairing_bench.patch"
+
+# With the mend for a lane enabled again applied, case E passes, so the
+# check that requires it to fail without the mend must fail
+expect_failure reenable_mended '^FAIL re-enable cases: every run passed' \
+  make --no-print-directory check-reenable REENABLE_DIR="$bad/reenable_mended" \
+    REENABLE_PATCHES="eco/counter_clear.patch eco/freeze_counters.patch eco/frame_pairing.patch eco/lock_loss.patch eco/missed_markers.patch eco/lane_reenable.patch tests/frame_pairing_bench.patch"
 
 echo "faulty inputs: $failures checks passed that must fail, or could not run"
 [ "$failures" -eq 0 ]

@@ -13,8 +13,12 @@ RELOCK_DIR         ?= $(CHECKS)/relock_unmended
 RELOCK_PATCHES      = eco/counter_clear.patch eco/freeze_counters.patch eco/frame_pairing.patch \
                       eco/lock_loss.patch tests/frame_pairing_bench.patch
 RELOCK_CASES        = D1 D2
+REENABLE_DIR       ?= $(CHECKS)/reenable_unmended
+REENABLE_PATCHES    = eco/counter_clear.patch eco/freeze_counters.patch eco/frame_pairing.patch \
+                      eco/lock_loss.patch eco/missed_markers.patch tests/frame_pairing_bench.patch
+REENABLE_CASES      = E1
 
-.PHONY: check-pairing check-lock-loss check-relock
+.PHONY: check-pairing check-lock-loss check-relock check-reenable
 
 # $(call pairing_source,DIR,PATCHES): revision B's description and a copy of
 # rtl/ and tb/ in DIR with the patches applied in order
@@ -86,6 +90,28 @@ check-relock: $(RELOCK_PATCHES)
 	    echo "PASS relock case D $$part: fails on the lock loss cut without its mend, as it must"; \
 	  else \
 	    echo "FAIL relock case D $$part: no failure on the lock loss cut without its mend"; \
+	    failures=$$((failures + 1)); \
+	  fi; \
+	done; test $$failures -eq 0
+
+# The repair, its lock loss cut and the mend for missed markers, without the
+# mend for a lane enabled again, on which a lane disabled and enabled again
+# that takes a marker before its head is seen empty stays marked lost. Part
+# E1 of case E, at the end of the markers run, must fail there with its own
+# message; the other runs are left out.
+check-reenable: $(REENABLE_PATCHES)
+	$(call pairing_source,$(REENABLE_DIR),$(REENABLE_PATCHES))
+	@python3 -c 'import json, sys; top = json.load(open(sys.argv[1])); \
+	  top["bench"]["plusargs"] = [run for run in top["bench"]["plusargs"] if run.split()[0] == "+test=markers"]; \
+	  json.dump(top, open(sys.argv[1], "w"), indent=2)' $(REENABLE_DIR)/design.json
+	@if DESIGN_JSON=$(REENABLE_DIR)/design.json BENCH_BUILD=$(REENABLE_DIR)/tb BENCH_OPT=-O0 sh tests/run_bench.sh \
+	     > $(REENABLE_DIR)/bench.txt 2>&1; then \
+	  echo "FAIL re-enable cases: every run passed on the lock loss cut without the mend for a lane enabled again"; exit 1; fi
+	@failures=0; for part in $(REENABLE_CASES); do \
+	  if grep -h -m1 "BENCH FAIL.*case E $$part[: ]" $(REENABLE_DIR)/tb/verilator/*.log; then \
+	    echo "PASS re-enable case E $$part: fails on the lock loss cut without the mend for a lane enabled again, as it must"; \
+	  else \
+	    echo "FAIL re-enable case E $$part: no failure on the lock loss cut without the mend for a lane enabled again"; \
 	    failures=$$((failures + 1)); \
 	  fi; \
 	done; test $$failures -eq 0
