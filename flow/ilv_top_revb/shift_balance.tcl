@@ -4,17 +4,19 @@
 # The balance of the lane clock branches in shift, judged at SS, TT and FF
 # together. A balance judged at FF alone left the routed early end short at
 # SS in release 2.1, and again on revision B with the frame pairing repair.
-# Each corner has its own aims inside the lane's windows (FF 25 to 110, TT
-# 30 to 150, SS 40 to 200 ps). The early floors stand 6 to 8 ps above the
-# windows' early ends. The late aims are the windows' own late ends, not the
-# top's clock check's tighter ones (100, 136.4 and 181.8 ps), because both
-# ends of every lane came 15 to 23 ps earlier from the tree stage to the
-# routed top on revision B with the frame pairing repair, which any delay
-# against the tighter ends took under the routed floors.
+# The lane's windows are FF 25 to 110, TT 30 to 150 and SS 40 to 200 ps, and
+# both ends of every lane come earlier from the tree stage to the routed
+# top: 7 ps on the layouts of run relock, 15 to 23 ps on those of run
+# frame_pairing, and 19 to 35 ps on revision B's first layout of run reenable,
+# where floors 6 to 8 ps above the early ends left lane 0 at 20.6 ps at SS
+# once routed, after a delay on its own clock pins for a late end 0.2 ps past
+# its aim. So each early floor stands 27 ps above the window's early end and
+# each late aim 7 ps above its late end, which keeps the routed lanes inside
+# the windows over that whole range of drops.
 set aims {
-  ff { 31.0 110.0 }
-  tt { 36.0 150.0 }
-  ss { 46.0 200.0 }
+  ff { 52.0 117.0 }
+  tt { 57.0 157.0 }
+  ss { 67.0 207.0 }
 }
 set delay_cell   BUFx2_ASAP7_75t_R
 set most_buffers 6
