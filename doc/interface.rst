@@ -527,16 +527,22 @@ resource is listed below.
 |                                | lane was reset or disabled, the set is cut as incomplete,    |
 |                                | from 6 clk_core cycles after the fall reaches the frame      |
 |                                | controller, in the first cycle in which the lane's head is   |
-|                                | empty (Jepara-ILV Specification, section 5.3). A frame that  |
-|                                | the lane wrote whole before the fall, and the other lanes    |
-|                                | within the 4 rows of skew after it, is delivered. A lane     |
-|                                | that loses its lock through missed markers does so after the |
-|                                | last row of a frame that it wrote whole, and cuts no set for |
-|                                | its fall, so a frame that every lane writes whole after the  |
-|                                | lane takes a marker again is delivered, however soon the     |
-|                                | marker follows. A lane stopped in its first frame after the  |
-|                                | marker, whose flag is still low, cuts the set with a later   |
-|                                | row_first (the case above).                                  |
+|                                | empty while its rows from before the fall have not all left  |
+|                                | (Jepara-ILV Specification, section 5.3). A frame that the    |
+|                                | lane wrote whole before the fall, and the other lanes within |
+|                                | the 4 rows of skew after it, is delivered. A lane that loses |
+|                                | its lock through missed markers does so after the last row   |
+|                                | of a frame that it wrote whole, and cuts no set for its      |
+|                                | fall. So a frame that every lane writes whole after the lane |
+|                                | takes a marker again is delivered, however soon the marker   |
+|                                | follows, when the lane lost its lock or was disabled and     |
+|                                | enabled again. The exception is a leading lane disabled just |
+|                                | after the first rows of a frame and enabled again before the |
+|                                | previous frame's set is completed, whose partial frame holds |
+|                                | the next set until its next marker, within the bounds that   |
+|                                | the specification gives. A lane stopped in its first frame   |
+|                                | after the marker, whose flag is still low, cuts the set with |
+|                                | a later row_first (the case above).                          |
 +--------------------------------+--------------------------------------------------------------+
 | other lanes keep writing while | Their FIFOs can fill and drop rows. When the set is cut,     |
 | a set waits for a stopped lane | each lane whose head waited two or more cycles is flushed:   |

@@ -533,9 +533,9 @@ lock flag of a lane falls   while the lane's marker miss flag is clear, as
                             after a reset or a disable: in the first cycle of
                             WRITE in which the lane's head is empty, from 6
                             clk_core cycles after the fall reaches the frame
-                            controller until the lane's head is first seen
-                            empty, in any state. A lane that left LOCKED
-                            through missed markers cuts no set for its fall.
+                            controller until the lane's mark ends (below). A
+                            lane that left LOCKED through missed markers cuts
+                            no set for its fall.
 ==========================  ==================================================
 
 The lock flags are taken from the clk_cfg synchronizers of the status
@@ -548,11 +548,36 @@ every row that it wrote before the fall has reached its head. The flags hold
 unknown values until clk_cfg has run two cycles after a joint reset, so a
 fall in the first 7 clk_core cycles after core_rst_n is ignored.
 
-After the fall the lane is marked lost until its head is seen empty, from
-6 cycles after the fall on. While that head holds rows the set waits, because the other lanes' rows of
-the same frame follow within the 4 rows of skew. A frame that the lane wrote
-whole before the fall, and the other lanes within the skew after it, is
-therefore delivered at any rate.
+From 6 cycles after the fall on, the lane is marked lost until the rows that
+it wrote before the fall have left its head. The frame controller takes them
+to have left when the lane's head is seen empty, in any state, or, while the
+lane's LANEn_CTRL.enable is 1, when a set is completed or a row_first reaches
+the lane's head in WRITE. While that head holds rows the set waits, because
+the other lanes' rows of the same frame follow within the 4 rows of skew. A
+frame that the lane wrote whole before the fall, and the other lanes within
+the skew after it, is therefore delivered at any rate.
+
+A lane that is disabled and enabled again may take a marker before its head
+has been seen empty, and its new rows then follow its old ones without a
+gap. Its old rows of the open set leave when the set is completed, or, if it
+stopped before the set's last row, when its first new row_first cuts the
+set. Either ends the mark, so a frame that every lane writes whole after the
+enable is delivered, however soon the marker follows. While the lane is
+still disabled no row can follow the ones that it holds, so its mark ends
+only with an empty head.
+
+The frame controller cannot see where a lane's old rows end in its FIFO. A
+lane that leads the others and is disabled after it has written the first
+rows of a new frame, while the set of the previous frame is still open 6
+cycles after the fall, holds rows of both frames. If it is enabled again
+before that set is completed, the completed set ends the mark while its rows
+of the new frame are still in the FIFO. The new frame's set then waits for
+the lane until its next row_first cuts it, the other lanes' FIFOs overflow
+meanwhile, and the frame after can be lost as well. Within the 4 rows of
+skew the lane can hold at most 3 rows of the new frame, and the previous set
+is still open 6 cycles after the fall only when the other lanes' rows take
+more than about 2.3 ns each. This case follows from the design and has not
+been simulated.
 
 A lane loses its lock through missed markers only at an expected marker
 position, after the last row of a frame that it wrote whole (section 3.3),
