@@ -62,6 +62,9 @@ lock_loss_1100        2026-12-25  sign-off        +71.5      0          +6.3    
 relock_nearest        2026-12-25  sign-off        +181.8     0          +3.4        0         0        2,177
 relock                2026-12-25  sign-off        +187.1     0          +5.3        1         0        2,142
 relock_1100           2026-12-25  sign-off        +102.6     0          +6.8        1         0        2,153
+reenable_first        2026-12-25  sign-off        +171.6     0          +6.9        1         0        2,144
+reenable              2026-12-25  sign-off        +171.3     0          +6.7        0         0        2,145
+reenable_1100         2026-12-25  sign-off        +53.8      0          +7.4        0         0        2,133
 ====================  ==========  ==============  =========  =========  ==========  ========  =======  ============
 
 Run top_001 never reached sign-off. Its slack is that of F1 at the slow
@@ -93,7 +96,14 @@ cut's mend, in one record: relock_nearest is revision B's first layout,
 whose SRAM clocks at the tree level nearest 90 ps ahead took 618 hold
 buffers, and relock and relock_1100 the layouts with each SRAM at least
 90 ps ahead. They end as lock_loss did, and their overflows are those of
-the global route, which detailed routing cleared.
+the global route, which detailed routing cleared. Runs reenable_first, reenable and
+reenable_1100 are the two tops laid out again with the mend for a lane
+enabled again, in one record: reenable_first is revision B's first layout,
+whose lane 0 fell under the lane's clock window once routed, and reenable
+the layout with the shift balance's aims moved by the drop from the tree
+stage to the routed top. Revision B ends SIGNOFF OPEN on its cell area
+goal and the grade top SIGNOFF PASS. The overflow of reenable_first is that
+of its global route, which detailed routing cleared.
 
 3. Recorded figures
 -------------------
@@ -114,8 +124,8 @@ the layout of run revb, and those of speed grade 1100 (``ilv_lane_1100`` and
 ``ilv_top_1100``) on the layouts of run grade_1100. All ten runs ended
 SIGNOFF PASS. The derivative's rows (``ilv_top_m64``) were written on the
 layout of run m64, whose run ended SIGNOFF OPEN. Revision B's and the
-grade top's rows were written again on the layouts of run relock (and of
-relock_1100), whose runs ended SIGNOFF OPEN on revision B's cell area goal
+grade top's rows were written again on the layouts of run reenable (and of
+reenable_1100), whose runs ended SIGNOFF OPEN on revision B's cell area goal
 and SIGNOFF PASS.
 
 4. Testbench runs

@@ -56,19 +56,19 @@ ilv_top,synth_cells,8955
 ilv_top,timed_endpoints,24111
 ilv_top,wire_length_um,267175
 ilv_top_1100,bench_frame_cycles,256
-ilv_top_1100,cell_area_um2,2152.52
+ilv_top_1100,cell_area_um2,2133.43
 ilv_top_1100,core_area_um2,37652.1
 ilv_top_1100,die_area_um2,38576.8
 ilv_top_1100,excepted_endpoints,1300
 ilv_top_1100,exceptions,44
-ilv_top_1100,hold_slack_ns,0.00683
+ilv_top_1100,hold_slack_ns,0.007382
 ilv_top_1100,max_delays_ns,0.9091
 ilv_top_1100,period_ns,0.9091
-ilv_top_1100,power_mw,99.7618
-ilv_top_1100,setup_slack_ns,0.102611
-ilv_top_1100,synth_cells,9268
+ilv_top_1100,power_mw,99.6956
+ilv_top_1100,setup_slack_ns,0.053751
+ilv_top_1100,synth_cells,9267
 ilv_top_1100,timed_endpoints,24273
-ilv_top_1100,wire_length_um,266533
+ilv_top_1100,wire_length_um,262189
 ilv_top_eco1,bench_frame_cycles,256
 ilv_top_eco1,cell_area_um2,2157.01
 ilv_top_eco1,core_area_um2,37652.1
@@ -112,19 +112,19 @@ ilv_top_meco1,synth_cells,9161
 ilv_top_meco1,timed_endpoints,24117
 ilv_top_meco1,wire_length_um,266441
 ilv_top_revb,bench_frame_cycles,256
-ilv_top_revb,cell_area_um2,2142.33
+ilv_top_revb,cell_area_um2,2144.67
 ilv_top_revb,core_area_um2,37652.1
 ilv_top_revb,die_area_um2,38576.8
 ilv_top_revb,excepted_endpoints,1300
 ilv_top_revb,exceptions,44
-ilv_top_revb,hold_slack_ns,0.005331
+ilv_top_revb,hold_slack_ns,0.006671
 ilv_top_revb,max_delays_ns,1
 ilv_top_revb,period_ns,1
-ilv_top_revb,power_mw,90.8078
-ilv_top_revb,setup_slack_ns,0.187129
-ilv_top_revb,synth_cells,9270
+ilv_top_revb,power_mw,90.8395
+ilv_top_revb,setup_slack_ns,0.171311
+ilv_top_revb,synth_cells,9304
 ilv_top_revb,timed_endpoints,24273
-ilv_top_revb,wire_length_um,266928
+ilv_top_revb,wire_length_um,269342
 ilv_top_spare,bench_frame_cycles,256
 ilv_top_spare,cell_area_um2,2096.87
 ilv_top_spare,core_area_um2,37652.1
