@@ -233,8 +233,13 @@ Sign-off's reports, in short (``build/signoff/*.log``):
 6. Not done and weaknesses
 --------------------------
 
-CI from a fresh clone with an empty HOME is recorded in the commit that
-follows this record's.
+CI ran from a fresh clone of commit be45236 with an empty HOME and ended
+with exit 0 in 42 minutes (2,521 s), the first 15 minutes beside a rerun
+of ``make check-netlist-sdf``, ``make check-reenable`` included. That
+rerun, after the scan-in rule took the SE/SI name, fails only on the two
+listed runs at SS, and its violation table matches
+``runs/netlist_violations.rst``. The commit that adds this paragraph
+changes only this record.
 
 * Revision B's cells take 2,144.7 um² against 2,130 um²
   (``signoff/pending``). Nothing aimed at area was tried.
